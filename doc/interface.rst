@@ -1,0 +1,245 @@
+=============================
+Khoper-EQ interface
+=============================
+
+Khoper-EQ has two clocks. The sample port and the status outputs work on ``clk_core``, and the
+register port and the soft-bit read port on ``clk_fab``, which is asynchronous to it. This page
+gives what can be seen at the ports, fully enough to verify the block from. The algorithm and the
+soft-bit layout are in the design plan (``doc/plan.rst``).
+
+Ports
+=====
+
+All ports are active high unless the name ends in ``_n``. Every output is driven by a flip-flop.
+
+============== ===== ====== ========= ===========================================================
+port           dir   width  clock     function
+============== ===== ====== ========= ===========================================================
+clk_core       in    1                core clock, 138.67 MHz
+rst_core_n     in    1                core reset, asynchronous assertion
+clk_fab        in    1                fabric clock, 104 MHz
+rst_fab_n      in    1                fabric reset, asynchronous assertion
+smp_valid      in    1      clk_core  a sample is on smp_i and smp_q
+smp_start      in    1      clk_core  with smp_valid: first sample of a burst
+smp_ts         in    2      clk_core  with smp_start: receive timeslot
+smp_bnum       in    2      clk_core  with smp_start: burst number in the radio block
+smp_i, smp_q   in    12     clk_core  sample, two's complement
+st_busy        out   1      clk_core  the equalizer is working on a burst or a block's USF
+st_mod_8psk    out   1      clk_core  modulation of the current or last classified burst
+st_burst_done  out   1      clk_core  one-cycle pulse: a burst's soft bits are all written
+st_overrun     out   1      clk_core  one-cycle pulse: a take-back found a block not released
+st_usf_valid   out   1      clk_core  one-cycle pulse: a USF result was posted
+irq            out   1      clk_core  OR of the unmasked interrupt status bits
+sb_rd_req      in    1      clk_fab   soft-bit read request
+sb_rd_ts       in    2      clk_fab   with sb_rd_req: timeslot
+sb_rd_addr     in    8      clk_fab   with sb_rd_req: word address, 0 to 231
+sb_rd_valid    out   1      clk_fab   read data is on sb_rd_data
+sb_rd_data     out   32     clk_fab   read data
+sb_ready       out   4      clk_fab   bit t: the block of timeslot t is ready for the decoder
+sb_release     in    4      clk_fab   bit t: the decoder releases timeslot t
+reg_req        in    1      clk_fab   register request, four-phase
+reg_we         in    1      clk_fab   with reg_req: write
+reg_addr       in    8      clk_fab   with reg_req: word address
+reg_wdata      in    32     clk_fab   with reg_req: write data
+reg_ack        out   1      clk_fab   register acknowledge, four-phase
+reg_rdata      out   32     clk_fab   with reg_ack: read data
+scan_en        in    1      both      scan shift enable, 0 in functional mode
+scan_mode      in    1      both      scan mode, 0 in functional mode
+scan_in        in    8      both      scan chain inputs, chain 7 on clk_fab
+scan_out       out   8      both      scan chain outputs
+============== ===== ====== ========= ===========================================================
+
+In the RTL the scan outputs are tied low and the scan inputs are unused. Scan is inserted in the
+flow.
+
+Sample port
+===========
+
+A burst is 156 samples. Its first sample comes with ``smp_start``, ``smp_ts`` and ``smp_bnum``,
+and each sample is one cycle with ``smp_valid`` high. Samples may come in consecutive cycles or
+with gaps. Samples with ``smp_valid`` low are ignored, and so are samples that belong to no burst
+(after the 156th, or before any start).
+
+* A start with CTRL.ENABLE low is ignored.
+* A start that finds no free burst buffer drops the burst: its samples are ignored and
+  INT_STATUS.DROP is set. A buffer is free when it is neither holding a burst that waits for the
+  equalizer nor being equalized.
+* A start during an unfinished burst abandons the unfinished one, which sets INT_STATUS.DROP, and
+  the new burst takes its buffer.
+
+When the 156th sample is in, the burst waits for the equalizer, which takes bursts in the order
+they were completed. The checks of the burst number against its timeslot's block (design plan,
+Blocks and the USF) are made when the equalizer takes the burst. A burst that fails them is not
+equalized, frees its buffer at once, and sets INT_STATUS.DISCARD if a block was being collected.
+
+The time from a burst's last sample to its ``st_burst_done`` is at most 3,200 cycles at four
+lanes. Two buffers keep up with back-to-back bursts when a burst takes at least that many cycles
+plus the equalizer's idle cycles, which the workload run measures.
+
+Status outputs and interrupts
+=============================
+
+``st_busy`` is high from the cycle the equalizer takes a burst until the cycle after its last
+soft-bit word is written, and while a block's USF is being computed. ``st_mod_8psk`` changes
+when a burst is classified and then holds.
+
+INT_STATUS collects five events. Each sets its bit, and a write of 1 clears it. When an event and
+a clear meet in one cycle the bit stays set. ``irq`` is high while any bit of
+INT_STATUS AND INT_MASK is set.
+
+=========== ===== ==========================================================================
+bit         name  event
+=========== ===== ==========================================================================
+0           BURST_DONE  a burst's soft bits are all written (with ``st_burst_done``)
+1           USF_VALID   a USF result was posted (with ``st_usf_valid``)
+2           OVERRUN     a take-back found the block not released (with ``st_overrun``)
+3           DROP        a burst was dropped at the sample port
+4           DISCARD     a block was discarded, or a burst did not fit its block
+=========== ===== ==========================================================================
+
+Register port
+=============
+
+The register port is a four-phase handshake on ``clk_fab``.
+
+1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all of
+   them until it sees ``reg_ack`` high.
+2. The block performs the access on the core clock and raises ``reg_ack``. For a read,
+   ``reg_rdata`` holds the value while ``reg_ack`` is high. For a write it reads zero.
+3. The master lowers ``reg_req``, and the block lowers ``reg_ack`` at the first edge that samples
+   ``reg_req`` low.
+4. The master may raise ``reg_req`` again once it has seen ``reg_ack`` low.
+
+An access takes about four fabric and four core cycles. Accesses are performed in the order of
+the port, and each exactly once, unless a reset intervenes (see Resets). No register read has a
+side effect.
+
+Registers
+=========
+
+Addresses are word addresses. Unlisted addresses read zero and ignore writes, and so do the
+unused bits of a register. RW fields read back what was written.
+
+======== ============ ====== =========================================================== ==========
+address  name         access fields                                                      reset
+======== ============ ====== =========================================================== ==========
+0x00     ID           RO     31:0 identifier                                             0x4B455130
+0x01     CTRL         RW     0 ENABLE; 7:4 BM_SHIFT; 11:8 SOFT_SHIFT                     0x00000540
+0x02     STATUS       RO     0 BUSY; 2:1 buffer 0 state; 4:3 buffer 1 state;              0
+                             11:8 OWNER; 15:12 COLLECT; 23:16 EXPECT
+0x03     INT_STATUS   RW1C   4:0 events, see above                                       0
+0x04     INT_MASK     RW     4:0                                                          0
+0x05     LAST_BURST   RO     1:0 TS; 3:2 BNUM; 4 MOD_8PSK; 7:5 OFFSET; 8 VALID           0
+0x06     RESID_GMSK   RO     27:0 GMSK residual energy of the last classified burst      0
+0x07     RESID_8PSK   RO     27:0 8PSK residual energy of the last classified burst      0
+0x08-0B  TSC0-3       RW     25:0 training sequence of timeslot 0 to 3                   0
+0x0C     USF_LEN      RW     5:0 length of family 0; 13:8 length of family 1             0x0000240C
+0x10-13  USF_RESULT0-3 RO    2:0 USF; 15:4 MARGIN; 16 FAMILY; 20:17 MODS; 31 VALID       0
+0x20-3F  TAPRF0-31    RO     19:0 tap file entry                                         0
+0x40-5F  USF_CW       RW     codeword c of family f: 0x40 + 16f + 2c holds bits 31:0,    0
+                             the next address bits 35:32 in 3:0
+0x80-A3  USF_POS0     RW     USF bit i of family 0 at 0x80 + i: 8:0 soft-bit index;      0
+                             10:9 burst number
+0xC0-E3  USF_POS1     RW     the same for family 1 at 0xC0 + i                           0
+======== ============ ====== =========================================================== ==========
+
+Notes on the fields:
+
+* STATUS buffer states are 0 empty, 1 filling, 2 full and waiting, 3 being equalized. OWNER bit t
+  is 1 while the core counts buffer t as the decoder's. COLLECT bit t is 1 while a block of
+  timeslot t is being collected, and EXPECT bits 2t + 1 to 2t give its next burst number.
+* LAST_BURST, RESID_GMSK and RESID_8PSK are updated when a burst is classified, and VALID is then
+  set. OFFSET is the backward offset D.
+* USF_RESULT t is written when the block of timeslot t is complete. MODS bit b is 1 if burst b was
+  8PSK, FAMILY is 1 for the 8PSK family, MARGIN is unsigned. VALID is cleared when the next
+  burst 0 of that timeslot is taken.
+* USF_LEN values above 36 count as 36.
+* A read of TAPRF waits for a cycle in which the trellis leaves the tap file's last read port
+  free, which happens at least once in every step, and returns the entry in that cycle. While the
+  estimator rewrites the file between the halves, the old or the new value may be read.
+* A write to CTRL, TSC, USF_LEN, USF_CW or USF_POS takes effect for the next burst or block that
+  starts after the write's acknowledge. Changing them while a burst of that timeslot is in
+  progress gives results that may mix the old and new values.
+
+Soft-bit port
+=============
+
+Each timeslot's buffer holds one radio block of 232 words (design plan, Soft-bit layout). The
+decoder sees ``sb_ready[t]`` high when block t is complete, reads any of its words, in any order and
+as often as it likes, and pulses ``sb_release[t]`` when it is done.
+
+Reads
+-----
+
+A read is one cycle with ``sb_rd_req`` high, ``sb_rd_ts`` and ``sb_rd_addr``. Reads may be issued in
+consecutive cycles. Each read gives one cycle of ``sb_rd_valid`` exactly three cycles later, so a
+read in cycle n returns its word in cycle n + 3. The word is the buffer's content if
+``sb_ready[sb_rd_ts]`` was high in cycle n and the address is below 232, and zero otherwise.
+
+Release
+-------
+
+``sb_release[t]`` high in a cycle in which ``sb_ready[t]`` is high releases the block, and
+``sb_ready[t]`` is low from the next cycle. A release while ``sb_ready[t]`` is low is ignored. A
+read in the same cycle as the release still returns data. Releases of different timeslots are
+independent and may come in the same or consecutive cycles.
+
+Take-back and overrun
+---------------------
+
+When burst 0 of a new block of timeslot t is ready to be written while the core still counts the
+buffer as the decoder's, the core takes it back. The fabric side then lowers ``sb_ready[t]``, so
+that later reads return zero, waits until its last read of that buffer has left the SRAM, and
+acknowledges with the state of its ready flag at the moment the take-back arrived. Only then does
+the core write.
+
+* If the flag was still set, the decoder had not released the block. The core sets
+  INT_STATUS.OVERRUN and pulses ``st_overrun``, and the decoder must drop what it read of that
+  block.
+* If the decoder released the block while the take-back was on its way, the flag was already
+  clear, no overrun is reported, and the release is not counted again.
+
+The two ports of a buffer never access it in the same cycle.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_fab_n`` are asserted asynchronously and released synchronously, each in
+its own domain. Each is also brought into the other domain, where it asserts at once and releases
+two cycles of that domain's clock after the pin. At power-up both are asserted together.
+
+Each reset must be held low for at least two cycles of ``clk_core`` and two cycles of
+``clk_fab``, that is 19.3 ns with the functional clocks and 40 ns in scan mode. That gives each
+synchronizer an edge inside the pulse as well as the asynchronous assertion, and clears every
+handshake level on both sides.
+
+A reset of the core alone
+-------------------------
+
+While ``rst_core_n`` is low and for the two cycles after it:
+
+* The sample port ignores samples, and a burst in progress is lost. Both burst buffers are empty
+  afterwards.
+* Every register returns to its reset value, and every block being collected is forgotten.
+* In the fabric domain every ``sb_ready`` bit is cleared, so reads return zero, and the register
+  port accepts no transfer. A transfer that is in progress, or that starts during the reset, is
+  carried out once the core is out of reset (with the reset values in place) and is then
+  acknowledged. An effect it had before the reset is undone by the reset.
+* Afterwards the core owns every soft-bit buffer, and no timeslot is collecting. The decoder
+  must not count on a block that it had not released.
+
+A reset of the fabric alone
+---------------------------
+
+While ``rst_fab_n`` is low and for the two cycles after it:
+
+* ``sb_ready``, ``sb_rd_valid`` and ``reg_ack`` are low, and no read or register transfer is
+  accepted.
+* In the core domain every soft-bit buffer returns to the core, with no take-back and no overrun.
+  A block that was complete but not released is dropped. Hand-overs, releases and take-backs in
+  progress are cancelled. Equalization, block collection and the registers are not affected.
+* A register transfer that was in progress is either performed once or not at all, and is not
+  acknowledged. The first transfer after the reset is accepted only once the core has dropped
+  its acknowledge of the old one, so it never sees a stale ``reg_ack``.
+
+Both resets together return the whole block to its power-up state.
