@@ -163,6 +163,14 @@ taps belong to symbols that the backward half has not decided yet, so leaving th
 their small energy to the noise. GMSK keeps D = 0, because its 16-state trellis covers all five
 taps in both directions.
 
+The offset does not cure every channel. When the energy decays from h[0] onward (a response
+whose first path is the strongest), the reversed response puts the large taps into the feedback
+or among the skipped ones, and the backward 8PSK half keeps an error floor that the forward half
+does not have. The model's self-check of noiseless 8PSK bursts shows it (4 of 14 such bursts
+decode with errors in the backward half), and it stays listed as a known weakness. A
+minimum-phase prefilter ahead of the backward half would remove it and is not part of this
+design.
+
 Example: a flat channel, h = (1, 0, 0, 0, 0). Going backward, h[4] to h[1] are all below the
 threshold, so D = 4, c = (1, 0, 0, 0, 0) and the step for symbol x[n] reads r[n] itself.
 
@@ -201,6 +209,7 @@ forward          x[87 + j]           r[87 + j]              x[86] .. x[83] = t[2
 ================ =================== ====================== ===========================
 
 In both halves u_0 to u_57 are the 58 data symbols and u_58 to u_60 are the three tail symbols.
+The table gives rho_j for 8PSK. GMSK always has D = 0.
 
 Branch metric
 -------------
@@ -221,7 +230,11 @@ u_j in bit 0 and the source state in bits 4:1, so the source is b >> 1 and the d
 b mod 16. Its expected sample is TF[b]. A destination d has two branches, d (oldest symbol 0) and
 d + 16 (oldest symbol 1), taken in that order.
 
-The half runs 61 steps, j = 0 to 60.
+The half runs 62 steps, j = 0 to 61. Step 61 reads r[3] in the backward half and r[148] in the
+forward half. Its newest symbol u_61 lies outside the data (before the burst, or in the guard) and
+both of its values are counted. The extra step gives the outermost data symbol u_57 the sample
+that carries it through h[0] in the backward half (and through h[4] in the forward half), so the
+outermost bits are formed like every other bit.
 
 8PSK
 ----
@@ -268,17 +281,14 @@ soft value is the 20-bit difference M1 - M0, read as signed. A positive value fa
 ================ ============================ ====================== ============================
 modulation       bits of a step               counted branches       steps that give output
 ================ ============================ ====================== ============================
-GMSK             u_(j-4): bit 4 of b          tail steps: branches   j = 4 to 60 give u_0 to u_56
-                                              whose bits for u_58,
-                                              u_59, u_60 match the
-                                              tail
+GMSK             u_(j-4): bit 4 of b          steps 58 to 61:        j = 4 to 61 give u_0 to u_57
+                                              branches whose bits
+                                              for u_58, u_59, u_60
+                                              (those that lie in
+                                              the branch) are 0
 8PSK             the three bits of the        step 58: branches      j = 1 to 58 give u_0 to u_57
                  source symbol p              with m = 5
 ================ ============================ ====================== ============================
-
-In GMSK, u_57 (the outermost data symbol of the half) is still inside the state after the last
-step. Its raw soft value is PM(8) - PM(0) after step 60, from the two states whose newest three
-symbols are the tail.
 
 The soft-bit packer turns a raw value v into a 5-bit soft bit::
 
@@ -387,7 +397,8 @@ current step (24 reads over two ports, 12 cycles), ready for the F update at the
 Latency
 -------
 
-At four lanes an 8PSK step takes 23 cycles and a GMSK step 15. A burst takes about 300 cycles of
+At four lanes an 8PSK step takes 23 cycles and a GMSK step 15, so a GMSK half of 62 steps takes
+930 cycles. A burst takes about 300 cycles of
 estimation and tap loading, two 8PSK halves of 59 steps (2 x 59 x 23 = 2,714 cycles), and the
 forward load and the packer's last words, about 3,100 cycles from its last sample. The limit is
 3,200 cycles (23 us at 138.67 MHz, against 40 us of frame timing). At two lanes a step takes 39
