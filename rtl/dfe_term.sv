@@ -1,0 +1,236 @@
+// Decision-feedback terms of the 8PSK trellis. During each step we form
+// H(q) = T[2][q] + T[3][s1(q)] + T[4][s2(q)] for the eight states from the survivors of
+// the read bank, one state a cycle with T[3] and T[4] read through two tap file ports,
+// and hand H over to the next step at the step boundary. T[1] and T[2] are read into
+// registers at half start, together with the training-history term every state starts with.
+
+module dfe_term (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                init,
+  input  logic [2:0]          history_negate,
+  input  logic                step_start,
+  input  logic                load_history,
+  input  logic                swap,
+  input  logic [7:0][2:0]     survivor1,
+  input  logic [7:0][2:0]     survivor2,
+  output logic [4:0]          addr_a,
+  output logic [4:0]          addr_b,
+  output logic                busy_b,
+  input  logic [19:0]         data_a,
+  input  logic [19:0]         data_b,
+  output logic [3:0][19:0]    t1,
+  output logic [7:0][23:0]    h_prev
+);
+
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_T1_LOW,
+    OP_T1_HIGH,
+    OP_T2_LOW,
+    OP_T2_HIGH,
+    OP_STATE
+  } op_t;
+
+  // Read schedule
+  logic       init_run;
+  logic [2:0] init_count;
+  logic       step_run;
+  logic [2:0] step_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_run <= 1'b0;
+      init_count <= '0;
+      step_run <= 1'b0;
+      step_count <= '0;
+    end else begin
+      if (init) begin
+        init_run <= 1'b1;
+        init_count <= 3'd1;
+      end else if (init_run) begin
+        init_run <= init_count != 3'd4;
+        init_count <= init_count + 3'd1;
+      end
+      if (step_start) begin
+        step_run <= 1'b1;
+        step_count <= 3'd1;
+      end else if (step_run) begin
+        step_run <= step_count != 3'd7;
+        step_count <= step_count + 3'd1;
+      end
+    end
+  end
+
+  logic       issue_init;
+  logic [2:0] init_slot;
+  logic       issue_step;
+  logic [2:0] state;
+
+  assign issue_init = init || init_run;
+  assign init_slot = init ? 3'd0 : init_count;
+  assign issue_step = step_start || step_run;
+  assign state = step_start ? 3'd0 : step_count;
+
+  logic [4:0] next_addr_a;
+  logic [4:0] next_addr_b;
+  logic       next_negate_a;
+  logic       next_negate_b;
+  op_t        next_op;
+  logic [2:0] next_term;
+  logic [2:0] next_target;
+
+  always_comb begin
+    next_addr_a = '0;
+    next_addr_b = '0;
+    next_negate_a = 1'b0;
+    next_negate_b = 1'b0;
+    next_op = OP_NONE;
+    next_term = '0;
+    next_target = '0;
+    if (issue_step) begin
+      next_addr_a = {3'd3, survivor1[state][1:0]};
+      next_negate_a = survivor1[state][2];
+      next_addr_b = {3'd4, survivor2[state][1:0]};
+      next_negate_b = survivor2[state][2];
+      next_op = OP_STATE;
+      next_term = state;
+      next_target = state;
+    end else if (issue_init) begin
+      case (init_slot)
+        3'd0: begin
+          next_addr_a = 5'd4;
+          next_addr_b = 5'd5;
+          next_op = OP_T1_LOW;
+        end
+        3'd1: begin
+          next_addr_a = 5'd6;
+          next_addr_b = 5'd7;
+          next_op = OP_T1_HIGH;
+        end
+        3'd2: begin
+          next_addr_a = 5'd8;
+          next_addr_b = 5'd9;
+          next_op = OP_T2_LOW;
+        end
+        3'd3: begin
+          next_addr_a = 5'd10;
+          next_addr_b = 5'd11;
+          next_op = OP_T2_HIGH;
+        end
+        default: begin
+          next_addr_a = 5'd12;
+          next_negate_a = history_negate[1];
+          next_addr_b = 5'd16;
+          next_negate_b = history_negate[2];
+          next_op = OP_STATE;
+          next_term = {history_negate[0], 2'd0};
+        end
+      endcase
+    end
+  end
+
+  // Address stage
+  op_t        read_op;
+  logic [2:0] read_term;
+  logic [2:0] read_target;
+  logic       read_negate_a;
+  logic       read_negate_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_b <= 1'b0;
+      read_op <= OP_NONE;
+    end else begin
+      busy_b <= issue_step || issue_init;
+      read_op <= next_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_a <= next_addr_a;
+    addr_b <= next_addr_b;
+    read_term <= next_term;
+    read_target <= next_target;
+    read_negate_a <= next_negate_a;
+    read_negate_b <= next_negate_b;
+  end
+
+  // Data stage
+  op_t        data_op;
+  logic [2:0] data_term;
+  logic [2:0] data_target;
+  logic       data_negate_a;
+  logic       data_negate_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_op <= OP_NONE;
+    end else begin
+      data_op <= read_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_term <= read_term;
+    data_target <= read_target;
+    data_negate_a <= read_negate_a;
+    data_negate_b <= read_negate_b;
+  end
+
+  // Entry m + 4 is the exact negation of entry m
+  function automatic logic signed [11:0] term(input logic [9:0] part, input logic negate);
+    logic signed [11:0] value;
+    value = 12'(signed'(part));
+    term = negate ? -value : value;
+  endfunction
+
+  logic [3:0][19:0] t2;
+  logic [19:0]      t2_entry;
+  logic [11:0]      sum_i;
+  logic [11:0]      sum_q;
+
+  assign t2_entry = t2[data_term[1:0]];
+  assign sum_i = term(t2_entry[9:0], data_term[2]) + term(data_a[9:0], data_negate_a) + term(data_b[9:0], data_negate_b);
+  assign sum_q = term(t2_entry[19:10], data_term[2]) + term(data_a[19:10], data_negate_a) + term(data_b[19:10], data_negate_b);
+
+  logic [7:0][23:0] h;
+
+  always_ff @(posedge clk) begin
+    case (data_op)
+      OP_T1_LOW: begin
+        t1[0] <= data_a;
+        t1[1] <= data_b;
+      end
+      OP_T1_HIGH: begin
+        t1[2] <= data_a;
+        t1[3] <= data_b;
+      end
+      OP_T2_LOW: begin
+        t2[0] <= data_a;
+        t2[1] <= data_b;
+      end
+      OP_T2_HIGH: begin
+        t2[2] <= data_a;
+        t2[3] <= data_b;
+      end
+      OP_STATE: begin
+        h[data_target] <= {sum_q, sum_i};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Terms of the previous step
+  always_ff @(posedge clk) begin
+    if (load_history) begin
+      for (int q = 0; q < 8; q++) begin
+        h_prev[q] <= h[0];
+      end
+    end else if (swap) begin
+      h_prev <= h;
+    end
+  end
+
+endmodule

@@ -1,0 +1,162 @@
+// Register port bridge from clk_fab to the core register bus
+//
+// The fabric side holds an access in registers and raises a request level, which the core side
+// takes through a synchronizer. The core copies the held fields, runs one bus access, keeps the
+// read data and raises an acknowledge level until the request level falls. A core reset clears
+// the fabric's copy of the acknowledge at once, so the access is repeated after the reset, and
+// a fabric reset abandons the core's handshake without an acknowledge. Held fields and read data
+// have no reset, because the far side may still be sampling them when their own side resets.
+
+module reg_bridge (
+  input  logic        clk_fab,
+  input  logic        fab_rst_n,
+  input  logic        core_rst_in_fab_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        fab_rst_in_core_n,
+  output logic        bus_req,
+  output logic        bus_we,
+  output logic [7:0]  bus_addr,
+  output logic [31:0] bus_wdata,
+  input  logic        bus_done,
+  input  logic [31:0] bus_rdata
+);
+
+  logic        req_level;
+  logic        ack_sync;
+  logic        held_we;
+  logic [7:0]  held_addr;
+  logic [31:0] held_wdata;
+  logic        fab_start;
+  logic        fab_take;
+
+  logic        req_sync;
+  logic        fab_ok;
+  logic        ack_rst_n;
+  logic        serving;
+  logic        ack_level;
+  logic        access_pending;
+  logic        core_start;
+  logic [31:0] core_rdata;
+
+  // Fabric side
+  // A new access waits until the core's acknowledge of the last one reads low
+  assign fab_start = reg_req && !req_level && !reg_ack && !ack_sync;
+  assign fab_take = req_level && ack_sync;
+
+  // The fields load in every cycle before the request level rises, not only with fab_start,
+  // because fab_start can change at any time when a core reset clears ack_sync. They hold
+  // through a fabric reset, because the core can still start on the old request level for two
+  // core edges after the reset clears it.
+  always_ff @(posedge clk_fab) begin
+    if (reg_req && !req_level && fab_rst_n) begin
+      held_we    <= reg_we;
+      held_addr  <= reg_addr;
+      held_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      req_level <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      if (fab_start)
+        req_level <= 1'b1;
+      else if (fab_take)
+        req_level <= 1'b0;
+
+      if (fab_take && reg_req)
+        reg_ack <= 1'b1;
+      else if (!reg_req)
+        reg_ack <= 1'b0;
+
+      if (fab_take)
+        reg_rdata <= core_rdata;
+    end
+  end
+
+  // The core reset clears this synchronizer at once, so an acknowledge that the core gave
+  // before its reset is never taken. The access is then repeated after the core reset.
+  sync_2ff u_ack_sync (
+    .clk   (clk_fab),
+    .rst_n (core_rst_in_fab_n),
+    .d     (ack_level),
+    .q     (ack_sync)
+  );
+
+  // Core side
+  sync_2ff u_req_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (req_level),
+    .q     (req_sync)
+  );
+
+  // The fabric reset stops the handshake through a synchronized copy, so that no access starts
+  // or copies its fields on a level that changed between clock edges. Only the acknowledge
+  // level is cleared at once, to keep it from reaching a fabric that is already out of reset.
+  sync_2ff u_fab_ok_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (fab_rst_in_core_n),
+    .q     (fab_ok)
+  );
+
+  assign ack_rst_n = core_rst_n & fab_rst_in_core_n;
+
+  assign core_start = req_sync && fab_ok && !serving && !access_pending && !bus_req;
+
+  always_ff @(posedge clk_core) begin
+    if (core_start) begin
+      bus_we    <= held_we;
+      bus_addr  <= held_addr;
+      bus_wdata <= held_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (bus_done)
+      core_rdata <= bus_rdata;
+  end
+
+  // Bus access tracking, kept through a fabric reset so that no access overlaps the next
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bus_req        <= 1'b0;
+      access_pending <= 1'b0;
+      serving        <= 1'b0;
+    end else begin
+      bus_req <= core_start;
+
+      if (bus_req)
+        access_pending <= 1'b1;
+      else if (bus_done)
+        access_pending <= 1'b0;
+
+      if (!fab_ok)
+        serving <= 1'b0;
+      else if (core_start)
+        serving <= 1'b1;
+      else if (ack_level && !req_sync)
+        serving <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge ack_rst_n) begin
+    if (!ack_rst_n)
+      ack_level <= 1'b0;
+    else if (serving && fab_ok && !ack_level && bus_done)
+      ack_level <= 1'b1;
+    else if (!req_sync)
+      ack_level <= 1'b0;
+  end
+
+endmodule

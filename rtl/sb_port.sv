@@ -1,0 +1,259 @@
+// Soft-bit read port and buffer ownership handshakes between clk_core and clk_fab
+//
+// The fabric side keeps one ready flag per timeslot and serves reads of ready buffers through
+// port B in a fixed three-cycle pipeline. Ownership moves by three four-phase handshakes per
+// timeslot: a hand-over from the core sets the ready flag, a release from the decoder clears it
+// and tells the core, and a take-back from the core clears it, lets the last read leave the SRAM
+// and answers with the flag as it stood on arrival. Every handshake level crosses through a
+// sync_2ff, and each reset clears both sides of every handshake.
+
+module sb_port (
+  input  logic        clk_fab,
+  input  logic        fab_rst_n,
+  input  logic        core_rst_in_fab_n,
+  input  logic        sb_rd_req,
+  input  logic [1:0]  sb_rd_ts,
+  input  logic [7:0]  sb_rd_addr,
+  output logic        sb_rd_valid,
+  output logic [31:0] sb_rd_data,
+  output logic [3:0]  sb_ready,
+  input  logic [3:0]  sb_release,
+  output logic [3:0]  b_en,
+  output logic [7:0]  b_addr,
+  input  logic [31:0] b_rdata [4],
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        fab_rst_in_core_n,
+  input  logic [3:0]  handover,
+  input  logic [3:0]  takeback,
+  output logic [3:0]  busy,
+  output logic [3:0]  takeback_done,
+  output logic [3:0]  takeback_overrun,
+  output logic [3:0]  release_seen
+);
+
+  localparam logic [7:0] BlockWords = 8'd232;
+
+  // Handshake levels and their synchronized copies
+  logic [3:0] handover_level;
+  logic [3:0] handover_sync;
+  logic [3:0] handover_ack;
+  logic [3:0] handover_ack_sync;
+  logic [3:0] takeback_level;
+  logic [3:0] takeback_sync;
+  logic [3:0] takeback_ack;
+  logic [3:0] takeback_ack_sync;
+  logic [3:0] release_level;
+  logic [3:0] release_sync;
+  logic [3:0] release_ack;
+  logic [3:0] release_ack_sync;
+
+  logic [3:0] release_drain1;
+  logic [3:0] release_drain2;
+  logic [3:0] takeback_flag;
+  logic [3:0] takeback_active;
+  logic [3:0] takeback_drained;
+
+  logic       fab_hs_rst_n;
+  logic       core_hs_rst_n;
+
+  assign fab_hs_rst_n = fab_rst_n & core_rst_in_fab_n;
+  assign core_hs_rst_n = core_rst_n & fab_rst_in_core_n;
+
+  // Synchronizers, each cleared by the reset of the side that drives its level
+  for (genvar t = 0; t < 4; t++) begin : g_sync
+    sync_2ff u_handover_sync (
+      .clk   (clk_fab),
+      .rst_n (core_rst_in_fab_n),
+      .d     (handover_level[t]),
+      .q     (handover_sync[t])
+    );
+
+    sync_2ff u_takeback_sync (
+      .clk   (clk_fab),
+      .rst_n (core_rst_in_fab_n),
+      .d     (takeback_level[t]),
+      .q     (takeback_sync[t])
+    );
+
+    sync_2ff u_release_ack_sync (
+      .clk   (clk_fab),
+      .rst_n (core_rst_in_fab_n),
+      .d     (release_ack[t]),
+      .q     (release_ack_sync[t])
+    );
+
+    sync_2ff u_handover_ack_sync (
+      .clk   (clk_core),
+      .rst_n (fab_rst_in_core_n),
+      .d     (handover_ack[t]),
+      .q     (handover_ack_sync[t])
+    );
+
+    sync_2ff u_takeback_ack_sync (
+      .clk   (clk_core),
+      .rst_n (fab_rst_in_core_n),
+      .d     (takeback_ack[t]),
+      .q     (takeback_ack_sync[t])
+    );
+
+    sync_2ff u_release_sync (
+      .clk   (clk_core),
+      .rst_n (fab_rst_in_core_n),
+      .d     (release_level[t]),
+      .q     (release_sync[t])
+    );
+  end
+
+  // Fabric side: ready flags and handshakes
+  logic [3:0] release_draining;
+  logic [3:0] release_idle;
+  logic [3:0] set_ready;
+  logic [3:0] release_fire;
+  logic [3:0] takeback_arrive;
+
+  assign release_draining = release_drain1 | release_drain2;
+  assign release_idle = ~release_draining & ~release_level & ~release_ack_sync;
+  assign release_fire = sb_release & sb_ready;
+  assign takeback_arrive = takeback_sync & ~takeback_active & ~takeback_ack;
+
+  // A hand-over waits until the last release of the timeslot has finished its handshake
+  assign set_ready = handover_sync & ~handover_ack & release_idle;
+
+  always_ff @(posedge clk_fab or negedge fab_hs_rst_n) begin
+    if (!fab_hs_rst_n) begin
+      sb_ready         <= '0;
+      handover_ack     <= '0;
+      release_drain1   <= '0;
+      release_drain2   <= '0;
+      release_level    <= '0;
+      takeback_active  <= '0;
+      takeback_drained <= '0;
+      takeback_ack     <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (set_ready[t])
+          sb_ready[t] <= 1'b1;
+        else if (release_fire[t] || takeback_arrive[t])
+          sb_ready[t] <= 1'b0;
+
+        if (handover_ack[t])
+          handover_ack[t] <= handover_sync[t];
+        else
+          handover_ack[t] <= set_ready[t];
+
+        // The release level rises two edges after ready clears, when a read issued in the
+        // release cycle has left the SRAM, so the core can write as soon as it sees the level
+        release_drain1[t] <= release_fire[t];
+        release_drain2[t] <= release_drain1[t];
+        if (release_drain2[t])
+          release_level[t] <= 1'b1;
+        else if (release_ack_sync[t])
+          release_level[t] <= 1'b0;
+
+        // Take-back: ready clears on arrival and the acknowledge rises two edges later, when the
+        // last port B read of the buffer has left the SRAM. A release that came before the
+        // arrival must reach the core first, so the acknowledge also waits until its level has
+        // risen and fallen, and the core then counts that release as crossing the take-back.
+        if (takeback_arrive[t]) begin
+          takeback_active[t]  <= 1'b1;
+          takeback_drained[t] <= 1'b0;
+        end else if (takeback_active[t]) begin
+          takeback_drained[t] <= 1'b1;
+          if (takeback_drained[t] && !release_draining[t] && !release_level[t]) begin
+            takeback_active[t] <= 1'b0;
+            takeback_ack[t]    <= 1'b1;
+          end
+        end else if (!takeback_sync[t]) begin
+          takeback_ack[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A release in the arrival cycle counts as before the take-back
+  always_ff @(posedge clk_fab) begin
+    for (int t = 0; t < 4; t++) begin
+      if (takeback_arrive[t])
+        takeback_flag[t] <= sb_ready[t] & ~sb_release[t];
+    end
+  end
+
+  // Read pipeline: port B enable in n + 1, raw data in n + 2, output in n + 3
+  logic       read_valid1;
+  logic       read_valid2;
+  logic [3:0] read_select;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      b_en        <= '0;
+      read_select <= '0;
+      read_valid1 <= 1'b0;
+      read_valid2 <= 1'b0;
+      sb_rd_valid <= 1'b0;
+      sb_rd_data  <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++)
+        b_en[t] <= sb_rd_req && sb_rd_ts == 2'(t) && sb_ready[t] && sb_rd_addr < BlockWords;
+      read_select <= b_en;
+      read_valid1 <= sb_rd_req;
+      read_valid2 <= read_valid1;
+      sb_rd_valid <= read_valid2;
+      sb_rd_data  <= read_word;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (sb_rd_req)
+      b_addr <= sb_rd_addr;
+  end
+
+  // The raw SRAM output arrives late in the cycle, so the timeslot select is one-hot and
+  // registered, and each word only passes an AND-OR.
+  always_comb begin
+    read_word = '0;
+    for (int t = 0; t < 4; t++)
+      read_word = read_word | (b_rdata[t] & {32{read_select[t]}});
+  end
+
+  // Core side
+  logic [3:0] takeback_pending;
+
+  // release_seen is decoded from registers, not registered itself, so that a take-back issued
+  // in the same cycle already suppresses it
+  assign takeback_pending = takeback | takeback_level | takeback_ack_sync;
+  assign release_seen = release_sync & ~release_ack & ~takeback_pending;
+
+  // busy also covers the request cycle itself, so a hand-over and a take-back never overlap
+  assign busy = handover | handover_level | handover_ack_sync | takeback | takeback_level |
+                takeback_ack_sync;
+
+  always_ff @(posedge clk_core or negedge core_hs_rst_n) begin
+    if (!core_hs_rst_n) begin
+      handover_level   <= '0;
+      takeback_level   <= '0;
+      release_ack      <= '0;
+      takeback_done    <= '0;
+      takeback_overrun <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (handover[t])
+          handover_level[t] <= 1'b1;
+        else if (handover_ack_sync[t])
+          handover_level[t] <= 1'b0;
+
+        if (takeback[t])
+          takeback_level[t] <= 1'b1;
+        else if (takeback_ack_sync[t])
+          takeback_level[t] <= 1'b0;
+
+        takeback_done[t] <= takeback_level[t] & takeback_ack_sync[t];
+        takeback_overrun[t] <= takeback_level[t] & takeback_ack_sync[t] & takeback_flag[t];
+
+        release_ack[t] <= release_sync[t];
+      end
+    end
+  end
+
+endmodule
