@@ -1,0 +1,188 @@
+# Khoper-EQ implementation: synthesis, floorplan and placement
+#
+# Each step names its tool in tools/tools.mk, and tools/README.rst says which
+# program runs it. Results go to $(BUILD).
+
+include tools/tools.mk
+include flow/plan.mk
+include flow/outline.mk
+
+TOP := khoper_eq
+N_LANES ?= 2
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+OPENROAD ?= openroad
+EQ_BUDGET ?= 900
+export PDK_ROOT FLOW_HOME
+
+# Constraints: the flow reads flow.sdc, which sources its neighbours and the
+# sign-off procedures for port budgets
+SDC ?= constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_INCLUDE_DIR ?= /opt/signoff
+export CONSTRAINTS_DIR := $(abspath constraints)
+export FLOW_SDC := $(abspath $(SDC))
+
+# Views
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
+        $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
+CELL_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+            sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+FILELIST ?= rtl/files.f
+RTL := $(shell grep -v '^\#' $(FILELIST) 2>/dev/null)
+
+SYNTH_DIR = $(BUILD)/synth/lanes$(N_LANES)
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+LAYOUT = $(abspath $(BUILD)/layout)
+RESULTS = $(LAYOUT)/results/ihp-sg13g2/$(TOP)/base
+CHECKS = $(BUILD)/checks
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
+
+.PHONY: synth sizing outline floorplan place timing picture ci-flow check-constraints \
+        check-constraints-negative check-floorplan check-floorplan-negative equivalence clean
+
+# Synthesis, from a copy of the sources that the equivalence check reads too
+synth: $(SYNTH_DIR)/cells.tsv
+
+$(NETLIST): $(FILELIST) $(RTL) $(SDC) $(SDC_FILES) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL) $(SYNTH_DIR)/rtl/
+	for source in $(RTL); do echo $(SYNTH_DIR)/rtl/$$(basename $$source); done > $(SYNTH_DIR)/rtl/files.f
+	SYNTH_TOP=$(TOP) SYNTH_FILELIST=$(SYNTH_DIR)/rtl/files.f SYNTH_PARAMETERS="N_LANES=$(N_LANES)" \
+	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_INCLUDE_DIR) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_OUT_DIR=$(SYNTH_DIR) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+$(SYNTH_DIR)/cells.tsv: $(NETLIST) scripts/cells.py
+	$(PYTHON) scripts/cells.py --header --label "N_LANES=$(N_LANES)" $(CELL_LIBS) $< > $@
+	cat $@
+
+sizing:
+	for lanes in 2 4 8; do $(MAKE) --no-print-directory synth N_LANES=$$lanes || exit 1; done
+	(head -1 $(BUILD)/synth/lanes4/cells.tsv; \
+	 for lanes in 2 4 8; do tail -1 $(BUILD)/synth/lanes$$lanes/cells.tsv; done) > $(BUILD)/synth/sizing.tsv
+	column -t $(BUILD)/synth/sizing.tsv
+
+# The outline is committed, so it changes only when asked for
+outline: $(NETLIST) scripts/outline.py scripts/cells.py
+	$(PYTHON) scripts/outline.py $(CELL_LIBS) --utilisation $(UTILISATION) \
+	  --label "$(TOP) at N_LANES=$(N_LANES)" --output flow/outline.mk $(NETLIST)
+
+# Layout: the synthesized netlist enters the flow in place of its own synthesis
+$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC) $(SDC_FILES)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_FILES)
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb timing picture
+
+timing: $(BUILD)/layout/timing_place.tsv
+
+$(BUILD)/layout/timing_place.tsv: $(RESULTS)/3_place.odb scripts/report_timing.tcl
+	TIMING_LIBS="$(SLOW_LIBS)" TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc \
+	TIMING_RC=$(KIT)/setRC.tcl TIMING_REPORT=$(abspath $@) \
+	  $(PNR_RUN) scripts/report_timing.tcl > $(BUILD)/layout/timing_place.log 2>&1
+	column -t $@
+
+picture: $(BUILD)/layout/place.png
+
+$(BUILD)/layout/place.png: $(RESULTS)/3_place.odb scripts/picture.tcl scripts/write_def.tcl
+	DEF_ODB=$(RESULTS)/3_place.odb DEF_OUT=$(RESULTS)/3_place.def \
+	  $(PNR_RUN) scripts/write_def.tcl > $(BUILD)/layout/write_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(RESULTS)/3_place.def \
+	PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl \
+	  > $(BUILD)/layout/picture.log 2>&1
+	@echo "picture: $@"
+
+# Checks of the CI flow, each with its test on a bad input
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_START_ODB ?= $(RESULTS)/2_floorplan.odb
+
+check-constraints: $(CHECK_ODB)
+	mkdir -p $(CHECKS)
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(abspath $(SDC)) \
+	  $(PNR_RUN) scripts/check_constraints.tcl > $(CHECKS)/constraints.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed' $(CHECKS)/constraints.log; exit $$status
+
+check-constraints-negative: $(CHECK_ODB)
+	mkdir -p $(CHECKS)
+	printf 'source %s\nset_input_delay 1.0 -clock clk_core [get_ports no_such_port]\ndelete_clock [get_clocks clk_fab]\n' \
+	  $(abspath $(SDC)) > $(CHECKS)/bad.sdc
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(abspath $(CHECKS)/bad.sdc) \
+	  $(PNR_RUN) scripts/check_constraints.tcl > $(CHECKS)/constraints_bad.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(CHECKS)/constraints_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL sdc.matches' $(CHECKS)/constraints_bad.log \
+	     && grep -q '^FAIL sdc.endpoints' $(CHECKS)/constraints_bad.log; \
+	  then echo "check-constraints-negative: the bad constraints were caught"; \
+	  else echo "check-constraints-negative: the bad constraints were NOT caught"; exit 1; fi
+
+$(CHECKS)/start_area.txt: $(CHECK_START_ODB) scripts/start_area.tcl
+	mkdir -p $(CHECKS)
+	AREA_ODB=$(CHECK_START_ODB) AREA_OUT=$(abspath $@) $(PNR_RUN) scripts/start_area.tcl > $(CHECKS)/start_area.log 2>&1
+
+check-floorplan: $(CHECK_ODB) $(CHECKS)/start_area.txt
+	CHECK_ODB=$(CHECK_ODB) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
+	CHECK_MISSES=$(abspath flow/floorplan.misses) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed' $(CHECKS)/floorplan.log; exit $$status
+
+check-floorplan-negative: $(CHECK_ODB) $(CHECKS)/start_area.txt
+	BREAK_ODB=$(CHECK_ODB) BREAK_OUT=$(abspath $(CHECKS)/broken.odb) \
+	  $(PNR_RUN) scripts/break_floorplan.tcl > $(CHECKS)/break_floorplan.log 2>&1
+	CHECK_ODB=$(abspath $(CHECKS)/broken.odb) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
+	CHECK_MISSES=$(abspath flow/floorplan.misses) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(CHECKS)/floorplan_broken.log | grep -v 'listed miss'; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL macros.sb3:' $(CHECKS)/floorplan_broken.log \
+	     && grep -q '^FAIL supplies.pins:' $(CHECKS)/floorplan_broken.log; \
+	  then echo "check-floorplan-negative: the moved macro and the open supply were caught"; \
+	  else echo "check-floorplan-negative: the broken floorplan was NOT caught"; exit 1; fi
+
+# Equivalence of the last netlist of the CI flow with the RTL it came from
+EQ_ODB ?= $(RESULTS)/3_place.odb
+
+equivalence: $(EQ_ODB) $(NETLIST)
+	mkdir -p $(CHECKS)
+	NETLIST_ODB=$(EQ_ODB) NETLIST_OUT=$(abspath $(CHECKS)/equivalence.v) \
+	  $(PNR_RUN) scripts/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1
+	EQ_TOP=$(TOP) EQ_FILELIST=$(SYNTH_DIR)/rtl/files.f EQ_PARAMETERS="N_LANES=$(N_LANES)" \
+	EQ_LIBS="$(SLOW_LIBS)" EQ_CLOCKS="clk_core clk_fab" EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQ_BUDGET) \
+	  $(EQUIV_RUN) $(CHECKS)/equivalence.v $(SYNTH_DIR)/stages $(BUILD)/equivalence
+
+ci-flow: check-tools
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-constraints
+	$(MAKE) --no-print-directory check-constraints-negative
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-negative
+	$(MAKE) --no-print-directory equivalence
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence

@@ -1,0 +1,7 @@
+# After the clock tree: port budgets move to the registers' mean clock
+# arrival, so the constraints are read again before timing repair
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+repair_timing_helper
+detailed_placement

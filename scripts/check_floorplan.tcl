@@ -1,0 +1,705 @@
+# Floorplan check of a placed layout: outline, utilisation, macros, halos,
+# pins, scan chains, layers and the tap file's read ports
+
+read_db $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set notch_x [expr {round($::env(NOTCH_X) * $dbu)}]
+set notch_y [expr {round($::env(NOTCH_Y) * $dbu)}]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set passed 0
+set failed 0
+set listed 0
+
+# Known misses: a check name and its reason on each line
+set misses {}
+if {[info exists ::env(CHECK_MISSES)] && [file exists $::env(CHECK_MISSES)]} {
+  set list [open $::env(CHECK_MISSES)]
+  foreach line [split [read $list] "\n"] {
+    if {[regexp {^\s*([\w.]+)\s+(.*\S)} $line -> name reason] && ![string match #* $name]} {
+      dict set misses $name $reason
+    }
+  }
+  close $list
+}
+
+proc result {name ok detail} {
+  set miss [dict exists $::misses $name]
+  if {$ok && !$miss} {
+    puts "PASS $name: $detail"
+    incr ::passed
+  } elseif {$ok} {
+    puts "PASS $name: $detail (listed as a known miss, which can now go)"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $detail[expr {$miss ? " (listed miss: [dict get $::misses $name])" : ""}]"
+    incr ::failed
+    incr ::listed $miss
+  }
+}
+
+proc um {value} {
+  format %.2f [expr {$value / double($::dbu)}]
+}
+
+proc box_of {object} {
+  if {[string match *dbSBox* $object]} {
+    set box $object
+  } else {
+    set box [$object getBBox]
+  }
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc inside {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}
+}
+
+set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
+set clearance [expr {round($::env(NOTCH_CLEARANCE) * $dbu)}]
+set keepout [list [expr {$notch_x + $clearance}] [expr {$notch_y + $clearance}] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+# Outline
+set rows_in_notch 0
+foreach row [$block getRows] {
+  if {[overlap [box_of $row] $notch]} {
+    incr rows_in_notch
+  }
+}
+result outline.rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach into the notch"
+
+set hard_blockage 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [inside $keepout [box_of $blockage]]} {
+    set hard_blockage 1
+  }
+}
+result outline.blockage $hard_blockage "hard placement blockage over the notch"
+
+set open_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $layer && [inside $keepout [box_of $obstruction]]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend open_layers [$layer getName]
+  }
+}
+result outline.obstructions [expr {[llength $open_layers] == 0}] "layers without an obstruction over the notch: {$open_layers}"
+
+set cells_in_notch {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlap [box_of $inst] $notch]} {
+    lappend cells_in_notch [$inst getName]
+  }
+}
+result outline.cells [expr {[llength $cells_in_notch] == 0}] \
+  "[llength $cells_in_notch] instances in the notch [lrange $cells_in_notch 0 4]"
+
+set shapes_in_notch 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[overlap [box_of $sbox] $keepout]} {
+        incr shapes_in_notch
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [overlap [box_of $wire] $keepout]} {
+    incr shapes_in_notch
+  }
+}
+result outline.wires [expr {$shapes_in_notch == 0}] "$shapes_in_notch grid or signal shapes in the notch"
+
+# Utilisation over the L, of the netlist as first placed: the floorplan's
+# figures when they are given, before placement adds its buffers
+set cell_area 0.0
+set macro_area 0.0
+set area_source [file tail $::env(CHECK_ODB)]
+if {[info exists ::env(CHECK_START_AREA)] && $::env(CHECK_START_AREA) ne ""} {
+  set figures [open $::env(CHECK_START_AREA)]
+  lassign [gets $figures] cell_area macro_area area_source
+  close $figures
+} else {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+}
+lassign $core_box cx0 cy0 cx1 cy1
+set l_area [expr {(double($cx1 - $cx0) * ($cy1 - $cy0) - double($cx1 - $notch_x) * ($cy1 - $notch_y)) / $dbu / $dbu}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+result utilisation [expr {abs($utilisation - $::env(UTILISATION)) <= $::env(UTILISATION_TOLERANCE)}] \
+  [format "%.2f %% of the L in %s (%.0f um2 cells, %.0f um2 macros, %.0f um2 L), target %s %%" \
+     $utilisation $area_source $cell_area $macro_area $l_area $::env(UTILISATION)]
+
+# Macros
+proc macro_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
+  }
+  return NULL
+}
+
+set softbit RM_IHPSG13_2P_256x32_c2_bm_bist
+set burst RM_IHPSG13_1P_256x32_c2_bm_bist
+set plan [list \
+  sb0 $softbit *u_sb_buf0* MX lower west \
+  sb1 $softbit *u_sb_buf1* MX lower east \
+  sb2 $softbit *u_sb_buf2* R0 upper west \
+  sb3 $softbit *u_sb_buf3* R0 upper east \
+  bb0 $burst *u_burst_buf0* R0 north flush \
+  bb1 $burst *u_burst_buf1* R0 north beside]
+set macros {}
+set blocks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr blocks
+  }
+}
+result macros.count [expr {$blocks == 6}] "$blocks block instances"
+
+set site [expr {round(0.48 * $dbu)}]
+foreach {key master pattern orient row column} $plan {
+  set inst [macro_of $master $pattern]
+  if {$inst eq "NULL"} {
+    result macros.$key 0 "no single $master matching $pattern"
+    continue
+  }
+  dict set macros $key $inst
+  set box [box_of $inst]
+  lassign $box x0 y0 x1 y1
+  set problems {}
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend problems "status [$inst getPlacementStatus]"
+  }
+  if {![inside $box $core_box]} {
+    lappend problems "outside the core"
+  }
+  if {$x0 % 5 || $y0 % 5} {
+    lappend problems "off the 0.005 um grid"
+  }
+  if {[overlap $box $notch]} {
+    lappend problems "in the notch"
+  }
+  if {[$inst getOrient] ne $orient} {
+    lappend problems "orientation [$inst getOrient], planned $orient"
+  }
+  # Signal pins face the channel (soft-bit rows) or south (burst buffers)
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pin_y [[$iterm getBBox] yMin]
+    }
+  }
+  set pins_low [expr {[tcl::mathfunc::max {*}$pin_y] < $y0 + ($y1 - $y0) / 2}]
+  switch $row {
+    lower {
+      if {$y0 != $cy0} { lappend problems "not flush with the south edge" }
+      if {$pins_low} { lappend problems "pins face south, away from the channel" }
+    }
+    upper {
+      if {!$pins_low} { lappend problems "pins face north, away from the channel" }
+    }
+    north {
+      if {$y1 != $cy1} { lappend problems "not flush with the north edge" }
+      if {$x1 > $notch_x} { lappend problems "not in the west arm" }
+      if {!$pins_low} { lappend problems "pins face north" }
+    }
+  }
+  switch $column {
+    west {set edge_off [expr {abs($x0 - ($cx0 + $halo))}]}
+    east {set edge_off [expr {abs($x1 - ($cx1 - $halo))}]}
+    flush {set edge_off [expr {abs($x0 - $cx0)}]}
+    beside {
+      set edge_off [expr {[dict exists $macros bb0]
+        ? abs($x0 - ([[[dict get $macros bb0] getBBox] xMax] + $halo)) : 0}]
+    }
+  }
+  if {$edge_off > $site} {
+    lappend problems "[um $edge_off] um off its column, which keeps a [um $halo] um halo"
+  }
+  result macros.$key [expr {[llength $problems] == 0}] \
+    "[$inst getName] at ([um $x0], [um $y0]) [$inst getOrient][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+}
+
+set overlaps 0
+set keys [dict keys $macros]
+foreach a $keys {
+  foreach b $keys {
+    if {$a < $b && [overlap [box_of [dict get $macros $a]] [box_of [dict get $macros $b]]]} {
+      incr overlaps
+    }
+  }
+}
+result macros.overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
+
+if {[llength $keys] == 6} {
+  lassign [box_of [dict get $macros sb0]] l0x0 l0y0 l0x1 l0y1
+  lassign [box_of [dict get $macros sb1]] l1x0 l1y0 l1x1 l1y1
+  lassign [box_of [dict get $macros sb2]] u0x0 u0y0 u0x1 u0y1
+  lassign [box_of [dict get $macros sb3]] u1x0 u1y0 u1x1 u1y1
+  set gap [expr {($l1x0 - $l0x1) / double($dbu)}]
+  set channel [expr {($u0y0 - $l0y1) / double($dbu)}]
+  result macros.columns [expr {$l0x0 == $u0x0 && $l1x0 == $u1x0 && $gap >= 200.0 && $gap <= 240.0}] \
+    [format "columns at x %s and %s (lower row), %s and %s (upper row), %.2f um apart" \
+       [um $l0x0] [um $l1x0] [um $u0x0] [um $u1x0] $gap]
+  result macros.channel [expr {$u1y0 == $u0y0 && abs($channel - $::env(SOFTBIT_CHANNEL)) <= 4.0}] \
+    [format "channel between the rows %.2f um" $channel]
+
+  # Soft blockages over the two channels, none over the central gap
+  set channels 0
+  set others 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    lassign [box_of $blockage] bx0 by0 bx1 by1
+    if {$by0 >= $l0y1 && $by1 <= $u0y0 && (($bx0 >= $l0x0 && $bx1 <= $l0x1) || ($bx0 >= $l1x0 && $bx1 <= $l1x1))} {
+      incr channels
+    } else {
+      incr others
+    }
+  }
+  result keepout.channels [expr {$channels == 2 && $others == 0}] \
+    "$channels soft blockages over the channels, $others elsewhere"
+}
+
+# Halos: no cell within the halo of a macro, where it lies inside the core
+set halo_hits 0
+set halo_boxes {}
+dict for {key inst} $macros {
+  lassign [box_of $inst] x0 y0 x1 y1
+  lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [box_of $inst]
+  foreach keepout $halo_boxes {
+    if {[overlap $box $keepout]} {
+      incr halo_hits
+      break
+    }
+  }
+}
+result keepout.halos [expr {$halo_hits == 0}] "$halo_hits cells within [um $halo] um of a macro"
+
+# Pins
+proc pins_of {pattern} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} continue
+    set bterm
+  }
+}
+
+proc pin_box {bterm} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return {}
+  }
+  box_of [lindex $pins 0]
+}
+
+proc check_pins {name patterns test} {
+  set bad {}
+  set count 0
+  foreach pattern $patterns {
+    foreach bterm [pins_of $pattern] {
+      incr count
+      set box [pin_box $bterm]
+      if {$box eq "" || ![uplevel #0 [list apply [list {box} $test] $box]]} {
+        lappend bad [$bterm getName]
+      }
+    }
+  }
+  result pins.$name [expr {$count > 0 && [llength $bad] == 0}] \
+    "$count pins[expr {[llength $bad] ? ", misplaced: [lrange $bad 0 7]" : ""}]"
+}
+
+set corner_limit [expr {150 * $dbu}]
+check_pins sample {smp_*} {
+  lassign $box x0 y0 x1 y1
+  set on_edge [expr {($x1 == $::notch_x && $y0 >= $::notch_y) || ($y1 == $::notch_y && $x0 >= $::notch_x)}]
+  set distance [expr {abs(($x0 + $x1) / 2 - $::notch_x) + abs(($y0 + $y1) / 2 - $::notch_y)}]
+  expr {$on_edge && $distance <= $::corner_limit}
+}
+check_pins status {clk_core st_* irq} {
+  lassign $box x0 y0 x1 y1
+  expr {$y1 == $::notch_y && $x0 >= $::notch_x}
+}
+set clock_box [pin_box [$block findBTerm clk_core]]
+check_pins core_reset {rst_core_n} {
+  lassign $box x0 y0 x1 y1
+  lassign $::clock_box c0 d0 c1 d1
+  expr {abs($x0 - $c0) + abs($y0 - $d0) <= 20 * $::dbu}
+}
+if {[llength $keys] == 6} {
+  set gap_x0 [[[dict get $macros sb0] getBBox] xMax]
+  set gap_x1 [[[dict get $macros sb1] getBBox] xMin]
+  check_pins fabric {clk_fab rst_fab_n sb_* reg_*} {
+    lassign $box x0 y0 x1 y1
+    expr {$y0 == [$::die yMin] && $x0 >= $::gap_x0 && $x1 <= $::gap_x1}
+  }
+}
+check_pins scan {scan_*} {
+  lassign $box x0 y0 x1 y1
+  expr {$x0 == [$::die xMin]}
+}
+
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend supply_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result pins.supply [expr {$supply_layers eq "TopMetal1"}] "supply pins on {$supply_layers}"
+
+# Scan chains
+proc master_of {inst} {
+  [$inst getMaster] getName
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Clock port of a flop, through clock gates and buffers
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    switch -glob -- [master_of $driver] {
+      sg13g2_slgcp* - sg13g2_lgcp* {set net [[$driver findITerm CLK] getNet]}
+      sg13g2_buf* - sg13g2_inv* {set net [[$driver findITerm A] getNet]}
+      default {break}
+    }
+  }
+  return unknown
+}
+
+# Loads of a net and of the buffers and inverters behind it, each with the
+# number of inversions on the way
+proc loads_through_buffers {net {inversions 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    switch -glob -- [master_of $inst] {
+      sg13g2_buf* - sg13g2_dlygate* {
+        lappend loads {*}[loads_through_buffers [[$inst findITerm X] getNet] $inversions]
+      }
+      sg13g2_inv* {
+        lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      }
+      default {
+        lappend loads [list $iterm $inversions]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [list $bterm $inversions]
+  }
+  return $loads
+}
+
+proc source_through_buffers {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return logic
+    }
+    switch -glob -- [master_of $driver] {
+      sg13g2_buf* - sg13g2_dlygate* - sg13g2_inv* {set net [[$driver findITerm A] getNet]}
+      sg13g2_tie* {return tie}
+      sg13g2_sdf* {return $driver}
+      default {return logic}
+    }
+  }
+  return logic
+}
+
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  switch -glob -- [master_of $inst] {
+    sg13g2_df* - sg13g2_dl[hl]* {lappend plain [$inst getName]}
+    sg13g2_sdf* {lappend scan_flops $inst}
+  }
+}
+result scan.flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain ones[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+
+set scan_en_loads {}
+foreach item [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
+  lassign $item load inversions
+  if {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "SCE" && $inversions % 2 == 0} {
+    lappend scan_en_loads [$load getInst]
+  }
+}
+result scan.enable [expr {[llength $scan_en_loads] == [llength $scan_flops]}] \
+  "[llength $scan_en_loads] of [llength $scan_flops] scan enables on scan_en"
+
+set in_chain [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set expected [expr {$chain == 7 ? "clk_fab" : "clk_core"}]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set problems {}
+  set last NULL
+  while {$net ne "NULL"} {
+    set next {}
+    set ends 0
+    foreach item [loads_through_buffers $net] {
+      lassign $item load inversions
+      if {$inversions % 2} {
+        continue
+      }
+      if {[string match *BTerm* $load] && [$load getName] eq "scan_out\[$chain\]"} {
+        incr ends
+      } elseif {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "SCD"} {
+        lappend next [$load getInst]
+      }
+    }
+    if {$ends == 1 && [llength $next] == 0} {
+      break
+    }
+    if {[llength $next] != 1} {
+      lappend problems "a link with [llength $next] scan inputs and $ends chain ends"
+      break
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $in_chain $flop]} {
+      lappend problems "[$flop getName] seen twice"
+      break
+    }
+    dict set in_chain $flop $chain
+    if {[clock_of $flop] ne $expected} {
+      lappend problems "[$flop getName] on [clock_of $flop]"
+    }
+    incr length
+    set last $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  if {$net eq "NULL"} {
+    lappend problems "open"
+  }
+  if {$last ne "NULL"} {
+    set source [source_through_buffers [[$last findITerm D] getNet]]
+    if {[string match *meta* [$last getName]] || $source in {port tie}
+        || ($source ni {logic} && [clock_of $source] ne $expected)} {
+      lappend problems "ends on the first stage of a synchronizer, [$last getName]"
+    }
+  }
+  result scan.chain$chain [expr {$length > 0 && [llength $problems] == 0}] \
+    "$length flops on $expected[expr {[llength $problems] ? ": [join [lrange $problems 0 3] {; }]" : ""}]"
+}
+result scan.coverage [expr {[dict size $in_chain] == [llength $scan_flops]}] \
+  "[dict size $in_chain] of [llength $scan_flops] scan flops in a chain"
+
+# Layers
+set max_layer [$block getMaxRoutingLayer]
+set min_layer [$block getMinRoutingLayer]
+set top_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getName] : "unset"}]
+set bottom_name [expr {$min_layer > 0 ? [[$tech findRoutingLayer $min_layer] getName] : "unset"}]
+result layers.signal [expr {$top_name eq "TopMetal1" && $bottom_name in {Metal1 Metal2}}] \
+  "signal routing $bottom_name to $top_name"
+
+set grid_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      lappend grid_layers [[$sbox getTechLayer] getName]
+    }
+  }
+}
+set grid_layers [lsort -unique $grid_layers]
+result layers.grid [expr {$grid_layers eq {Metal1 Metal5 TopMetal1}}] "grid on {$grid_layers}"
+
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+        incr high_wires
+      }
+    }
+  }
+}
+result layers.top [expr {$high_wires == 0}] "$high_wires signal shapes on TopMetal2"
+
+# Supplies
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type || ![$net isSpecial]} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies.pins [expr {[llength $open_supplies] == 0}] \
+  "[llength $open_supplies] supply pins off VDD or VSS[expr {[llength $open_supplies] ? ": [lrange $open_supplies 0 4]" : ""}]"
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set ok [expr {$net ne "NULL" && [llength [$net getSWires]] > 0 && [llength [$net getBTerms]] > 0}]
+  if {$ok && [catch {check_power_grid -net $supply} message]} {
+    set ok 0
+  }
+  result supplies.$supply $ok "grid, block pins and connectivity of $supply[expr {$ok ? "" : ": $message"}]"
+}
+
+# Tap file read ports: each within a wire budget of the first flops of its
+# lane (ports 0 to N_LANES - 1) or of the DFE term (the last two ports). The
+# budget holds the straight wire from a read-port flop to a first flop it
+# feeds. The length along the logic between them is reported beside it,
+# because the placer may spread that logic towards its other inputs.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc hop {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Longest wire, along the logic, from a flop to each first flop it reaches
+proc first_flops {start} {
+  set reached {}
+  set front [list [list $start 0]]
+  for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach item $front {
+      lassign $item inst length
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set sink [$load getInst]
+          set total [expr {$length + [hop $inst $sink]}]
+          set master [$sink getMaster]
+          if {[string match sg13g2_sdf* [$master getName]]} {
+            if {![dict exists $reached $sink] || [dict get $reached $sink] < $total} {
+              dict set reached $sink $total
+            }
+          } elseif {![$master isBlock]} {
+            lappend next [list $sink $total]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $reached
+}
+
+set n_lanes $::env(N_LANES)
+set tap_width 20
+set ports {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *u_tap_rf.rd_data* $name] || ![string match sg13g2_sdf* [master_of $inst]]} {
+    continue
+  }
+  set indexes [regexp -all -inline {\d+} [lindex [split $name .] end]]
+  set port [expr {[llength $indexes] >= 2 ? [lindex $indexes 0] : [lindex $indexes 0] / $tap_width}]
+  dict lappend ports $port $inst
+}
+set limit [expr {$::env(TAP_WIRE_LIMIT) * $dbu}]
+result tap.ports [expr {[dict size $ports] == $n_lanes + 2}] "[dict size $ports] read ports found for $n_lanes lanes"
+foreach port [lsort -integer [dict keys $ports]] {
+  set unit_name [expr {$port < $n_lanes ? "lane\[$port\]." : "u_dfe_term."}]
+  set worst 0
+  set along 0
+  set sinks 0
+  foreach flop [dict get $ports $port] {
+    dict for {sink length} [first_flops $flop] {
+      if {[string first $unit_name [string map {\\ {}} [$sink getName]]] >= 0} {
+        incr sinks
+        set worst [expr {max($worst, [hop $flop $sink])}]
+        set along [expr {max($along, $length)}]
+      }
+    }
+  }
+  set unit [expr {$port < $n_lanes ? "lane $port" : "the DFE term"}]
+  result tap.port$port [expr {$sinks > 0 && $worst <= $limit}] \
+    "[um $worst] um straight to the first flops of $unit ($sinks reached, [um $along] um along the logic), limit $::env(TAP_WIRE_LIMIT) um"
+}
+
+if {$listed > 0} {
+  puts "floorplan check: $passed passed, $failed failed, $listed of them listed misses"
+} else {
+  puts "$passed passed, $failed failed"
+}
+exit [expr {$failed > $listed}]
