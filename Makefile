@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: synth sizing outline floorplan place timing picture ci-flow check-constraints \
+.PHONY: synth sizing outline floorplan place timing picture ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean
 
 # Synthesis, from a copy of the sources that the equivalence check reads too
@@ -184,5 +184,24 @@ ci-flow: check-tools
 	$(MAKE) --no-print-directory check-floorplan-negative
 	$(MAKE) --no-print-directory equivalence
 
+# Sign-off command: lock, design and bench on every landing, then the early
+# checks of the constraints on the placed DEF
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/khoper_eq.toml
+SIGNOFF_OUT = $(BUILD)/signoff
+PLACED_DEF = $(RESULTS)/3_place.def
+
+signoff-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+signoff-early: $(BUILD)/layout/place.png
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# The test command of the README
+ci:
+	$(MAKE) --no-print-directory signoff-bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory signoff-early
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/signoff

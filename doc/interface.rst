@@ -72,9 +72,10 @@ they were completed. The checks of the burst number against its timeslot's block
 Blocks and the USF) are made when the equalizer takes the burst. A burst that fails them is not
 equalized, frees its buffer at once, and sets INT_STATUS.DISCARD if a block was being collected.
 
-The time from a burst's last sample to its ``st_burst_done`` is at most 3,200 cycles at four
-lanes. Two buffers keep up with back-to-back bursts when a burst takes at least that many cycles
-plus the equalizer's idle cycles, which the workload run measures.
+The time from a burst's last sample to its ``st_burst_done`` is at most 5,000 cycles with the
+two lanes that are built (design plan, Latency). Two buffers keep up with back-to-back bursts
+when samples come no faster than one every ceil(worst burst cycles / 156) + 1 cycles, 33 at two
+lanes, which the workload run measures.
 
 Status outputs and interrupts
 =============================
@@ -110,7 +111,7 @@ The register port is a four-phase handshake on ``clk_fab``.
    ``reg_req`` low.
 4. The master may raise ``reg_req`` again once it has seen ``reg_ack`` low.
 
-An access takes about four fabric and four core cycles. Accesses are performed in the order of
+An access takes 8 to 10 fabric cycles at the functional clocks. Accesses are performed in the order of
 the port, and each exactly once, unless a reset intervenes (see Resets). No register read has a
 side effect.
 
