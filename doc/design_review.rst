@@ -1,0 +1,148 @@
+=====================
+Design review record
+=====================
+
+The plan was reviewed before any design work by readers who had only the requirements and the
+plan, and who looked for faults they could show with a worked case. A second round of cases came
+later from a reading of the plan and the requirements. Every case below held for the plan as it
+then stood. The plan was fixed, and the run that covers each case is named in the last column
+(runs of the testbench are described in ``tb/README.rst``).
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A GMSK step gives the bit four symbols back, so the outermost data bit of each half
+       (burst symbols 3 and 144) was never produced and kept stale data.
+     - serious
+     - Tail steps count only branches that agree with the tail, and the outermost bit comes from
+       the final metrics of the two states ending in the tail.
+     - every GMSK soft word is compared with the model (runs gmsk, channels, workload)
+   * - R2
+     - With one bank of path metrics, 8PSK destination 3 at four lanes read step k's metric of a
+       source already overwritten in the same step.
+     - serious
+     - Two banks of path metrics, F terms and survivors, swapped at each step boundary.
+     - channels run (large taps 1 to 4); mutants in the bank select
+   * - R3
+     - 64/N is not whole for 3, 5, 6 or 7 lanes, and at two lanes a burst takes over 5,000
+       cycles, so a fixed workload cadence overruns the buffers.
+     - serious
+     - N_LANES is 2, 4 or 8, the latency limit is derived for the chosen count, the workload
+       cadence is derived from the measured worst burst, and a burst with no free buffer is
+       dropped and flagged.
+     - workload run (FIGURE burst_cycles); drop run
+   * - R4
+     - A fabric reset cleared a release's held timeslot while the core had already sampled the
+       level, so the core freed the wrong block. The mirror case gave reg_ack with cleared data.
+     - serious
+     - Each reset is synchronized into the other domain and holds that side idle. Held request
+       data is not cleared while its level is high. Releases are one level per timeslot.
+     - reset_xfer run (resets in every cycle of a register transfer and of a release)
+   * - R5
+     - A 2 ns fabric reset while the core held its acknowledge gave a stale reg_ack to the first
+       write after the reset.
+     - serious
+     - A handshake leaves reset only once the far side's level reads low. Each reset has a
+       minimum length of two cycles of each clock.
+     - reset_min run (minimum-length resets, alone and together, from a random start)
+   * - R6
+     - A core reset in the middle of burst 1 handed over a buffer holding words of the previous
+       block and posted a USF from two bursts. A first burst other than 0 did the same.
+     - serious
+     - A mask of the bursts written since burst 0 (now the next expected burst number), so only a
+       complete block is handed over, and a broken one is discarded and flagged.
+     - block_rules run; resets run (core reset in mid-block)
+   * - R7
+     - A shared release field lost the release of timeslot 1 behind that of timeslot 0, and
+       sb_ready stayed high for about 11 cycles after a release.
+     - moderate
+     - One release level per timeslot, a fabric ready flag cleared in the cycle of the release,
+       and a release of a timeslot that is not ready is ignored.
+     - ownership run
+   * - R8
+     - The two-port SRAM has no conflict handling, so a decoder read during a take-back could
+       return undefined data.
+     - moderate
+     - The take-back first stops port B reads of that buffer, which then return zero, and only
+       then lets port A write. The overrun flag and interrupt tell the decoder to drop the block.
+     - ownership run (late decoder)
+   * - R9
+     - Sized before scan, the L started at 54.8% and not 52%, and reached about 60% after the tree.
+     - serious
+     - The L is sized from the scan netlist as first placed.
+     - floorplan check in CI (utilization over the L)
+   * - R10
+     - Two soft-bit buffers, a 200 um gap and two 40 um halos need 1,686 um, more than a width of
+       1,650 um.
+     - moderate
+     - W is at least 1,700 um, and a side flush with the core edge has no halo.
+     - floorplan check in CI (macro positions, halos, orientation)
+   * - R11
+     - Soft blockages on every channel between macros emptied the central gap meant for the fabric
+       logic.
+     - moderate
+     - Soft blockages on the two row channels only.
+     - layout picture of the first placement; floorplan check
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Going backward, the newest symbol of a step is weighted by h[4]. With a flat channel all
+       the energy lands in the fed-back taps and every 8PSK branch ties, and keeping h[0] on the
+       new symbol is wrong for any dispersive channel.
+     - serious
+     - The backward half uses reversed taps and skips the leading ones with little energy,
+       reading the sample D symbols earlier (design plan, Tap sets for the two halves). The tap
+       file is rewritten between the halves.
+     - channels run (flat 8PSK channel, D = 4); model self-check of noiseless bursts
+   * - S2
+     - A core reset alone left the fabric's ready flag set while the core restarted owning the
+       buffer, so the decoder read a mix of two blocks. A fabric reset alone left the core
+       waiting on a take-back that could not complete.
+     - serious
+     - The core reset clears every fabric ready flag and stops port B. The fabric reset returns
+       every buffer to the core with no take-back and no overrun.
+     - resets run (each reset alone with a ready block)
+   * - S3
+     - Bursts 0 to 2 of block A, then bursts 1 to 3 of block B, completed the burst mask with a
+       mixture of two blocks.
+     - serious
+     - The next expected burst number of each timeslot replaces the mask. Any other number
+       discards the block, nothing is written until the next burst 0, and only a burst 0 takes
+       a buffer back.
+     - block_rules run
+   * - S4
+     - A block whose bursts were classified differently had no defined USF family, and a GMSK
+       burst left 38 words of an older block in the buffer.
+     - serious
+     - The family follows the residuals summed over the four bursts, bursts of the other
+       modulation add zero, unwritten words are written as zero, and the four modulations are
+       posted with the result.
+     - channels run (mixed blocks)
+   * - S5
+     - A release sent just before the core started a take-back was still on its way, so the core
+       reported an overrun and the decoder dropped a block it had read correctly.
+     - moderate
+     - The take-back's acknowledge returns the fabric's ready flag as it stood when the take-back
+       arrived. Overrun is raised only if it was still set, and the crossing release is ignored.
+     - ownership run (release swept across the take-back)
