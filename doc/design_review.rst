@@ -6,7 +6,7 @@ The plan was reviewed before any design work by readers who had only the require
 plan, and who looked for faults they could show with a worked case. A second round of cases came
 later from a reading of the plan and the requirements. Every case below held for the plan as it
 then stood. The plan was fixed, and the run that covers each case is named in the last column
-(runs of the testbench are described in ``tb/README.rst``).
+(the testbench notes describe each run).
 
 First round
 ===========
@@ -32,7 +32,8 @@ First round
        source already overwritten in the same step.
      - serious
      - Two banks of path metrics, F terms and survivors, swapped at each step boundary.
-     - channels run (large taps 1 to 4); mutants in the bank select
+     - channels run (large taps 1 to 4); the model's self-check, in which a single bank
+       changes the soft bits of all 16 bursts of the channels case
    * - R3
      - 64/N is not whole for 3, 5, 6 or 7 lanes, and at two lanes a burst takes over 5,000
        cycles, so a fixed workload cadence overruns the buffers.
@@ -114,7 +115,9 @@ Second round
      - The backward half uses reversed taps and skips the leading ones with little energy,
        reading the sample D symbols earlier (design plan, Tap sets for the two halves). The tap
        file is rewritten between the halves.
-     - channels run (flat 8PSK channel, D = 4); model self-check of noiseless bursts
+     - channels run (flat 8PSK channel, D = 4); the model's self-check of noiseless flat-channel
+       bursts. Channels that decay from h[0] still leave an error floor in the backward 8PSK half,
+       which stays open (design plan, Tap sets for the two halves)
    * - S2
      - A core reset alone left the fabric's ready flag set while the core restarted owning the
        buffer, so the decoder read a mix of two blocks. A fabric reset alone left the core

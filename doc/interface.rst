@@ -5,7 +5,7 @@ Khoper-EQ interface
 Khoper-EQ has two clocks. The sample port and the status outputs work on ``clk_core``, and the
 register port and the soft-bit read port on ``clk_fab``, which is asynchronous to it. This page
 gives what can be seen at the ports, fully enough to verify the block from. The algorithm and the
-soft-bit layout are in the design plan (``doc/plan.rst``).
+soft-bit layout are in the design plan.
 
 Ports
 =====

@@ -35,8 +35,8 @@ sizing) and the runs named in the table.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review record
-(`doc/design_review.rst`), the bit-exact model and its vectors, the whole RTL at two lanes, the
+Closed: the specification (the design plan and the interface specification in `doc/`), the
+design review record, the bit-exact model and its vectors, the whole RTL at two lanes, the
 testbench, constraints for the func and scan modes, and the flow through placement with its
 checks. The outline, macro positions, pins, grid, scan chains and starting utilization meet the
 plan.
@@ -55,7 +55,7 @@ simulation and a whole sign-off run.
 ## Using it
 
 The tools are the sign-off command `signoff`, which judges the design and is needed for CI,
-the synthesis, layout and equivalence programs named in `tools/README.rst`, a Verilator build for
+the synthesis, layout and equivalence programs named in the tool notes under `tools/`, a Verilator build for
 simulation, OpenROAD for pictures, and Python 3.
 
 | command | what it does |
