@@ -57,6 +57,7 @@
     "data": [
       "tests/cases"
     ],
+    "seconds": 20,
     "plusargs": [
       "+test=gmsk",
       "+test=8psk",
@@ -64,12 +65,13 @@
       "+test=regs",
       "+test=block_rules",
       "+test=drop",
-      "+test=takeback",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=reset_min",
-      "+test=workload"
-    ]
+      "+test=ownership",
+      "+test=resets",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_xfer +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=workload +cadence=33"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/khoper_model.py",
