@@ -9,8 +9,13 @@ EQUIV_EXE ?= eqcheck
 # Synthesis reads its inputs from the SYNTH_* variables of the Makefile
 SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)synth.tcl
 
-# Layout steps: the ORFS make flow and single scripts on the same program
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+# Layout steps: the ORFS make flow and single scripts on the same program.
+# The tree builder trades skew for slack unless -max_skew bounds it, and its
+# arguments replace the flow's, so the cluster size and buffer distance of
+# flow/config.mk are repeated here.
+CTS_SKEW ?= 0.2
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) \
+  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -max_skew $(CTS_SKEW)"
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence of a layout netlist with the RTL: equivalence.sh NETLIST DIR
@@ -26,3 +31,6 @@ check-tools:
 # The equivalence step under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# Simulation of the scan and reset benches: simulate.sh FILELIST TOP [PLUSARGS]
+SIM_RUN = $(TOOLS_DIR)simulate.sh
