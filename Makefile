@@ -1,4 +1,4 @@
-# Khoper-EQ implementation: synthesis, floorplan and placement
+# Khoper-EQ implementation: synthesis, layout and sign-off
 #
 # Each step names its tool in tools/tools.mk, and tools/README.rst says which
 # program runs it. Results go to $(BUILD).
@@ -51,8 +51,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: synth sizing outline floorplan place timing picture ci ci-flow signoff-bench signoff-early check-constraints \
-        check-constraints-negative check-floorplan check-floorplan-negative equivalence clean
+.PHONY: synth sizing outline floorplan place timing picture cts grt route gds timing-cts timing-route signoff ci ci-flow signoff-bench signoff-early check-constraints \
+        check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
+        scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
 # Synthesis, from a copy of the sources that the equivalence check reads too
 synth: $(SYNTH_DIR)/cells.tsv
@@ -119,6 +120,57 @@ $(BUILD)/layout/place.png: $(RESULTS)/3_place.odb scripts/picture.tcl scripts/wr
 	PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl \
 	  > $(BUILD)/layout/picture.log 2>&1
 	@echo "picture: $@"
+
+# Clock tree, routing and the merged GDS
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_FILES)
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Setup and hold at both corners, in the sign-off modes, after the tree and
+# after routing
+FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+STAGE_TIMING = TIMING_SLOW_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" TIMING_RC=$(KIT)/setRC.tcl \
+               TIMING_RCX=$(KIT)/rcx_patterns.rules TIMING_CLOCK_TREE=1
+
+$(BUILD)/layout/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl constraints/%.sdc
+	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
+	TIMING_PARASITICS=estimate TIMING_REPORT=$(abspath $@) \
+	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
+	column -t $@
+
+$(BUILD)/layout/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.tcl constraints/%.sdc
+	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
+	TIMING_PARASITICS=extract TIMING_REPORT=$(abspath $@) \
+	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
+	column -t $@
+
+timing-cts: $(BUILD)/layout/timing_cts_func.tsv $(BUILD)/layout/timing_cts_scan.tsv
+
+timing-route: $(BUILD)/layout/timing_route_func.tsv $(BUILD)/layout/timing_route_scan.tsv
+
+# Files of the sign-off configuration
+FINAL = $(BUILD)/$(TOP)
+
+gds: $(RESULTS)/6_final.gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/1_2_yosys.v $(FINAL)/synth.v
+	cp $(RESULTS)/6_final.def $(FINAL)/final.def
+	cp $(RESULTS)/6_final.gds $(FINAL)/final.gds
 
 # Checks of the CI flow, each with its test on a bad input
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -197,11 +249,58 @@ signoff-bench:
 signoff-early: $(BUILD)/layout/place.png
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
+# The whole sign-off, on the GDS that the tree and routing make from the RTL.
+# It reads build/khoper_eq, so it runs with the default BUILD only.
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+
 # The test command of the README
 ci:
 	$(MAKE) --no-print-directory signoff-bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
 
+# Scan shift through every chain of the placed netlist, and its negative run on
+# a copy with chain 2 cut and one flop of chain 5 bypassed
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST = $(CHECKS)/scan.v
+SCAN_FLOW_LOG = $(LAYOUT)/logs/ihp-sg13g2/$(TOP)/base/3_3_place_gp.log
+
+$(SCAN_NETLIST): $(SCAN_ODB) tests/scan/write_netlist.tcl
+	mkdir -p $(CHECKS)
+	NETLIST_ODB=$(SCAN_ODB) NETLIST_OUT=$(abspath $@) \
+	  $(PNR_RUN) tests/scan/write_netlist.tcl > $(CHECKS)/write_scan_netlist.log 2>&1
+
+scan-shift: $(SCAN_NETLIST)
+	SIM_RUN=$(SIM_RUN) SIM_THREADS=$(THREADS) scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_FLOW_LOG) $(CHECKS)/scan_shift
+
+scan-shift-negative: $(SCAN_NETLIST)
+	$(PYTHON) tests/scan/break_chains.py $(SCAN_NETLIST) $(CHECKS)/scan_broken.v
+	SIM_RUN=$(SIM_RUN) SIM_THREADS=$(THREADS) scripts/scan_sim.sh $(CHECKS)/scan_broken.v $(SCAN_FLOW_LOG) \
+	  $(CHECKS)/scan_shift_broken > $(CHECKS)/scan_shift_broken.txt; status=$$?; \
+	  grep -E 'FAIL' $(CHECKS)/scan_shift_broken.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^chain 2 on clk_core: length none within the limit, .*FAIL$$' $(CHECKS)/scan_shift_broken.txt \
+	     && grep -q '^chain 5 on clk_core: .*FAIL$$' $(CHECKS)/scan_shift_broken.txt \
+	     && [ $$(grep -c ': ok$$' $(CHECKS)/scan_shift_broken.txt) -eq 6 ]; \
+	  then echo "scan-shift-negative: the cut and the shortened chain were caught"; \
+	  else echo "scan-shift-negative: the broken chains were NOT caught"; exit 1; fi
+
+# No control output unknown after reset, on the RTL and on the placed netlist,
+# and the negative run on an RTL copy whose st_mod_8psk flop has no reset
+four-state:
+	SIM_RUN=$(SIM_RUN) SIM_THREADS=$(THREADS) scripts/four_state.sh $(FILELIST) $(CHECKS)/four_state_rtl
+
+four-state-netlist: $(SCAN_NETLIST)
+	SIM_RUN=$(SIM_RUN) SIM_THREADS=$(THREADS) scripts/four_state.sh $(SCAN_NETLIST) $(CHECKS)/four_state_netlist
+
+four-state-negative:
+	tests/reset/drop_reset.sh $(FILELIST) $(CHECKS)/four_state_bad_rtl
+	SIM_RUN=$(SIM_RUN) SIM_THREADS=$(THREADS) scripts/four_state.sh $(CHECKS)/four_state_bad_rtl/files.f \
+	  $(CHECKS)/four_state_bad > $(CHECKS)/four_state_bad.txt; status=$$?; \
+	  grep 'X or Z\|FAIL' $(CHECKS)/four_state_bad.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^st_mod_8psk: X or Z' $(CHECKS)/four_state_bad.txt; \
+	  then echo "four-state-negative: the unreset st_mod_8psk was caught"; \
+	  else echo "four-state-negative: the unreset flop was NOT caught"; exit 1; fi
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/$(TOP)

@@ -44,12 +44,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 
-# Clock tree: the kit's fanout limit of 8 binds the tree's leaves too
+# Clock tree: the kit's fanout limit of 8 binds the tree's leaves too. The
+# tree builder's own arguments in tools/tools.mk repeat these two settings.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routing
+# Routing. The kit's decap cells break Metal1 rule M1.b, so the rows are
+# filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -3,5 +3,8 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 repair_timing_helper
 detailed_placement
