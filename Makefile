@@ -258,6 +258,10 @@ signoff: gds
 ci:
 	$(MAKE) --no-print-directory signoff-bench
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift-negative
+	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory four-state-negative
 	$(MAKE) --no-print-directory signoff-early
 
 # Scan shift through every chain of the placed netlist, and its negative run on

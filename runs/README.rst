@@ -16,10 +16,16 @@ place-lanes4-plain  76ea734 placement           -1.65 / n/a            n/a     n
 place-lanes4        76ea734 placement           -0.045 / +2.445        -0.045  n/a    n/a       n/a   L 2,607,835
 place-lanes2        7a81a23 placement           +0.508 / +2.334        0       n/a    n/a       n/a   L 2,440,749,
                                                                                                       cells 782,317
+route-lanes2-first  76ea734 GDS; sign-off       +0.626 / +2.088        0       +0.045 0         0     cells 836,547
+                            stopped in DRC
+route-lanes2        598d9fc GDS and whole       +0.403 / +2.021        0       +0.060 8 (Top-   0     cells 837,061
+                            sign-off (FAIL,     (sign-off +0.361)              (sign- Metal1,   (KLay-
+                            24 checks passed)                                  off    cleared   out
+                                                                               +0.040) by the   DRC 0)
+                                                                                      router)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
-Global routing, the clock tree, detailed routing and a whole sign-off run have not been run on
-the committed design yet.
+The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
 
 Records:
 
@@ -28,3 +34,6 @@ Records:
 * ``place-lanes2.rst``: the first placement of the chosen design, with its layout picture
   (``place_lanes2.png``).
 * ``bench-first.rst``: the first testbench runs, which found the missing outermost GMSK bits.
+* ``route-lanes2.rst``: clock trees, routing and the bare scan ports, with the routed picture
+  (``route_lanes2.png``).
+* ``signoff-first.rst``: the first whole sign-off run.

@@ -8,49 +8,61 @@ into four soft-bit buffers, one per receive timeslot. When a radio block of four
 complete it posts the block's USF and hands the buffer to the channel decoder, which reads it on
 its own 104 MHz clock. The core runs at 138.67 MHz.
 
-![Placement at two lanes (run place-lanes2)](runs/place_lanes2.png)
+![Routed layout at two lanes (run route-lanes2)](runs/route_lanes2.png)
 
-The block is **not signed off**. It has been taken through placement; the clock tree, routing
-and a whole sign-off run are still to come. Figures below come from commit 7a81a23 (placement,
-sizing) and the runs named in the table.
+The block is **not signed off**. It has been taken to GDS and through one whole sign-off run
+(run route-lanes2: the RTL of commit 76ea734 with the layout flow of commit 598d9fc), which
+ended SIGNOFF FAIL with 24 checks passed. Every layout, timing, DRC and LVS check passed there.
+The gate-level simulation failed, and the power, IR-drop and mutant checks could not run
+because of it (see below).
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner with OCV | WNS +0.508 ns after placement, ideal clock | place-lanes2 | open: not routed |
-| fabric clock | 9.615 ns (104 MHz) | WNS +2.334 ns after placement | place-lanes2 | open: not routed |
-| hold | met at slow and fast | not measured (no clock tree) | | open |
-| scan shift | 50 MHz, eight chains | eight chains stitched (7 x 961 to 964 flops on clk_core, 192 on clk_fab); no shift simulation yet | place-lanes2 | open |
-| port budgets | 2.6, 2.9 and 4.3 ns | in the SDC; the sign-off early checks pass | CI | open: not timed on a layout |
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.361 ns over all modes and corners, routed and extracted | route-lanes2 sign-off | met |
+| fabric clock | 9.615 ns (104 MHz) | +2.021 ns at the slow corner | route-lanes2 | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.040 ns (fast corner) | route-lanes2 sign-off | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.547 ns, hold +0.040 ns | route-lanes2 sign-off | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sign-off sdc, clocks and slack checks pass; port skew 72 ps | route-lanes2 sign-off | met |
 | outline | L, NE notch of about 0.4 W x 0.45 H | 1,700.16 x 1,750.14 um core, notch 675.36 x 782.46 um | place-lanes2 | met |
-| starting utilization | 52% | 51.88% over the L | place-lanes2 | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified, checked in CI | place-lanes2 | met at placement |
-| static IR drop | 3% per rail | not run | | open |
-| read port to lane | 350 um of wire | lanes 177 and 175 um, DFE term 651 and 745 um | place-lanes2 | open (listed miss) |
+| starting utilization | 52% | 51.88% over the L as first placed | place-lanes2 | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no wire on TopMetal2 | route-lanes2 | met |
+| static IR drop | 3% per rail | not judged: the workload simulation on the netlist fails | route-lanes2 | open |
+| read port to lane | 350 um of wire | lanes 177 and 175 um, DFE term 651 and 745 um | place-lanes2 | open |
+| DRC, LVS, antennas | clean, no waiver | DRC with the extra rules 0 markers, LVS clean, antennas clean | route-lanes2 sign-off | met |
 | burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | bench workload | open (limit derived for four lanes) |
-| size | about 31,000 cells, lanes from 2 to 8 | 40,007 logic cells at two lanes, the nearest count | sizing | planned size corrected |
-| bit-exact results | against the model | 10 of 11 bench runs pass on the RTL | bench | open: workload run |
-| equivalence | netlist equal to the RTL | placed netlist proved equal | CI | met at placement |
+| size | about 31,000 cells, 2 to 8 lanes | 39,987 logic cells at two lanes, the nearest count | sizing, sign-off | planned size corrected |
+| bit-exact results | against the model | all 11 bench runs pass on the RTL; coverage 98.7% of lines, 97.7% of branches | sign-off bench, coverage | met on RTL |
+| gate level | bench on the synthesized and routed netlists | 2 of 22 runs pass | route-lanes2 sign-off | open |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass | route-lanes2 sign-off | met |
 
 ## What is closed and what is open
 
 Closed: the specification (the design plan and the interface specification in `doc/`), the
 design review record, the bit-exact model and its vectors, the whole RTL at two lanes, the
-testbench, constraints for the func and scan modes, and the flow through placement with its
-checks. The outline, macro positions, pins, grid, scan chains and starting utilization meet the
-plan.
+testbench, constraints for the func and scan modes, and the flow to GDS. The outline, macro
+positions, pins, grid, scan chains and starting utilization meet the plan, and the routed layout
+meets timing in both modes at both corners, DRC and LVS.
 
 Open, each listed in `signoff/pending`:
 
+- Gate-level simulation fails on the synthesized and the routed netlist (soft-bit reads return
+  zero), so the power and IR-drop checks, which simulate the routed netlist, could not run.
+- The mutant check found the RTL, as its own front end reads it, failing the bench. One cause
+  (a variable part-select on the left of an assignment in the burst sequencer) is fixed in the
+  RTL after the routed run; the routed layout has not been rebuilt from it.
 - The burst latency limit of 3,200 cycles was derived for four lanes; two lanes give 4,816.
 - The locked planned size (62,000 cells) matches neither the specification nor the design.
 - The DFE term's two read ports of the tap file lie beyond 350 um.
+- Five scan chains end on flops without a reset, so their scan outputs are unknown after reset
+  in functional mode.
 - The backward 8PSK half has an error floor on channels that decay from h[0] (design plan, Tap
   sets for the two halves). The model's self-check shows it and stays failing.
+- No row of `runs/signoff.csv` has been recorded yet, so the record check fails.
 
-Not yet run: the clock tree, routing, GDS, hand-off views, coverage, mutants, gate-level
-simulation and a whole sign-off run.
+Not yet done: the hand-off views (LEF, Liberty), RTL freeze, and a whole sign-off run on the
+current RTL.
 
 ## Using it
 
@@ -61,9 +73,12 @@ simulation, OpenROAD for pictures, and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` |
-| `make ci` | sign-off lock, design and bench; synthesis through placement with its checks and the equivalence proof; sign-off early checks on the placed DEF |
+| `make ci` | sign-off lock, design and bench; synthesis through placement with its checks, the equivalence proof and the scan shift; sign-off early checks on the placed DEF |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
+| `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
+| `make signoff` | the whole build from the RTL to GDS, then the whole sign-off run |
+| `make scan-shift`, `make four-state` | the scan-shift and four-state simulations (each with a `-negative` run) |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 model/gen_cases.py --check` | the model's self-checks |
 
