@@ -256,7 +256,10 @@ module eq_ctrl (
           tsc <= cfg_tsc[26 * burst_ts +: 26];
           bm_shift <= cfg_bm_shift;
           soft_shift <= cfg_soft_shift;
-          expect_bnum[2 * burst_ts +: 2] <= burst_bnum + 2'd1;
+          for (int t = 0; t < 4; t++) begin
+            if (burst_ts == 2'(t))
+              expect_bnum[2 * t +: 2] <= burst_bnum + 2'd1;
+          end
         end
         if (burst_bnum == 2'd0) begin
           collect[burst_ts] <= 1'b1;
