@@ -236,15 +236,15 @@ ci-flow: check-tools
 	$(MAKE) --no-print-directory check-floorplan-negative
 	$(MAKE) --no-print-directory equivalence
 
-# Sign-off command: lock, design and bench on every landing, then the early
-# checks of the constraints on the placed DEF
+# Sign-off command: lock, design, bench and mutants on every landing, then the
+# early checks of the constraints on the placed DEF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/khoper_eq.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 PLACED_DEF = $(RESULTS)/3_place.def
 
 signoff-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 signoff-early: $(BUILD)/layout/place.png
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early

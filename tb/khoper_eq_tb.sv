@@ -85,6 +85,22 @@ module khoper_eq_tb;
 
   // Ports
   khoper_eq_inputs pins ();
+  logic rst_core_n = 1'b1;
+  logic rst_fab_n = 1'b1;
+  logic smp_valid = 1'b0;
+  logic smp_start = 1'b0;
+  logic [1:0] smp_ts = 2'd0;
+  logic [1:0] smp_bnum = 2'd0;
+  logic [11:0] smp_i = 12'd0;
+  logic [11:0] smp_q = 12'd0;
+  logic sb_rd_req = 1'b0;
+  logic [1:0] sb_rd_ts = 2'd0;
+  logic [7:0] sb_rd_addr = 8'd0;
+  logic [3:0] sb_release = 4'd0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = 8'd0;
+  logic [31:0] reg_wdata = 32'd0;
   logic clk_core = 1'b0;
   logic clk_fab = 1'b0;
   logic st_busy;
@@ -103,34 +119,61 @@ module khoper_eq_tb;
   logic [7:0] scan_in = 8'd0;
   logic [7:0] scan_out;
 
+  // Design inputs
+  // Class methods write the interface and then trigger pins_written, and this process copies
+  // the values to the design. Verilator does not always re-evaluate the logic behind an
+  // interface signal written from a class, and with -O0 or a flattened netlist the design
+  // then misses inputs.
+  event pins_written;
+
+  always begin
+    rst_core_n = pins.rst_core_n;
+    rst_fab_n = pins.rst_fab_n;
+    smp_valid = pins.smp_valid;
+    smp_start = pins.smp_start;
+    smp_ts = pins.smp_ts;
+    smp_bnum = pins.smp_bnum;
+    smp_i = pins.smp_i;
+    smp_q = pins.smp_q;
+    sb_rd_req = pins.sb_rd_req;
+    sb_rd_ts = pins.sb_rd_ts;
+    sb_rd_addr = pins.sb_rd_addr;
+    sb_release = pins.sb_release;
+    reg_req = pins.reg_req;
+    reg_we = pins.reg_we;
+    reg_addr = pins.reg_addr;
+    reg_wdata = pins.reg_wdata;
+    @(pins_written);
+  end
+
   khoper_eq dut (
     .clk_core(clk_core),
-    .rst_core_n(pins.rst_core_n),
+    .rst_core_n(rst_core_n),
     .clk_fab(clk_fab),
-    .rst_fab_n(pins.rst_fab_n),
-    .smp_valid(pins.smp_valid),
-    .smp_start(pins.smp_start),
-    .smp_ts(pins.smp_ts),
-    .smp_bnum(pins.smp_bnum),
-    .smp_i(pins.smp_i),
-    .smp_q(pins.smp_q),
+    .rst_fab_n(rst_fab_n),
+    .smp_valid(smp_valid),
+    .smp_start(smp_start),
+    .smp_ts(smp_ts),
+    .smp_bnum(smp_bnum),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
     .st_busy(st_busy),
     .st_mod_8psk(st_mod_8psk),
     .st_burst_done(st_burst_done),
     .st_overrun(st_overrun),
     .st_usf_valid(st_usf_valid),
     .irq(irq),
-    .sb_rd_req(pins.sb_rd_req),
-    .sb_rd_ts(pins.sb_rd_ts),
-    .sb_rd_addr(pins.sb_rd_addr),
+    .sb_rd_req(sb_rd_req),
+    .sb_rd_ts(sb_rd_ts),
+    .sb_rd_addr(sb_rd_addr),
     .sb_rd_valid(sb_rd_valid),
     .sb_rd_data(sb_rd_data),
     .sb_ready(sb_ready),
-    .sb_release(pins.sb_release),
-    .reg_req(pins.reg_req),
-    .reg_we(pins.reg_we),
-    .reg_addr(pins.reg_addr),
-    .reg_wdata(pins.reg_wdata),
+    .sb_release(sb_release),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(scan_en),
@@ -329,8 +372,7 @@ module khoper_eq_tb;
 
   // Every task and function lives in this class, so that Verilator builds each once as its own
   // coroutine instead of inlining it at every call. Class code writes the design's inputs only
-  // through the virtual interface, because Verilator does not see writes to module variables made
-  // inside class methods and would not re-evaluate the logic that reads them.
+  // through the virtual interface and triggers pins_written after each group of writes.
   class testbench;
 
     virtual khoper_eq_inputs pins;
@@ -703,12 +745,14 @@ module khoper_eq_tb;
     task automatic assert_resets(bit core, bit fab, real length_ns, bit power_up = 1'b0);
       if (core) begin
         pins.rst_core_n = 1'b0;
+        -> pins_written;
         core_reset_fall = $realtime;
         core_reset_count++;
         on_core_reset();
       end
       if (fab) begin
         pins.rst_fab_n = 1'b0;
+        -> pins_written;
         fab_reset_fall = $realtime;
         fab_reset_count++;
         on_fab_reset();
@@ -729,10 +773,12 @@ module khoper_eq_tb;
       #(length_ns);
       if (core) begin
         pins.rst_core_n = 1'b1;
+        -> pins_written;
         core_reset_rise = $realtime;
       end
       if (fab) begin
         pins.rst_fab_n = 1'b1;
+        -> pins_written;
         fab_reset_rise = $realtime;
       end
     endtask
@@ -756,6 +802,7 @@ module khoper_eq_tb;
       pins.reg_req = 1'b0;
       pins.sb_rd_req = 1'b0;
       pins.sb_release = 4'd0;
+      -> pins_written;
       release_pending = 4'd0;
       for (int ts = 0; ts < 4; ts++)
         release_wait[ts] = -1;
@@ -952,6 +999,7 @@ module khoper_eq_tb;
       pins.reg_we = write;
       pins.reg_addr = addr;
       pins.reg_wdata = wdata;
+      -> pins_written;
       start = fab_cycle;
       last_req_time = $realtime;
       last_req_core_cycle = core_cycle;
@@ -978,6 +1026,7 @@ module khoper_eq_tb;
       if (fab_reset_count == resets)
         @(negedge clk_fab);
       pins.reg_req = 1'b0;
+      -> pins_written;
       if (acked) begin
         forever begin
           @(posedge clk_fab);
@@ -1288,6 +1337,7 @@ module khoper_eq_tb;
       if (!pins.rst_fab_n) begin
         pins.sb_rd_req = 1'b0;
         pins.sb_release = 4'd0;
+        -> pins_written;
         return;
       end
 
@@ -1301,6 +1351,7 @@ module khoper_eq_tb;
         end
       end
       pins.sb_release = release_pending;
+      -> pins_written;
       release_pending = 4'd0;
 
       // Reads
@@ -1337,6 +1388,7 @@ module khoper_eq_tb;
       pins.sb_rd_req = request;
       pins.sb_rd_ts = ts;
       pins.sb_rd_addr = addr;
+      -> pins_written;
     endfunction
 
     // Sample driver
@@ -1350,6 +1402,7 @@ module khoper_eq_tb;
       pins.smp_bnum = 2'($urandom);
       pins.smp_i = 12'($urandom);
       pins.smp_q = 12'($urandom);
+      -> pins_written;
     endtask
 
     task automatic drive_sample(int idx, int n);
@@ -1362,6 +1415,7 @@ module khoper_eq_tb;
       pins.smp_bnum = (n == 0) ? 2'(burst_bnum[idx]) : 2'($urandom);
       pins.smp_i = word[11:0];
       pins.smp_q = word[27:16];
+      -> pins_written;
       last_sample_cycle = core_cycle;
       last_sample_time = $realtime;
     endtask
@@ -1377,6 +1431,7 @@ module khoper_eq_tb;
         pins.smp_bnum = 2'($urandom);
         pins.smp_i = 12'($urandom);
         pins.smp_q = 12'($urandom);
+        -> pins_written;
         @(posedge clk_core);
       end
       drive_idle();
