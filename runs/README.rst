@@ -23,9 +23,13 @@ route-lanes2        598d9fc GDS and whole       +0.403 / +2.021        0       +
                             24 checks passed)                                  off    cleared   out
                                                                                +0.040) by the   DRC 0)
                                                                                       router)
+signoff-second      dbe4cc6 GDS and whole       +0.361 / (sign-off)    0       +0.040 0         0     cells 837,061
+                            sign-off (24        (route as above)
+                            passed; IR 0.05%)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
+signoff-second uses the RTL of dbe4cc6 with the same flow.
 
 Records:
 
@@ -37,3 +41,5 @@ Records:
 * ``route-lanes2.rst``: clock trees, routing and the bare scan ports, with the routed picture
   (``route_lanes2.png``).
 * ``signoff-first.rst``: the first whole sign-off run.
+* ``signoff-second.rst``: the second whole run, with power and IR drop, recorded in
+  ``signoff.csv``.

@@ -10,11 +10,11 @@ its own 104 MHz clock. The core runs at 138.67 MHz.
 
 ![Routed layout at two lanes (run route-lanes2)](runs/route_lanes2.png)
 
-The block is **not signed off**. It has been taken to GDS and through one whole sign-off run
-(run route-lanes2: the RTL of commit 76ea734 with the layout flow of commit 598d9fc), which
-ended SIGNOFF FAIL with 24 checks passed. Every layout, timing, DRC and LVS check passed there.
-The gate-level simulation failed, and the power, IR-drop and mutant checks could not run
-because of it (see below).
+The block is **not signed off**. It has been taken to GDS and through two whole sign-off runs.
+The second (run signoff-second: RTL of commit dbe4cc6, flow of commit 598d9fc, testbench of
+commit cab1afc) passed 24 checks, every layout, timing, power, IR-drop, DRC and LVS check
+among them. With the testbench of commit c30c89f, gate-level simulation and mutants pass too
+(``--only`` runs). What stays open is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -28,13 +28,14 @@ because of it (see below).
 | outline | L, NE notch of about 0.4 W x 0.45 H | 1,700.16 x 1,750.14 um core, notch 675.36 x 782.46 um | place-lanes2 | met |
 | starting utilization | 52% | 51.88% over the L as first placed | place-lanes2 | met |
 | layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no wire on TopMetal2 | route-lanes2 | met |
-| static IR drop | 3% per rail | not judged: the workload simulation on the netlist fails | route-lanes2 | open |
+| static IR drop | 3% per rail | 0.05% on VDD and on VSS, at 49.8 mW of workload power | signoff-second | met |
 | read port to lane | 350 um of wire | lanes 177 and 175 um, DFE term 651 and 745 um | place-lanes2 | open |
 | DRC, LVS, antennas | clean, no waiver | DRC with the extra rules 0 markers, LVS clean, antennas clean | route-lanes2 sign-off | met |
 | burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | bench workload | open (limit derived for four lanes) |
 | size | about 31,000 cells, 2 to 8 lanes | 39,987 logic cells at two lanes, the nearest count | sizing, sign-off | planned size corrected |
-| bit-exact results | against the model | all 11 bench runs pass on the RTL; coverage 98.7% of lines, 97.7% of branches | sign-off bench, coverage | met on RTL |
-| gate level | bench on the synthesized and routed netlists | 2 of 22 runs pass | route-lanes2 sign-off | open |
+| bit-exact results | against the model | all 11 bench runs pass on the RTL; coverage 98.7% of lines, 97.7% of branches | sign-off bench, coverage | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | gatesim run with the bench of c30c89f | met |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 caught; five survivors listed | CI | met, survivors open |
 | equivalence | netlist equal to the RTL | equiv and rtl checks pass | route-lanes2 sign-off | met |
 
 ## What is closed and what is open
@@ -47,22 +48,17 @@ meets timing in both modes at both corners, DRC and LVS.
 
 Open, each listed in `signoff/pending`:
 
-- Gate-level simulation fails on the synthesized and the routed netlist (soft-bit reads return
-  zero), so the power and IR-drop checks, which simulate the routed netlist, could not run.
-- The mutant check found the RTL, as its own front end reads it, failing the bench. One cause
-  (a variable part-select on the left of an assignment in the burst sequencer) is fixed in the
-  RTL after the routed run; the routed layout has not been rebuilt from it.
 - The burst latency limit of 3,200 cycles was derived for four lanes; two lanes give 4,816.
 - The locked planned size (62,000 cells) matches neither the specification nor the design.
 - The DFE term's two read ports of the tap file lie beyond 350 um.
 - Five scan chains end on flops without a reset, so their scan outputs are unknown after reset
   in functional mode.
+- Five mutants survive and need better tests, although the score passes.
 - The backward 8PSK half has an error floor on channels that decay from h[0] (design plan, Tap
   sets for the two halves). The model's self-check shows it and stays failing.
-- No row of `runs/signoff.csv` has been recorded yet, so the record check fails.
 
-Not yet done: the hand-off views (LEF, Liberty), RTL freeze, and a whole sign-off run on the
-current RTL.
+Not yet done: the hand-off views (LEF, Liberty), RTL freeze, coverage in CI, and a whole
+sign-off run with the current testbench.
 
 ## Using it
 
