@@ -113,10 +113,15 @@ $(BUILD)/layout/timing_place.tsv: $(RESULTS)/3_place.odb scripts/report_timing.t
 
 picture: $(BUILD)/layout/place.png
 
-$(BUILD)/layout/place.png: $(RESULTS)/3_place.odb scripts/picture.tcl scripts/write_def.tcl
-	DEF_ODB=$(RESULTS)/3_place.odb DEF_OUT=$(RESULTS)/3_place.def \
+# The placed DEF serves the picture and the sign-off early checks
+PLACED_DEF = $(RESULTS)/3_place.def
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb scripts/write_def.tcl
+	DEF_ODB=$(RESULTS)/3_place.odb DEF_OUT=$@ \
 	  $(PNR_RUN) scripts/write_def.tcl > $(BUILD)/layout/write_def.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(RESULTS)/3_place.def \
+
+$(BUILD)/layout/place.png: $(PLACED_DEF) scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(PLACED_DEF) \
 	PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl \
 	  > $(BUILD)/layout/picture.log 2>&1
 	@echo "picture: $@"
@@ -241,12 +246,10 @@ ci-flow: check-tools
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/khoper_eq.toml
 SIGNOFF_OUT = $(BUILD)/signoff
-PLACED_DEF = $(RESULTS)/3_place.def
-
 signoff-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
-signoff-early: $(BUILD)/layout/place.png
+signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off, on the GDS that the tree and routing make from the RTL.
