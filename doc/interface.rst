@@ -88,15 +88,15 @@ INT_STATUS collects five events. Each sets its bit, and a write of 1 clears it. 
 a clear meet in one cycle the bit stays set. ``irq`` is high while any bit of
 INT_STATUS AND INT_MASK is set.
 
-=========== ===== ==========================================================================
-bit         name  event
-=========== ===== ==========================================================================
-0           BURST_DONE  a burst's soft bits are all written (with ``st_burst_done``)
-1           USF_VALID   a USF result was posted (with ``st_usf_valid``)
-2           OVERRUN     a take-back found the block not released (with ``st_overrun``)
-3           DROP        a burst was dropped at the sample port
-4           DISCARD     a block was discarded, or a burst did not fit its block
-=========== ===== ==========================================================================
+==== =========== ==================================================================
+bit  name        event
+==== =========== ==================================================================
+0    BURST_DONE  a burst's soft bits are all written (with ``st_burst_done``)
+1    USF_VALID   a USF result was posted (with ``st_usf_valid``)
+2    OVERRUN     a take-back found the block not released (with ``st_overrun``)
+3    DROP        a burst was dropped at the sample port
+4    DISCARD     a block was discarded, or a burst did not fit its block
+==== =========== ==================================================================
 
 Register port
 =============
@@ -121,28 +121,28 @@ Registers
 Addresses are word addresses. Unlisted addresses read zero and ignore writes, and so do the
 unused bits of a register. RW fields read back what was written.
 
-======== ============ ====== =========================================================== ==========
-address  name         access fields                                                      reset
-======== ============ ====== =========================================================== ==========
-0x00     ID           RO     31:0 identifier                                             0x4B455130
-0x01     CTRL         RW     0 ENABLE; 7:4 BM_SHIFT; 11:8 SOFT_SHIFT                     0x00000540
-0x02     STATUS       RO     0 BUSY; 2:1 buffer 0 state; 4:3 buffer 1 state;              0
-                             11:8 OWNER; 15:12 COLLECT; 23:16 EXPECT
-0x03     INT_STATUS   RW1C   4:0 events, see above                                       0
-0x04     INT_MASK     RW     4:0                                                          0
-0x05     LAST_BURST   RO     1:0 TS; 3:2 BNUM; 4 MOD_8PSK; 7:5 OFFSET; 8 VALID           0
-0x06     RESID_GMSK   RO     27:0 GMSK residual energy of the last classified burst      0
-0x07     RESID_8PSK   RO     27:0 8PSK residual energy of the last classified burst      0
-0x08-0B  TSC0-3       RW     25:0 training sequence of timeslot 0 to 3                   0
-0x0C     USF_LEN      RW     5:0 length of family 0; 13:8 length of family 1             0x0000240C
-0x10-13  USF_RESULT0-3 RO    2:0 USF; 15:4 MARGIN; 16 FAMILY; 20:17 MODS; 31 VALID       0
-0x20-3F  TAPRF0-31    RO     19:0 tap file entry                                         0
-0x40-5F  USF_CW       RW     codeword c of family f: 0x40 + 16f + 2c holds bits 31:0,    0
-                             the next address bits 35:32 in 3:0
-0x80-A3  USF_POS0     RW     USF bit i of family 0 at 0x80 + i: 8:0 soft-bit index;      0
-                             10:9 burst number
-0xC0-E3  USF_POS1     RW     the same for family 1 at 0xC0 + i                           0
-======== ============ ====== =========================================================== ==========
+======== ============= ====== =========================================================== ==========
+address  name          access fields                                                      reset
+======== ============= ====== =========================================================== ==========
+0x00     ID            RO     31:0 identifier                                             0x4B455130
+0x01     CTRL          RW     0 ENABLE; 7:4 BM_SHIFT; 11:8 SOFT_SHIFT                     0x00000540
+0x02     STATUS        RO     0 BUSY; 2:1 buffer 0 state; 4:3 buffer 1 state;              0
+                              11:8 OWNER; 15:12 COLLECT; 23:16 EXPECT
+0x03     INT_STATUS    RW1C   4:0 events, see above                                       0
+0x04     INT_MASK      RW     4:0                                                          0
+0x05     LAST_BURST    RO     1:0 TS; 3:2 BNUM; 4 MOD_8PSK; 7:5 OFFSET; 8 VALID           0
+0x06     RESID_GMSK    RO     27:0 GMSK residual energy of the last classified burst      0
+0x07     RESID_8PSK    RO     27:0 8PSK residual energy of the last classified burst      0
+0x08-0B  TSC0-3        RW     25:0 training sequence of timeslot 0 to 3                   0
+0x0C     USF_LEN       RW     5:0 length of family 0; 13:8 length of family 1             0x0000240C
+0x10-13  USF_RESULT0-3 RO     2:0 USF; 15:4 MARGIN; 16 FAMILY; 20:17 MODS; 31 VALID       0
+0x20-3F  TAPRF0-31     RO     19:0 tap file entry                                         0
+0x40-5F  USF_CW        RW     codeword c of family f: 0x40 + 16f + 2c holds bits 31:0,    0
+                              the next address bits 35:32 in 3:0
+0x80-A3  USF_POS0      RW     USF bit i of family 0 at 0x80 + i: 8:0 soft-bit index;      0
+                              10:9 burst number
+0xC0-E3  USF_POS1      RW     the same for family 1 at 0xC0 + i                           0
+======== ============= ====== =========================================================== ==========
 
 Notes on the fields:
 

@@ -202,7 +202,7 @@ received sample rho_j, derotated by the burst's modulation and rounded to the ta
     r10 = sat10((y + 2) >>> 2)      for I and Q
 
 ================ =================== ====================== ===========================
-half             u_j                 rho_j                  u_-1 .. u_-4 (known)
+half             u_j                 rho_j                  u\_-1 to u\_-4 (known)
 ================ =================== ====================== ===========================
 backward         x[60 - j]           r[64 - j - D]          x[61] .. x[64] = t[0] .. t[3]
 forward          x[87 + j]           r[87 + j]              x[86] .. x[83] = t[25] .. t[22]
@@ -225,7 +225,7 @@ value 4).
 GMSK
 ----
 
-The state at the start of step j holds u_(j-1) to u_(j-4) as bits 0 to 3. Branch b (0 to 31) has
+The state at the start of step j holds u\_(j-1) to u\_(j-4) as bits 0 to 3. Branch b (0 to 31) has
 u_j in bit 0 and the source state in bits 4:1, so the source is b >> 1 and the destination is
 b mod 16. Its expected sample is TF[b]. A destination d has two branches, d (oldest symbol 0) and
 d + 16 (oldest symbol 1), taken in that order.
@@ -239,8 +239,8 @@ outermost bits are formed like every other bit.
 8PSK
 ----
 
-The state is the symbol u_(j-1), p = 0 to 7, and each state keeps two survivor symbols, s1(p) =
-u_(j-2) and s2(p) = u_(j-3), along its best path. A branch goes from state p to state m (the new
+The state is the symbol u\_(j-1), p = 0 to 7, and each state keeps two survivor symbols, s1(p) =
+u\_(j-2) and s2(p) = u\_(j-3), along its best path. A branch goes from state p to state m (the new
 symbol). Its expected sample is::
 
     e = T[0][m] + F(p)
@@ -252,8 +252,8 @@ destination d takes s1(d) = w(d), s2(d) = s1(w(d)) and F(d) = T[1][d] + H(w(d)),
 from the survivors as they stood during the step. A destination's branches come from p = 0 to 7,
 taken in that order.
 
-At step 0 every state has the training history, so F(p) = T[1][p] + T[2][u_-2] + T[3][u_-3] +
-T[4][u_-4] and s1 = u_-2, s2 = u_-3 for all p.
+At step 0 every state has the training history, so F(p) = T[1][p] + T[2][u\_-2] + T[3][u\_-3] +
+T[4][u\_-4] and s1 = u\_-2, s2 = u\_-3 for all p.
 
 The half runs 59 steps, j = 0 to 58. Step 58 decides the first tail symbol and gives the soft
 bits of the last data symbol, and later steps would give nothing.
@@ -261,7 +261,7 @@ bits of the last data symbol, and later steps would give nothing.
 Add-compare-select
 ------------------
 
-At the start of a half the known state (u_-1 to u_-4, or u_-1 in 8PSK) has path metric 0 and
+At the start of a half the known state (u\_-1 to u\_-4, or u\_-1 in 8PSK) has path metric 0 and
 every other state 2^17. A branch's total is (PM(source) + bm) mod 2^20. Each destination keeps
 the best total of its branches, taking them in the order above and replacing the running best only
 when the new total is better, so a tie keeps the earlier branch. All destinations of a step read
@@ -281,7 +281,7 @@ soft value is the 20-bit difference M1 - M0, read as signed. A positive value fa
 ================ ============================ ====================== ============================
 modulation       bits of a step               counted branches       steps that give output
 ================ ============================ ====================== ============================
-GMSK             u_(j-4): bit 4 of b          steps 58 to 61:        j = 4 to 61 give u_0 to u_57
+GMSK             u\_(j-4): bit 4 of b          steps 58 to 61:        j = 4 to 61 give u_0 to u_57
                                               branches whose bits
                                               for u_58, u_59, u_60
                                               (those that lie in
@@ -437,13 +437,13 @@ ceil(worst burst cycles / 156) + 1 cycles, 33 at two lanes. The workload runs at
 Memories
 ========
 
-============================== ============================== ========= ==========================
-instances                      macro                          clocks    contents
-============================== ============================== ========= ==========================
-u_burst_buf0, u_burst_buf1     RM_IHPSG13_1P_256x32_c2_bm_bist core      one burst, words 0 to 155
-u_sb_buf0 to u_sb_buf3         RM_IHPSG13_2P_256x32_c2_bm_bist A core,   one block of one
-                                                              B fabric  timeslot, words 0 to 231
-============================== ============================== ========= ==========================
+============================== ================================ ========= ==========================
+instances                      macro                            clocks    contents
+============================== ================================ ========= ==========================
+u_burst_buf0, u_burst_buf1     RM_IHPSG13_1P_256x32_c2_bm_bist  core      one burst, words 0 to 155
+u_sb_buf0 to u_sb_buf3         RM_IHPSG13_2P_256x32_c2_bm_bist  A core,   one block of one
+                                                                B fabric  timeslot, words 0 to 231
+============================== ================================ ========= ==========================
 
 A burst buffer's read access is 5.1 to 5.3 ns at the slow corner, so its output goes straight into
 flops in the wrapper, placed at the pin edge, with no logic in between. A read issued in cycle c

@@ -12,6 +12,7 @@ run                 commit  stage reached       WNS core / fab (ns)    TNS     h
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 sizing              76ea734 synthesis, 2/4/8    n/a                    n/a     n/a    n/a       n/a   686,161 cells at
                             lanes                                                                     2 lanes
+bench-first         76ea734 RTL simulation      n/a                    n/a     n/a    n/a       n/a   n/a
 place-lanes4-plain  76ea734 placement           -1.65 / n/a            n/a     n/a    n/a       n/a   L 2,607,835
 place-lanes4        76ea734 placement           -0.045 / +2.445        -0.045  n/a    n/a       n/a   L 2,607,835
 place-lanes2        7a81a23 placement           +0.508 / +2.334        0       n/a    n/a       n/a   L 2,440,749,
@@ -19,17 +20,22 @@ place-lanes2        7a81a23 placement           +0.508 / +2.334        0       n
 route-lanes2-first  76ea734 GDS; sign-off       +0.626 / +2.088        0       +0.045 0         0     cells 836,547
                             stopped in DRC
 route-lanes2        598d9fc GDS and whole       +0.403 / +2.021        0       +0.060 8 (Top-   0     cells 837,061
-                            sign-off (FAIL,     (sign-off +0.361)              (sign- Metal1,   (KLay-
-                            24 checks passed)                                  off    cleared   out
-                                                                               +0.040) by the   DRC 0)
+                            sign-off (FAIL,     (sign-off +0.361)                     Metal1,
+                            24 checks passed)                                         cleared
+                                                                                      by the
                                                                                       router)
 signoff-second      dbe4cc6 GDS and whole       +0.361 / (sign-off)    0       +0.040 0         0     cells 837,061
                             sign-off (24        (route as above)
                             passed; IR 0.05%)
+gatesim-mutants     c30c89f gate-level sim and  n/a                    n/a     n/a    n/a       n/a   n/a
+                            mutants (22 of 22;
+                            28/30, 17/20)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
-signoff-second uses the RTL of dbe4cc6 with the same flow.
+The sign-off hold slack of route-lanes2 and signoff-second is +0.040 ns over all modes and
+corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
+committed, and gatesim-mutants is described at the end of ``signoff-second.rst``.
 
 Records:
 

@@ -18,25 +18,25 @@ among them. With the testbench of commit c30c89f, gate-level simulation and muta
 
 ## Targets
 
-| target | specification | measured | run | state |
+| target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.361 ns over all modes and corners, routed and extracted | route-lanes2 sign-off | met |
-| fabric clock | 9.615 ns (104 MHz) | +2.021 ns at the slow corner | route-lanes2 | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.040 ns (fast corner) | route-lanes2 sign-off | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.547 ns, hold +0.040 ns | route-lanes2 sign-off | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sign-off sdc, clocks and slack checks pass; port skew 72 ps | route-lanes2 sign-off | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H | 1,700.16 x 1,750.14 um core, notch 675.36 x 782.46 um | place-lanes2 | met |
-| starting utilization | 52% | 51.88% over the L as first placed | place-lanes2 | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no wire on TopMetal2 | route-lanes2 | met |
-| static IR drop | 3% per rail | 0.05% on VDD and on VSS, at 49.8 mW of workload power | signoff-second | met |
-| read port to lane | 350 um of wire | lanes 177 and 175 um, DFE term 651 and 745 um | place-lanes2 | open |
-| DRC, LVS, antennas | clean, no waiver | DRC with the extra rules 0 markers, LVS clean, antennas clean | route-lanes2 sign-off | met |
-| burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | bench workload | open (limit derived for four lanes) |
-| size | about 31,000 cells, 2 to 8 lanes | 39,987 logic cells at two lanes, the nearest count | sizing, sign-off | planned size corrected |
-| bit-exact results | against the model | all 11 bench runs pass on the RTL; coverage 98.7% of lines, 97.7% of branches | sign-off bench, coverage | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | gatesim run with the bench of c30c89f | met |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 caught; five survivors listed | CI | met, survivors open |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass | route-lanes2 sign-off | met |
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.361 ns over all modes and corners, routed and extracted | signoff-second, dbe4cc6 | met |
+| fabric clock | 9.615 ns (104 MHz) | +2.021 ns at the slow corner | route-lanes2, 598d9fc | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.040 ns (fast corner) | signoff-second, dbe4cc6 | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.547 ns, hold +0.040 ns | signoff-second, dbe4cc6 | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sign-off sdc, clocks and slack checks pass; port skew 72 ps | signoff-second, dbe4cc6 | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H | 1,700.16 x 1,750.14 um core, notch 675.36 x 782.46 um | place-lanes2, 7a81a23 | met |
+| starting utilization | 52% | 51.88% over the L as first placed | place-lanes2, 7a81a23 | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no wire on TopMetal2 | route-lanes2, 598d9fc | met |
+| static IR drop | 3% per rail | 0.05% on VDD and on VSS, at 49.8 mW of workload power | signoff-second, dbe4cc6 | met |
+| read port to lane | 350 um of wire | lanes 177 and 175 um, DFE term 651 and 745 um | place-lanes2, 7a81a23 | open |
+| DRC, LVS, antennas | clean, no waiver | DRC with the extra rules 0 markers, LVS clean, antennas clean | signoff-second, dbe4cc6 | met |
+| burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | signoff-second bench, dbe4cc6 | open (limit derived for four lanes) |
+| size | about 31,000 cells, 2 to 8 lanes | 39,987 logic cells at two lanes, the nearest count | sizing, 76ea734; signoff-second, dbe4cc6 | planned size corrected |
+| bit-exact results | against the model | all 11 bench runs pass on the RTL; coverage 98.7% of lines, 97.7% of branches | signoff-second bench and coverage, dbe4cc6 | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | gatesim run, bench of c30c89f | met |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 caught; five survivors listed | CI, c30c89f | met, survivors open |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass | signoff-second, dbe4cc6 | met |
 
 ## What is closed and what is open
 
