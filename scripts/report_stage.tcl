@@ -1,4 +1,5 @@
-# Setup and hold per clock at the slow and fast corners, clock skew and latency
+# Setup and hold per clock at the slow and fast corners, clock skew and latency,
+# and the clock arrival at the port registers
 
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) {
@@ -89,3 +90,55 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $::env(TIMING_REPORT).paths
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $::env(TIMING_REPORT).paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TIMING_REPORT).limits
+
+# Clock arrival at the port registers of each interface: the registers that
+# capture an input port or launch an output port, through logic only
+set interfaces {
+  sample   {in  {smp_*}}
+  status   {out {st_* irq}}
+  softbit  {in  {sb_rd_req sb_rd_ts* sb_rd_addr* sb_release*} out {sb_rd_valid sb_rd_data* sb_ready*}}
+  register {in  {reg_req reg_we reg_addr* reg_wdata*} out {reg_ack reg_rdata*}}
+}
+
+# Late arrival of the rising clock edge at a pin, in ns
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    error "no rising clock arrival at [get_full_name $pin]: $text"
+  }
+  return $arrival
+}
+
+set out [open $::env(TIMING_REPORT).ports w]
+puts $out "interface\tcorner\tregisters\tlate_arrival_min_ns\tmean_ns\tmax_ns\tspread_ns"
+foreach {interface sides} $interfaces {
+  foreach corner {slow fast} {
+    set latency {}
+    dict for {side patterns} $sides {
+      foreach port [get_ports $patterns] {
+        if {$side eq "in"} {
+          set paths [find_timing_paths -from $port -corner $corner -path_delay max \
+                       -group_path_count 10000 -endpoint_path_count 1]
+        } else {
+          set paths [find_timing_paths -to $port -corner $corner -path_delay max \
+                       -group_path_count 10000 -endpoint_path_count 10000]
+        }
+        foreach path $paths {
+          set pin [expr {$side eq "in" ? [$path pin] : [$path startpoint]}]
+          set register [get_full_name [$pin instance]]
+          dict set latency $register [clock_arrival [get_pins $register/CLK] $corner]
+        }
+      }
+    }
+    set values [dict values $latency]
+    if {[llength $values] == 0} {
+      error "no port registers found for $interface at $corner"
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $out [format "%s\t%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f" $interface $corner [llength $values] \
+      $low $mean $high [expr {$high - $low}]]
+  }
+}
+close $out
