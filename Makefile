@@ -309,5 +309,141 @@ four-state-negative:
 	  then echo "four-state-negative: the unreset st_mod_8psk was caught"; \
 	  else echo "four-state-negative: the unreset flop was NOT caught"; exit 1; fi
 
+# Hand-off views of the routed block for the chip. Each view is read from the
+# routed database, which the flow writes together with the GDS.
+VIEWS = $(FINAL)/views
+VIEWS_LOGS = $(VIEWS)/logs
+VIEWS_WORK = $(VIEWS)/work
+VIEWS_ODB = $(RESULTS)/6_final.odb
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func scan
+TYP_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_typ_1p20V_25C.lib)
+VIEWS_LIBS_slow = $(SLOW_LIBS)
+VIEWS_LIBS_typ = $(TYP_LIBS)
+VIEWS_LIBS_fast = $(FAST_LIBS)
+
+# The platform's extraction rules hold a single model, the one that timing
+# after routing uses, so all three corners get the same nominal extraction
+VIEWS_RULES_slow = $(KIT)/rcx_patterns.rules
+VIEWS_RULES_typ = $(KIT)/rcx_patterns.rules
+VIEWS_RULES_fast = $(KIT)/rcx_patterns.rules
+
+VIEWS_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v \
+              $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib)
+
+.PHONY: views views-check views-check-negative
+
+views: $(VIEWS_FILES)
+
+$(VIEWS_LOGS):
+	mkdir -p $@ $(VIEWS_WORK)
+
+$(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.gds scripts/views/abstract.tcl | $(VIEWS_LOGS)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(abspath $@) \
+	  $(PNR_RUN) scripts/views/abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 || (tail -20 $(VIEWS_LOGS)/abstract.log; exit 1)
+
+$(VIEWS)/$(TOP).gds: $(RESULTS)/6_final.gds | $(VIEWS_LOGS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v &: $(RESULTS)/6_final.gds scripts/views/netlist.tcl | $(VIEWS_LOGS)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$(abspath $(VIEWS)/$(TOP).v) VIEWS_PG_NETLIST=$(abspath $(VIEWS)/$(TOP).pg.v) \
+	  $(PNR_RUN) scripts/views/netlist.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 || (tail -20 $(VIEWS_LOGS)/netlist.log; exit 1)
+
+$(VIEWS)/$(TOP)_%.spef: $(RESULTS)/6_final.gds scripts/views/extract.tcl | $(VIEWS_LOGS)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_RULES=$(VIEWS_RULES_$*) VIEWS_SPEF=$(abspath $@) \
+	  $(PNR_RUN) scripts/views/extract.tcl > $(VIEWS_LOGS)/extract_$*.log 2>&1 || (tail -20 $(VIEWS_LOGS)/extract_$*.log; exit 1)
+
+# Standalone SDC of a mode, written after reading the committed constraints
+VIEWS_CORNER_FILES = VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$(VIEWS_LIBS_$(corner))" \
+    VIEWS_SPEF_$(corner)=$(abspath $(VIEWS)/$(TOP)_$(corner).spef))
+
+$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(SDC_FILES) scripts/views/sdc.tcl \
+                       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) | $(VIEWS_LOGS)
+	$(VIEWS_CORNER_FILES) VIEWS_ODB=$(VIEWS_ODB) VIEWS_MODE_SDC=$(abspath $<) VIEWS_SDC=$(abspath $@) \
+	  $(PNR_RUN) scripts/views/sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_LOGS)/sdc_$*.log; exit 1)
+
+# The models' constraints: the func mode without its port drivers. Those name
+# the slow library, which the other corners' sessions don't load, and a
+# model's arcs are to hold no driver delay.
+$(VIEWS_WORK)/model.sdc: $(VIEWS)/$(TOP)_func.sdc | $(VIEWS_LOGS)
+	awk '/^set_driving_cell/ {skip = 1} !skip {print} !/\\$$/ {skip = 0}' $< > $@
+	! grep -q set_driving_cell $@
+
+VIEWS_MODEL = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(abspath $(VIEWS_WORK)/model.sdc)
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc scripts/views/timing_model.tcl
+	$(VIEWS_MODEL) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(abspath $<) VIEWS_LIB=$(abspath $@) \
+	  $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEWS_LOGS)/timing_model_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_LOGS)/timing_model_$*.log; exit 1)
+
+# Read-back of the views by OpenROAD, with the chip's TopMetal2 supply straps
+# as the sign-off configuration assumes them (every 50.4 um, VDD first)
+VIEWS_STRAPS = -width 2.0 -pitch 100.8 -spacing 48.4 -offset 24.2
+VIEWS_CHECK = VIEWS_TOP=$(TOP) VIEWS_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef VIEWS_CELL_LEF=$(KIT)/lef/sg13g2_stdcell.lef \
+  VIEWS_SITE=CoreSite VIEWS_STRAPS="$(VIEWS_STRAPS)" VIEWS_NETLIST=$(abspath $(VIEWS)/$(TOP).v) \
+  VIEWS_DEF=$(RESULTS)/6_final.def
+VIEWS_CHECK_SDC = VIEWS_TOP=$(TOP) VIEWS_LEFS="$(LEFS)" VIEWS_LIBS="$(FAST_LIBS)" \
+  VIEWS_NETLIST=$(abspath $(VIEWS)/$(TOP).v)
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(abspath $(VIEWS)/$(TOP)_$(corner).lib))
+VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(abspath $(VIEWS)/$(TOP)_$(mode).sdc))
+VIEWS_READ = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+# The block's own shapes may stand in the notch only within the clearance that
+# the floorplan leaves between the notch and its keep-out (189/4 is the outline)
+VIEWS_CHECK_GDS = $(PYTHON) scripts/views/check_gds.py --top $(TOP) --notch $(NOTCH_X) $(NOTCH_Y) \
+  --clearance $(NOTCH_CLEARANCE) --boundary 189/4
+
+views-check: $(VIEWS_FILES) scripts/views/check_views.tcl scripts/views/check_sdc.tcl scripts/views/check_gds.py
+	mkdir -p $(VIEWS_WORK)/check
+	$(VIEWS_CHECK) VIEWS_WORK=$(abspath $(VIEWS_WORK)/check) VIEWS_LEF=$(abspath $(VIEWS)/$(TOP).lef) \
+	VIEWS_LIBERTY="$(VIEWS_LIBERTY)" $(VIEWS_READ) scripts/views/check_views.tcl > $(VIEWS_LOGS)/check.log 2>&1; \
+	  views=$$?; \
+	$(VIEWS_CHECK_SDC) VIEWS_SDCS="$(VIEWS_SDCS)" $(VIEWS_READ) scripts/views/check_sdc.tcl > $(VIEWS_LOGS)/check_sdc.log 2>&1; \
+	  sdc=$$?; \
+	$(VIEWS_CHECK_GDS) $(VIEWS)/$(TOP).gds > $(VIEWS_LOGS)/check_gds.log 2>&1; \
+	  gds=$$?; \
+	grep -hE '^(PASS|FAIL|insertion|clock-to-output|views-check)' $(VIEWS_LOGS)/check.log $(VIEWS_LOGS)/check_sdc.log \
+	  $(VIEWS_LOGS)/check_gds.log; \
+	[ $$views -eq 0 ] && [ $$sdc -eq 0 ] && [ $$gds -eq 0 ]
+
+# The same read-back on broken copies: an abstract that is narrower, lacks
+# irq, has a VDD stripe out of the straps' reach and an obstruction in the
+# notch, a GDS with a wire in the notch, a fast model written with the slow
+# libraries loaded, and a func SDC that names a port the block lacks
+VIEWS_BROKEN = $(VIEWS_WORK)/negative
+
+views-check-negative: $(VIEWS_FILES) scripts/views/break_views.py scripts/views/check_views.tcl \
+                      scripts/views/check_sdc.tcl scripts/views/check_gds.py
+	mkdir -p $(VIEWS_BROKEN)
+	$(PYTHON) scripts/views/break_views.py --notch $(NOTCH_X) $(NOTCH_Y) \
+	  --lef $(VIEWS)/$(TOP).lef $(VIEWS_BROKEN)/$(TOP).lef --gds $(VIEWS)/$(TOP).gds $(VIEWS_BROKEN)/$(TOP).gds \
+	  --sdc $(VIEWS)/$(TOP)_func.sdc $(VIEWS_BROKEN)/$(TOP)_func.sdc
+	$(VIEWS_MODEL) VIEWS_CORNER=fast VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_SPEF=$(abspath $(VIEWS)/$(TOP)_fast.spef) \
+	VIEWS_LIB=$(abspath $(VIEWS_BROKEN)/$(TOP)_fast.lib) \
+	  $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEWS_LOGS)/timing_model_broken.log 2>&1
+	$(VIEWS_CHECK) VIEWS_WORK=$(abspath $(VIEWS_BROKEN)) VIEWS_LEF=$(abspath $(VIEWS_BROKEN)/$(TOP).lef) \
+	VIEWS_LIBERTY="$(subst $(abspath $(VIEWS)/$(TOP)_fast.lib),$(abspath $(VIEWS_BROKEN)/$(TOP)_fast.lib),$(VIEWS_LIBERTY))" \
+	  $(VIEWS_READ) scripts/views/check_views.tcl > $(VIEWS_LOGS)/check_broken.log 2>&1; \
+	  views=$$?; \
+	$(VIEWS_CHECK_SDC) VIEWS_SDCS=$(abspath $(VIEWS_BROKEN)/$(TOP)_func.sdc) \
+	  $(VIEWS_READ) scripts/views/check_sdc.tcl > $(VIEWS_LOGS)/check_sdc_broken.log 2>&1; \
+	  sdc=$$?; \
+	$(VIEWS_CHECK_GDS) $(VIEWS_BROKEN)/$(TOP).gds > $(VIEWS_LOGS)/check_gds_broken.log 2>&1; \
+	  gds=$$?; \
+	grep -h '^FAIL' $(VIEWS_LOGS)/check_broken.log $(VIEWS_LOGS)/check_sdc_broken.log $(VIEWS_LOGS)/check_gds_broken.log; \
+	if [ $$views -ne 0 ] && [ $$sdc -ne 0 ] && [ $$gds -ne 0 ] \
+	   && grep -q '^FAIL lef.size:' $(VIEWS_LOGS)/check_broken.log \
+	   && grep -q '^FAIL lef.notch:' $(VIEWS_LOGS)/check_broken.log \
+	   && grep -q '^FAIL lef.pins:' $(VIEWS_LOGS)/check_broken.log \
+	   && grep -q '^FAIL join.VDD:' $(VIEWS_LOGS)/check_broken.log \
+	   && grep -q '^FAIL liberty.fast.faster:' $(VIEWS_LOGS)/check_broken.log \
+	   && grep -q '^FAIL sdc.func:' $(VIEWS_LOGS)/check_sdc_broken.log \
+	   && grep -q '^FAIL gds.notch:' $(VIEWS_LOGS)/check_gds_broken.log; \
+	then echo "views-check-negative: every broken view was caught"; \
+	else echo "views-check-negative: the broken views were NOT all caught"; exit 1; fi
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/$(TOP)

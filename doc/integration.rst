@@ -1,0 +1,264 @@
+=============================
+Khoper-EQ integration
+=============================
+
+Khoper-EQ comes to the chip as one flat hard macro on IHP SG13G2, an L whose northeast corner is
+left free for the chip's digital front end (DFE). This page tells the chip team how we expect the
+block to be placed, powered, clocked and timed, and which views describe it. The ports and their
+protocols are in the interface specification, and the floorplan is derived in the design plan.
+
+All figures below come from ``make views`` and ``make views-check`` on the routed layout of run
+signoff-second, unless another run is named.
+
+Outline and placement
+=====================
+
+The abstract's SIZE is the bounding box of the L, which is also the block's die. The notch is cut
+from the box's northeast corner at the ends of the block's rows. In the LEF the L is given as an
+OVERLAP obstruction of two rectangles (the west arm at full height, and the part east of it below
+the notch), so that a placer sees the real footprint and can put the DFE into the notch.
+
+=============================== ==========================================================
+figure                          value
+=============================== ==========================================================
+bounding box (SIZE)             1,709.76 x 1,757.70 um, origin at the southwest corner
+notch                           from (1,024.80, 967.68) um to the northeast corner,
+                                684.96 x 790.02 um
+area of the L                   2,464,113 um2
+=============================== ==========================================================
+
+The notch is measured here from the die's northeast corner. The design plan's 675.36 x 782.46 um
+is the core's width and height less the notch corner's coordinates, which mixes the core's origin
+(4.8, 3.78) um with the die's. The abstract has no SYMMETRY statement, and the block is meant to
+be placed in its north orientation with the notch at the northeast.
+
+The block's drawn shapes do not stop exactly at the notch's edges. The floorplan's keep-out over
+the notch starts 1.0 um inside its edges, so that the rail along the south edge stays whole, and
+the layout used part of that band. The Metal1 VDD rail of the last row below the notch is centred
+on the notch's south edge and reaches 0.22 um into it. The wires and vias at the notch pins reach
+up to 0.625 um into the notch on Metal2 to Metal4, and a Metal5 wire runs along the south edge up
+to 0.52 um inside it. The cells' front-end layers reach up to 0.39 um. The chip must therefore
+keep its own shapes 1.0 um from the notch's west and south edges, except where its wires join the
+notch pins. ``make views-check`` measures how deep the GDS reaches into the notch on each layer
+(the figures above) and holds the deepest against that 1.0 um. The abstract cannot show the band,
+because its obstructions end at the L.
+
+The block routes on Metal1 to TopMetal1 and obstructs those six layers over the whole L, so the
+chip cannot route through it below TopMetal2. TopMetal2 is free over the whole block, and the
+chip's signals and supply straps may cross it there.
+
+Pins
+====
+
+Every signal pin lies on an edge of the L, on the layer and at the size that the layout drew. The
+pins on the notch's edges stand wholly on the block's side of the edge, and the DFE reaches them
+from inside the notch.
+
+======================= ======= =============================== ==============================
+edge                    layer   extent (um)                     ports
+======================= ======= =============================== ==============================
+notch, west edge        Metal3  x = 1,024.80,                   ``smp_*`` (30 pins, 2.52 um
+                                y = 971.78 to 1,045.06          pitch)
+notch, south edge       Metal2  y = 967.68,                     ``clk_core``, ``rst_core_n``,
+                                x = 1,029.50 to 1,046.50        ``st_*``, ``irq`` (8 pins,
+                                                                2.40 um)
+south edge              Metal2  y = 0, x = 762.62 to 947.14     ``clk_fab``, ``rst_fab_n``,
+                                                                ``reg_*``, ``sb_*`` (129 pins,
+                                                                1.44 um)
+west edge               Metal3  x = 0, y = 878.96 to 922.00     ``scan_*`` (18 pins, 2.52 um)
+======================= ======= =============================== ==============================
+
+Pins on the die edges are 0.20 x 0.72 um, and pins on the notch edges 0.20 x 1.00 um. The south
+pins sit in the central gap between the two columns of soft-bit buffers, where the fabric-side
+logic is placed. Each pin carries the antenna areas of its net (ANTENNAPARTIALMETALAREA,
+ANTENNAGATEAREA and the rest), so the chip's antenna repair can count the block's side of a net.
+
+Supplies
+========
+
+The supplies are VDD and VSS. Their pins are the block's TopMetal1 stripes, which run north to
+south and are 2.4 um wide. VSS stripes are centred at x = 17.4 um and VDD stripes at x = 42.6 um,
+both repeating every 50.4 um. The last VDD stripe is at 1,655.4 um and the last VSS stripe at
+1,680.6 um. In the west arm the stripes run from about y = 3.6 um to 1,754.1 um, and east of
+the notch's west edge they stop at y = 967.04 um.
+
+============ ======== ======================================================================
+net          stripes  joined by the assumed straps (``make views-check``)
+============ ======== ======================================================================
+VDD          33       490 vias, every stripe joined
+VSS          34       466 vias, every stripe joined
+============ ======== ======================================================================
+
+The chip joins the stripes from TopMetal2, which the block does not use. We assume straps that
+run east to west across the block, 2.0 um wide, alternating between VDD and VSS every 50.4 um,
+so that each net has a strap every 100.8 um. VDD straps are centred from y = 25.2 um and VSS
+straps from y = 75.6 um above the block's south edge. These are the feed points of the sign-off
+configuration, and ``make views-check`` builds them in a scratch chip with OpenROAD's grid
+generator (a macro grid with only ``add_pdn_connect`` between TopMetal1 and TopMetal2). The
+obstruction on TopMetal1 covers the stripes too, as the layout program's own abstracts do, and
+the grid generator still placed a via at every crossing.
+
+With these feed points, run signoff-second measured 49.8 mW at the workload and a static drop of
+0.05% on each rail. If the chip's straps land elsewhere, the drop must be checked again with the
+real feed points, since the design plan allows 3%.
+
+Clocks
+======
+
+The block has two clocks, asynchronous to each other, and both trees are built inside it. The
+insertion delay below lies between each clock pin and the block's registers, so the chip's tree
+must count it when it balances the block against its own sinks.
+
+========= ============ =========== ===========================================================
+clock     period       scan mode   insertion delay, pin to sinks (slow / typical / fast)
+========= ============ =========== ===========================================================
+clk_core  7.211 ns     20 ns       1.672-1.850 / 1.060-1.173 / 0.718-0.801 ns
+clk_fab   9.615 ns     20 ns       0.465-0.560 / 0.306-0.359 / 0.215-0.245 ns
+========= ============ =========== ===========================================================
+
+The insertion delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at
+a sharp edge on the pin, as ``make views-check`` reads them. The models give them against the
+clock's slew at the pin. The early end of clk_core is at the SRAMs, which the tree reaches first
+(run route-lanes2 found the same). The pin loads are 14.0 fF on ``clk_core`` and 37.8 fF on
+``clk_fab`` at the slow corner.
+
+Port budgets
+============
+
+Each functional interface works on one clock. The block's constraints leave the chip a share of
+the cycle at each port, counted from the mean clock arrival at the block's registers. The outside
+delay runs from 0 ns for hold to the maximum below for setup.
+
+======================== ========== ============================== ===============================
+interface                clock      inputs (outside delay, max)    outputs (outside delay, max)
+======================== ========== ============================== ===============================
+sample port              clk_core   2.6 ns                         none
+status and interrupt     clk_core   none                           2.9 ns
+soft-bit read port       clk_fab    4.3 ns                         4.3 ns
+register port            clk_fab    4.3 ns                         4.3 ns
+scan, functional mode    clk_core   2.6 ns (chain 7 on clk_fab,    2.9 ns (chain 7 on clk_fab,
+                                    4.3 ns)                        4.3 ns)
+scan, scan mode          both       6.0 ns, ``scan_en`` 2.6 ns     6.0 ns
+======================== ========== ============================== ===============================
+
+The budgets assume a ``sg13g2_buf_2`` driving each input and 10 fF on each output. Every output
+comes from a flip-flop. The models give the block's side of each port instead, as setup and hold
+arcs at the input pins and clock-to-output arcs at the output pins, all counted from the clock
+pin, so that they already hold the insertion delay:
+
+================= ======== ======== ========
+output            slow     typical  fast
+================= ======== ======== ========
+``sb_rd_data[0]`` 1.318 ns 0.833 ns 0.551 ns
+``reg_rdata[0]``  1.258 ns 0.796 ns 0.531 ns
+``st_busy``       2.738 ns 1.731 ns 1.163 ns
+``irq``           2.371 ns 1.499 ns 1.014 ns
+================= ======== ======== ========
+
+These are the late arcs, the larger of rise and fall, at a sharp clock edge and the smallest
+load of each table (``make views-check``). At every output the typical arc is shorter than the
+slow one and the fast arc shorter than the typical one.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_fab_n`` are asserted asynchronously and released through the block's own
+synchronizers in each clock domain, so the chip needs no synchronizer of its own. Each reset must
+stay low for at least two cycles of both clocks, as the interface specification says, and both
+must be asserted together at power-up. The constraints bound each reset pin's path to the
+synchronizers of both domains at 7.211 ns and set no hold or removal check, so the models carry
+setup arcs from each reset pin to both clocks and no hold arcs.
+
+Scan
+====
+
+The block has eight scan chains, seven on clk_core and chain 7 on clk_fab, with the ports
+``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``scan_mode``. In functional mode the chip
+holds ``scan_mode`` and ``scan_en`` low. In scan mode ``scan_mode`` is held high, which opens
+every clock gate and takes both reset pins straight to the reset trees, and the tester shifts
+through the chip's pads with both clocks at 20 ns. Five chains end on flops without a reset, so
+their ``scan_out`` pins are unknown after reset in functional mode, and the chip must not use
+them as functional signals.
+
+Views
+=====
+
+``make views`` writes the views into ``build/khoper_eq/views/`` from the routed database in the
+layout flow's results folder, and rebuilds each view when the layout changes. Like ``make gds``
+it first brings the layout up to date. To take views of an existing layout without that, name
+its GDS as old (``make -o $PWD/build/layout/results/ihp-sg13g2/khoper_eq/base/6_final.gds
+views``). Note that make then also ignores changes of that GDS, so the views folder must be
+removed before views of a newer layout are taken this way.
+
+=============================== =================================================================
+file                            content
+=============================== =================================================================
+``khoper_eq.lef``               abstract with the L outline, pins and supply stripes
+``khoper_eq.gds``               merged GDS of the block, SRAMs and cells included
+``khoper_eq.v``                 final netlist, without fill cells
+``khoper_eq.pg.v``              the same with VDD and VSS connections
+``khoper_eq_func.sdc``          functional mode, standalone
+``khoper_eq_scan.sdc``          scan mode, standalone
+``khoper_eq_slow.lib``          timing model at the slow corner, with its ``khoper_eq_slow.spef``
+``khoper_eq_typ.lib``           timing model at the typical corner, with ``khoper_eq_typ.spef``
+``khoper_eq_fast.lib``          timing model at the fast corner, with ``khoper_eq_fast.spef``
+=============================== =================================================================
+
+``logs/`` holds each step's log, and ``work/model.sdc`` the constraints that the models were
+written from. ``make views-check`` reads the views back with OpenROAD. It loads the LEF into a
+scratch database and checks its size against the die, the notch against every obstruction and
+pin, the obstructions over the L, the pins against the netlist's ports and the supply pins. It
+reads each model with ``read_liberty``, compares its pins with the ports and the clock-to-output
+arcs between the corners, joins the supplies in the scratch chip, and reads each SDC on the
+final netlist at the fast corner alone. A KLayout script measures the GDS in the notch.
+``make views-check-negative`` runs the same checks on broken copies (a narrower abstract without
+``irq``, with a VDD stripe out of the straps' reach and an obstruction in the notch, a GDS with a
+Metal2 wire 10 um inside the notch, a fast model written with the slow libraries loaded, and a
+func SDC that names a missing port) and passes only when each of them is caught.
+
+Corners
+=======
+
+======== ========================= =========================== ======================
+corner   cells                     SRAMs                       parasitics
+======== ========================= =========================== ======================
+slow     1.08 V, 125 C             1.08 V, 125 C               ``khoper_eq_slow.spef``
+typical  1.20 V, 25 C              1.20 V, 25 C                ``khoper_eq_typ.spef``
+fast     1.32 V, -40 C             1.32 V, -55 C               ``khoper_eq_fast.spef``
+======== ========================= =========================== ======================
+
+Each model was written in a session of its own, which loaded only that corner's Liberty and that
+corner's SPEF, so that nothing of another corner can reach it. The models' constraints are the
+functional SDC without its ``set_driving_cell`` lines, so that no arc carries the delay of an
+assumed driver. The standalone SDCs keep the drivers, by cell name only, so that they read at any
+single corner.
+
+Each SPEF was extracted from the routed database with the flow platform's rules
+(``rcx_patterns.rules`` of the IHP SG13G2 platform), the rules that timing after routing uses.
+They hold a single nominal model, so the three files are the same extraction. The kit's own
+minimum, nominal and maximum rule files in its LibreLane set-up disagree with the rules the layout
+was timed and repaired with, and were not used.
+
+What the views leave out
+========================
+
+* The max-RC and min-RC spread. Both models are therefore somewhat optimistic, the slow one for
+  setup, whose wires are slower at max RC, and the fast one for hold, whose wires are faster at
+  min RC.
+* On-chip variation. The models' delay arcs carry no derate, so the chip applies its own. Only
+  the minimum pulse width and the minimum period on each clock pin include the block's 5%.
+* Path exceptions with ``-through`` or ``-to``, which the model writer does not carry. In the
+  functional SDC these are the crossing bounds and hold exceptions between the two clocks, which
+  lie inside the block.
+* Scan mode, which has no model. Scan timing at the chip takes ``khoper_eq_scan.sdc`` with the
+  netlist and a SPEF.
+* Power. The models hold no leakage or internal power, and their ``area`` is the sum of the
+  cells and SRAMs (2,154,864 um2), not the footprint.
+* Fill cells, which the netlists leave out. Antenna diodes stay in.
+* Routing through the block. Every layer up to TopMetal1 is obstructed over the whole L.
+* The band along the notch's edges in which the block's shapes stand (see Outline and
+  placement).
+
+The standalone SDCs name register clock pins inside the block (``-reference_pin``), so they read
+only together with the block's netlist. Nothing here has been timed flat against the chip yet, and
+the feed points remain an assumption until the chip's grid is known.

@@ -1,0 +1,93 @@
+# LEF abstract of the routed block with its L outline
+
+read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Notch
+# The hard placement blockage at the die's northeast corner stands back from
+# the notch by a clearance, so the notch's edges are taken from the rows that
+# end against the blockage.
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout $box
+  }
+}
+if {$keepout eq ""} {
+  error "no hard placement blockage at the die's northeast corner"
+}
+set notch_x ""
+set notch_y ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [$keepout yMin] && [$box xMax] <= [$keepout xMin]} {
+    set notch_x [expr {$notch_x eq "" ? [$box xMax] : max($notch_x, [$box xMax])}]
+  }
+  if {[$box xMax] > [$keepout xMin] && [$box yMax] <= [$keepout yMin]} {
+    set notch_y [expr {$notch_y eq "" ? [$box yMax] : max($notch_y, [$box yMax])}]
+  }
+}
+if {$notch_x eq "" || $notch_y eq ""} {
+  error "no rows end against the notch blockage"
+}
+
+proc um {value} {
+  format %.3f [expr {$value / double($::dbu)}]
+}
+
+proc rect {x0 y0 x1 y1} {
+  return "      RECT [um $x0] [um $y0] [um $x1] [um $y1] ;"
+}
+
+# The L as two rectangles: the west arm at full height and the south part
+# below the notch
+set outline [list \
+  [rect [$die xMin] [$die yMin] $notch_x [$die yMax]] \
+  [rect $notch_x [$die yMin] [$die xMax] $notch_y]]
+puts "notch: [um $notch_x] [um $notch_y] to [um [$die xMax]] [um [$die yMax]]"
+
+# Layers of the block: routing layers up to the highest one with a pin
+set top_level 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+}
+set layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+    lappend layers [$layer getName]
+  }
+}
+puts "obstructed layers: $layers"
+
+# Pins and antenna data from the layout program's abstract, whose own
+# obstructions cover the whole die and the notch, so they are replaced
+set raw $::env(VIEWS_LEF).raw
+write_abstract_lef -bloat_occupied_layers $raw
+set in [open $raw]
+set lines [split [read $in] "\n"]
+close $in
+set obs [lsearch -exact $lines "  OBS"]
+if {$obs < 0} {
+  error "no OBS section in $raw"
+}
+
+set out [open $::env(VIEWS_LEF) w]
+puts $out [join [lrange $lines 0 [expr {$obs - 1}]] "\n"]
+puts $out "  OBS"
+foreach layer [concat OVERLAP $layers] {
+  puts $out "    LAYER $layer ;"
+  puts $out [join $outline "\n"]
+}
+puts $out "  END"
+puts $out "END [$block getName]"
+puts $out "END LIBRARY"
+close $out
+file delete $raw
