@@ -308,6 +308,7 @@ module khoper_eq_tb;
   longint irq_rise_cycle = 0;
   longint irq_fall_cycle = 0;
   longint last_done_cycle = 0;
+  longint last_usf_cycle = 0;
   longint busy_rise_cycle = 0;
 
   // Register master and handshake monitor
@@ -396,6 +397,16 @@ module khoper_eq_tb;
 
     function automatic void note(string text);
       $display("[%0.1f ns] %s", $realtime, text);
+    endfunction
+
+    // For a fault after which the run cannot go on
+    function automatic void abort_run(string text);
+      fail(text);
+      if (!run_finished) begin
+        run_finished = 1'b1;
+        $display("BENCH FAIL");
+        $finish;
+      end
     endfunction
 
     // Vectors
@@ -911,6 +922,7 @@ module khoper_eq_tb;
       logic irq_now;
       logic busy;
       bit event_now;
+      longint ready_cycle;
       done = st_burst_done;
       usf = st_usf_valid;
       over = st_overrun;
@@ -933,8 +945,23 @@ module khoper_eq_tb;
       end
       if (done === 1'b1)
         on_burst_done(core_cycle);
-      if (usf === 1'b1)
+      if (usf === 1'b1) begin
+        last_usf_cycle = core_cycle;
         on_usf_valid();
+      end
+
+      // Latency limit, counted from the last sample or from the end of the work ahead of the burst
+      if (done_queue.size() != 0) begin
+        ready_cycle = done_queue[0].last_cycle;
+        if (last_done_cycle > ready_cycle)
+          ready_cycle = last_done_cycle;
+        if (last_usf_cycle > ready_cycle)
+          ready_cycle = last_usf_cycle;
+        if (core_cycle - ready_cycle > BURST_CYCLE_LIMIT)
+          abort_run($sformatf("burst %0d (ts %0d bnum %0d): no st_burst_done %0d cycles after it could be taken",
+                              done_queue[0].idx, burst_ts[done_queue[0].idx], burst_bnum[done_queue[0].idx],
+                              BURST_CYCLE_LIMIT));
+      end
 
       // Interrupt follows every masked event
       event_now = (done === 1'b1 && int_mask_shadow[INT_BURST_DONE]) || (usf === 1'b1 && int_mask_shadow[INT_USF_VALID])
@@ -2126,6 +2153,7 @@ module khoper_eq_tb;
       for (int ts = 0; ts < 4; ts++)
         auto_release[ts] = 1'b1;
       fab_reset_alone();
+      core_reset_in_half();
     endtask
 
     // Core reset alone: in mid-block, while a block is held, in mid-traffic
@@ -2253,6 +2281,40 @@ module khoper_eq_tb;
       wait_quiet("fabric reset part end");
       check_status("fabric reset part at the end");
       check_interrupts(5'b00011, 5'h1F, "fabric reset part at the end");
+    endtask
+
+    // Core reset while a half runs, then TAPRF reads before the next block. A TAPRF read runs
+    // the equalizer's gated clock for a few cycles, so a trellis that the reset failed to stop
+    // would step on during the reads. At 176 to 180 reads such a stray half would end just as
+    // the next burst starts its backward half, and its end would cut that half short.
+    task automatic core_reset_in_half();
+      int first;
+      int points;
+      if (!$value$plusargs("taprf_reads=%d", first))
+        first = 176;
+      if (!$value$plusargs("taprf_points=%d", points))
+        points = 5;
+      cadence = 1;
+      status_pacing = 1'b1;
+      for (int p = 0; p < points; p++) begin
+        if (regs_lost)
+          load_registers();
+        hold_last = 1'b0;
+        send_burst(0);
+        hold_last = 1'b1;
+        repeat (900)
+          @(posedge clk_core);
+        #(0.3);
+        assert_resets(1'b1, 1'b0, min_reset_ns);
+        for (int i = 0; i < first + p; i++)
+          read_check(REG_TAPRF0 + 8'(i % 32), 32'd0, 32'hFFFF_FFFF,
+                     $sformatf("TAPRF read %0d after a core reset in mid-half", i));
+        load_registers();
+        for (int i = 0; i < 16; i += 4)
+          send_burst(i);
+        wait_quiet($sformatf("block after a core reset in mid-half and %0d TAPRF reads", first + p));
+        check_status($sformatf("after a core reset in mid-half and %0d TAPRF reads", first + p));
+      end
     endtask
 
     // Shortest resets from a random start, alone and together, each followed by an access
