@@ -241,13 +241,14 @@ ci-flow: check-tools
 	$(MAKE) --no-print-directory check-floorplan-negative
 	$(MAKE) --no-print-directory equivalence
 
-# Sign-off command: lock, design, bench and mutants on every landing, then the
-# early checks of the constraints on the placed DEF
+# Sign-off command: lock, design, bench, mutants and, from RTL freeze on,
+# coverage on every landing, then the early checks of the constraints on the
+# placed DEF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/khoper_eq.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early

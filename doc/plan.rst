@@ -518,3 +518,16 @@ TopMetal2 straps cross the TopMetal1 pins. Signals route on Metal1 to TopMetal1.
 
 The core clock tree starts at ``clk_core`` near the inner corner and is built over the datapath
 with bounded skew. The fabric tree serves the central gap and port B of the soft-bit buffers.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit dbe4cc6, the RTL of the second whole sign-off run (run
+signoff-second). The runs since then called for no RTL change. The scan chains that ended on
+flops without a reset and the DFE term's distance from the tap file were mended in the layout
+scripts, and the mutants that survived were given better tests.
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason. A change that touches the architecture also goes through
+the design review again. From the freeze on, CI checks that the testbench covers at least 90% of
+the RTL's lines and branches.
