@@ -51,7 +51,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: synth sizing outline floorplan place timing picture cts grt route gds timing-cts timing-route signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: signoff-scripts synth sizing outline floorplan place timing picture cts grt route gds timing-cts timing-route signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -253,10 +253,30 @@ signoff-bench:
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off, on the GDS that the tree and routing make from the RTL.
-# It reads build/khoper_eq, so it runs with the default BUILD only.
-signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+# The whole sign-off, on the GDS that the tree and routing make from the RTL,
+# then the project's own checks of the same layout. It reads build/khoper_eq,
+# so it runs with the default BUILD only. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: gds views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+
+# Own checks of the routed layout: scan shift and four-state simulation of the
+# final netlist, outline, utilization and read-port wires, clock arrival at
+# the port registers with setup and hold per mode, and the hand-off views.
+# Every check runs, and any failure fails the target.
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_CHECKS = $(BUILD)/checks/final
+SIGNOFF_SCRIPTS := scan-shift four-state-netlist check-floorplan timing-route views-check
+
+signoff-scripts: gds views
+	status=0; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target CHECKS=$(FINAL_CHECKS) SCAN_ODB=$(FINAL_ODB) CHECK_ODB=$(FINAL_ODB) \
+	    || { echo "signoff-scripts: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # The test command of the README
 ci:
