@@ -75,3 +75,5 @@ foreach x [list $west_x $east_x] {
   set blockage [odb::dbBlockage_create $block {*}[lmap v $box {expr {round($v * $dbu)}}]]
   $blockage setSoft
 }
+
+source [file join [file dirname [info script]] regions.tcl]

@@ -140,6 +140,14 @@ proc first_stage {inst clock} {
   }
 }
 
+# A flop without a reset in the RTL has its reset pin tied off, so it holds
+# an unknown value after reset. It must not end a chain, or the scan output
+# would be unknown in functional mode.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  expr {$net ne "NULL" && [source_of $net] ne "tie"}
+}
+
 # Serpentine order: bands of rows, alternately west to east and back
 proc snake {flops band} {
   set keyed {}
@@ -174,9 +182,10 @@ set index 0
 foreach entry $chains {
   lassign $entry clock flops
 
-  # Move the last flop that is no first stage to the end
+  # Move the last flop that has a reset and is no first stage to the end
   for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
-    if {![first_stage [lindex $flops $last] $clock]} {
+    set flop [lindex $flops $last]
+    if {[has_reset $flop] && ![first_stage $flop $clock]} {
       break
     }
   }

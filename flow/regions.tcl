@@ -1,0 +1,170 @@
+# Placement regions: the DFE term with its tap file read ports, and the
+# sample port's registers at their pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set halo $::env(MACRO_HALO)
+set density $::env(PLACE_DENSITY)
+
+proc area_of {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# A region keeps every other cell out of its box
+proc fence {name box members} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "Region %s: (%.1f, %.1f) to (%.1f, %.1f), %d instances, %.0f um2" \
+    $name {*}$box [llength $members] [area_of $members]]
+}
+
+proc square {x y side} {
+  set half [expr {$side / 2.0}]
+  list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+}
+
+# Free span of the west arm, between the soft-bit block's halo and the
+# burst buffers' halo
+set arm_y0 $core_y0
+set arm_y1 $core_y1
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch -glob -- [[$inst getMaster] getName] {
+    RM_IHPSG13_2P_* {set arm_y0 [expr {max($arm_y0, [$box yMax] / double($dbu) + $halo)}]}
+    RM_IHPSG13_1P_* {set arm_y1 [expr {min($arm_y1, [$box yMin] / double($dbu) - $halo)}]}
+  }
+}
+
+# DFE read ports: the last two of the tap file, 20 flops each
+set tap_width 20
+set read_flops {}
+foreach inst [$block getInsts] {
+  if {[string match *u_tap_rf.rd_data* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend read_flops $inst
+  }
+}
+set ports [expr {[llength $read_flops] / $tap_width}]
+if {$ports < 3 || [llength $read_flops] % $tap_width} {
+  error "expected whole read ports of $tap_width flops, found [llength $read_flops] flops"
+}
+set dfe_ports {}
+foreach inst $read_flops {
+  set bits [regexp -all -inline {\d+} [lindex [split [$inst getName] .] end]]
+  set port [expr {[llength $bits] >= 2 ? [lindex $bits 0] : [lindex $bits 0] / $tap_width}]
+  if {$port >= $ports - 2} {
+    lappend dfe_ports $inst
+  }
+}
+
+# DFE term, but for the terms of the previous step (h_prev), which go to the
+# merge and are left to the placer
+set term {}
+set members [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *u_dfe_term.* $name] && ![string match *u_dfe_term.h_prev* $name]} {
+    lappend term $inst
+    dict set members $inst 1
+  }
+}
+
+# The term's own logic joins it: every cell whose outputs go only to the
+# term, taken back from its registers
+proc only_loads {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && ![dict exists $members [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set front $term
+while {[llength $front] > 0} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[dict exists $members $cell] || [[$cell getMaster] isBlock] || [string match sg13g2_sdf* $master]
+            || [string match sg13g2_tie* $master] || ![only_loads $cell $members]} {
+          continue
+        }
+        dict set members $cell 1
+        lappend term $cell
+        lappend next $cell
+      }
+    }
+  }
+  set front $next
+}
+
+# Two squares on one centre, on the west edge halfway up the free span: the
+# read-port flops in a small one at the placement density, the term in a
+# large one around it. A read-port flop and a first flop of the term then lie
+# at most the sum of the two sides apart in x plus y, which is held 10 um
+# under the wire limit.
+set port_side [expr {ceil(sqrt([area_of $dfe_ports] / $density))}]
+set term_side [expr {$::env(TAP_WIRE_LIMIT) - $port_side - 10.0}]
+set centre_x [expr {$core_x0 + $term_side / 2}]
+set centre_y [expr {($arm_y0 + $arm_y1) / 2}]
+fence dfe_term [square $centre_x $centre_y $term_side] $term
+fence dfe_ports [square $centre_x $centre_y $port_side] $dfe_ports
+
+# Sample port registers, each fed straight from its pin on the notch's west
+# edge. With the DFE term fenced alone, placement put them up to 500 um north
+# of their pins against the notch, and the port nets overflowed global
+# routing along its edge.
+set sample_flops {}
+set pin_y {}
+foreach bterm [$block getBTerms] {
+  if {![string match smp_* [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sample_flops [$iterm getInst]
+    }
+  }
+}
+
+# The box stands 10 um back from the notch, which leaves a strip for the
+# port buffers that placement adds, because the region keeps them out
+set sample_side [expr {ceil(sqrt([area_of $sample_flops] / $density))}]
+set sample_x1 [expr {$::env(NOTCH_X) - 10.0}]
+set sample_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+fence sample_port [list [expr {$sample_x1 - $sample_side}] [expr {$sample_y - $sample_side / 2}] \
+  $sample_x1 [expr {$sample_y + $sample_side / 2}]] $sample_flops
