@@ -412,10 +412,10 @@ VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(abspath $(VIEWS)/$
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(abspath $(VIEWS)/$(TOP)_$(mode).sdc))
 VIEWS_READ = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-# The block's own shapes may stand in the notch only within the clearance that
-# the floorplan leaves between the notch and its keep-out (189/4 is the outline)
+# No drawn shape of the block may enter the notch (189/4 is the outline,
+# which spans the whole box)
 VIEWS_CHECK_GDS = $(PYTHON) scripts/views/check_gds.py --top $(TOP) --notch $(NOTCH_X) $(NOTCH_Y) \
-  --clearance $(NOTCH_CLEARANCE) --boundary 189/4
+  --clearance 0 --boundary 189/4
 
 views-check: $(VIEWS_FILES) scripts/views/check_views.tcl scripts/views/check_sdc.tcl scripts/views/check_gds.py
 	mkdir -p $(VIEWS_WORK)/check

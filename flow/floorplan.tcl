@@ -7,15 +7,13 @@ set notch_x [expr {round($::env(NOTCH_X) * $dbu)}]
 set notch_y [expr {round($::env(NOTCH_Y) * $dbu)}]
 set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
 
-# The keep-out stands back from the row ends by a small clearance, so that
-# the rail on the top edge of the last row below the notch stays whole
+# Rows stop short of the notch by a small clearance, so that no rail, well or
+# cell reaches into it: a rail is centred on its row's edge, and the cells'
+# wells stand out beyond their outlines
 set clearance [expr {round($::env(NOTCH_CLEARANCE) * $dbu)}]
-set keepout [list [expr {$notch_x + $clearance}] [expr {$notch_y + $clearance}] [$die xMax] [$die yMax]]
-
-# Rows end at the notch
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $notch_y || [$box xMax] <= $notch_x} {
+  if {[$box yMax] <= $notch_y - $clearance || [$box xMax] <= $notch_x - $clearance} {
     continue
   }
   set name [$row getName]
@@ -23,17 +21,17 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   lassign [$row getOrigin] x y
   odb::dbRow_destroy $row
-  set sites [expr {($notch_x - $x) / [$site getWidth]}]
+  set sites [expr {($notch_x - $clearance - $x) / [$site getWidth]}]
   if {$sites > 0} {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
 
 # Hard placement blockage and routing obstructions on every layer
-odb::dbBlockage_create $block {*}$keepout
+odb::dbBlockage_create $block {*}$notch
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$keepout
+    odb::dbObstruction_create $block $layer {*}$notch
   }
 }
 

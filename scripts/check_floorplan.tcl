@@ -1,5 +1,5 @@
-# Floorplan check of a placed layout: outline, utilisation, macros, halos,
-# pins, scan chains, layers and the tap file's read ports
+# Floorplan check of a placed or routed layout: outline, utilisation,
+# macros, halos, pins, scan chains, layers and the tap file's read ports
 
 read_db $::env(CHECK_ODB)
 
@@ -14,6 +14,15 @@ set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set passed 0
 set failed 0
 set listed 0
+
+# A layout with signal wires is taken as routed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 
 # Known misses: a check name and its reason on each line
 set misses {}
@@ -67,23 +76,54 @@ proc inside {a b} {
   expr {$ax0 >= $bx0 && $ay0 >= $by0 && $ax1 <= $bx1 && $ay1 <= $by1}
 }
 
+# Centre lines of a routed wire, each {layer x0 y0 x1 y1}; a path that
+# stays on one point, such as a via onto a pin, gives a line of no length
+proc wire_paths {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_VWIRE} {
+      set last {}
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+      set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set layer [[$decoder getLayer] getName]
+      if {$last eq ""} {
+        lappend paths [concat $layer $point $point]
+      } elseif {$last ne $point} {
+        lappend paths [concat $layer $last $point]
+      }
+      set last $point
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $paths
+}
+
 set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
 set clearance [expr {round($::env(NOTCH_CLEARANCE) * $dbu)}]
-set keepout [list [expr {$notch_x + $clearance}] [expr {$notch_y + $clearance}] [$die xMax] [$die yMax]]
+set row_keepout [list [expr {$notch_x - $clearance}] [expr {$notch_y - $clearance}] [$die xMax] [$die yMax]]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # Outline
 set rows_in_notch 0
 foreach row [$block getRows] {
-  if {[overlap [box_of $row] $notch]} {
+  if {[overlap [box_of $row] $row_keepout]} {
     incr rows_in_notch
   }
 }
-result outline.rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach into the notch"
+result outline.rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach within [um $clearance] um of the notch"
 
 set hard_blockage 0
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [inside $keepout [box_of $blockage]]} {
+  if {![$blockage isSoft] && [inside $notch [box_of $blockage]]} {
     set hard_blockage 1
   }
 }
@@ -96,7 +136,7 @@ foreach layer [$tech getLayers] {
   }
   set covered 0
   foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $layer && [inside $keepout [box_of $obstruction]]} {
+    if {[[$obstruction getBBox] getTechLayer] eq $layer && [inside $notch [box_of $obstruction]]} {
       set covered 1
     }
   }
@@ -119,14 +159,19 @@ set shapes_in_notch 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[overlap [box_of $sbox] $keepout]} {
+      if {[overlap [box_of $sbox] $notch]} {
         incr shapes_in_notch
       }
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlap [box_of $wire] $keepout]} {
-    incr shapes_in_notch
+  if {$wire ne "NULL" && [overlap [box_of $wire] $notch]} {
+    foreach path [wire_paths $wire] {
+      lassign $path layer x0 y0 x1 y1
+      if {[overlap [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] $notch]} {
+        incr shapes_in_notch
+      }
+    }
   }
 }
 result outline.wires [expr {$shapes_in_notch == 0}] "$shapes_in_notch grid or signal shapes in the notch"
@@ -154,9 +199,26 @@ if {[info exists ::env(CHECK_START_AREA)] && $::env(CHECK_START_AREA) ne ""} {
 lassign $core_box cx0 cy0 cx1 cy1
 set l_area [expr {(double($cx1 - $cx0) * ($cy1 - $cy0) - double($cx1 - $notch_x) * ($cy1 - $notch_y)) / $dbu / $dbu}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-result utilisation [expr {abs($utilisation - $::env(UTILISATION)) <= $::env(UTILISATION_TOLERANCE)}] \
-  [format "%.2f %% of the L in %s (%.0f um2 cells, %.0f um2 macros, %.0f um2 L), target %s %%" \
-     $utilisation $area_source $cell_area $macro_area $l_area $::env(UTILISATION)]
+set start_figure [format "%.2f %% of the L in %s (%.0f um2 cells, %.0f um2 macros, %.0f um2 L), target %s %%" \
+  $utilisation $area_source $cell_area $macro_area $l_area $::env(UTILISATION)]
+
+# A routed layout also gets its own figure, with the fill cells left out
+if {$routed} {
+  set routed_cells 0.0
+  set routed_macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set routed_macros [expr {$routed_macros + $area}]
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+      set routed_cells [expr {$routed_cells + $area}]
+    }
+  }
+  append start_figure [format "; routed, %.2f %% in %s (%.0f um2 cells without fill)" \
+    [expr {100.0 * ($routed_cells + $routed_macros) / $l_area}] [file tail $::env(CHECK_ODB)] $routed_cells]
+}
+result utilisation [expr {abs($utilisation - $::env(UTILISATION)) <= $::env(UTILISATION_TOLERANCE)}] $start_figure
 
 # Macros
 proc macro_of {master pattern} {
@@ -580,8 +642,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+    foreach path [wire_paths $wire] {
+      if {[lindex $path 0] eq "TopMetal2"} {
         incr high_wires
       }
     }
@@ -618,7 +680,8 @@ foreach supply {VDD VSS} {
 # lane (ports 0 to N_LANES - 1) or of the DFE term (the last two ports). The
 # budget holds the straight wire from a read-port flop to a first flop it
 # feeds. The length along the logic between them is reported beside it,
-# because the placer may spread that logic towards its other inputs.
+# because the placer may spread that logic towards its other inputs, and on a
+# routed layout so is the routed wire along that logic.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -630,31 +693,159 @@ proc hop {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# Longest wire, along the logic, from a flop to each first flop it reaches
+# Routed wire from the driver of a net to each load, through the wire's
+# graph of points. A pin joins the points that lie on its shapes.
+proc wire_lengths {net} {
+  if {[info exists ::wire_cache($net)]} {
+    return $::wire_cache($net)
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set ::wire_cache($net) {}
+    return {}
+  }
+
+  # Points and segments of the wire
+  set segments {}
+  set points [dict create]
+  foreach path [wire_paths $wire] {
+    lassign $path layer x0 y0 x1 y1
+    dict set points [list $x0 $y0] 1
+    dict set points [list $x1 $y1] 1
+    if {$x0 != $x1 || $y0 != $y1} {
+      lappend segments [list $x0 $y0 $x1 $y1]
+    }
+  }
+
+  # Edges, with each segment cut where another point lies on it
+  set edges [dict create]
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set on [list [list $x0 $y0] [list $x1 $y1]]
+    dict for {point -} $points {
+      lassign $point x y
+      if {($x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1))
+          || ($y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+        lappend on $point
+      }
+    }
+    set on [lsort -integer -index 1 [lsort -integer -index 0 $on]]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      set a [lindex $on [expr {$i - 1}]]
+      set b [lindex $on $i]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend edges $a [list $b $length]
+      dict lappend edges $b [list $a $length]
+    }
+  }
+
+  # Pins on the points
+  set driver {}
+  set pins [dict create]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set touched {}
+    dict for {point -} $points {
+      lassign $point x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend touched $point
+      }
+    }
+    dict set pins $iterm $touched
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+
+  # Shortest ways from the driver's points
+  set result {}
+  if {$driver ne "" && [llength [dict get $pins $driver]] > 0} {
+    set distance [dict create]
+    set open [dict create]
+    foreach point [dict get $pins $driver] {
+      dict set distance $point 0
+      dict set open $point 0
+    }
+    while {[dict size $open] > 0} {
+      set best {}
+      dict for {point value} $open {
+        if {$best eq "" || $value < $nearest} {
+          set best $point
+          set nearest $value
+        }
+      }
+      dict unset open $best
+      if {![dict exists $edges $best]} {
+        continue
+      }
+      foreach edge [dict get $edges $best] {
+        lassign $edge next length
+        set total [expr {$nearest + $length}]
+        if {![dict exists $distance $next] || $total < [dict get $distance $next]} {
+          dict set distance $next $total
+          dict set open $next $total
+        }
+      }
+    }
+    dict for {iterm touched} $pins {
+      if {$iterm eq $driver} {
+        continue
+      }
+      set reach {}
+      foreach point $touched {
+        if {[dict exists $distance $point]} {
+          lappend reach [dict get $distance $point]
+        }
+      }
+      if {[llength $reach] > 0} {
+        dict set result $iterm [tcl::mathfunc::min {*}$reach]
+      }
+    }
+  }
+  set ::wire_cache($net) $result
+  return $result
+}
+
+# Longest way, along the logic, from a flop to each first flop it reaches:
+# the straight hops between cells and, where the layout is routed, the
+# routed wire from each driver to its load. A link with no routed wire is
+# counted in ::unrouted.
 proc first_flops {start} {
   set reached {}
-  set front [list [list $start 0]]
+  set front [list [list $start 0 0]]
   for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
     set next {}
     foreach item $front {
-      lassign $item inst length
+      lassign $item inst length wire
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
           continue
         }
+        set routes [expr {$::routed ? [wire_lengths [$iterm getNet]] : {}}]
         foreach load [[$iterm getNet] getITerms] {
           if {[$load isOutputSignal]} {
             continue
           }
           set sink [$load getInst]
           set total [expr {$length + [hop $inst $sink]}]
+          set routed_total $wire
+          if {$::routed} {
+            if {[dict exists $routes $load]} {
+              set routed_total [expr {$wire + [dict get $routes $load]}]
+            } else {
+              incr ::unrouted
+            }
+          }
           set master [$sink getMaster]
           if {[string match sg13g2_sdf* [$master getName]]} {
-            if {![dict exists $reached $sink] || [dict get $reached $sink] < $total} {
-              dict set reached $sink $total
+            if {![dict exists $reached $sink]} {
+              dict set reached $sink [list $total $routed_total]
+            } else {
+              lassign [dict get $reached $sink] longest longest_wire
+              dict set reached $sink [list [expr {max($longest, $total)}] [expr {max($longest_wire, $routed_total)}]]
             }
           } elseif {![$master isBlock]} {
-            lappend next [list $sink $total]
+            lappend next [list $sink $total $routed_total]
           }
         }
       }
@@ -682,19 +873,30 @@ foreach port [lsort -integer [dict keys $ports]] {
   set unit_name [expr {$port < $n_lanes ? "lane\[$port\]." : "u_dfe_term."}]
   set worst 0
   set along 0
+  set wire 0
   set sinks 0
+  set unrouted 0
   foreach flop [dict get $ports $port] {
-    dict for {sink length} [first_flops $flop] {
+    dict for {sink lengths} [first_flops $flop] {
       if {[string first $unit_name [string map {\\ {}} [$sink getName]]] >= 0} {
+        lassign $lengths length routed_length
         incr sinks
         set worst [expr {max($worst, [hop $flop $sink])}]
         set along [expr {max($along, $length)}]
+        set wire [expr {max($wire, $routed_length)}]
       }
     }
   }
   set unit [expr {$port < $n_lanes ? "lane $port" : "the DFE term"}]
-  result tap.port$port [expr {$sinks > 0 && $worst <= $limit}] \
-    "[um $worst] um straight to the first flops of $unit ($sinks reached, [um $along] um along the logic), limit $::env(TAP_WIRE_LIMIT) um"
+  set routed_note ""
+  if {$routed} {
+    set routed_note ", [um $wire] um of routed wire along it"
+    if {$unrouted > 0} {
+      append routed_note ", $unrouted links without a routed wire"
+    }
+  }
+  result tap.port$port [expr {$sinks > 0 && $worst <= $limit && $unrouted == 0}] \
+    "[um $worst] um straight to the first flops of $unit ($sinks reached, [um $along] um along the logic$routed_note), limit $::env(TAP_WIRE_LIMIT) um"
 }
 
 if {$listed > 0} {

@@ -6,34 +6,20 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Notch
-# The hard placement blockage at the die's northeast corner stands back from
-# the notch by a clearance, so the notch's edges are taken from the rows that
-# end against the blockage.
-set keepout ""
+# Notch: the hard placement blockage at the die's northeast corner, which
+# the floorplan lays exactly over it
+set notch ""
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set keepout $box
+    set notch $box
   }
 }
-if {$keepout eq ""} {
+if {$notch eq ""} {
   error "no hard placement blockage at the die's northeast corner"
 }
-set notch_x ""
-set notch_y ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] > [$keepout yMin] && [$box xMax] <= [$keepout xMin]} {
-    set notch_x [expr {$notch_x eq "" ? [$box xMax] : max($notch_x, [$box xMax])}]
-  }
-  if {[$box xMax] > [$keepout xMin] && [$box yMax] <= [$keepout yMin]} {
-    set notch_y [expr {$notch_y eq "" ? [$box yMax] : max($notch_y, [$box yMax])}]
-  }
-}
-if {$notch_x eq "" || $notch_y eq ""} {
-  error "no rows end against the notch blockage"
-}
+set notch_x [$notch xMin]
+set notch_y [$notch yMin]
 
 proc um {value} {
   format %.3f [expr {$value / double($::dbu)}]
