@@ -8,7 +8,7 @@ block to be placed, powered, clocked and timed, and which views describe it. The
 protocols are in the interface specification, and the floorplan is derived in the design plan.
 
 All figures below come from ``make views`` and ``make views-check`` on the routed layout of run
-signoff-second, unless another run is named.
+signoff-third, unless another run is named.
 
 Outline and placement
 =====================
@@ -32,16 +32,11 @@ is the core's width and height less the notch corner's coordinates, which mixes 
 (4.8, 3.78) um with the die's. The abstract has no SYMMETRY statement, and the block is meant to
 be placed in its north orientation with the notch at the northeast.
 
-The block's drawn shapes do not stop exactly at the notch's edges. The floorplan's keep-out over
-the notch starts 1.0 um inside its edges, so that the rail along the south edge stays whole, and
-the layout used part of that band. The Metal1 VDD rail of the last row below the notch is centred
-on the notch's south edge and reaches 0.22 um into it. The wires and vias at the notch pins reach
-up to 0.625 um into the notch on Metal2 to Metal4, and a Metal5 wire runs along the south edge up
-to 0.52 um inside it. The cells' front-end layers reach up to 0.39 um. The chip must therefore
-keep its own shapes 1.0 um from the notch's west and south edges, except where its wires join the
-notch pins. ``make views-check`` measures how deep the GDS reaches into the notch on each layer
-(the figures above) and holds the deepest against that 1.0 um. The abstract cannot show the band,
-because its obstructions end at the L.
+No drawn shape of the block enters the notch. The routing obstructions and the placement
+blockage lie exactly over it, and the rows stop 1.0 um short of its west and south edges, so that
+the Metal1 rails, which are centred on the rows' edges, and the cells' wells stay inside the L.
+``make views-check`` measures the merged GDS against the notch's edges on every layer but the
+outline layer (189/4), whose rectangle spans the whole box.
 
 The block routes on Metal1 to TopMetal1 and obstructs those six layers over the whole L, so the
 chip cannot route through it below TopMetal2. TopMetal2 is free over the whole block, and the
@@ -98,8 +93,8 @@ generator (a macro grid with only ``add_pdn_connect`` between TopMetal1 and TopM
 obstruction on TopMetal1 covers the stripes too, as the layout program's own abstracts do, and
 the grid generator still placed a via at every crossing.
 
-With these feed points, run signoff-second measured 49.8 mW at the workload and a static drop of
-0.05% on each rail. If the chip's straps land elsewhere, the drop must be checked again with the
+With these feed points, run signoff-third measured 48.05 mW at the workload and a static drop of
+0.063% on VDD and 0.075% on VSS. If the chip's straps land elsewhere, the drop must be checked again with the
 real feed points, since the design plan allows 3%.
 
 Clocks
@@ -112,14 +107,14 @@ must count it when it balances the block against its own sinks.
 ========= ============ =========== ===========================================================
 clock     period       scan mode   insertion delay, pin to sinks (slow / typical / fast)
 ========= ============ =========== ===========================================================
-clk_core  7.211 ns     20 ns       1.672-1.850 / 1.060-1.173 / 0.718-0.801 ns
-clk_fab   9.615 ns     20 ns       0.465-0.560 / 0.306-0.359 / 0.215-0.245 ns
+clk_core  7.211 ns     20 ns       1.973-2.319 / 1.237-1.466 / 0.826-0.994 ns
+clk_fab   9.615 ns     20 ns       0.646-0.735 / 0.421-0.477 / 0.297-0.333 ns
 ========= ============ =========== ===========================================================
 
 The insertion delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at
 a sharp edge on the pin, as ``make views-check`` reads them. The models give them against the
 clock's slew at the pin. The early end of clk_core is at the SRAMs, which the tree reaches first
-(run route-lanes2 found the same). The pin loads are 14.0 fF on ``clk_core`` and 37.8 fF on
+(run route-lanes2 found the same). In the views of run signoff-second the pin loads were 14.0 fF on ``clk_core`` and 37.8 fF on
 ``clk_fab`` at the slow corner.
 
 Port budgets
@@ -149,10 +144,10 @@ pin, so that they already hold the insertion delay:
 ================= ======== ======== ========
 output            slow     typical  fast
 ================= ======== ======== ========
-``sb_rd_data[0]`` 1.318 ns 0.833 ns 0.551 ns
-``reg_rdata[0]``  1.258 ns 0.796 ns 0.531 ns
-``st_busy``       2.738 ns 1.731 ns 1.163 ns
-``irq``           2.371 ns 1.499 ns 1.014 ns
+``sb_rd_data[0]`` 1.249 ns 0.800 ns 0.546 ns
+``reg_rdata[0]``  1.642 ns 1.043 ns 0.698 ns
+``st_busy``       2.859 ns 1.798 ns 1.200 ns
+``irq``           2.822 ns 1.775 ns 1.187 ns
 ================= ======== ======== ========
 
 These are the late arcs, the larger of rise and fall, at a sharp clock edge and the smallest
@@ -176,9 +171,8 @@ The block has eight scan chains, seven on clk_core and chain 7 on clk_fab, with 
 ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``scan_mode``. In functional mode the chip
 holds ``scan_mode`` and ``scan_en`` low. In scan mode ``scan_mode`` is held high, which opens
 every clock gate and takes both reset pins straight to the reset trees, and the tester shifts
-through the chip's pads with both clocks at 20 ns. Five chains end on flops without a reset, so
-their ``scan_out`` pins are unknown after reset in functional mode, and the chip must not use
-them as functional signals.
+through the chip's pads with both clocks at 20 ns. Every chain ends on a flop with a reset, so
+every ``scan_out`` pin is known after reset in functional mode.
 
 Views
 =====
@@ -234,10 +228,10 @@ assumed driver. The standalone SDCs keep the drivers, by cell name only, so that
 single corner.
 
 Each SPEF was extracted from the routed database with the flow platform's rules
-(``rcx_patterns.rules`` of the IHP SG13G2 platform), the rules that timing after routing uses.
-They hold a single nominal model, so the three files are the same extraction. The kit's own
-minimum, nominal and maximum rule files in its LibreLane set-up disagree with the rules the layout
-was timed and repaired with, and were not used.
+(``rcx_patterns.rules`` of the IHP SG13G2 platform, the same file as the kit's own OpenRCX
+rules), the rules that timing after routing uses. They hold a single nominal model, so the three
+files are the same extraction. The sign-off timing spreads the extracted RC to a maximum at the
+slow corner and a minimum at the fast one, and these views do not.
 
 What the views leave out
 ========================
@@ -253,11 +247,9 @@ What the views leave out
 * Scan mode, which has no model. Scan timing at the chip takes ``khoper_eq_scan.sdc`` with the
   netlist and a SPEF.
 * Power. The models hold no leakage or internal power, and their ``area`` is the sum of the
-  cells and SRAMs (2,154,864 um2), not the footprint.
+  cells and SRAMs (2,154,864 um2 in the views of run signoff-second), not the footprint.
 * Fill cells, which the netlists leave out. Antenna diodes stay in.
 * Routing through the block. Every layer up to TopMetal1 is obstructed over the whole L.
-* The band along the notch's edges in which the block's shapes stand (see Outline and
-  placement).
 
 The standalone SDCs name register clock pins inside the block (``-reference_pin``), so they read
 only together with the block's netlist. Nothing here has been timed flat against the chip yet, and

@@ -30,6 +30,13 @@ signoff-second      dbe4cc6 GDS and whole       +0.361 / (sign-off)    0       +
 gatesim-mutants     c30c89f gate-level sim and  n/a                    n/a     n/a    n/a       n/a   n/a
                             mutants (22 of 22;
                             28/30, 17/20)
+place-dfe-region    9cc195f placement to GDS,   +0.407 / +1.905        0       +0.072 0         0     cells 835,903
+                            own checks          (routed +0.660 /
+                                                +1.727)
+signoff-third       ba4a0ff GDS, views, whole   +0.304 / +1.947        0       +0.063 0         0     cells 840,417
+                            sign-off (OPEN, 28  (sign-off / stage)                                        (routed, no fill)
+                            passed) and own
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
@@ -49,3 +56,8 @@ Records:
 * ``signoff-first.rst``: the first whole sign-off run.
 * ``signoff-second.rst``: the second whole run, with power and IR drop, recorded in
   ``signoff.csv``.
+* ``place-dfe-region.rst``: the DFE term's region and the scan chains' ends, with the placed
+  units in colour (``place_dfe_region.png``).
+* ``signoff-third.rst``: the third whole run, on the frozen RTL with the views and the
+  project's own checks, recorded in ``signoff.csv``, with the routed picture
+  (``route_signoff_third.png``).

@@ -8,57 +8,63 @@ into four soft-bit buffers, one per receive timeslot. When a radio block of four
 complete it posts the block's USF and hands the buffer to the channel decoder, which reads it on
 its own 104 MHz clock. The core runs at 138.67 MHz.
 
-![Routed layout at two lanes (run route-lanes2)](runs/route_lanes2.png)
+![Routed layout at two lanes (run signoff-third)](runs/route_signoff_third.png)
 
-The block is **not signed off**. It has been taken to GDS and through two whole sign-off runs.
-The second (run signoff-second: RTL of commit dbe4cc6, flow of commit 598d9fc, testbench of
-commit cab1afc) passed 24 checks, every layout, timing, power, IR-drop, DRC and LVS check
-among them. With the testbench of commit c30c89f, gate-level simulation and mutants pass too
-(``--only`` runs). What stays open is listed below and in `signoff/pending`.
+The block is **not signed off**. Its latest whole sign-off run (run signoff-third: commit
+ba4a0ff, RTL frozen at dbe4cc6) ended SIGNOFF OPEN: 28 checks passed, among them every timing,
+layout, power, IR-drop, DRC, LVS, gate-level, coverage and mutant check, and the one check left
+open is the burst latency goal, whose limit was derived for four lanes. The project's own checks
+of the routed layout passed in the same run. The block is one flat level, so the sign-off
+timing is the flat timing.
+
+**RTL freeze** is declared at commit dbe4cc6 (design plan, RTL freeze). From then on an RTL
+change needs a reason from a report, a review or a failing test, and CI checks coverage.
 
 ## Targets
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.361 ns over all modes and corners, routed and extracted | signoff-second, dbe4cc6 | met |
-| fabric clock | 9.615 ns (104 MHz) | +2.021 ns at the slow corner | route-lanes2, 598d9fc | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.040 ns (fast corner) | signoff-second, dbe4cc6 | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.547 ns, hold +0.040 ns | signoff-second, dbe4cc6 | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sign-off sdc, clocks and slack checks pass; port skew 72 ps | signoff-second, dbe4cc6 | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H | 1,700.16 x 1,750.14 um core, notch 675.36 x 782.46 um | place-lanes2, 7a81a23 | met |
-| starting utilization | 52% | 51.88% over the L as first placed | place-lanes2, 7a81a23 | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no wire on TopMetal2 | route-lanes2, 598d9fc | met |
-| static IR drop | 3% per rail | 0.05% on VDD and on VSS, at 49.8 mW of workload power | signoff-second, dbe4cc6 | met |
-| read port to lane | 350 um of wire | lanes 177 and 175 um, DFE term 651 and 745 um | place-lanes2, 7a81a23 | open |
-| DRC, LVS, antennas | clean, no waiver | DRC with the extra rules 0 markers, LVS clean, antennas clean | signoff-second, dbe4cc6 | met |
-| burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | signoff-second bench, dbe4cc6 | open (limit derived for four lanes) |
-| size | about 31,000 cells, 2 to 8 lanes | 39,987 logic cells at two lanes, the nearest count | sizing, 76ea734; signoff-second, dbe4cc6 | planned size corrected |
-| bit-exact results | against the model | all 11 bench runs pass on the RTL; coverage 98.7% of lines, 97.7% of branches | signoff-second bench and coverage, dbe4cc6 | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | gatesim run, bench of c30c89f | met |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 caught; five survivors listed | CI, c30c89f | met, survivors open |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass | signoff-second, dbe4cc6 | met |
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.304 ns over all modes and corners, routed and extracted | signoff-third, ba4a0ff | met |
+| fabric clock | 9.615 ns (104 MHz) | +1.947 ns at the slow corner (stage timing) | signoff-third, ba4a0ff | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.063 ns (fast corner) | signoff-third, ba4a0ff | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.464 ns, hold +0.063 ns | signoff-third, ba4a0ff | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 98 ps at most | signoff-third, ba4a0ff | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H | 1,700.16 x 1,750.14 um core (die 1,709.76 x 1,757.70), notch 675.36 x 782.46 um from the core's corner; no drawn shape in the notch | signoff-third, ba4a0ff | met |
+| starting utilization | 52% | 51.88% over the L as first placed, 54.26% routed (without fill) | signoff-third, ba4a0ff | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no shape on TopMetal2 | signoff-third, ba4a0ff | met |
+| static IR drop | 3% per rail | 0.063% on VDD, 0.075% on VSS, at 48.05 mW of workload power | signoff-third, ba4a0ff | met |
+| read port to lane | 350 um of wire | straight: lanes 219 and 180 um, DFE term 296 and 300 um; routed wire along the logic: 295, 217, 458 and 463 um | signoff-third, ba4a0ff | met straight, open as routed wire |
+| DRC, LVS, antennas | clean, no waiver | DRC with the extra rules, LVS and antennas pass | signoff-third, ba4a0ff | met |
+| burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | signoff-third, ba4a0ff | open (limit derived for four lanes) |
+| size | about 31,000 cells, 2 to 8 lanes | 43,146 cells synthesized at two lanes, the nearest count; size check passes | sizing, 76ea734; signoff-third, ba4a0ff | planned size corrected |
+| bit-exact results | against the model | all 11 bench runs pass on the RTL; coverage 98.7% of lines, 97.8% of branches | signoff-third, ba4a0ff | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | signoff-third, ba4a0ff | met |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 caught; four survivors argued to change no port | signoff-third, ba4a0ff | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (40 of 22,421 points by random simulation) | signoff-third, ba4a0ff | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains shift at 964 x 6, 961 and 192; four-state passes on the routed netlist | signoff-third, ba4a0ff | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`; read back by `make views-check` | signoff-third, ba4a0ff | met |
 
 ## What is closed and what is open
 
-Closed: the specification (the design plan and the interface specification in `doc/`), the
-design review record, the bit-exact model and its vectors, the whole RTL at two lanes, the
-testbench, constraints for the func and scan modes, and the flow to GDS. The outline, macro
-positions, pins, grid, scan chains and starting utilization meet the plan, and the routed layout
-meets timing in both modes at both corners, DRC and LVS.
+Closed: the specification (the design plan, the interface specification and the integration
+notes in `doc/`), the design review record, the bit-exact model and its vectors, the RTL at two
+lanes (frozen), the testbench, constraints for the func and scan modes, the flow to GDS and the
+hand-off views. The routed layout meets timing in both modes at every corner, DRC, LVS, antenna
+and IR-drop limits, and the floorplan, scan and four-state checks.
 
 Open, each listed in `signoff/pending`:
 
 - The burst latency limit of 3,200 cycles was derived for four lanes; two lanes give 4,816.
 - The locked planned size (62,000 cells) matches neither the specification nor the design.
-- The DFE term's two read ports of the tap file lie beyond 350 um.
-- Five scan chains end on flops without a reset, so their scan outputs are unknown after reset
-  in functional mode.
-- Five mutants survive and need better tests, although the score passes.
+- The DFE term's two read ports of the tap file meet 350 um in a straight line (296 and 300 um)
+  but not as routed wire along the longest logic path (458 and 463 um).
+- Four mutants survive. The testbench notes argue that each changes no port, by reading and
+  simulation, not by proof.
 - The backward 8PSK half has an error floor on channels that decay from h[0] (design plan, Tap
   sets for the two halves). The model's self-check shows it and stays failing.
 
-Not yet done: the hand-off views (LEF, Liberty), RTL freeze, coverage in CI, and a whole
-sign-off run with the current testbench.
+The chip's TopMetal2 strap positions behind the IR feed points are an assumption, and the
+hand-off SPEF files are nominal extractions (see the integration notes).
 
 ## Using it
 
@@ -69,11 +75,13 @@ simulation, OpenROAD for pictures, and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` |
-| `make ci` | sign-off lock, design and bench; synthesis through placement with its checks, the equivalence proof and the scan shift; sign-off early checks on the placed DEF |
+| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; sign-off early checks on the placed DEF |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
-| `make signoff` | the whole build from the RTL to GDS, then the whole sign-off run |
+| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run, then `make signoff-scripts` |
+| `make signoff-scripts` | the project's own checks of the routed layout: scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views check |
+| `make views`, `make views-check` | the hand-off views in `build/khoper_eq/views/`, and their read-back (with `views-check-negative`) |
 | `make scan-shift`, `make four-state` | the scan-shift and four-state simulations (each with a `-negative` run) |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 model/gen_cases.py --check` | the model's self-checks |
