@@ -199,7 +199,7 @@ check-constraints-negative: $(CHECK_ODB)
 	  then echo "check-constraints-negative: the bad constraints were caught"; \
 	  else echo "check-constraints-negative: the bad constraints were NOT caught"; exit 1; fi
 
-$(CHECKS)/start_area.txt: $(CHECK_START_ODB) scripts/start_area.tcl
+$(CHECKS)/start_area.txt: $(CHECK_START_ODB) scripts/start_area.tcl scripts/areas.tcl
 	mkdir -p $(CHECKS)
 	AREA_ODB=$(CHECK_START_ODB) AREA_OUT=$(abspath $@) $(PNR_RUN) scripts/start_area.tcl > $(CHECKS)/start_area.log 2>&1
 

@@ -2,6 +2,7 @@
 # macros, halos, pins, scan chains, layers and the tap file's read ports
 
 read_db $::env(CHECK_ODB)
+source [file join [file dirname [info script]] areas.tcl]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -186,15 +187,8 @@ if {[info exists ::env(CHECK_START_AREA)] && $::env(CHECK_START_AREA) ne ""} {
   lassign [gets $figures] cell_area macro_area area_source
   close $figures
 } else {
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
-      set cell_area [expr {$cell_area + $area}]
-    }
-  }
+  lassign [layout_areas $block] cell_area fill_area macro_area
+  set cell_area [expr {$cell_area + $fill_area}]
 }
 lassign $core_box cx0 cy0 cx1 cy1
 set l_area [expr {(double($cx1 - $cx0) * ($cy1 - $cy0) - double($cx1 - $notch_x) * ($cy1 - $notch_y)) / $dbu / $dbu}]
@@ -204,17 +198,7 @@ set start_figure [format "%.2f %% of the L in %s (%.0f um2 cells, %.0f um2 macro
 
 # A routed layout also gets its own figure, with the fill cells left out
 if {$routed} {
-  set routed_cells 0.0
-  set routed_macros 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-      set routed_macros [expr {$routed_macros + $area}]
-    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
-      set routed_cells [expr {$routed_cells + $area}]
-    }
-  }
+  lassign [layout_areas $block] routed_cells - routed_macros
   append start_figure [format "; routed, %.2f %% in %s (%.0f um2 cells without fill)" \
     [expr {100.0 * ($routed_cells + $routed_macros) / $l_area}] [file tail $::env(CHECK_ODB)] $routed_cells]
 }
