@@ -91,6 +91,8 @@ Not checked
 ===========
 
 The routed wire along the logic from the DFE term's read ports is 458 and 463 um, which the
-floorplan check reports but does not judge (see ``signoff/pending``). The rtl check rests 40 of
+floorplan check of this run reported but did not judge. The check now judges that wire against
+the 350 um, and tap.port2 and tap.port3 are listed misses (``flow/floorplan.misses`` and
+``signoff/pending``). The rtl check rests 40 of
 22,421 compare points on 20,000 random cycles instead of a proof. The hand-off views were read
 back by our own check only, and nothing was timed flat against a chip.

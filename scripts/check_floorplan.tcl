@@ -662,10 +662,10 @@ foreach supply {VDD VSS} {
 
 # Tap file read ports: each within a wire budget of the first flops of its
 # lane (ports 0 to N_LANES - 1) or of the DFE term (the last two ports). The
-# budget holds the straight wire from a read-port flop to a first flop it
-# feeds. The length along the logic between them is reported beside it,
-# because the placer may spread that logic towards its other inputs, and on a
-# routed layout so is the routed wire along that logic.
+# budget holds the wire along the logic from a read-port flop to the first
+# flops it feeds: the routed wire on a routed layout, and the straight hops
+# between the cells on a placed one. The straight distance is reported
+# beside it.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -879,8 +879,9 @@ foreach port [lsort -integer [dict keys $ports]] {
       append routed_note ", $unrouted links without a routed wire"
     }
   }
-  result tap.port$port [expr {$sinks > 0 && $worst <= $limit && $unrouted == 0}] \
-    "[um $worst] um straight to the first flops of $unit ($sinks reached, [um $along] um along the logic$routed_note), limit $::env(TAP_WIRE_LIMIT) um"
+  set judged [expr {$routed ? $wire : $along}]
+  result tap.port$port [expr {$sinks > 0 && $judged <= $limit && $unrouted == 0}] \
+    "[um $worst] um straight to the first flops of $unit ($sinks reached, [um $along] um along the logic$routed_note), limit $::env(TAP_WIRE_LIMIT) um of wire along the logic"
 }
 
 if {$listed > 0} {

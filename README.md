@@ -33,7 +33,7 @@ change needs a reason from a report, a review or a failing test, and CI checks c
 | starting utilization | 52% | 51.88% over the L as first placed, 54.26% routed (without fill) | signoff-third, ba4a0ff | met |
 | layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no shape on TopMetal2 | signoff-third, ba4a0ff | met |
 | static IR drop | 3% per rail | 0.063% on VDD, 0.075% on VSS, at 48.05 mW of workload power | signoff-third, ba4a0ff | met |
-| read port to lane | 350 um of wire | straight: lanes 219 and 180 um, DFE term 296 and 300 um; routed wire along the logic: 295, 217, 458 and 463 um | signoff-third, ba4a0ff | met straight, open as routed wire |
+| read port to lane | 350 um of wire | routed wire along the logic: lanes 295 and 217 um, DFE term 458 and 463 um (296 and 300 um straight) | signoff-third, ba4a0ff | open for the DFE term |
 | DRC, LVS, antennas | clean, no waiver | DRC with the extra rules, LVS and antennas pass | signoff-third, ba4a0ff | met |
 | burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | signoff-third, ba4a0ff | open (limit derived for four lanes) |
 | size | about 31,000 cells, 2 to 8 lanes | 43,146 cells synthesized at two lanes, the nearest count; size check passes | sizing, 76ea734; signoff-third, ba4a0ff | planned size corrected |
@@ -56,15 +56,15 @@ Open, each listed in `signoff/pending`:
 
 - The burst latency limit of 3,200 cycles was derived for four lanes; two lanes give 4,816.
 - The locked planned size (62,000 cells) matches neither the specification nor the design.
-- The DFE term's two read ports of the tap file meet 350 um in a straight line (296 and 300 um)
-  but not as routed wire along the longest logic path (458 and 463 um).
-- Four mutants survive. The testbench notes argue that each changes no port, by reading and
-  simulation, not by proof.
+- The DFE term's two read ports of the tap file have 458 and 463 um of routed wire along the
+  logic to its first flops, against 350 um (296 and 300 um in a straight line).
 - The backward 8PSK half has an error floor on channels that decay from h[0] (design plan, Tap
   sets for the two halves). The model's self-check shows it and stays failing.
 
-The chip's TopMetal2 strap positions behind the IR feed points are an assumption, and the
-hand-off SPEF files are nominal extractions (see the integration notes).
+Weaknesses that fail no check: four mutants survive, and the testbench notes argue that each
+changes no port, by reading and simulation, not by proof. The chip's TopMetal2 strap positions
+behind the IR feed points are an assumption, and the hand-off SPEF files are nominal
+extractions (see the integration notes).
 
 ## Using it
 
