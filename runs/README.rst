@@ -30,6 +30,14 @@ signoff-second      dbe4cc6 GDS and whole       +0.361 / (sign-off)    0       +
 gatesim-mutants     c30c89f gate-level sim and  n/a                    n/a     n/a    n/a       n/a   n/a
                             mutants (22 of 22;
                             28/30, 17/20)
+dfe-region-try1     9cc195f placement; port 3   n/a                    n/a     n/a    n/a       n/a   n/a
+                    \*      still 745 um along
+                            the logic
+dfe-region-try2     9cc195f global route;       n/a                    n/a     n/a    13 tracks n/a   n/a
+                    \*      overflow at the                                           (notch
+                            notch corner                                              corner)
+dfe-region-try4     9cc195f placement; region   -0.404 / n/a           n/a     n/a    n/a       n/a   n/a
+                    \*      raised, taken back  (async -0.732)
 place-dfe-region    9cc195f placement to GDS,   +0.407 / +1.905        0       +0.072 0         0     cells 835,903
                             own checks          (routed +0.660 /
                                                 +1.727)
@@ -39,7 +47,8 @@ signoff-third       ba4a0ff GDS, views, whole   +0.304 / +1.947        0       +
                             checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
-The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
+Rows marked \* ran the flow files of the record on top of that commit, before they were
+committed; ``place-dfe-region.rst`` describes each try. The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
 The sign-off hold slack of route-lanes2 and signoff-second is +0.040 ns over all modes and
 corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
 committed, and gatesim-mutants is described at the end of ``signoff-second.rst``.
