@@ -413,7 +413,9 @@ N_LANES    logic cells registers   8PSK step, burst latency
 ========== =========== =========== ==============================
 
 We build two lanes, the count nearest to the 31,000 cells first planned, and the planned size
-is corrected to about 40,000 logic cells. Most of the difference lies outside the lanes: the
+is corrected to about 40,000 logic cells. The sign-off limits hold the cell count under a
+ceiling of 62,000, twice the specification's estimate. That is a bound, not a planned size,
+because synthesis settings alone move the count by about half. Most of the difference lies outside the lanes: the
 register bank holds about 1,600 flops of training sequences and USF tables, and every IHP flop
 that holds its value needs a mux in front, because the kit's flops have no enable.
 
@@ -428,7 +430,7 @@ timing). A GMSK burst takes about 3,100.
 
 The 3,200 cycles of the specification were derived for four lanes. Derived again from
 64 / N_LANES + 7 for two lanes, the bound is 150 + 2 x (8 + 59 x 39) + 25 + 40 = 4,841 cycles,
-and we hold the design to 5,000 cycles (36 us). The workload measures the worst count as
+and the sign-off limits hold the design to 5,000 cycles (36 us). The workload measures the worst count as
 ``FIGURE burst_cycles``.
 
 The fastest cadence at which the two burst buffers keep up is one sample every
@@ -506,6 +508,9 @@ core W x H                             1,700.16 x 1,750.14 um
 notch, from the core's northeast       675.36 x 782.46 um
 utilization of the L as first placed   51.88%
 ====================================== ==========================
+
+The outline is frozen with the RTL. The sign-off limits hold the die, the L's bounding box of
+1,709.76 x 1,757.70 um, to at most 3,006,000 um2, so it may not grow from here.
 
 Power and clock tree
 ====================

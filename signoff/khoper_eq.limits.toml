@@ -1,6 +1,8 @@
 # Khoper-EQ sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# size ceiling: twice the specification's estimate of 31,000 cells, because
+# synthesis settings alone move the count by about half
 cells = 62000
 
 [limits]
@@ -69,7 +71,15 @@ load_ff = 10
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 
-# burst latency at four lanes, from the workload's FIGURE burst_cycles
+# burst latency at the two lanes built, from the workload's FIGURE burst_cycles:
+# an 8PSK step of 64 / 2 + 7 = 39 cycles gives the specification's bound of
+# 5,000 cycles (36 us at 138.67 MHz, inside the 40 us of frame timing)
 [[goal]]
 figure = "bench_burst_cycles"
-max = 3200
+max = 5000
+
+# outline at the specification's starting utilization of 52%: the L's bounding
+# box, 1,709.76 x 1,757.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 3006000
