@@ -1,8 +1,8 @@
 // Decision-feedback terms of the 8PSK trellis. During each step we form
 // H(q) = T[2][q] + T[3][s1(q)] + T[4][s2(q)] for the eight states from the survivors of
 // the read bank, one state a cycle with T[3] and T[4] read through two tap file ports,
-// and hand H over to the next step at the step boundary. T[1] and T[2] are read into
-// registers at half start, together with the training-history term every state starts with.
+// and hand H over to the next step at the step boundary. T[2], the training-history term
+// every state starts with, and T[1] are read into registers at half start, in that order.
 
 module dfe_term (
   input  logic                clk,
@@ -97,34 +97,37 @@ module dfe_term (
       next_term = state;
       next_target = state;
     end else if (issue_init) begin
+      // A slot lands in its registers four cycles after issue. The history term needs
+      // T[2][0] in its add and must be in h[0] for load_history in prologue cycle 7, and
+      // the merge reads T[1] from cycle 8, so T[2] goes first and T[1] last.
       case (init_slot)
         3'd0: begin
-          next_addr_a = 5'd4;
-          next_addr_b = 5'd5;
-          next_op = OP_T1_LOW;
-        end
-        3'd1: begin
-          next_addr_a = 5'd6;
-          next_addr_b = 5'd7;
-          next_op = OP_T1_HIGH;
-        end
-        3'd2: begin
           next_addr_a = 5'd8;
           next_addr_b = 5'd9;
           next_op = OP_T2_LOW;
         end
-        3'd3: begin
+        3'd1: begin
           next_addr_a = 5'd10;
           next_addr_b = 5'd11;
           next_op = OP_T2_HIGH;
         end
-        default: begin
+        3'd2: begin
           next_addr_a = 5'd12;
           next_negate_a = history_negate[1];
           next_addr_b = 5'd16;
           next_negate_b = history_negate[2];
           next_op = OP_STATE;
           next_term = {history_negate[0], 2'd0};
+        end
+        3'd3: begin
+          next_addr_a = 5'd4;
+          next_addr_b = 5'd5;
+          next_op = OP_T1_LOW;
+        end
+        default: begin
+          next_addr_a = 5'd6;
+          next_addr_b = 5'd7;
+          next_op = OP_T1_HIGH;
         end
       endcase
     end
@@ -156,26 +159,55 @@ module dfe_term (
     read_negate_b <= next_negate_b;
   end
 
+  // Port stage
+  op_t        port_op;
+  logic [2:0] port_term;
+  logic [2:0] port_target;
+  logic       port_negate_a;
+  logic       port_negate_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_op <= OP_NONE;
+    end else begin
+      port_op <= read_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_term <= read_term;
+    port_target <= read_target;
+    port_negate_a <= read_negate_a;
+    port_negate_b <= read_negate_b;
+  end
+
   // Data stage
-  op_t        data_op;
-  logic [2:0] data_term;
-  logic [2:0] data_target;
-  logic       data_negate_a;
-  logic       data_negate_b;
+  // The read data is registered here every cycle with no logic in front, so each
+  // read port reaches this unit through one short net and the adds and loads can
+  // spread out behind these flops (design plan, Floorplan).
+  op_t         data_op;
+  logic [2:0]  data_term;
+  logic [2:0]  data_target;
+  logic        data_negate_a;
+  logic        data_negate_b;
+  logic [19:0] entry_a;
+  logic [19:0] entry_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_op <= OP_NONE;
     end else begin
-      data_op <= read_op;
+      data_op <= port_op;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_term <= read_term;
-    data_target <= read_target;
-    data_negate_a <= read_negate_a;
-    data_negate_b <= read_negate_b;
+    data_term <= port_term;
+    data_target <= port_target;
+    data_negate_a <= port_negate_a;
+    data_negate_b <= port_negate_b;
+    entry_a <= data_a;
+    entry_b <= data_b;
   end
 
   // Entry m + 4 is the exact negation of entry m
@@ -191,28 +223,28 @@ module dfe_term (
   logic [11:0]      sum_q;
 
   assign t2_entry = t2[data_term[1:0]];
-  assign sum_i = term(t2_entry[9:0], data_term[2]) + term(data_a[9:0], data_negate_a) + term(data_b[9:0], data_negate_b);
-  assign sum_q = term(t2_entry[19:10], data_term[2]) + term(data_a[19:10], data_negate_a) + term(data_b[19:10], data_negate_b);
+  assign sum_i = term(t2_entry[9:0], data_term[2]) + term(entry_a[9:0], data_negate_a) + term(entry_b[9:0], data_negate_b);
+  assign sum_q = term(t2_entry[19:10], data_term[2]) + term(entry_a[19:10], data_negate_a) + term(entry_b[19:10], data_negate_b);
 
   logic [7:0][23:0] h;
 
   always_ff @(posedge clk) begin
     case (data_op)
       OP_T1_LOW: begin
-        t1[0] <= data_a;
-        t1[1] <= data_b;
+        t1[0] <= entry_a;
+        t1[1] <= entry_b;
       end
       OP_T1_HIGH: begin
-        t1[2] <= data_a;
-        t1[3] <= data_b;
+        t1[2] <= entry_a;
+        t1[3] <= entry_b;
       end
       OP_T2_LOW: begin
-        t2[0] <= data_a;
-        t2[1] <= data_b;
+        t2[0] <= entry_a;
+        t2[1] <= entry_b;
       end
       OP_T2_HIGH: begin
-        t2[2] <= data_a;
-        t2[3] <= data_b;
+        t2[2] <= entry_a;
+        t2[3] <= entry_b;
       end
       OP_STATE: begin
         h[data_target] <= {sum_q, sum_i};
