@@ -395,8 +395,30 @@ No tap file read sits inside the 8PSK decision loop. We do not store F(p) per st
 w(p) = s1(p), ``dfe_term`` keeps H of the previous step for the eight states, and F(p) =
 T[1][p] + H(s1(p)) is formed as each source issues. The sample minus F(p) is computed once and
 broadcast, because all lanes work on the same source in a cycle, and each lane subtracts its own
-+/-T[0][m]. ``dfe_term`` reads T[1] and T[2] into registers at the start of a half, and then 16
-entries in 8 cycles a step (T[3] and T[4] of the survivors) through its two read ports.
++/-T[0][m]. ``dfe_term`` reads T[2], the training-history term and T[1] into registers at the
+start of a half, in that order, and then 16 entries in 8 cycles a step (T[3] and T[4] of the
+survivors) through its two read ports.
+
+The term registers its read data before any logic and forms its sums and loads a cycle later,
+because the read ports must lie within 350 um of wire of their consumer's first flops (see
+Floorplan). An entry issued in cycle c is therefore in the term's registers in cycle c + 4.
+Counting the eight-cycle prologue from 0, so that step 0 starts in cycle 8, the slots are issued
+in cycles 0 to 4:
+
+===== ======================== ============================ ======================================
+cycle slot                     in the registers from cycle  first needed in cycle
+===== ======================== ============================ ======================================
+0     T[2][0], T[2][1]         4                            5, by the history term's add
+1     T[2][2], T[2][3]         5                            13, by state 2 of step 0
+2     history term into h[0]   6                            7, copied to every state for step 0
+3     T[1][0], T[1][1]         7                            8, by source 0 of step 0
+4     T[1][2], T[1][3]         8                            10, by source 2 of step 0
+===== ======================== ============================ ======================================
+
+In a step, state q is issued in the step's cycle q and is in h[q] from cycle q + 4, so all
+eight are in by cycle 11, ahead of the hand-over to the next step in cycle 64 / N_LANES + 6 (14
+at eight lanes). The register stage lies behind the read ports, so a TAPRF read-back still takes
+the last port in exactly the cycles in which the term presents no address there.
 
 Sizing
 ------
@@ -528,9 +550,12 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit dbe4cc6, the RTL of the second whole sign-off run (run
-signoff-second). The runs since then called for no RTL change. The scan chains that ended on
-flops without a reset and the DFE term's distance from the tap file were mended in the layout
-scripts, and the mutants that survived were given better tests.
+signoff-second). The scan chains that ended on flops without a reset were mended in the layout
+scripts, and the mutants that survived were given better tests. The DFE term's read ports could
+not be mended there. With the term fenced around them, the floorplan check still measured 458
+and 463 um of routed wire from them to the term's first flops (run signoff-third), so the term
+now registers its read data before its adds (see Lanes). That change keeps every result, the
+lanes' pipeline and the step length.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. A change that touches the architecture also goes through
