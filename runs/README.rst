@@ -45,6 +45,12 @@ signoff-third       ba4a0ff GDS, views, whole   +0.304 / +1.947        0       +
                             sign-off (OPEN, 28  (sign-off / stage)                                        (routed, no fill)
                             passed) and own
                             checks (pass)
+place-dfe-stage     fd74f4b placement, own      +0.071 / +1.957        0       n/a    n/a       n/a   cells 786,918
+                            checks (tap.port0   (async -0.595)
+                            fails by 17 um)
+dfe-stage-try       fd74f4b placement, t1 out   +0.465 / +2.160        0       n/a    n/a       n/a   cells 786,918
+                    \+      of the region;
+                            ports pass
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -52,6 +58,8 @@ committed; ``place-dfe-region.rst`` describes each try. The route-lanes2 runs us
 The sign-off hold slack of route-lanes2 and signoff-second is +0.040 ns over all modes and
 corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
 committed, and gatesim-mutants is described at the end of ``signoff-second.rst``.
+The row marked + ran a change of ``flow/regions.tcl`` that was not committed, as
+``place-dfe-stage.rst`` describes.
 
 Records:
 
@@ -70,3 +78,5 @@ Records:
 * ``signoff-third.rst``: the third whole run, on the frozen RTL with the views and the
   project's own checks, recorded in ``signoff.csv``, with the routed picture
   (``route_signoff_third.png``).
+* ``place-dfe-stage.rst``: the DFE term's read stage and the placement it gave, with the placed
+  units in colour (``place_dfe_stage.png``).
