@@ -57,7 +57,10 @@ Open, each listed in `signoff/pending`:
 - The burst latency limit of 3,200 cycles was derived for four lanes; two lanes give 4,816.
 - The locked planned size (62,000 cells) matches neither the specification nor the design.
 - The DFE term's two read ports of the tap file have 458 and 463 um of routed wire along the
-  logic to its first flops, against 350 um (296 and 300 um in a straight line).
+  logic to its first flops, against 350 um (296 and 300 um in a straight line). Since commit
+  fd74f4b the term registers its read data before any logic, and placement puts the two ports
+  at 115 and 137 um along the logic (run place-dfe-stage). That placement takes lane 0's port
+  to 367 um, so the placed floorplan check fails on it, and no routed layout has been made.
 - The backward 8PSK half has an error floor on channels that decay from h[0] (design plan, Tap
   sets for the two halves). The model's self-check shows it and stays failing.
 
