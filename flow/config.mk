@@ -40,9 +40,11 @@ export PDN_TCL = $(FLOW_DIR)pdn.tcl
 # Placement. Timing-driven global placement is kept on, because the scan
 # flops are in before it and the chains are stitched after it by script.
 export PLACE_DENSITY = 0.60
+export TERM_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)region_buffers.tcl
 
 # Clock tree: the kit's fanout limit of 8 binds the tree's leaves too. The
 # tree builder's own arguments in tools/tools.mk repeat these two settings.

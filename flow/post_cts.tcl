@@ -7,4 +7,5 @@ read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] port_buffers.tcl]
 
 repair_timing_helper
+source [file join [file dirname [info script]] region_buffers.tcl]
 detailed_placement

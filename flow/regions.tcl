@@ -68,13 +68,14 @@ foreach inst $read_flops {
   }
 }
 
-# DFE term, but for the terms of the previous step (h_prev), which go to the
-# merge and are left to the placer
+# DFE term, but for the terms of the previous step (h_prev) and T[1] (t1),
+# which feed only the merge and are left to the placer
 set term {}
 set members [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match *u_dfe_term.* $name] && ![string match *u_dfe_term.h_prev* $name]} {
+  if {[string match *u_dfe_term.* $name] && ![string match *u_dfe_term.h_prev* $name]
+      && ![string match *u_dfe_term.t1* $name]} {
     lappend term $inst
     dict set members $inst 1
   }
