@@ -51,6 +51,15 @@ place-dfe-stage     fd74f4b placement, own      +0.071 / +1.957        0       n
 dfe-stage-try       fd74f4b placement, t1 out   +0.465 / +2.160        0       n/a    n/a       n/a   cells 786,918
                     \+      of the region;
                             ports pass
+dfe-diamond         2bc420c placement; ports 2  +0.633 / +2.262        0       n/a    n/a       n/a   n/a
+                    \*      and 3 at 539 and
+                            499 um along the
+                            logic
+dfe-square-buffers  2bc420c placement; 453 and  +0.462 / +1.985        0       n/a    n/a       n/a   n/a
+                    \*      469 um
+route-dfe-stage     929c615 GDS, own checks     +0.548 / +1.865        0       +0.027 5 tracks  38    cells 849,589
+                            (all four ports     (routed, stage                        at GRT,   (see  (routed, no fill)
+                            pass routed)        timing)                               tap file  text)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -78,5 +87,12 @@ Records:
 * ``signoff-third.rst``: the third whole run, on the frozen RTL with the views and the
   project's own checks, recorded in ``signoff.csv``, with the routed picture
   (``route_signoff_third.png``).
+* ``place-dfe-dataflow.rst``: the second placement attempt at the DFE term's read ports, a
+  diamond-shaped region and repair buffers kept in it.
 * ``place-dfe-stage.rst``: the DFE term's read stage and the placement it gave, with the placed
   units in colour (``place_dfe_stage.png``).
+
+In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
+zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching
+the routing obstruction over the notch, at x = 1,024.80 um or y = 967.68 um. The sign-off's
+routing check passed on that layout (6 of 6 items).
