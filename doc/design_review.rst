@@ -149,3 +149,48 @@ Second round
      - The take-back's acknowledge returns the fabric's ready flag as it stood when the take-back
        arrived. Overrun is raised only if it was still set, and the crossing release is ignored.
      - ownership run (release swept across the take-back)
+
+Read stage of the DFE term
+==========================
+
+After the RTL freeze the DFE term gained a register stage on its read data, and the start of
+a half reads T[2] and the history term ahead of T[1] (design plan, Lanes).
+The change was reviewed in the same way, by a reader who had no part in it and got the
+requirements, the plan and the change. The reader worked the cases below through the RTL
+cycle by cycle, ran the testbench at 2, 4 and 8 lanes, and ran a lockstep simulation of the
+trellis with the old and the new term on random taps, read-backs and core resets (4 seeds at
+each lane count, no mismatch, and a copy with the old read order failed at once). No fault
+was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - case worked through
+     - severity
+     - outcome
+     - covered by
+   * - D1
+     - The history term adds T[2][0] and must be in h[0] when the merge's start copies it to
+       every state in prologue cycle 7, and the merge reads T[1] from cycle 8.
+     - none
+     - T[2] lands in cycles 4 and 5, h[0] in cycle 6, T[1] in cycles 7 and 8.
+     - 8psk and channels runs (a copy with the old read order fails both)
+   * - D2
+     - The eight states of a step must land before the swap at step cycle 64 / N_LANES + 6.
+     - none
+     - They land by cycle 11, against a swap at 38, 22 and 14 at 2, 4 and 8 lanes.
+     - bench at 2 lanes; bench copies at 4 and 8 lanes
+   * - D3
+     - A register read-back shares the term's last read port.
+     - none
+     - A read-back is granted only when the term presents no address, and its data then meets
+       no operation two cycles later.
+     - regs run (TAPRF reads)
+   * - D4
+     - A core reset in mid-half leaves operations in the new stage.
+     - none
+     - Every stage's operation flop has an asynchronous reset, and the registers they load are
+       rewritten at the next half's start.
+     - resets run

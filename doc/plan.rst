@@ -553,9 +553,11 @@ The RTL is frozen at commit dbe4cc6, the RTL of the second whole sign-off run (r
 signoff-second). The scan chains that ended on flops without a reset were mended in the layout
 scripts, and the mutants that survived were given better tests. The DFE term's read ports could
 not be mended there. With the term fenced around them, the floorplan check still measured 458
-and 463 um of routed wire from them to the term's first flops (run signoff-third), so the term
-now registers its read data before its adds (see Lanes). That change keeps every result, the
-lanes' pipeline and the step length.
+and 463 um of routed wire from them to the term's first flops (run signoff-third), and a
+region drawn for the wire along the logic did no better (run place-dfe-dataflow). The term
+therefore registers its read data before its adds (see Lanes), which brings the two ports to
+109 and 165 um of routed wire (run route-dfe-stage). That change keeps every result, the
+lanes' pipeline and the step length, and was reviewed as the design review record describes.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason. A change that touches the architecture also goes through

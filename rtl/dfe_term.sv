@@ -182,9 +182,9 @@ module dfe_term (
   end
 
   // Data stage
-  // The read data is registered here every cycle with no logic in front, so each
-  // read port reaches this unit through one short net and the adds and loads can
-  // spread out behind these flops (design plan, Floorplan).
+  // The read data is registered here every cycle with no logic in front. Each read
+  // port then reaches this unit through one short net, and the adds and loads can
+  // spread out behind these flops without lengthening the read port's wire.
   op_t         data_op;
   logic [2:0]  data_term;
   logic [2:0]  data_target;
