@@ -217,8 +217,10 @@ check-floorplan-negative: $(CHECK_ODB) $(CHECKS)/start_area.txt
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
 	  grep '^FAIL' $(CHECKS)/floorplan_broken.log | grep -v 'listed miss'; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL macros.sb3:' $(CHECKS)/floorplan_broken.log \
-	     && grep -q '^FAIL supplies.pins:' $(CHECKS)/floorplan_broken.log; \
-	  then echo "check-floorplan-negative: the moved macro and the open supply were caught"; \
+	     && grep -q '^FAIL supplies.pins:' $(CHECKS)/floorplan_broken.log \
+	     && grep -q '^FAIL grid.metal5:' $(CHECKS)/floorplan_broken.log \
+	     && grep -q '^FAIL grid.metal5_clear:' $(CHECKS)/floorplan_broken.log; \
+	  then echo "check-floorplan-negative: the moved macro, the open supply and the Metal5 stripes were caught"; \
 	  else echo "check-floorplan-negative: the broken floorplan was NOT caught"; exit 1; fi
 
 # Equivalence of the last netlist of the CI flow with the RTL it came from

@@ -1,5 +1,6 @@
 # A bad floorplan for the negative test of the floorplan check: one soft-bit
-# buffer moved 60 um into the central gap, and one cell off its supply
+# buffer moved 60 um into the central gap, one cell off its supply, the core
+# Metal5 stripes of VSS gone and two VDD stripes out of place
 
 read_db $::env(BREAK_ODB)
 set block [ord::get_db_block]
@@ -21,6 +22,60 @@ foreach inst [$block getInsts] {
     $supply disconnect
     puts "took [$inst getName] off VDD"
     break
+  }
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal5"
+        && max([$sbox getDX], [$sbox getDY]) >= 10 * $dbu
+        && ![on_macro [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]} {
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+}
+puts "took $removed core Metal5 stripes off VSS"
+
+# Two VDD stripes out of place: one over the first VDD rail, one through
+# the halo above u_sb_buf2
+set vdd_wire [lindex [[$block findNet VDD] getSWires] 0]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set rail_box {}
+foreach sbox [$vdd_wire getWires] {
+  if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal1"} {
+    set rail_box $sbox
+    break
+  }
+}
+set centre [expr {([$rail_box yMin] + [$rail_box yMax]) / 2}]
+odb::dbSBox_create $vdd_wire $metal5 [$rail_box xMin] [expr {$centre - $dbu}] \
+  [expr {[$rail_box xMin] + 100 * $dbu}] [expr {$centre + $dbu}] STRIPE
+puts "laid a VDD stripe over the rail at y [expr {$centre / double($dbu)}] um"
+
+foreach inst [$block getInsts] {
+  if {[string match *u_sb_buf2* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set y [expr {[$box yMax] + round($::env(MACRO_HALO) * $dbu / 2)}]
+    odb::dbSBox_create $vdd_wire $metal5 [$box xMin] [expr {$y - $dbu}] [expr {[$box xMin] + 100 * $dbu}] [expr {$y + $dbu}] STRIPE
+    puts "laid a VDD stripe in the halo above [$inst getName]"
   }
 }
 write_db $::env(BREAK_OUT)

@@ -619,6 +619,83 @@ foreach net [$block getNets] {
 set grid_layers [lsort -unique $grid_layers]
 result layers.grid [expr {$grid_layers eq {Metal1 Metal5 TopMetal1}}] "grid on {$grid_layers}"
 
+# Metal5 stripes of the core grid: both supplies over the logic, every
+# stripe clear of the rails and of the macros with their halos. A Metal5
+# shape of 10 um or more whose centre lies outside every macro is taken as
+# a core stripe.
+set macro_boxes {}
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [box_of $inst] x0 y0 x1 y1
+    lappend macro_boxes [list $x0 $y0 $x1 $y1]
+    lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  }
+}
+set rails {}
+set stripes {}
+set stripe_figures {}
+foreach supply {VDD VSS} {
+  set count 0
+  set length 0
+  set net [$block findNet $supply]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        set box [box_of $sbox]
+        if {$layer eq "Metal1"} {
+          lappend rails $box
+          continue
+        }
+        if {$layer ne "Metal5" || max([$sbox getDX], [$sbox getDY]) < 10 * $dbu} {
+          continue
+        }
+        lassign $box x0 y0 x1 y1
+        set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        set on_macro 0
+        foreach macro $macro_boxes {
+          if {[inside [concat $centre $centre] $macro]} {
+            set on_macro 1
+          }
+        }
+        if {!$on_macro} {
+          lappend stripes $box
+          incr count
+          incr length [expr {max([$sbox getDX], [$sbox getDY])}]
+        }
+      }
+    }
+  }
+  dict set stripe_figures $supply [list $count $length]
+}
+lassign [dict get $stripe_figures VDD] vdd_count vdd_length
+lassign [dict get $stripe_figures VSS] vss_count vss_length
+result grid.metal5 [expr {$vdd_count > 0 && $vss_count > 0}] \
+  "core Metal5 stripes: VDD $vdd_count ([um $vdd_length] um), VSS $vss_count ([um $vss_length] um)"
+
+set over_rails 0
+set in_halos 0
+foreach stripe $stripes {
+  foreach rail $rails {
+    if {[overlap $stripe $rail]} {
+      incr over_rails
+      break
+    }
+  }
+  foreach keepout $halo_boxes {
+    if {[overlap $stripe $keepout]} {
+      incr in_halos
+      break
+    }
+  }
+}
+result grid.metal5_clear [expr {[llength $stripes] > 0 && $over_rails == 0 && $in_halos == 0}] \
+  "of [llength $stripes] core Metal5 stripes, $over_rails lie over a Metal1 rail and $in_halos reach a macro or its halo"
+
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
