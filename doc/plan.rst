@@ -515,11 +515,14 @@ The outline is frozen with the RTL. The sign-off limits hold the die, the L's bo
 Power and clock tree
 ====================
 
-Supplies are VDD and VSS. Metal1 follows the rows, Metal5 stripes run horizontally and cross each
-SRAM's Metal4 supply pins in a macro grid, and TopMetal1 stripes run vertically over the whole L.
-The TopMetal1 stripes are the block's supply pins, and the chip joins them from TopMetal2, which
-the block does not use. Static IR drop is at most 3% on each rail, fed where the chip's
-TopMetal2 straps cross the TopMetal1 pins. Signals route on Metal1 to TopMetal1.
+Supplies are VDD and VSS. Metal1 rails follow the rows, and TopMetal1 stripes (2.4 um wide,
+50.4 um pitch for each net) run vertically over the whole L. Metal5 stripes run horizontally over
+the logic, 2 um wide every 75.6 um for each net, halfway between two rails and clear of the macro
+halos, and each SRAM gets its own Metal5 stripes across its Metal4 supply pins. Both kinds of
+Metal5 stripe are joined to every TopMetal1 stripe of their net that they cross. The TopMetal1
+stripes are the block's supply pins, and the chip joins them from TopMetal2, which the block
+does not use. Static IR drop is at most 3% on each rail, fed where the chip's TopMetal2 straps
+cross the TopMetal1 pins. Signals route on Metal1 to TopMetal1.
 
 The core clock tree starts at ``clk_core`` near the inner corner and is built over the datapath
 with bounded skew. The fabric tree serves the central gap and port B of the soft-bit buffers.
