@@ -45,12 +45,17 @@ signoff-third       ba4a0ff GDS, views, whole   +0.304 / +1.947        0       +
                             sign-off (OPEN, 28  (sign-off / stage)                                        (routed, no fill)
                             passed) and own
                             checks (pass)
+pdn-metal5          dadc837 GDS; grid, power,   +0.684 / +1.869        0       +0.021 0         0     cells 839,577
+                            IR, routing,        (sign-off +0.472)                                     (routed, no fill)
+                            antenna, slack and
+                            DRC sign-off
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
 committed; ``place-dfe-region.rst`` describes each try. The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
 The sign-off hold slack of route-lanes2 and signoff-second is +0.040 ns over all modes and
-corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
+corners. The hold of pdn-metal5 is the sign-off's, over all modes and corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
 committed, and gatesim-mutants is described at the end of ``signoff-second.rst``.
 
 Records:
@@ -70,3 +75,5 @@ Records:
 * ``signoff-third.rst``: the third whole run, on the frozen RTL with the views and the
   project's own checks, recorded in ``signoff.csv``, with the routed picture
   (``route_signoff_third.png``).
+* ``pdn-metal5.rst``: Metal5 stripes over the logic in the core's grid, with IR drop and
+  power from the sign-off command and the placed picture (``place_pdn_metal5.png``).

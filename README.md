@@ -31,8 +31,8 @@ change needs a reason from a report, a review or a failing test, and CI checks c
 | port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 98 ps at most | signoff-third, ba4a0ff | met |
 | outline | L, NE notch of about 0.4 W x 0.45 H | 1,700.16 x 1,750.14 um core (die 1,709.76 x 1,757.70), notch 675.36 x 782.46 um from the core's corner; no drawn shape in the notch | signoff-third, ba4a0ff | met |
 | starting utilization | 52% | 51.88% over the L as first placed, 54.26% routed (without fill) | signoff-third, ba4a0ff | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified; no shape on TopMetal2 | signoff-third, ba4a0ff | met |
-| static IR drop | 3% per rail | 0.063% on VDD, 0.075% on VSS, at 48.05 mW of workload power | signoff-third, ba4a0ff | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | as specified, with Metal5 stripes over the logic and the SRAMs; no shape on TopMetal2 | pdn-metal5, dadc837 | met |
+| static IR drop | 3% per rail | 0.050% on VDD, 0.062% on VSS, at 49.85 mW of workload power | pdn-metal5, dadc837 | met |
 | read port to lane | 350 um of wire | routed wire along the logic: lanes 295 and 217 um, DFE term 458 and 463 um (296 and 300 um straight) | signoff-third, ba4a0ff | open for the DFE term |
 | DRC, LVS, antennas | clean, no waiver | DRC with the extra rules, LVS and antennas pass | signoff-third, ba4a0ff | met |
 | burst latency | 3,200 cycles at four lanes | 4,816 cycles at two lanes; design plan bound 5,000 | signoff-third, ba4a0ff | open (limit derived for four lanes) |
