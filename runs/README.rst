@@ -60,12 +60,17 @@ dfe-square-buffers  2bc420c placement; 453 and  +0.462 / +1.985        0       n
 route-dfe-stage     929c615 GDS, own checks     +0.548 / +1.865        0       +0.027 5 tracks  38    cells 849,589
                             (all four ports     (routed, stage                        at GRT,   (see  (routed, no fill)
                             pass routed)        timing)                               tap file  text)
+pdn-metal5          dadc837 GDS; grid, power,   +0.684 / +1.869        0       +0.021 0         0     cells 839,577
+                            IR, routing,        (sign-off +0.472)                                     (routed, no fill)
+                            antenna, slack and
+                            DRC sign-off
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
 committed; ``place-dfe-region.rst`` describes each try. The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
 The sign-off hold slack of route-lanes2 and signoff-second is +0.040 ns over all modes and
-corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
+corners. The hold of pdn-metal5 is the sign-off's, over all modes and corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
 committed, and gatesim-mutants is described at the end of ``signoff-second.rst``.
 The row marked + ran a change of ``flow/regions.tcl`` that was not committed, as
 ``place-dfe-stage.rst`` describes.
@@ -96,3 +101,5 @@ In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 s
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching
 the routing obstruction over the notch, at x = 1,024.80 um or y = 967.68 um. The sign-off's
 routing check passed on that layout (6 of 6 items).
+* ``pdn-metal5.rst``: Metal5 stripes over the logic in the core's grid, with IR drop and
+  power from the sign-off command and the placed picture (``place_pdn_metal5.png``).
