@@ -278,6 +278,17 @@ signoff-scripts: gds views
 	done; \
 	exit $$status
 
+# The resets run on copies of the RTL whose core reset leaves the trellis
+# running, from the patches in tests/mutants. Each copy must fail the run and
+# the RTL itself must pass it.
+reset-trellis-negative:
+	scripts/mutant_bench.sh none $(BUILD)/mutants/none +test=resets
+	for patch in trellis_reset trellis_state; do \
+	  if scripts/mutant_bench.sh tests/mutants/$$patch.patch $(BUILD)/mutants/$$patch +test=resets; then \
+	    echo "reset-trellis-negative: $$patch passed the resets run"; exit 1; \
+	  fi; \
+	done
+
 # The test command of the README
 ci:
 	$(MAKE) --no-print-directory signoff-bench
