@@ -2283,37 +2283,151 @@ module khoper_eq_tb;
       check_interrupts(5'b00011, 5'h1F, "fabric reset part at the end");
     endtask
 
-    // Core reset while a half runs, then TAPRF reads before the next block. A TAPRF read runs
-    // the equalizer's gated clock for a few cycles, so a trellis that the reset failed to stop
-    // would step on during the reads. At 176 to 180 reads such a stray half would end just as
-    // the next burst starts its backward half, and its end would cut that half short.
+    // Core resets in mid-half. A trellis that a core reset failed to stop would step on in every
+    // TAPRF read, which runs the gated clock for seven core cycles, and would only show at the ports
+    // if its half ended just as the next burst started its backward half and cut that half short.
+    // So we measure a whole burst, derive the range of read counts that can put the end there, and
+    // try every count in it. The reset moves one cycle earlier each try, so the stray end moves by
+    // six cycles a try even for a trellis that goes on from where the reset found it.
     task automatic core_reset_in_half();
+      int idx;
+      int entry;
+      int cycles_per_read;
       int first;
-      int points;
-      if (!$value$plusargs("taprf_reads=%d", first))
-        first = 176;
-      if (!$value$plusargs("taprf_points=%d", points))
-        points = 5;
+      int last;
+      longint busy;
+      longint seen;
+      longint missed;
+      longint whole;
+      longint estimate_low;
+      longint estimate_high;
+      longint half_low;
+      longint half_high;
+      longint done_before;
+      longint settle;
+      longint place;
+
+      // A GMSK burst 0 and a tap file entry whose backward value is not its forward value
+      idx = -1;
+      for (int i = 0; i < num_bursts && idx < 0; i++)
+        if (burst_bnum[i] == 0 && burst_record[i] >= 0 && !record_word(burst_record[i], 0)[4])
+          idx = i;
+      entry = -1;
+      for (int e = 0; e < 32 && idx >= 0 && entry < 0; e++)
+        if (backward_tap_entry(idx, e) != forward_tap_entry(idx, 1'b0, e) && backward_tap_entry(idx, e) != 20'd0)
+          entry = e;
+      if (entry < 0) begin
+        fail("core reset in mid-half: the case has no GMSK burst 0 with a usable tap file entry");
+        return;
+      end
+      if (!$value$plusargs("taprf_cycles=%d", cycles_per_read))
+        cycles_per_read = 7;
       cadence = 1;
       status_pacing = 1'b1;
-      for (int p = 0; p < points; p++) begin
-        if (regs_lost)
-          load_registers();
+
+      // One whole burst: estimate and half lengths in core cycles
+      if (regs_lost)
+        load_registers();
+      hold_last = 1'b0;
+      done_before = done_count;
+      send_burst(idx);
+      busy = core_cycle;
+      wait_backward_taps(idx, entry, busy, "measured burst", seen, missed);
+      while (done_count == done_before)
+        @(posedge clk_core);
+      whole = last_done_cycle - busy;
+      estimate_low = missed - busy;
+      estimate_high = seen - busy;
+      half_high = (whole - estimate_low) / 2;
+      half_low = (whole - 2 * estimate_high) / 2;
+      settle = estimate_high / 2;
+      place = settle + 3 * (estimate_high - estimate_low) + 40;
+      first = int'((half_low - place - estimate_high) / cycles_per_read) - 1;
+      last = int'((half_high - estimate_low + cycles_per_read - 1) / cycles_per_read) + 1;
+      if (first < 0)
+        first = 0;
+      note($sformatf("core reset in mid-half: burst %0d takes %0d cycles, its estimate %0d to %0d, so %0d to %0d TAPRF reads",
+                     idx, whole, estimate_low, estimate_high, first, last));
+      wait_quiet("measured burst");
+
+      // Each burst is reset in its backward half, one core cycle earlier each time, and the next
+      // burst must keep its backward taps
+      for (int reads = first; reads <= last + 1; reads++) begin
+        if (regs_lost) begin
+          reg_write(REG_CTRL, ctrl_value);
+          reg_write(REG_TSC0 + 8'(burst_ts[idx]), {6'd0, tsc_value[burst_ts[idx]]});
+        end
         hold_last = 1'b0;
-        send_burst(0);
-        hold_last = 1'b1;
-        repeat (900)
+        send_burst(idx);
+        busy = core_cycle;
+        wait_backward_taps(idx, entry, busy, $sformatf("burst after %0d TAPRF reads", reads - 1), seen, missed);
+        repeat (settle)
+          @(posedge clk_core);
+        read_check(REG_TAPRF0 + 8'(entry), {12'd0, backward_tap_entry(idx, entry)}, 32'hFFFF_FFFF,
+                   $sformatf("backward taps %0d cycles into the half after %0d TAPRF reads", core_cycle - seen,
+                             reads - 1));
+        if (reads > last)
+          break;
+        repeat ((last - reads + 1) % 40)
           @(posedge clk_core);
         #(0.3);
         assert_resets(1'b1, 1'b0, min_reset_ns);
-        for (int i = 0; i < first + p; i++)
+        for (int i = 0; i < reads; i++)
           read_check(REG_TAPRF0 + 8'(i % 32), 32'd0, 32'hFFFF_FFFF,
-                     $sformatf("TAPRF read %0d after a core reset in mid-half", i));
-        load_registers();
-        for (int i = 0; i < 16; i += 4)
-          send_burst(i);
-        wait_quiet($sformatf("block after a core reset in mid-half and %0d TAPRF reads", first + p));
-        check_status($sformatf("after a core reset in mid-half and %0d TAPRF reads", first + p));
+                     $sformatf("TAPRF read %0d of %0d after a core reset in mid-half", i, reads));
+      end
+      wait_quiet("last burst after a core reset in mid-half");
+
+      // A full block afterwards
+      load_registers();
+      for (int i = 0; i < 16; i += 4)
+        send_burst(i);
+      wait_quiet("block after the core resets in mid-half");
+      check_status("after the core resets in mid-half");
+    endtask
+
+    // GMSK backward taps are the forward taps reversed, so entry b holds forward entry b with its
+    // five bits in reverse order
+    function automatic logic [19:0] backward_tap_entry(int idx, int entry);
+      int reversed;
+      reversed = 0;
+      for (int k = 0; k < 5; k++)
+        reversed |= ((entry >> k) & 1) << (4 - k);
+      return forward_tap_entry(idx, 1'b0, reversed);
+    endfunction
+
+    // Polls one TAPRF entry until it holds the backward value of the burst. A change to the
+    // forward value means that the backward half has already ended.
+    task automatic wait_backward_taps(input int idx, input int entry, input longint start, input string what,
+                                      output longint seen, output longint missed);
+      logic [31:0] value;
+      logic [31:0] previous;
+      logic [19:0] backward;
+      logic [19:0] forward;
+      longint issued;
+      backward = backward_tap_entry(idx, entry);
+      forward = forward_tap_entry(idx, 1'b0, entry);
+      missed = start;
+      previous = 32'hFFFF_FFFF;
+      forever begin
+        issued = core_cycle;
+        reg_read(REG_TAPRF0 + 8'(entry), value);
+        if (value === {12'd0, backward}) begin
+          seen = core_cycle;
+          return;
+        end
+        if (value === {12'd0, forward} && previous !== 32'hFFFF_FFFF && previous !== value) begin
+          fail($sformatf("%s: TAPRF%0d holds the forward taps before the backward half was seen", what, entry));
+          seen = core_cycle;
+          return;
+        end
+        missed = issued;
+        previous = value;
+        if (core_cycle - start > 20000) begin
+          fail($sformatf("%s: TAPRF%0d never held the backward taps", what, entry));
+          seen = core_cycle;
+          return;
+        end
       end
     endtask
 
