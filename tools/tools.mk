@@ -34,3 +34,29 @@ eqcheck: equivalence
 
 # Simulation of the scan and reset benches: simulate.sh FILELIST TOP [PLUSARGS]
 SIM_RUN = $(TOOLS_DIR)simulate.sh
+
+# Equivalence proofs of the mutants that no test can catch, each a patch of the
+# RTL in tests/mutants: mutant_proof.sh PATCH DIR. The negative run proves a
+# mutant that the bench catches and must end NOT EQUIVALENT.
+MUTANT_PROOF_RUN = $(TOOLS_DIR)mutant_proof.sh
+MUTANT_PROOFS ?= 0 19 103 106
+MUTANT_PROOF_BUDGET ?= 1500
+MUTANT_PROOF_UNSET ?= fixed
+MUTANT_PROOF_ENV = EQ_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(THREADS) N_LANES=$(N_LANES) EQ_BUDGET=$(MUTANT_PROOF_BUDGET) \
+  EQ_UNSET_REGISTERS=$(MUTANT_PROOF_UNSET) \
+  SYNTH_SDC=$(abspath $(SDC)) SYNTH_SDC_DIR=$(SDC_INCLUDE_DIR) SYNTH_LIBS="$(SLOW_LIBS)" \
+  SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)"
+
+.PHONY: mutant-proofs mutant-proof-negative
+mutant-proofs:
+	status=0; \
+	for number in $(MUTANT_PROOFS); do \
+	  echo "mutant $$number"; \
+	  $(MUTANT_PROOF_ENV) $(MUTANT_PROOF_RUN) tests/mutants/$$number.patch $(BUILD)/mutant_proofs/$$number \
+	    || status=1; \
+	done; \
+	exit $$status
+
+mutant-proof-negative:
+	$(MUTANT_PROOF_ENV) $(MUTANT_PROOF_RUN) tests/mutants/108.patch $(BUILD)/mutant_proofs/108; \
+	  test $$? -eq 1
