@@ -2306,6 +2306,7 @@ module khoper_eq_tb;
       longint done_before;
       longint settle;
       longint place;
+      logic [31:0] value;
 
       // A GMSK burst 0 and a tap file entry whose backward value is not its forward value
       idx = -1;
@@ -2377,6 +2378,22 @@ module khoper_eq_tb;
                      $sformatf("TAPRF read %0d of %0d after a core reset in mid-half", i, reads));
       end
       wait_quiet("last burst after a core reset in mid-half");
+
+      // The same burst again: the residuals of the first must hold through the estimate of the
+      // second, and the second gives the same values
+      send_burst(idx);
+      busy = core_cycle;
+      forever begin
+        read_check(REG_RESID_8PSK, record_word(burst_record[idx], 2), 32'hFFFF_FFFF,
+                   $sformatf("RESID_8PSK %0d cycles after the last sample of a repeated burst", core_cycle - busy));
+        read_check(REG_RESID_GMSK, record_word(burst_record[idx], 1), 32'hFFFF_FFFF,
+                   $sformatf("RESID_GMSK %0d cycles after the last sample of a repeated burst", core_cycle - busy));
+        reg_read(REG_TAPRF0 + 8'(entry), value);
+        if (value === {12'd0, backward_tap_entry(idx, entry)} || core_cycle - busy > 4 * estimate_high)
+          break;
+      end
+      wait_quiet("repeated burst");
+      hold_last = 1'b1;
 
       // A full block afterwards
       load_registers();
