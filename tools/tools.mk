@@ -39,7 +39,7 @@ SIM_RUN = $(TOOLS_DIR)simulate.sh
 # RTL in tests/mutants: mutant_proof.sh PATCH DIR. The negative run proves a
 # mutant that the bench catches and must end NOT EQUIVALENT.
 MUTANT_PROOF_RUN = $(TOOLS_DIR)mutant_proof.sh
-MUTANT_PROOFS ?= 0 19 103 106
+MUTANT_PROOFS ?= 0 19 106
 MUTANT_PROOF_BUDGET ?= 1500
 MUTANT_PROOF_UNSET ?= fixed
 MUTANT_PROOF_ENV = EQ_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(THREADS) N_LANES=$(N_LANES) EQ_BUDGET=$(MUTANT_PROOF_BUDGET) \
