@@ -11,6 +11,12 @@ TOP := khoper_eq
 N_LANES ?= 2
 THREADS ?= 4
 BUILD ?= build
+
+# The layout extractor of the sign-off's LVS crashes without a home folder
+ifeq ($(HOME),)
+export HOME := $(abspath $(BUILD))/home
+$(shell mkdir -p $(HOME))
+endif
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
@@ -51,7 +57,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: signoff-scripts synth sizing outline floorplan place timing picture cts grt route gds timing-cts timing-route signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -124,6 +130,16 @@ $(BUILD)/layout/place.png: $(PLACED_DEF) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(PLACED_DEF) \
 	PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl \
 	  > $(BUILD)/layout/picture.log 2>&1
+	@echo "picture: $@"
+
+# The README's routed picture, cut to 700 pixels and 64 colours
+route-picture: $(BUILD)/layout/route.png
+
+$(BUILD)/layout/route.png: $(RESULTS)/6_final.def scripts/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def \
+	PICTURE_PNG=$(abspath $(BUILD)/layout/route_full.png) $(OPENROAD) -no_init -no_splash -exit scripts/route_picture.tcl \
+	  > $(BUILD)/layout/route_picture.log 2>&1
+	convert $(BUILD)/layout/route_full.png -resize 700x700 -colors 64 $@
 	@echo "picture: $@"
 
 # Clock tree, routing and the merged GDS

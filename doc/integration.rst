@@ -8,7 +8,7 @@ block to be placed, powered, clocked and timed, and which views describe it. The
 protocols are in the interface specification, and the floorplan is derived in the design plan.
 
 All figures below come from ``make views`` and ``make views-check`` on the routed layout of run
-signoff-third, unless another run is named.
+signoff-clean1, unless another run is named.
 
 Outline and placement
 =====================
@@ -93,9 +93,16 @@ generator (a macro grid with only ``add_pdn_connect`` between TopMetal1 and TopM
 obstruction on TopMetal1 covers the stripes too, as the layout program's own abstracts do, and
 the grid generator still placed a via at every crossing.
 
-With these feed points, run signoff-third measured 48.05 mW at the workload and a static drop of
-0.063% on VDD and 0.075% on VSS. If the chip's straps land elsewhere, the drop must be checked again with the
-real feed points, since the design plan allows 3%.
+With these feed points, run signoff-clean1 measured 49.41 mW at the workload and a static drop of
+0.056% on VDD and 0.093% on VSS (0.67 and 1.12 mV at 1.2 V). The specification's 3% per rail is
+shared between the block and the chip, because their drops add. The block uses under 0.1% of it,
+so the chip's grid down to the TopMetal1 pins may take up to 2.9% on each rail. If the chip's
+straps land elsewhere, the block's drop must be checked again with the real feed points.
+
+Inside the block, Metal1 rails follow the rows and horizontal Metal5 stripes (2.0 um, VSS every
+75.6 um from y = 73.71 um and VDD 30.24 um above each) join the TopMetal1 pins over the logic.
+Metal5 stripes also cross the SRAMs' Metal4 supply pins. None of this is a pin, and the chip
+needs to know it only as the obstruction that covers it.
 
 Clocks
 ======
@@ -107,8 +114,8 @@ must count it when it balances the block against its own sinks.
 ========= ============ =========== ===========================================================
 clock     period       scan mode   insertion delay, pin to sinks (slow / typical / fast)
 ========= ============ =========== ===========================================================
-clk_core  7.211 ns     20 ns       1.973-2.319 / 1.237-1.466 / 0.826-0.994 ns
-clk_fab   9.615 ns     20 ns       0.646-0.735 / 0.421-0.477 / 0.297-0.333 ns
+clk_core  7.211 ns     20 ns       1.812-2.058 / 1.151-1.293 / 0.760-0.861 ns
+clk_fab   9.615 ns     20 ns       0.680-0.798 / 0.436-0.512 / 0.300-0.353 ns
 ========= ============ =========== ===========================================================
 
 The insertion delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at
@@ -144,10 +151,10 @@ pin, so that they already hold the insertion delay:
 ================= ======== ======== ========
 output            slow     typical  fast
 ================= ======== ======== ========
-``sb_rd_data[0]`` 1.249 ns 0.800 ns 0.546 ns
-``reg_rdata[0]``  1.642 ns 1.043 ns 0.698 ns
-``st_busy``       2.859 ns 1.798 ns 1.200 ns
-``irq``           2.822 ns 1.775 ns 1.187 ns
+``sb_rd_data[0]`` 1.315 ns 0.837 ns 0.566 ns
+``reg_rdata[0]``  1.599 ns 1.011 ns 0.677 ns
+``st_busy``       2.677 ns 1.684 ns 1.122 ns
+``irq``           2.635 ns 1.653 ns 1.102 ns
 ================= ======== ======== ========
 
 These are the late arcs, the larger of rise and fall, at a sharp clock edge and the smallest
@@ -254,3 +261,15 @@ What the views leave out
 The standalone SDCs name register clock pins inside the block (``-reference_pin``), so they read
 only together with the block's netlist. Nothing here has been timed flat against the chip yet, and
 the feed points remain an assumption until the chip's grid is known.
+
+Open items
+==========
+
+These are open at hand-off, and the README lists them with their figures:
+
+* The backward 8PSK half has an error floor on channels whose energy decays from the first tap
+  (design plan, Tap sets for the two halves).
+* Three mutants of the RTL survive the testbench, and no proof shows that they change no port.
+* Hold slack at the fast corner is +0.050 ns inside the block.
+* The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the
+  chip.

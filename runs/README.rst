@@ -65,6 +65,11 @@ pdn-metal5          dadc837 GDS; grid, power,   +0.684 / +1.869        0       +
                             antenna, slack and
                             DRC sign-off
                             checks (pass)
+signoff-clean1      26f73c3 GDS, views, whole   +0.561 / +1.883        0       +0.050 0         0     cells 856,121
+                            sign-off from a     (sign-off / stage)                                    (routed, no fill)
+                            clean clone (FAIL
+                            on an LVS tool
+                            crash, 28 passed)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -96,10 +101,13 @@ Records:
   diamond-shaped region and repair buffers kept in it.
 * ``place-dfe-stage.rst``: the DFE term's read stage and the placement it gave, with the placed
   units in colour (``place_dfe_stage.png``).
+* ``pdn-metal5.rst``: Metal5 stripes over the logic in the core's grid, with IR drop and
+  power from the sign-off command and the placed picture (``place_pdn_metal5.png``).
+* ``signoff-clean1.rst``: the first whole run from a clean clone, with the DFE term's read stage
+  and the new grid, recorded in ``signoff.csv``, with the routed picture
+  (``route_signoff_final.png``).
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching
 the routing obstruction over the notch, at x = 1,024.80 um or y = 967.68 um. The sign-off's
 routing check passed on that layout (6 of 6 items).
-* ``pdn-metal5.rst``: Metal5 stripes over the logic in the core's grid, with IR drop and
-  power from the sign-off command and the placed picture (``place_pdn_metal5.png``).
