@@ -532,7 +532,9 @@ utilization of the L as first placed   51.88%
 ====================================== ==========================
 
 The outline is frozen with the RTL. The sign-off limits hold the die, the L's bounding box of
-1,709.76 x 1,757.70 um, to at most 3,006,000 um2, so it may not grow from here.
+1,709.76 x 1,757.70 um, to at most 3,006,000 um2, so it may not grow from here. The DFE term's
+read stage added 4,765 um2 of cells as first placed after the freeze, which the frozen L takes at
+52.07% (run signoff-clean1).
 
 Power and clock tree
 ====================
