@@ -8,7 +8,8 @@ block to be placed, powered, clocked and timed, and which views describe it. The
 protocols are in the interface specification, and the floorplan is derived in the design plan.
 
 All figures below come from ``make views`` and ``make views-check`` on the routed layout of run
-signoff-clean1, unless another run is named.
+signoff-final (release 1.0, commit fa97eab), which gave the same figures as run signoff-clean1,
+unless another run is named.
 
 Outline and placement
 =====================

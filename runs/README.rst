@@ -70,6 +70,11 @@ signoff-clean1      26f73c3 GDS, views, whole   +0.561 / +1.883        0       +
                             clean clone (FAIL
                             on an LVS tool
                             crash, 28 passed)
+signoff-final       fa97eab GDS, views, whole   +0.561 / +1.883        0       +0.050 0         0     cells 856,121
+                            sign-off from a     (sign-off / stage)                                    (routed, no fill)
+                            clean clone (PASS,
+                            30 passed), own
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -106,6 +111,7 @@ Records:
 * ``signoff-clean1.rst``: the first whole run from a clean clone, with the DFE term's read stage
   and the new grid, recorded in ``signoff.csv``, with the routed picture
   (``route_signoff_final.png``).
+* ``signoff-final.rst``: the whole run of release 1.0, which signs the block off.
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching

@@ -8,15 +8,14 @@ into four soft-bit buffers, one per receive timeslot. When a radio block of four
 complete it posts the block's USF and hands the buffer to the channel decoder, which reads it on
 its own 104 MHz clock. The core runs at 138.67 MHz.
 
-![Routed layout at two lanes (run signoff-clean1)](runs/route_signoff_final.png)
+![Routed layout at two lanes (run signoff-final)](runs/route_signoff_final.png)
 
-The block is **not yet signed off**. The whole sign-off of a fresh clone of commit 26f73c3 with
-an empty build folder (run signoff-clean1) passed 28 checks, among them every timing, layout,
-power, IR-drop, DRC, gate-level, coverage, mutant and goal check, and the project's own checks
-of the routed layout. It ended SIGNOFF FAIL on LVS alone, because the run was started without
-a home folder and the layout extractor crashes without one. LVS passed on the same layout in a
-run of its own. The Makefile now gives the sign-off a home folder when none is set, and the
-clean run is being repeated. The block is one flat level, so the sign-off timing is the flat
+**Release 1.0** is commit fa97eab. The block is **signed off** at that commit: run
+signoff-final, `make signoff` on a fresh clone of fa97eab with an empty build folder, ended
+SIGNOFF PASS with 30 checks passed (frozen, rebuilt, levels and faults not applicable), and the
+project's own checks of the routed layout passed in the same run. Its figures equal those of
+the earlier clean run signoff-clean1 on 26f73c3, from which this page was written, and its
+routed DEF is bit-identical. The block is one flat level, so the sign-off timing is the flat
 timing.
 
 **RTL freeze** is declared at commit dbe4cc6 (design plan, RTL freeze). One change followed it,
@@ -25,7 +24,8 @@ for a failing floorplan check: the DFE term registers its tap file read data bef
 
 ## Targets
 
-Figures come from run signoff-clean1 on commit 26f73c3 unless the row names another run.
+Figures come from run signoff-final on commit fa97eab, release 1.0 (run signoff-clean1 on 26f73c3 gave
+the same).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Figures come from run signoff-clean1 on commit 26f73c3 unless the row names anot
 | layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | met |
 | static IR drop | 3% per rail | 0.056% on VDD, 0.093% on VSS, at 49.41 mW of workload power | met |
 | read port to lane | 350 um of wire | routed wire along the logic: lanes 259 and 316 um, DFE term 103 and 171 um | met |
-| DRC, LVS, antennas | clean, no waiver | DRC (862 rules) and antennas pass; LVS passed in a run of its own on the same layout, after the extractor crashed in the whole run | open until the clean run is repeated |
+| DRC, LVS, antennas | clean, no waiver | DRC (862 rules, extra rules included), LVS and antennas pass | met |
 | burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | met |
 | size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 43,254 cells synthesized at two lanes, the nearest count | met |
 | bit-exact results | against the model | every bench run passes on the RTL; coverage 98.68% of lines, 97.76% of branches | met |
