@@ -4,8 +4,8 @@ Whole sign-off from a clean clone, first
 
 This run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit 26f73c3
 with an empty build folder, so synthesis, the layout, the views and every check were made from
-the committed files alone. It took 59 minutes, 50 of them in the sign-off command and 38 of
-those in DRC. It is the first whole run with the DFE term's read stage (runs place-dfe-stage and
+the committed files alone. It took 59 minutes, about 50 of them in the sign-off command,
+most of that in DRC. It is the first whole run with the DFE term's read stage (runs place-dfe-stage and
 route-dfe-stage) and with Metal5 stripes over the logic (run pdn-metal5).
 
 .. image:: route_signoff_final.png

@@ -3,8 +3,8 @@ Whole sign-off, release 1.0
 ==========================
 
 This run is ``make signoff THREADS=8`` on a fresh clone of commit fa97eab with an empty build
-folder and an empty home folder. It took 48 minutes, 44 of them in the sign-off command and 37 of
-those in DRC. It repeats run signoff-clean1 after that run's LVS extractor crashed without a home
+folder and an empty home folder. It took 48 minutes, about 44 of them in the sign-off command,
+most of that in DRC. It repeats run signoff-clean1 after that run's LVS extractor crashed without a home
 folder, and it checks the figures that the README took from signoff-clean1. Nothing was passed
 to ``--record``, so the record check compared this run with ``runs/signoff.csv``.
 
