@@ -24,30 +24,29 @@ for a failing floorplan check: the DFE term registers its tap file read data bef
 
 ## Targets
 
-Figures come from run signoff-final on commit fa97eab, release 1.0 (run signoff-clean1 on 26f73c3 gave
-the same).
+Run signoff-clean1 on 26f73c3 gave the same figures as signoff-final.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.561 ns over both modes and all corners, routed and extracted | met |
-| fabric clock | 9.615 ns (104 MHz) | +1.883 ns at the slow corner (stage timing) | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.050 ns (fast corner, both modes) | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.654 ns, hold +0.050 ns | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; the port registers' clock arrival spreads by 55 ps at most | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | core 1,700.16 x 1,750.14 um, die 1,709.76 x 1,757.70 um (3,005,245 um2), notch 675.36 x 782.46 um from the core's corner; no drawn shape in the notch | met |
-| starting utilization | 52% | 52.07% over the L as first placed, 54.91% routed (without fill) | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | met |
-| static IR drop | 3% per rail | 0.056% on VDD, 0.093% on VSS, at 49.41 mW of workload power | met |
-| read port to lane | 350 um of wire | routed wire along the logic: lanes 259 and 316 um, DFE term 103 and 171 um | met |
-| DRC, LVS, antennas | clean, no waiver | DRC (862 rules, extra rules included), LVS and antennas pass | met |
-| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | met |
-| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 43,254 cells synthesized at two lanes, the nearest count | met |
-| bit-exact results | against the model | every bench run passes on the RTL; coverage 98.68% of lines, 97.76% of branches | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught, 1 more proved equivalent; 3 survivors | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (394 of 22,574 points rest on random cycles) | met |
-| scan and reset | chains shift; no control output unknown after reset | 8 chains of 971 (six), 970 and 192 flops shift; four-state passes on the routed netlist | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | met |
+| target | specification | measured | run, commit | state |
+|---|---|---|---|---|
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.561 ns over both modes and all corners, routed and extracted | signoff-final, fa97eab | met |
+| fabric clock | 9.615 ns (104 MHz) | +1.883 ns at the slow corner (stage timing) | signoff-final, fa97eab | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.050 ns (fast corner, both modes) | signoff-final, fa97eab | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.654 ns, hold +0.050 ns | signoff-final, fa97eab | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; the port registers' clock arrival spreads by 55 ps at most | signoff-final, fa97eab | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | core 1,700.16 x 1,750.14 um, die 1,709.76 x 1,757.70 um (3,005,245 um2), notch 675.36 x 782.46 um from the core's corner; no drawn shape in the notch | signoff-final, fa97eab | met |
+| starting utilization | 52% | 52.07% over the L as first placed, 54.91% routed (without fill) | signoff-final, fa97eab | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | signoff-final, fa97eab | met |
+| static IR drop | 3% per rail | 0.056% on VDD, 0.093% on VSS, at 49.41 mW of workload power | signoff-final, fa97eab | met |
+| read port to lane | 350 um of wire | routed wire along the logic: lanes 259 and 316 um, DFE term 103 and 171 um | signoff-final, fa97eab | met |
+| DRC, LVS, antennas | clean, no waiver | DRC (862 rules, extra rules included), LVS and antennas pass | signoff-final, fa97eab | met |
+| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | signoff-final, fa97eab | met |
+| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 43,254 cells synthesized at two lanes, the nearest count | signoff-final, fa97eab | met |
+| bit-exact results | against the model | every bench run passes on the RTL; coverage 98.68% of lines, 97.76% of branches | signoff-final, fa97eab | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | signoff-final, fa97eab | met |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught, 1 more proved equivalent; 3 survivors | signoff-final, fa97eab | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (394 of 22,574 points rest on random cycles) | signoff-final, fa97eab | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains of 971 (six), 970 and 192 flops shift; four-state passes on the routed netlist | signoff-final, fa97eab | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check`; `make views-check-negative` caught every broken view | signoff-final, fa97eab | met |
 
 ## What is closed and what is open
 
