@@ -342,12 +342,17 @@ if {[llength $keys] == 6} {
     "$channels soft blockages over the channels, $others elsewhere"
 }
 
-# Halos: no cell within the halo of a macro, where it lies inside the core
+# Halos: no cell within the halo of a macro, where it lies inside the core.
+# The boxes serve the grid's Metal5 check below too.
 set halo_hits 0
+set macro_boxes {}
 set halo_boxes {}
-dict for {key inst} $macros {
-  lassign [box_of $inst] x0 y0 x1 y1
-  lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [box_of $inst] x0 y0 x1 y1
+    lappend macro_boxes [list $x0 $y0 $x1 $y1]
+    lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -623,15 +628,6 @@ result layers.grid [expr {$grid_layers eq {Metal1 Metal5 TopMetal1}}] "grid on {
 # stripe clear of the rails and of the macros with their halos. A Metal5
 # shape of 10 um or more whose centre lies outside every macro is taken as
 # a core stripe.
-set macro_boxes {}
-set halo_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lassign [box_of $inst] x0 y0 x1 y1
-    lappend macro_boxes [list $x0 $y0 $x1 $y1]
-    lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-  }
-}
 set rails {}
 set stripes {}
 set stripe_figures {}
