@@ -106,6 +106,8 @@ Records:
   diamond-shaped region and repair buffers kept in it.
 * ``place-dfe-stage.rst``: the DFE term's read stage and the placement it gave, with the placed
   units in colour (``place_dfe_stage.png``).
+* ``route-dfe-stage.rst``: the routed layout with the DFE term's read stage, where all four
+  read ports pass.
 * ``pdn-metal5.rst``: Metal5 stripes over the logic in the core's grid, with IR drop and
   power from the sign-off command and the placed picture (``place_pdn_metal5.png``).
 * ``signoff-clean1.rst``: the first whole run from a clean clone, with the DFE term's read stage
