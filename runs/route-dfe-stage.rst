@@ -1,6 +1,6 @@
-=============================
+=================================
 Routed layout with the read stage
-=============================
+=================================
 
 This run takes the RTL with the DFE term's read stage (run place-dfe-stage) through the tree,
 routing and GDS on commit 929c615, which also leaves ``t1`` out of the term's region and keeps

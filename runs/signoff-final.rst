@@ -1,6 +1,6 @@
-==========================
+===========================
 Whole sign-off, release 1.0
-==========================
+===========================
 
 This run is ``make signoff THREADS=8`` on a fresh clone of commit fa97eab with an empty build
 folder and an empty home folder. It took 48 minutes, about 44 of them in the sign-off command,
