@@ -342,6 +342,14 @@ scan-shift-negative: $(SCAN_NETLIST)
 	  then echo "scan-shift-negative: the cut and the shortened chain were caught"; \
 	  else echo "scan-shift-negative: the broken chains were NOT caught"; exit 1; fi
 
+# Register and gated-clock activity at the workload, from toggle coverage of
+# the RTL bench (the design plan's activity figures)
+ACTIVITY = $(BUILD)/activity
+activity:
+	BENCH_FLAGS="--coverage-toggle --coverage-max-width 65536" scripts/mutant_bench.sh none $(ACTIVITY) \
+	  "+test=workload +cadence=33 +verilator+coverage+file+$(abspath $(ACTIVITY))/workload.dat"
+	scripts/activity.py $(ACTIVITY)/workload.dat rtl | tee $(ACTIVITY)/activity.txt
+
 # No control output unknown after reset, on the RTL and on the placed netlist,
 # and the negative run on an RTL copy whose st_mod_8psk flop has no reset
 four-state:
