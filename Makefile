@@ -57,7 +57,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -179,6 +179,26 @@ $(BUILD)/layout/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.
 	TIMING_PARASITICS=extract TIMING_REPORT=$(abspath $@) \
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
 	column -t $@
+
+# Clock trees of a layout: cells, levels, insertion, skew and slack per clock,
+# one session for each corner. Routed layouts are extracted.
+TREE_ODB ?= $(RESULTS)/4_cts.odb
+TREE_LABEL ?= $(basename $(notdir $(TREE_ODB)))
+TREE_PARASITICS ?= $(if $(filter 5_% 6_%,$(notdir $(TREE_ODB))),extract,estimate)
+TREE_SDC ?= constraints/func.sdc
+TREE_DIR = $(BUILD)/layout/clock_tree
+TREE_RUN = TREE_ODB=$(abspath $(TREE_ODB)) TREE_SDC=$(abspath $(TREE_SDC)) TREE_RC=$(KIT)/setRC.tcl \
+           TREE_RCX=$(KIT)/rcx_patterns.rules TREE_PARASITICS=$(TREE_PARASITICS)
+
+clock-tree: $(TREE_ODB) scripts/clock_tree.tcl
+	mkdir -p $(TREE_DIR)
+	$(TREE_RUN) TREE_CORNER=slow TREE_LIBS="$(SLOW_LIBS)" TREE_REPORT=$(abspath $(TREE_DIR)/$(TREE_LABEL)_slow.txt) \
+	  $(PNR_RUN) scripts/clock_tree.tcl > $(TREE_DIR)/$(TREE_LABEL)_slow.log 2>&1 \
+	  || (tail -20 $(TREE_DIR)/$(TREE_LABEL)_slow.log; exit 1)
+	$(TREE_RUN) TREE_CORNER=fast TREE_LIBS="$(FAST_LIBS)" TREE_REPORT=$(abspath $(TREE_DIR)/$(TREE_LABEL)_fast.txt) \
+	  $(PNR_RUN) scripts/clock_tree.tcl > $(TREE_DIR)/$(TREE_LABEL)_fast.log 2>&1 \
+	  || (tail -20 $(TREE_DIR)/$(TREE_LABEL)_fast.log; exit 1)
+	cat $(TREE_DIR)/$(TREE_LABEL)_slow.txt $(TREE_DIR)/$(TREE_LABEL)_fast.txt
 
 timing-cts: $(BUILD)/layout/timing_cts_func.tsv $(BUILD)/layout/timing_cts_scan.tsv
 
