@@ -57,7 +57,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -299,6 +299,14 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+
+# Power by kind of cell and by unit, from the sign-off's power table and the
+# DEF that it was computed on
+POWER_TABLE ?= $(SIGNOFF_OUT)/full/power/instances.tsv
+POWER_DEF ?= $(FINAL)/final.def
+
+power-groups: scripts/power_groups.py
+	$(PYTHON) scripts/power_groups.py $(POWER_TABLE) --def $(POWER_DEF) $(foreach lib,$(TYP_LIBS),--liberty $(lib))
 
 # Own checks of the routed layout: scan shift and four-state simulation of the
 # final netlist, outline, utilization and read-port wires, clock arrival at
