@@ -6,6 +6,7 @@
 include tools/tools.mk
 include flow/plan.mk
 include flow/outline.mk
+include flow/clock_tree.mk
 
 TOP := khoper_eq
 N_LANES ?= 2

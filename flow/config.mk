@@ -7,6 +7,7 @@ export PLATFORM = ihp-sg13g2
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)plan.mk
 include $(FLOW_DIR)outline.mk
+include $(FLOW_DIR)clock_tree.mk
 
 # Views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -46,10 +47,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)region_buffers.tcl
 
-# Clock tree: the kit's fanout limit of 8 binds the tree's leaves too. The
-# tree builder's own arguments in tools/tools.mk repeat these two settings.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clock tree, with the sizes of clock_tree.mk. Each clock gate is first
+# moved to its registers.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
