@@ -11,11 +11,14 @@ SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)synth.tcl
 
 # Layout steps: the ORFS make flow and single scripts on the same program.
 # The tree builder trades skew for slack unless -max_skew bounds it, and its
-# arguments replace the flow's, so the cluster size and buffer distance of
-# flow/config.mk are repeated here.
+# arguments replace the flow's, so every size of flow/clock_tree.mk is
+# passed here again.
 CTS_SKEW ?= 0.2
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) \
-  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -max_skew $(CTS_SKEW)"
+CTS_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf $(CTS_ROOT_BUF) -buf_list {$(strip $(CTS_BUF_LIST))} \
+  -max_skew $(CTS_SKEW)
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(CTS_TREE_ARGS)"
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence of a layout netlist with the RTL: equivalence.sh NETLIST DIR
