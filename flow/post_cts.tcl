@@ -4,6 +4,12 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# Hold at the SRAM inputs reads about 0.09 ns worse extracted than on the
+# estimates that repair works with, and 0.15 ns worse at one pin in ten, so
+# the layout flow times the SRAM clock pins with 0.1 ns of hold uncertainty in
+# place of 0.05. The committed constraints keep 0.05.
+set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells -filter is_memory] -filter is_register_clock]
+
 source [file join [file dirname [info script]] port_buffers.tcl]
 
 repair_timing_helper
