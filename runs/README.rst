@@ -75,12 +75,16 @@ signoff-final       fa97eab GDS, views, whole   +0.561 / +1.883        0       +
                             clean clone (PASS,
                             30 passed), own
                             checks (pass)
+cts-designed        5a88ced GDS; slack, clocks, +0.638 / +1.917        0       +0.077 4 tracks  38    cells 842,972
+                            electrical and      (sign-off +0.432)                     at GRT    (see  (routed, no fill)
+                            power sign-off                                                      text)
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
 committed; ``place-dfe-region.rst`` describes each try. The route-lanes2 runs use the RTL of commit 76ea734. Their commit column gives the flow.
 The sign-off hold slack of route-lanes2 and signoff-second is +0.040 ns over all modes and
-corners. The hold of pdn-metal5 is the sign-off's, over all modes and corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
+corners. The hold of pdn-metal5 and cts-designed is the sign-off's, over all modes and corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
 committed, and gatesim-mutants is described at the end of ``signoff-second.rst``.
 The row marked + ran a change of ``flow/regions.tcl`` that was not committed, as
 ``place-dfe-stage.rst`` describes.
@@ -114,6 +118,8 @@ Records:
   and the new grid, recorded in ``signoff.csv``, with the routed picture
   (``route_signoff_final.png``).
 * ``signoff-final.rst``: the whole run of release 1.0, which signs the block off.
+* ``cts-designed.rst``: clock trees built from derived sizes, against the base's, with the
+  figures the sizes come from.
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching

@@ -94,6 +94,8 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
+| `make clock-tree` | cells, levels, insertion and skew of each clock tree, and slack, at both corners (`TREE_ODB` names the layout) |
+| `make power-groups` | the sign-off's power by kind of cell and by unit |
 | `make route-picture` | the routed picture at the top of this page (OpenROAD, then ImageMagick's `convert`) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL (with `mutant-proof-negative`) |
 | `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run, then `make signoff-scripts` |
