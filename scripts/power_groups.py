@@ -125,9 +125,11 @@ def main():
             master = masters.get(inst)
             if master is None:
                 sys.exit(f"net {net} names {inst}, which the DEF does not place")
-            directions = cells.get(master, {}).get("pins", {})
+            if master not in cells:
+                sys.exit(f"{master} has no Liberty cell")
+            directions = cells[master]["pins"]
             direction = directions.get(pin, directions.get(pin.split("[")[0]))
-            if direction is None and master in cells:
+            if direction is None:
                 sys.exit(f"pin {pin} of {master} is not in the Liberty")
             if direction == "output":
                 outputs[inst].append(net)
@@ -209,13 +211,15 @@ def main():
             master = row["cell"]
             power = float(row["total_w"]) * 1e3
             cell = cells.get(master)
+            if cell is None:
+                sys.exit(f"{master} has no Liberty cell")
             if name in tree:
                 kind = "clock buffers and inverters"
             elif name in gates:
                 kind = "clock gates"
-            elif cell is not None and cell["memory"]:
+            elif cell["memory"]:
                 kind = "SRAMs"
-            elif cell is not None and cell["ff"] and not cell["gate"]:
+            elif cell["ff"] and not cell["gate"]:
                 kind = "flip-flops"
             else:
                 kind = "other logic"
