@@ -6,6 +6,7 @@
 include tools/tools.mk
 include flow/plan.mk
 include flow/outline.mk
+include flow/clock_tree.mk
 
 TOP := khoper_eq
 N_LANES ?= 2
@@ -57,7 +58,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -180,6 +181,26 @@ $(BUILD)/layout/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
 	column -t $@
 
+# Clock trees of a layout: cells, levels, insertion, skew and slack per clock,
+# one session for each corner. Routed layouts are extracted.
+TREE_ODB ?= $(RESULTS)/4_cts.odb
+TREE_LABEL ?= $(basename $(notdir $(TREE_ODB)))
+TREE_PARASITICS ?= $(if $(filter 5_% 6_%,$(notdir $(TREE_ODB))),extract,estimate)
+TREE_SDC ?= constraints/func.sdc
+TREE_DIR = $(BUILD)/layout/clock_tree
+TREE_RUN = TREE_ODB=$(abspath $(TREE_ODB)) TREE_SDC=$(abspath $(TREE_SDC)) TREE_RC=$(KIT)/setRC.tcl \
+           TREE_RCX=$(KIT)/rcx_patterns.rules TREE_PARASITICS=$(TREE_PARASITICS)
+
+clock-tree: $(TREE_ODB) scripts/clock_tree.tcl
+	mkdir -p $(TREE_DIR)
+	$(TREE_RUN) TREE_CORNER=slow TREE_LIBS="$(SLOW_LIBS)" TREE_REPORT=$(abspath $(TREE_DIR)/$(TREE_LABEL)_slow.txt) \
+	  $(PNR_RUN) scripts/clock_tree.tcl > $(TREE_DIR)/$(TREE_LABEL)_slow.log 2>&1 \
+	  || (tail -20 $(TREE_DIR)/$(TREE_LABEL)_slow.log; exit 1)
+	$(TREE_RUN) TREE_CORNER=fast TREE_LIBS="$(FAST_LIBS)" TREE_REPORT=$(abspath $(TREE_DIR)/$(TREE_LABEL)_fast.txt) \
+	  $(PNR_RUN) scripts/clock_tree.tcl > $(TREE_DIR)/$(TREE_LABEL)_fast.log 2>&1 \
+	  || (tail -20 $(TREE_DIR)/$(TREE_LABEL)_fast.log; exit 1)
+	cat $(TREE_DIR)/$(TREE_LABEL)_slow.txt $(TREE_DIR)/$(TREE_LABEL)_fast.txt
+
 timing-cts: $(BUILD)/layout/timing_cts_func.tsv $(BUILD)/layout/timing_cts_scan.tsv
 
 timing-route: $(BUILD)/layout/timing_route_func.tsv $(BUILD)/layout/timing_route_scan.tsv
@@ -279,6 +300,14 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+
+# Power by kind of cell and by unit, from the sign-off's power table and the
+# DEF that it was computed on
+POWER_TABLE ?= $(SIGNOFF_OUT)/full/power/instances.tsv
+POWER_DEF ?= $(FINAL)/final.def
+
+power-groups: scripts/power_groups.py
+	$(PYTHON) scripts/power_groups.py $(POWER_TABLE) --def $(POWER_DEF) $(foreach lib,$(TYP_LIBS),--liberty $(lib))
 
 # Own checks of the routed layout: scan shift and four-state simulation of the
 # final netlist, outline, utilization and read-port wires, clock arrival at
