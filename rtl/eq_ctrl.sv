@@ -7,6 +7,7 @@
 module eq_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   input  logic         fab_rst_n,
 
   // Capture queue
@@ -225,22 +226,12 @@ module eq_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= Idle;
-      cur_ts <= '0;
-      cur_bnum <= '0;
-      eq_buf <= 1'b0;
       gate_count <= '0;
-      collect <= '0;
-      expect_bnum <= '0;
       release_buf <= 1'b0;
-      release_id <= 1'b0;
       ev_discard <= 1'b0;
       result_clear <= 1'b0;
       result_we <= 1'b0;
       result_ts <= '0;
-      result_value <= '0;
-      tsc <= '0;
-      bm_shift <= '0;
-      soft_shift <= '0;
     end else begin
       state <= state_next;
       release_buf <= 1'b0;
@@ -249,25 +240,11 @@ module eq_ctrl (
       result_we <= 1'b0;
 
       if (state == Idle && burst_valid) begin
-        cur_ts <= burst_ts;
-        cur_bnum <= burst_bnum;
-        eq_buf <= burst_buf;
-        if (head_accept) begin
-          tsc <= cfg_tsc[26 * burst_ts +: 26];
-          bm_shift <= cfg_bm_shift;
-          soft_shift <= cfg_soft_shift;
-          for (int t = 0; t < 4; t++) begin
-            if (burst_ts == 2'(t))
-              expect_bnum[2 * t +: 2] <= burst_bnum + 2'd1;
-          end
-        end
         if (burst_bnum == 2'd0) begin
-          collect[burst_ts] <= 1'b1;
           result_clear <= 1'b1;
           result_ts <= burst_ts;
           ev_discard <= head_collecting;
         end else if (!head_expected) begin
-          collect[burst_ts] <= 1'b0;
           ev_discard <= head_collecting;
         end
       end
@@ -280,22 +257,104 @@ module eq_ctrl (
 
       if (state == PackWait && pack_done) begin
         release_buf <= 1'b1;
-        release_id <= eq_buf;
-        if (cur_bnum == 2'd3) begin
-          collect[cur_ts] <= 1'b0;
-        end
       end
 
       if (state == UsfRun && usf_done) begin
         result_we <= 1'b1;
         result_ts <= cur_ts;
-        result_value <= {mods[cur_ts], usf_family, usf_margin, 1'b0, usf_value};
       end
     end
   end
 
+  // Burst and block bookkeeping. Every gate over flops with a reset is also open while
+  // rst_n is low, because a simulation that starts in reset sees no falling edge of rst_n
+  // and applies the reset only at a clock edge.
+  logic clk_block;
+
+  clk_gate u_gate_block (
+    .clk     (clk),
+    .en      ((state == Idle && burst_valid) || (state == PackWait && pack_done) || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_block)
+  );
+
+  always_ff @(posedge clk_block or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_ts <= '0;
+      cur_bnum <= '0;
+      eq_buf <= 1'b0;
+      collect <= '0;
+      expect_bnum <= '0;
+      release_id <= 1'b0;
+    end else begin
+      if (state == Idle) begin
+        cur_ts <= burst_ts;
+        cur_bnum <= burst_bnum;
+        eq_buf <= burst_buf;
+        if (head_accept) begin
+          for (int t = 0; t < 4; t++) begin
+            if (burst_ts == 2'(t))
+              expect_bnum[2 * t +: 2] <= burst_bnum + 2'd1;
+          end
+        end
+        if (burst_bnum == 2'd0) begin
+          collect[burst_ts] <= 1'b1;
+        end else if (!head_expected) begin
+          collect[burst_ts] <= 1'b0;
+        end
+      end
+
+      if (state == PackWait) begin
+        release_id <= eq_buf;
+        if (cur_bnum == 2'd3) begin
+          collect[cur_ts] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Burst configuration, taken with the burst
+  logic clk_config;
+
+  clk_gate u_gate_config (
+    .clk     (clk),
+    .en      (take || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
+    if (!rst_n) begin
+      tsc <= '0;
+      bm_shift <= '0;
+      soft_shift <= '0;
+    end else begin
+      tsc <= cfg_tsc[26 * burst_ts +: 26];
+      bm_shift <= cfg_bm_shift;
+      soft_shift <= cfg_soft_shift;
+    end
+  end
+
+  // USF result
+  logic clk_result;
+
+  clk_gate u_gate_result (
+    .clk     (clk),
+    .en      ((state == UsfRun && usf_done) || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
+      result_value <= '0;
+    end else begin
+      result_value <= {mods[cur_ts], usf_family, usf_margin, 1'b0, usf_value};
+    end
+  end
+
   // Residual sums and modulations of the block. The sums of the current timeslot are
-  // copied every cycle, so that neither the update nor the family compare passes the
+  // copied first, so that neither the update nor the family compare passes the
   // timeslot mux. The update adds one ten-bit chunk a cycle, from the cycle of
   // classified on, and carries between the chunks.
   localparam int Chunk = 10;
@@ -312,7 +371,19 @@ module eq_ctrl (
   assign resid[0] = 30'(est_resid_gmsk);
   assign resid[1] = 30'(est_resid_8psk);
 
-  always_ff @(posedge clk) begin
+  // The copy is read only by the update, from classified on, and by the family compare
+  // in the last cycle of PackWait. We take it in GateOn, after cur_ts and cur_bnum are
+  // set, and again in Finish, after the update. Between those the copy may lag the sums.
+  logic clk_block_sum;
+
+  clk_gate u_gate_block_sum (
+    .clk     (clk),
+    .en      (state == GateOn || state == Finish),
+    .test_en (test_en),
+    .gclk    (clk_block_sum)
+  );
+
+  always_ff @(posedge clk_block_sum) begin
     block_sum[0] <= sum_gmsk[cur_ts];
     block_sum[1] <= sum_8psk[cur_ts];
     block_first <= (cur_bnum == 2'd0);
@@ -336,11 +407,6 @@ module eq_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int t = 0; t < 4; t++) begin
-        sum_gmsk[t] <= '0;
-        sum_8psk[t] <= '0;
-        mods[t] <= '0;
-      end
       add_phase <= '0;
       add_carry[0] <= 1'b0;
       add_carry[1] <= 1'b0;
@@ -348,19 +414,59 @@ module eq_ctrl (
       add_phase <= {add_phase[0], classified};
       add_carry[0] <= add_result[0][Chunk];
       add_carry[1] <= add_result[1][Chunk];
-      if (classified) begin
-        sum_gmsk[cur_ts][Chunk-1:0] <= add_result[0][Chunk-1:0];
-        sum_8psk[cur_ts][Chunk-1:0] <= add_result[1][Chunk-1:0];
-        mods[cur_ts][cur_bnum] <= est_mod_8psk;
+    end
+  end
+
+  // Sum chunks, a gate per timeslot and chunk
+  logic [2:0] add_chunk;
+
+  assign add_chunk = {add_phase, classified};
+
+  for (genvar t = 0; t < 4; t++) begin : g_sum
+    for (genvar k = 0; k < 3; k++) begin : g_chunk
+      logic             clk_sum;
+      logic [Chunk-1:0] chunk_gmsk;
+      logic [Chunk-1:0] chunk_8psk;
+
+      clk_gate u_gate_sum (
+        .clk     (clk),
+        .en      ((add_chunk[k] && cur_ts == 2'(t)) || !rst_n),
+        .test_en (test_en),
+        .gclk    (clk_sum)
+      );
+
+      always_ff @(posedge clk_sum or negedge rst_n) begin
+        if (!rst_n) begin
+          chunk_gmsk <= '0;
+          chunk_8psk <= '0;
+        end else begin
+          chunk_gmsk <= add_result[0][Chunk-1:0];
+          chunk_8psk <= add_result[1][Chunk-1:0];
+        end
       end
-      if (add_phase[0]) begin
-        sum_gmsk[cur_ts][2*Chunk-1:Chunk] <= add_result[0][Chunk-1:0];
-        sum_8psk[cur_ts][2*Chunk-1:Chunk] <= add_result[1][Chunk-1:0];
+
+      assign sum_gmsk[t][Chunk*k +: Chunk] = chunk_gmsk;
+      assign sum_8psk[t][Chunk*k +: Chunk] = chunk_8psk;
+    end
+  end
+
+  // Burst modulations
+  logic clk_mods;
+
+  clk_gate u_gate_mods (
+    .clk     (clk),
+    .en      (classified || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_mods)
+  );
+
+  always_ff @(posedge clk_mods or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < 4; t++) begin
+        mods[t] <= '0;
       end
-      if (add_phase[1]) begin
-        sum_gmsk[cur_ts][3*Chunk-1:2*Chunk] <= add_result[0][Chunk-1:0];
-        sum_8psk[cur_ts][3*Chunk-1:2*Chunk] <= add_result[1][Chunk-1:0];
-      end
+    end else begin
+      mods[cur_ts][cur_bnum] <= est_mod_8psk;
     end
   end
 
@@ -380,26 +486,33 @@ module eq_ctrl (
 
   assign family_8psk = upper_less || (upper_equal && lower_less);
 
-  // Sequencing pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sequencing pulses. The gate is open in every cycle that can raise a pulse and in
+  // every cycle that a pulse is high, so each pulse still lasts exactly one cycle.
+  logic pulse_high;
+  logic clk_sequence;
+
+  assign pulse_high = est_start || fwd_start || tr_start || pack_start || pack_half_end
+                   || pack_finish || usf_start || classified;
+
+  clk_gate u_gate_sequence (
+    .clk     (clk),
+    .en      (state == GateOn || state == Finish || state == UsfSetup || est_done || tr_done
+              || pulse_high || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_sequence)
+  );
+
+  always_ff @(posedge clk_sequence or negedge rst_n) begin
     if (!rst_n) begin
       est_start <= 1'b0;
       fwd_start <= 1'b0;
       tr_start <= 1'b0;
       tr_dir_fwd <= 1'b0;
       pack_start <= 1'b0;
-      pack_ts <= '0;
-      pack_bnum <= '0;
       pack_half_end <= 1'b0;
       pack_finish <= 1'b0;
       usf_start <= 1'b0;
-      usf_family <= 1'b0;
-      usf_mods <= '0;
-      usf_len <= '0;
       classified <= 1'b0;
-      class_ts <= '0;
-      class_bnum <= '0;
-      st_mod_8psk <= 1'b0;
     end else begin
       est_start <= (state == GateOn) && (gate_count == GateDelay);
       fwd_start <= (state == Backward) && tr_done;
@@ -412,17 +525,56 @@ module eq_ctrl (
 
       if (state == Estimate && est_done) begin
         tr_dir_fwd <= 1'b0;
-        pack_ts <= cur_ts;
-        pack_bnum <= cur_bnum;
-        class_ts <= cur_ts;
-        class_bnum <= cur_bnum;
-        st_mod_8psk <= est_mod_8psk;
       end
       if (state == ForwardLoad && est_done) begin
         tr_dir_fwd <= 1'b1;
       end
+    end
+  end
 
-      if (state == PackWait && pack_done) begin
+  // Classified burst
+  logic clk_class;
+
+  clk_gate u_gate_class (
+    .clk     (clk),
+    .en      ((state == Estimate && est_done) || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_class)
+  );
+
+  always_ff @(posedge clk_class or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_ts <= '0;
+      pack_bnum <= '0;
+      class_ts <= '0;
+      class_bnum <= '0;
+      st_mod_8psk <= 1'b0;
+    end else begin
+      pack_ts <= cur_ts;
+      pack_bnum <= cur_bnum;
+      class_ts <= cur_ts;
+      class_bnum <= cur_bnum;
+      st_mod_8psk <= est_mod_8psk;
+    end
+  end
+
+  // Correlator setup
+  logic clk_usf;
+
+  clk_gate u_gate_usf (
+    .clk     (clk),
+    .en      ((state == PackWait && pack_done) || state == UsfSetup || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_usf)
+  );
+
+  always_ff @(posedge clk_usf or negedge rst_n) begin
+    if (!rst_n) begin
+      usf_family <= 1'b0;
+      usf_mods <= '0;
+      usf_len <= '0;
+    end else begin
+      if (state == PackWait) begin
         usf_mods <= mods[cur_ts];
       end
       if (state == UsfSetup) begin
@@ -432,8 +584,21 @@ module eq_ctrl (
     end
   end
 
-  // Ownership of the soft-bit buffers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Ownership of the soft-bit buffers. The gate is open in the states that hand over or
+  // take back, while a pulse is high, while a release or take-back comes in, and while
+  // the fabric is in reset.
+  logic clk_owner;
+
+  clk_gate u_gate_owner (
+    .clk     (clk),
+    .en      (state == TakebackIssue || state == TakebackWait || state == Handover
+              || (|handover) || (|takeback) || st_overrun || (|release_seen)
+              || (|takeback_done) || !fab_active || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_owner)
+  );
+
+  always_ff @(posedge clk_owner or negedge rst_n) begin
     if (!rst_n) begin
       owner <= '0;
       handover <= '0;

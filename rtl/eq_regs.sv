@@ -1,11 +1,13 @@
 // Register bank on the core clock. A request from the register bridge is registered, and
 // the access is done and answered in the next cycle. A tap file read first turns the
 // trellis clock on and then waits for the trellis to return the entry. The correlator
-// reads the USF codeword and position tables through a port of its own.
+// reads the USF codeword and position tables through a port of its own. Every configuration
+// word and table entry but INT_MASK sits behind a clock gate that its own write opens.
 
 module eq_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
 
   // Bridge bus
   input  logic         bus_req,
@@ -79,12 +81,20 @@ module eq_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_req) begin
-      access_we <= bus_we;
-      addr <= bus_addr;
-      wdata <= bus_wdata;
-    end
+  // Request fields
+  logic clk_request;
+
+  clk_gate u_gate_request (
+    .clk     (clk),
+    .en      (bus_req),
+    .test_en (test_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    access_we <= bus_we;
+    addr <= bus_addr;
+    wdata <= bus_wdata;
   end
 
   // Address decode
@@ -108,68 +118,152 @@ module eq_regs (
   assign pos_family = addr[6];
   assign pos_index = addr[5:0];
 
-  // Configuration registers
+  // Configuration registers, each word on a gate opened by its own write. Every gate over
+  // flops with a reset is also open while rst_n is low. The reset needs no clock in
+  // silicon, but a simulation that starts with rst_n already low sees no falling edge and
+  // applies the reset only at a clock edge.
   logic [4:0]  int_status;
   logic [4:0]  int_mask;
   logic [5:0]  usf_len_field [2];
   logic [35:0] codeword [2][8];
   logic [10:0] position [2][UsfBits];
+  logic        clk_control;
+  logic        clk_usf_len;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_gate_control (
+    .clk     (clk),
+    .en      ((write && addr == 8'h01) || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_control)
+  );
+
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       bm_shift <= 4'd4;
       soft_shift <= 4'd5;
-      tsc <= '0;
+    end else begin
+      enable <= wdata[0];
+      bm_shift <= wdata[7:4];
+      soft_shift <= wdata[11:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       int_mask <= '0;
+    end else if (write && addr == 8'h04) begin
+      int_mask <= wdata[4:0];
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_tsc
+    logic        clk_tsc;
+    logic [25:0] sequence_bits;
+
+    clk_gate u_gate_tsc (
+      .clk     (clk),
+      .en      ((write && addr == 8'h08 + 8'(t)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (clk_tsc)
+    );
+
+    always_ff @(posedge clk_tsc or negedge rst_n) begin
+      if (!rst_n) begin
+        sequence_bits <= '0;
+      end else begin
+        sequence_bits <= wdata[25:0];
+      end
+    end
+
+    assign tsc[26 * t +: 26] = sequence_bits;
+  end
+
+  clk_gate u_gate_usf_len (
+    .clk     (clk),
+    .en      ((write && addr == 8'h0C) || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_usf_len)
+  );
+
+  always_ff @(posedge clk_usf_len or negedge rst_n) begin
+    if (!rst_n) begin
       usf_len_field[0] <= 6'd12;
       usf_len_field[1] <= 6'd36;
-    end else if (write) begin
-      case (addr)
-        8'h01: begin
-          enable <= wdata[0];
-          bm_shift <= wdata[7:4];
-          soft_shift <= wdata[11:8];
-        end
-        8'h04: int_mask <= wdata[4:0];
-        8'h08: tsc[25:0] <= wdata[25:0];
-        8'h09: tsc[51:26] <= wdata[25:0];
-        8'h0A: tsc[77:52] <= wdata[25:0];
-        8'h0B: tsc[103:78] <= wdata[25:0];
-        8'h0C: begin
-          usf_len_field[0] <= wdata[5:0];
-          usf_len_field[1] <= wdata[13:8];
-        end
-        default: ;
-      endcase
+    end else begin
+      usf_len_field[0] <= wdata[5:0];
+      usf_len_field[1] <= wdata[13:8];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int f = 0; f < 2; f++) begin
+  // Codeword tables: a gate per lower word, and one per family for the upper nibbles
+  for (genvar f = 0; f < 2; f++) begin : g_codeword_family
+    logic       clk_upper;
+    logic [3:0] upper [8];
+
+    clk_gate u_gate_upper (
+      .clk     (clk),
+      .en      ((write && cw_hit && cw_upper && cw_family == 1'(f)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (clk_upper)
+    );
+
+    always_ff @(posedge clk_upper or negedge rst_n) begin
+      if (!rst_n) begin
         for (int c = 0; c < 8; c++) begin
-          codeword[f][c] <= '0;
+          upper[c] <= '0;
+        end
+      end else begin
+        upper[cw_index] <= wdata[3:0];
+      end
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : g_codeword
+      logic        clk_lower;
+      logic [31:0] lower;
+
+      clk_gate u_gate_lower (
+        .clk     (clk),
+        .en      ((write && cw_hit && !cw_upper && cw_family == 1'(f) && cw_index == 3'(c))
+                  || !rst_n),
+        .test_en (test_en),
+        .gclk    (clk_lower)
+      );
+
+      always_ff @(posedge clk_lower or negedge rst_n) begin
+        if (!rst_n) begin
+          lower <= '0;
+        end else begin
+          lower <= wdata;
         end
       end
-    end else if (write && cw_hit) begin
-      if (cw_upper) begin
-        codeword[cw_family][cw_index][35:32] <= wdata[3:0];
-      end else begin
-        codeword[cw_family][cw_index][31:0] <= wdata;
-      end
+
+      assign codeword[f][c] = {upper[c], lower};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int f = 0; f < 2; f++) begin
-        for (int i = 0; i < UsfBits; i++) begin
-          position[f][i] <= '0;
+  // Position tables, a gate per entry
+  for (genvar f = 0; f < 2; f++) begin : g_position_family
+    for (genvar i = 0; i < UsfBits; i++) begin : g_position
+      logic        clk_position;
+      logic [10:0] entry;
+
+      clk_gate u_gate_position (
+        .clk     (clk),
+        .en      ((write && addr == {1'b1, 1'(f), 6'(i)}) || !rst_n),
+        .test_en (test_en),
+        .gclk    (clk_position)
+      );
+
+      always_ff @(posedge clk_position or negedge rst_n) begin
+        if (!rst_n) begin
+          entry <= '0;
+        end else begin
+          entry <= wdata[10:0];
         end
       end
-    end else if (write && pos_hit) begin
-      position[pos_family][pos_index] <= wdata[10:0];
+
+      assign position[f][i] = entry;
     end
   end
 
@@ -200,14 +294,23 @@ module eq_regs (
   logic       last_mod_8psk;
   logic [2:0] last_offset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       clk_last;
+
+  clk_gate u_gate_last (
+    .clk     (clk),
+    .en      (classified || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_last)
+  );
+
+  always_ff @(posedge clk_last or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
       last_ts <= '0;
       last_bnum <= '0;
       last_mod_8psk <= 1'b0;
       last_offset <= '0;
-    end else if (classified) begin
+    end else begin
       last_valid <= 1'b1;
       last_ts <= class_ts;
       last_bnum <= class_bnum;
@@ -216,22 +319,40 @@ module eq_regs (
     end
   end
 
-  // USF results
+  // USF results, a gate per timeslot
   logic [20:0] result [4];
   logic [3:0]  result_valid;
 
+  for (genvar t = 0; t < 4; t++) begin : g_result
+    logic        clk_result;
+    logic [20:0] value;
+
+    clk_gate u_gate_result (
+      .clk     (clk),
+      .en      ((result_we && result_ts == 2'(t)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (clk_result)
+    );
+
+    always_ff @(posedge clk_result or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= result_value;
+      end
+    end
+
+    assign result[t] = value;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int t = 0; t < 4; t++) begin
-        result[t] <= '0;
-      end
       result_valid <= '0;
     end else begin
       if (result_clear) begin
         result_valid[result_ts] <= 1'b0;
       end
       if (result_we) begin
-        result[result_ts] <= result_value;
         result_valid[result_ts] <= 1'b1;
       end
     end
@@ -302,7 +423,6 @@ module eq_regs (
       rb_req <= 1'b0;
       rb_addr <= '0;
       bus_done <= 1'b0;
-      bus_rdata <= '0;
     end else begin
       rb_req <= 1'b0;
       bus_done <= 1'b0;
@@ -314,7 +434,6 @@ module eq_regs (
             rb_addr <= addr[4:0];
           end else if (access) begin
             bus_done <= 1'b1;
-            bus_rdata <= access_we ? 32'd0 : read_value;
           end
         end
         ReadGate: begin
@@ -328,7 +447,6 @@ module eq_regs (
           if (rb_done) begin
             read_state <= ReadIdle;
             bus_done <= 1'b1;
-            bus_rdata <= {12'd0, rb_data};
           end
         end
         default: read_state <= ReadIdle;
@@ -337,6 +455,27 @@ module eq_regs (
   end
 
   assign rb_pending = (read_state != ReadIdle);
+
+  // Read data
+  logic clk_read;
+
+  clk_gate u_gate_read (
+    .clk     (clk),
+    .en      ((read_state == ReadIdle && access && !taprf_read)
+              || (read_state == ReadWait && rb_done) || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_rdata <= '0;
+    end else if (read_state == ReadWait) begin
+      bus_rdata <= {12'd0, rb_data};
+    end else begin
+      bus_rdata <= access_we ? 32'd0 : read_value;
+    end
+  end
 
   // Correlator table port
 

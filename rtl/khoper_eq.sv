@@ -109,6 +109,7 @@ module khoper_eq #(
     .reg_rdata         (reg_rdata),
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n),
+    .test_en           (gate_test),
     .fab_rst_in_core_n (fab_rst_in_core_n),
     .bus_req           (bus_req),
     .bus_we            (bus_we),
@@ -137,6 +138,7 @@ module khoper_eq #(
   smp_capture u_capture (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_en     (gate_test),
     .enable      (cfg_enable),
     .smp_valid   (smp_valid),
     .smp_start   (smp_start),
@@ -338,6 +340,7 @@ module khoper_eq #(
   usf_corr u_usf_corr (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_en     (gate_test),
     .start       (usf_start),
     .ts          (usf_ts),
     .family      (usf_family),
@@ -452,6 +455,7 @@ module khoper_eq #(
     .b_rdata           (sb_b_rdata),
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n),
+    .test_en           (gate_test),
     .fab_rst_in_core_n (fab_rst_in_core_n),
     .handover          (handover),
     .takeback          (takeback),
@@ -483,6 +487,7 @@ module khoper_eq #(
   eq_ctrl u_ctrl (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .test_en          (gate_test),
     .fab_rst_n        (fab_rst_in_core_n),
     .burst_valid      (burst_valid),
     .burst_buf        (burst_buf),
@@ -557,6 +562,7 @@ module khoper_eq #(
   eq_regs u_regs (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_en        (gate_test),
     .bus_req        (bus_req),
     .bus_we         (bus_we),
     .bus_addr       (bus_addr),

@@ -19,6 +19,7 @@ module reg_bridge (
   output logic [31:0] reg_rdata,
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        test_en,
   input  logic        fab_rst_in_core_n,
   output logic        bus_req,
   output logic        bus_we,
@@ -114,17 +115,32 @@ module reg_bridge (
 
   assign core_start = req_sync && fab_ok && !serving && !access_pending && !bus_req;
 
-  always_ff @(posedge clk_core) begin
-    if (core_start) begin
-      bus_we    <= held_we;
-      bus_addr  <= held_addr;
-      bus_wdata <= held_wdata;
-    end
+  // Bus fields and read data, each on a gate opened by its load
+  logic clk_request;
+  logic clk_read;
+
+  clk_gate u_gate_request (
+    .clk     (clk_core),
+    .en      (core_start),
+    .test_en (test_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    bus_we    <= held_we;
+    bus_addr  <= held_addr;
+    bus_wdata <= held_wdata;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (bus_done)
-      core_rdata <= bus_rdata;
+  clk_gate u_gate_read (
+    .clk     (clk_core),
+    .en      (bus_done),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    core_rdata <= bus_rdata;
   end
 
   // Bus access tracking, kept through a fabric reset so that no access overlaps the next

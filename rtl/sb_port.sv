@@ -23,6 +23,7 @@ module sb_port (
   input  logic [31:0] b_rdata [4],
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        test_en,
   input  logic        fab_rst_in_core_n,
   input  logic [3:0]  handover,
   input  logic [3:0]  takeback,
@@ -229,7 +230,21 @@ module sb_port (
   assign busy = handover | handover_level | handover_ack_sync | takeback | takeback_level |
                 takeback_ack_sync;
 
-  always_ff @(posedge clk_core or negedge core_hs_rst_n) begin
+  // The core-side levels change only on a request from the core, on an acknowledge or
+  // release from the fabric, or in the cycle after a take-back completes. The gate is
+  // also open in reset, because a simulation that starts in reset applies it only at a
+  // clock edge.
+  logic clk_handshake;
+
+  clk_gate u_gate_handshake (
+    .clk     (clk_core),
+    .en      (|(handover | takeback | handover_ack_sync | takeback_ack_sync
+                | (release_sync ^ release_ack) | takeback_done) || !core_hs_rst_n),
+    .test_en (test_en),
+    .gclk    (clk_handshake)
+  );
+
+  always_ff @(posedge clk_handshake or negedge core_hs_rst_n) begin
     if (!core_hs_rst_n) begin
       handover_level   <= '0;
       takeback_level   <= '0;

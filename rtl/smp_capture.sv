@@ -6,6 +6,7 @@
 module smp_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        enable,
   input  logic        smp_valid,
   input  logic        smp_start,
@@ -95,14 +96,9 @@ module smp_capture (
     if (!rst_n) begin
       state[0] <= Empty;
       state[1] <= Empty;
-      held_ts[0] <= '0;
-      held_ts[1] <= '0;
-      held_bnum[0] <= '0;
-      held_bnum[1] <= '0;
       oldest <= 1'b0;
       fill_active <= 1'b0;
       fill_buf <= 1'b0;
-      count <= '0;
       drop <= 1'b0;
     end else begin
       drop <= accept_start && (fill_active || !any_empty);
@@ -122,12 +118,7 @@ module smp_capture (
         if (fill_active || any_empty) begin
           fill_buf <= start_buf;
           state[start_buf] <= Filling;
-          held_ts[start_buf] <= in_ts;
-          held_bnum[start_buf] <= in_bnum;
-          count <= 8'd1;
         end
-      end else if (write_sample) begin
-        count <= count + 8'd1;
       end
 
       if (complete) begin
@@ -150,11 +141,37 @@ module smp_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_sample) begin
-      wr_addr <= accept_start ? 8'd0 : count;
-      wr_data <= {4'b0000, in_q, 4'b0000, in_i};
+  // Sample count, address and data, and the burst's timeslot and number. The gate is
+  // also open in reset, because a simulation that starts with rst_n low applies the
+  // reset only at a clock edge.
+  logic clk_write;
+
+  clk_gate u_gate_write (
+    .clk     (clk),
+    .en      (write_sample || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_write)
+  );
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      held_ts[0] <= '0;
+      held_ts[1] <= '0;
+      held_bnum[0] <= '0;
+      held_bnum[1] <= '0;
+      count <= '0;
+    end else begin
+      count <= accept_start ? 8'd1 : count + 8'd1;
+      if (accept_start) begin
+        held_ts[start_buf] <= in_ts;
+        held_bnum[start_buf] <= in_bnum;
+      end
     end
+  end
+
+  always_ff @(posedge clk_write) begin
+    wr_addr <= accept_start ? 8'd0 : count;
+    wr_data <= {4'b0000, in_q, 4'b0000, in_i};
   end
 
   assign buf_state = {state[1], state[0]};

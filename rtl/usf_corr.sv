@@ -9,6 +9,7 @@
 module usf_corr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        start,
   input  logic [1:0]  ts,
   input  logic        family,
@@ -44,7 +45,20 @@ module usf_corr (
   // Pipeline valid bits: table entry, read issue, read in flight (2), soft bit
   logic [Pipe-1:0] valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sequencer, pipeline and ranking run on a gate that is open from start until the
+  // state is back in Idle. The pipeline registers then stop with stale contents, which
+  // nothing reads while their valid bits are clear. The gate is also open in reset,
+  // because a simulation that starts with rst_n low applies the reset only at a clock edge.
+  logic clk_run;
+
+  clk_gate u_gate_run (
+    .clk     (clk),
+    .en      (start || state != Idle || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_run)
+  );
+
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       state      <= Idle;
       tbl_index  <= '0;
@@ -91,7 +105,7 @@ module usf_corr (
   logic [1:0] burst;
   logic [7:0] cw_bits1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     soft_index <= tbl_pos[8:0];
     burst      <= tbl_pos[10:9];
     cw_bits1   <= tbl_cw_bits;
@@ -115,14 +129,14 @@ module usf_corr (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n)
       rd_en <= 1'b0;
     else
       rd_en <= valid[0] && (mods_q[burst] == family_q);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     rd_addr  <= burst_base + 8'(word_in_burst);
     slot2    <= 3'(soft_index - 9'(word_in_burst) * 9'd6);
     match2   <= mods_q[burst] == family_q;
@@ -134,7 +148,7 @@ module usf_corr (
   logic       match3, match4;
   logic [7:0] cw_bits3, cw_bits4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     slot3    <= slot2;
     match3   <= match2;
     cw_bits3 <= cw_bits2;
@@ -159,19 +173,27 @@ module usf_corr (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     soft5    <= match4 ? soft_word_bit : 5'sd0;
     cw_bits5 <= cw_bits4;
   end
 
   // Scores: 36 bits of magnitude 16 at most stay within 11 bits
   logic signed [10:0] score [8];
+  logic               clk_score;
 
-  always_ff @(posedge clk) begin
+  clk_gate u_gate_score (
+    .clk     (clk),
+    .en      ((start && state == Idle) || valid[Pipe-1]),
+    .test_en (test_en),
+    .gclk    (clk_score)
+  );
+
+  always_ff @(posedge clk_score) begin
     for (int c = 0; c < 8; c++) begin
       if (start && state == Idle)
         score[c] <= '0;
-      else if (valid[Pipe-1])
+      else
         score[c] <= cw_bits5[c] ? score[c] - 11'(soft5) : score[c] + 11'(soft5);
     end
   end
@@ -185,7 +207,7 @@ module usf_corr (
   assign candidate = score[rank_index];
   assign margin_next = 12'(best) - 12'(second);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     if (state == Drain) begin
       best   <= score[0];
       second <= 11'sh400;
@@ -201,7 +223,7 @@ module usf_corr (
 
   logic [2:0] best_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n)
       best_index <= '0;
     else if (state == Drain)
@@ -222,15 +244,28 @@ module usf_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done   <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= rank_last;
+    end
+  end
+
+  logic clk_result;
+
+  clk_gate u_gate_result (
+    .clk     (clk),
+    .en      (rank_last || !rst_n),
+    .test_en (test_en),
+    .gclk    (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
       usf    <= '0;
       margin <= '0;
     end else begin
-      done <= rank_last;
-      if (rank_last) begin
-        usf    <= best_index;
-        margin <= margin_next;
-      end
+      usf    <= best_index;
+      margin <= margin_next;
     end
   end
 
