@@ -8,7 +8,9 @@
 // entries a cycle, for either half.
 
 module chan_est (
-  input  logic        clk,
+  input  logic        clk_free,
+  input  logic        clock_on,
+  input  logic        test_en,
   input  logic        rst_n,
   input  logic        est_start,
   input  logic        fwd_start,
@@ -177,8 +179,22 @@ module chan_est (
                 && (segment == SEG_RESID_GMSK || segment == SEG_RESID_8PSK || segment == SEG_LOAD);
   assign issue_valid = state == STREAM && !hold;
 
+  // Estimate clock
+  // done is part of the enable, so that its pulse clears in the first idle cycle.
+  logic estimate_on;
+  logic clk_estimate;
+
+  assign estimate_on = state != IDLE || est_start || fwd_start || done;
+
+  clk_gate u_gate_estimate (
+    .clk     (clk_free),
+    .en      (clock_on && estimate_on),
+    .test_en (test_en),
+    .gclk    (clk_estimate)
+  );
+
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       segment <= '0;
@@ -234,7 +250,7 @@ module chan_est (
   end
 
   // Burst buffer read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
       rd_addr <= '0;
@@ -245,7 +261,7 @@ module chan_est (
   end
 
   // Item pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
     end else begin
@@ -253,7 +269,7 @@ module chan_est (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_estimate) begin
     pipe[1] <= issue;
     for (int s = 2; s <= STAGES; s++) begin
       pipe[s] <= pipe[s-1];
@@ -262,15 +278,26 @@ module chan_est (
 
   // Derotation, stages 3 and 4
   logic        derotate_in;
+  logic        window_step;
   logic        y_valid;
   logic [11:0] y_i;
   logic [11:0] y_q;
+  logic        clk_derotate;
 
   assign derotate_in = is_kind(pipe_valid[3], pipe[3].kind, ITEM_TAPS)
                        || is_kind(pipe_valid[3], pipe[3].kind, ITEM_RESID);
 
+  // The derotator's clock runs while its input, inner or output valid flag is set, so that the
+  // flags clear. Its inner flag is window_step here, which follows derotate_in by a cycle.
+  clk_gate u_gate_derotate (
+    .clk     (clk_free),
+    .en      (clock_on && (derotate_in || window_step || y_valid)),
+    .test_en (test_en),
+    .gclk    (clk_derotate)
+  );
+
   derotate u_derotate (
-    .clk       (clk),
+    .clk       (clk_derotate),
     .rst_n     (rst_n),
     .in_valid  (derotate_in),
     .in_i      (rd_data[11:0]),
@@ -285,13 +312,12 @@ module chan_est (
   logic [25:0] tsc_ahead;
   logic [3:0]  tsc_behind;
   logic [4:0]  window_neg;
-  logic        window_step;
 
   assign window_neg = {tsc_behind, tsc_ahead[0]};
   assign window_step = is_kind(pipe_valid[4], pipe[4].kind, ITEM_TAPS)
                        || is_kind(pipe_valid[4], pipe[4].kind, ITEM_RESID);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_estimate) begin
     if (state == IDLE && est_start) begin
       tsc_ahead <= tsc;
       tsc_behind <= '0;
@@ -393,7 +419,7 @@ module chan_est (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_estimate) begin
     if (pipe_valid[4]) begin
       e_i <= sum_i;
       e_q <= sum_q;
@@ -413,9 +439,18 @@ module chan_est (
   assign acc_update = y_valid && pipe[5].kind == ITEM_TAPS;
   assign acc_round = is_kind(pipe_valid[6], pipe[6].kind, ITEM_TAPS) && pipe[6].last;
 
+  logic clk_accumulate;
+
+  clk_gate u_gate_accumulate (
+    .clk     (clk_free),
+    .en      (clock_on && (acc_update || acc_round)),
+    .test_en (test_en),
+    .gclk    (clk_accumulate)
+  );
+
   // The start value of 8 is the rounding of the divide by 16. The first item of a pass has no
   // enabled tap, so it only clears.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_accumulate) begin
     for (int k = 0; k < 5; k++) begin
       if (acc_round) begin
         acc_i[k] <= 17'(signed'(sat12(16'(acc_i[k] >>> 4))));
@@ -446,7 +481,7 @@ module chan_est (
   logic [23:0]        e_max;
   logic               energy_below;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_estimate) begin
     if (is_kind(pipe_valid[5], pipe[5].kind, ITEM_RESID)) begin
       d_i <= sat12(16'(y_sample_i) - 16'(e_i));
       d_q <= sat12(16'(y_sample_q) - 16'(e_q));
@@ -459,7 +494,7 @@ module chan_est (
   assign product_i = d_i * d_i;
   assign product_q = d_q * d_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_estimate) begin
     if (pipe_valid[6]) begin
       square_i <= product_i[22:0];
       square_q <= product_q[22:0];
@@ -469,7 +504,20 @@ module chan_est (
   assign energy = {1'b0, square_i} + {1'b0, square_q};
   assign energy_below = {energy, 4'd0} < {4'd0, e_max};
 
-  always_ff @(posedge clk) begin
+  logic energy_item;
+  logic clk_energy;
+
+  assign energy_item = pipe[7].kind == ITEM_RESID || pipe[7].kind == ITEM_EMAX
+                       || pipe[7].kind == ITEM_ECOUNT;
+
+  clk_gate u_gate_energy (
+    .clk     (clk_free),
+    .en      (clock_on && pipe_valid[7] && energy_item),
+    .test_en (test_en),
+    .gclk    (clk_energy)
+  );
+
+  always_ff @(posedge clk_energy) begin
     if (pipe_valid[7]) begin
       case (pipe[7].kind)
         ITEM_RESID: begin
@@ -502,6 +550,21 @@ module chan_est (
     end
   end
 
+  // Tap file loads
+  logic gmsk_load;
+  logic psk_load;
+  logic clk_tap_load;
+
+  assign gmsk_load = is_kind(pipe_valid[5], pipe[5].kind, ITEM_LOAD) && !pipe[5].mod;
+  assign psk_load = is_kind(pipe_valid[6], pipe[6].kind, ITEM_LOAD) && pipe[6].mod;
+
+  clk_gate u_gate_tap_load (
+    .clk     (clk_free),
+    .en      (clock_on && (is_kind(pipe_valid[5], pipe[5].kind, ITEM_LOAD) || psk_load)),
+    .test_en (test_en),
+    .gclk    (clk_tap_load)
+  );
+
   // Tap file, port 0 at stage 5
   logic               rotate_quarter;
   logic signed [15:0] entry_i;
@@ -511,7 +574,7 @@ module chan_est (
   assign entry_i = rotate_quarter ? -16'(e_q) : 16'(e_i);
   assign entry_q = rotate_quarter ? 16'(e_i) : 16'(e_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       tf_we0 <= 1'b0;
     end else begin
@@ -519,7 +582,7 @@ module chan_est (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_tap_load) begin
     if (is_kind(pipe_valid[5], pipe[5].kind, ITEM_LOAD)) begin
       tf_waddr0 <= pipe[5].mod ? {pipe[5].index[3:0], 1'b0} : pipe[5].index;
       tf_wdata0 <= {round2_sat10(entry_q), round2_sat10(entry_i)};
@@ -534,15 +597,11 @@ module chan_est (
   logic signed [12:0] pair_q;
   logic signed [23:0] scaled_i;
   logic signed [23:0] scaled_q;
-  logic               gmsk_load;
-  logic               psk_load;
 
   assign oldest_i = load_fwd ? tap_i[4] : tap_i[0];
   assign oldest_q = load_fwd ? tap_q[4] : tap_q[0];
-  assign gmsk_load = is_kind(pipe_valid[5], pipe[5].kind, ITEM_LOAD) && !pipe[5].mod;
-  assign psk_load = is_kind(pipe_valid[6], pipe[6].kind, ITEM_LOAD) && pipe[6].mod;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_tap_load) begin
     if (is_kind(pipe_valid[5], pipe[5].kind, ITEM_LOAD) && pipe[5].mod) begin
       if (!pipe[5].index[0]) begin
         pair_i <= 13'(e_i) - 13'(e_q);
@@ -557,7 +616,7 @@ module chan_est (
   assign scaled_i = pair_i * 24'sd724;
   assign scaled_q = pair_q * 24'sd724;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       tf_we1 <= 1'b0;
     end else begin
@@ -565,7 +624,7 @@ module chan_est (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_tap_load) begin
     if (gmsk_load) begin
       tf_waddr1 <= {1'b1, pipe[5].index[3:0]};
       tf_wdata1 <= {round2_sat10(16'(e_q) - 16'(oldest_q) * 16'sd2),
@@ -576,22 +635,36 @@ module chan_est (
     end
   end
 
-  // Completion and held results
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Completion
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
+    end else begin
+      done <= state == FINISH && pipe_empty;
+    end
+  end
+
+  // Held results
+  logic clk_result;
+
+  clk_gate u_gate_result (
+    .clk     (clk_free),
+    .en      (clock_on && state == FINISH && pipe_empty && est_op),
+    .test_en (test_en),
+    .gclk    (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
       mod_8psk <= 1'b0;
       offset <= '0;
       resid_gmsk <= '0;
       resid_8psk <= '0;
     end else begin
-      done <= state == FINISH && pipe_empty;
-      if (state == FINISH && pipe_empty && est_op) begin
-        mod_8psk <= mod_work;
-        offset <= mod_work ? d_count : 3'd0;
-        resid_gmsk <= e_gmsk;
-        resid_8psk <= e_resid;
-      end
+      mod_8psk <= mod_work;
+      offset <= mod_work ? d_count : 3'd0;
+      resid_gmsk <= e_gmsk;
+      resid_8psk <= e_resid;
     end
   end
 

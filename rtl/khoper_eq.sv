@@ -217,7 +217,9 @@ module khoper_eq #(
   logic [27:0] est_resid_8psk;
 
   chan_est u_chan_est (
-    .clk        (clk_eq),
+    .clk_free   (clk_core),
+    .clock_on   (gate_en),
+    .test_en    (gate_test),
     .rst_n      (core_rst_n),
     .est_start  (est_start),
     .fwd_start  (fwd_start),
