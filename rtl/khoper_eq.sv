@@ -299,6 +299,7 @@ module khoper_eq #(
 
   soft_pack u_soft_pack (
     .clk        (clk_core),
+    .test_en    (gate_test),
     .rst_n      (core_rst_n),
     .start      (pack_start),
     .ts         (pack_ts),

@@ -6,6 +6,7 @@
 
 module soft_pack (
   input  logic               clk,
+  input  logic               test_en,
   input  logic               rst_n,
   input  logic               start,
   input  logic [1:0]         ts,
@@ -44,11 +45,18 @@ module soft_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (soft_valid) begin
-      in_index <= soft_index;
-      in_diff <= soft_diff;
-    end
+  logic clk_input;
+
+  clk_gate u_gate_input (
+    .clk     (clk),
+    .en      (soft_valid),
+    .test_en (test_en),
+    .gclk    (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
+    in_index <= soft_index;
+    in_diff <= soft_diff;
   end
 
   // Rounding half up as ((v >>> (s - 1)) + 1) >>> 1 avoids a full-width adder. The
@@ -124,12 +132,19 @@ module soft_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      scaled_value <= pre_clamped;
-      scaled_word <= word;
-      scaled_slot <= slot;
-    end
+  logic clk_scaled;
+
+  clk_gate u_gate_scaled (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (test_en),
+    .gclk    (clk_scaled)
+  );
+
+  always_ff @(posedge clk_scaled) begin
+    scaled_value <= pre_clamped;
+    scaled_word <= word;
+    scaled_slot <= slot;
   end
 
   // Final rounding step and saturation
@@ -161,12 +176,19 @@ module soft_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      packed_soft <= rounded_soft;
-      packed_word <= scaled_word;
-      packed_slot <= scaled_slot;
-    end
+  logic clk_packed;
+
+  clk_gate u_gate_packed (
+    .clk     (clk),
+    .en      (scaled_valid),
+    .test_en (test_en),
+    .gclk    (clk_packed)
+  );
+
+  always_ff @(posedge clk_packed) begin
+    packed_soft <= rounded_soft;
+    packed_word <= scaled_word;
+    packed_slot <= scaled_slot;
   end
 
   // half_end runs one stage behind the last soft value so that it flushes after it
@@ -203,7 +225,21 @@ module soft_pack (
 
   assign pipe_idle = !in_valid && !scaled_valid && !packed_valid && !held_valid && (half_end_delay == 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // done is part of the enable, so that its pulse clears a cycle later.
+  logic word_on;
+  logic clk_word;
+
+  assign word_on = packed_valid || half_end_delay[3] || start || finish || finish_pending || filling
+                   || done;
+
+  clk_gate u_gate_word (
+    .clk     (clk),
+    .en      (word_on),
+    .test_en (test_en),
+    .gclk    (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_word <= '0;
@@ -295,13 +331,20 @@ module soft_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flush || filling) begin
-      wr_ts <= ts;
-      wr_addr <= burst_base + 8'(write_word);
-      wr_data <= filling ? 32'd0 : {2'b00, held_data};
-      wr_mask <= filling ? 32'hFFFF_FFFF : flush_mask;
-    end
+  logic clk_write;
+
+  clk_gate u_gate_write (
+    .clk     (clk),
+    .en      (flush || filling),
+    .test_en (test_en),
+    .gclk    (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    wr_ts <= ts;
+    wr_addr <= burst_base + 8'(write_word);
+    wr_data <= filling ? 32'd0 : {2'b00, held_data};
+    wr_mask <= filling ? 32'hFFFF_FFFF : flush_mask;
   end
 
 endmodule
