@@ -8,6 +8,9 @@ module acs_merge #(
   parameter int N_LANES = 4
 ) (
   input  logic                          clk,
+  input  logic                          clk_free,
+  input  logic                          clock_on,
+  input  logic                          test_en,
   input  logic                          rst_n,
   input  logic                          mod_8psk,
   input  logic                          dir_fwd,
@@ -137,31 +140,58 @@ module acs_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dest_done) begin
-      merge_group <= dest_group;
-      merge_metric <= lane_best;
-      merge_source <= lane_source;
-    end
+  logic clk_merge;
+
+  clk_gate u_gate_merge (
+    .clk     (clk_free),
+    .en      (clock_on && dest_done),
+    .test_en (test_en),
+    .gclk    (clk_merge)
+  );
+
+  always_ff @(posedge clk_merge) begin
+    merge_group <= dest_group;
+    merge_metric <= lane_best;
+    merge_source <= lane_source;
   end
 
-  // Path metric write and copy, entry d belongs to lane d mod N_LANES
+  // Path metric write, entry d belongs to lane d mod N_LANES, one gate a destination group
   logic [15:0][19:0] pm_next;
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 16; d++) begin
-      if (merge_valid && int'(merge_group) == d / N_LANES) begin
-        pm_next[d] <= merge_metric[d % N_LANES];
-      end
+  for (genvar g = 0; g < 16 / N_LANES; g++) begin : g_pm_next
+    logic                     clk_group;
+    logic [N_LANES-1:0][19:0] value;
+
+    clk_gate u_gate_group (
+      .clk     (clk_free),
+      .en      (clock_on && merge_valid && int'(merge_group) == g),
+      .test_en (test_en),
+      .gclk    (clk_group)
+    );
+
+    always_ff @(posedge clk_group) begin
+      value <= merge_metric;
     end
+
+    assign pm_next[g * N_LANES +: N_LANES] = value;
   end
 
-  always_ff @(posedge clk) begin
+  // Path metric copy
+  logic clk_pm;
+
+  clk_gate u_gate_pm (
+    .clk     (clk_free),
+    .en      (clock_on && (init || swap)),
+    .test_en (test_en),
+    .gclk    (clk_pm)
+  );
+
+  always_ff @(posedge clk_pm) begin
     if (init) begin
       for (int s = 0; s < 16; s++) begin
         pm[s] <= (4'(s) == known_state) ? 20'd0 : 20'h20000;
       end
-    end else if (swap) begin
+    end else begin
       pm <= pm_next;
     end
   end
@@ -175,18 +205,32 @@ module acs_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic            clk_bank;
+    logic [7:0][2:0] s1;
+    logic [7:0][2:0] s2;
+
+    clk_gate u_gate_bank (
+      .clk     (clk_free),
+      .en      (clock_on && ((init && read_bank == 1'(b)) || (merge_valid && mod_8psk && read_bank != 1'(b)))),
+      .test_en (test_en),
+      .gclk    (clk_bank)
+    );
+
+    always_ff @(posedge clk_bank) begin
       for (int d = 0; d < 8; d++) begin
         if (init && read_bank == 1'(b)) begin
-          bank_s1[b][d] <= known_s1;
-          bank_s2[b][d] <= known_s2;
+          s1[d] <= known_s1;
+          s2[d] <= known_s2;
         end else if (merge_valid && mod_8psk && read_bank != 1'(b) && int'(merge_group) == d / N_LANES) begin
-          bank_s1[b][d] <= merge_source[d % N_LANES];
-          bank_s2[b][d] <= chosen_s1[d % N_LANES];
+          s1[d] <= merge_source[d % N_LANES];
+          s2[d] <= chosen_s1[d % N_LANES];
         end
       end
     end
+
+    assign bank_s1[b] = s1;
+    assign bank_s2[b] = s2;
   end
 
   // Soft-bit minima, one lane a cycle
@@ -223,7 +267,16 @@ module acs_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_fold;
+
+  clk_gate u_gate_fold (
+    .clk     (clk_free),
+    .en      (clock_on && (fold_start || folding)),
+    .test_en (test_en),
+    .gclk    (clk_fold)
+  );
+
+  always_ff @(posedge clk_fold) begin
     if (fold_start) begin
       fold_step <= step;
       fold_last <= last_step;
@@ -300,11 +353,18 @@ module acs_merge #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (emitting) begin
-      soft_index <= mod_8psk ? psk_index : {2'd0, gmsk_index};
-      soft_diff <= picked_one - picked_zero;
-    end
+  logic clk_emit;
+
+  clk_gate u_gate_emit (
+    .clk     (clk_free),
+    .en      (clock_on && emitting),
+    .test_en (test_en),
+    .gclk    (clk_emit)
+  );
+
+  always_ff @(posedge clk_emit) begin
+    soft_index <= mod_8psk ? psk_index : {2'd0, gmsk_index};
+    soft_diff <= picked_one - picked_zero;
   end
 
 endmodule

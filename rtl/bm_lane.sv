@@ -9,6 +9,9 @@ module bm_lane #(
   parameter int LANE    = 0
 ) (
   input  logic                     clk,
+  input  logic                     clk_free,
+  input  logic                     clock_on,
+  input  logic                     test_en,
   input  logic                     rst_n,
   input  logic                     mod_8psk,
   input  logic [3:0]               bm_shift,
@@ -191,17 +194,34 @@ module bm_lane #(
     assign take[x] = use_pair[x] && (!found || beats(path, bm, soft_min[2*x+int'(bit_value[x])]));
   end
 
-  always_ff @(posedge clk) begin
-    if (acs_valid) begin
-      for (int m = 0; m < 6; m++) begin
-        if (take[m/2] && bit_value[m/2] == m[0]) begin
-          soft_min[m] <= total;
-          soft_found[m] <= 1'b1;
-        end else if (first_of_step) begin
-          soft_found[m] <= 1'b0;
-        end
+  // Minimum m gets its own gate, open for the branches that can replace it and at a step's
+  // first branch. The compare stays out of the enable, as it closes the one-cycle loop.
+  for (genvar m = 0; m < 6; m++) begin : g_soft_min
+    logic        select;
+    logic        clk_minimum;
+    logic [19:0] minimum;
+    logic        found;
+
+    assign select = use_pair[m / 2] && bit_value[m / 2] == 1'(m % 2);
+
+    clk_gate u_gate_minimum (
+      .clk     (clk_free),
+      .en      (clock_on && acs_valid && (select || first_of_step)),
+      .test_en (test_en),
+      .gclk    (clk_minimum)
+    );
+
+    always_ff @(posedge clk_minimum) begin
+      if (take[m / 2] && bit_value[m / 2] == 1'(m % 2)) begin
+        minimum <= total;
+        found <= 1'b1;
+      end else if (first_of_step) begin
+        found <= 1'b0;
       end
     end
+
+    assign soft_min[m] = minimum;
+    assign soft_found[m] = found;
   end
 
 endmodule

@@ -5,7 +5,9 @@
 // every state starts with, and T[1] are read into registers at half start, in that order.
 
 module dfe_term (
-  input  logic                clk,
+  input  logic                clk_free,
+  input  logic                clock_on,
+  input  logic                test_en,
   input  logic                rst_n,
   input  logic                init,
   input  logic [2:0]          history_negate,
@@ -37,8 +39,27 @@ module dfe_term (
   logic [2:0] init_count;
   logic       step_run;
   logic [2:0] step_count;
+  logic       issue_init;
+  logic       issue_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign issue_init = init || init_run;
+  assign issue_step = step_start || step_run;
+
+  // Read gate, open while a read is issued or any stage below holds one, so that each
+  // stage also clears behind its last read
+  op_t  read_op;
+  op_t  port_op;
+  op_t  data_op;
+  logic clk_read;
+
+  clk_gate u_gate_read (
+    .clk     (clk_free),
+    .en      (clock_on && (issue_init || issue_step || busy_b || port_op != OP_NONE || data_op != OP_NONE)),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       init_run <= 1'b0;
       init_count <= '0;
@@ -62,14 +83,10 @@ module dfe_term (
     end
   end
 
-  logic       issue_init;
   logic [2:0] init_slot;
-  logic       issue_step;
   logic [2:0] state;
 
-  assign issue_init = init || init_run;
   assign init_slot = init ? 3'd0 : init_count;
-  assign issue_step = step_start || step_run;
   assign state = step_start ? 3'd0 : step_count;
 
   logic [4:0] next_addr_a;
@@ -134,13 +151,12 @@ module dfe_term (
   end
 
   // Address stage
-  op_t        read_op;
   logic [2:0] read_term;
   logic [2:0] read_target;
   logic       read_negate_a;
   logic       read_negate_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       busy_b <= 1'b0;
       read_op <= OP_NONE;
@@ -150,7 +166,7 @@ module dfe_term (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read) begin
     addr_a <= next_addr_a;
     addr_b <= next_addr_b;
     read_term <= next_term;
@@ -160,13 +176,12 @@ module dfe_term (
   end
 
   // Port stage
-  op_t        port_op;
   logic [2:0] port_term;
   logic [2:0] port_target;
   logic       port_negate_a;
   logic       port_negate_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       port_op <= OP_NONE;
     end else begin
@@ -174,7 +189,7 @@ module dfe_term (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read) begin
     port_term <= read_term;
     port_target <= read_target;
     port_negate_a <= read_negate_a;
@@ -182,10 +197,9 @@ module dfe_term (
   end
 
   // Data stage
-  // The read data is registered here every cycle with no logic in front. Each read
-  // port then reaches this unit through one short net, and the adds and loads can
-  // spread out behind these flops without lengthening the read port's wire.
-  op_t         data_op;
+  // The read data is registered here with no logic in front. Each read port then
+  // reaches this unit through one short net, and the adds and loads can spread out
+  // behind these flops without lengthening the read port's wire.
   logic [2:0]  data_term;
   logic [2:0]  data_target;
   logic        data_negate_a;
@@ -193,7 +207,7 @@ module dfe_term (
   logic [19:0] entry_a;
   logic [19:0] entry_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       data_op <= OP_NONE;
     end else begin
@@ -201,7 +215,7 @@ module dfe_term (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read) begin
     data_term <= port_term;
     data_target <= port_target;
     data_negate_a <= port_negate_a;
@@ -226,41 +240,100 @@ module dfe_term (
   assign sum_i = term(t2_entry[9:0], data_term[2]) + term(entry_a[9:0], data_negate_a) + term(entry_b[9:0], data_negate_b);
   assign sum_q = term(t2_entry[19:10], data_term[2]) + term(entry_a[19:10], data_negate_a) + term(entry_b[19:10], data_negate_b);
 
+  // Tap terms, one gate for each pair of entries
+  logic [1:0][19:0] t1_low;
+  logic [1:0][19:0] t1_high;
+  logic [1:0][19:0] t2_low;
+  logic [1:0][19:0] t2_high;
+  logic             clk_t1_low;
+  logic             clk_t1_high;
+  logic             clk_t2_low;
+  logic             clk_t2_high;
+
+  clk_gate u_gate_t1_low (
+    .clk     (clk_free),
+    .en      (clock_on && data_op == OP_T1_LOW),
+    .test_en (test_en),
+    .gclk    (clk_t1_low)
+  );
+
+  clk_gate u_gate_t1_high (
+    .clk     (clk_free),
+    .en      (clock_on && data_op == OP_T1_HIGH),
+    .test_en (test_en),
+    .gclk    (clk_t1_high)
+  );
+
+  clk_gate u_gate_t2_low (
+    .clk     (clk_free),
+    .en      (clock_on && data_op == OP_T2_LOW),
+    .test_en (test_en),
+    .gclk    (clk_t2_low)
+  );
+
+  clk_gate u_gate_t2_high (
+    .clk     (clk_free),
+    .en      (clock_on && data_op == OP_T2_HIGH),
+    .test_en (test_en),
+    .gclk    (clk_t2_high)
+  );
+
+  always_ff @(posedge clk_t1_low) begin
+    t1_low <= {entry_b, entry_a};
+  end
+
+  always_ff @(posedge clk_t1_high) begin
+    t1_high <= {entry_b, entry_a};
+  end
+
+  always_ff @(posedge clk_t2_low) begin
+    t2_low <= {entry_b, entry_a};
+  end
+
+  always_ff @(posedge clk_t2_high) begin
+    t2_high <= {entry_b, entry_a};
+  end
+
+  assign t1 = {t1_high, t1_low};
+  assign t2 = {t2_high, t2_low};
+
+  // Terms of the step, one gate a state
   logic [7:0][23:0] h;
 
-  always_ff @(posedge clk) begin
-    case (data_op)
-      OP_T1_LOW: begin
-        t1[0] <= entry_a;
-        t1[1] <= entry_b;
-      end
-      OP_T1_HIGH: begin
-        t1[2] <= entry_a;
-        t1[3] <= entry_b;
-      end
-      OP_T2_LOW: begin
-        t2[0] <= entry_a;
-        t2[1] <= entry_b;
-      end
-      OP_T2_HIGH: begin
-        t2[2] <= entry_a;
-        t2[3] <= entry_b;
-      end
-      OP_STATE: begin
-        h[data_target] <= {sum_q, sum_i};
-      end
-      default: begin
-      end
-    endcase
+  for (genvar q = 0; q < 8; q++) begin : g_h
+    logic        clk_state;
+    logic [23:0] value;
+
+    clk_gate u_gate_state (
+      .clk     (clk_free),
+      .en      (clock_on && data_op == OP_STATE && data_target == 3'(q)),
+      .test_en (test_en),
+      .gclk    (clk_state)
+    );
+
+    always_ff @(posedge clk_state) begin
+      value <= {sum_q, sum_i};
+    end
+
+    assign h[q] = value;
   end
 
   // Terms of the previous step
-  always_ff @(posedge clk) begin
+  logic clk_h_prev;
+
+  clk_gate u_gate_h_prev (
+    .clk     (clk_free),
+    .en      (clock_on && (load_history || swap)),
+    .test_en (test_en),
+    .gclk    (clk_h_prev)
+  );
+
+  always_ff @(posedge clk_h_prev) begin
     if (load_history) begin
       for (int q = 0; q < 8; q++) begin
         h_prev[q] <= h[0];
       end
-    end else if (swap) begin
+    end else begin
       h_prev <= h;
     end
   end

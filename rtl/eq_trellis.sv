@@ -8,6 +8,9 @@ module eq_trellis #(
   parameter int N_LANES = 4
 ) (
   input  logic               clk,
+  input  logic               clk_free,
+  input  logic               clock_on,
+  input  logic               test_en,
   input  logic               rst_n,
   input  logic               start,
   input  logic               dir_fwd,
@@ -183,13 +186,19 @@ module eq_trellis #(
 
   // Tap file
   logic [N_LANES+1:0][4:0]  tap_addr;
+  logic [N_LANES+1:0]       tap_read;
   logic [N_LANES+1:0][19:0] tap_data;
   logic                     dfe_busy;
+
+  assign tap_read = {dfe_busy, dfe_busy, {N_LANES{issue_valid}}};
 
   tap_rf #(
     .N_LANES (N_LANES)
   ) u_tap_rf (
     .clk            (clk),
+    .clk_free       (clk_free),
+    .clock_on       (clock_on),
+    .test_en        (test_en),
     .rst_n          (rst_n),
     .we0            (tf_we0),
     .waddr0         (tf_waddr0),
@@ -198,6 +207,7 @@ module eq_trellis #(
     .waddr1         (tf_waddr1),
     .wdata1         (tf_wdata1),
     .rd_addr        (tap_addr),
+    .rd_en          (tap_read),
     .last_port_busy (dfe_busy),
     .rd_data        (tap_data),
     .rb_req         (rb_req),
@@ -211,7 +221,9 @@ module eq_trellis #(
   logic signed [9:0] sample_q;
 
   sample_feed u_sample_feed (
-    .clk        (clk),
+    .clk_free   (clk_free),
+    .clock_on   (clock_on),
+    .test_en    (test_en),
     .rst_n      (rst_n),
     .mod_8psk   (psk),
     .dir_fwd    (forward),
@@ -233,7 +245,9 @@ module eq_trellis #(
   logic [7:0][23:0] h_prev;
 
   dfe_term u_dfe_term (
-    .clk            (clk),
+    .clk_free       (clk_free),
+    .clock_on       (clock_on),
+    .test_en        (test_en),
     .rst_n          (rst_n),
     .init           (dfe_init),
     .history_negate (history[3:1]),
@@ -266,6 +280,9 @@ module eq_trellis #(
       .LANE    (l)
     ) u_lane (
       .clk          (clk),
+      .clk_free     (clk_free),
+      .clock_on     (clock_on),
+      .test_en      (test_en),
       .rst_n        (rst_n),
       .mod_8psk     (psk),
       .bm_shift     (shift),
@@ -292,6 +309,9 @@ module eq_trellis #(
     .N_LANES (N_LANES)
   ) u_acs_merge (
     .clk          (clk),
+    .clk_free     (clk_free),
+    .clock_on     (clock_on),
+    .test_en      (test_en),
     .rst_n        (rst_n),
     .mod_8psk     (psk),
     .dir_fwd      (forward),

@@ -255,6 +255,9 @@ module khoper_eq #(
     .N_LANES (N_LANES)
   ) u_trellis (
     .clk        (clk_eq),
+    .clk_free   (clk_core),
+    .clock_on   (gate_en),
+    .test_en    (gate_test),
     .rst_n      (core_rst_n),
     .start      (tr_start),
     .dir_fwd    (tr_dir_fwd),

@@ -1,7 +1,9 @@
 // Trellis sample fetch: one burst buffer read a step, derotated and rounded to the tap file's scale
 
 module sample_feed (
-  input  logic              clk,
+  input  logic              clk_free,
+  input  logic              clock_on,
+  input  logic              test_en,
   input  logic              rst_n,
   input  logic              mod_8psk,
   input  logic              dir_fwd,
@@ -29,37 +31,55 @@ module sample_feed (
     end
   end
 
-  // Burst buffer read
-  logic [1:0] read_wait;
+  // Burst buffer read. The read flags run one stage past the data into read_wait[2],
+  // which copies the derotator's inner valid flag for its clock gate.
+  logic [2:0] read_wait;
+  logic       clk_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_gate_read (
+    .clk     (clk_free),
+    .en      (clock_on && (fetch || rd_en || read_wait != 3'd0)),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
       rd_addr <= '0;
       read_wait <= '0;
     end else begin
       rd_en <= fetch;
-      read_wait <= {read_wait[0], rd_en};
+      read_wait <= {read_wait[1:0], rd_en};
       if (fetch) begin
         rd_addr <= index;
       end
     end
   end
 
-  // Derotation phase, from the address held until the next fetch
+  // Derotation phase, from the address held until the next fetch. The modulation only
+  // changes at a half's start, which a fetch follows, so the read gate's cycles suffice.
   logic [3:0] phase;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read) begin
     phase <= mod_8psk ? 4'(rd_addr[3:0] * 4'd3) : {rd_addr[1:0], 2'b00};
   end
 
-  // Derotation
+  // Derotation, clocked while a sample or either of its valid flags is inside
   logic        rotated_valid;
   logic [11:0] rotated_i;
   logic [11:0] rotated_q;
+  logic        clk_derotate;
+
+  clk_gate u_gate_derotate (
+    .clk     (clk_free),
+    .en      (clock_on && (read_wait[1] || read_wait[2] || rotated_valid)),
+    .test_en (test_en),
+    .gclk    (clk_derotate)
+  );
 
   derotate u_derotate (
-    .clk       (clk),
+    .clk       (clk_derotate),
     .rst_n     (rst_n),
     .in_valid  (read_wait[1]),
     .in_i      (rd_data[11:0]),
@@ -87,16 +107,31 @@ module sample_feed (
 
   logic signed [9:0] next_i;
   logic signed [9:0] next_q;
+  logic              clk_next;
+  logic              clk_rho;
 
-  always_ff @(posedge clk) begin
-    if (rotated_valid) begin
-      next_i <= round10(rotated_i);
-      next_q <= round10(rotated_q);
-    end
-    if (advance) begin
-      rho_i <= next_i;
-      rho_q <= next_q;
-    end
+  clk_gate u_gate_next (
+    .clk     (clk_free),
+    .en      (clock_on && rotated_valid),
+    .test_en (test_en),
+    .gclk    (clk_next)
+  );
+
+  clk_gate u_gate_rho (
+    .clk     (clk_free),
+    .en      (clock_on && advance),
+    .test_en (test_en),
+    .gclk    (clk_rho)
+  );
+
+  always_ff @(posedge clk_next) begin
+    next_i <= round10(rotated_i);
+    next_q <= round10(rotated_q);
+  end
+
+  always_ff @(posedge clk_rho) begin
+    rho_i <= next_i;
+    rho_q <= next_q;
   end
 
 endmodule

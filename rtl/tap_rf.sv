@@ -4,6 +4,9 @@ module tap_rf #(
   parameter int N_LANES = 4
 ) (
   input  logic                     clk,
+  input  logic                     clk_free,
+  input  logic                     clock_on,
+  input  logic                     test_en,
   input  logic                     rst_n,
   input  logic                     we0,
   input  logic [4:0]               waddr0,
@@ -12,6 +15,7 @@ module tap_rf #(
   input  logic [4:0]               waddr1,
   input  logic [19:0]              wdata1,
   input  logic [N_LANES+1:0][4:0]  rd_addr,
+  input  logic [N_LANES+1:0]       rd_en,
   input  logic                     last_port_busy,
   output logic [N_LANES+1:0][19:0] rd_data,
   input  logic                     rb_req,
@@ -24,19 +28,32 @@ module tap_rf #(
 
   logic [31:0][19:0] entry;
 
-  // Write ports, port 1 first
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry <= '0;
-    end else begin
-      for (int e = 0; e < 32; e++) begin
-        if (we1 && waddr1 == 5'(e)) begin
-          entry[e] <= wdata1;
-        end else if (we0 && waddr0 == 5'(e)) begin
-          entry[e] <= wdata0;
-        end
+  // Write ports, port 1 first, one clock gate an entry
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic        write0;
+    logic        write1;
+    logic        clk_entry;
+    logic [19:0] value;
+
+    assign write0 = we0 && waddr0 == 5'(e);
+    assign write1 = we1 && waddr1 == 5'(e);
+
+    clk_gate u_gate_entry (
+      .clk     (clk_free),
+      .en      (clock_on && (write0 || write1)),
+      .test_en (test_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= write1 ? wdata1 : wdata0;
       end
     end
+
+    assign entry[e] = value;
   end
 
   // Register read-back on the last port
@@ -66,20 +83,35 @@ module tap_rf #(
     end
   end
 
-  // Read ports
+  // Read ports, each register loaded only on a read
   logic [PORTS-1:0][4:0] port_addr;
+  logic [PORTS-1:0]      port_read;
 
   always_comb begin
     port_addr = rd_addr;
+    port_read = rd_en;
     if (rb_issue) begin
       port_addr[PORTS-1] = rb_addr_held;
+      port_read[PORTS-1] = 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      rd_data[p] <= entry[port_addr[p]];
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic        clk_port;
+    logic [19:0] data;
+
+    clk_gate u_gate_port (
+      .clk     (clk_free),
+      .en      (clock_on && port_read[p]),
+      .test_en (test_en),
+      .gclk    (clk_port)
+    );
+
+    always_ff @(posedge clk_port) begin
+      data <= entry[port_addr[p]];
     end
+
+    assign rd_data[p] = data;
   end
 
   assign rb_data = rd_data[PORTS-1];
