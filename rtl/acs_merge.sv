@@ -222,7 +222,7 @@ module acs_merge #(
         if (init && read_bank == 1'(b)) begin
           s1[d] <= known_s1;
           s2[d] <= known_s2;
-        end else if (merge_valid && mod_8psk && read_bank != 1'(b) && int'(merge_group) == d / N_LANES) begin
+        end else if (int'(merge_group) == d / N_LANES) begin
           s1[d] <= merge_source[d % N_LANES];
           s2[d] <= chosen_s1[d % N_LANES];
         end
@@ -282,7 +282,7 @@ module acs_merge #(
       fold_last <= last_step;
       fold_min <= lane_min[0];
       fold_found <= lane_found[0];
-    end else if (folding) begin
+    end else begin
       for (int m = 0; m < 6; m++) begin
         if (lane_pick_found[m] && (!fold_found[m] || better(lane_pick_min[m], fold_min[m]))) begin
           fold_min[m] <= lane_pick_min[m];
