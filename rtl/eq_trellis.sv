@@ -186,11 +186,8 @@ module eq_trellis #(
 
   // Tap file
   logic [N_LANES+1:0][4:0]  tap_addr;
-  logic [N_LANES+1:0]       tap_read;
   logic [N_LANES+1:0][19:0] tap_data;
   logic                     dfe_busy;
-
-  assign tap_read = {dfe_busy, dfe_busy, {N_LANES{issue_valid}}};
 
   tap_rf #(
     .N_LANES (N_LANES)
@@ -207,7 +204,7 @@ module eq_trellis #(
     .waddr1         (tf_waddr1),
     .wdata1         (tf_wdata1),
     .rd_addr        (tap_addr),
-    .rd_en          (tap_read),
+    .rd_en          (issue_valid || dfe_busy),
     .last_port_busy (dfe_busy),
     .rd_data        (tap_data),
     .rb_req         (rb_req),

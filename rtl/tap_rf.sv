@@ -15,7 +15,7 @@ module tap_rf #(
   input  logic [4:0]               waddr1,
   input  logic [19:0]              wdata1,
   input  logic [N_LANES+1:0][4:0]  rd_addr,
-  input  logic [N_LANES+1:0]       rd_en,
+  input  logic                     rd_en,
   input  logic                     last_port_busy,
   output logic [N_LANES+1:0][19:0] rd_data,
   input  logic                     rb_req,
@@ -83,35 +83,30 @@ module tap_rf #(
     end
   end
 
-  // Read ports, each register loaded only on a read
+  // Read ports. One gate serves them all, open when any port reads. Gates of their own
+  // would need a register for each port, and the layout scripts find the read flops by
+  // the name rd_data.
   logic [PORTS-1:0][4:0] port_addr;
-  logic [PORTS-1:0]      port_read;
+  logic                  clk_read;
 
   always_comb begin
     port_addr = rd_addr;
-    port_read = rd_en;
     if (rb_issue) begin
       port_addr[PORTS-1] = rb_addr_held;
-      port_read[PORTS-1] = 1'b1;
     end
   end
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic        clk_port;
-    logic [19:0] data;
+  clk_gate u_gate_read (
+    .clk     (clk_free),
+    .en      (clock_on && (rd_en || rb_issue)),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
 
-    clk_gate u_gate_port (
-      .clk     (clk_free),
-      .en      (clock_on && port_read[p]),
-      .test_en (test_en),
-      .gclk    (clk_port)
-    );
-
-    always_ff @(posedge clk_port) begin
-      data <= entry[port_addr[p]];
+  always_ff @(posedge clk_read) begin
+    for (int p = 0; p < PORTS; p++) begin
+      rd_data[p] <= entry[port_addr[p]];
     end
-
-    assign rd_data[p] = data;
   end
 
   assign rb_data = rd_data[PORTS-1];
