@@ -307,6 +307,33 @@ reset-trellis-negative:
 	  fi; \
 	done
 
+# Duty of every gated clock in the workload run, from the simulator's toggle
+# coverage, against tests/gates/duty_limits.txt. The negative run is a copy
+# whose DFE read gate no longer clears the data stage, which keeps a term gate
+# open and must fail. gate-duty-limits rewrites the limits from the last run.
+GATE_DUTY = $(abspath $(BUILD))/gate_duty
+GATE_DUTY_RUN = +test=workload +cadence=33
+GATE_DUTY_FLAGS = --coverage-toggle --coverage-max-width 65536
+
+.PHONY: gate-duty gate-duty-negative gate-duty-limits
+gate-duty:
+	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh none $(GATE_DUTY)/rtl \
+	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/rtl/workload.dat"
+	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/rtl/workload.dat tests/gates/duty_limits.txt
+
+gate-duty-negative:
+	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh tests/mutants/gate_read.patch $(GATE_DUTY)/gate_read \
+	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/gate_read/workload.dat"
+	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/gate_read/workload.dat tests/gates/duty_limits.txt \
+	  > $(GATE_DUTY)/gate_read/duty.txt; status=$$?; \
+	  grep '^FAIL' $(GATE_DUTY)/gate_read/duty.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL .*u_dfe_term' $(GATE_DUTY)/gate_read/duty.txt; \
+	  then echo "gate-duty-negative: the DFE term gate left open was caught"; \
+	  else echo "gate-duty-negative: the DFE term gate left open was NOT caught"; exit 1; fi
+
+gate-duty-limits:
+	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/rtl/workload.dat tests/gates/duty_limits.txt --write --run "$(RUN)"
+
 # The test command of the README
 ci:
 	$(MAKE) --no-print-directory signoff-bench

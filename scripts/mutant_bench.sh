@@ -25,9 +25,11 @@ while read -r line; do
   sources+=("$dir/rtl/$(basename "$line")")
 done < "$root/rtl/files.f"
 
-# Build as the sign-off builds the bench, with our clock gate model
+# Build as the sign-off builds the bench, with our clock gate model. BENCH_FLAGS
+# adds simulator options, such as toggle coverage for the gate duty check.
+# shellcheck disable=SC2086
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= ${BENCH_FLAGS:-} \
   --x-initial unique --x-assign unique -j 4 --Mdir "$dir/obj" --top-module khoper_eq_tb -o bench \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
@@ -38,7 +40,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 cd "$root"
 status=0
 for args in "$@"; do
-  name=$(echo "$args" | tr -d '+' | tr ' =' '_.')
+  name=$(echo "$args" | tr -d '+' | tr ' =/' '_._')
   log="$dir/run.$name.log"
   # shellcheck disable=SC2086
   "$dir/obj/bench" +verilator+seed+1 $args +period_ns=7.211 > "$log" 2>&1 || true
