@@ -497,6 +497,94 @@ length.
 Clock gates (``clk_gate``, with ``scan_mode`` or ``scan_en`` as test enable) stop the estimator,
 the tap file, the lanes and the merge between bursts.
 
+Inside the trellis, the register groups that change in few cycles have gates of their own as
+well. Such a gate takes the free core clock, and its enable is the trellis gate's enable ANDed
+with the group's load condition. It is therefore shut whenever the trellis gate is shut, and
+after a core reset. The load conditions are built from flops through a few gates. Where the
+compare of an add-compare-select or of the fold decides a load, the compare stays out of the
+enable: the gate opens in each cycle that may load, and the flops keep their load condition.
+Where the enable is the exact load condition, the flops have no hold mux. The busy groups stay
+behind the trellis gate: the lanes' branch-metric pipeline and running best, the step counters
+and the branch slot pipeline, and the merge's valid flag, feedback index and rho.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 46
+
+   * - unit
+     - registers, gates
+     - flops a gate
+     - gate open in a cycle in which
+   * - tap_rf
+     - each entry, 32 gates
+     - 20
+     - either write port writes that entry
+   * - tap_rf
+     - the read data of all N_LANES + 2 ports
+     - 20 x (N_LANES + 2)
+     - a lane's branch issues, the term's address stage holds a read, or a TAPRF read-back
+       is granted
+   * - sample_feed
+     - ``rd_en``, ``rd_addr``, ``read_wait``, ``phase``
+     - 16
+     - a fetch is made or a read is still on its way
+   * - sample_feed
+     - the derotator
+     - 116
+     - a sample enters the derotator or either of its stages holds one
+   * - sample_feed
+     - ``next_i``, ``next_q``; ``rho_i``, ``rho_q``, a gate each
+     - 20
+     - the derotator's output is valid; ``advance``
+   * - dfe_term
+     - read schedule, address, port and data stages
+     - 92
+     - a read is issued or a stage holds one
+   * - dfe_term
+     - T[1] and T[2], a gate for each pair of entries
+     - 40
+     - the data stage loads that pair
+   * - dfe_term
+     - ``h`` of each state, 8 gates
+     - 24
+     - the data stage loads that state
+   * - dfe_term
+     - ``h_prev``
+     - 192
+     - ``load_history`` or ``swap``
+   * - acs_merge
+     - ``merge_group``, ``merge_metric``, ``merge_source``
+     - 50
+     - a destination's last branch leaves the lanes
+   * - acs_merge
+     - ``pm_next``, a gate for each destination group
+     - 20 x N_LANES
+     - that group is merged
+   * - acs_merge
+     - ``pm``
+     - 320
+     - ``init`` or ``swap``
+   * - acs_merge
+     - survivors, a gate for each bank
+     - 48
+     - ``init`` loads that bank, or an 8PSK merge writes it
+   * - acs_merge
+     - ``fold_min``, ``fold_found``, ``fold_step``, ``fold_last``
+     - 133
+     - the fold starts or runs
+   * - acs_merge
+     - ``soft_index``, ``soft_diff``
+     - 29
+     - ``emitting``
+   * - bm_lane
+     - each soft-bit minimum with its found flag, 6 gates a lane
+     - 21
+     - a counted branch of that minimum's bit value is in the add-compare-select, or a step's
+       first branch is
+
+The derotator is shared with the estimator, and the valid flag between its two stages is not a
+port. The sample feed therefore carries a copy of it, ``read_wait[2]``, for the derotator's gate.
+
 Floorplan
 =========
 

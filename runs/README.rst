@@ -75,6 +75,9 @@ signoff-final       fa97eab GDS, views, whole   +0.561 / +1.883        0       +
                             clean clone (PASS,
                             30 passed), own
                             checks (pass)
+gate-trellis        ca0079c placement, own      +0.542 / +2.338        0       n/a    n/a       n/a   cells 766,062
+                            checks, equivalence
+                            (pass); gate duty
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
