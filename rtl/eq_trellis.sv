@@ -8,6 +8,9 @@ module eq_trellis #(
   parameter int N_LANES = 4
 ) (
   input  logic               clk,
+  input  logic               clk_free,
+  input  logic               clock_on,
+  input  logic               test_en,
   input  logic               rst_n,
   input  logic               start,
   input  logic               dir_fwd,
@@ -190,6 +193,9 @@ module eq_trellis #(
     .N_LANES (N_LANES)
   ) u_tap_rf (
     .clk            (clk),
+    .clk_free       (clk_free),
+    .clock_on       (clock_on),
+    .test_en        (test_en),
     .rst_n          (rst_n),
     .we0            (tf_we0),
     .waddr0         (tf_waddr0),
@@ -198,6 +204,7 @@ module eq_trellis #(
     .waddr1         (tf_waddr1),
     .wdata1         (tf_wdata1),
     .rd_addr        (tap_addr),
+    .rd_en          (issue_valid || dfe_busy),
     .last_port_busy (dfe_busy),
     .rd_data        (tap_data),
     .rb_req         (rb_req),
@@ -211,7 +218,9 @@ module eq_trellis #(
   logic signed [9:0] sample_q;
 
   sample_feed u_sample_feed (
-    .clk        (clk),
+    .clk_free   (clk_free),
+    .clock_on   (clock_on),
+    .test_en    (test_en),
     .rst_n      (rst_n),
     .mod_8psk   (psk),
     .dir_fwd    (forward),
@@ -233,7 +242,9 @@ module eq_trellis #(
   logic [7:0][23:0] h_prev;
 
   dfe_term u_dfe_term (
-    .clk            (clk),
+    .clk_free       (clk_free),
+    .clock_on       (clock_on),
+    .test_en        (test_en),
     .rst_n          (rst_n),
     .init           (dfe_init),
     .history_negate (history[3:1]),
@@ -266,6 +277,9 @@ module eq_trellis #(
       .LANE    (l)
     ) u_lane (
       .clk          (clk),
+      .clk_free     (clk_free),
+      .clock_on     (clock_on),
+      .test_en      (test_en),
       .rst_n        (rst_n),
       .mod_8psk     (psk),
       .bm_shift     (shift),
@@ -292,6 +306,9 @@ module eq_trellis #(
     .N_LANES (N_LANES)
   ) u_acs_merge (
     .clk          (clk),
+    .clk_free     (clk_free),
+    .clock_on     (clock_on),
+    .test_en      (test_en),
     .rst_n        (rst_n),
     .mod_8psk     (psk),
     .dir_fwd      (forward),

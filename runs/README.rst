@@ -79,6 +79,9 @@ cts-designed        5a88ced GDS; slack, clocks, +0.638 / +1.917        0       +
                             electrical and      (sign-off +0.432)                     at GRT    (see  (routed, no fill)
                             power sign-off                                                      text)
                             checks (pass)
+gate-trellis        ca0079c placement, own      +0.542 / +2.338        0       n/a    n/a       n/a   cells 766,062
+                            checks, equivalence
+                            (pass); gate duty
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were

@@ -26,7 +26,7 @@ while read -r line; do
 done < "$root/rtl/files.f"
 
 # Build as the sign-off builds the bench, with our clock gate model. BENCH_FLAGS
-# adds options, such as toggle coverage for the activity report.
+# adds options, such as toggle coverage for the activity report and the gate duty check.
 # shellcheck disable=SC2086
 verilator ${BENCH_FLAGS:-} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= \
