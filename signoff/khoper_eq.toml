@@ -175,7 +175,7 @@ reason = "The ready flag as it stood when a take-back arrived. It is loaded befo
 # take the chip's straps to run east to west and to alternate between VDD and VSS
 # every 50.4 um, so that each net has a strap every 100.8 um, VDD from y = 25.2 um
 # and VSS from y = 75.6 um above the die's south edge. Every stripe then gets a
-# point at each strap of its own net that crosses it, which makes 490 VDD points on
+# point at each strap of its own net that crosses it, which makes 457 VDD points on
 # 33 stripes and 466 VSS points on 34 (fewer where the stripes stop at the notch).
 [power]
 workload = "+test=workload +cadence=$cadence +watchdog_us=$watchdog_us"
@@ -198,7 +198,6 @@ sources.VDD = [
   ["TopMetal1", 42.60, 1436.40],
   ["TopMetal1", 42.60, 1537.20],
   ["TopMetal1", 42.60, 1638.00],
-  ["TopMetal1", 42.60, 1738.80],
   ["TopMetal1", 93.00, 25.20],
   ["TopMetal1", 93.00, 126.00],
   ["TopMetal1", 93.00, 226.80],
@@ -216,7 +215,6 @@ sources.VDD = [
   ["TopMetal1", 93.00, 1436.40],
   ["TopMetal1", 93.00, 1537.20],
   ["TopMetal1", 93.00, 1638.00],
-  ["TopMetal1", 93.00, 1738.80],
   ["TopMetal1", 143.40, 25.20],
   ["TopMetal1", 143.40, 126.00],
   ["TopMetal1", 143.40, 226.80],
@@ -234,7 +232,6 @@ sources.VDD = [
   ["TopMetal1", 143.40, 1436.40],
   ["TopMetal1", 143.40, 1537.20],
   ["TopMetal1", 143.40, 1638.00],
-  ["TopMetal1", 143.40, 1738.80],
   ["TopMetal1", 193.80, 25.20],
   ["TopMetal1", 193.80, 126.00],
   ["TopMetal1", 193.80, 226.80],
@@ -252,7 +249,6 @@ sources.VDD = [
   ["TopMetal1", 193.80, 1436.40],
   ["TopMetal1", 193.80, 1537.20],
   ["TopMetal1", 193.80, 1638.00],
-  ["TopMetal1", 193.80, 1738.80],
   ["TopMetal1", 244.20, 25.20],
   ["TopMetal1", 244.20, 126.00],
   ["TopMetal1", 244.20, 226.80],
@@ -270,7 +266,6 @@ sources.VDD = [
   ["TopMetal1", 244.20, 1436.40],
   ["TopMetal1", 244.20, 1537.20],
   ["TopMetal1", 244.20, 1638.00],
-  ["TopMetal1", 244.20, 1738.80],
   ["TopMetal1", 294.60, 25.20],
   ["TopMetal1", 294.60, 126.00],
   ["TopMetal1", 294.60, 226.80],
@@ -288,7 +283,6 @@ sources.VDD = [
   ["TopMetal1", 294.60, 1436.40],
   ["TopMetal1", 294.60, 1537.20],
   ["TopMetal1", 294.60, 1638.00],
-  ["TopMetal1", 294.60, 1738.80],
   ["TopMetal1", 345.00, 25.20],
   ["TopMetal1", 345.00, 126.00],
   ["TopMetal1", 345.00, 226.80],
@@ -306,7 +300,6 @@ sources.VDD = [
   ["TopMetal1", 345.00, 1436.40],
   ["TopMetal1", 345.00, 1537.20],
   ["TopMetal1", 345.00, 1638.00],
-  ["TopMetal1", 345.00, 1738.80],
   ["TopMetal1", 395.40, 25.20],
   ["TopMetal1", 395.40, 126.00],
   ["TopMetal1", 395.40, 226.80],
@@ -324,7 +317,6 @@ sources.VDD = [
   ["TopMetal1", 395.40, 1436.40],
   ["TopMetal1", 395.40, 1537.20],
   ["TopMetal1", 395.40, 1638.00],
-  ["TopMetal1", 395.40, 1738.80],
   ["TopMetal1", 445.80, 25.20],
   ["TopMetal1", 445.80, 126.00],
   ["TopMetal1", 445.80, 226.80],
@@ -342,7 +334,6 @@ sources.VDD = [
   ["TopMetal1", 445.80, 1436.40],
   ["TopMetal1", 445.80, 1537.20],
   ["TopMetal1", 445.80, 1638.00],
-  ["TopMetal1", 445.80, 1738.80],
   ["TopMetal1", 496.20, 25.20],
   ["TopMetal1", 496.20, 126.00],
   ["TopMetal1", 496.20, 226.80],
@@ -360,7 +351,6 @@ sources.VDD = [
   ["TopMetal1", 496.20, 1436.40],
   ["TopMetal1", 496.20, 1537.20],
   ["TopMetal1", 496.20, 1638.00],
-  ["TopMetal1", 496.20, 1738.80],
   ["TopMetal1", 546.60, 25.20],
   ["TopMetal1", 546.60, 126.00],
   ["TopMetal1", 546.60, 226.80],
@@ -378,7 +368,6 @@ sources.VDD = [
   ["TopMetal1", 546.60, 1436.40],
   ["TopMetal1", 546.60, 1537.20],
   ["TopMetal1", 546.60, 1638.00],
-  ["TopMetal1", 546.60, 1738.80],
   ["TopMetal1", 597.00, 25.20],
   ["TopMetal1", 597.00, 126.00],
   ["TopMetal1", 597.00, 226.80],
@@ -396,7 +385,6 @@ sources.VDD = [
   ["TopMetal1", 597.00, 1436.40],
   ["TopMetal1", 597.00, 1537.20],
   ["TopMetal1", 597.00, 1638.00],
-  ["TopMetal1", 597.00, 1738.80],
   ["TopMetal1", 647.40, 25.20],
   ["TopMetal1", 647.40, 126.00],
   ["TopMetal1", 647.40, 226.80],
@@ -414,7 +402,6 @@ sources.VDD = [
   ["TopMetal1", 647.40, 1436.40],
   ["TopMetal1", 647.40, 1537.20],
   ["TopMetal1", 647.40, 1638.00],
-  ["TopMetal1", 647.40, 1738.80],
   ["TopMetal1", 697.80, 25.20],
   ["TopMetal1", 697.80, 126.00],
   ["TopMetal1", 697.80, 226.80],
@@ -432,7 +419,6 @@ sources.VDD = [
   ["TopMetal1", 697.80, 1436.40],
   ["TopMetal1", 697.80, 1537.20],
   ["TopMetal1", 697.80, 1638.00],
-  ["TopMetal1", 697.80, 1738.80],
   ["TopMetal1", 748.20, 25.20],
   ["TopMetal1", 748.20, 126.00],
   ["TopMetal1", 748.20, 226.80],
@@ -450,7 +436,6 @@ sources.VDD = [
   ["TopMetal1", 748.20, 1436.40],
   ["TopMetal1", 748.20, 1537.20],
   ["TopMetal1", 748.20, 1638.00],
-  ["TopMetal1", 748.20, 1738.80],
   ["TopMetal1", 798.60, 25.20],
   ["TopMetal1", 798.60, 126.00],
   ["TopMetal1", 798.60, 226.80],
@@ -468,7 +453,6 @@ sources.VDD = [
   ["TopMetal1", 798.60, 1436.40],
   ["TopMetal1", 798.60, 1537.20],
   ["TopMetal1", 798.60, 1638.00],
-  ["TopMetal1", 798.60, 1738.80],
   ["TopMetal1", 849.00, 25.20],
   ["TopMetal1", 849.00, 126.00],
   ["TopMetal1", 849.00, 226.80],
@@ -486,7 +470,6 @@ sources.VDD = [
   ["TopMetal1", 849.00, 1436.40],
   ["TopMetal1", 849.00, 1537.20],
   ["TopMetal1", 849.00, 1638.00],
-  ["TopMetal1", 849.00, 1738.80],
   ["TopMetal1", 899.40, 25.20],
   ["TopMetal1", 899.40, 126.00],
   ["TopMetal1", 899.40, 226.80],
@@ -504,7 +487,6 @@ sources.VDD = [
   ["TopMetal1", 899.40, 1436.40],
   ["TopMetal1", 899.40, 1537.20],
   ["TopMetal1", 899.40, 1638.00],
-  ["TopMetal1", 899.40, 1738.80],
   ["TopMetal1", 949.80, 25.20],
   ["TopMetal1", 949.80, 126.00],
   ["TopMetal1", 949.80, 226.80],
@@ -522,7 +504,6 @@ sources.VDD = [
   ["TopMetal1", 949.80, 1436.40],
   ["TopMetal1", 949.80, 1537.20],
   ["TopMetal1", 949.80, 1638.00],
-  ["TopMetal1", 949.80, 1738.80],
   ["TopMetal1", 1000.20, 25.20],
   ["TopMetal1", 1000.20, 126.00],
   ["TopMetal1", 1000.20, 226.80],
@@ -540,7 +521,6 @@ sources.VDD = [
   ["TopMetal1", 1000.20, 1436.40],
   ["TopMetal1", 1000.20, 1537.20],
   ["TopMetal1", 1000.20, 1638.00],
-  ["TopMetal1", 1000.20, 1738.80],
   ["TopMetal1", 1050.60, 25.20],
   ["TopMetal1", 1050.60, 126.00],
   ["TopMetal1", 1050.60, 226.80],
@@ -550,7 +530,6 @@ sources.VDD = [
   ["TopMetal1", 1050.60, 630.00],
   ["TopMetal1", 1050.60, 730.80],
   ["TopMetal1", 1050.60, 831.60],
-  ["TopMetal1", 1050.60, 932.40],
   ["TopMetal1", 1101.00, 25.20],
   ["TopMetal1", 1101.00, 126.00],
   ["TopMetal1", 1101.00, 226.80],
@@ -560,7 +539,6 @@ sources.VDD = [
   ["TopMetal1", 1101.00, 630.00],
   ["TopMetal1", 1101.00, 730.80],
   ["TopMetal1", 1101.00, 831.60],
-  ["TopMetal1", 1101.00, 932.40],
   ["TopMetal1", 1151.40, 25.20],
   ["TopMetal1", 1151.40, 126.00],
   ["TopMetal1", 1151.40, 226.80],
@@ -570,7 +548,6 @@ sources.VDD = [
   ["TopMetal1", 1151.40, 630.00],
   ["TopMetal1", 1151.40, 730.80],
   ["TopMetal1", 1151.40, 831.60],
-  ["TopMetal1", 1151.40, 932.40],
   ["TopMetal1", 1201.80, 25.20],
   ["TopMetal1", 1201.80, 126.00],
   ["TopMetal1", 1201.80, 226.80],
@@ -580,7 +557,6 @@ sources.VDD = [
   ["TopMetal1", 1201.80, 630.00],
   ["TopMetal1", 1201.80, 730.80],
   ["TopMetal1", 1201.80, 831.60],
-  ["TopMetal1", 1201.80, 932.40],
   ["TopMetal1", 1252.20, 25.20],
   ["TopMetal1", 1252.20, 126.00],
   ["TopMetal1", 1252.20, 226.80],
@@ -590,7 +566,6 @@ sources.VDD = [
   ["TopMetal1", 1252.20, 630.00],
   ["TopMetal1", 1252.20, 730.80],
   ["TopMetal1", 1252.20, 831.60],
-  ["TopMetal1", 1252.20, 932.40],
   ["TopMetal1", 1302.60, 25.20],
   ["TopMetal1", 1302.60, 126.00],
   ["TopMetal1", 1302.60, 226.80],
@@ -600,7 +575,6 @@ sources.VDD = [
   ["TopMetal1", 1302.60, 630.00],
   ["TopMetal1", 1302.60, 730.80],
   ["TopMetal1", 1302.60, 831.60],
-  ["TopMetal1", 1302.60, 932.40],
   ["TopMetal1", 1353.00, 25.20],
   ["TopMetal1", 1353.00, 126.00],
   ["TopMetal1", 1353.00, 226.80],
@@ -610,7 +584,6 @@ sources.VDD = [
   ["TopMetal1", 1353.00, 630.00],
   ["TopMetal1", 1353.00, 730.80],
   ["TopMetal1", 1353.00, 831.60],
-  ["TopMetal1", 1353.00, 932.40],
   ["TopMetal1", 1403.40, 25.20],
   ["TopMetal1", 1403.40, 126.00],
   ["TopMetal1", 1403.40, 226.80],
@@ -620,7 +593,6 @@ sources.VDD = [
   ["TopMetal1", 1403.40, 630.00],
   ["TopMetal1", 1403.40, 730.80],
   ["TopMetal1", 1403.40, 831.60],
-  ["TopMetal1", 1403.40, 932.40],
   ["TopMetal1", 1453.80, 25.20],
   ["TopMetal1", 1453.80, 126.00],
   ["TopMetal1", 1453.80, 226.80],
@@ -630,7 +602,6 @@ sources.VDD = [
   ["TopMetal1", 1453.80, 630.00],
   ["TopMetal1", 1453.80, 730.80],
   ["TopMetal1", 1453.80, 831.60],
-  ["TopMetal1", 1453.80, 932.40],
   ["TopMetal1", 1504.20, 25.20],
   ["TopMetal1", 1504.20, 126.00],
   ["TopMetal1", 1504.20, 226.80],
@@ -640,7 +611,6 @@ sources.VDD = [
   ["TopMetal1", 1504.20, 630.00],
   ["TopMetal1", 1504.20, 730.80],
   ["TopMetal1", 1504.20, 831.60],
-  ["TopMetal1", 1504.20, 932.40],
   ["TopMetal1", 1554.60, 25.20],
   ["TopMetal1", 1554.60, 126.00],
   ["TopMetal1", 1554.60, 226.80],
@@ -650,7 +620,6 @@ sources.VDD = [
   ["TopMetal1", 1554.60, 630.00],
   ["TopMetal1", 1554.60, 730.80],
   ["TopMetal1", 1554.60, 831.60],
-  ["TopMetal1", 1554.60, 932.40],
   ["TopMetal1", 1605.00, 25.20],
   ["TopMetal1", 1605.00, 126.00],
   ["TopMetal1", 1605.00, 226.80],
@@ -660,7 +629,6 @@ sources.VDD = [
   ["TopMetal1", 1605.00, 630.00],
   ["TopMetal1", 1605.00, 730.80],
   ["TopMetal1", 1605.00, 831.60],
-  ["TopMetal1", 1605.00, 932.40],
   ["TopMetal1", 1655.40, 25.20],
   ["TopMetal1", 1655.40, 126.00],
   ["TopMetal1", 1655.40, 226.80],
@@ -670,7 +638,6 @@ sources.VDD = [
   ["TopMetal1", 1655.40, 630.00],
   ["TopMetal1", 1655.40, 730.80],
   ["TopMetal1", 1655.40, 831.60],
-  ["TopMetal1", 1655.40, 932.40],
 ]
 sources.VSS = [
   ["TopMetal1", 17.40, 75.60],
