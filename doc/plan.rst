@@ -438,8 +438,10 @@ We build two lanes, the count nearest to the 31,000 cells first planned, and the
 is corrected to about 40,000 logic cells. The sign-off limits hold the cell count under a
 ceiling of 62,000, twice the specification's estimate. That is a bound, not a planned size,
 because synthesis settings alone move the count by about half. Most of the difference lies outside the lanes: the
-register bank holds about 1,600 flops of training sequences and USF tables, and every IHP flop
-that holds its value needs a mux in front, because the kit's flops have no enable.
+register bank holds about 1,600 flops of training sequences and USF tables. The kit's flops have
+no enable, so every flop that holds its value needed a mux in front. The clock gates of release
+1.1 replace most of those muxes, and synthesis now gives 35,431 cells, 33,506 of them logic
+(see Power and clock tree).
 
 Latency
 -------
@@ -494,96 +496,9 @@ the ownership rule keeps to one side at a time. Each reset is synchronized into 
 the interface specification gives what a reset of one side alone does and each reset's minimum
 length.
 
-Clock gates (``clk_gate``, with ``scan_mode`` or ``scan_en`` as test enable) stop the estimator,
-the tap file, the lanes and the merge between bursts.
-
-Inside the trellis, the register groups that change in few cycles have gates of their own as
-well. Such a gate takes the free core clock, and its enable is the trellis gate's enable ANDed
-with the group's load condition. It is therefore shut whenever the trellis gate is shut, and
-after a core reset. The load conditions are built from flops through a few gates. Where the
-compare of an add-compare-select or of the fold decides a load, the compare stays out of the
-enable: the gate opens in each cycle that may load, and the flops keep their load condition.
-Where the enable is the exact load condition, the flops have no hold mux. The busy groups stay
-behind the trellis gate: the lanes' branch-metric pipeline and running best, the step counters
-and the branch slot pipeline, and the merge's valid flag, feedback index and rho.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 34 8 46
-
-   * - unit
-     - registers, gates
-     - flops a gate
-     - gate open in a cycle in which
-   * - tap_rf
-     - each entry, 32 gates
-     - 20
-     - either write port writes that entry
-   * - tap_rf
-     - the read data of all N_LANES + 2 ports
-     - 20 x (N_LANES + 2)
-     - a lane's branch issues, the term's address stage holds a read, or a TAPRF read-back
-       is granted
-   * - sample_feed
-     - ``rd_en``, ``rd_addr``, ``read_wait``, ``phase``
-     - 16
-     - a fetch is made or a read is still on its way
-   * - sample_feed
-     - the derotator
-     - 116
-     - a sample enters the derotator or either of its stages holds one
-   * - sample_feed
-     - ``next_i``, ``next_q``; ``rho_i``, ``rho_q``, a gate each
-     - 20
-     - the derotator's output is valid; ``advance``
-   * - dfe_term
-     - read schedule, address, port and data stages
-     - 92
-     - a read is issued or a stage holds one
-   * - dfe_term
-     - T[1] and T[2], a gate for each pair of entries
-     - 40
-     - the data stage loads that pair
-   * - dfe_term
-     - ``h`` of each state, 8 gates
-     - 24
-     - the data stage loads that state
-   * - dfe_term
-     - ``h_prev``
-     - 192
-     - ``load_history`` or ``swap``
-   * - acs_merge
-     - ``merge_group``, ``merge_metric``, ``merge_source``
-     - 50
-     - a destination's last branch leaves the lanes
-   * - acs_merge
-     - ``pm_next``, a gate for each destination group
-     - 20 x N_LANES
-     - that group is merged
-   * - acs_merge
-     - ``pm``
-     - 320
-     - ``init`` or ``swap``
-   * - acs_merge
-     - survivors, a gate for each bank
-     - 48
-     - ``init`` loads that bank, or an 8PSK merge writes it
-   * - acs_merge
-     - ``fold_min``, ``fold_found``, ``fold_step``, ``fold_last``
-     - 133
-     - the fold starts or runs
-   * - acs_merge
-     - ``soft_index``, ``soft_diff``
-     - 29
-     - ``emitting``
-   * - bm_lane
-     - each soft-bit minimum with its found flag, 6 gates a lane
-     - 21
-     - a counted branch of that minimum's bit value is in the add-compare-select, or a step's
-       first branch is
-
-The derotator is shared with the estimator, and the valid flag between its two stages is not a
-port. The sample feed therefore carries a copy of it, ``read_wait[2]``, for the derotator's gate.
+Every register group that changes in few cycles has a clock gate of its own, on the free core
+clock (see Power and clock tree). Gates are ``clk_gate`` cells with ``scan_mode`` or ``scan_en``
+as test enable.
 
 Floorplan
 =========
@@ -636,8 +551,280 @@ stripes are the block's supply pins, and the chip joins them from TopMetal2, whi
 does not use. Static IR drop is at most 3% on each rail, fed where the chip's TopMetal2 straps
 cross the TopMetal1 pins. Signals route on Metal1 to TopMetal1.
 
-The core clock tree starts at ``clk_core`` near the inner corner and is built over the datapath
-with bounded skew. The fabric tree serves the central gap and port B of the soft-bit buffers.
+Clock gating
+------------
+
+At the workload almost all of the block's power is clock. The whole sign-off run of release
+1.0's design (run power-base) gives 49.41 mW at the typical corner, of which the flip-flops take
+32.46 mW and the clock tree's buffers and inverters 14.72 mW (``make power-groups``). A flop on
+the free core clock draws about 5 to 6 uW whether or not its data changes, and most registers
+change rarely. ``make activity`` runs the workload on the RTL with toggle coverage and gives, for
+each register, the share of core cycles in which its busiest bit toggles. At the workload's
+cadence of 33 the register bank, the tap file entries, the estimator, the USF correlator, the
+path metrics and the DFE term's taps all change in under 3% of the cycles. Only the lanes'
+branch-metric pipeline, the trellis's slot counters, the merge's valid flag and rho, and the
+sample capture's input registers change in more than a quarter of them.
+
+So every register group of about 8 flops or more that changes in fewer than a quarter of the
+workload's cycles gets a clock gate. We follow these rules:
+
+* A gate is a ``clk_gate`` inside the unit, next to the registers it clocks, with one enable.
+* Every gate takes the free ``clk_core``. In the estimator and the trellis a group's enable is
+  its own load condition ANDed with the trellis enable ``gate_en``, instead of a second gate
+  behind ``u_eq_gate``. Both gates' latches would sample their enables before the same rising
+  edge, so the function is the same, and no flop is more than one gate away from the root.
+* Where the enable is exactly a register's load condition, the register loads on every edge of
+  its gated clock and its hold mux is dropped. A gate that serves registers with different load
+  conditions takes their OR, and each register keeps its own mux. Where a compare decides a
+  load (add-compare-select, the fold, ``e_max``), the compare stays out of the enable.
+* An enable is a few levels of logic on core-clock registers. No enable comes from SRAM read
+  data, an adder or comparator chain, or the fabric clock. Two enables compare short fields:
+  the packer's write gate compares two 6-bit words and the estimator's gates decode a stage's
+  item kind.
+* The derotator is shared by the estimator and the sample feed, and its inner valid flag is not
+  a port. The sample feed therefore carries one more flop, ``read_wait[2]``, a copy of that flag
+  for the derotator's gate. It is the only register added.
+
+The fabric clock has no gates. Its registers draw about 1.5 mW in all, and the widest of them
+load on port inputs that are not registered.
+
+Gated groups
+~~~~~~~~~~~~
+
+The design has 220 gates, ``u_eq_gate`` and 219 new ones, over 5,850 of its 6,989 registers.
+Duty is the share of the workload's core cycles in which the gate is open (``make activity``
+at commit 38a4635). In the tables, ``write`` is a registered write access of the register bank.
+
+.. list-table:: Register bank, bridge, controller and correlator
+   :header-rows: 1
+   :widths: 14 30 8 36 10
+
+   * - unit
+     - registers, gates
+     - flops
+     - gate open in a cycle in which
+     - duty
+   * - eq_regs
+     - each codeword's bits 31:0, 16 gates
+     - 32
+     - ``write`` hits that word
+     - 0.005%
+   * - eq_regs
+     - bits 35:32 of a family's eight codewords, 2 gates
+     - 32
+     - ``write`` hits an upper word of that family
+     - 0.009%
+   * - eq_regs
+     - each USF bit position, 72 gates
+     - 11
+     - ``write`` hits that position
+     - 0.005%
+   * - eq_regs
+     - each TSC word (4 gates), control word, USF lengths
+     - 26, 9, 12
+     - ``write`` hits that address
+     - 0.005%
+   * - eq_regs
+     - each timeslot's USF result (4 gates), last classified burst
+     - 21, 9
+     - the controller posts that result; ``classified``
+     - 0.006%, 0.023%
+   * - eq_regs
+     - request fields, read data
+     - 41, 32
+     - the bridge's request; the access is answered
+     - 0.13%
+   * - reg_bridge
+     - core-side request fields, read data
+     - 41, 32
+     - a request is taken; ``bus_done``
+     - 0.13%
+   * - eq_ctrl
+     - block state, configuration copy, USF result, block sums (12 chunk gates and a copy),
+       modulations, classification, sequencing pulses, USF set-up, ownership (22 gates)
+     - 9 to 61
+     - the sequencer is in the state that loads the group, or a pulse is high
+     - 0.009 to 0.26%
+   * - usf_corr
+     - sequencer and pipeline, scores, result
+     - 129, 88, 15
+     - a run starts or is under way; a sum is added; the ranking ends
+     - 0.18%, 0.12%, 0.009%
+   * - sb_port
+     - core-side hand-over and take-back levels
+     - 20
+     - any of the handshakes moves
+     - 0.046%
+   * - smp_capture
+     - sample count, write address and data, held burst numbers
+     - 56
+     - a sample is written
+     - 2.9%
+
+.. list-table:: Estimator and packer
+   :header-rows: 1
+   :widths: 14 30 8 36 10
+
+   * - unit
+     - registers, gates
+     - flops
+     - gate open in a cycle in which
+     - duty
+   * - chan_est
+     - sequencer, item pipeline, training window, stage registers
+     - 253
+     - an estimate or a forward load runs, starts or finishes
+     - 3.5%
+   * - chan_est
+     - its derotator
+     - 116
+     - a sample enters the derotator or either stage holds one
+     - 2.3%
+   * - chan_est
+     - tap accumulators, energies, tap file load, results (4 gates)
+     - 170, 84, 76, 60
+     - the pipeline's last stages carry an item of that kind; the estimate ends
+     - 0.02 to 1.2%
+   * - soft_pack
+     - input, scaled, packed stages, word assembly, write port (5 gates)
+     - 14 to 74
+     - the stage before holds a soft bit; a word is flushed or zero-filled
+     - 1.1 to 4.8%
+
+.. list-table:: Trellis
+   :header-rows: 1
+   :widths: 14 30 8 36 10
+
+   * - unit
+     - registers, gates
+     - flops
+     - gate open in a cycle in which
+     - duty
+   * - tap_rf
+     - each entry, 32 gates
+     - 20
+     - either write port writes that entry
+     - 0.04%
+   * - tap_rf
+     - the read data of all N_LANES + 2 ports
+     - 80
+     - a lane's branch issues, the term reads, or a TAPRF read-back is granted
+     - 54%
+   * - sample_feed
+     - fetch, derotator, next sample, rho (4 gates)
+     - 16 to 116
+     - a fetch is made or a read is under way; the derotator holds a sample; its output is
+       valid; ``advance``
+     - 2.3 to 11%
+   * - dfe_term
+     - read schedule and stages, entry registers
+     - 92
+     - a read is issued or a stage holds one
+     - 12%
+   * - dfe_term
+     - T[1] and T[2] a pair of entries a gate (4), ``h`` a state a gate (8), ``h_prev``
+     - 40, 24, 192
+     - the data stage loads that pair or state; ``load_history`` or ``swap``
+     - 0.02 to 2.3%
+   * - acs_merge
+     - merge stage, ``pm_next`` a destination group a gate (8), ``pm``, survivors a bank a
+       gate (2), fold, soft output
+     - 20 to 320
+     - a destination is merged; that group is merged; ``init`` or ``swap``; the bank is
+       loaded or written; the fold runs; ``emitting``
+     - 1.2 to 14%
+   * - bm_lane
+     - each soft-bit minimum with its found flag, 6 gates a lane
+     - 21
+     - a counted branch of that bit value is in the add-compare-select, or a step's first
+       branch is
+     - 19 to 29%
+
+Left on the free clock are the synchronizers, registers that load in every cycle (the request
+flag, interrupt status, the sequencer's state, the capture's input stage, pulses), and groups of
+fewer than 8 flops. Left behind ``u_eq_gate`` are the busy trellis groups: the lanes'
+branch-metric pipeline and running best, the step counters, the branch slot pipeline, and the
+merge's valid flag, feedback index and rho.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate checks its enable against the rising edge at its own clock pin, which comes earlier than
+at the flops behind it by the gate's delay (0.2 to 0.4 ns at the slow corner for
+``sg13g2_slgcp_1`` with 2 to 8 loads) and the gated subtree (up to about 0.3 ns). The flop that
+launches the enable sits at the full insertion delay. At the slow corner an enable path
+therefore has
+
+    7.211 - 0.217 (setup uncertainty) - 0.7 (gate and subtree) - 0.3 (gate setup) = 6.0 ns
+
+from its launching edge, of which the flop's clock-to-output takes about 0.4 ns. A decode of a
+few levels takes well under 2 ns. Synthesis put the worst enable at +3.4 ns of slack with ideal
+clocks. Hold at a gate is easy for the same reason, because the enable is launched after the
+gate's own clock edge.
+
+Test and reset
+~~~~~~~~~~~~~~
+
+Every gate's test enable is ``gate_test``, which is ``scan_mode`` or ``scan_en``. In scan shift
+and capture every gated clock runs, so the chains shift through every flop and capture does not
+depend on the functional enables. The enable logic itself is then not observed by scan capture.
+
+The flops that drive the enables have asynchronous resets, so every gate is closed in reset and
+after it, with two exceptions. A gate over flops with an asynchronous reset in the register
+bank, the bridge, the controller, the correlator, the capture and the soft-bit port also opens
+while the core reset is asserted (``|| !rst_n``, and the hand-over reset in ``sb_port``). In
+silicon the reset needs no clock, but a two-state simulation that starts in reset sees no
+falling reset edge and applies the reset only at a clock edge, so without the term the register
+bank read back zero instead of its reset values. The controller's ownership gate stays open for
+the two cycles after a reset in which the fabric side is not yet active. The gate's latch is
+transparent while the clock is low, so it holds a known enable from the first low phase on.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+Each unit's saving is expected from its flop and tree power in run power-base, the share of its
+flops behind a gate, and the gates' duty. The trunk of the tree, about 6.3 mW, stays, and the
+220 gates add their own clock pins.
+
+============================== ============ ============================ ==============
+unit                           before (mW)  gated flops, typical duty    expected (mW)
+============================== ============ ============================ ==============
+u_regs                         13.05        1,659 of 1,686, under 0.2%   -12.5
+u_chan_est with derotator      3.79         all 776, 0.02 to 3.5%        -3.6
+u_trellis.u_acs_merge          4.69         about 950 of 986, under 14%  -4.0
+u_trellis.u_tap_rf             3.54         720 of 727, 0.04% and 54%    -3.0
+u_trellis.u_dfe_term           2.92         all 636, under 12%           -2.6
+u_ctrl                         2.93         291 of 455, under 0.3%       -1.8
+u_usf_corr                     1.48         232 of 234, under 0.2%       -1.4
+u_soft_pack                    1.30         180 of 193, under 5%         -1.1
+the rest                       about 4.4    about 400, various           -1.6
+gates' own clock pins                                                    +0.7
+total                          49.41                                     about 19
+============================== ============ ============================ ==============
+
+Core clock tree
+---------------
+
+The core tree starts at ``clk_core`` near the inner corner and is built over the datapath with
+bounded skew (0.2 ns). Its sizes are derived from the floorplan and the kit and set in
+``flow/clock_tree.mk`` (``scripts/tree_figures.py`` prints what they rest on):
+
+* The rows are 3.78 um high. In 50 um bins the registers stand at 2.8 per 1,000 um2 at the
+  10th percentile, so 8 registers, the kit's fanout limit, fill a square of 53.5 um where they
+  are sparse. Leaf clusters hold at most 8 sinks and span at most 60 um.
+* A full cluster loads its driver with about 46 fF. At the slow corner a drive-2 cell gives
+  about 155 ps of slew there and a drive-4 cell about 95 ps, so the tree uses buffers and
+  inverters of drive 4, 8 and 16 only.
+* On the flow's clock wire (2.49 ohm and 0.145 fF per um), ``sg13g2_buf_8`` reaches 80 ps of
+  slew at 300 um into a cell of its own kind, so trunk buffers stand at most 300 um apart. The
+  root is an ``sg13g2_buf_16``.
+* Before the tree is built, each gate is moved to the centroid of the flops it drives, so that
+  its gated subtree starts next to them (``flow/cts_gates.tcl``).
+
+On release 1.0's placement this took the core tree from 19 to 26 levels to 12 to 15, and from
+103 drive-1 cells to none, with the mean insertion at the slow corner down from 2.13 to 1.70 ns
+and the skew over the registers from 0.21 to 0.13 ns (run cts-designed). The fabric tree serves
+the central gap and port B of the soft-bit buffers.
 
 RTL freeze
 ==========
