@@ -343,12 +343,19 @@ reset-trellis-negative:
 GATE_DUTY = $(abspath $(BUILD))/gate_duty
 GATE_DUTY_RUN = +test=workload +cadence=33
 GATE_DUTY_FLAGS = --coverage-toggle --coverage-max-width 65536
+COVERAGE_DAT = $(GATE_DUTY)/rtl/workload.dat
 
-.PHONY: gate-duty gate-duty-negative gate-duty-limits
-gate-duty:
+$(COVERAGE_DAT): $(RTL) tb/khoper_eq_tb.sv scripts/mutant_bench.sh
 	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh none $(GATE_DUTY)/rtl \
-	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/rtl/workload.dat"
-	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/rtl/workload.dat tests/gates/duty_limits.txt
+	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$@"
+
+# Each register's change rate at the workload (the design plan's activity figures)
+activity: $(COVERAGE_DAT) scripts/activity.py
+	$(PYTHON) scripts/activity.py $(COVERAGE_DAT) rtl | tee $(GATE_DUTY)/activity.txt
+
+.PHONY: activity gate-duty gate-duty-negative gate-duty-limits
+gate-duty: $(COVERAGE_DAT)
+	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) tests/gates/duty_limits.txt
 
 gate-duty-negative:
 	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh tests/mutants/gate_read.patch $(GATE_DUTY)/gate_read \
@@ -360,8 +367,8 @@ gate-duty-negative:
 	  then echo "gate-duty-negative: the DFE term gate left open was caught"; \
 	  else echo "gate-duty-negative: the DFE term gate left open was NOT caught"; exit 1; fi
 
-gate-duty-limits:
-	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/rtl/workload.dat tests/gates/duty_limits.txt --write --run "$(RUN)"
+gate-duty-limits: $(COVERAGE_DAT)
+	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) tests/gates/duty_limits.txt --write --run "$(RUN)"
 
 # The test command of the README
 ci:
@@ -371,6 +378,8 @@ ci:
 	$(MAKE) --no-print-directory scan-shift-negative
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory four-state-negative
+	$(MAKE) --no-print-directory gate-duty
+	$(MAKE) --no-print-directory gate-duty-negative
 	$(MAKE) --no-print-directory signoff-early
 
 # Scan shift through every chain of the placed netlist, and its negative run on
@@ -397,14 +406,6 @@ scan-shift-negative: $(SCAN_NETLIST)
 	     && [ $$(grep -c ': ok$$' $(CHECKS)/scan_shift_broken.txt) -eq 6 ]; \
 	  then echo "scan-shift-negative: the cut and the shortened chain were caught"; \
 	  else echo "scan-shift-negative: the broken chains were NOT caught"; exit 1; fi
-
-# Register and gated-clock activity at the workload, from toggle coverage of
-# the RTL bench (the design plan's activity figures)
-ACTIVITY = $(BUILD)/activity
-activity:
-	BENCH_FLAGS="--coverage-toggle --coverage-max-width 65536" scripts/mutant_bench.sh none $(ACTIVITY) \
-	  "+test=workload +cadence=33 +verilator+coverage+file+$(abspath $(ACTIVITY))/workload.dat"
-	scripts/activity.py $(ACTIVITY)/workload.dat rtl | tee $(ACTIVITY)/activity.txt
 
 # No control output unknown after reset, on the RTL and on the placed netlist,
 # and the negative run on an RTL copy whose st_mod_8psk flop has no reset

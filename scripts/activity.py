@@ -1,21 +1,17 @@
 #!/usr/bin/env python3
-"""Register and gated-clock activity from a toggle-coverage run of the testbench.
+"""Register activity from a toggle-coverage run of the testbench.
 
 activity.py COVERAGE_DAT RTL_DIR
 
 A register is a name on the left of a nonblocking assignment in the RTL. For each register the
 report gives its flop count and the fraction of core cycles in which its busiest bit toggles,
-which is a lower bound on the cycles in which the register changes. A gated clock is a net
-named clk_* inside a unit; its duty is its rising edges over the core clock's. Modules with
-several instances are summed over them (the hierarchy column then holds a '*').
+which is a lower bound on the cycles in which the register changes. Modules with several
+instances are summed over them. scripts/gate_duty.py reads the gated clocks from the same file.
 """
 import collections
 import os
 import re
 import sys
-
-
-FREE_CLOCKS = ('clk_core', 'clk_fab', 'clk_free', 'clk_a', 'clk_b')
 
 
 def registers(rtl_dir):
@@ -35,8 +31,6 @@ def main():
     coverage, rtl_dir = sys.argv[1], sys.argv[2]
     names = registers(rtl_dir)
     toggles = collections.defaultdict(lambda: collections.defaultdict(int))
-    rises = {}
-    scope = {}
     cycles = None
     for line in open(coverage):
         match = re.match(r"C '(.*)' (\d+)$", line)
@@ -53,10 +47,6 @@ def main():
             cycles = count
         if base in names.get(module, ()):
             toggles[(module, base)][signal] += count
-            scope[module] = fields['h']
-        elif base.startswith('clk_') and base not in FREE_CLOCKS and direction == '0->1':
-            rises[(module, base)] = count
-            scope[module] = fields['h']
     if not cycles:
         sys.exit('activity: no clk_core toggles in ' + coverage)
 
@@ -67,10 +57,6 @@ def main():
         busiest = max(bits.values()) / cycles
         mean = sum(bits.values()) / len(bits) / cycles
         print(f'{module:14s} {base:24s} {len(bits):6d} {busiest:12.4f} {mean:9.4f}')
-    print()
-    print(f'{"unit":14s} {"gated clock":24s} {"duty":>8s}  hierarchy')
-    for (module, base), count in sorted(rises.items()):
-        print(f'{module:14s} {base:24s} {count / cycles:8.4f}  {scope[module]}')
 
 
 if __name__ == '__main__':

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Duty of every gated clock in a toggle coverage file, checked against a limits file.
 
-gate_duty.py COVERAGE LIMITS           check, exit 1 on a gate over its limit or missing
+gate_duty.py COVERAGE LIMITS           check, exit 1 on a gate over its limit, without one, or missing
 gate_duty.py COVERAGE LIMITS --write   write LIMITS from COVERAGE with the margin below
 """
 import argparse
@@ -94,7 +94,7 @@ def main():
             continue
         duty = gates[name] / core
         if name not in limits:
-            print('      %-70s %.4f  no limit' % (name, duty))
+            print('FAIL  %-70s %.4f  no limit' % (name, duty))
             unlimited += 1
         elif duty > limits[name]:
             print('FAIL  %-70s %.4f  over %.4f' % (name, duty, limits[name]))
@@ -103,7 +103,7 @@ def main():
             print('pass  %-70s %.4f  limit %.4f' % (name, duty, limits[name]))
             passed += 1
     print('gate-duty: %d passed, %d failed, %d without a limit' % (passed, failed, unlimited))
-    return 1 if failed else 0
+    return 1 if failed or unlimited else 0
 
 
 if __name__ == '__main__':
