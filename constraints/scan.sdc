@@ -16,8 +16,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_fab]
 source $constraints_dir/environment.sdc
 
 # Scan on
-# scan_mode opens every clock gate and takes both reset pins straight onto the reset trees.
-# scan_en stays free, so that shift and capture are both timed.
+# scan_mode takes both reset pins straight onto the reset trees. scan_en stays free, so that
+# shift, in which it opens every clock gate, and capture are both timed.
 set_case_analysis 1 [get_ports scan_mode]
 
 source $constraints_dir/interfaces.sdc

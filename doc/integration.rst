@@ -177,9 +177,10 @@ Scan
 
 The block has eight scan chains, seven on clk_core and chain 7 on clk_fab, with the ports
 ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``scan_mode``. In functional mode the chip
-holds ``scan_mode`` and ``scan_en`` low. In scan mode ``scan_mode`` is held high, which opens
-every clock gate and takes both reset pins straight to the reset trees, and the tester shifts
-through the chip's pads with both clocks at 20 ns. Every chain ends on a flop with a reset, so
+holds ``scan_mode`` and ``scan_en`` low. In scan mode ``scan_mode`` is held high, which takes
+both reset pins straight to the reset trees, and the tester shifts through the chip's pads with
+both clocks at 20 ns. ``scan_en`` opens every clock gate while it shifts. In capture the gates
+follow their functional enables, so the patterns must set the registers that drive them. Every chain ends on a flop with a reset, so
 every ``scan_out`` pin is known after reset in functional mode.
 
 Views

@@ -497,8 +497,7 @@ the interface specification gives what a reset of one side alone does and each r
 length.
 
 Every register group that changes in few cycles has a clock gate of its own, on the free core
-clock (see Power and clock tree). Gates are ``clk_gate`` cells with ``scan_mode`` or ``scan_en``
-as test enable.
+clock (see Power and clock tree). Gates are ``clk_gate`` cells with ``scan_en`` as test enable.
 
 Floorplan
 =========

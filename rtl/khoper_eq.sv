@@ -75,12 +75,14 @@ module khoper_eq #(
     .rst_n_out (fab_rst_in_core_n)
   );
 
-  // Gated clock of the estimator and trellis
+  // Gated clock of the trellis
   logic gate_en;
   logic gate_test;
   logic clk_eq;
 
-  assign gate_test = scan_mode | scan_en;
+  // Every gate passes the clock while scan_en shifts the chains. In capture the gates follow
+  // their own enables, so that scan observes the enable logic too.
+  assign gate_test = scan_en;
 
   clk_gate u_eq_gate (
     .clk     (clk_core),
