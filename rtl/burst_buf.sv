@@ -2,6 +2,7 @@
 
 module burst_buf (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -31,9 +32,26 @@ module burst_buf (
     .A_BIST_BM   (32'd0)
   );
 
+  // The macro's output changes only at an edge that takes a read, so the read
+  // data flops load only in the cycle after one. From the first read on they
+  // hold what a free clock would have given them.
+  logic read_issued;
+  logic clk_read;
+
+  always_ff @(posedge clk) begin
+    read_issued <= en & ~we;
+  end
+
+  clk_gate u_gate_read (
+    .clk     (clk),
+    .en      (read_issued),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
   // The access takes most of the cycle, so the output goes into flops with
   // nothing in front of them. These flops are placed at the macro pins.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read) begin
     rdata <= sram_dout;
   end
 

@@ -183,21 +183,23 @@ module khoper_eq #(
   assign bb_addr[1] = cap_wr_en[1] ? cap_wr_addr : eq_rd_addr;
 
   burst_buf u_burst_buf0 (
-    .clk   (clk_core),
-    .en    (bb_en[0]),
-    .we    (cap_wr_en[0]),
-    .addr  (bb_addr[0]),
-    .wdata (cap_wr_data),
-    .rdata (bb_rdata[0])
+    .clk     (clk_core),
+    .test_en (gate_test),
+    .en      (bb_en[0]),
+    .we      (cap_wr_en[0]),
+    .addr    (bb_addr[0]),
+    .wdata   (cap_wr_data),
+    .rdata   (bb_rdata[0])
   );
 
   burst_buf u_burst_buf1 (
-    .clk   (clk_core),
-    .en    (bb_en[1]),
-    .we    (cap_wr_en[1]),
-    .addr  (bb_addr[1]),
-    .wdata (cap_wr_data),
-    .rdata (bb_rdata[1])
+    .clk     (clk_core),
+    .test_en (gate_test),
+    .en      (bb_en[1]),
+    .we      (cap_wr_en[1]),
+    .addr    (bb_addr[1]),
+    .wdata   (cap_wr_data),
+    .rdata   (bb_rdata[1])
   );
 
   assign eq_rd_data = eq_buf ? bb_rdata[1] : bb_rdata[0];
@@ -383,6 +385,7 @@ module khoper_eq #(
 
   softbit_buf u_sb_buf0 (
     .clk_a   (clk_core),
+    .test_en (gate_test),
     .a_en    (sb_a_en[0]),
     .a_we    (pack_wr_en),
     .a_addr  (sb_a_addr),
@@ -397,6 +400,7 @@ module khoper_eq #(
 
   softbit_buf u_sb_buf1 (
     .clk_a   (clk_core),
+    .test_en (gate_test),
     .a_en    (sb_a_en[1]),
     .a_we    (pack_wr_en),
     .a_addr  (sb_a_addr),
@@ -411,6 +415,7 @@ module khoper_eq #(
 
   softbit_buf u_sb_buf2 (
     .clk_a   (clk_core),
+    .test_en (gate_test),
     .a_en    (sb_a_en[2]),
     .a_we    (pack_wr_en),
     .a_addr  (sb_a_addr),
@@ -425,6 +430,7 @@ module khoper_eq #(
 
   softbit_buf u_sb_buf3 (
     .clk_a   (clk_core),
+    .test_en (gate_test),
     .a_en    (sb_a_en[3]),
     .a_we    (pack_wr_en),
     .a_addr  (sb_a_addr),

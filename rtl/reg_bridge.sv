@@ -55,19 +55,27 @@ module reg_bridge (
   // because fab_start can change at any time when a core reset clears ack_sync. They hold
   // through a fabric reset, because the core can still start on the old request level for two
   // core edges after the reset clears it.
-  always_ff @(posedge clk_fab) begin
-    if (reg_req && !req_level && fab_rst_n) begin
-      held_we    <= reg_we;
-      held_addr  <= reg_addr;
-      held_wdata <= reg_wdata;
-    end
+  // The gate's enable comes from the reg_req pin through one AND. With the pin's 4.3 ns and
+  // the gate's clock 0.5 ns ahead of its flops, it still has about 4.2 ns at the slow corner.
+  logic clk_held;
+
+  clk_gate u_gate_held (
+    .clk     (clk_fab),
+    .en      (reg_req && !req_level && fab_rst_n),
+    .test_en (test_en),
+    .gclk    (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_we    <= reg_we;
+    held_addr  <= reg_addr;
+    held_wdata <= reg_wdata;
   end
 
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       req_level <= 1'b0;
       reg_ack   <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       if (fab_start)
         req_level <= 1'b1;
@@ -78,10 +86,24 @@ module reg_bridge (
         reg_ack <= 1'b1;
       else if (!reg_req)
         reg_ack <= 1'b0;
-
-      if (fab_take)
-        reg_rdata <= core_rdata;
     end
+  end
+
+  // Read data to the port, also open in reset for a simulation that starts in it
+  logic clk_reply;
+
+  clk_gate u_gate_reply (
+    .clk     (clk_fab),
+    .en      (fab_take || !fab_rst_n),
+    .test_en (test_en),
+    .gclk    (clk_reply)
+  );
+
+  always_ff @(posedge clk_reply or negedge fab_rst_n) begin
+    if (!fab_rst_n)
+      reg_rdata <= '0;
+    else
+      reg_rdata <= core_rdata;
   end
 
   // The core reset clears this synchronizer at once, so an acknowledge that the core gave

@@ -121,7 +121,22 @@ module sb_port (
   // A hand-over waits until the last release of the timeslot has finished its handshake
   assign set_ready = handover_sync & ~handover_ack & release_idle;
 
-  always_ff @(posedge clk_fab or negedge fab_hs_rst_n) begin
+  // Ready flags and fabric-side levels
+  // The gate opens while a flag is set, a level or a drain stage is up, or a synchronized
+  // level differs from its answer. sb_ready stands in for the sb_release pin, so the enable
+  // comes from registers alone. Also open in reset for a simulation that starts in it.
+  logic clk_ready;
+
+  clk_gate u_gate_ready (
+    .clk     (clk_fab),
+    .en      (|(sb_ready | release_drain1 | release_drain2 | (release_level & release_ack_sync)
+                | (handover_sync ^ handover_ack) | takeback_active | (takeback_sync ^ takeback_ack))
+              || !fab_hs_rst_n),
+    .test_en (test_en),
+    .gclk    (clk_ready)
+  );
+
+  always_ff @(posedge clk_ready or negedge fab_hs_rst_n) begin
     if (!fab_hs_rst_n) begin
       sb_ready         <= '0;
       handover_ack     <= '0;
@@ -173,7 +188,7 @@ module sb_port (
   end
 
   // A release in the arrival cycle counts as before the take-back
-  always_ff @(posedge clk_fab) begin
+  always_ff @(posedge clk_ready) begin
     for (int t = 0; t < 4; t++) begin
       if (takeback_arrive[t])
         takeback_flag[t] <= sb_ready[t] & ~sb_release[t];
@@ -188,26 +203,53 @@ module sb_port (
 
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      b_en        <= '0;
-      read_select <= '0;
       read_valid1 <= 1'b0;
       read_valid2 <= 1'b0;
       sb_rd_valid <= 1'b0;
-      sb_rd_data  <= '0;
+    end else begin
+      read_valid1 <= sb_rd_req;
+      read_valid2 <= read_valid1;
+      sb_rd_valid <= read_valid2;
+    end
+  end
+
+  // Port B enables and timeslot select
+  // Neither can leave zero while no flag is set, so the gate opens only while a flag is set
+  // or either of them is not zero
+  logic clk_select;
+
+  clk_gate u_gate_select (
+    .clk     (clk_fab),
+    .en      (|sb_ready || |b_en || |read_select || !fab_rst_n),
+    .test_en (test_en),
+    .gclk    (clk_select)
+  );
+
+  always_ff @(posedge clk_select or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      b_en        <= '0;
+      read_select <= '0;
     end else begin
       for (int t = 0; t < 4; t++)
         b_en[t] <= sb_rd_req && sb_rd_ts == 2'(t) && sb_ready[t] && sb_rd_addr < BlockWords;
       read_select <= b_en;
-      read_valid1 <= sb_rd_req;
-      read_valid2 <= read_valid1;
-      sb_rd_valid <= read_valid2;
-      sb_rd_data  <= read_word;
     end
   end
 
-  always_ff @(posedge clk_fab) begin
-    if (sb_rd_req)
-      b_addr <= sb_rd_addr;
+  // Port B address
+  // The gate's enable is the sb_rd_req pin itself. With the pin's 4.3 ns and the gate's
+  // clock 0.5 ns ahead of its flops, it still has about 4.2 ns at the slow corner.
+  logic clk_address;
+
+  clk_gate u_gate_address (
+    .clk     (clk_fab),
+    .en      (sb_rd_req),
+    .test_en (test_en),
+    .gclk    (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
+    b_addr <= sb_rd_addr;
   end
 
   // The raw SRAM output arrives late in the cycle, so the timeslot select is one-hot and
@@ -216,6 +258,25 @@ module sb_port (
     read_word = '0;
     for (int t = 0; t < 4; t++)
       read_word = read_word | (b_rdata[t] & {32{read_select[t]}});
+  end
+
+  // Read data to the port
+  // The selected word is zero while no timeslot is selected, so the output changes only
+  // while one is, or in the cycle that clears a word
+  logic clk_read_data;
+
+  clk_gate u_gate_read_data (
+    .clk     (clk_fab),
+    .en      (|read_select || |sb_rd_data || !fab_rst_n),
+    .test_en (test_en),
+    .gclk    (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge fab_rst_n) begin
+    if (!fab_rst_n)
+      sb_rd_data <= '0;
+    else
+      sb_rd_data <= read_word;
   end
 
   // Core side

@@ -2,6 +2,7 @@
 
 module softbit_buf (
   input  logic        clk_a,
+  input  logic        test_en,
   input  logic        a_en,
   input  logic        a_we,
   input  logic [7:0]  a_addr,
@@ -53,8 +54,25 @@ module softbit_buf (
     .B_BIST_BM   (32'd0)
   );
 
-  // Port A read data straight into flops at the macro pins
+  // Port A read data straight into flops at the macro pins. The macro's output
+  // changes only at an edge that takes a read, so the flops load only in the
+  // cycle after one. From the first read on they hold what a free clock would
+  // have given them.
+  logic a_read_issued;
+  logic clk_read;
+
   always_ff @(posedge clk_a) begin
+    a_read_issued <= a_en & ~a_we;
+  end
+
+  clk_gate u_gate_read (
+    .clk     (clk_a),
+    .en      (a_read_issued),
+    .test_en (test_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     a_rdata <= a_dout;
   end
 
