@@ -194,3 +194,136 @@ was found.
      - Every stage's operation flop has an asynchronous reset, and the registers they load are
        rewritten at the next half's start.
      - resets run
+
+Clock gating
+============
+
+Release 1.1 gave every register group that changes in few cycles a clock gate of its own (design
+plan, Power and clock tree). The plan was reviewed again by a reader who had no part in it and
+got the requirements and the plan. The reader worked the cases below through the plan and the
+RTL, ran the testbench with more seeds on the reset runs, and built a trial layout of the gated
+RTL to measure the tree, the enable paths and the power. Rows G1 to G7 held for the plan as it
+then stood and were fixed. Rows H1 to H8 are the cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The test enable was ``scan_mode`` or ``scan_en``, so in scan capture every gated clock
+       ran whatever its enable said. With the TSC word 0 gate's enable forced to 0, a functional
+       write no longer took effect, yet the good and the broken copy captured the same values.
+       About 400 cells that drive only gate enables could not be tested by scan.
+     - moderate
+     - The test enable is ``scan_en`` alone. Shift still runs every gate, and capture follows
+       the enables.
+     - scan-shift (every chain shifts through the gated flops); sign-off slack in the scan mode
+   * - G2
+     - Both resets held from time 0 in a random-start two-state simulation (seeds 1, 3 and 5):
+       after release 31 or 32 of the 32 TAPRF entries read non-zero, the trellis was left
+       running and the packer held a word, while CTRL read its reset value. The gates of the
+       tap file, estimator, trellis, packer and sample feed lacked the reset term, so their
+       flops saw no clock edge in reset. Release 1.0 fails the same way behind its one gate.
+       Silicon is not affected.
+     - minor
+     - Every gate over flops with an asynchronous reset, ``u_eq_gate`` included, also opens
+       while that reset is asserted.
+     - power-up reset run (seeds 1 to 8, every register with a reset value read back)
+   * - G3
+     - The enable budget took 0.7 ns for the gate and its subtree and left out the 5% variation.
+       After the tree, gate clock pins arrive 0.4 to 0.9 ns ahead of their own flops and up to
+       1.0 ns ahead of the flop that launches the enable. The worst enable, the sample feed's
+       read gate through a 6-bit compare of the step count, spends 4.25 ns in 8 cells, not
+       "well under 2 ns".
+     - minor
+     - The budget is restated from the routed tree, with variation, and names the worst
+       enables.
+     - sign-off slack check (gate enables are timed); ``make clock-tree`` gives each gate's
+       enable slack
+   * - G4
+     - The saving table counted 291 of the controller's 455 flops as gated (432 are) and 5,850
+       gated flops in all (6,486 are), kept 6.3 mW of trunk that measures 3.0 mW, and its
+       before column summed to 38.1 of the 49.41 mW.
+     - minor
+     - The table gives the measured power by unit beside the estimate.
+     - whole sign-off run (power check) and ``make power-groups``
+   * - G5
+     - The Core clock tree section quoted release 1.0's tree. With 220 gates the builder made
+       2,856 buffers and inverters, and the skew over the registers was 0.33 ns against the
+       builder's bound of 0.2 ns. The latest registers sit behind the DFE term's T[2] gates.
+     - minor
+     - The section gives the gated tree's figures, and says that the bound is the builder's
+       aim, which it misses behind the gates, while every timing check passes.
+     - ``make clock-tree`` on the routed layout; sign-off clocks and slack checks
+   * - G6
+     - The duty check had limits for 78 of the 220 gates. The controller's USF set-up gate
+       forced open (duty 0.0003 to 1.0) passed every bench run and the duty check.
+     - minor
+     - Every gate has a limit, and a gate without one fails the check.
+     - ``make gate-duty`` in CI, with its negative run
+   * - G7
+     - The Floorplan section still gave release 1.0's cell area and die and called the outline
+       frozen, although the outline was derived again. The plan called the derotator shared,
+       though there are two instances.
+     - minor
+     - The Floorplan section gives the new outline and its derivation, and the text speaks of
+       two derotator instances.
+     - floorplan check in CI
+   * - H1
+     - One gate level: the estimator's and trellis's enables are their load conditions ANDed
+       with ``gate_en``, instead of a gate behind ``u_eq_gate``.
+     - none
+     - Both latch in the same low phase. The worst ``gate_en`` path has 2.07 ns of slack.
+     - every bench run
+   * - H2
+     - A gated register that must load while its gate is shut, and hold muxes dropped where the
+       enable is not the load condition.
+     - none
+     - Every enable covers all loads of its group, and muxes are dropped only where the enable
+       equals the load condition. The done pulses clear on the last edge before ``gate_en``
+       falls.
+     - every bench run; lockstep runs against the ungated RTL
+   * - H3
+     - The sample feed's added ``read_wait[2]`` against the derotator's inner valid flag.
+     - none
+     - They are equal in every cycle, and both reset to 0.
+     - every bench run
+   * - H4
+     - A TAPRF read turns the trellis clock on and waits for it.
+     - none
+     - ``gate_en`` follows ``rb_pending`` two cycles later, the request follows after four, and
+       the clock stays on one cycle past the reply. The read takes 14 fabric edges, as it did
+       before the gates. The interface specification now says so, where it gave 8 to 10 fabric
+       cycles for every access.
+     - regs and resets runs
+   * - H5
+     - Each reset alone, both, at minimum length, and an access in the first cycle after each.
+     - none
+     - The asynchronous resets need no clock, and the reset terms open only the gates that need
+       them.
+     - resets; reset_min (seeds 1 to 10 and 12); reset_xfer (seeds 1 to 3 and 11)
+   * - H6
+     - Hold at the gate enables.
+     - none
+     - Worst +0.50 ns at the fast corner, and +3.43 ns on the reset term through the reset tree.
+     - sign-off slack check
+   * - H7
+     - Scan shift through the gated flops.
+     - none
+     - All eight chains shift. Scan hold is +0.10 ns at the fast corner and the scan port skew
+       0.24 ns.
+     - scan-shift; sign-off clocks check
+   * - H8
+     - Gated against free branches of the tree.
+     - none
+     - The mean arrival is 1.835 ns behind gates and 1.831 ns on the free clock, and the worst
+       clock slew 51 ps against 150 ps.
+     - sign-off electrical check
+
+The reader did not run the whole sign-off, a test-pattern tool for fault coverage, glitch power,
+lane counts other than two, or the four-state simulation of the netlist.

@@ -111,8 +111,10 @@ The register port is a four-phase handshake on ``clk_fab``.
    ``reg_req`` low.
 4. The master may raise ``reg_req`` again once it has seen ``reg_ack`` low.
 
-An access takes 8 to 10 fabric cycles at the functional clocks. Accesses are performed in the order of
-the port, and each exactly once, unless a reset intervenes (see Resets). No register read has a
+An access takes 8 to 10 fabric cycles at the functional clocks. A TAPRF read takes longer,
+because it first turns the trellis clock on and then waits for a free read port (see Registers):
+about 14 fabric cycles with the trellis idle, and up to one more trellis step while it runs.
+Accesses are performed in the order of the port, and each exactly once, unless a reset intervenes (see Resets). No register read has a
 side effect.
 
 Registers
