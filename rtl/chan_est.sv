@@ -180,7 +180,9 @@ module chan_est (
   assign issue_valid = state == STREAM && !hold;
 
   // Estimate clock
-  // done is part of the enable, so that its pulse clears in the first idle cycle.
+  // done is part of the enable, so that its pulse clears in the first idle cycle. This gate,
+  // the derotator's and the results' are also open in reset, because a simulation that starts
+  // with rst_n low applies the reset only at a clock edge.
   logic estimate_on;
   logic clk_estimate;
 
@@ -188,7 +190,7 @@ module chan_est (
 
   clk_gate u_gate_estimate (
     .clk     (clk_free),
-    .en      (clock_on && estimate_on),
+    .en      ((clock_on && estimate_on) || !rst_n),
     .test_en (test_en),
     .gclk    (clk_estimate)
   );
@@ -291,7 +293,7 @@ module chan_est (
   // flags clear. Its inner flag is window_step here, which follows derotate_in by a cycle.
   clk_gate u_gate_derotate (
     .clk     (clk_free),
-    .en      (clock_on && (derotate_in || window_step || y_valid)),
+    .en      ((clock_on && (derotate_in || window_step || y_valid)) || !rst_n),
     .test_en (test_en),
     .gclk    (clk_derotate)
   );
@@ -649,7 +651,7 @@ module chan_est (
 
   clk_gate u_gate_result (
     .clk     (clk_free),
-    .en      (clock_on && state == FINISH && pipe_empty && est_op),
+    .en      ((clock_on && state == FINISH && pipe_empty && est_op) || !rst_n),
     .test_en (test_en),
     .gclk    (clk_result)
   );

@@ -46,7 +46,8 @@ module dfe_term (
   assign issue_step = step_start || step_run;
 
   // Read gate, open while a read is issued or any stage below holds one, so that each
-  // stage also clears behind its last read
+  // stage also clears behind its last read. It is open in reset too, because a simulation
+  // that starts with rst_n low applies the reset only at a clock edge.
   op_t  read_op;
   op_t  port_op;
   op_t  data_op;
@@ -54,7 +55,8 @@ module dfe_term (
 
   clk_gate u_gate_read (
     .clk     (clk_free),
-    .en      (clock_on && (issue_init || issue_step || busy_b || port_op != OP_NONE || data_op != OP_NONE)),
+    .en      ((clock_on && (issue_init || issue_step || busy_b || port_op != OP_NONE || data_op != OP_NONE))
+              || !rst_n),
     .test_en (test_en),
     .gclk    (clk_read)
   );

@@ -84,9 +84,11 @@ module khoper_eq #(
   // their own enables, so that scan observes the enable logic too.
   assign gate_test = scan_en;
 
+  // The trellis clock also runs in reset, because a simulation that starts with the reset
+  // asserted applies it to the trellis only at a clock edge.
   clk_gate u_eq_gate (
     .clk     (clk_core),
-    .en      (gate_en),
+    .en      (gate_en || !core_rst_n),
     .test_en (gate_test),
     .gclk    (clk_eq)
   );

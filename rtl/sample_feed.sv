@@ -32,13 +32,15 @@ module sample_feed (
   end
 
   // Burst buffer read. The read flags run one stage past the data into read_wait[2],
-  // which copies the derotator's inner valid flag for its clock gate.
+  // which copies the derotator's inner valid flag for its clock gate. This gate and the
+  // derotator's are open in reset too, because a simulation that starts with rst_n low
+  // applies the reset only at a clock edge.
   logic [2:0] read_wait;
   logic       clk_read;
 
   clk_gate u_gate_read (
     .clk     (clk_free),
-    .en      (clock_on && (fetch || rd_en || read_wait != 3'd0)),
+    .en      ((clock_on && (fetch || rd_en || read_wait != 3'd0)) || !rst_n),
     .test_en (test_en),
     .gclk    (clk_read)
   );
@@ -73,7 +75,7 @@ module sample_feed (
 
   clk_gate u_gate_derotate (
     .clk     (clk_free),
-    .en      (clock_on && (read_wait[1] || read_wait[2] || rotated_valid)),
+    .en      ((clock_on && (read_wait[1] || read_wait[2] || rotated_valid)) || !rst_n),
     .test_en (test_en),
     .gclk    (clk_derotate)
   );

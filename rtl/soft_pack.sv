@@ -225,7 +225,8 @@ module soft_pack (
 
   assign pipe_idle = !in_valid && !scaled_valid && !packed_valid && !held_valid && (half_end_delay == 4'd0);
 
-  // done is part of the enable, so that its pulse clears a cycle later.
+  // done is part of the enable, so that its pulse clears a cycle later. The gate is also open
+  // in reset, because a simulation that starts with rst_n low applies it only at a clock edge.
   logic word_on;
   logic clk_word;
 
@@ -234,7 +235,7 @@ module soft_pack (
 
   clk_gate u_gate_word (
     .clk     (clk),
-    .en      (word_on),
+    .en      (word_on || !rst_n),
     .test_en (test_en),
     .gclk    (clk_word)
   );

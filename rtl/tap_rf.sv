@@ -38,9 +38,10 @@ module tap_rf #(
     assign write0 = we0 && waddr0 == 5'(e);
     assign write1 = we1 && waddr1 == 5'(e);
 
+    // Open in reset too. A simulation that starts in reset applies it only at a clock edge.
     clk_gate u_gate_entry (
       .clk     (clk_free),
-      .en      (clock_on && (write0 || write1)),
+      .en      ((clock_on && (write0 || write1)) || !rst_n),
       .test_en (test_en),
       .gclk    (clk_entry)
     );
