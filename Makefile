@@ -336,6 +336,24 @@ reset-trellis-negative:
 	  fi; \
 	done
 
+# Power-up with both resets low from time 0, from a random two-state start a
+# seed: every register with a reset value must read it after the release. The
+# negative run is a copy whose tap file entry gates stay shut in reset.
+POWER_UP_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: power-up power-up-negative
+power-up:
+	scripts/power_up.sh none $(BUILD)/power_up/rtl $(POWER_UP_SEEDS)
+
+power-up-negative:
+	mkdir -p $(BUILD)/power_up
+	scripts/power_up.sh tests/mutants/taprf_reset.patch $(BUILD)/power_up/taprf_reset $(POWER_UP_SEEDS) \
+	  > $(BUILD)/power_up/taprf_reset.txt; status=$$?; \
+	  grep '^FAIL' $(BUILD)/power_up/taprf_reset.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL .*(TAPRF[0-9]*) reads' $(BUILD)/power_up/taprf_reset.txt; \
+	  then echo "power-up-negative: the tap file left out of reset was caught"; \
+	  else echo "power-up-negative: the tap file left out of reset was NOT caught"; exit 1; fi
+
 # Duty of every gated clock in the workload run, from the simulator's toggle
 # coverage, against tests/gates/duty_limits.txt. The negative run is a copy
 # whose DFE read gate no longer clears the data stage, which keeps a term gate
@@ -378,6 +396,8 @@ ci:
 	$(MAKE) --no-print-directory scan-shift-negative
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory four-state-negative
+	$(MAKE) --no-print-directory power-up
+	$(MAKE) --no-print-directory power-up-negative
 	$(MAKE) --no-print-directory gate-duty
 	$(MAKE) --no-print-directory gate-duty-negative
 	$(MAKE) --no-print-directory signoff-early

@@ -194,3 +194,28 @@ was found.
      - Every stage's operation flop has an asynchronous reset, and the registers they load are
        rewritten at the next half's start.
      - resets run
+
+Clock gates
+===========
+
+A review of the gated RTL found the case below in a two-state simulation with random start
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With both resets low from time 0, no flop saw a falling reset edge, and the flops behind
+       a shut gate never took their reset. After the release 31 or 32 of the 32 TAPRF entries
+       read non-zero, the trellis went on running and the packer held a word. Silicon is not
+       affected, because the reset needs no clock there.
+     - moderate
+     - Every gate over flops with an asynchronous reset also opens while its unit's reset is
+       asserted, ``u_eq_gate`` and the gates ANDed with ``gate_en`` included.
+     - power-up run, seeds 1 to 8 (``make power-up``)

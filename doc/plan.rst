@@ -768,15 +768,25 @@ Every gate's test enable is ``gate_test``, which is ``scan_mode`` or ``scan_en``
 and capture every gated clock runs, so the chains shift through every flop and capture does not
 depend on the functional enables. The enable logic itself is then not observed by scan capture.
 
-The flops that drive the enables have asynchronous resets, so every gate is closed in reset and
-after it, with two exceptions. A gate over flops with an asynchronous reset in the register
-bank, the bridge, the controller, the correlator, the capture and the soft-bit port also opens
-while the core reset is asserted (``|| !rst_n``, and the hand-over reset in ``sb_port``). In
-silicon the reset needs no clock, but a two-state simulation that starts in reset sees no
-falling reset edge and applies the reset only at a clock edge, so without the term the register
-bank read back zero instead of its reset values. The controller's ownership gate stays open for
-the two cycles after a reset in which the fabric side is not yet active. The gate's latch is
-transparent while the clock is low, so it holds a known enable from the first low phase on.
+The flops that drive the enables have asynchronous resets, so every gate is closed after a
+reset. Every gate over flops with an asynchronous reset also opens while its unit's reset is
+asserted (``|| !rst_n``, the hand-over reset in ``sb_port``, and the core reset on
+``u_eq_gate``). In the estimator and the trellis the term is ORed outside the AND with
+``gate_en``. In silicon the reset needs no clock, but a two-state simulation that starts in
+reset sees no falling reset edge and applies the reset only at a clock edge. Without the term
+the register bank read back zero instead of its reset values, and the tap file entries kept
+their random start values. ``make power-up`` holds both resets from time 0 for eight random
+starts, reads back every register with a reset value and checks the sequencers of the trellis,
+the estimator, the packer, the sample feed and the DFE term. Gates over registers without a reset
+have no term and stay closed in reset. These are the merge's gates, the lanes' minima, the DFE
+term's entry and state registers, the packer's data stages and write port, the tap file's read
+data, the estimator's accumulators, energies and tap loads, the sample feed's next sample and
+rho, the correlator's scores, the controller's block sums, the register bank's request fields,
+and the bridge's request and read data.
+
+The controller's ownership gate stays open for the two cycles after a reset in which the fabric
+side is not yet active. The gate's latch is transparent while the clock is low, so it holds a
+known enable from the first low phase on.
 
 Expected saving
 ~~~~~~~~~~~~~~~

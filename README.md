@@ -102,6 +102,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make signoff-scripts` | the project's own checks of the routed layout: scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views check |
 | `make views`, `make views-check` | the hand-off views in `build/khoper_eq/views/`, and their read-back (with `views-check-negative`) |
 | `make scan-shift`, `make four-state` | the scan-shift and four-state simulations (each with a `-negative` run) |
+| `make power-up` | power-up with both resets low from time 0, eight random two-state starts, every register with a reset value read back (with a `-negative` run) |
 | `make gate-duty` | the duty of every gated clock in the workload run against `tests/gates/duty_limits.txt` (with a `-negative` run) |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 model/gen_cases.py --check` | the model's self-checks |
