@@ -196,15 +196,7 @@ was found.
      - resets run
 
 Clock gating
-============
-
-Release 1.1 gave every register group that changes in few cycles a clock gate of its own (design
-plan, Power and clock tree). The plan was reviewed again by a reader who had no part in it and
-got the requirements and the plan. The reader worked the cases below through the plan and the
-RTL, ran the testbench with more seeds on the reset runs, and built a trial layout of the gated
-RTL to measure the tree, the enable paths and the power. Rows G1 to G7 held for the plan as it
-then stood and were fixed. Rows H1 to H8 are the cases that held.
-
+=====
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 18
@@ -233,7 +225,8 @@ then stood and were fixed. Rows H1 to H8 are the cases that held.
      - minor
      - Every gate over flops with an asynchronous reset, ``u_eq_gate`` included, also opens
        while that reset is asserted.
-     - power-up reset run (seeds 1 to 8, every register with a reset value read back)
+     - ``make power-up`` (seeds 1 to 8, every register with a reset value read back, and the
+       sequencers at rest), with its negative run on a copy without the tap file's term
    * - G3
      - The enable budget took 0.7 ns for the gate and its subtree and left out the 5% variation.
        After the tree, gate clock pins arrive 0.4 to 0.9 ns ahead of their own flops and up to
