@@ -196,7 +196,15 @@ was found.
      - resets run
 
 Clock gating
-=====
+============
+
+Release 1.1 gave every register group that changes in few cycles a clock gate of its own (design
+plan, Power and clock tree). The plan was reviewed again by a reader who had no part in it and
+got the requirements and the plan. The reader worked the cases below through the plan and the
+RTL, ran the testbench with more seeds on the reset runs, and built a trial layout of the gated
+RTL to measure the tree, the enable paths and the power. Rows G1 to G7 held for the plan as it
+then stood and were fixed. Rows H1 to H8 are the cases that held.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 18
