@@ -1,16 +1,27 @@
-# Repair buffers between the DFE term's read ports and the term join the
-# term's region. The repairs place a buffer where its loads balance, and a
-# read-port bit that also feeds the register read-back had its buffer pulled
-# 100 um out of the region and back.
+# Repair buffers inside a fenced path join its region: those between the DFE
+# term's read ports and the term join the term, and those between a lane's
+# read port and its first flops join the lane. The repairs place a buffer
+# where its loads balance, and a read-port bit that also feeds the register
+# read-back had its buffer pulled 100 um out of the term's region and back.
 
 set block [ord::get_db_block]
-set term_region [$block findRegion dfe_term]
-if {$term_region eq "NULL"} {
-  error "region dfe_term not found"
+set home [dict create]
+foreach region [$block getRegions] {
+  dict set home $region $region
 }
+set term_region [$block findRegion dfe_term]
 set ports_region [$block findRegion dfe_ports]
+if {$term_region eq "NULL" || $ports_region eq "NULL"} {
+  error "regions dfe_term and dfe_ports not found"
+}
+dict set home $ports_region $term_region
+foreach region [$block getRegions] {
+  if {[regexp {^(lane\d+)_port$} [$region getName] -> lane]} {
+    dict set home $region [$block findRegion $lane]
+  }
+}
 
-set joined 0
+set joined [dict create]
 set changed 1
 while {$changed} {
   set changed 0
@@ -18,8 +29,8 @@ while {$changed} {
     if {[$inst getRegion] ne "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
-    set fed 0
-    set feeds 0
+    set fed {}
+    set feeds {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -30,19 +41,27 @@ while {$changed} {
         if {$region eq "NULL" || [$other getInst] eq $inst} {
           continue
         }
-        if {[$iterm isInputSignal] && [$other isOutputSignal] && ($region eq $term_region || $region eq $ports_region)} {
-          set fed 1
+        if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          lappend fed [dict get $home $region]
         }
-        if {[$iterm isOutputSignal] && [$other isInputSignal] && $region eq $term_region} {
-          set feeds 1
+        if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          lappend feeds $region
         }
       }
     }
-    if {$fed && $feeds} {
-      $term_region addInst $inst
-      incr joined
-      set changed 1
+    foreach region $feeds {
+      if {[lsearch -exact $fed $region] >= 0 && [dict exists $home $region] && [dict get $home $region] eq $region} {
+        $region addInst $inst
+        dict incr joined [$region getName]
+        set changed 1
+        break
+      }
     }
   }
 }
-puts "Region dfe_term: $joined repair buffers joined"
+foreach region [$block getRegions] {
+  if {[dict get $home $region] eq $region && [regexp {^(dfe_term|lane\d+)$} [$region getName]]} {
+    set count [expr {[dict exists $joined [$region getName]] ? [dict get $joined [$region getName]] : 0}]
+    puts "Region [$region getName]: $count repair buffers joined"
+  }
+}

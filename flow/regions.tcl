@@ -141,6 +141,104 @@ set centre_y [expr {($arm_y0 + $arm_y1) / 2}]
 fence dfe_term [square $centre_x $centre_y $term_side] $term
 fence dfe_ports [square $centre_x $centre_y $port_side] $dfe_ports
 
+# Each lane's read port and the first flops it feeds. Left free, placement
+# drew the lanes' difference registers down to the branch metrics, up to
+# 527 um of wire from their read ports. A lane's read-port flops, its first
+# flops and the logic between them get a square of their own at the placement
+# density, east of the term, the lanes stacked about the term's centre line.
+# As for the term, the read-port flops sit in a small square at its centre:
+# in the corner of a lane's square a read-port flop was 107 um from the first
+# gate of its carry chain, which then took 355 um of wire to its first flop.
+proc lane_members {read_flops lane_name} {
+  set lane [dict create]
+  foreach inst $read_flops {
+    dict set lane $inst 1
+  }
+  set front $read_flops
+  for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          set master [$cell getMaster]
+          if {[$load isOutputSignal] || [$master isBlock] || [dict exists $lane $cell]} {
+            continue
+          }
+          if {[string match sg13g2_sdf* [$master getName]]} {
+            if {[string first $lane_name [string map {\\ {}} [$cell getName]]] >= 0} {
+              dict set lane $cell 1
+            }
+          } else {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+
+  # The logic that feeds only these flops, taken back from them
+  set members [dict keys $lane]
+  set front $members
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set cell [$driver getInst]
+          set master [[$cell getMaster] getName]
+          if {[dict exists $lane $cell] || [[$cell getMaster] isBlock] || [string match sg13g2_sdf* $master]
+              || [string match sg13g2_tie* $master] || ![only_loads $cell $lane]} {
+            continue
+          }
+          dict set lane $cell 1
+          lappend members $cell
+          lappend next $cell
+        }
+      }
+    }
+    set front $next
+  }
+  return $members
+}
+
+set n_lanes [expr {$ports - 2}]
+set lane_side 0
+for {set port 0} {$port < $n_lanes} {incr port} {
+  set port_flops {}
+  foreach inst $read_flops {
+    set bits [regexp -all -inline {\d+} [lindex [split [$inst getName] .] end]]
+    if {([llength $bits] >= 2 ? [lindex $bits 0] : [lindex $bits 0] / $tap_width) == $port} {
+      lappend port_flops $inst
+    }
+  }
+  set lane($port) [lane_members $port_flops "g_lane\[$port\]."]
+  set lane_side [expr {max($lane_side, ceil(sqrt([area_of $lane($port)] / $density)))}]
+}
+if {2 * $lane_side > $::env(TAP_WIRE_LIMIT) - 10.0} {
+  error "a lane's first stage needs a square of $lane_side um"
+}
+for {set port 0} {$port < $n_lanes} {incr port} {
+  set lane_x [expr {$core_x0 + $term_side + $lane_side / 2}]
+  set lane_y [expr {$centre_y + ($port - ($n_lanes - 1) / 2.0) * $lane_side}]
+  set port_flops [lrange $lane($port) 0 [expr {$tap_width - 1}]]
+  set port_side [expr {ceil(sqrt([area_of $port_flops] / $density))}]
+  fence lane$port [square $lane_x $lane_y $lane_side] [lrange $lane($port) $tap_width end]
+  fence lane${port}_port [square $lane_x $lane_y $port_side] $port_flops
+}
+
 # Sample port registers, each fed straight from its pin on the notch's west
 # edge. With the DFE term fenced alone, placement put them up to 500 um north
 # of their pins against the notch, and the port nets overflowed global
