@@ -256,8 +256,9 @@ check-floorplan-negative: $(CHECK_ODB) $(CHECKS)/start_area.txt
 	  if [ $$status -ne 0 ] && grep -q '^FAIL macros.sb3:' $(CHECKS)/floorplan_broken.log \
 	     && grep -q '^FAIL supplies.pins:' $(CHECKS)/floorplan_broken.log \
 	     && grep -q '^FAIL grid.metal5:' $(CHECKS)/floorplan_broken.log \
-	     && grep -q '^FAIL grid.metal5_clear:' $(CHECKS)/floorplan_broken.log; \
-	  then echo "check-floorplan-negative: the moved macro, the open supply and the Metal5 stripes were caught"; \
+	     && grep -q '^FAIL grid.metal5_clear:' $(CHECKS)/floorplan_broken.log \
+	     && grep -q '^FAIL scan.gates:' $(CHECKS)/floorplan_broken.log; \
+	  then echo "check-floorplan-negative: the moved macro, the open supply, the Metal5 stripes and the clock gate were caught"; \
 	  else echo "check-floorplan-negative: the broken floorplan was NOT caught"; exit 1; fi
 
 # Equivalence of the last netlist of the CI flow with the RTL it came from

@@ -1,6 +1,7 @@
 # A bad floorplan for the negative test of the floorplan check: one soft-bit
 # buffer moved 60 um into the central gap, one cell off its supply, the core
-# Metal5 stripes of VSS gone and two VDD stripes out of place
+# Metal5 stripes of VSS gone, two VDD stripes out of place and one clock
+# gate's test enable off scan_en
 
 read_db $::env(BREAK_ODB)
 set block [ord::get_db_block]
@@ -78,4 +79,14 @@ foreach inst [$block getInsts] {
     puts "laid a VDD stripe in the halo above [$inst getName]"
   }
 }
+# A clock gate that scan_en no longer opens
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set pin [$inst findITerm SCE]
+    puts "took [$inst getName]/SCE off [[$pin getNet] getName]"
+    $pin disconnect
+    break
+  }
+}
+
 write_db $::env(BREAK_OUT)

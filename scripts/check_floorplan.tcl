@@ -534,15 +534,30 @@ foreach inst [$block getInsts] {
 result scan.flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain ones[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 
+# Both the scan flops and the clock gates take scan_en on pins named SCE
 set scan_en_loads {}
+set gate_test_loads {}
 foreach item [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
   lassign $item load inversions
   if {[string match *ITerm* $load] && [[$load getMTerm] getName] eq "SCE" && $inversions % 2 == 0} {
-    lappend scan_en_loads [$load getInst]
+    if {[string match sg13g2_sdf* [master_of [$load getInst]]]} {
+      lappend scan_en_loads [$load getInst]
+    } else {
+      lappend gate_test_loads [$load getInst]
+    }
   }
 }
 result scan.enable [expr {[llength $scan_en_loads] == [llength $scan_flops]}] \
   "[llength $scan_en_loads] of [llength $scan_flops] scan enables on scan_en"
+
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[master_of $inst] eq "sg13g2_slgcp_1"} {
+    lappend clock_gates $inst
+  }
+}
+result scan.gates [expr {[llength $clock_gates] > 0 && [llength $gate_test_loads] == [llength $clock_gates]}] \
+  "[llength $gate_test_loads] of [llength $clock_gates] clock gates open by scan_en"
 
 set in_chain [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
