@@ -8,8 +8,7 @@ block to be placed, powered, clocked and timed, and which views describe it. The
 protocols are in the interface specification, and the floorplan is derived in the design plan.
 
 All figures below come from ``make views`` and ``make views-check`` on the routed layout of run
-signoff-final (release 1.0, commit fa97eab), which gave the same figures as run signoff-clean1,
-unless another run is named.
+signoff-release11 (release 1.1), unless another run is named.
 
 Outline and placement
 =====================
@@ -22,13 +21,13 @@ the notch), so that a placer sees the real footprint and can put the DFE into th
 =============================== ==========================================================
 figure                          value
 =============================== ==========================================================
-bounding box (SIZE)             1,709.76 x 1,757.70 um, origin at the southwest corner
-notch                           from (1,024.80, 967.68) um to the northeast corner,
-                                684.96 x 790.02 um
-area of the L                   2,464,113 um2
+bounding box (SIZE)             1,709.76 x 1,689.66 um, origin at the southwest corner
+notch                           from (1,024.80, 929.88) um to the northeast corner,
+                                684.96 x 759.78 um
+area of the L                   2,368,494 um2
 =============================== ==========================================================
 
-The notch is measured here from the die's northeast corner. The design plan's 675.36 x 782.46 um
+The notch is measured here from the die's northeast corner. The design plan's 680.16 x 756.00 um
 is the core's width and height less the notch corner's coordinates, which mixes the core's origin
 (4.8, 3.78) um with the die's. The abstract has no SYMMETRY statement, and the block is meant to
 be placed in its north orientation with the notch at the northeast.
@@ -54,14 +53,14 @@ from inside the notch.
 edge                    layer   extent (um)                     ports
 ======================= ======= =============================== ==============================
 notch, west edge        Metal3  x = 1,024.80,                   ``smp_*`` (30 pins, 2.52 um
-                                y = 971.78 to 1,045.06          pitch)
-notch, south edge       Metal2  y = 967.68,                     ``clk_core``, ``rst_core_n``,
+                                y = 933.98 to 1,007.26          pitch)
+notch, south edge       Metal2  y = 929.88,                     ``clk_core``, ``rst_core_n``,
                                 x = 1,029.50 to 1,046.50        ``st_*``, ``irq`` (8 pins,
                                                                 2.40 um)
 south edge              Metal2  y = 0, x = 762.62 to 947.14     ``clk_fab``, ``rst_fab_n``,
                                                                 ``reg_*``, ``sb_*`` (129 pins,
                                                                 1.44 um)
-west edge               Metal3  x = 0, y = 878.96 to 922.00     ``scan_*`` (18 pins, 2.52 um)
+west edge               Metal3  x = 0, y = 844.94 to 887.98     ``scan_*`` (18 pins, 2.52 um)
 ======================= ======= =============================== ==============================
 
 Pins on the die edges are 0.20 x 0.72 um, and pins on the notch edges 0.20 x 1.00 um. The south
@@ -75,8 +74,8 @@ Supplies
 The supplies are VDD and VSS. Their pins are the block's TopMetal1 stripes, which run north to
 south and are 2.4 um wide. VSS stripes are centred at x = 17.4 um and VDD stripes at x = 42.6 um,
 both repeating every 50.4 um. The last VDD stripe is at 1,655.4 um and the last VSS stripe at
-1,680.6 um. In the west arm the stripes run from about y = 3.6 um to 1,754.1 um, and east of
-the notch's west edge they stop at y = 967.04 um.
+1,680.6 um. In the west arm the stripes run from about y = 3.2 um to 1,686.1 um, and east of
+the notch's west edge they stop at y = 928.24 um.
 
 ============ ======== ======================================================================
 net          stripes  joined by the assumed straps (``make views-check``)
@@ -94,8 +93,8 @@ generator (a macro grid with only ``add_pdn_connect`` between TopMetal1 and TopM
 obstruction on TopMetal1 covers the stripes too, as the layout program's own abstracts do, and
 the grid generator still placed a via at every crossing.
 
-With these feed points, run signoff-clean1 measured 49.41 mW at the workload and a static drop of
-0.056% on VDD and 0.093% on VSS (0.67 and 1.12 mV at 1.2 V). The specification's 3% per rail is
+With these feed points, run signoff-release11 measured 12.19 mW at the workload and a static drop
+of 0.051% on VDD and 0.070% on VSS (0.62 and 0.84 mV at 1.2 V). The specification's 3% per rail is
 shared between the block and the chip, because their drops add. The block uses under 0.1% of it,
 so the chip's grid down to the TopMetal1 pins may take up to 2.9% on each rail. If the chip's
 straps land elsewhere, the block's drop must be checked again with the real feed points.
@@ -104,6 +103,32 @@ Inside the block, Metal1 rails follow the rows and horizontal Metal5 stripes (2.
 75.6 um from y = 73.71 um and VDD 30.24 um above each) join the TopMetal1 pins over the logic.
 Metal5 stripes also cross the SRAMs' Metal4 supply pins. None of this is a pin, and the chip
 needs to know it only as the obstruction that covers it.
+
+Power
+=====
+
+The block gates the clock of every register group that changes rarely (design plan, Power and
+clock tree), so its power follows its work. The sign-off's power check gives, at the typical
+corner (1.2 V, 25 C) with the testbench's workload run on the routed netlist:
+
+=========================================== ================ ================
+workload                                    release 1.0      release 1.1
+=========================================== ================ ================
+back-to-back bursts, a sample every 33       49.41 mW         12.19 mW
+core cycles (the fastest the buffers take)
+real time, a sample every 512 core cycles   28.28 mW         5.72 mW
+=========================================== ================ ================
+
+The first row is the sign-off's figure and goal (at most 32.0 mW). The second comes from the same
+check with ``-D cadence=512 -D watchdog_us=25000``, and has no goal. At real time the clock trunk
+(2.0 mW) and the gates' own clock pins (0.5 mW) are nearly half of what is left.
+
+Every power figure is an estimate in one respect. The SRAMs' Liberty models carry access energy
+(33.4 pJ for a write and 26.0 pJ for a read at the typical corner) as internal power of the clock
+pin under conditions on the enable pins, and the power check weighs each condition with the
+product of the pins' static probabilities, as if the enables were independent. For these rare
+and correlated enables it reports 0.04 mW, where the access counts of the workload at cadence 33
+give about 0.54 mW (run power-base). Leakage is 0.01 mW.
 
 Clocks
 ======
@@ -115,8 +140,8 @@ must count it when it balances the block against its own sinks.
 ========= ============ =========== ===========================================================
 clock     period       scan mode   insertion delay, pin to sinks (slow / typical / fast)
 ========= ============ =========== ===========================================================
-clk_core  7.211 ns     20 ns       1.812-2.058 / 1.151-1.293 / 0.760-0.861 ns
-clk_fab   9.615 ns     20 ns       0.680-0.798 / 0.436-0.512 / 0.300-0.353 ns
+clk_core  7.211 ns     20 ns       1.471-1.729 / 0.927-1.108 / 0.632-0.758 ns
+clk_fab   9.615 ns     20 ns       0.932-1.100 / 0.588-0.703 / 0.399-0.476 ns
 ========= ============ =========== ===========================================================
 
 The insertion delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at
@@ -152,10 +177,10 @@ pin, so that they already hold the insertion delay:
 ================= ======== ======== ========
 output            slow     typical  fast
 ================= ======== ======== ========
-``sb_rd_data[0]`` 1.315 ns 0.837 ns 0.566 ns
-``reg_rdata[0]``  1.599 ns 1.011 ns 0.677 ns
-``st_busy``       2.677 ns 1.684 ns 1.122 ns
-``irq``           2.635 ns 1.653 ns 1.102 ns
+``sb_rd_data[0]`` 1.636 ns 1.032 ns 0.693 ns
+``reg_rdata[0]``  1.769 ns 1.125 ns 0.755 ns
+``st_busy``       2.632 ns 1.656 ns 1.107 ns
+``irq``           2.284 ns 1.443 ns 0.970 ns
 ================= ======== ======== ========
 
 These are the late arcs, the larger of rise and fall, at a sharp clock edge and the smallest
