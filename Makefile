@@ -337,9 +337,10 @@ reset-trellis-negative:
 	done
 
 # Duty of every gated clock in the workload run, from the simulator's toggle
-# coverage, against tests/gates/duty_limits.txt. The negative run is a copy
-# whose DFE read gate no longer clears the data stage, which keeps a term gate
-# open and must fail. gate-duty-limits rewrites the limits from the last run.
+# coverage, against tests/gates/duty_limits.txt. The negative run is sign-off
+# mutant 98, whose DFE read gate no longer clears the data stage, which keeps a
+# term gate open and must fail. gate-duty-limits rewrites the limits from the
+# last run.
 GATE_DUTY = $(abspath $(BUILD))/gate_duty
 GATE_DUTY_RUN = +test=workload +cadence=33
 GATE_DUTY_FLAGS = --coverage-toggle --coverage-max-width 65536
@@ -358,12 +359,12 @@ gate-duty: $(COVERAGE_DAT)
 	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) tests/gates/duty_limits.txt
 
 gate-duty-negative:
-	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh tests/mutants/gate_read.patch $(GATE_DUTY)/gate_read \
-	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/gate_read/workload.dat"
-	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/gate_read/workload.dat tests/gates/duty_limits.txt \
-	  > $(GATE_DUTY)/gate_read/duty.txt; status=$$?; \
-	  grep '^FAIL' $(GATE_DUTY)/gate_read/duty.txt; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL .*u_dfe_term' $(GATE_DUTY)/gate_read/duty.txt; \
+	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh tests/mutants/98.patch $(GATE_DUTY)/mutant98 \
+	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/mutant98/workload.dat"
+	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/mutant98/workload.dat tests/gates/duty_limits.txt \
+	  > $(GATE_DUTY)/mutant98/duty.txt; status=$$?; \
+	  grep '^FAIL' $(GATE_DUTY)/mutant98/duty.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL .*u_dfe_term' $(GATE_DUTY)/mutant98/duty.txt; \
 	  then echo "gate-duty-negative: the DFE term gate left open was caught"; \
 	  else echo "gate-duty-negative: the DFE term gate left open was NOT caught"; exit 1; fi
 
