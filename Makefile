@@ -336,6 +336,19 @@ reset-trellis-negative:
 	  fi; \
 	done
 
+# The TAPRF reset bench on the RTL and on sign-off mutant 15, whose DFE term
+# goes on with its first reads of a half after a core reset. The RTL must pass
+# and the copy must fail.
+TAPRF_RESET_BENCH = BENCH_TOP=taprf_reset_tb BENCH_FILE=tests/reset/taprf_reset_tb.sv
+
+.PHONY: reset-taprf-negative
+reset-taprf-negative:
+	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh none $(BUILD)/mutants/taprf_reset_none +test=taprf_reset
+	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh tests/mutants/15.patch $(BUILD)/mutants/taprf_reset_15 \
+	  +test=taprf_reset; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 15 was caught"; \
+	  else echo "reset-taprf-negative: mutant 15 was NOT caught (exit $$status)"; exit 1; fi
+
 # Duty of every gated clock in the workload run, from the simulator's toggle
 # coverage, against tests/gates/duty_limits.txt. The negative run is sign-off
 # mutant 98, whose DFE read gate no longer clears the data stage, which keeps a
@@ -381,6 +394,7 @@ ci:
 	$(MAKE) --no-print-directory four-state-negative
 	$(MAKE) --no-print-directory gate-duty
 	$(MAKE) --no-print-directory gate-duty-negative
+	$(MAKE) --no-print-directory reset-taprf-negative
 	$(MAKE) --no-print-directory signoff-early
 
 # Scan shift through every chain of the placed netlist, and its negative run on

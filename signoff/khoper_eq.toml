@@ -14,6 +14,13 @@ watchdog_us = "5000"
 figure = "power_mw"
 max = 32.0
 
+# Core resets in the DFE term's first reads of an 8PSK half, each followed by a
+# TAPRF read that must take as long as after power-up
+[[extra_bench]]
+top = "taprf_reset_tb"
+files = ["tests/reset/taprf_reset_tb.sv"]
+plusargs = ["+test=taprf_reset", "+test=taprf_reset +verilator+rand+reset+2 +verilator+seed+5"]
+
 # Layout flow outputs
 [files]
 synth = "build/khoper_eq/synth.v"

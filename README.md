@@ -103,6 +103,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make views`, `make views-check` | the hand-off views in `build/khoper_eq/views/`, and their read-back (with `views-check-negative`) |
 | `make scan-shift`, `make four-state` | the scan-shift and four-state simulations (each with a `-negative` run) |
 | `make gate-duty` | the duty of every gated clock in the workload run against `tests/gates/duty_limits.txt` (with a `-negative` run) |
+| `make reset-taprf-negative` | the TAPRF reset bench on the RTL, which must pass, and on sign-off mutant 15, which must fail |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 model/gen_cases.py --check` | the model's self-checks |
 
