@@ -73,7 +73,8 @@ eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -m1 'Verdict' run.log || tail -3 run.log
 case $status in
   0) echo "mutant proof: EQUIVALENT, no port can show the change" ;;
-  1) echo "mutant proof: NOT EQUIVALENT, a port can show the change" ;;
+  1) grep -m1 'Found difference for' run.log || true
+     echo "mutant proof: NOT EQUIVALENT at the point above, a port or a pin of a boxed SRAM" ;;
   *) echo "mutant proof: NOT PROVED (exit $status), which is no proof" ;;
 esac
 exit $status

@@ -40,9 +40,10 @@ SIM_RUN = $(TOOLS_DIR)simulate.sh
 
 # Equivalence proofs of the mutants that no test can catch, each a patch of the
 # RTL in tests/mutants: mutant_proof.sh PATCH DIR. The negative run proves a
-# mutant that the bench catches and must end NOT EQUIVALENT.
+# mutant that the bench catches (94, a TAPRF read served as a plain read) and
+# must end NOT EQUIVALENT.
 MUTANT_PROOF_RUN = $(TOOLS_DIR)mutant_proof.sh
-MUTANT_PROOFS ?= 0 19 106
+MUTANT_PROOFS ?= 20 98 105
 MUTANT_PROOF_BUDGET ?= 1500
 MUTANT_PROOF_UNSET ?= fixed
 MUTANT_PROOF_ENV = EQ_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(THREADS) N_LANES=$(N_LANES) EQ_BUDGET=$(MUTANT_PROOF_BUDGET) \
@@ -61,5 +62,5 @@ mutant-proofs:
 	exit $$status
 
 mutant-proof-negative:
-	$(MUTANT_PROOF_ENV) $(MUTANT_PROOF_RUN) tests/mutants/108.patch $(BUILD)/mutant_proofs/108; \
+	$(MUTANT_PROOF_ENV) $(MUTANT_PROOF_RUN) tests/mutants/94.patch $(BUILD)/mutant_proofs/94; \
 	  test $$? -eq 1
