@@ -270,7 +270,8 @@ These are open at hand-off, and the README lists them with their figures:
 
 * The backward 8PSK half has an error floor on channels whose energy decays from the first tap
   (design plan, Tap sets for the two halves).
-* Three mutants of the RTL survive the testbench, and no proof shows that they change no port.
+* Three mutants of the RTL survive the testbench and the TAPRF reset bench, and no proof shows
+  that they change no port.
 * Hold slack at the fast corner is +0.050 ns inside the block.
 * The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the
   chip.

@@ -60,11 +60,13 @@ Open, each listed in `signoff/pending`:
 
 - The backward 8PSK half has an error floor on channels that decay from h[0] (design plan, Tap
   sets for the two halves). The model's self-check shows it and stays failing.
-- Three mutant survivors are not proved to change no port. The equivalence checker ends
-  undecided on the two bank-select mutants of the merge (0 and 106), and finds the burst-buffer
-  enable mutant (19) different only at the SRAM's enable pins, whose extra reads no user takes.
-  The proof script's negative run on a mutant that does change a port also ends undecided
-  rather than not equivalent (`make mutant-proofs`, `make mutant-proof-negative`).
+- Three mutant survivors of the draw on the gated RTL are not proved to change no port. The
+  equivalence checker ends undecided on 98 (the DFE term's read gate, which the duty check of the
+  gated clocks catches) and 105 (a survivor entry of the merge), and finds 20 (the burst buffer
+  enable) different only at the SRAM's enable pins, whose extra reads no user takes (`make
+  mutant-proofs`). The fourth, 15, is caught by the TAPRF reset bench, and the proof script's
+  negative run ends not equivalent (`make mutant-proof-negative`). `tests/mutants` gives the
+  arguments.
 
 Weaknesses that fail no check:
 
@@ -77,6 +79,9 @@ Weaknesses that fail no check:
 - The IR figure assumes the chip's TopMetal2 straps described in the integration notes, and
   nothing has been timed flat against a chip.
 - The DRC run does not check metal density.
+- No check sees mutants 20 and 105. Mutant 20 reads burst buffer 1 in every idle cycle, which
+  costs SRAM power that the duty check of the gated clocks does not measure, and 105 only adds
+  loads of one survivor entry.
 - The router's last pass after antenna repair lists 38 zero-width shorts where the pins on the
   notch's edges touch the routing obstruction over the notch. The sign-off's routing, DRC and
   LVS checks find nothing there.
