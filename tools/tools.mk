@@ -43,7 +43,7 @@ SIM_RUN = $(TOOLS_DIR)simulate.sh
 # mutant that the bench catches (94, a TAPRF read served as a plain read) and
 # must end NOT EQUIVALENT.
 MUTANT_PROOF_RUN = $(TOOLS_DIR)mutant_proof.sh
-MUTANT_PROOFS ?= 20 98 105
+MUTANT_PROOFS ?= 9 13 20 92 99 106
 MUTANT_PROOF_BUDGET ?= 1500
 MUTANT_PROOF_UNSET ?= fixed
 MUTANT_PROOF_ENV = EQ_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(THREADS) N_LANES=$(N_LANES) EQ_BUDGET=$(MUTANT_PROOF_BUDGET) \
