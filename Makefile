@@ -355,7 +355,7 @@ power-up-negative:
 	  then echo "power-up-negative: the tap file left out of reset was caught"; \
 	  else echo "power-up-negative: the tap file left out of reset was NOT caught"; exit 1; fi
 
-# The TAPRF reset bench on the RTL and on sign-off mutant 15, whose DFE term
+# The TAPRF reset bench on the RTL and on sign-off mutant 16, whose DFE term
 # goes on with its first reads of a half after a core reset. The RTL must pass
 # and the copy must fail.
 TAPRF_RESET_BENCH = BENCH_TOP=taprf_reset_tb BENCH_FILE=tests/reset/taprf_reset_tb.sv
@@ -363,16 +363,16 @@ TAPRF_RESET_BENCH = BENCH_TOP=taprf_reset_tb BENCH_FILE=tests/reset/taprf_reset_
 .PHONY: reset-taprf-negative
 reset-taprf-negative:
 	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh none $(BUILD)/mutants/taprf_reset_none +test=taprf_reset
-	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh tests/mutants/15.patch $(BUILD)/mutants/taprf_reset_15 \
+	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh tests/mutants/16.patch $(BUILD)/mutants/taprf_reset_16 \
 	  +test=taprf_reset; status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 15 was caught"; \
-	  else echo "reset-taprf-negative: mutant 15 was NOT caught (exit $$status)"; exit 1; fi
+	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 16 was caught"; \
+	  else echo "reset-taprf-negative: mutant 16 was NOT caught (exit $$status)"; exit 1; fi
 
 # Duty of every gated clock in the workload run, from the simulator's toggle
-# coverage, against tests/gates/duty_limits.txt. The negative run is sign-off
-# mutant 98, whose DFE read gate no longer clears the data stage, which keeps a
-# term gate open and must fail. gate-duty-limits rewrites the limits from the
-# last run.
+# coverage, against tests/gates/duty_limits.txt. The negative run takes the
+# sign-off mutants that only leave a gate open more often (tests/mutants), and
+# each must fail. gate-duty-limits rewrites the limits from the last run.
+GATE_DUTY_MUTANTS = 9 13 92 99
 GATE_DUTY = $(abspath $(BUILD))/gate_duty
 GATE_DUTY_RUN = +test=workload +cadence=33
 GATE_DUTY_FLAGS = --coverage-toggle --coverage-max-width 65536
@@ -391,14 +391,18 @@ gate-duty: $(COVERAGE_DAT)
 	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) tests/gates/duty_limits.txt
 
 gate-duty-negative:
-	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh tests/mutants/98.patch $(GATE_DUTY)/mutant98 \
-	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/mutant98/workload.dat"
-	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/mutant98/workload.dat tests/gates/duty_limits.txt \
-	  > $(GATE_DUTY)/mutant98/duty.txt; status=$$?; \
-	  grep '^FAIL' $(GATE_DUTY)/mutant98/duty.txt; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL .*u_dfe_term' $(GATE_DUTY)/mutant98/duty.txt; \
-	  then echo "gate-duty-negative: the DFE term gate left open was caught"; \
-	  else echo "gate-duty-negative: the DFE term gate left open was NOT caught"; exit 1; fi
+	status=0; \
+	for number in $(GATE_DUTY_MUTANTS); do \
+	  BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh tests/mutants/$$number.patch $(GATE_DUTY)/mutant$$number \
+	    "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/mutant$$number/workload.dat" || status=1; \
+	  if $(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/mutant$$number/workload.dat tests/gates/duty_limits.txt \
+	       > $(GATE_DUTY)/mutant$$number/duty.txt; then \
+	    echo "gate-duty-negative: mutant $$number was NOT caught"; status=1; \
+	  else \
+	    echo "gate-duty-negative: mutant $$number caught: $$(grep -m1 '^FAIL' $(GATE_DUTY)/mutant$$number/duty.txt)"; \
+	  fi; \
+	done; \
+	exit $$status
 
 gate-duty-limits: $(COVERAGE_DAT)
 	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) tests/gates/duty_limits.txt --write --run "$(RUN)"

@@ -109,7 +109,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make scan-shift`, `make four-state` | the scan-shift and four-state simulations (each with a `-negative` run) |
 | `make power-up` | power-up with both resets low from time 0, eight random two-state starts, every register with a reset value read back (with a `-negative` run) |
 | `make gate-duty` | the duty of every gated clock in the workload run against `tests/gates/duty_limits.txt` (with a `-negative` run) |
-| `make reset-taprf-negative` | the TAPRF reset bench on the RTL, which must pass, and on sign-off mutant 15, which must fail |
+| `make reset-taprf-negative` | the TAPRF reset bench on the RTL, which must pass, and on sign-off mutant 16, which must fail |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `python3 model/gen_cases.py --check` | the model's self-checks |
 
