@@ -296,8 +296,10 @@ These are open at hand-off, and the README lists them with their figures:
 
 * The backward 8PSK half has an error floor on channels whose energy decays from the first tap
   (design plan, Tap sets for the two halves).
-* Three mutants of the RTL survive the testbench and the TAPRF reset bench, and no proof shows
-  that they change no port.
-* Hold slack at the fast corner is +0.050 ns inside the block.
+* Six mutants of the RTL survive the testbench and the TAPRF reset bench, and no proof shows
+  that they change no port. Four of them only leave a clock gate open more often, which the
+  duty check of the gated clocks catches.
+* Hold slack at the fast corner is +0.062 ns inside the block.
+* The power figures leave out most of the SRAMs' access energy (see Power).
 * The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the
   chip.
