@@ -82,6 +82,31 @@ cts-designed        5a88ced GDS; slack, clocks, +0.638 / +1.917        0       +
 gate-trellis        ca0079c placement, own      +0.542 / +2.338        0       n/a    n/a       n/a   cells 766,062
                             checks, equivalence
                             (pass); gate duty
+power-base          e1165b2 GDS, views, whole   +0.561 / +1.883        0       +0.050 0         0     cells 856,121
+                            sign-off (PASS, 30  (sign-off / stage)                                    (routed, no fill)
+                            passed), power by
+                            unit at cadence 33
+                            and 512
+signoff-gated1      0c972ad GDS, views, whole   +0.530 / (sign-off)    0       +0.072 0         0     cells 811,474
+                            sign-off (PASS, 29                                                        (routed, no fill)
+                            passed, record
+                            written), 14.83 mW
+cts-trunk8          0c972ad GDS; power and      +0.511 / n/a           0       +0.067 n/a       n/a   n/a
+                    \*      slack sign-off
+                            checks (pass)
+place-lane-regions  6def2e8 GDS, floorplan      n/a                    n/a     n/a    n/a       n/a   n/a
+                            check (lanes at 474
+                            and 527 um, then at
+                            294 and 289 um)
+signoff-gated2      e754f89 GDS, views, whole   +0.300 / +1.539        0       +0.062 0         0     cells 810,643
+                            sign-off (PASS, 29  (sign-off / stage)                                    (routed, no fill)
+                            passed, record
+                            written), 12.19 mW
+signoff-release11   ed4e721 GDS, views, whole   +0.300 / +1.539        0       +0.062 0         0     cells 810,643
+                            sign-off from a     (sign-off / stage)                                    (routed, no fill)
+                            clean clone (PASS,
+                            30 passed), own
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -89,6 +114,8 @@ committed; ``place-dfe-region.rst`` describes each try. The route-lanes2 runs us
 The sign-off hold slack of route-lanes2 and signoff-second is +0.040 ns over all modes and
 corners. The hold of pdn-metal5 and cts-designed is the sign-off's, over all modes and corners. signoff-second uses the RTL of dbe4cc6 with the same flow. bench-first ran the RTL before it was
 committed, and gatesim-mutants is described at the end of ``signoff-second.rst``.
+In cts-trunk8 the row marked \* ran on that commit with the buffer list given on the command
+line, as its record says.
 The row marked + ran a change of ``flow/regions.tcl`` that was not committed, as
 ``place-dfe-stage.rst`` describes.
 
@@ -123,6 +150,14 @@ Records:
 * ``signoff-final.rst``: the whole run of release 1.0, which signs the block off.
 * ``cts-designed.rst``: clock trees built from derived sizes, against the base's, with the
   figures the sizes come from.
+* ``power-base.rst``: where release 1.0's power goes, by kind of cell and by unit, at the
+  workload's cadence and at real time.
+* ``gate-trellis.rst``: the first clock gates of the trellis at placement.
+* ``signoff-gated1.rst``: the first whole run of the gated design.
+* ``cts-trunk8.rst``: a clock trunk without drive-16 cells, not kept.
+* ``place-lane-regions.rst``: the lanes' read ports fenced with their first flops.
+* ``signoff-release11.rst``: the whole run of release 1.1, which signs the block off, with the
+  routed picture (``route_release11.png``).
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching
