@@ -868,7 +868,7 @@ of them drive 1                               103                    0
 clock gates                                   1                      226
 insertion to the registers, min to max        2.02 to 2.28 ns        1.70 to 1.96 ns
 skew over the registers                       0.26 ns                0.26 ns
-hold slack at the fast corner (sign-off)      +0.050 ns              see the README
+hold slack at the fast corner (sign-off)      +0.050 ns              +0.062 ns
 clock tree power at the workload              14.72 mW               4.61 mW
 ============================================= ====================== ======================
 
