@@ -16,7 +16,8 @@ tree and an outline derived again from the smaller netlist. The block is **signe
 commit: run signoff-release11, `make signoff` on a fresh clone of ed4e721 with an empty build
 folder and an empty home folder, ended SIGNOFF PASS, and the project's own checks of the routed
 layout passed in the same run. Power at the workload fell from 49.41 to 12.19 mW against a goal
-of at most 32.0 mW. Later commits change only documents and run records.
+of at most 32.0 mW. Later commits change only documents, run records and the wording of the
+pending list.
 
 **Release 1.0** is commit fa97eab (tag release-1.0), signed off by run signoff-final, and it
 still rebuilds from its own commit.
