@@ -59,11 +59,15 @@ set ports [expr {[llength $read_flops] / $tap_width}]
 if {$ports < 3 || [llength $read_flops] % $tap_width} {
   error "expected whole read ports of $tap_width flops, found [llength $read_flops] flops"
 }
+# A read flop's port, from rd_data[port][bit] or the flat rd_data[port * width + bit]
+proc port_of {inst tap_width} {
+  set bits [regexp -all -inline {\d+} [lindex [split [$inst getName] .] end]]
+  expr {[llength $bits] >= 2 ? [lindex $bits 0] : [lindex $bits 0] / $tap_width}
+}
+
 set dfe_ports {}
 foreach inst $read_flops {
-  set bits [regexp -all -inline {\d+} [lindex [split [$inst getName] .] end]]
-  set port [expr {[llength $bits] >= 2 ? [lindex $bits 0] : [lindex $bits 0] / $tap_width}]
-  if {$port >= $ports - 2} {
+  if {[port_of $inst $tap_width] >= $ports - 2} {
     lappend dfe_ports $inst
   }
 }
@@ -71,13 +75,11 @@ foreach inst $read_flops {
 # DFE term, but for the terms of the previous step (h_prev) and T[1] (t1),
 # which feed only the merge and are left to the placer
 set term {}
-set members [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match *u_dfe_term.* $name] && ![string match *u_dfe_term.h_prev* $name]
       && ![string match *u_dfe_term.t1* $name]} {
     lappend term $inst
-    dict set members $inst 1
   }
 }
 
@@ -101,33 +103,46 @@ proc only_loads {inst members} {
   return 1
 }
 
-set front $term
-while {[llength $front] > 0} {
-  set next {}
-  foreach inst $front {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
+# Cells whose outputs go only to the members, taken back from the members
+# through logic until a flop, a macro or a tie cell; returns the members with
+# those cells appended
+proc join_feeding_logic {start} {
+  set members [dict create]
+  foreach inst $start {
+    dict set members $inst 1
+  }
+  set joined $start
+  set front $start
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
           continue
         }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[dict exists $members $cell] || [[$cell getMaster] isBlock] || [string match sg13g2_sdf* $master]
-            || [string match sg13g2_tie* $master] || ![only_loads $cell $members]} {
-          continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set cell [$driver getInst]
+          set master [[$cell getMaster] getName]
+          if {[dict exists $members $cell] || [[$cell getMaster] isBlock] || [string match sg13g2_sdf* $master]
+              || [string match sg13g2_tie* $master] || ![only_loads $cell $members]} {
+            continue
+          }
+          dict set members $cell 1
+          lappend joined $cell
+          lappend next $cell
         }
-        dict set members $cell 1
-        lappend term $cell
-        lappend next $cell
       }
     }
+    set front $next
   }
-  set front $next
+  return $joined
 }
+
+set term [join_feeding_logic $term]
 
 # Two squares on one centre, on the west edge halfway up the free span: the
 # read-port flops in a small one at the placement density, the term in a
@@ -149,11 +164,8 @@ fence dfe_ports [square $centre_x $centre_y $port_side] $dfe_ports
 # As for the term, the read-port flops sit in a small square at its centre:
 # in the corner of a lane's square a read-port flop was 107 um from the first
 # gate of its carry chain, which then took 355 um of wire to its first flop.
-proc lane_members {read_flops lane_name} {
-  set lane [dict create]
-  foreach inst $read_flops {
-    dict set lane $inst 1
-  }
+proc lane_first_flops {read_flops lane_name} {
+  set reached [dict create]
   set front $read_flops
   for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
     set next {}
@@ -166,12 +178,12 @@ proc lane_members {read_flops lane_name} {
         foreach load [$net getITerms] {
           set cell [$load getInst]
           set master [$cell getMaster]
-          if {[$load isOutputSignal] || [$master isBlock] || [dict exists $lane $cell]} {
+          if {[$load isOutputSignal] || [$master isBlock] || [dict exists $reached $cell]} {
             continue
           }
           if {[string match sg13g2_sdf* [$master getName]]} {
             if {[string first $lane_name [string map {\\ {}} [$cell getName]]] >= 0} {
-              dict set lane $cell 1
+              dict set reached $cell 1
             }
           } else {
             lappend next $cell
@@ -181,51 +193,21 @@ proc lane_members {read_flops lane_name} {
     }
     set front $next
   }
-
-  # The logic that feeds only these flops, taken back from them
-  set members [dict keys $lane]
-  set front $members
-  while {[llength $front] > 0} {
-    set next {}
-    foreach inst $front {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach driver [$net getITerms] {
-          if {![$driver isOutputSignal]} {
-            continue
-          }
-          set cell [$driver getInst]
-          set master [[$cell getMaster] getName]
-          if {[dict exists $lane $cell] || [[$cell getMaster] isBlock] || [string match sg13g2_sdf* $master]
-              || [string match sg13g2_tie* $master] || ![only_loads $cell $lane]} {
-            continue
-          }
-          dict set lane $cell 1
-          lappend members $cell
-          lappend next $cell
-        }
-      }
-    }
-    set front $next
-  }
-  return $members
+  return [dict keys $reached]
 }
 
 set n_lanes [expr {$ports - 2}]
 set lane_side 0
 for {set port 0} {$port < $n_lanes} {incr port} {
-  set port_flops {}
+  set lane_ports($port) {}
   foreach inst $read_flops {
-    set bits [regexp -all -inline {\d+} [lindex [split [$inst getName] .] end]]
-    if {([llength $bits] >= 2 ? [lindex $bits 0] : [lindex $bits 0] / $tap_width) == $port} {
-      lappend port_flops $inst
+    if {[port_of $inst $tap_width] == $port} {
+      lappend lane_ports($port) $inst
     }
   }
-  set lane($port) [lane_members $port_flops "g_lane\[$port\]."]
-  set lane_side [expr {max($lane_side, ceil(sqrt([area_of $lane($port)] / $density)))}]
+  set lane_first [lane_first_flops $lane_ports($port) "g_lane\[$port\]."]
+  set lane($port) [lrange [join_feeding_logic [concat $lane_ports($port) $lane_first]] $tap_width end]
+  set lane_side [expr {max($lane_side, ceil(sqrt([area_of [concat $lane_ports($port) $lane($port)]] / $density)))}]
 }
 if {2 * $lane_side > $::env(TAP_WIRE_LIMIT) - 10.0} {
   error "a lane's first stage needs a square of $lane_side um"
@@ -233,10 +215,9 @@ if {2 * $lane_side > $::env(TAP_WIRE_LIMIT) - 10.0} {
 for {set port 0} {$port < $n_lanes} {incr port} {
   set lane_x [expr {$core_x0 + $term_side + $lane_side / 2}]
   set lane_y [expr {$centre_y + ($port - ($n_lanes - 1) / 2.0) * $lane_side}]
-  set port_flops [lrange $lane($port) 0 [expr {$tap_width - 1}]]
-  set port_side [expr {ceil(sqrt([area_of $port_flops] / $density))}]
-  fence lane$port [square $lane_x $lane_y $lane_side] [lrange $lane($port) $tap_width end]
-  fence lane${port}_port [square $lane_x $lane_y $port_side] $port_flops
+  set port_side [expr {ceil(sqrt([area_of $lane_ports($port)] / $density))}]
+  fence lane$port [square $lane_x $lane_y $lane_side] $lane($port)
+  fence lane${port}_port [square $lane_x $lane_y $port_side] $lane_ports($port)
 }
 
 # Sample port registers, each fed straight from its pin on the notch's west
