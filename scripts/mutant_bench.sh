@@ -2,7 +2,8 @@
 # Runs the testbench on a copy of the RTL with one patch applied:
 # mutant_bench.sh PATCH DIR [PLUSARGS...]
 # PATCH may be "none" for the RTL as it is. Each plusargs word group is one run,
-# given as one quoted argument. Prints one line per run and exits 1 when any run fails.
+# given as one quoted argument, and with none the bench is only built. Prints one line per
+# run and exits 1 when any run fails, or 2 when the build fails.
 set -euo pipefail
 
 patch_file=$1
