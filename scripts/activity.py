@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+from gate_duty import toggle_points
+
 
 def registers(rtl_dir):
     names = collections.defaultdict(set)
@@ -32,17 +34,10 @@ def main():
     names = registers(rtl_dir)
     toggles = collections.defaultdict(lambda: collections.defaultdict(int))
     cycles = None
-    for line in open(coverage):
-        match = re.match(r"C '(.*)' (\d+)$", line)
-        if not match:
-            continue
-        fields = dict(item.split('\x02', 1) for item in match.group(1).split('\x01')[1:])
-        if fields.get('t') != 'toggle':
-            continue
+    for fields, count in toggle_points(coverage):
         module = re.sub(r'__.*', '', fields['page'].split('/', 1)[1])
         signal, _, direction = fields['o'].rpartition(':')
         base = re.match(r'\w+', signal).group(0)
-        count = int(match.group(2))
         if module == 'khoper_eq' and signal == 'clk_core' and direction == '0->1':
             cycles = count
         if base in names.get(module, ()):

@@ -17,27 +17,33 @@ RATIO = 1.25
 FLOOR = 0.002
 
 
-def read_coverage(path):
-    """Rising edges of clk_core at the top and of every clk_<group> net."""
-    core = None
-    gates = {}
+def toggle_points(path):
+    """Each toggle point of a coverage file, as its fields and its count."""
     with open(path, errors='replace') as coverage:
         for line in coverage:
             match = re.match(r"C '(.*)' (\d+)$", line.rstrip())
             if not match:
                 continue
             fields = dict(field.split('\x02', 1) for field in match.group(1).split('\x01')[1:])
-            if fields.get('t') != 'toggle' or not fields.get('o', '').endswith(':0->1'):
-                continue
-            net = fields['o'][:-len(':0->1')]
-            scope = fields['h']
-            count = int(match.group(2))
-            if net == 'clk_core' and scope.count('.') == 1:
-                core = count
-            leaf = net.rsplit('.', 1)[-1]
-            if leaf.startswith('clk_') and leaf not in NOT_GATES:
-                name = scope.split('.', 2)[2] + '.' + net if scope.count('.') >= 2 else net
-                gates[name] = count
+            if fields.get('t') == 'toggle':
+                yield fields, int(match.group(2))
+
+
+def read_coverage(path):
+    """Rising edges of clk_core at the top and of every clk_<group> net."""
+    core = None
+    gates = {}
+    for fields, count in toggle_points(path):
+        if not fields.get('o', '').endswith(':0->1'):
+            continue
+        net = fields['o'][:-len(':0->1')]
+        scope = fields['h']
+        if net == 'clk_core' and scope.count('.') == 1:
+            core = count
+        leaf = net.rsplit('.', 1)[-1]
+        if leaf.startswith('clk_') and leaf not in NOT_GATES:
+            name = scope.split('.', 2)[2] + '.' + net if scope.count('.') >= 2 else net
+            gates[name] = count
     return core, gates
 
 
