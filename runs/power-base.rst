@@ -8,7 +8,12 @@ build folder, with only the power check's workload cadence turned into a variabl
 configuration of commit b816941 and later, which changes no design file). It ended
 ``SIGNOFF PASS khoper_eq: 30 passed`` with release 1.0's figures. A second run,
 ``signoff run signoff/khoper_eq.toml --only power -D cadence=512 -D watchdog_us=25000``, took the
-same layout at the modem's real-time rate of one sample every 512 core cycles. ``make
+same layout at the modem's real-time rate of one sample every 512 core cycles. Two earlier tries
+of that second run failed and shaped the configuration: the workload given as
+``test=workload,cadence=$cadence`` was refused (``power.workload is plusargs, or one of the
+bench's runs``), and as plusargs it ran into the bench's watchdog (``ERROR at 5001000.000 ns:
+watchdog expired in test workload``), since 32 bursts at cadence 512 take about 18 ms. The
+workload is now plusargs with a ``watchdog_us`` variable. ``make
 power-groups`` sorted both power reports by kind of cell and by unit.
 
 =============================== ================= ==================

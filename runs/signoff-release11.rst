@@ -49,5 +49,10 @@ the read multiplexer of the configuration bank, which the repair after the tree 
 differently from run to run (run cts-designed). The cadence-512 figure comes from ``signoff run
 signoff/khoper_eq.toml --only power -D cadence=512 -D watchdog_us=25000`` on the same layout.
 
+A first start of this run, on commit fd19467, was stopped in its sign-off step: it had been
+started before ``runs/signoff.csv`` held release 1.1's figures, so its record check would have
+compared against release 1.0. The record was committed (ed4e721) and the run started again from
+a fresh clone.
+
 Not checked here: metal density (the DRC run leaves it out), flat timing against a chip, and
 the power of the SRAMs' accesses, which the power check underestimates (run power-base).

@@ -29,36 +29,36 @@ the sign-off timing is the flat timing.
 
 ## Targets
 
-All figures are from run signoff-release11 on commit ed4e721 unless another run is named.
-
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.300 ns over both modes and all corners, routed and extracted | met |
-| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes (sign-off slack check) | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.062 ns (fast corner, both modes) | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.519 ns, hold +0.062 ns | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; the port registers' clock arrival spreads by 98 ps at most | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | core 1,700.16 x 1,682.10 um, die 1,709.76 x 1,689.66 um (2,888,913 um2), notch 680.16 x 756.00 um from the core's corner; no drawn shape in the notch | met |
-| starting utilization | 52% | 51.98% over the L as first placed, 55.20% routed (without fill) | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | met |
-| static IR drop | 3% per rail | 0.051% on VDD, 0.070% on VSS, at 12.19 mW | met |
-| read port to lane | 350 um of wire | routed wire along the logic: lanes 294 and 289 um, DFE term 56 and 305 um | met |
-| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass | met |
-| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.19 mW; 5.72 mW at the real-time cadence of 512 (no goal) | met |
-| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, 232 of them clock gates | met |
-| bit-exact results | against the model | every bench run passes on the RTL; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught with the TAPRF reset bench (26 of 30 by the testbench alone); 6 survivors, each answered below | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (37 of 22,595 points rest on random cycles) | met |
-| scan and reset | chains shift; no control output unknown after reset | 8 chains of 972 (five), 971, 971 and 192 flops shift through every gate; four-state passes on the routed netlist; power-up from eight random starts reads every reset value | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | met |
+| target | specification | measured | run, commit | state |
+|---|---|---|---|---|
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.300 ns over both modes and all corners, routed and extracted | signoff-release11, ed4e721 | met |
+| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes (sign-off slack check) | signoff-release11, ed4e721 | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.062 ns (fast corner, both modes) | signoff-release11, ed4e721 | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.519 ns, hold +0.062 ns | signoff-release11, ed4e721 | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; the port registers' clock arrival spreads by 98 ps at most | signoff-release11, ed4e721 | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | core 1,700.16 x 1,682.10 um, die 1,709.76 x 1,689.66 um (2,888,913 um2), notch 680.16 x 756.00 um from the core's corner; no drawn shape in the notch | signoff-release11, ed4e721 | met |
+| starting utilization | 52% | 51.98% over the L as first placed, 55.20% routed (without fill) | signoff-release11 (own checks of the same run), ed4e721 | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | signoff-release11, ed4e721 | met |
+| static IR drop | 3% per rail | 0.051% on VDD, 0.070% on VSS, at 12.19 mW | signoff-release11, ed4e721 | met |
+| read port to lane | 350 um of wire | routed wire along the logic: lanes 294 and 289 um, DFE term 56 and 305 um | signoff-release11 (own checks of the same run), ed4e721 | met |
+| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass | signoff-release11, ed4e721 | met |
+| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | signoff-release11, ed4e721 | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.19 mW; 5.72 mW at the real-time cadence of 512 (no goal) | signoff-release11, ed4e721; the 512 figure from the power check with -D cadence=512 on the bit-identical layout of signoff-gated2, e754f89 | met |
+| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, 232 of them clock gates | signoff-release11, ed4e721 | met |
+| bit-exact results | against the model | every bench run passes on the RTL; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | signoff-release11, ed4e721 | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | signoff-release11, ed4e721 | met |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught with the TAPRF reset bench (26 of 30 by the testbench alone); 6 survivors, each answered below | signoff-release11, ed4e721 | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (37 of 22,595 points rest on random cycles) | signoff-release11, ed4e721 | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains of 972 (five), 971, 971 and 192 flops shift through every gate; four-state passes on the routed netlist; power-up from eight random starts reads every reset value | signoff-release11 (own checks of the same run), ed4e721 | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | signoff-release11 (own checks of the same run), ed4e721 | met |
 
 ## Power, release 1.0 against 1.1
 
 The sign-off's power check at the typical corner, sorted by `make power-groups` (runs
-power-base and signoff-release11). The SRAM figures leave out most of their access energy (see
-below).
+power-base and signoff-release11). The cadence-512 columns come from the power check alone with
+`-D cadence=512 -D watchdog_us=25000`, on power-base's layout and on signoff-gated2's, whose DEF
+is bit-identical to signoff-release11's. The SRAM figures leave out most of their access energy
+(see below).
 
 | kind | 1.0, cadence 33 | 1.1, cadence 33 | 1.0, cadence 512 | 1.1, cadence 512 |
 |---|---|---|---|---|
