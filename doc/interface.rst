@@ -246,3 +246,33 @@ While ``rst_fab_n`` is low and for the two cycles after it:
   its acknowledge of the old one, so it never sees a stale ``reg_ack``.
 
 Both resets together return the whole block to its power-up state.
+
+Revision 1
+==========
+
+Revision 1 is made from the layout of release 1.2 by a change of the metal and via masks
+(design plan, Spare cells and ECOs). It adds one interrupt event and changes the identifier.
+Every port, register and timing not named here stays bit-exact with revision 0.
+
+======== ============= ====== =========================================================== ==========
+address  name          access fields                                                      reset
+======== ============= ====== =========================================================== ==========
+0x00     ID            RO     31:0 identifier                                             0x4B455131
+0x03     INT_STATUS    RW1C   5:0 events                                                  0
+0x04     INT_MASK      RW     5:0                                                          0
+======== ============= ====== =========================================================== ==========
+
+INT_STATUS bit 5, MIXED, is set in the cycle in which a USF result is posted (the USF_VALID
+event, with ``st_usf_valid``) if the four bursts of that block were not all classified alike,
+that is, if the MODS field of the posted result is neither 0000 nor 1111. MIXED and USF_VALID are
+then set in the same cycle. A block of MODS 0110, for example, sets both, and a block of four
+8PSK bursts (MODS 1111) sets only USF_VALID. Each of the 16 MODS values can be posted, because
+every burst is classified on its own.
+
+MIXED follows the rules of the other bits. A write of 1 to bit 5 of INT_STATUS clears it, and
+when the event and the clear meet in one cycle the bit stays set. INT_MASK bit 5 masks it, and
+``irq`` is high while any bit of INT_STATUS[5:0] AND INT_MASK[5:0] is set. Reads of INT_STATUS
+and INT_MASK return bit 5, and writes to bits 31:6 of either are still ignored.
+
+Revision 0 reads 0 in bit 5 of both registers and never sets it, so software tells the two
+revisions apart by ID.
