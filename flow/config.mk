@@ -44,7 +44,7 @@ export PLACE_DENSITY = 0.60
 export TERM_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)region_buffers.tcl
 
 # Clock tree, with the sizes of clock_tree.mk. Each clock gate is first

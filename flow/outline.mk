@@ -2,14 +2,15 @@
 # Netlist: khoper_eq at N_LANES=2
 # Standard cells 35352, of which 6995 registers
 # Cell area as first placed 735226 um2, macros 484043 um2
-# Area of the L 2345638 um2, utilisation 51.98 %
+# Spare clusters 152 of 259.5 um2, 39438 um2
+# Area of the L 2424040 um2, utilisation 51.93 %
 
 export CORE_WIDTH = 1700.16
-export CORE_HEIGHT = 1682.1
-export DIE_AREA = 0 0 1709.76 1689.66
-export CORE_AREA = 4.8 3.78 1704.96 1685.88
+export CORE_HEIGHT = 1738.8
+export DIE_AREA = 0 0 1709.76 1746.36
+export CORE_AREA = 4.8 3.78 1704.96 1742.58
 export NOTCH_X = 1024.8
-export NOTCH_Y = 929.88
-export L_AREA = 2345638.2
-export L_CELL_AREA = 735225.9
+export NOTCH_Y = 960.12
+export L_AREA = 2424040.2
+export L_CELL_AREA = 774663.7
 export L_MACRO_AREA = 484043.5

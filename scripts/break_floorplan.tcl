@@ -1,7 +1,8 @@
 # A bad floorplan for the negative test of the floorplan check: one soft-bit
 # buffer moved 60 um into the central gap, one cell off its supply, the core
 # Metal5 stripes of VSS gone, two VDD stripes out of place and one clock
-# gate's test enable off scan_en
+# gate's test enable off scan_en, a spare cluster gone and a spare input
+# left open
 
 read_db $::env(BREAK_ODB)
 set block [ord::get_db_block]
@@ -88,5 +89,53 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# The spare cluster with the most registers around it taken out, and one
+# spare input off its tie
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+    dict lappend clusters $number $inst
+  }
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend registers [$inst getLocation]
+  }
+}
+set busiest {}
+set most -1
+dict for {number members} $clusters {
+  lassign [[lindex $members 0] getLocation] cx cy
+  set around 0
+  foreach location $registers {
+    lassign $location x y
+    incr around [expr {abs($x - $cx) + abs($y - $cy) < 30 * $dbu}]
+  }
+  if {$around > $most} {
+    set most $around
+    set busiest $number
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [dict get $clusters $busiest] {
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+puts "took out spare cluster $busiest, with $most registers within 30 um"
+set number [lindex [dict keys $clusters] 0]
+if {$number eq $busiest} {
+  set number [lindex [dict keys $clusters] 1]
+}
+set spare [$block findInst "spare_${number}_nand2"]
+$spare setDoNotTouch 0
+set pin [$spare findITerm A]
+puts "took spare_${number}_nand2/A off [[$pin getNet] getName]"
+$pin disconnect
 
 write_db $::env(BREAK_OUT)

@@ -523,16 +523,22 @@ proc source_through_buffers {net} {
   return logic
 }
 
+# Spare flops stay out of the chains until an ECO takes them
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match sg13g2_sdf* [master_of $inst]]
+    continue
+  }
   switch -glob -- [master_of $inst] {
     sg13g2_df* - sg13g2_dl[hl]* {lappend plain [$inst getName]}
     sg13g2_sdf* {lappend scan_flops $inst}
   }
 }
 result scan.flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan flops, [llength $plain] plain ones[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+  "[llength $scan_flops] scan flops, [llength $plain] plain ones[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}], $spare_flops spare flops left out"
 
 # Both the scan flops and the clock gates take scan_en on pins named SCE
 set scan_en_loads {}
@@ -971,6 +977,74 @@ foreach port [lsort -integer [dict keys $ports]] {
   result tap.port$port [expr {$sinks > 0 && $judged <= $limit && $unrouted == 0}] \
     "[um $worst] um straight to the first flops of $unit ($sinks reached, [um $along] um along the logic$routed_note), limit $::env(TAP_WIRE_LIMIT) um of wire along the logic"
 }
+
+# Spare cells: whole clusters, every input tied within its cluster and every
+# output open, and a whole cluster within the reach of every register
+set functions [lmap entry $::env(SPARE_GATES) {lindex [split $entry :] 0}]
+set clusters [dict create]
+set spare_area 0.0
+set loose {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number function]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  dict lappend clusters $number [list $function [centre $inst]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set on_tie [expr {$net ne "NULL" && [string match "spare_${number}_*" [$net getName]]}]
+    if {[$iterm isOutputSignal]} {
+      if {[string match sg13g2_tie* [$master getName]] ? !$on_tie : $net ne "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    } elseif {$net eq "NULL" || ![string match "spare_${number}_*" [$net getName]]} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set whole {}
+dict for {number members} $clusters {
+  set have [lmap member $members {lindex $member 0}]
+  set missing 0
+  foreach function $functions {
+    incr missing [expr {$function ni $have}]
+  }
+  if {$missing == 0} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [lindex $member 1] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend whole [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+}
+result spares.clusters [expr {[llength $whole] > 0 && [llength $whole] == [dict size $clusters]}] \
+  [format "%d whole clusters of %d, %.0f um2 of spare cells" [llength $whole] [dict size $clusters] $spare_area]
+result spares.tied [expr {[llength $loose] == 0}] \
+  "[llength $loose] spare pins not on their cluster's ties or not open[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}]"
+
+set reach 0
+set farthest none
+foreach inst $scan_flops {
+  lassign [centre $inst] x y
+  set nearest 1e18
+  foreach cluster $whole {
+    lassign $cluster cx cy
+    set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set farthest [$inst getName]
+  }
+}
+result spares.reach [expr {[llength $whole] > 0 && $reach <= $::env(SPARE_REACH) * $dbu}] \
+  "every register within [um $reach] um (Manhattan) of a whole spare cluster, farthest $farthest, limit $::env(SPARE_REACH) um"
 
 if {$listed > 0} {
   puts "floorplan check: $passed passed, $failed failed, $listed of them listed misses"

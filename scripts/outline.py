@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -35,20 +36,73 @@ def outline(area_needed):
         rows += 1
 
 
+def input_pins(paths, wanted):
+    """Signal input pins of each wanted cell, from its Liberty pin groups."""
+    pins = {}
+    for path in paths:
+        cell = None
+        pin = None
+        with open(path) as text:
+            for line in text:
+                found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+                if found:
+                    cell = found.group(1) if found.group(1) in wanted else None
+                    continue
+                found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if found and cell:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*direction\s*:\s*\"?input", line)
+                if found and cell and pin:
+                    pins.setdefault(cell, set()).add(pin)
+                    pin = None
+    return pins
+
+
+def spare_cluster_area(libs, areas, gates, tie_fanout):
+    """Area of one spare cluster: its gates and flops, and the ties of their
+    inputs. The flop named flop keeps its reset pin on a tie-high cell."""
+    cells_of = [entry.split(":") for entry in gates.split()]
+    pins = input_pins(libs, {cell for _, cell in cells_of})
+    low = 0
+    area = 0.0
+    for function, cell in cells_of:
+        area += areas[cell]
+        low += len(pins[cell]) - (1 if function == "flop" else 0)
+    ties_low = -(-low // tie_fanout)
+    return area + ties_low * areas["sg13g2_tielo"] + areas["sg13g2_tiehi"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeatable")
     parser.add_argument("--utilisation", type=float, default=52.0, help="target, percent")
     parser.add_argument("--label", default="", help="what the netlist was made from, for the header")
+    parser.add_argument("--spare-gates", default="", help="function:cell of each spare cluster member")
+    parser.add_argument("--spare-pitch", type=float, default=0.0, help="spare lattice pitch, um")
+    parser.add_argument("--tie-fanout", type=int, default=8)
     parser.add_argument("--output", required=True)
     parser.add_argument("netlist")
     args = parser.parse_args()
 
     areas = cells.liberty_areas(args.lib)
     figures = cells.summary(cells.instances(args.netlist, areas), areas)
-    needed = (figures["first_placed_area_um2"] + figures["macro_area_um2"]) / (args.utilisation / 100)
-    width, height, notch_x, notch_y, area = outline(needed)
-    used = (figures["first_placed_area_um2"] + figures["macro_area_um2"]) / area
+    # Spare clusters: one for every two square pitches of the L outside the
+    # macros, which is the lattice's density; the outline and the spares are
+    # sized together until the count settles
+    cluster_area = 0.0
+    if args.spare_gates:
+        cluster_area = spare_cluster_area(args.lib, areas, args.spare_gates, args.tie_fanout)
+    clusters = 0
+    for _ in range(20):
+        cells_area = figures["first_placed_area_um2"] + clusters * cluster_area
+        needed = (cells_area + figures["macro_area_um2"]) / (args.utilisation / 100)
+        width, height, notch_x, notch_y, area = outline(needed)
+        count = math.ceil((area - figures["macro_area_um2"]) / (2 * args.spare_pitch ** 2)) if cluster_area else 0
+        if count == clusters:
+            break
+        clusters = count
+    used = (cells_area + figures["macro_area_um2"]) / area
 
     core_x0, core_y0 = MARGIN_X, MARGIN_Y
     core_x1, core_y1 = round(core_x0 + width, 3), round(core_y0 + height, 3)
@@ -59,6 +113,7 @@ def main():
         f"# Netlist: {args.label or os.path.basename(args.netlist)}",
         f"# Standard cells {figures['cells']}, of which {figures['registers']} registers",
         f"# Cell area as first placed {figures['first_placed_area_um2']:.0f} um2, macros {figures['macro_area_um2']:.0f} um2",
+        f"# Spare clusters {clusters} of {cluster_area:.1f} um2, {clusters * cluster_area:.0f} um2",
         f"# Area of the L {area:.0f} um2, utilisation {100 * used:.2f} %",
         "",
         f"export CORE_WIDTH = {width}",
@@ -68,7 +123,7 @@ def main():
         f"export NOTCH_X = {round(core_x0 + notch_x, 3)}",
         f"export NOTCH_Y = {round(core_y0 + notch_y, 3)}",
         f"export L_AREA = {area:.1f}",
-        f"export L_CELL_AREA = {figures['first_placed_area_um2']:.1f}",
+        f"export L_CELL_AREA = {cells_area:.1f}",
         f"export L_MACRO_AREA = {figures['macro_area_um2']:.1f}",
     ]
     with open(args.output, "w") as out:
