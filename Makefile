@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/plan.mk
 include flow/outline.mk
 include flow/clock_tree.mk
+include eco/eco1.mk
 
 TOP := khoper_eq
 N_LANES ?= 2
