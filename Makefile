@@ -7,7 +7,6 @@ include tools/tools.mk
 include flow/plan.mk
 include flow/outline.mk
 include flow/clock_tree.mk
-include eco/eco1.mk
 
 TOP := khoper_eq
 N_LANES ?= 2
@@ -52,6 +51,7 @@ RTL := $(shell grep -v '^\#' $(FILELIST) 2>/dev/null)
 SYNTH_DIR = $(BUILD)/synth/lanes$(N_LANES)
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 LAYOUT = $(abspath $(BUILD)/layout)
+ROUTE_TIMING = $(BUILD)/layout
 RESULTS = $(LAYOUT)/results/ihp-sg13g2/$(TOP)/base
 CHECKS = $(BUILD)/checks
 
@@ -177,7 +177,7 @@ $(BUILD)/layout/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl 
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
 	column -t $@
 
-$(BUILD)/layout/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.tcl constraints/%.sdc
+$(ROUTE_TIMING)/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.tcl constraints/%.sdc
 	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
 	TIMING_PARASITICS=extract TIMING_REPORT=$(abspath $@) \
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
@@ -205,7 +205,7 @@ clock-tree: $(TREE_ODB) scripts/clock_tree.tcl
 
 timing-cts: $(BUILD)/layout/timing_cts_func.tsv $(BUILD)/layout/timing_cts_scan.tsv
 
-timing-route: $(BUILD)/layout/timing_route_func.tsv $(BUILD)/layout/timing_route_scan.tsv
+timing-route: $(ROUTE_TIMING)/timing_route_func.tsv $(ROUTE_TIMING)/timing_route_scan.tsv
 
 # Files of the sign-off configuration
 FINAL = $(BUILD)/$(TOP)
@@ -305,13 +305,15 @@ signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off, on the GDS that the tree and routing make from the RTL,
-# then the project's own checks of the same layout. It reads build/khoper_eq,
+# then the project's own checks of the same layout, then the same for ECO 1
+# on that layout. It reads build/khoper_eq,
 # so it runs with the default BUILD only. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
 
 # Supply feed points of the power check, where the chip's TopMetal2 straps
 # cross the block's TopMetal1 stripes, written into the shared sign-off
@@ -625,3 +627,7 @@ views-check-negative: $(VIEWS_FILES) scripts/views/break_views.py scripts/views/
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/$(TOP)
+
+# ECOs on the base layout
+include eco/eco1.mk
+include eco/eco1_layout.mk

@@ -978,12 +978,15 @@ foreach port [lsort -integer [dict keys $ports]] {
     "[um $worst] um straight to the first flops of $unit ($sinks reached, [um $along] um along the logic$routed_note), limit $::env(TAP_WIRE_LIMIT) um of wire along the logic"
 }
 
-# Spare cells: whole clusters, every input tied within its cluster and every
-# output open, and a whole cluster within the reach of every register
+# Spare cells: whole clusters, every input of a spare that is not in use
+# tied within its cluster and every output open, and a whole cluster within
+# the reach of every register. A cluster stays whole when an ECO uses some of
+# its cells.
 set functions [lmap entry $::env(SPARE_GATES) {lindex [split $entry :] 0}]
 set clusters [dict create]
 set spare_area 0.0
 set loose {}
+set used {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number function]} {
     continue
@@ -991,6 +994,19 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   dict lappend clusters $number [list $function [centre $inst]]
+
+  # A spare that drives a net of the design is in use, wired by an ECO
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match "spare_${number}_*" [$net getName]]} {
+      set in_use 1
+    }
+  }
+  if {$in_use} {
+    lappend used [$inst getName]
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
       continue
@@ -1027,7 +1043,7 @@ dict for {number members} $clusters {
 result spares.clusters [expr {[llength $whole] > 0 && [llength $whole] == [dict size $clusters]}] \
   [format "%d whole clusters of %d, %.0f um2 of spare cells" [llength $whole] [dict size $clusters] $spare_area]
 result spares.tied [expr {[llength $loose] == 0}] \
-  "[llength $loose] spare pins not on their cluster's ties or not open[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}]"
+  "[llength $loose] spare pins not on their cluster's ties or not open[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}], [llength $used] spares in use"
 
 set reach 0
 set farthest none

@@ -1,0 +1,1 @@
+# The patch is combinational and has no clock

@@ -1,0 +1,89 @@
+# ECO 1 on the base layout: the change between the base registers is
+# synthesized onto the spare cells' functions and mapped onto the nearest
+# free spares of the base's routed database
+
+ECO1 = $(BUILD)/eco1
+ECO1_PATCH_DIR = $(ECO1)/patch
+ECO1_PATCH = $(ECO1_PATCH_DIR)/eco1_patch.v
+ECO1_GATES = $(ECO1_PATCH_DIR)/gates.tcl
+
+# Every cell but the spare gates' is barred from the patch
+ECO1_SPARE_CELLS = $(sort $(foreach entry,$(SPARE_GATES),$(word 2,$(subst :, ,$(entry)))))
+ECO1_LIB_CELLS = $(shell grep '^ *cell' $(firstword $(SLOW_LIBS)) | grep -o 'sg13g2_[a-z0-9_]*' | sort -u)
+ECO1_DONT_USE = $(filter-out $(ECO1_SPARE_CELLS),$(ECO1_LIB_CELLS)) sg13g2_sdf* sg13g2_df* sg13g2_dl*
+
+$(ECO1_PATCH): eco/eco1/patch.sv eco/eco1/patch.sdc tools/synth.tcl
+	rm -rf $(ECO1_PATCH_DIR)
+	mkdir -p $(ECO1_PATCH_DIR)
+	echo eco/eco1/patch.sv > $(ECO1_PATCH_DIR)/files.f
+	SYNTH_TOP=eco1_patch SYNTH_FILELIST=$(ECO1_PATCH_DIR)/files.f SYNTH_PARAMETERS= \
+	SYNTH_SDC=eco/eco1/patch.sdc SYNTH_SDC_DIR=eco/eco1 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(ECO1_DONT_USE)" SYNTH_OUT_DIR=$(ECO1_PATCH_DIR) \
+	  $(SYNTH_RUN) > $(ECO1_PATCH_DIR)/synth.log 2>&1 || (tail -20 $(ECO1_PATCH_DIR)/synth.log; exit 1)
+
+$(ECO1_GATES): $(ECO1_PATCH) scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --module eco1_patch $< > $@
+	grep -c '^gate' $@
+
+.PHONY: eco1-patch
+eco1-patch: $(ECO1_GATES)
+	cat $(ECO1_PATCH_DIR)/synth_cells.txt
+
+# The ECO stage on the base's routed database, as a flow variant of its own:
+# mapping onto the spares, routing of the changed nets, then the flow's final
+# report and GDS merge
+ECO1_RESULTS = $(LAYOUT)/results/ihp-sg13g2/$(TOP)/eco1
+ECO1_LOGS = $(LAYOUT)/logs/ihp-sg13g2/$(TOP)/eco1
+ECO1_FINAL = $(BUILD)/$(TOP)_eco1
+ECO1_RUN = ECO_NAME=eco1 ECO_START_ODB=$(RESULTS)/6_final.odb ECO_GATES=$(abspath $(ECO1_GATES)) \
+  ECO_HOOKUP=$(abspath eco/eco1/hookup.tcl) ECO_REPORT=$(ECO1_RESULTS)/eco_map.tsv \
+  ECO_EDIT_ODB=$(ECO1_RESULTS)/6_eco_edit.odb ECO_NETS=$(ECO1_RESULTS)/eco_nets.txt \
+  ECO_ROUTED_ODB=$(ECO1_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(ECO1_RESULTS)/eco_route_drc.rpt \
+  ECO_TOP_LAYER=Metal3 ECO_LAYER_HOOK=$(ECO_LAYER_HOOK)
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO1_GATES) eco/eco1/hookup.tcl flow/eco_map.tcl \
+                              flow/eco_route.tcl flow/layers.tcl $(ECO_LAYER_HOOK)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
+	$(ECO1_RUN) $(PNR_RUN) flow/eco_map.tcl > $(ECO1_LOGS)/6_eco_map.log 2>&1 \
+	  || (tail -20 $(ECO1_LOGS)/6_eco_map.log; exit 1)
+	$(ECO1_RUN) $(PNR_RUN) flow/eco_route.tcl > $(ECO1_LOGS)/6_eco_route.log 2>&1 \
+	  || (tail -20 $(ECO1_LOGS)/6_eco_route.log; exit 1)
+	for sdc in 5_route.sdc 6_1_fill.sdc; do cp $(RESULTS)/$$sdc $(ECO1_RESULTS)/$$sdc; done
+	tail -n 3 $(ECO1_LOGS)/6_eco_map.log $(ECO1_LOGS)/6_eco_route.log
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
+
+.PHONY: eco1-gds
+eco1-gds: $(ECO1_RESULTS)/6_final.gds eco1-synth
+	mkdir -p $(ECO1_FINAL)
+	cp $(ECO1_SYNTH)/$(TOP).v $(ECO1_FINAL)/synth.v
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/final.def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/final.gds
+
+# The base's targets on the ECO's layout: views, and the own checks of the
+# sign-off (scan shift, four-state, floorplan, stage timing, views), with the
+# base's first placement for the utilisation and its scan log for the chains
+ECO1_LEVEL = RESULTS=$(ECO1_RESULTS) FINAL=$(ECO1_FINAL) ROUTE_TIMING=$(ECO1_RESULTS) \
+  CHECK_START_ODB=$(RESULTS)/2_floorplan.odb CHECK_SPARES_ODB=$(RESULTS)/3_3_place_gp.odb \
+  SCAN_FLOW_LOG=$(SCAN_FLOW_LOG) -o $(ECO1_RESULTS)/6_final.gds
+
+.PHONY: eco1-views eco1-signoff-scripts eco1-signoff
+eco1-views: eco1-gds
+	$(MAKE) --no-print-directory views $(ECO1_LEVEL)
+
+eco1-signoff-scripts: eco1-views
+	status=0; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target $(ECO1_LEVEL) CHECKS=$(ECO1)/checks/final \
+	    SCAN_ODB=$(ECO1_RESULTS)/6_final.odb CHECK_ODB=$(ECO1_RESULTS)/6_final.odb \
+	    || { echo "eco1-signoff-scripts: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Sign-off of the ECO with its own configuration, then its own checks
+ECO1_SIGNOFF_CONFIG = signoff/khoper_eq_eco1.toml
+
+eco1-signoff: eco1-views
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1; status=$$?; \
+	  $(MAKE) --no-print-directory eco1-signoff-scripts || status=1; exit $$status
