@@ -64,3 +64,6 @@ mutant-proofs:
 mutant-proof-negative:
 	$(MUTANT_PROOF_ENV) $(MUTANT_PROOF_RUN) tests/mutants/94.patch $(BUILD)/mutant_proofs/94; \
 	  test $$? -eq 1
+
+# Layer range of the nets that an ECO keeps low, with the router's own command
+ECO_LAYER_HOOK = $(TOOLS_DIR)eco_layers.tcl
