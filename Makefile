@@ -630,4 +630,5 @@ clean:
 
 # ECOs on the base layout
 include eco/eco1.mk
+include eco/eco1_bench.mk
 include eco/eco1_layout.mk

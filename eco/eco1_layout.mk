@@ -39,7 +39,7 @@ ECO1_RUN = ECO_NAME=eco1 ECO_START_ODB=$(RESULTS)/6_final.odb ECO_GATES=$(abspat
   ECO_HOOKUP=$(abspath eco/eco1/hookup.tcl) ECO_REPORT=$(ECO1_RESULTS)/eco_map.tsv \
   ECO_EDIT_ODB=$(ECO1_RESULTS)/6_eco_edit.odb ECO_NETS=$(ECO1_RESULTS)/eco_nets.txt \
   ECO_ROUTED_ODB=$(ECO1_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(ECO1_RESULTS)/eco_route_drc.rpt \
-  ECO_TOP_LAYER=Metal3 ECO_LAYER_HOOK=$(ECO_LAYER_HOOK)
+  ECO_TOP_LAYER=Metal3 ECO_MAX_FANOUT=8 ECO_LAYER_HOOK=$(ECO_LAYER_HOOK)
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO1_GATES) eco/eco1/hookup.tcl flow/eco_map.tcl \
                               flow/eco_route.tcl flow/layers.tcl $(ECO_LAYER_HOOK)

@@ -131,8 +131,8 @@ proc take_spare {key x y} {
   list $best $best_distance
 }
 
-# Lowest-loaded net on a pin of the model registers, so that a new load
-# keeps the fanout limit
+# Lowest-loaded net on a pin of the model registers. A new load must keep
+# the kit's fanout limit of 8, which the sign-off holds on every pin.
 proc model_net {models pin} {
   set best NULL
   foreach inst $models {
@@ -140,6 +140,10 @@ proc model_net {models pin} {
     if {$best eq "NULL" || [llength [$net getITerms]] < [llength [$best getITerms]]} {
       set best $net
     }
+  }
+  set loads [expr {[llength [$best getITerms]] - 1 + [llength [$best getBTerms]]}]
+  if {$loads >= $::env(ECO_MAX_FANOUT)} {
+    error "[$best getName] already has $loads loads, so no model register's $pin net takes another"
   }
   return $best
 }

@@ -14,8 +14,8 @@ set near [expr {round($::env(SPARE_SEARCH) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 # Cluster contents, from the floorplan figures: function and cell. The flop
-# named flop has no reset, so its RESET_B is tied high; every other input is
-# tied low.
+# named flop has no reset, so its RESET_B is tied high; every other input but
+# the clock is tied low.
 set cluster_cells {}
 foreach entry $::env(SPARE_GATES) {
   lassign [split $entry :] function cell
@@ -227,6 +227,10 @@ proc tie_net {name master inst_name x y orient} {
   return $net
 }
 
+# The spare flops are sinks of the free core clock, which the tree builder
+# then reaches, so that every register of the sign-off has a clock
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+
 # Lattice: rows of points one pitch apart, points two pitches apart along a
 # row, every other row shifted by a pitch. No point of the core is then more
 # than one pitch of Manhattan distance from a lattice point.
@@ -289,6 +293,10 @@ for {set py [expr {[$core yMin] + $pitch / 2}]} {$py < [$core yMax]} {incr py $p
       set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK"} {
+          $iterm connect $clock_net
+          continue
+        }
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
           continue
         }

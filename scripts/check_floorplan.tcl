@@ -979,7 +979,8 @@ foreach port [lsort -integer [dict keys $ports]] {
 }
 
 # Spare cells: whole clusters, every input of a spare that is not in use
-# tied within its cluster and every output open, and a whole cluster within
+# tied within its cluster (a flop's clock on the clock tree) and every output
+# open, and a whole cluster within
 # the reach of every register. A cluster stays whole when an ECO uses some of
 # its cells.
 set functions [lmap entry $::env(SPARE_GATES) {lindex [split $entry :] 0}]
@@ -1008,11 +1009,17 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set on_tie [expr {$net ne "NULL" && [string match "spare_${number}_*" [$net getName]]}]
+    if {[$iterm getSigType] eq "CLOCK"} {
+      if {$net eq "NULL" || $on_tie} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      continue
+    }
     if {[$iterm getSigType] ne "SIGNAL"} {
       continue
     }
-    set net [$iterm getNet]
-    set on_tie [expr {$net ne "NULL" && [string match "spare_${number}_*" [$net getName]]}]
     if {[$iterm isOutputSignal]} {
       if {[string match sg13g2_tie* [$master getName]] ? !$on_tie : $net ne "NULL"} {
         lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"

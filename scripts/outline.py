@@ -37,7 +37,7 @@ def outline(area_needed):
 
 
 def input_pins(paths, wanted):
-    """Signal input pins of each wanted cell, from its Liberty pin groups."""
+    """Input pins of each wanted cell but its clock, from its Liberty pin groups."""
     pins = {}
     for path in paths:
         cell = None
@@ -55,13 +55,16 @@ def input_pins(paths, wanted):
                 found = re.match(r"\s*direction\s*:\s*\"?input", line)
                 if found and cell and pin:
                     pins.setdefault(cell, set()).add(pin)
-                    pin = None
+                found = re.match(r"\s*clock\s*:\s*\"?true", line)
+                if found and cell and pin:
+                    pins.setdefault(cell, set()).discard(pin)
     return pins
 
 
 def spare_cluster_area(libs, areas, gates, tie_fanout):
     """Area of one spare cluster: its gates and flops, and the ties of their
-    inputs. The flop named flop keeps its reset pin on a tie-high cell."""
+    inputs. The flop named flop keeps its reset pin on a tie-high cell, and
+    the flops' clocks are on the clock tree."""
     cells_of = [entry.split(":") for entry in gates.split()]
     pins = input_pins(libs, {cell for _, cell in cells_of})
     low = 0
