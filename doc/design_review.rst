@@ -328,3 +328,124 @@ then stood and were fixed. Rows H1 to H8 are the cases that held.
 
 The reader did not run the whole sign-off, a test-pattern tool for fault coverage, glitch power,
 lane counts other than two, or the four-state simulation of the netlist.
+
+Spare cells and ECOs
+====================
+
+Release 1.2 adds spare cells to the base layout and a way to make late changes on them (design
+plan, Spare cells and ECOs). A reader who had no part in the plan got the requirements and the
+plan, worked the cases below through it with the kit's Liberty and LEF, and timed a small
+netlist of the kit's cells. Rows K1 to K9 held for the plan as it then stood. Rows L1 to L6 are
+the cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The patch takes only register outputs, so a new interrupt bit with its mask rebuilds both
+       7-bit address compares and comes to about 24 gates, against 10 gates of one of each kind
+       in a cluster. Changing one constant read value needs 8 to 9 gates in 3 to 4 levels, so
+       every change spreads over several clusters up to about 240 um apart, at about 0.4 ns a
+       stage at the slow corner.
+     - serious
+     - The patch may take the net on any pin of a named cell, and the plan states the size of
+       a register-bank change on this mix from ECO 1. The bank's own decode nets are not kept by
+       name, because synthesis names them freely; the mix stays one of each.
+     - ECO 1: 37 gates and 2 flops, the farthest 202 um from its loads, with the slack of the
+       ECO's sign-off run
+   * - K2
+     - Most registers sit behind clock gates whose enables are address hits, and the patch only
+       drove D pins. A change to a gated register's load condition had no way in, and a new
+       register on the free clock needs one hold mux a bit.
+     - serious
+     - A patch output may drive a clock gate's enable pin as well as a D pin, through the same
+       hookup. The mix has one mux2 in each cluster.
+     - Not exercised: ECO 1 changes no load condition.
+   * - K3
+     - The tree's leaves and the reset buffers carry up to 8 loads, the kit's fanout limit, and
+       the ECO took the net with the fewest loads without looking at the count. A new flop on
+       full nets breaks the sign-off's fanout check, and no buffer can be added.
+     - moderate
+     - The ECO stage stops when the chosen clock or reset net already has 8 loads. The spare
+       flops are sinks of the tree from the base on.
+     - ``make eco1-fanout-negative`` (the mapping on a limit of 2 must stop); sign-off
+       electrical check of ECO 1
+   * - K4
+     - A flop that an ECO takes keeps SCE and SCD tied low and is in no chain, so neither scan
+       nor the scan shift check sees it.
+     - moderate
+     - None. Stitching it in is a metal change too, but it changes a chain length that the
+       tester's patterns take from the base. ECO 1's two flops stay out of the chains, which
+       the plan and the README state.
+     - floorplan check (``scan.flops`` counts spare flops apart)
+   * - K5
+     - The ECO's netlist was proved against the resynthesized netlist only, and no step tied
+       that netlist to the patched RTL.
+     - moderate
+     - The sign-off's RTL check compares the ECO's netlist with the patched RTL, and ``make
+       eco1-equivalence`` proves the resynthesized netlist against it, with its negative run on
+       the base netlist.
+     - sign-off equiv and rtl checks of ECO 1; ``make eco1-equivalence``
+   * - K6
+     - The outline counts 152 clusters and the flow places 166, so the L starts at 52.08%, not
+       51.93%.
+     - minor
+     - None: the floorplan check measures the placed spares, and 52.08% is within its tolerance
+       of one point.
+     - floorplan check (``utilisation``)
+   * - K7
+     - The pitch came from a reach of 100 um less the 15 um move, but the cluster itself is
+       18 by 15 um and a fallback may move it up to a pitch, so 80 um bounds nothing.
+     - minor
+     - The plan gives 100 um as the measured figure that the floorplan check holds.
+     - floorplan check (``spares.reach``, 92.65 um)
+   * - K8
+     - The die was given as 2,985,836 um2; 1,709.76 x 1,746.36 um is 2,985,856 um2.
+     - minor
+     - Corrected.
+     - sign-off goal ``die_area_um2``
+   * - K9
+     - With their clock pins tied, the 332 spare flops are unclocked registers to the timer.
+     - minor
+     - The spare flops' clock pins join the free core clock before the tree is built. The
+       first whole run of the base, with tied clocks, failed the sign-off's constrained and
+       structure checks on exactly these pins.
+     - sign-off constrained and structure checks
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 40
+
+   * - id
+     - case
+     - result
+   * - L1
+     - Cluster area and ties from the kit's Liberty.
+     - 17 cells, 259.46 um2. 28 low inputs (30 with the clocks, which now are on the tree) take
+       four tie cells at the limit of 8, and RESET_B of the flop without reset one tie-high.
+   * - L2
+     - Rows of a cluster.
+     - 35.04 um of gates and ties fit two rows of 18.2 um, and the 16.8 um scan flop one each.
+   * - L3
+     - Lattice density and the count for sizing.
+     - 2p\ :sup:`2` a point, and (2,424,040 - 484,043) / 12,800 = 151.6, so 152.
+   * - L4
+     - The L's area, utilization and die against the limit.
+     - 2,424,040 um2 and 51.93% as sized, 52.08% as placed, and the die under 3,006,000 um2.
+   * - L5
+     - Antennas on Metal2 and Metal3 alone.
+     - A drive-1 input allows about 242 um of minimum Metal2 before its driver joins, and a
+       Metal3 jumper mends a longer one within those layers.
+   * - L6
+     - Spares beside a macro halo, in the notch's inner corner and in a fence.
+     - No failing case; the measured reach covers them, and the DFE term's fence takes about
+       six clusters.
+
+The reader did not run the ECO, the sign-off or any simulation; the numbers above come from the
+plan, the kit's views and one timing run of a small netlist.

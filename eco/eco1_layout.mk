@@ -87,3 +87,16 @@ ECO1_SIGNOFF_CONFIG = signoff/khoper_eq_eco1.toml
 eco1-signoff: eco1-views
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1; status=$$?; \
 	  $(MAKE) --no-print-directory eco1-signoff-scripts || status=1; exit $$status
+
+# The fanout guard of the mapping, on a limit of 2 that every clock leaf of
+# the model registers already meets: the mapping must stop
+.PHONY: eco1-fanout-negative
+eco1-fanout-negative: $(RESULTS)/6_final.odb $(ECO1_GATES)
+	mkdir -p $(ECO1)/fanout_negative
+	$(ECO1_RUN) ECO_MAX_FANOUT=2 ECO_REPORT=$(abspath $(ECO1)/fanout_negative/map.tsv) \
+	ECO_EDIT_ODB=$(abspath $(ECO1)/fanout_negative/edit.odb) ECO_NETS=$(abspath $(ECO1)/fanout_negative/nets.txt) \
+	  $(PNR_RUN) flow/eco_map.tcl > $(ECO1)/fanout_negative/map.log 2>&1; status=$$?; \
+	  grep -m1 'already has' $(ECO1)/fanout_negative/map.log; \
+	  if [ $$status -ne 0 ] && grep -q 'already has .* loads' $(ECO1)/fanout_negative/map.log; \
+	  then echo "eco1-fanout-negative: the full net was refused"; \
+	  else echo "eco1-fanout-negative: the full net was NOT refused"; exit 1; fi
