@@ -446,6 +446,7 @@ ci:
 	$(MAKE) --no-print-directory gate-duty-negative
 	$(MAKE) --no-print-directory reset-taprf-negative
 	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory eco1-ci
 
 # Scan shift through every chain of the placed netlist, and its negative run on
 # a copy with chain 2 cut and one flop of chain 5 bypassed

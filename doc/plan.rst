@@ -917,7 +917,7 @@ tie high         sg13g2_tiehi       7.26       RESET_B of flop
 Every input is tied low, but RESET_B of the flop without reset, which is tied high, and the
 flops' clock pins, which are sinks of the free core clock. The flop with reset is held in reset
 until an ECO wires RESET_B, and the other one loads 0 at every edge. Outputs stay open. The ties follow the kit's fanout limit of 8, which the sign-off holds on every pin, so
-the 30 low inputs take four tie cells. A cluster is then 17 cells and 259.5 um2, laid out in
+the 28 low inputs take four tie cells. A cluster is then 17 cells and 259.5 um2, laid out in
 four rows of 18.2 um: two rows of gates and ties, and one for each flop. The flops are the
 design's own scan cell, so a later ECO can also stitch one into a chain.
 

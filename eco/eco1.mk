@@ -58,3 +58,13 @@ eco1-equivalence-negative: eco1-synth
 	$(ECO1_EQUIV) $(ECO1_CHECKS)/equivalence_base.v $(SYNTH_DIR)/stages $(ECO1)/equivalence_base; status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "eco1-equivalence-negative: the base netlist was caught"; \
 	  else echo "eco1-equivalence-negative: the base netlist was NOT caught (exit $$status)"; exit 1; fi
+
+# ECO 1 in CI: its bench on the patched copies, the bench's and the
+# equivalence's negative runs, and the early checks on its netlist
+.PHONY: eco1-ci
+eco1-ci: eco1-synth
+	$(SIGNOFF) run signoff/khoper_eq_eco1.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco1_bench
+	$(MAKE) --no-print-directory eco1-bench-negative
+	$(MAKE) --no-print-directory eco1-equivalence
+	$(MAKE) --no-print-directory eco1-equivalence-negative
+	$(SIGNOFF) run signoff/khoper_eq_eco1.toml --early $(ECO1_SYNTH)/$(TOP).v --out $(SIGNOFF_OUT)/eco1_early
