@@ -84,22 +84,22 @@ All runs pass on the patched copies (``make eco1-sources``), both in the sign-of
 wall-clock seconds of that sign-off pass, four runs at a time on a loaded build machine. They
 are longer than the runs alone in the testbench notes.
 
-=============================================================== ======= ==========
-plusargs                                                        Verilator simulator
-=============================================================== ======= ==========
-``+test=gmsk``                                                  1.1     0.7
-``+test=8psk``                                                  2.0     1.1
-``+test=channels``                                              1.2     0.9
-``+test=regs``                                                  1.1     0.7
-``+test=block_rules``                                           0.7     0.8
-``+test=drop``                                                  0.8     0.9
-``+test=ownership``                                             3.1     1.5
-``+test=resets``                                                5.4     1.8
-``+test=reset_min +verilator+rand+reset+2 +verilator+seed+7``   0.2     0.6
-``+test=reset_xfer +verilator+rand+reset+2 +verilator+seed+11`` 4.8     1.5
-``+test=workload +cadence=33``                                  2.4     0.9
-``+test=mixed``                                                 4.2     1.4
-=============================================================== ======= ==========
+================================================================= ========= ==========
+plusargs                                                          Verilator simulator
+================================================================= ========= ==========
+``+test=gmsk``                                                    1.1       0.7
+``+test=8psk``                                                    2.0       1.1
+``+test=channels``                                                1.2       0.9
+``+test=regs``                                                    1.1       0.7
+``+test=block_rules``                                             0.7       0.8
+``+test=drop``                                                    0.8       0.9
+``+test=ownership``                                               3.1       1.5
+``+test=resets``                                                  5.4       1.8
+``+test=reset_min +verilator+rand+reset+2 +verilator+seed+7``     0.2       0.6
+``+test=reset_xfer +verilator+rand+reset+2 +verilator+seed+11``   4.8       1.5
+``+test=workload +cadence=33``                                    2.4       0.9
+``+test=mixed``                                                   4.2       1.4
+================================================================= ========= ==========
 
 The mixed run simulates 2.24 ms and 72 bursts (18 blocks). Its clears landed 3, 2, 1 and 0
 cycles before the event (1, 3, 4 and 5 blocks), and 1 and 2 cycles after it (1 block each).
