@@ -58,7 +58,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: density signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -347,6 +347,22 @@ signoff-scripts: gds views
 	    || { echo "signoff-scripts: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# The kit's density rules on the block's GDS, which the sign-off's DRC leaves
+# out. The kit's runner exits non-zero on any marker and on a crash alike, so
+# its status is not used: the table fails on a marker, on a rule that did not
+# run and on a log or database that is missing or can't be read.
+DENSITY_GDS ?= $(FINAL)/final.gds
+DENSITY = $(BUILD)/density
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+density: scripts/density_table.py
+	rm -rf $(DENSITY)/run
+	mkdir -p $(DENSITY)
+	$(PYTHON) $(KIT_DRC)/run_drc.py --path=$(DENSITY_GDS) --topcell=$(TOP) --run_dir=$(DENSITY)/run \
+	  --density_only --mp=1 --density_thr=$(THREADS) > $(DENSITY)/run.log 2>&1 || true
+	$(PYTHON) scripts/density_table.py --run $(DENSITY)/run --gds $(DENSITY_GDS) --top $(TOP) \
+	  --notch $(NOTCH_X) $(NOTCH_Y) --boundary 189/4 > $(DENSITY)/table.txt; status=$$?; cat $(DENSITY)/table.txt; exit $$status
 
 # The resets run on copies of the RTL whose core reset leaves the trellis
 # running, from the patches in tests/mutants. Each copy must fail the run and
