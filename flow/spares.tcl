@@ -46,10 +46,15 @@ foreach inst [$block getInsts] {
                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+# Fences that take no spares are kept a margin clear of them, so that a
+# cluster in a lane does not crowd the read-port flops at its centre
+set margin [expr {round($::env(SPARE_FENCE_MARGIN) * $dbu)}]
 set fences {}
 foreach region [$block getRegions] {
+  set grow [expr {[$region getName] in $::env(SPARE_FENCES) ? 0 : $margin}]
   foreach box [$region getBoundaries] {
-    lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    lappend fences [list [$region getName] [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                                                 [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]]
   }
 }
 foreach blockage [$block getBlockages] {
@@ -239,6 +244,31 @@ set core_x0 [$core xMin]
 set placed_boxes {}
 set clusters 0
 set spare_area 0.0
+# Points along the sides of the fences that take no spares but hold
+# registers, at most half a pitch apart, so that their registers are in
+# reach from outside
+set points {}
+foreach region [$block getRegions] {
+  if {[$region getName] ni $::env(SPARE_EDGE_FENCES)} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set out_x [expr {$cluster_width / 2}]
+  set out_y [expr {$cluster_height / 2}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set steps [expr {int(ceil(2.0 * $height / $pitch))}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set y [expr {[$box yMin] + $step * $height / $steps}]
+    lappend points [list [expr {[$box xMin] - $out_x}] $y] [list [expr {[$box xMax] + $out_x}] $y]
+  }
+  set steps [expr {int(ceil(2.0 * $width / $pitch))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {[$box xMin] + $step * $width / $steps}]
+    lappend points [list $x [expr {[$box yMin] - $out_y}]] [list $x [expr {[$box yMax] + $out_y}]]
+  }
+}
+
 set lattice_row 0
 for {set py [expr {[$core yMin] + $pitch / 2}]} {$py < [$core yMax]} {incr py $pitch} {
   set shift [expr {($lattice_row % 2) * $pitch}]
@@ -247,84 +277,88 @@ for {set py [expr {[$core yMin] + $pitch / 2}]} {$py < [$core yMax]} {incr py $p
     # Points just outside the core move onto its edge, where the shifted
     # rows would otherwise leave a strip out of reach
     set px [expr {min(max($column, [$core xMin] + $cluster_width / 2), [$core xMax] - $cluster_width / 2)}]
-    if {$px != $column && abs($px - $column) >= $pitch} {
-      continue
+    if {$px == $column || abs($px - $column) < $pitch} {
+      lappend points [list $px $py]
     }
-    set spot [spot_for $px $py]
-    if {$spot eq ""} {
-      continue
-    }
-    lassign $spot x y
-    set box [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
-    lappend placed_boxes $box
-    set region [fence_of $box]
-    set name "spare_$clusters"
-    incr clusters
-
-    # Two rows of gates and ties, then one row for each flop
-    set fill {0 0}
-    set row_x [list $x $x]
-    set lows {}
-    set low_net NULL
-    set low_count $tie_fanout
-    set tie_count 0
-    set orient_of {}
-    for {set r 0} {$r < 4} {incr r} {
-      lappend orient_of [lindex [dict get $rows [expr {$y + $r * $row_height}]] 2]
-    }
-    set high_net [tie_net "${name}_high" $tiehi "${name}_tiehi" [lindex $row_x 1] [expr {$y + $row_height}] [lindex $orient_of 1]]
-    lset row_x 1 [expr {[lindex $row_x 1] + [$tiehi getWidth]}]
-    set flop_row 2
-    foreach {function cell reset} $cluster_cells {
-      set master [dict get $masters $cell]
-      if {![string match *df* $cell]} {
-        set r [expr {[lindex $row_x 0] <= [lindex $row_x 1] ? 0 : 1}]
-        set inst_x [lindex $row_x $r]
-        lset row_x $r [expr {$inst_x + [$master getWidth]}]
-      } else {
-        set r $flop_row
-        incr flop_row
-        set inst_x $x
-      }
-      set inst [odb::dbInst_create $block $master "${name}_$function"]
-      $inst setOrient [lindex $orient_of $r]
-      $inst setLocation $inst_x [expr {$y + $r * $row_height}]
-      $inst setPlacementStatus PLACED
-      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "CLOCK"} {
-          $iterm connect $clock_net
-          continue
-        }
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
-          continue
-        }
-        if {$reset eq "high" && [$mterm getName] eq "RESET_B"} {
-          $iterm connect $high_net
-          continue
-        }
-        if {$low_count == $tie_fanout} {
-          set r [expr {[lindex $row_x 0] <= [lindex $row_x 1] ? 0 : 1}]
-          set low_net [tie_net "${name}_low$tie_count" $tielo "${name}_tielo$tie_count" \
-                         [lindex $row_x $r] [expr {$y + $r * $row_height}] [lindex $orient_of $r]]
-          lset row_x $r [expr {[lindex $row_x $r] + [$tielo getWidth]}]
-          incr tie_count
-          set low_count 0
-        }
-        $iterm connect $low_net
-        incr low_count
-      }
-    }
-    if {$region ne ""} {
-      foreach inst [$block getInsts] {
-        if {[string match "${name}_*" [$inst getName]]} {
-          [$block findRegion $region] addInst $inst
-        }
-      }
-    }
-    set spare_area [expr {$spare_area + (double($tie_count) * [$tielo getWidth] + [$tiehi getWidth]) * $row_height / $dbu / $dbu}]
   }
+}
+
+foreach point $points {
+  lassign $point px py
+  set spot [spot_for $px $py]
+  if {$spot eq ""} {
+    continue
+  }
+  lassign $spot x y
+  set box [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
+  lappend placed_boxes $box
+  set region [fence_of $box]
+  set name "spare_$clusters"
+  incr clusters
+
+  # Two rows of gates and ties, then one row for each flop
+  set fill {0 0}
+  set row_x [list $x $x]
+  set lows {}
+  set low_net NULL
+  set low_count $tie_fanout
+  set tie_count 0
+  set orient_of {}
+  for {set r 0} {$r < 4} {incr r} {
+    lappend orient_of [lindex [dict get $rows [expr {$y + $r * $row_height}]] 2]
+  }
+  set high_net [tie_net "${name}_high" $tiehi "${name}_tiehi" [lindex $row_x 1] [expr {$y + $row_height}] [lindex $orient_of 1]]
+  lset row_x 1 [expr {[lindex $row_x 1] + [$tiehi getWidth]}]
+  set flop_row 2
+  foreach {function cell reset} $cluster_cells {
+    set master [dict get $masters $cell]
+    if {![string match *df* $cell]} {
+      set r [expr {[lindex $row_x 0] <= [lindex $row_x 1] ? 0 : 1}]
+      set inst_x [lindex $row_x $r]
+      lset row_x $r [expr {$inst_x + [$master getWidth]}]
+    } else {
+      set r $flop_row
+      incr flop_row
+      set inst_x $x
+    }
+    set inst [odb::dbInst_create $block $master "${name}_$function"]
+    $inst setOrient [lindex $orient_of $r]
+    $inst setLocation $inst_x [expr {$y + $r * $row_height}]
+    $inst setPlacementStatus PLACED
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK"} {
+        $iterm connect $clock_net
+        continue
+      }
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {$reset eq "high" && [$mterm getName] eq "RESET_B"} {
+        $iterm connect $high_net
+        continue
+      }
+      if {$low_count == $tie_fanout} {
+        set r [expr {[lindex $row_x 0] <= [lindex $row_x 1] ? 0 : 1}]
+        set low_net [tie_net "${name}_low$tie_count" $tielo "${name}_tielo$tie_count" \
+                       [lindex $row_x $r] [expr {$y + $r * $row_height}] [lindex $orient_of $r]]
+        lset row_x $r [expr {[lindex $row_x $r] + [$tielo getWidth]}]
+        incr tie_count
+        set low_count 0
+      }
+      $iterm connect $low_net
+      incr low_count
+    }
+  }
+  if {$region ne ""} {
+    foreach inst [$block getInsts] {
+      if {[string match "${name}_*" [$inst getName]]} {
+        [$block findRegion $region] addInst $inst
+      }
+    }
+  }
+  set spare_area [expr {$spare_area + (double($tie_count) * [$tielo getWidth] + [$tiehi getWidth]) * $row_height / $dbu / $dbu}]
 }
 global_connect
 
