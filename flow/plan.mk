@@ -9,7 +9,8 @@ export TAP_WIRE_LIMIT = 350
 
 # Spare cells: the functions of a cluster, the lattice pitch, how far a
 # cluster may move to find room, the fences that take clusters, the reach
-# that the floorplan check holds every register to and the spare flops' clock
+# that the floorplan check holds every register to and the clock gate cell
+# whose clocks the spare flops take
 SPARE_GATES ?= nand2:sg13g2_nand2_1 nor2:sg13g2_nor2_1 and2:sg13g2_and2_1 or2:sg13g2_or2_1 \
   inv:sg13g2_inv_1 buf:sg13g2_buf_1 xor2:sg13g2_xor2_1 mux2:sg13g2_mux2_1 aoi21:sg13g2_a21oi_1 \
   oai21:sg13g2_o21ai_1 flop_reset:sg13g2_sdfrbpq_1 flop:sg13g2_sdfrbpq_1
@@ -20,5 +21,5 @@ SPARE_FENCES ?= dfe_term
 SPARE_EDGE_FENCES ?= lane0 lane1
 SPARE_FENCE_MARGIN ?= 10
 SPARE_REACH ?= 100
-SPARE_CLOCK ?= clk_core
-export SPARE_GATES SPARE_TIE_FANOUT SPARE_PITCH SPARE_SEARCH SPARE_FENCES SPARE_EDGE_FENCES SPARE_FENCE_MARGIN SPARE_REACH SPARE_CLOCK
+SPARE_CLOCK_GATE ?= sg13g2_slgcp_1
+export SPARE_GATES SPARE_TIE_FANOUT SPARE_PITCH SPARE_SEARCH SPARE_FENCES SPARE_EDGE_FENCES SPARE_FENCE_MARGIN SPARE_REACH SPARE_CLOCK_GATE

@@ -4,7 +4,7 @@
 
 # The flow sources hooks inside a procedure, and the procedures below share
 # these names
-global rows row_height row_bottoms site_width keep_outs fences macros placed_boxes occupied bin \
+global gated_sinks rows row_height row_bottoms site_width keep_outs fences macros placed_boxes occupied bin \
   cluster_width cluster_height near pitch core_x0
 
 set block [ord::get_db_block]
@@ -232,9 +232,36 @@ proc tie_net {name master inst_name x y orient} {
   return $net
 }
 
-# The spare flops are sinks of the free core clock, which the tree builder
-# then reaches, so that every register of the sign-off has a clock
-set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+# The spare flops take the gated clock of the nearest register behind a
+# clock gate, so that the tree builder reaches them and every register has a
+# clock in the sign-off, while the clock stays off when their unit idles
+set gated_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(SPARE_CLOCK_GATE)} {
+      lassign [$inst getLocation] x y
+      lappend gated_sinks [list $x $y $net]
+    }
+  }
+}
+
+proc gated_clock {x y} {
+  set best {}
+  set best_distance 0
+  foreach sink $::gated_sinks {
+    lassign $sink sx sy net
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 
 # Lattice: rows of points one pitch apart, points two pitches apart along a
 # row, every other row shifted by a pitch. No point of the core is then more
@@ -290,6 +317,7 @@ foreach point $points {
     continue
   }
   lassign $spot x y
+  set clock_net [gated_clock $x $y]
   set box [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
   lappend placed_boxes $box
   set region [fence_of $box]
