@@ -335,7 +335,8 @@ Spare cells and ECOs
 Release 1.2 adds spare cells to the base layout and a way to make late changes on them (design
 plan, Spare cells and ECOs). A reader who had no part in the plan got the requirements and the
 plan, worked the cases below through it with the kit's Liberty and LEF, and timed a small
-netlist of the kit's cells. Rows K1 to K9 held for the plan as it then stood. Rows L1 to L6 are
+netlist of the kit's cells. Rows K1 to K9 held for the plan as it then stood, and K10 came
+from a whole run. Rows L1 to L6 are
 the cases that held.
 
 .. list-table::
@@ -372,8 +373,7 @@ the cases that held.
        the ECO took the net with the fewest loads without looking at the count. A new flop on
        full nets breaks the sign-off's fanout check, and no buffer can be added.
      - moderate
-     - The ECO stage stops when the chosen clock or reset net already has 8 loads. The spare
-       flops are sinks of the tree from the base on.
+     - The ECO stage stops when the chosen clock or reset net already has 8 loads.
      - ``make eco1-fanout-negative`` (the mapping on a limit of 2 must stop); sign-off
        electrical check of ECO 1
    * - K4
@@ -396,8 +396,9 @@ the cases that held.
      - The outline counts 152 clusters and the flow places 166, so the L starts at 52.08%, not
        51.93%.
      - minor
-     - None: the floorplan check measures the placed spares, and 52.08% is within its tolerance
-       of one point.
+     - None: the floorplan check measures the placed spares. With the clusters along the lanes'
+       sides (see K10) the flow places 185, and 52.28% is within the check's tolerance of one
+       point.
      - floorplan check (``utilisation``)
    * - K7
      - The pitch came from a reach of 100 um less the 15 um move, but the cluster itself is
@@ -413,10 +414,21 @@ the cases that held.
    * - K9
      - With their clock pins tied, the 332 spare flops are unclocked registers to the timer.
      - minor
-     - The spare flops' clock pins join the free core clock before the tree is built. The
-       first whole run of the base, with tied clocks, failed the sign-off's constrained and
-       structure checks on exactly these pins.
+     - Each spare flop's clock pin joins the gated clock of its nearest register behind a clock
+       gate before the tree is built. The first whole run of the base, with tied clocks, failed
+       the sign-off's constrained and structure checks on exactly these pins. On the free core
+       clock the next run's power rose from 12.19 to 16.64 mW; on the gated clocks it is
+       12.33 mW.
      - sign-off constrained and structure checks
+
+   * - K10
+     - Found by the first whole run of release 1.2, not by the reader: with clusters inside the
+       lane fences, lane 1's read port measured 353.5 um of routed wire along the logic, against
+       the limit of 350 um.
+     - moderate
+     - The lane fences take no clusters. Points every 40 um along their sides, just outside
+       them, keep every lane register within reach, and other fences keep spares 10 um away.
+     - floorplan check (``tap.port1``, ``spares.reach``)
 
 .. list-table::
    :header-rows: 1

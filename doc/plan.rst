@@ -546,7 +546,7 @@ release 1.1 replaced most hold muxes and took the cell area as first placed from
 735,226 um2, so the outline was derived again at 52% with the same script, to 1,709.76 x
 1,689.66 um (2,888,913 um2). Release 1.2 adds the spare cells and derives it once more: the
 width stays, set by the soft-bit row, and the die is 1,709.76 x 1,746.36 um (2,985,856 um2).
-The floorplan check measures 52.08% over the L as first placed, with the 166 clusters that the
+The floorplan check measures 52.28% over the L as first placed, with the 185 clusters that the
 flow places.
 
 Power and clock tree
@@ -915,9 +915,10 @@ tie high         sg13g2_tiehi       7.26       RESET_B of flop
 ================ ================== ========== ====================================================
 
 Every input is tied low, but RESET_B of the flop without reset, which is tied high, and the
-flops' clock pins, which are sinks of the free core clock. The flop with reset is held in reset
-until an ECO wires RESET_B, and the other one loads 0 at every edge. Outputs stay open. The ties follow the kit's fanout limit of 8, which the sign-off holds on every pin, so
-the 28 low inputs take four tie cells. A cluster is then 17 cells and 259.5 um2, laid out in
+flops' clock pins, which are sinks of the gated clocks around them. The flop with reset is held
+in reset until an ECO wires RESET_B, and the other one loads 0 whenever its clock runs. Outputs
+stay open. The ties follow the kit's fanout limit of 8, which the sign-off holds on every pin,
+so the 28 low inputs take four tie cells. A cluster is then 17 cells and 259.5 um2, laid out in
 four rows of 18.2 um: two rows of gates and ties, and one for each flop. The flops are the
 design's own scan cell, so a later ECO can also stitch one into a chain.
 
@@ -932,16 +933,16 @@ register. A cluster may move up to 15 um from its point to find room (see Placem
 itself 18 by 15 um, so p + 15 um + half the cluster is no bound at p = 80 um. The 100 um is
 the measured figure, which the floorplan check holds. For the L outside the macros that gives (2,424,040 - 484,043) / (2 x 80\ :sup:`2`) = 152
 clusters, 39,438 um2, which ``make outline`` counts with the cells when it sizes the outline.
-The flow places 166: points just off the core's edge move onto it, so that the shifted rows
-leave no strip out of reach, and points inside a macro move to the nearest room outside its
-halo.
+The flow places 185. Points just off the core's edge move onto it, so that the shifted rows
+leave no strip out of reach, points inside a macro move to the nearest room outside its halo,
+and the lanes' fences get points along their sides (see Placement).
 
 ============================================ ==========================
 figure                                       value
 ============================================ ==========================
-clusters placed                              166 (2,822 cells)
-spare cell area                              43,070 um2, 5.5% of the cells
-farthest register from a whole cluster       92.65 um
+clusters placed                              185 (3,145 cells)
+spare cell area                              48,000 um2, 6.1% of the cells
+farthest register from a whole cluster       98.07 um
 ============================================ ==========================
 
 The floorplan check holds every register to 100 um from a whole cluster (``spares.reach``), each
@@ -961,18 +962,23 @@ placed. Detailed placement then legalizes them with the rest.
 
 Spares stay out of the notch, the SRAMs and their halos, and the soft-bit channels. They also
 stay out of the small fences of the DFE and lane read ports and of the sample port, which hold
-their flops at the placement density. The DFE term's fence (274 um square) and the two lane
-fences (112 um) take clusters that lie wholly inside them, as members. A cluster there takes
-260 um2 and moves none of the read-port flops, and without them registers of the DFE term lay up
-to 224 um from a cluster.
+their flops at the placement density, and keep 10 um clear of them. The DFE term's fence (274 um
+square) takes clusters that lie wholly inside it, as members: a cluster takes 260 um2 of its
+75,076 um2, and without them registers of the term lay up to 224 um from a cluster. The two
+lane fences (112 um squares) take none. With clusters inside them, lane 1's read port measured
+353.5 um of routed wire against its 350 um limit. Instead, points every 40 um along the lanes'
+sides, just outside them, bring every lane register within reach.
 
 The spares and their tie nets are set dont_touch, so repair, buffer removal and resizing leave
-them alone, and fill goes around them. The spare flops' clock pins join the free core clock
-before the tree is built, so the tree builder takes them as sinks (332 of the 7,135 on
-``clk_core``). A flop cannot be dont_touch there, because the builder must wire its clock pin,
-but nothing else reaches it. Tied clock pins were tried first, and the sign-off then failed
-every spare flop as a register without a clock. Scan leaves the spare flops out of the chains,
-with SCE and SCD tied low, and the floorplan check counts them apart from the chained flops.
+them alone, and fill goes around them. Each spare flop's clock pin joins the gated clock of the
+nearest register behind a clock gate before the tree is built, so the tree builder takes the
+370 spare flops as sinks and their clock stops when that unit idles. A flop cannot be
+dont_touch there, because the builder must wire its clock pin. Tied clock pins were tried
+first, and the sign-off then failed every spare flop as a register without a clock. On the
+free core clock they raised the workload's power from 12.19 to 16.64 mW, and on the gated
+clocks it is 12.33 mW. An ECO that takes a spare flop moves its clock pin to the leaf it needs.
+Scan leaves the spare flops out of the chains, with SCE and SCD tied low, and the floorplan
+check counts them apart from the chained flops.
 
 Making an ECO
 -------------
