@@ -82,10 +82,15 @@ proc patch_net {name} {
 # registers
 set outputs {}
 set flops {}
+set taps {}
 proc eco_input {port register_name pin} {
   global patch_nets
-  set net [[[register $register_name] findITerm $pin] getNet]
+  set inst [register $register_name]
+  set net [[$inst findITerm $pin] getNet]
   dict set patch_nets $port $net
+  if {$pin eq "Q"} {
+    lappend ::taps [list $port $inst]
+  }
 }
 proc eco_output {port register_name pin} {
   lappend ::outputs [list $port [[register $register_name] findITerm $pin]]
@@ -218,6 +223,22 @@ proc port_of_net {net} {
     }
   }
   return $net
+}
+
+# A register output that the patch reads gets a spare buffer beside the
+# register, so that the register, often of drive 1, sees one short stub and
+# not the wire to every patch gate. Without them the read path of the
+# register bank lost 0.36 ns of setup slack through the address flops.
+foreach tap $taps {
+  lassign $tap port inst
+  lassign [centre $inst] x y
+  lassign [take_spare "buf sg13g2_buf_1" $x $y] buffer distance
+  set tapped [patch_net "${port}_tap"]
+  free_spare [$buffer findITerm A]
+  hook [$buffer findITerm A] [dict get $patch_nets $port]
+  hook [$buffer findITerm X] $tapped
+  dict set patch_nets $port $tapped
+  log_use tap $port $buffer $distance
 }
 
 # Gates from the outputs back: each takes the spare nearest the middle of
