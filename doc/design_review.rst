@@ -335,8 +335,8 @@ Spare cells and ECOs
 Release 1.2 adds spare cells to the base layout and a way to make late changes on them (design
 plan, Spare cells and ECOs). A reader who had no part in the plan got the requirements and the
 plan, worked the cases below through it with the kit's Liberty and LEF, and timed a small
-netlist of the kit's cells. Rows K1 to K9 held for the plan as it then stood, and K10 came
-from a whole run. Rows L1 to L6 are
+netlist of the kit's cells. Rows K1 to K9 held for the plan as it then stood, and K10 and K11
+came from whole runs. Rows L1 to L6 are
 the cases that held.
 
 .. list-table::
@@ -429,6 +429,16 @@ the cases that held.
      - The lane fences take no clusters. Points every 40 um along their sides, just outside
        them, keep every lane register within reach, and other fences keep spares 10 um away.
      - floorplan check (``tap.port1``, ``spares.reach``)
+
+   * - K11
+     - Found by run signoff-release12c, not by the reader: ECO 1's patch wired the register
+       bank's address flops, of drive 1, straight to gates up to 200 um away, and the bank's read
+       path from ``u_regs.addr[1]`` to ``bus_rdata[14]`` fell from +0.448 to +0.093 ns at the slow
+       corner.
+     - moderate
+     - Every register output that the patch reads goes through a spare buffer beside the
+       register (step 3 of Making an ECO).
+     - sign-off slack check of ECO 1 (+0.448 ns in func mode again)
 
 .. list-table::
    :header-rows: 1

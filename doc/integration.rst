@@ -7,8 +7,9 @@ left free for the chip's digital front end (DFE). This page tells the chip team 
 block to be placed, powered, clocked and timed, and which views describe it. The ports and their
 protocols are in the interface specification, and the floorplan is derived in the design plan.
 
-All figures below come from ``make views`` and ``make views-check`` on the routed layout of run
-signoff-release11 (release 1.1), unless another run is named.
+All figures below come from ``make views`` and ``make views-check`` on the routed base layout of
+run signoff-release12 (release 1.2), unless another run is named. Revision 1 (see below) has the
+same outline, pins and supplies.
 
 Outline and placement
 =====================
@@ -21,13 +22,13 @@ the notch), so that a placer sees the real footprint and can put the DFE into th
 =============================== ==========================================================
 figure                          value
 =============================== ==========================================================
-bounding box (SIZE)             1,709.76 x 1,689.66 um, origin at the southwest corner
-notch                           from (1,024.80, 929.88) um to the northeast corner,
-                                684.96 x 759.78 um
-area of the L                   2,368,494 um2
+bounding box (SIZE)             1,709.76 x 1,746.36 um, origin at the southwest corner
+notch                           from (1,024.80, 960.12) um to the northeast corner,
+                                684.96 x 786.24 um
+area of the L                   2,447,314 um2
 =============================== ==========================================================
 
-The notch is measured here from the die's northeast corner. The design plan's 680.16 x 756.00 um
+The notch is measured here from the die's northeast corner. The design plan's 680.16 x 782.46 um
 is the core's width and height less the notch corner's coordinates, which mixes the core's origin
 (4.8, 3.78) um with the die's. The abstract has no SYMMETRY statement, and the block is meant to
 be placed in its north orientation with the notch at the northeast.
@@ -53,14 +54,14 @@ from inside the notch.
 edge                    layer   extent (um)                     ports
 ======================= ======= =============================== ==============================
 notch, west edge        Metal3  x = 1,024.80,                   ``smp_*`` (30 pins, 2.52 um
-                                y = 933.98 to 1,007.26          pitch)
-notch, south edge       Metal2  y = 929.88,                     ``clk_core``, ``rst_core_n``,
+                                y = 964.22 to 1,037.50          pitch)
+notch, south edge       Metal2  y = 960.12,                     ``clk_core``, ``rst_core_n``,
                                 x = 1,029.50 to 1,046.50        ``st_*``, ``irq`` (8 pins,
                                                                 2.40 um)
 south edge              Metal2  y = 0, x = 762.62 to 947.14     ``clk_fab``, ``rst_fab_n``,
                                                                 ``reg_*``, ``sb_*`` (129 pins,
                                                                 1.44 um)
-west edge               Metal3  x = 0, y = 844.94 to 887.98     ``scan_*`` (18 pins, 2.52 um)
+west edge               Metal3  x = 0, y = 873.08 to 916.12     ``scan_*`` (18 pins, 2.52 um)
 ======================= ======= =============================== ==============================
 
 Pins on the die edges are 0.20 x 0.72 um, and pins on the notch edges 0.20 x 1.00 um. The south
@@ -74,14 +75,14 @@ Supplies
 The supplies are VDD and VSS. Their pins are the block's TopMetal1 stripes, which run north to
 south and are 2.4 um wide. VSS stripes are centred at x = 17.4 um and VDD stripes at x = 42.6 um,
 both repeating every 50.4 um. The last VDD stripe is at 1,655.4 um and the last VSS stripe at
-1,680.6 um. In the west arm the stripes run from about y = 3.2 um to 1,686.1 um, and east of
-the notch's west edge they stop at y = 928.24 um.
+1,680.6 um. In the west arm the stripes run from about y = 3.6 um to 1,742.8 um, and east of
+the notch's west edge they stop at y = 958.48 um.
 
 ============ ======== ======================================================================
 net          stripes  joined by the assumed straps (``make views-check``)
 ============ ======== ======================================================================
-VDD          33       490 vias, every stripe joined
-VSS          34       466 vias, every stripe joined
+VDD          33       457 vias, every stripe joined
+VSS          34       446 vias, every stripe joined
 ============ ======== ======================================================================
 
 The chip joins the stripes from TopMetal2, which the block does not use. We assume straps that
@@ -93,8 +94,11 @@ generator (a macro grid with only ``add_pdn_connect`` between TopMetal1 and TopM
 obstruction on TopMetal1 covers the stripes too, as the layout program's own abstracts do, and
 the grid generator still placed a via at every crossing.
 
-With these feed points, run signoff-release11 measured 12.19 mW at the workload and a static drop
-of 0.051% on VDD and 0.070% on VSS (0.62 and 0.84 mV at 1.2 V). The specification's 3% per rail is
+The sign-off configuration takes one feed point where each stripe crosses a strap of its own
+net, 490 for VDD and 466 for VSS; the scratch chip of ``make views-check`` builds its straps with
+the grid generator's own offsets and joins every stripe with fewer vias. With the sign-off's
+feed points, run signoff-release12 measured 12.33 mW at the workload and a static drop of 0.044%
+on VDD and 0.100% on VSS (0.53 and 1.20 mV at 1.2 V). The specification's 3% per rail is
 shared between the block and the chip, because their drops add. The block uses under 0.1% of it,
 so the chip's grid down to the TopMetal1 pins may take up to 2.9% on each rail. If the chip's
 straps land elsewhere, the block's drop must be checked again with the real feed points.
@@ -111,17 +115,20 @@ The block gates the clock of every register group that changes rarely (design pl
 clock tree), so its power follows its work. The sign-off's power check gives, at the typical
 corner (1.2 V, 25 C) with the testbench's workload run on the routed netlist:
 
-=========================================== ================ ================
-workload                                    release 1.0      release 1.1
-=========================================== ================ ================
-back-to-back bursts, a sample every 33       49.41 mW         12.19 mW
+=========================================== ============ ============ ============
+workload                                    release 1.0  release 1.1  release 1.2
+=========================================== ============ ============ ============
+back-to-back bursts, a sample every 33       49.41 mW     12.19 mW     12.33 mW
 core cycles (the fastest the buffers take)
-real time, a sample every 512 core cycles   28.28 mW         5.72 mW
-=========================================== ================ ================
+real time, a sample every 512 core cycles   28.28 mW     5.72 mW      5.76 mW
+=========================================== ============ ============ ============
 
 The first row is the sign-off's figure and goal (at most 32.0 mW). The second comes from the same
-check with ``-D cadence=512 -D watchdog_us=25000``, and has no goal. At real time the clock trunk
-(2.0 mW) and the gates' own clock pins (0.5 mW) are nearly half of what is left.
+check with ``-D cadence=512 -D watchdog_us=25000``, and has no goal; release 1.2's was run on
+the base layout of the release run, rebuilt in the working tree. At real time the clock trunk
+(2.0 mW in release 1.1) and the gates' own clock pins (0.5 mW) are nearly half of what is left.
+Release 1.2 draws 0.14 mW more than release 1.1 at the workload and 0.04 mW more at real time,
+0.11 mW of it in its spare flops, which sit on the gated clocks around them. Revision 1 draws 12.35 mW at the workload.
 
 Every power figure is an estimate in one respect. The SRAMs' Liberty models carry access energy
 (33.4 pJ for a write and 26.0 pJ for a read at the typical corner) as internal power of the clock
@@ -140,14 +147,16 @@ must count it when it balances the block against its own sinks.
 ========= ============ =========== ===========================================================
 clock     period       scan mode   insertion delay, pin to sinks (slow / typical / fast)
 ========= ============ =========== ===========================================================
-clk_core  7.211 ns     20 ns       1.471-1.729 / 0.927-1.108 / 0.632-0.758 ns
-clk_fab   9.615 ns     20 ns       0.932-1.100 / 0.588-0.703 / 0.399-0.476 ns
+clk_core  7.211 ns     20 ns       1.379-1.746 / 0.869-1.103 / 0.591-0.740 ns
+clk_fab   9.615 ns     20 ns       1.181-1.319 / 0.744-0.842 / 0.508-0.572 ns
 ========= ============ =========== ===========================================================
 
 The insertion delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at
 a sharp edge on the pin, as ``make views-check`` reads them. The models give them against the
-clock's slew at the pin. The early end of clk_core is at the SRAMs, which the tree reaches first
-(run route-lanes2 found the same). In the views of run signoff-second the pin loads were 14.0 fF on ``clk_core`` and 37.8 fF on
+clock's slew at the pin. The early end of clk_core is at the SRAMs and the spare flops, which the
+tree reaches first. Since release 1.2 the fabric tree also reaches 12 spare flops near the
+central gap, and its insertion at the slow corner is 1.18 to 1.32 ns, against 0.93 to 1.10 ns in
+release 1.1. In the views of run signoff-second the pin loads were 14.0 fF on ``clk_core`` and 37.8 fF on
 ``clk_fab`` at the slow corner.
 
 Port budgets
@@ -177,10 +186,10 @@ pin, so that they already hold the insertion delay:
 ================= ======== ======== ========
 output            slow     typical  fast
 ================= ======== ======== ========
-``sb_rd_data[0]`` 1.636 ns 1.032 ns 0.693 ns
-``reg_rdata[0]``  1.769 ns 1.125 ns 0.755 ns
-``st_busy``       2.632 ns 1.656 ns 1.107 ns
-``irq``           2.284 ns 1.443 ns 0.970 ns
+``sb_rd_data[0]`` 1.866 ns 1.181 ns 0.794 ns
+``reg_rdata[0]``  2.118 ns 1.343 ns 0.900 ns
+``st_busy``       2.568 ns 1.615 ns 1.078 ns
+``irq``           2.155 ns 1.358 ns 0.914 ns
 ================= ======== ======== ========
 
 These are the late arcs, the larger of rise and fall, at a sharp clock edge and the smallest
@@ -289,6 +298,35 @@ The standalone SDCs name register clock pins inside the block (``-reference_pin`
 only together with the block's netlist. Nothing here has been timed flat against the chip yet, and
 the feed points remain an assumption until the chip's grid is known.
 
+Revision 1
+==========
+
+Revision 1 is the block after ECO 1 (interface specification, Revision 1). It has the same
+outline, pins, supply stripes, cells and placement as the base of release 1.2, so the chip
+places either with one abstract. Only metal and vias differ: ECO 1 wires 37 spare gates and two
+spare flops with new wires on Metal1 to Metal5 and Via1 to Via4, and TopMetal1, TopVia1 and
+every layer below Metal1 stay as the base has them (design plan, Spare cells and ECOs). Its views
+are made the same way from its own routed database by ``make eco1-views`` into
+``build/khoper_eq_eco1/views/``. The timing models differ from the base's only where the new
+logic is, at ``irq`` and inside the register bank.
+
+The two registers that ECO 1 adds, INT_STATUS and INT_MASK bit 5, are not on a scan chain, so
+the chip's scan patterns for the base serve revision 1 unchanged and do not test those two
+flops.
+
+Metal density
+=============
+
+The block draws no metal fill. The kit's density rules, which the sign-off's DRC leaves out,
+were run once on the base of release 1.2 (run density-base12, ``make density``), and 14 of
+their 37 rules fail, all minimum densities. Over the die box the block has 21.3% of Metal1,
+11.3 to 13.3% of Metal2 to Metal5 and 9.3% of TopMetal1, against minima of 35% and 25%, and
+26.4% of Activ against 35%. GatPoly (16.9% against 15%), every maximum and every slit rule
+pass. Over the L alone the figures are about a fifth higher, and the Activ windows pass. The
+chip must therefore fill the block's area with metal on Metal1 to TopMetal1, which changes no
+cell or wire of the block, and check density over the whole die, where the DFE fills the notch.
+TopMetal2 is the chip's.
+
 Open items
 ==========
 
@@ -299,7 +337,9 @@ These are open at hand-off, and the README lists them with their figures:
 * Six mutants of the RTL survive the testbench and the TAPRF reset bench, and no proof shows
   that they change no port. Four of them only leave a clock gate open more often, which the
   duty check of the gated clocks catches.
-* Hold slack at the fast corner is +0.062 ns inside the block.
+* The block draws no metal fill and fails the kit's minimum densities (see Metal density).
+* Hold slack at the fast corner is +0.074 ns inside the block.
 * The power figures leave out most of the SRAMs' access energy (see Power).
+* The two registers of revision 1 are on no scan chain.
 * The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the
   chip.

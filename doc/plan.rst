@@ -995,7 +995,11 @@ Making an ECO
    nearest free spare of its cell to the middle of its loads. A new flop takes the spare flop
    nearest the registers it joins, and the clock and reset nets among theirs with the fewest
    loads. The stage stops if that net already has the 8 loads of the fanout limit. A register's
-   D pin moves to the patch's output, and the old D net feeds the patch.
+   D pin moves to the patch's output, and the old D net feeds the patch. Each register output
+   that the patch reads goes through the free spare buffer nearest the register, so that the
+   register, often of drive 1, takes one short stub and not the wire to every patch gate. Without
+   these taps ECO 1's wire on the address flops cut the register bank's read path from +0.448 to
+   +0.093 ns (run signoff-release12c).
 4. Only the nets whose pins changed are routed. New nets, and old ones whose wire stays on Metal1
    to Metal3, are kept to Metal2 and Metal3. An old net with wire higher up is extended from its
    wire, because a lower range would have it routed anew. Antennas are mended with metal alone.
@@ -1013,8 +1017,8 @@ from the base, so ECO 1 leaves its two flops unscanned.
 
 The patch's inputs come from register outputs, so every address compare is built again from
 the address flops, and synthesis names the bank's own decode nets too freely to tap them by
-name. ECO 1 shows the size of a small register-bank change on this mix: 37 gates and 2 flops,
-taken from clusters up to about 200 um from their loads.
+name. ECO 1 shows the size of a small register-bank change on this mix: 37 gates, 18 tap
+buffers and 2 flops, the gates taken from clusters up to about 200 um from their loads.
 
 The front-end layers never change. ECO 1 changes Metal1 to Metal5 and Via1 to Via4 and holds
 TopMetal1 and TopVia1 (see the interface's Revision 1 and the README's ECO table).

@@ -107,6 +107,37 @@ signoff-release11   ed4e721 GDS, views, whole   +0.300 / +1.539        0       +
                             clean clone (PASS,
                             30 passed), own
                             checks (pass)
+spares-first        3450a74 GDS and whole       +0.430 / +1.966        0       +0.200 0         n/a   cells 852,329
+                            sign-off, stopped   (stage timing)                                        (routed, no fill)
+                            in DRC (25 passed;
+                            structure and
+                            constrained fail
+                            on spare flops)
+eco1-route          3450a74 ECO 1's routing,    n/a                    n/a     n/a    n/a       38    n/a
+                            seven trials of
+                            layer ranges
+signoff-release12a  c73386c GDS, views, whole   +0.277 / (sign-off)    0       +0.089 0         0     cells 860,640
+                            sign-off of the                                                           (routed, no fill)
+                            base (PASS, 29
+                            passed), 16.64 mW;
+                            lane 1's port at
+                            353.5 um; ECO 1
+                            stopped
+density-base12      5d6649e kit density rules   n/a                    n/a     n/a    n/a       14 of n/a
+                            (14 of 37 rules                                                     37
+                            fail)                                                               rules
+signoff-release12c  5d6649e GDS, views, whole   +0.298 / (sign-off)    0       +0.074 0         0     cells 860,165
+                            sign-off of the     ECO 1: +0.093                                         (routed, no fill)
+                            base and ECO 1
+                            (both PASS), own
+                            checks (pass)
+signoff-release12   86704f0 GDS, views, whole   +0.298 / (sign-off)    0       +0.074 0         0     cells 860,165
+                            sign-off of the     (func +0.448)                                         (routed, no fill)
+                            base and ECO 1 from
+                            a clean clone (both
+                            PASS, record
+                            written), own
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -158,6 +189,15 @@ Records:
 * ``place-lane-regions.rst``: the lanes' read ports fenced with their first flops.
 * ``signoff-release11.rst``: the whole run of release 1.1, which signs the block off, with the
   routed picture (``route_release11.png``).
+* ``spares-first.rst``: the first whole run with spare cells, whose flops had no clock.
+* ``eco1-route.rst``: the trials of layer ranges for ECO 1's routing.
+* ``signoff-release12a.rst``: the first whole run of release 1.2, with the lanes' clusters and
+  the spare flops on the free clock.
+* ``density-base12.rst``: the kit's density rules on the base of release 1.2.
+* ``signoff-release12c.rst``: the second whole run of release 1.2, both levels passing, and
+  ECO 1's thin setup slack.
+* ``signoff-release12.rst``: the whole run of release 1.2, which signs off the base and
+  revision 1, with the routed picture of the base (``route_release12.png``).
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching

@@ -1,6 +1,6 @@
-=====================
+======================
 Placement at two lanes
-=====================
+======================
 
 This is the first placement of the committed design (``make ci-flow``, commit 7a81a23, four
 threads, 74 s for the whole flow and its checks).

@@ -19,11 +19,11 @@ khoper_eq_eco1,core_area_um2,2.95624e+06
 khoper_eq_eco1,die_area_um2,2.98586e+06
 khoper_eq_eco1,excepted_endpoints,21588
 khoper_eq_eco1,exceptions,9
-khoper_eq_eco1,hold_slack_ns,0.073755
+khoper_eq_eco1,hold_slack_ns,0.07396
 khoper_eq_eco1,max_delays_ns,7.211
 khoper_eq_eco1,period_ns,7.211
-khoper_eq_eco1,power_mw,12.3478
-khoper_eq_eco1,setup_slack_ns,0.092887
+khoper_eq_eco1,power_mw,12.3479
+khoper_eq_eco1,setup_slack_ns,0.298073
 khoper_eq_eco1,synth_cells,35309
 khoper_eq_eco1,timed_endpoints,43015
-khoper_eq_eco1,wire_length_um,2.8589e+06
+khoper_eq_eco1,wire_length_um,2.86338e+06

@@ -1,0 +1,57 @@
+===========================
+Whole sign-off, release 1.2
+===========================
+
+This run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit 86704f0
+with an empty build folder, in 50 minutes. It builds the base from the RTL to GDS and its views,
+signs it off, runs the project's own checks on it, then builds ECO 1 on the base's routed
+database, signs revision 1 off with its own configuration and runs the same own checks on its
+layout. Both levels pass, and so does every own check of both layouts::
+
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS khoper_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  frozen       10 of 10 items passed
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS khoper_eq_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record was written for both levels (``runs/signoff.csv``, 14 figures each), so the record
+check itself was not compared in this run. The own checks were scan shift of all eight chains,
+four-state on the routed netlist, the floorplan check (52 of 52 on each layout), stage timing
+and the views check.
+
+======================================= ==================== ==================== ====================
+figure                                  release 1.1          release 1.2 base     revision 1
+                                        (signoff-release11)
+======================================= ==================== ==================== ====================
+setup slack, func, slow                 +0.300 ns            +0.448 ns            +0.448 ns
+setup slack, worst mode and corner      +0.300 ns            +0.298 ns (scan)     +0.298 ns (scan)
+hold slack, worst mode and corner       +0.062 ns            +0.074 ns            +0.074 ns
+stage timing clk_core, setup / hold     +0.388 / +0.093 ns   +0.493 / +0.084 ns   +0.493 / +0.084 ns
+stage timing clk_fab, setup / hold      +1.539 / +0.071 ns   +2.017 / +0.092 ns   +2.017 / +0.092 ns
+power at the workload, cadence 33       12.19 mW             12.33 mW             12.35 mW
+IR drop, VDD / VSS                      0.051% / 0.070%      0.044% / 0.100%      0.044% / 0.100%
+die                                     2,888,913 um2        2,985,856 um2        unchanged
+utilization first placed / routed       51.98% / 55.20%      52.28% / 55.45%      unchanged
+read ports, routed wire                 294, 289, 56, 305    320, 331, 87, 136    unchanged
+spare clusters, farthest register       none                 185, 98.07 um        57 spares in use
+cells synthesized                       35,352               35,352               35,309
+mutants, full / control draw            27/30, 17/20         27/30, 17/20         27/30, 17/20
+coverage, lines / branches              98.82% / 97.56%      98.82% / 97.56%      98.82% / 97.56%
+gate-level items                        22 of 22             22 of 22             24 of 24
+rtl points on random cycles             37 of 22,595         36 of 22,595         37 of 22,601
+cells added / moved / removed / resized n/a                  n/a                  0 / 0 / 0 / 0
+nets rerouted                           n/a                  n/a                  129
+======================================= ==================== ==================== ====================
+
+The frozen check compares ECO 1's layout with the base's routed DEF: ports, pins, pin order,
+outline, placement, base layers and the clock tree are unchanged but for the two spare flops
+that move to leaves of the free core clock, and TopMetal1 and TopVia1 are unchanged. ECO 1's
+mapping used 37 spare gates, 18 spare buffers as taps and 2 spare flops from the base's clusters
+(``eco_map.tsv`` of the ECO's results) and routed 123 changed nets, 14 of them extended from
+wire on Metal4 or Metal5; the router moved six other nets.
+
+The release's density run (run density-base12) is outside this run, and the sign-off's DRC
+leaves density out in both configurations.

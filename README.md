@@ -8,100 +8,107 @@ into four soft-bit buffers, one per receive timeslot. When a radio block of four
 complete it posts the block's USF and hands the buffer to the channel decoder, which reads it on
 its own 104 MHz clock. The core runs at 138.67 MHz.
 
-![Routed layout of release 1.1 (run signoff-release11)](runs/route_release11.png)
+![Routed layout of release 1.2's base (run signoff-release12)](runs/route_release12.png)
 
-**Release 1.1** is commit ed4e721 (tag release-1.1). It is the same block as release 1.0 with
-every register group that changes rarely behind a clock gate of its own, a designed core clock
-tree and an outline derived again from the smaller netlist. The block is **signed off** at that
-commit: run signoff-release11, `make signoff` on a fresh clone of ed4e721 with an empty build
-folder and an empty home folder, ended SIGNOFF PASS, and the project's own checks of the routed
-layout passed in the same run. Power at the workload fell from 49.41 to 12.19 mW against a goal
-of at most 32.0 mW. Later commits change only documents, run records and the wording of the
-pending list.
+**Release 1.2** is commit 86704f0. Its base layout is release 1.1's block with 185 clusters of
+spare cells, and on that layout ECO 1 makes revision 1 of the block (ID 0x4B455131 and the MIXED
+interrupt, interface specification, Revision 1) by a change of metal and via masks alone. Both
+are **signed off**: run signoff-release12, `make signoff` on a fresh clone of 86704f0 with an
+empty build folder, ended SIGNOFF PASS for the base (`signoff/khoper_eq.toml`) and for revision 1
+(`signoff/khoper_eq_eco1.toml`), and the project's own checks of both layouts passed in the same
+run. Later commits change only documents and run records.
 
-**Release 1.0** is commit fa97eab (tag release-1.0), signed off by run signoff-final, and it
-still rebuilds from its own commit.
+**Release 1.1** is commit ed4e721, signed off by run signoff-release11, and **release 1.0** is
+commit fa97eab, signed off by run signoff-final. Each still rebuilds from its own commit.
 
 The RTL was frozen at commit dbe4cc6 (design plan, RTL freeze). Two changes followed it: the DFE
 term's read stage for a failing floorplan check (release 1.0), and the clock gates of release
-1.1. Both were reviewed as the design review record describes. The block is one flat level, so
-the sign-off timing is the flat timing.
+1.1. Both were reviewed as the design review record describes. Revision 1 leaves the committed
+RTL as it is: its change is a patch in `eco/` that make applies to a copy. The block is one flat
+level, so the sign-off timing is the flat timing.
 
 ## Targets
 
-| target | specification | measured | run, commit | state |
+Every figure comes from run signoff-release12 (commit 86704f0) unless the row names another run.
+Revision 1 is the layout of ECO 1 on the same base.
+
+| target | specification | base | revision 1 | state |
 |---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.300 ns over both modes and all corners, routed and extracted | signoff-release11, ed4e721 | met |
-| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes (sign-off slack check) | signoff-release11, ed4e721 | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.062 ns (fast corner, both modes) | signoff-release11, ed4e721 | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.519 ns, hold +0.062 ns | signoff-release11, ed4e721 | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; the port registers' clock arrival spreads by 98 ps at most | signoff-release11, ed4e721 | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | core 1,700.16 x 1,682.10 um, die 1,709.76 x 1,689.66 um (2,888,913 um2), notch 680.16 x 756.00 um from the core's corner; no drawn shape in the notch | signoff-release11, ed4e721 | met |
-| starting utilization | 52% | 51.98% over the L as first placed, 55.20% routed (without fill) | signoff-release11 (own checks of the same run), ed4e721 | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | signoff-release11, ed4e721 | met |
-| static IR drop | 3% per rail | 0.051% on VDD, 0.070% on VSS, at 12.19 mW | signoff-release11, ed4e721 | met |
-| read port to lane | 350 um of wire | routed wire along the logic: lanes 294 and 289 um, DFE term 56 and 305 um | signoff-release11 (own checks of the same run), ed4e721 | met |
-| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass | signoff-release11, ed4e721 | met |
-| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | signoff-release11, ed4e721 | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.19 mW; 5.72 mW at the real-time cadence of 512 (no goal) | signoff-release11, ed4e721; the 512 figure from the power check with -D cadence=512 on the bit-identical layout of signoff-gated2, e754f89 | met |
-| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, 232 of them clock gates | signoff-release11, ed4e721 | met |
-| bit-exact results | against the model | every bench run passes on the RTL; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | signoff-release11, ed4e721 | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | signoff-release11, ed4e721 | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught with the TAPRF reset bench (26 of 30 by the testbench alone); 6 survivors, each answered below | signoff-release11, ed4e721 | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (37 of 22,595 points rest on random cycles) | signoff-release11, ed4e721 | met |
-| scan and reset | chains shift; no control output unknown after reset | 8 chains of 972 (five), 971, 971 and 192 flops shift through every gate; four-state passes on the routed netlist; power-up from eight random starts reads every reset value | signoff-release11 (own checks of the same run), ed4e721 | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | signoff-release11 (own checks of the same run), ed4e721 | met |
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | met |
+| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | met |
+| starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | met |
+| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | met |
+| read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | met |
+| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | met, density open |
+| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | met |
+| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | met |
+| bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | met |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains of 972 (five), 971, 971 and 192 flops shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | met |
+| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | met |
+| ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | met |
 
-## Power, release 1.0 against 1.1
+## ECO 1
 
-The sign-off's power check at the typical corner, sorted by `make power-groups` (runs
-power-base and signoff-release11). The cadence-512 columns come from the power check alone with
-`-D cadence=512 -D watchdog_us=25000`, on power-base's layout and on signoff-gated2's, whose DEF
-is bit-identical to signoff-release11's. The SRAM figures leave out most of their access energy
-(see below).
+ECO 1 maps the change of revision 1 onto spare cells of the base layout (design plan, Spare
+cells and ECOs). The frozen check of its sign-off compares the layout with the base's routed DEF.
 
-| kind | 1.0, cadence 33 | 1.1, cadence 33 | 1.0, cadence 512 | 1.1, cadence 512 |
-|---|---|---|---|---|
-| flip-flops | 32.46 mW | 4.86 mW | 18.66 mW | 1.59 mW |
-| clock buffers and inverters | 14.72 mW | 4.61 mW | 9.38 mW | 3.42 mW |
-| clock gates | 0.01 mW | 0.53 mW | 0.00 mW | 0.48 mW |
-| SRAMs | 0.04 mW | 0.04 mW | 0.01 mW | 0.01 mW |
-| other logic | 2.18 mW | 2.15 mW | 0.23 mW | 0.23 mW |
-| total | 49.41 mW | 12.19 mW | 28.28 mW | 5.72 mW |
+| figure | value |
+|---|---|
+| spares used | 37 gates (9 nand2, 8 nor2, 6 inv, 6 oai21, 4 aoi21, 3 or2, 1 and2), 18 buffers as taps of register outputs, 2 flops (INT_STATUS and INT_MASK bit 5) |
+| farthest gate from the middle of its loads | 162 um (mean 66 um) |
+| nets rerouted | 129 (frozen check) |
+| layers changed | Metal1 to Metal5 and Via1 to Via4 |
+| layers held | TopMetal1 and TopVia1 (frozen check), and every layer below Metal1 (base layers) |
+| setup slack, base / revision 1 | +0.448 / +0.448 ns in func mode, +0.298 / +0.298 ns over both modes |
+| hold slack, base / revision 1 | +0.074 / +0.074 ns |
+| power at the workload, base / revision 1 | 12.33 / 12.35 mW |
+| DRC, LVS, antennas | pass (0 markers, 0 opens, 0 shorts) |
 
-| unit (cadence 33) | 1.0 | 1.1 |
-|---|---|---|
-| u_regs, register bank | 13.05 mW | 0.70 mW |
-| clock trunk | 6.30 mW | 2.27 mW |
-| u_trellis.u_acs_merge | 4.69 mW | 1.02 mW |
-| u_trellis, lanes and step control | 4.52 mW | 4.19 mW |
-| u_chan_est with its derotator | 3.79 mW | 0.27 mW |
-| u_trellis.u_tap_rf | 3.54 mW | 0.70 mW |
-| u_ctrl | 2.93 mW | 0.24 mW |
-| u_trellis.u_dfe_term | 2.92 mW | 0.38 mW |
-| u_usf_corr | 1.48 mW | 0.03 mW |
-| u_soft_pack | 1.30 mW | 0.19 mW |
+The new flops' clock and reset nets are those of the other INT_STATUS and INT_MASK bits, which
+are on the free core clock: INT_MASK has no write gate, since its bits load under a hold
+multiplexer on the free clock, so the new bit takes that clock too. Neither new flop is on a
+scan chain.
 
-The core clock tree, routed, at the slow corner (runs cts-designed and signoff-release11):
+## Power
 
-| figure | 1.0 | 1.1 |
-|---|---|---|
-| levels, port to registers | 19 to 26 | 14 to 16 |
-| buffers and inverters, of them drive 1 | 1,556, 103 | 2,876, 0 |
-| clock gates | 1 | 226 (and 6 on clk_fab) |
-| insertion to the registers | 2.02 to 2.28 ns | 1.70 to 1.96 ns |
-| skew over the registers | 0.26 ns | 0.26 ns |
-| hold slack at the fast corner (sign-off) | +0.050 ns | +0.062 ns |
-| clock tree power at the workload | 14.72 mW | 4.61 mW |
+The sign-off's power check at the typical corner, sorted by `make power-groups` (runs power-base,
+signoff-release11 and signoff-release12). The cadence-512 row comes from the power check alone
+with `-D cadence=512 -D watchdog_us=25000`, on each release's layout. The SRAM figures leave out
+most of their access energy (see below).
+
+| kind, cadence 33 | 1.0 | 1.1 | 1.2 base |
+|---|---|---|---|
+| flip-flops | 32.46 mW | 4.86 mW | 4.99 mW |
+| clock buffers and inverters | 14.72 mW | 4.61 mW | 4.68 mW |
+| clock gates | 0.01 mW | 0.53 mW | 0.53 mW |
+| SRAMs | 0.04 mW | 0.04 mW | 0.04 mW |
+| other logic | 2.18 mW | 2.15 mW | 2.09 mW |
+| total | 49.41 mW | 12.19 mW | 12.33 mW |
+| total at cadence 512 (real time) | 28.28 mW | 5.72 mW | 5.76 mW |
+
+The 370 spare flops of release 1.2 sit on the gated clocks around them and draw 0.11 mW at the
+workload, with the tree that reaches them. On the free core clock the base drew 16.64 mW (run
+signoff-release12a). Revision 1 draws 12.35 mW.
 
 ## What is closed and what is open
 
-Closed: the specification (the design plan, the interface specification and the integration
-notes in `doc/`), the design review record, the bit-exact model and its vectors, the RTL at two
-lanes with its clock gates, the testbench, constraints for the func and scan modes, the flow to
-GDS and the hand-off views. The routed layout meets timing in both modes at every corner, the
-DRC, antenna, IR-drop and power limits, and the floorplan, read-port, scan, four-state,
-power-up and gate-duty checks.
+Closed: the specification (the design plan, the interface specification with revision 1, and
+the integration notes in `doc/`), the design review record, the bit-exact model and its vectors,
+the RTL at two lanes with its clock gates, the testbench and revision 1's, constraints for the
+func and scan modes, the flow to GDS with spare cells, ECO 1 and the hand-off views of both
+layouts. Both routed layouts meet timing in both modes at every corner, the DRC, antenna, IR-drop
+and power limits, and the floorplan, read-port, scan, four-state, power-up, gate-duty and spare
+checks.
 
 Open, each listed in `signoff/pending`:
 
@@ -112,32 +119,43 @@ Open, each listed in `signoff/pending`:
   catches. Mutant 20 changes only the burst buffer's enable pins, and 106 loads a survivor entry
   that nothing reads before the bank swap. The proofs end undecided or compare the SRAMs only as
   boxes (`make mutant-proofs`). The proofs' negative run on mutant 94 ends not equivalent, as it
-  must (`make mutant-proof-negative`). `tests/mutants/README.rst` gives each argument.
+  must (`make mutant-proof-negative`). `tests/mutants/README.rst` gives each argument. Revision 1
+  has the same draw and the same survivors.
+
+Open, not a sign-off item:
+
+- Metal density. The kit's density rules fail 14 of 37, all minimum densities: the block draws
+  no metal fill, and the deck counts the notch as area (run density-base12). The sign-off
+  configurations leave `decks.density` unset, and the integration notes ask the chip to fill the
+  block's area.
 
 Weaknesses that fail no check:
 
+- ECO 1 changes nine of the eleven metal and via masks that the block uses. The 14 base nets
+  that it taps with wire on Metal4 or Metal5 are extended there; holding those layers too would
+  take a route of their new branches apart from the old wire, which was not tried (run
+  eco1-route).
+- The two flops of revision 1 are on no scan chain, so the scan patterns do not test them.
+- A register-bank change takes many spares: the patch rebuilds every address compare from the
+  address flops, and ECO 1 took its gates from clusters up to 162 um from their loads.
 - Every power figure is an estimate. The SRAMs' Liberty models carry their access energy under
   conditions on the enable pins, which the power check weighs as if the enables were
   independent, so it reports 0.04 mW where the workload's access counts give about 0.54 mW
   (run power-base).
 - The wrappers' read-data gates rely on the SRAM holding its output between reads, as the kit's
   model does. The macro itself was not checked for it.
-- The tree builder is asked for 0.2 ns of skew and gives 0.26 ns behind the gates. Every timing
-  check passes with it.
-- Hold slack is +0.062 ns at the fast corner, thin against the 50 ps uncertainty already in it.
-- Setup slack at the slow corner is +0.300 ns, on the register bank's read multiplexer, whose
-  repair varies from run to run (run cts-designed).
+- Skew over the core clock's sinks is 0.30 ns, the spare flops included; the tree builder is
+  asked for 0.2 ns. Every timing check passes with it.
+- Hold slack is +0.074 ns at the fast corner, thin against the 50 ps uncertainty already in it.
 - The reset test for a trellis left running assumes that a TAPRF read runs the gated clock for
   seven cycles (testbench notes, Tolerances and limits).
-- The rtl check rests 37 of 22,595 compare points on random cycles.
+- The rtl check rests 36 of 22,595 compare points on random cycles (37 of 22,601 for revision 1).
 - The hand-off SPEF is a nominal extraction, and the kit's extraction rules are nominal only
   (the sign-off takes max and min RC as 1.12 and 0.88 times the capacitance).
 - The IR figure assumes the chip's TopMetal2 straps described in the integration notes, and
   nothing has been timed flat against a chip.
-- The DRC run does not check metal density.
-- The router's last pass after antenna repair lists 38 zero-width shorts where the pins on the
-  notch's edges touch the routing obstruction over the notch. The sign-off's routing, DRC and
-  LVS checks find nothing there.
+- The router lists 38 zero-width shorts where the pins on the notch's edges touch the routing
+  obstruction over the notch. The sign-off's routing, DRC and LVS checks find nothing there.
 
 ## Using it
 
@@ -148,7 +166,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF |
+| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF; revision 1's bench, equivalence and early checks (`make eco1-ci`) |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
@@ -156,7 +174,10 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make power-groups` | the sign-off's power by kind of cell and by unit |
 | `make route-picture` | the routed picture at the top of this page (OpenROAD, then ImageMagick's `convert`) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL (with `mutant-proof-negative`) |
-| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run, then `make signoff-scripts` |
+| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`) |
+| `make eco1-gds`, `make eco1-views` | ECO 1 on the base's routed database: the patched sources, the resynthesized netlist, the patch on the spares, its routing, GDS and views in `build/khoper_eq_eco1/` |
+| `make eco1-signoff` | the sign-off of ECO 1 with `signoff/khoper_eq_eco1.toml`, then the own checks of its layout (`make eco1-signoff-scripts`) |
+| `make eco1-equivalence`, `make eco1-bench-negative`, `make eco1-fanout-negative` | the resynthesized netlist against the patched RTL (with `-negative`), the revision-1 bench on the base RTL, which must fail, and the ECO's fanout guard on a limit of 2, which must stop |
 | `make signoff-scripts` | the project's own checks of the routed layout: scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views check |
 | `make density` | the kit's density rules on `build/khoper_eq/final.gds` (or `DENSITY_GDS`), with a table by layer in `build/density/table.txt`; fails on any marker or unread report |
 | `make views`, `make views-check` | the hand-off views in `build/khoper_eq/views/`, and their read-back (with `views-check-negative`) |
@@ -180,8 +201,9 @@ simulation, OpenROAD for pictures, and Python 3.
 | `model/` | reference model and vector generator |
 | `tests/cases/` | generated vectors |
 | `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, pins, grid, scan and placement scripts and settings |
+| `flow/` | floorplan, pins, grid, scan, spare-cell, placement and ECO scripts and settings |
+| `eco/` | ECO 1: its patches of the RTL and the bench, the change as logic between the base's registers, its hookup and make rules |
 | `scripts/` | checks, cell counts, outline, pictures |
-| `signoff/` | sign-off limits, configuration and pending list |
+| `signoff/` | sign-off limits, the configurations of the base and of ECO 1, their shared settings and the pending list |
 | `tools/` | everything specific to the synthesis, layout and equivalence programs |
 | `runs/` | table and records of the runs |
