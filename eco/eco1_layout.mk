@@ -62,7 +62,8 @@ eco1-gds: $(ECO1_RESULTS)/6_final.gds eco1-synth
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/final.gds
 
 # The base's targets on the ECO's layout: views, and the own checks of the
-# sign-off (scan shift, four-state, floorplan, stage timing, views), with the
+# sign-off (scan shift, four-state, floorplan, stage timing, views, and the
+# slack of the paths that the ECO touched), with the
 # base's first placement for the utilisation and its scan log for the chains
 ECO1_LEVEL = RESULTS=$(ECO1_RESULTS) FINAL=$(ECO1_FINAL) ROUTE_TIMING=$(ECO1_RESULTS) \
   CHECK_START_ODB=$(RESULTS)/2_floorplan.odb CHECK_SPARES_ODB=$(RESULTS)/3_3_place_gp.odb \
@@ -79,6 +80,8 @@ eco1-signoff-scripts: eco1-views
 	    SCAN_ODB=$(ECO1_RESULTS)/6_final.odb CHECK_ODB=$(ECO1_RESULTS)/6_final.odb \
 	    || { echo "eco1-signoff-scripts: $$target FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco1-paths -o $(ECO1_RESULTS)/6_final.gds \
+	  || { echo "eco1-signoff-scripts: eco1-paths FAILED"; status=1; }; \
 	exit $$status
 
 # Sign-off of the ECO with its own configuration, then its own checks
@@ -100,3 +103,35 @@ eco1-fanout-negative: $(RESULTS)/6_final.odb $(ECO1_GATES)
 	  if [ $$status -ne 0 ] && grep -q 'already has .* loads' $(ECO1)/fanout_negative/map.log; \
 	  then echo "eco1-fanout-negative: the full net was refused"; \
 	  else echo "eco1-fanout-negative: the full net was NOT refused"; exit 1; fi
+
+# Setup and hold on the paths that ECO 1 touched, in each mode: into its two
+# flops and the registers whose next state it changed, and out of its flops
+ECO1_CHANGED = u_regs.bus_rdata[0] u_regs.bus_rdata[5] u_regs.irq
+ECO1_PATH_MODES = func scan
+
+.PHONY: eco1-paths
+ECO1_PATH_SDC = $(abspath constraints)/$$mode.sdc
+
+eco1-paths: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl
+	for mode in $(ECO1_PATH_MODES); do \
+	  $(STAGE_TIMING) TIMING_ODB=$(ECO1_RESULTS)/6_final.odb TIMING_SDC=$(ECO1_PATH_SDC) \
+	  TIMING_REPORT=$(ECO1_RESULTS)/eco_paths_$$mode.tsv ECO_REPORT=$(ECO1_RESULTS)/eco_map.tsv \
+	  ECO_CHANGED="$(ECO1_CHANGED)" $(PNR_RUN) scripts/eco_paths.tcl > $(ECO1_RESULTS)/eco_paths_$$mode.log 2>&1 \
+	    || { tail -5 $(ECO1_RESULTS)/eco_paths_$$mode.log; exit 1; }; \
+	  echo "== $$mode"; column -t -s "$$(printf '\t')" $(ECO1_RESULTS)/eco_paths_$$mode.tsv; \
+	  if awk -F'\t' 'NR > 1 && ($$4 < 0 || $$5 < 0) {bad = 1} END {exit !bad}' $(ECO1_RESULTS)/eco_paths_$$mode.tsv; \
+	  then echo "eco1-paths: a negative slack in $$mode"; exit 1; fi; \
+	done
+
+# The same report with the core clock cut to 1.5 ns must find negative slack
+.PHONY: eco1-paths-negative
+eco1-paths-negative: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl
+	mkdir -p $(ECO1)/paths_negative
+	printf 'source %s\ncreate_clock -name clk_core -period 1.5 [get_ports clk_core]\n' \
+	  $(abspath constraints/func.sdc) > $(ECO1)/paths_negative/bad.sdc
+	$(MAKE) --no-print-directory eco1-paths ECO1_PATH_MODES=bad ECO1_PATH_SDC=$(abspath $(ECO1)/paths_negative)/bad.sdc \
+	  -o $(ECO1_RESULTS)/6_final.gds > $(ECO1)/paths_negative/run.log 2>&1; status=$$?; \
+	  grep 'eco1-paths:' $(ECO1)/paths_negative/run.log; \
+	  if [ $$status -ne 0 ] && grep -q 'eco1-paths: a negative slack' $(ECO1)/paths_negative/run.log; \
+	  then echo "eco1-paths-negative: the cut period was caught"; \
+	  else echo "eco1-paths-negative: the cut period was NOT caught"; exit 1; fi
