@@ -1003,8 +1003,8 @@ Making an ECO
 4. Only the nets whose pins changed are routed. New nets, and old ones whose wire stays on Metal1
    to Metal3, are kept to Metal2 and Metal3. An old net with wire higher up is extended from its
    wire, because a lower range would have it routed anew. Antennas are mended with metal alone.
-   No cell is placed, moved or removed, and the flow's final report and GDS merge finish the
-   layout.
+   No cell is placed, moved or removed, so the base's filler cells stay as they are and the fill
+   needs no step of its own. The flow's final report and GDS merge finish the layout.
 5. The sign-off's equivalence check proves the ECO's netlist equal to the resynthesized one, its
    RTL check compares it with the patched RTL, and ``make eco1-equivalence`` proves the
    resynthesized netlist against the patched RTL. The frozen check proves that ports, pins,

@@ -55,3 +55,22 @@ wire on Metal4 or Metal5; the router moved six other nets.
 
 The release's density run (run density-base12) is outside this run, and the sign-off's DRC
 leaves density out in both configurations.
+
+``make eco1-paths``, which came after this run, reports the slack of the paths that ECO 1
+touched. It was run on the working tree's ECO layout, whose DEF is bit-identical to this run's::
+
+    path    register                     corner  setup_ns  hold_ns
+    into    mixed (spare_73_flop_reset)  slow    2.491     1.021
+    into    mask (spare_84_flop_reset)   slow    2.896     1.225
+    into    u_regs.bus_rdata[0]          slow    1.320     1.492
+    into    u_regs.bus_rdata[5]          slow    1.035     1.167
+    into    u_regs.irq                   slow    2.114     1.008
+    into    mixed (spare_73_flop_reset)  fast    5.211     0.392
+    into    mask (spare_84_flop_reset)   fast    5.350     0.468
+    into    u_regs.bus_rdata[0]          fast    4.707     0.570
+    into    u_regs.bus_rdata[5]          fast    4.581     0.441
+    into    u_regs.irq                   fast    5.062     0.380
+
+These are the func mode's; in scan mode every setup slack is larger and the hold slacks are the
+same. ``make eco1-paths-negative`` gives the same report with the core clock cut to 1.5 ns and
+passes because it finds negative slack.

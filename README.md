@@ -60,7 +60,10 @@ Revision 1 is the layout of ECO 1 on the same base.
 ## ECO 1
 
 ECO 1 maps the change of revision 1 onto spare cells of the base layout (design plan, Spare
-cells and ECOs). The frozen check of its sign-off compares the layout with the base's routed DEF.
+cells and ECOs). `make eco1-gds` starts from the base's routed database, which make builds from
+the committed files, maps the patch onto the spares, routes the changed nets, mends antennas
+with metal alone and streams the GDS. The frozen check of its sign-off compares the layout with
+the base's routed DEF.
 
 | figure | value |
 |---|---|
@@ -71,6 +74,7 @@ cells and ECOs). The frozen check of its sign-off compares the layout with the b
 | layers held | TopMetal1 and TopVia1 (frozen check), and every layer below Metal1 (base layers) |
 | setup slack, base / revision 1 | +0.448 / +0.448 ns in func mode, +0.298 / +0.298 ns over both modes |
 | hold slack, base / revision 1 | +0.074 / +0.074 ns |
+| paths that ECO 1 touched (`make eco1-paths`) | setup at least +1.035 ns (into `bus_rdata[5]`, slow corner), hold at least +0.380 ns (into `irq`, fast corner), both modes; into and out of the two new flops setup +2.491 ns and hold +0.392 ns at worst |
 | power at the workload, base / revision 1 | 12.33 / 12.35 mW |
 | DRC, LVS, antennas | pass (0 markers, 0 opens, 0 shorts) |
 
@@ -177,6 +181,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`) |
 | `make eco1-gds`, `make eco1-views` | ECO 1 on the base's routed database: the patched sources, the resynthesized netlist, the patch on the spares, its routing, GDS and views in `build/khoper_eq_eco1/` |
 | `make eco1-signoff` | the sign-off of ECO 1 with `signoff/khoper_eq_eco1.toml`, then the own checks of its layout (`make eco1-signoff-scripts`) |
+| `make eco1-paths` | setup and hold at both corners in both modes on the paths that ECO 1 touched (with `eco1-paths-negative`) |
 | `make eco1-equivalence`, `make eco1-bench-negative`, `make eco1-fanout-negative` | the resynthesized netlist against the patched RTL (with `-negative`), the revision-1 bench on the base RTL, which must fail, and the ECO's fanout guard on a limit of 2, which must stop |
 | `make signoff-scripts` | the project's own checks of the routed layout: scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views check |
 | `make density` | the kit's density rules on `build/khoper_eq/final.gds` (or `DENSITY_GDS`), with a table by layer in `build/density/table.txt`; fails on any marker or unread report |
