@@ -34,9 +34,10 @@ def main():
             pins[pin.group(1)] = pin.group(2).strip()
             if pin.group(1) == "SCD":
                 scd[name] = (pins["SCD"], body_start + pin.start(2), body_start + pin.end(2))
-        if cell.startswith("sg13g2_sdf"):
+        # Spare cells have open outputs
+        if cell.startswith("sg13g2_sdf") and "Q" in pins:
             by_q[pins["Q"]] = name
-        elif cell.startswith("sg13g2_buf"):
+        elif cell.startswith("sg13g2_buf") and "X" in pins:
             buffers[pins["X"]] = pins["A"]
 
     ends = {int(chain): net.strip() for chain, net in OUTPUT.findall(text)}
