@@ -16,7 +16,9 @@ interrupt, interface specification, Revision 1) by a change of metal and via mas
 are **signed off**: run signoff-release12, `make signoff` on a fresh clone of 86704f0 with an
 empty build folder, ended SIGNOFF PASS for the base (`signoff/khoper_eq.toml`) and for revision 1
 (`signoff/khoper_eq_eco1.toml`), and the project's own checks of both layouts passed in the same
-run. Later commits change only documents and run records.
+run. Later commits change documents and run records, add an own check of the paths that ECO 1
+touched (`make eco1-paths`), and let the scan chains' negative run in CI skip spare cells; the
+layouts they build are unchanged.
 
 **Release 1.1** is commit ed4e721, signed off by run signoff-release11, and **release 1.0** is
 commit fa97eab, signed off by run signoff-final. Each still rebuilds from its own commit.
@@ -52,7 +54,7 @@ Revision 1 is the layout of ECO 1 on the same base.
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | met |
 | mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | met, survivors listed |
 | equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | met |
-| scan and reset | chains shift; no control output unknown after reset | 8 chains of 972 (five), 971, 971 and 192 flops shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | met |
 | spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | met |
 | ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | met |
