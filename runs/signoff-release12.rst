@@ -74,3 +74,15 @@ touched. It was run on the working tree's ECO layout, whose DEF is bit-identical
 These are the func mode's; in scan mode every setup slack is larger and the hold slacks are the
 same. ``make eco1-paths-negative`` gives the same report with the core clock cut to 1.5 ns and
 passes because it finds negative slack.
+
+A second run, ``make signoff THREADS=8`` without ``--record`` on a fresh clone of commit f5049f8
+(run signoff-release12-confirm, 50 minutes), built the same layouts, bit-identical DEFs of the
+base and of revision 1, and compared its figures with the record of this run::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS khoper_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS khoper_eq_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks of both layouts passed too (floorplan 52 of 52 on each, scan shift, four-state
+and views).
