@@ -138,8 +138,8 @@ signoff-release12   86704f0 GDS, views, whole   +0.298 / (sign-off)    0       +
                             PASS, record
                             written), own
                             checks (pass)
-signoff-release12-  f5049f8 GDS, views, whole   +0.298 / (sign-off)    0       +0.074 0         0     cells 860,165
-confirm                     sign-off of the     (func +0.448)                                         (routed, no fill)
+release12-confirm   f5049f8 GDS, views, whole   +0.298 / (sign-off)    0       +0.074 0         0     cells 860,165
+                            sign-off of the     (func +0.448)                                         (routed, no fill)
                             base and ECO 1 from
                             a clean clone (both
                             PASS with the
@@ -205,7 +205,7 @@ Records:
   ECO 1's thin setup slack.
 * ``signoff-release12.rst``: the whole run of release 1.2, which signs off the base and
   revision 1, with the routed picture of the base (``route_release12.png``), and the run
-  signoff-release12-confirm that checked its record.
+  release12-confirm that checked its record.
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching

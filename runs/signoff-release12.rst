@@ -76,7 +76,7 @@ same. ``make eco1-paths-negative`` gives the same report with the core clock cut
 passes because it finds negative slack.
 
 A second run, ``make signoff THREADS=8`` without ``--record`` on a fresh clone of commit f5049f8
-(run signoff-release12-confirm, 50 minutes), built the same layouts, bit-identical DEFs of the
+(run release12-confirm, 50 minutes), built the same layouts, bit-identical DEFs of the
 base and of revision 1, and compared its figures with the record of this run::
 
     PASS  record       16 of 16 items passed

@@ -16,7 +16,7 @@ interrupt, interface specification, Revision 1) by a change of metal and via mas
 are **signed off**: run signoff-release12, `make signoff` on a fresh clone of 86704f0 with an
 empty build folder, ended SIGNOFF PASS for the base (`signoff/khoper_eq.toml`) and for revision 1
 (`signoff/khoper_eq_eco1.toml`), and the project's own checks of both layouts passed in the same
-run. A second clean run without `--record` (signoff-release12-confirm, commit f5049f8) built
+run. A second clean run without `--record` (release12-confirm, commit f5049f8) built
 bit-identical layouts and passed both levels with the record check. Later commits change documents and run records, add an own check of the paths that ECO 1
 touched (`make eco1-paths`), and let the scan chains' negative run in CI skip spare cells; the
 layouts they build are unchanged.
