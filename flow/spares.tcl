@@ -4,7 +4,7 @@
 
 # The flow sources hooks inside a procedure, and the procedures below share
 # these names
-global gated_sinks rows row_height row_bottoms site_width keep_outs fences macros placed_boxes occupied bin \
+global gated_sinks rows row_height row_bottoms site_width keep_outs fences placed_boxes occupied bin \
   cluster_width cluster_height near pitch core_x0
 
 set block [ord::get_db_block]
@@ -34,18 +34,21 @@ foreach row [$block getRows] {
 set row_bottoms [lsort -integer [dict keys $rows]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Keep-outs: macros with their halos, fenced regions and every placement
-# blockage (the notch, and the soft ones over the soft-bit channels)
-set macros {}
+# Keep-outs: macros with their halos and every placement blockage (the
+# notch, and the soft ones over the soft-bit channels)
 set keep_outs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # Fences that take no spares are kept a margin clear of them, so that a
 # cluster in a lane does not crowd the read-port flops at its centre
 set margin [expr {round($::env(SPARE_FENCE_MARGIN) * $dbu)}]
@@ -56,10 +59,6 @@ foreach region [$block getRegions] {
     lappend fences [list [$region getName] [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
                                                  [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]]
   }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc overlaps {box boxes} {
@@ -263,14 +262,9 @@ proc gated_clock {x y} {
   return $best
 }
 
-# Lattice: rows of points one pitch apart, points two pitches apart along a
-# row, every other row shifted by a pitch. No point of the core is then more
-# than one pitch of Manhattan distance from a lattice point.
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
-set placed_boxes {}
-set clusters 0
-set spare_area 0.0
+
 # Points along the sides of the fences that take no spares but hold
 # registers, at most half a pitch apart, so that their registers are in
 # reach from outside
@@ -296,6 +290,9 @@ foreach region [$block getRegions] {
   }
 }
 
+# Lattice: rows of points one pitch apart, points two pitches apart along a
+# row, every other row shifted by a pitch. No point of the core is then more
+# than one pitch of Manhattan distance from a lattice point.
 set lattice_row 0
 for {set py [expr {[$core yMin] + $pitch / 2}]} {$py < [$core yMax]} {incr py $pitch} {
   set shift [expr {($lattice_row % 2) * $pitch}]
@@ -310,6 +307,9 @@ for {set py [expr {[$core yMin] + $pitch / 2}]} {$py < [$core yMax]} {incr py $p
   }
 }
 
+set placed_boxes {}
+set clusters 0
+set spare_area 0.0
 foreach point $points {
   lassign $point px py
   set spot [spot_for $px $py]
@@ -325,9 +325,7 @@ foreach point $points {
   incr clusters
 
   # Two rows of gates and ties, then one row for each flop
-  set fill {0 0}
   set row_x [list $x $x]
-  set lows {}
   set low_net NULL
   set low_count $tie_fanout
   set tie_count 0
@@ -380,10 +378,12 @@ foreach point $points {
     }
   }
   if {$region ne ""} {
-    foreach inst [$block getInsts] {
-      if {[string match "${name}_*" [$inst getName]]} {
-        [$block findRegion $region] addInst $inst
-      }
+    set members [concat [lmap {function cell reset} $cluster_cells {set function}] tiehi]
+    for {set tie 0} {$tie < $tie_count} {incr tie} {
+      lappend members tielo$tie
+    }
+    foreach member $members {
+      [$block findRegion $region] addInst [$block findInst "${name}_$member"]
     }
   }
   set spare_area [expr {$spare_area + (double($tie_count) * [$tielo getWidth] + [$tiehi getWidth]) * $row_height / $dbu / $dbu}]
