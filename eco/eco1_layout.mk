@@ -106,7 +106,6 @@ eco1-fanout-negative: $(RESULTS)/6_final.odb $(ECO1_GATES)
 
 # Setup and hold on the paths that ECO 1 touched, in each mode: into its two
 # flops and the registers whose next state it changed, and out of its flops
-ECO1_CHANGED = u_regs.bus_rdata[0] u_regs.bus_rdata[5] u_regs.irq
 ECO1_PATH_MODES = func scan
 
 .PHONY: eco1-paths
@@ -116,7 +115,7 @@ eco1-paths: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl
 	for mode in $(ECO1_PATH_MODES); do \
 	  $(STAGE_TIMING) TIMING_ODB=$(ECO1_RESULTS)/6_final.odb TIMING_SDC=$(ECO1_PATH_SDC) \
 	  TIMING_REPORT=$(ECO1_RESULTS)/eco_paths_$$mode.tsv ECO_REPORT=$(ECO1_RESULTS)/eco_map.tsv \
-	  ECO_CHANGED="$(ECO1_CHANGED)" $(PNR_RUN) scripts/eco_paths.tcl > $(ECO1_RESULTS)/eco_paths_$$mode.log 2>&1 \
+	  $(PNR_RUN) scripts/eco_paths.tcl > $(ECO1_RESULTS)/eco_paths_$$mode.log 2>&1 \
 	    || { tail -5 $(ECO1_RESULTS)/eco_paths_$$mode.log; exit 1; }; \
 	  echo "== $$mode"; column -t -s "$$(printf '\t')" $(ECO1_RESULTS)/eco_paths_$$mode.tsv; \
 	  if awk -F'\t' 'NR > 1 && ($$4 < 0 || $$5 < 0) {bad = 1} END {exit !bad}' $(ECO1_RESULTS)/eco_paths_$$mode.tsv; \

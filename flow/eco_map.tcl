@@ -29,27 +29,31 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Nets whose pins change, for the router
+proc middle {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+# A pin moves to a net. A spare leaves its tie this way, so the cell and the
+# tie net lose their dont_touch first. Every net whose pins change goes to
+# the router.
 set changed [dict create]
 proc hook {iterm net} {
+  [$iterm getInst] setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
+    $old setDoNotTouch 0
     dict set ::changed [$old getName] 1
     $iterm disconnect
   }
   dict set ::changed [$net getName] 1
   $iterm connect $net
-}
-
-proc free_spare {iterm} {
-  set inst [$iterm getInst]
-  $inst setDoNotTouch 0
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 0
-    dict set ::changed [$net getName] 1
-    $iterm disconnect
-  }
 }
 
 # Patch: ports, gates and the nets between them
@@ -154,7 +158,7 @@ proc model_net {models pin} {
 }
 
 set report [open $::env(ECO_REPORT) w]
-puts $report "kind\tpatch\tcell\tspare\tx_um\ty_um\tdistance_um"
+puts $report "kind\tpatch\tcell\tinstance\tx_um\ty_um\tdistance_um"
 proc log_use {kind patch inst distance} {
   lassign [centre $inst] x y
   puts $::report [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $kind $patch [[$inst getMaster] getName] [$inst getName] \
@@ -171,19 +175,8 @@ foreach flop $flops {
       lappend models {*}$insts
     }
   }
-  set sum_x 0
-  set sum_y 0
-  foreach inst $models {
-    lassign [centre $inst] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $models]}]
-  set y [expr {$sum_y / [llength $models]}]
+  lassign [middle [lmap model $models {centre $model}]] x y
   lassign [take_spare "$function [[[lindex $models 0] getMaster] getName]" $x $y] inst distance
-  foreach pin {CLK RESET_B D Q} {
-    free_spare [$inst findITerm $pin]
-  }
   hook [$inst findITerm CLK] [model_net $models CLK]
   hook [$inst findITerm RESET_B] [model_net $models RESET_B]
   hook [$inst findITerm Q] [patch_net $port]
@@ -234,7 +227,6 @@ foreach tap $taps {
   lassign [centre $inst] x y
   lassign [take_spare "buf sg13g2_buf_1" $x $y] buffer distance
   set tapped [patch_net "${port}_tap"]
-  free_spare [$buffer findITerm A]
   hook [$buffer findITerm A] [dict get $patch_nets $port]
   hook [$buffer findITerm X] $tapped
   dict set patch_nets $port $tapped
@@ -273,16 +265,9 @@ while {[llength $pending] > 0} {
     if {[llength $points] == 0} {
       error "patch gate $gate drives nothing"
     }
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-      lassign $point x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     lassign [dict get $gates $gate] cell pins
     set function [lindex [split [lindex [dict keys $spares "* $cell"] 0]] 0]
-    lassign [take_spare "$function $cell" [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]] inst distance
+    lassign [take_spare "$function $cell" {*}[middle $points]] inst distance
     dict set placed $gate $inst
     log_use gate $gate $inst $distance
     set progress 1
@@ -297,9 +282,7 @@ while {[llength $pending] > 0} {
 dict for {gate inst} $placed {
   lassign [dict get $gates $gate] cell pins
   foreach {pin net} $pins {
-    set iterm [$inst findITerm $pin]
-    free_spare $iterm
-    hook $iterm [patch_net [port_of_net $net]]
+    hook [$inst findITerm $pin] [patch_net [port_of_net $net]]
   }
 }
 foreach flop $flops {
@@ -309,6 +292,7 @@ foreach flop $flops {
 foreach output $outputs {
   lassign $output port iterm
   hook $iterm [patch_net $port]
+  log_use output $port [$iterm getInst] 0
 }
 close $report
 

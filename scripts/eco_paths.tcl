@@ -18,34 +18,24 @@ write_spef $::env(TIMING_REPORT).spef
 read_spef $::env(TIMING_REPORT).spef
 set_propagated_clock [all_clocks]
 
+# The new flops and the registers whose next state changed, from the
+# mapping report
 set block [ord::get_db_block]
-proc inst_named {name} {
-  foreach inst [$::block getInsts] {
-    set plain [string map {\\ {}} [$inst getName]]
-    if {$plain eq $name || [string first "${name}\$" $plain] == 0} {
-      return $inst
-    }
-  }
-  error "no instance $name"
-}
-
-# The new flops from the mapping report, the changed registers from the
-# hookup's outputs
 set ends {}
 set starts {}
 set map [open $::env(ECO_REPORT)]
 gets $map
 while {[gets $map line] >= 0} {
-  lassign [split $line "\t"] kind patch cell spare
+  lassign [split $line "\t"] kind patch cell instance
+  set inst [$block findInst $instance]
   if {$kind eq "flop"} {
-    lappend ends [list "$patch ($spare)" [$block findInst $spare]]
-    lappend starts [list "$patch ($spare)" [$block findInst $spare]]
+    lappend ends [list "$patch ($instance)" $inst]
+    lappend starts [list "$patch ($instance)" $inst]
+  } elseif {$kind eq "output"} {
+    lappend ends [list [string map {\\ {}} [regsub {\$_[A-Z0-9_]+_$} $instance {}]] $inst]
   }
 }
 close $map
-foreach name $::env(ECO_CHANGED) {
-  lappend ends [list $name [inst_named $name]]
-}
 
 set out [open $::env(TIMING_REPORT) w]
 puts $out "path\tregister\tcorner\tsetup_ns\thold_ns"
