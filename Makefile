@@ -171,13 +171,13 @@ FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 STAGE_TIMING = TIMING_SLOW_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" TIMING_RC=$(KIT)/setRC.tcl \
                TIMING_RCX=$(KIT)/rcx_patterns.rules TIMING_CLOCK_TREE=1
 
-$(BUILD)/layout/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl constraints/%.sdc
+$(BUILD)/layout/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl scripts/timing_load.tcl constraints/%.sdc
 	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
 	TIMING_PARASITICS=estimate TIMING_REPORT=$(abspath $@) \
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
 	column -t $@
 
-$(ROUTE_TIMING)/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.tcl constraints/%.sdc
+$(ROUTE_TIMING)/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.tcl scripts/timing_load.tcl constraints/%.sdc
 	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
 	TIMING_PARASITICS=extract TIMING_REPORT=$(abspath $@) \
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1

@@ -111,9 +111,9 @@ ECO1_PATH_MODES = func scan
 .PHONY: eco1-paths
 ECO1_PATH_SDC = $(abspath constraints)/$$mode.sdc
 
-eco1-paths: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl
+eco1-paths: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl scripts/timing_load.tcl
 	for mode in $(ECO1_PATH_MODES); do \
-	  $(STAGE_TIMING) TIMING_ODB=$(ECO1_RESULTS)/6_final.odb TIMING_SDC=$(ECO1_PATH_SDC) \
+	  $(STAGE_TIMING) TIMING_ODB=$(ECO1_RESULTS)/6_final.odb TIMING_SDC=$(ECO1_PATH_SDC) TIMING_PARASITICS=extract \
 	  TIMING_REPORT=$(ECO1_RESULTS)/eco_paths_$$mode.tsv ECO_REPORT=$(ECO1_RESULTS)/eco_map.tsv \
 	  $(PNR_RUN) scripts/eco_paths.tcl > $(ECO1_RESULTS)/eco_paths_$$mode.log 2>&1 \
 	    || { tail -5 $(ECO1_RESULTS)/eco_paths_$$mode.log; exit 1; }; \
@@ -124,7 +124,7 @@ eco1-paths: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl
 
 # The same report with the core clock cut to 1.5 ns must find negative slack
 .PHONY: eco1-paths-negative
-eco1-paths-negative: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl
+eco1-paths-negative: $(ECO1_RESULTS)/6_final.gds scripts/eco_paths.tcl scripts/timing_load.tcl
 	mkdir -p $(ECO1)/paths_negative
 	printf 'source %s\ncreate_clock -name clk_core -period 1.5 [get_ports clk_core]\n' \
 	  $(abspath constraints/func.sdc) > $(ECO1)/paths_negative/bad.sdc

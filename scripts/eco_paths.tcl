@@ -2,21 +2,7 @@
 # flops and of the registers whose next state it changed, and out of its new
 # flops, at the slow and fast corners on the extracted layout
 
-define_corners slow fast
-foreach lib $::env(TIMING_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(TIMING_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(TIMING_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-source $::env(TIMING_RC)
-extract_parasitics -ext_model_file $::env(TIMING_RCX)
-write_spef $::env(TIMING_REPORT).spef
-read_spef $::env(TIMING_REPORT).spef
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] timing_load.tcl]
 
 # The new flops and the registers whose next state changed, from the
 # mapping report
@@ -48,21 +34,15 @@ proc worst {args} {
   format %.3f $slack
 }
 foreach corner {slow fast} {
-  foreach item $ends {
-    lassign $item label inst
-    set pin [get_pins "[$inst getName]/D"]
-    set setup [worst -to $pin -corner $corner -path_delay max]
-    set hold [worst -to $pin -corner $corner -path_delay min]
-    puts $out "into\t$label\t$corner\t$setup\t$hold"
-    incr missing [expr {$setup eq "nan" || $hold eq "nan"}]
-  }
-  foreach item $starts {
-    lassign $item label inst
-    set pin [get_pins "[$inst getName]/Q"]
-    set setup [worst -through $pin -corner $corner -path_delay max]
-    set hold [worst -through $pin -corner $corner -path_delay min]
-    puts $out "out of\t$label\t$corner\t$setup\t$hold"
-    incr missing [expr {$setup eq "nan" || $hold eq "nan"}]
+  foreach {direction items pin option} [list into $ends D -to "out of" $starts Q -through] {
+    foreach item $items {
+      lassign $item label inst
+      set end [get_pins "[$inst getName]/$pin"]
+      set setup [worst $option $end -corner $corner -path_delay max]
+      set hold [worst $option $end -corner $corner -path_delay min]
+      puts $out "$direction\t$label\t$corner\t$setup\t$hold"
+      incr missing [expr {$setup eq "nan" || $hold eq "nan"}]
+    }
   }
 }
 close $out

@@ -1,29 +1,7 @@
 # Setup and hold per clock at the slow and fast corners, clock skew and latency,
 # and the clock arrival at the port registers
 
-define_corners slow fast
-foreach lib $::env(TIMING_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(TIMING_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(TIMING_ODB)
-if {$::env(TIMING_CLOCK_TREE)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(TIMING_SDC)
-source $::env(TIMING_RC)
-
-# Parasitics: estimated from the placement, or extracted from the routes
-if {$::env(TIMING_PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(TIMING_RCX)
-  write_spef $::env(TIMING_REPORT).spef
-  read_spef $::env(TIMING_REPORT).spef
-} else {
-  estimate_parasitics -placement
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] timing_load.tcl]
 
 # Worst and total slack and failing count of a group. A path without a
 # required time has a slack that is no number, and it is left out.
