@@ -980,9 +980,8 @@ foreach port [lsort -integer [dict keys $ports]] {
 
 # Spare cells: whole clusters, every input of a spare that is not in use
 # tied within its cluster (a flop's clock on the clock tree) and every output
-# open, and a whole cluster within
-# the reach of every register. A cluster stays whole when an ECO uses some of
-# its cells.
+# open, and a whole cluster within the reach of every register. A cluster
+# stays whole when an ECO uses some of its cells.
 set functions [lmap entry $::env(SPARE_GATES) {lindex [split $entry :] 0}]
 set clusters [dict create]
 set spare_area 0.0
@@ -1024,7 +1023,7 @@ foreach inst [$block getInsts] {
       if {[string match sg13g2_tie* [$master getName]] ? !$on_tie : $net ne "NULL"} {
         lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
       }
-    } elseif {$net eq "NULL" || ![string match "spare_${number}_*" [$net getName]]} {
+    } elseif {!$on_tie} {
       lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
