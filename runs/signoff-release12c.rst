@@ -2,6 +2,10 @@
 Whole sign-off, release 1.2, second run
 ==============================================
 
+A run on commit 6700797, the lanes' side clusters with the spare flops still on the free clock,
+was stopped after three minutes, before any check had ended, once the power cost of that clocking
+had shown in run signoff-release12a.
+
 This run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit 5d6649e,
 with an empty build folder, in 54 minutes: the base with 185 spare clusters, their flops on the
 gated clocks around them, then ECO 1 on it. Both levels passed, and every own check of both

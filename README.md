@@ -17,9 +17,10 @@ are **signed off**: run signoff-release12, `make signoff` on a fresh clone of 86
 empty build folder, ended SIGNOFF PASS for the base (`signoff/khoper_eq.toml`) and for revision 1
 (`signoff/khoper_eq_eco1.toml`), and the project's own checks of both layouts passed in the same
 run. A second clean run without `--record` (release12-confirm, commit f5049f8) built
-bit-identical layouts and passed both levels with the record check. Later commits change documents and run records, add an own check of the paths that ECO 1
-touched (`make eco1-paths`), and let the scan chains' negative run in CI skip spare cells; the
-layouts they build are unchanged.
+bit-identical layouts and passed both levels with the record check. Later commits change
+documents and run records, add an own check of the paths that ECO 1 touched (`make eco1-paths`),
+let the scan chains' negative run in CI skip spare cells, and tidy the spare, ECO and timing
+scripts; the layouts they build are bit-identical, and the tidied scripts' reports are unchanged.
 
 **Release 1.1** is commit ed4e721, signed off by run signoff-release11, and **release 1.0** is
 commit fa97eab, signed off by run signoff-final. Each still rebuilds from its own commit.
