@@ -3,9 +3,11 @@
 # Every path between the two clocks, the scan controls aside, is a handshake level into a
 # two-flop synchronizer, or data that stays stable while its level is high and is read
 # only after the level has passed both flops, which leaves it at least two destination
-# cycles. We bound each path at one core period, the shorter of the two, ignoring clock
-# latency, and drop hold, which has no meaning between asynchronous clocks.
-set crossing_bound 7.211
+# cycles. We bound each path at one functional core period of the speed grade, the
+# shorter of the two clocks, in both modes, ignoring clock latency, and drop hold, which
+# has no meaning between asynchronous clocks.
+source $constraints_dir/periods.sdc
+set crossing_bound $core_period
 
 # Core to fabric
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]

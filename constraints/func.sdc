@@ -3,13 +3,14 @@
 # The shared parts are read from beside this file, so read it in place and not as a copy.
 set constraints_dir [file dirname [file normalize [info script]]]
 
-# Clocks
-create_clock -name clk_core -period 7.211 [get_ports clk_core]
-set_clock_uncertainty -setup 0.217 [get_clocks clk_core]
+# Clocks, at the periods of the speed grade
+source $constraints_dir/periods.sdc
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
-create_clock -name clk_fab -period 9.615 [get_ports clk_fab]
-set_clock_uncertainty -setup 0.289 [get_clocks clk_fab]
+create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
+set_clock_uncertainty -setup $fab_setup_uncertainty [get_clocks clk_fab]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_fab]
 
 source $constraints_dir/environment.sdc

@@ -38,8 +38,9 @@ set_output_delay {*}$fabric_arrival -max 6.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_arrival -min 0.0 [get_ports {scan_out[7]}]
 
 # scan_en reaches the registers of both clocks. Its paths from one clock's budget to the
-# other clock's registers fall under the crossing bound of 7.211 ns, so it gets the
-# core inputs' 2.6 ns on both, which leaves its buffer tree 4.4 ns either way.
+# other clock's registers fall under the crossing bound of one functional core period
+# (7.211 ns in the base, 6.410 ns in the 156 MHz grade), so it gets the core inputs'
+# 2.6 ns on both, and its buffer tree the rest of the bound either way.
 set_input_delay {*}$core_arrival -max 2.6 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -max 2.6 -add_delay [get_ports scan_en]
