@@ -13,6 +13,25 @@ N_LANES ?= 2
 THREADS ?= 4
 BUILD ?= build
 
+# Speed grade: base, the 138.67 MHz block, or g156, the 156 MHz grade in the
+# same outline and pins. The constraints take the grade's periods from
+# SPEED_GRADE (constraints/periods.sdc), and the layout settings its own (flow/
+# config.mk). A grade other than the base signs off as the level
+# khoper_eq_GRADE and builds into build/khoper_eq_GRADE.
+GRADE ?= base
+export SPEED_GRADE := $(GRADE)
+ifeq ($(GRADE),base)
+LEVEL := $(TOP)
+LEVEL_BUILD := $(BUILD)
+else
+LEVEL := $(TOP)_$(GRADE)
+LEVEL_BUILD := $(BUILD)/$(LEVEL)
+endif
+DESIGN := $(if $(filter base,$(GRADE)),design.json,design_$(GRADE).json)
+# The benches run at the core period of the grade's design description
+export BENCH_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in \
+  json.load(open('$(DESIGN)'))['clocks'] if c['port'] == 'clk_core'))")
+
 # The layout extractor of the sign-off's LVS crashes without a home folder
 ifeq ($(HOME),)
 export HOME := $(abspath $(BUILD))/home
@@ -48,18 +67,19 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sd
 FILELIST ?= rtl/files.f
 RTL := $(shell grep -v '^\#' $(FILELIST) 2>/dev/null)
 
-SYNTH_DIR = $(BUILD)/synth/lanes$(N_LANES)
+SYNTH_DIR = $(LEVEL_BUILD)/synth/lanes$(N_LANES)
 NETLIST = $(SYNTH_DIR)/$(TOP).v
-LAYOUT = $(abspath $(BUILD)/layout)
-ROUTE_TIMING = $(BUILD)/layout
+LAYOUT_DIR = $(LEVEL_BUILD)/layout
+LAYOUT = $(abspath $(LAYOUT_DIR))
+ROUTE_TIMING = $(LAYOUT_DIR)
 RESULTS = $(LAYOUT)/results/ihp-sg13g2/$(TOP)/base
-CHECKS = $(BUILD)/checks
+CHECKS = $(LEVEL_BUILD)/checks
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: density signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: density signoff-level signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -112,37 +132,37 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 
 place: $(RESULTS)/3_place.odb timing picture
 
-timing: $(BUILD)/layout/timing_place.tsv
+timing: $(LAYOUT_DIR)/timing_place.tsv
 
-$(BUILD)/layout/timing_place.tsv: $(RESULTS)/3_place.odb scripts/report_timing.tcl
+$(LAYOUT_DIR)/timing_place.tsv: $(RESULTS)/3_place.odb scripts/report_timing.tcl
 	TIMING_LIBS="$(SLOW_LIBS)" TIMING_ODB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc \
 	TIMING_RC=$(KIT)/setRC.tcl TIMING_REPORT=$(abspath $@) \
-	  $(PNR_RUN) scripts/report_timing.tcl > $(BUILD)/layout/timing_place.log 2>&1
+	  $(PNR_RUN) scripts/report_timing.tcl > $(LAYOUT_DIR)/timing_place.log 2>&1
 	column -t $@
 
-picture: $(BUILD)/layout/place.png
+picture: $(LAYOUT_DIR)/place.png
 
 # The placed DEF serves the picture and the sign-off early checks
 PLACED_DEF = $(RESULTS)/3_place.def
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb scripts/write_def.tcl
 	DEF_ODB=$(RESULTS)/3_place.odb DEF_OUT=$@ \
-	  $(PNR_RUN) scripts/write_def.tcl > $(BUILD)/layout/write_def.log 2>&1
+	  $(PNR_RUN) scripts/write_def.tcl > $(LAYOUT_DIR)/write_def.log 2>&1
 
-$(BUILD)/layout/place.png: $(PLACED_DEF) scripts/picture.tcl
+$(LAYOUT_DIR)/place.png: $(PLACED_DEF) scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(PLACED_DEF) \
 	PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl \
-	  > $(BUILD)/layout/picture.log 2>&1
+	  > $(LAYOUT_DIR)/picture.log 2>&1
 	@echo "picture: $@"
 
 # The README's routed picture, cut to 700 pixels and 64 colours
-route-picture: $(BUILD)/layout/route.png
+route-picture: $(LAYOUT_DIR)/route.png
 
-$(BUILD)/layout/route.png: $(RESULTS)/6_final.def scripts/route_picture.tcl
+$(LAYOUT_DIR)/route.png: $(RESULTS)/6_final.def scripts/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def \
-	PICTURE_PNG=$(abspath $(BUILD)/layout/route_full.png) $(OPENROAD) -no_init -no_splash -exit scripts/route_picture.tcl \
-	  > $(BUILD)/layout/route_picture.log 2>&1
-	convert $(BUILD)/layout/route_full.png -resize 700x700 -colors 64 $@
+	PICTURE_PNG=$(abspath $(LAYOUT_DIR)/route_full.png) $(OPENROAD) -no_init -no_splash -exit scripts/route_picture.tcl \
+	  > $(LAYOUT_DIR)/route_picture.log 2>&1
+	convert $(LAYOUT_DIR)/route_full.png -resize 700x700 -colors 64 $@
 	@echo "picture: $@"
 
 # Clock tree, routing and the merged GDS
@@ -171,7 +191,7 @@ FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 STAGE_TIMING = TIMING_SLOW_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" TIMING_RC=$(KIT)/setRC.tcl \
                TIMING_RCX=$(KIT)/rcx_patterns.rules TIMING_CLOCK_TREE=1
 
-$(BUILD)/layout/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl scripts/timing_load.tcl constraints/%.sdc
+$(LAYOUT_DIR)/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl scripts/timing_load.tcl constraints/%.sdc
 	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
 	TIMING_PARASITICS=estimate TIMING_REPORT=$(abspath $@) \
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
@@ -189,7 +209,7 @@ TREE_ODB ?= $(RESULTS)/4_cts.odb
 TREE_LABEL ?= $(basename $(notdir $(TREE_ODB)))
 TREE_PARASITICS ?= $(if $(filter 5_% 6_%,$(notdir $(TREE_ODB))),extract,estimate)
 TREE_SDC ?= constraints/func.sdc
-TREE_DIR = $(BUILD)/layout/clock_tree
+TREE_DIR = $(LAYOUT_DIR)/clock_tree
 TREE_RUN = TREE_ODB=$(abspath $(TREE_ODB)) TREE_SDC=$(abspath $(TREE_SDC)) TREE_RC=$(KIT)/setRC.tcl \
            TREE_RCX=$(KIT)/rcx_patterns.rules TREE_PARASITICS=$(TREE_PARASITICS)
 
@@ -203,12 +223,12 @@ clock-tree: $(TREE_ODB) scripts/clock_tree.tcl
 	  || (tail -20 $(TREE_DIR)/$(TREE_LABEL)_fast.log; exit 1)
 	cat $(TREE_DIR)/$(TREE_LABEL)_slow.txt $(TREE_DIR)/$(TREE_LABEL)_fast.txt
 
-timing-cts: $(BUILD)/layout/timing_cts_func.tsv $(BUILD)/layout/timing_cts_scan.tsv
+timing-cts: $(LAYOUT_DIR)/timing_cts_func.tsv $(LAYOUT_DIR)/timing_cts_scan.tsv
 
 timing-route: $(ROUTE_TIMING)/timing_route_func.tsv $(ROUTE_TIMING)/timing_route_scan.tsv
 
 # Files of the sign-off configuration
-FINAL = $(BUILD)/$(TOP)
+FINAL = $(BUILD)/$(LEVEL)
 
 gds: $(RESULTS)/6_final.gds
 	mkdir -p $(FINAL)
@@ -281,7 +301,7 @@ equivalence: $(EQ_ODB) $(NETLIST)
 	  $(PNR_RUN) scripts/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1
 	EQ_TOP=$(TOP) EQ_FILELIST=$(SYNTH_DIR)/rtl/files.f EQ_PARAMETERS="N_LANES=$(N_LANES)" \
 	EQ_LIBS="$(SLOW_LIBS)" EQ_CLOCKS="clk_core clk_fab" EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQ_BUDGET) \
-	  $(EQUIV_RUN) $(CHECKS)/equivalence.v $(SYNTH_DIR)/stages $(BUILD)/equivalence
+	  $(EQUIV_RUN) $(CHECKS)/equivalence.v $(SYNTH_DIR)/stages $(LEVEL_BUILD)/equivalence
 
 ci-flow: check-tools
 	$(MAKE) --no-print-directory synth
@@ -296,24 +316,30 @@ ci-flow: check-tools
 # coverage on every landing, then the early checks of the constraints on the
 # placed DEF
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/khoper_eq.toml
-SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT = $(LEVEL_BUILD)/signoff
 signoff-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off, on the GDS that the tree and routing make from the RTL,
-# then the project's own checks of the same layout, then the same for ECO 1
-# on that layout. It reads build/khoper_eq,
-# so it runs with the default BUILD only. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The whole sign-off of every level: the base, on the GDS that the tree and
+# routing make from the RTL, then the project's own checks of the same layout,
+# then the same for ECO 1 on that layout and for the 156 MHz grade. It reads
+# build/khoper_eq, so it runs with the default BUILD only. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds views
+signoff:
+	status=0; \
+	  $(MAKE) --no-print-directory signoff-level GRADE=base || status=1; \
+	  $(MAKE) --no-print-directory eco1-signoff GRADE=base || status=1; \
+	  $(MAKE) --no-print-directory signoff-level GRADE=g156 || status=1; exit $$status
+
+# The sign-off of one grade's layout, and the own checks of it
+signoff-level: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
-	  $(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 # Supply feed points of the power check, where the chip's TopMetal2 straps
 # cross the block's TopMetal1 stripes, written into the shared sign-off
@@ -340,8 +366,8 @@ power-groups: scripts/power_groups.py
 # the port registers with setup and hold per mode, and the hand-off views.
 # Every check runs, and any failure fails the target.
 FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_CHECKS = $(BUILD)/checks/final
-SIGNOFF_SCRIPTS := scan-shift four-state-netlist check-floorplan timing-route views-check
+FINAL_CHECKS = $(CHECKS)/final
+SIGNOFF_SCRIPTS := scan-shift four-state-netlist check-floorplan timing-route views-check power-up gate-duty
 
 signoff-scripts: gds views
 	status=0; \
@@ -371,9 +397,9 @@ density: scripts/density_table.py
 # running, from the patches in tests/mutants. Each copy must fail the run and
 # the RTL itself must pass it.
 reset-trellis-negative:
-	scripts/mutant_bench.sh none $(BUILD)/mutants/none +test=resets
+	scripts/mutant_bench.sh none $(LEVEL_BUILD)/mutants/none +test=resets
 	for patch in trellis_reset trellis_state; do \
-	  if scripts/mutant_bench.sh tests/mutants/$$patch.patch $(BUILD)/mutants/$$patch +test=resets; then \
+	  if scripts/mutant_bench.sh tests/mutants/$$patch.patch $(LEVEL_BUILD)/mutants/$$patch +test=resets; then \
 	    echo "reset-trellis-negative: $$patch passed the resets run"; exit 1; \
 	  fi; \
 	done
@@ -385,14 +411,14 @@ POWER_UP_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: power-up power-up-negative
 power-up:
-	scripts/power_up.sh none $(BUILD)/power_up/rtl $(POWER_UP_SEEDS)
+	scripts/power_up.sh none $(LEVEL_BUILD)/power_up/rtl $(POWER_UP_SEEDS)
 
 power-up-negative:
-	mkdir -p $(BUILD)/power_up
-	scripts/power_up.sh tests/mutants/taprf_reset.patch $(BUILD)/power_up/taprf_reset $(POWER_UP_SEEDS) \
-	  > $(BUILD)/power_up/taprf_reset.txt; status=$$?; \
-	  grep '^FAIL' $(BUILD)/power_up/taprf_reset.txt; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL .*(TAPRF[0-9]*) reads' $(BUILD)/power_up/taprf_reset.txt; \
+	mkdir -p $(LEVEL_BUILD)/power_up
+	scripts/power_up.sh tests/mutants/taprf_reset.patch $(LEVEL_BUILD)/power_up/taprf_reset $(POWER_UP_SEEDS) \
+	  > $(LEVEL_BUILD)/power_up/taprf_reset.txt; status=$$?; \
+	  grep '^FAIL' $(LEVEL_BUILD)/power_up/taprf_reset.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL .*(TAPRF[0-9]*) reads' $(LEVEL_BUILD)/power_up/taprf_reset.txt; \
 	  then echo "power-up-negative: the tap file left out of reset was caught"; \
 	  else echo "power-up-negative: the tap file left out of reset was NOT caught"; exit 1; fi
 
@@ -403,8 +429,8 @@ TAPRF_RESET_BENCH = BENCH_TOP=taprf_reset_tb BENCH_FILE=tests/reset/taprf_reset_
 
 .PHONY: reset-taprf-negative
 reset-taprf-negative:
-	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh none $(BUILD)/mutants/taprf_reset_none +test=taprf_reset
-	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh tests/mutants/16.patch $(BUILD)/mutants/taprf_reset_16 \
+	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh none $(LEVEL_BUILD)/mutants/taprf_reset_none +test=taprf_reset
+	$(TAPRF_RESET_BENCH) scripts/mutant_bench.sh tests/mutants/16.patch $(LEVEL_BUILD)/mutants/taprf_reset_16 \
 	  +test=taprf_reset; status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 16 was caught"; \
 	  else echo "reset-taprf-negative: mutant 16 was NOT caught (exit $$status)"; exit 1; fi
@@ -414,7 +440,7 @@ reset-taprf-negative:
 # sign-off mutants that only leave a gate open more often (tests/mutants), and
 # each must fail. gate-duty-limits rewrites the limits from the last run.
 GATE_DUTY_MUTANTS = 9 13 92 99
-GATE_DUTY = $(abspath $(BUILD))/gate_duty
+GATE_DUTY = $(abspath $(LEVEL_BUILD))/gate_duty
 GATE_DUTY_RUN = +test=workload +cadence=33
 GATE_DUTY_FLAGS = --coverage-toggle --coverage-max-width 65536
 COVERAGE_DAT = $(GATE_DUTY)/rtl/workload.dat
@@ -463,6 +489,15 @@ ci:
 	$(MAKE) --no-print-directory reset-taprf-negative
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory eco1-ci
+	$(MAKE) --no-print-directory grade-ci GRADE=g156
+
+# The 156 MHz grade in CI: lock and design checks of its configuration, and
+# its constraints on its synthesized netlist (a placement would take CI over
+# 20 minutes)
+.PHONY: grade-ci
+grade-ci: $(NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/design
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(SIGNOFF_OUT)/early
 
 # Scan shift through every chain of the placed netlist, and its negative run on
 # a copy with chain 2 cut and one flop of chain 5 bypassed

@@ -57,3 +57,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing. The kit's decap cells break Metal1 rule M1.b, so the rows are
 # filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# A speed grade other than the base adds its own settings
+ifneq ($(filter-out base,$(SPEED_GRADE)),)
+include $(FLOW_DIR)grade_$(SPEED_GRADE).mk
+endif

@@ -38,14 +38,15 @@ verilator ${BENCH_FLAGS:-} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
   "$root/tb/models/sg13g2_slgcp_1.v" "${sources[@]}" "$root/${BENCH_FILE:-tb/khoper_eq_tb.sv}" \
   > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; exit 2; }
 
-# Runs, from the repository root for the case files
+# Runs, from the repository root for the case files, at the core period of
+# BENCH_PERIOD_NS (the base's unless given)
 cd "$root"
 status=0
 for args in "$@"; do
   name=$(echo "$args" | tr -d '+' | tr ' =/' '_._' | cut -c1-80)
   log="$dir/run.$name.log"
   # shellcheck disable=SC2086
-  "$dir/obj/bench" +verilator+seed+1 $args +period_ns=7.211 > "$log" 2>&1 || true
+  "$dir/obj/bench" +verilator+seed+1 $args +period_ns="${BENCH_PERIOD_NS:-7.211}" > "$log" 2>&1 || true
   if grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     echo "pass  $args"
   else

@@ -1,4 +1,4 @@
-# Sign-off settings that the base layout and its ECOs share
+# Sign-off settings that the base layout, its ECOs and the 156 MHz grade share
 
 # The power check's workload cadence, in core cycles a sample. 33 is the
 # fastest that the burst buffers keep up with; the modem's real-time rate is
@@ -19,15 +19,6 @@ max = 32.0
 top = "taprf_reset_tb"
 files = ["tests/reset/taprf_reset_tb.sv"]
 plusargs = ["+test=taprf_reset", "+test=taprf_reset +verilator+rand+reset+2 +verilator+seed+5"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/scan.sdc"]
 
 # Kit memories
 [[macro]]
