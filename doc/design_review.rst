@@ -471,3 +471,106 @@ the cases that held.
 
 The reader did not run the ECO, the sign-off or any simulation; the numbers above come from the
 plan, the kit's views and one timing run of a small netlist.
+
+156 MHz speed grade
+===================
+
+Release 1.3 adds a 156 MHz speed grade of the block in the same outline and pins (design plan,
+156 MHz speed grade). A reader who had no part in the plan got the requirements, the grade's
+targets and the plan with its grade section as it stood after run g156-first, and reasoned from
+those documents alone. The reader ran nothing. Rows G1 to G11 are the findings, with what was
+done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The grade's revision is not stated. If it carries the committed RTL, a chip that switches
+       grades loses revision 1. The register bank's routed +0.111 ns at 6.410 ns was taken to
+       contradict the +0.448 ns of the base.
+     - major
+     - The plan states that the grade is revision 0 and that ECO 1 has not been applied to it.
+       Revision 1 at 156 MHz stays open. The +0.448 ns is the base's worst path (lane 1's
+       diff_i to energy), not the register bank's, so the figures do not conflict.
+     - design plan, 156 MHz speed grade; README, open items
+   * - G2
+     - Same outline and pins does not make a drop-in. Supply stripes, obstructions, clock
+       insertion, the DFE's clock and the scan patterns also matter.
+     - major
+     - The grade's LEF abstract was compared with the base's. They differ in antenna figures
+       only. Insertion delay differs, so the chip takes the grade's Liberty and SDC. The plan
+       and the integration notes list the chip-side changes (clock, sample clock, scan
+       patterns).
+     - run signoff-release13 (LEF comparison); integration notes, Speed grades
+   * - G3
+     - The clock ratio of the grade (core to fabric 1.5) is never simulated, and the reset
+       lengths and ownership window are not restated.
+     - moderate
+     - The sign-off bench runs at the grade's period (15 runs, the reset, minimum-reset and
+       reset-in-transfer runs among them), and gate-level simulation runs on the grade's
+       netlist. The testbench's register-access length check is written for the base's periods
+       and is skipped at 6.410 ns, which stays a listed weakness. Synchronizer MTBF was not
+       restated.
+     - sign-off bench and gatesim checks of khoper_eq_g156
+   * - G4
+     - The scan-mode crossing bound is not derived from the 20 ns scan clocks, and scan_en
+       has no reported budget or slack.
+     - moderate
+     - The bound is one grade core period in both modes, tighter than the scan clocks need, so
+       nothing is relaxed. scan_en keeps the base's 2.6 ns input budget on both clocks. Its
+       worst slack is reported in the plan and the README.
+     - sign-off slack check, scan mode
+   * - G5
+     - The class table leaves out classes (burst-buffer reads, ports, clock-gate enables,
+       crossings), the after table drops rows, and the budget leaves out OCV and skew.
+     - moderate
+     - The tables list the classes that failed or came within 0.3 ns. The sign-off slack check
+       covers every endpoint in both modes at every corner. The budget column is defined as the
+       required time with ideal clocks, which is what the placed report gives.
+     - run g156-base-timed and g156-first records; sign-off slack check
+   * - G6
+     - No hold figure is given for the grade.
+     - moderate
+     - The plan and the README give hold at the fast corner from the sign-off runs.
+     - sign-off slack check
+   * - G7
+     - The latency figures disagree (4,816 measured, 4,841 and about 4,850 in Latency), the
+       bound's sum is wrong and the cadence formula gives 32 for 4,816.
+     - moderate
+     - Latency now gives 2,309 cycles a half, a bound of 4,833 and the measured 4,816. The
+       workload keeps cadence 33, derived from the earlier estimate. The grade's real-time
+       cadence of 576 is stated.
+     - design plan, Latency; bench_burst_cycles figure
+   * - G8
+     - The grade's changes touch files that the frozen base depends on.
+     - moderate
+     - The periods file gives the base's values unless the grade is named, and the added
+       region step sits in the grade's settings only. The base's and ECO 1's routed DEFs
+       rebuilt bit-identical, and ECO 1's frozen check passes.
+     - runs g156-rebuild and signoff-release13
+   * - G9
+     - The grade has no stated verification scope or figures (power, IR drop, spare reach,
+       utilization).
+     - moderate
+     - The grade signs off as its own level with its locked limits, and the README's targets
+       table gives each figure with its run.
+     - README, Targets
+   * - G10
+     - SPEED_GRADE and GRADE name the same thing, the base's cell count differs between
+       sections, and lane 1's path at 6.410 ns is not 0.776 ns below its base slack.
+     - minor
+     - make sets SPEED_GRADE from GRADE, which the plan now says. 35,431 is the count of release
+       1.1 in Sizing and 35,352 that of release 1.2. The -0.283 ns comes from the project's own
+       extraction, not from the sign-off's.
+     - design plan
+   * - G11
+     - The section named a brief, and "above +0.3" hides values.
+     - minor
+     - The wording is changed, and the threshold of the class report is explained.
+     - design plan

@@ -447,18 +447,19 @@ Latency
 -------
 
 At two lanes a GMSK step takes 23 cycles and an 8PSK step 39. A half, with its eight cycles of
-start-up, takes 1,436 cycles in GMSK and 2,313 in 8PSK. An 8PSK burst takes about 150 cycles of
+start-up, takes 1,436 cycles in GMSK and 2,309 in 8PSK. An 8PSK burst takes about 150 cycles of
 estimation and backward tap loading, two halves, 25 cycles of forward loading and the packer's
-last words, about 4,850 cycles from its last sample (35 us at 138.67 MHz, against 40 us of frame
-timing). A GMSK burst takes about 3,100.
+last words, 4,816 cycles from its last sample as the workload measures it (34.7 us at 138.67 MHz,
+against 40 us of frame timing). A GMSK burst takes about 3,100.
 
 The 3,200 cycles of the specification were derived for four lanes. Derived again from
-64 / N_LANES + 7 for two lanes, the bound is 150 + 2 x (8 + 59 x 39) + 25 + 40 = 4,841 cycles,
+64 / N_LANES + 7 for two lanes, the bound is 150 + 2 x (8 + 59 x 39) + 25 + 40 = 4,833 cycles,
 and the sign-off limits hold the design to 5,000 cycles (36 us). The workload measures the worst count as
 ``FIGURE burst_cycles``.
 
 The fastest cadence at which the two burst buffers keep up is one sample every
-ceil(worst burst cycles / 156) + 1 cycles, 33 at two lanes. The workload runs at that cadence.
+ceil(worst burst cycles / 156) + 1 cycles. The estimate of 4,850 cycles gave 33 at two lanes,
+and the workload runs at 33. The measured 4,816 would allow 32.
 
 Memories
 ========
@@ -1022,6 +1023,108 @@ buffers and 2 flops, the gates taken from clusters up to about 200 um from their
 
 The front-end layers never change. ECO 1 changes Metal1 to Metal5 and Via1 to Via4 and holds
 TopMetal1 and TopVia1 (see the interface's Revision 1 and the README's ECO table).
+
+156 MHz speed grade
+===================
+
+The block has a second speed grade: clk_core at 156.0 MHz (6.410 ns), 576 times the GSM symbol
+rate and six times the 26 MHz reference, with the same 3% of setup uncertainty (0.192 ns), 50 ps
+of hold uncertainty, 5% on-chip variation and every port budget in absolute ns as at 138.67 MHz.
+clk_fab, the scan clocks, the outline, the pins and every other target are the base's. The
+grade is a second layout of the same RTL, in the same outline with the same pins, so that a chip
+takes either layout without a change to its floorplan. Its sign-off configuration holds its
+ports, pins, pin order and outline to the base's routed layout, and its LEF abstract differs from
+the base's in antenna figures only (supply pins on TopMetal1 and obstructions are the same). The
+grade is revision 0 of the block: it carries the committed RTL and its own 185 spare clusters,
+and ECO 1 has not been applied to it. A chip that takes the grade also takes its Liberty models
+and constraints, runs clk_core and the DFE's sample clock at 156 MHz, and uses scan patterns made
+from the grade's netlist, whose chain order is its own.
+
+The constraints take the grade's periods from one file, ``constraints/periods.sdc``, chosen by
+``SPEED_GRADE``, which make sets from ``GRADE``. The crossing bound is one core period of the
+grade in both modes, 6.410 ns, which is tighter than the base's 7.211 ns and, in scan mode,
+tighter than the 20 ns tester clocks need. ``make GRADE=g156`` builds the grade into
+``build/khoper_eq_g156``. The symbol recursion stays at 7 cycles and an 8PSK step at 64 / N_LANES
++ 7 cycles, since no stage is added. The burst latency stays at 4,816 cycles, 30.9 us at 156 MHz
+against the limit of 5,000 cycles (32.1 us). The modem's real-time rate is one sample every 576
+core cycles at the grade, and the power check's workload runs at cadence 33 as for the base.
+
+Starting point
+--------------
+
+The released layout timed at 6.410 ns (run g156-base-timed), at the slow corner with scan flops,
+clock gates, on-chip variation and uncertainty in. Placed, with ideal clocks and estimated wires,
+clk_core fails at 163 endpoints; routed, with the tree and extracted wires, at 56. Setup by path
+class (launching unit to capturing unit), placed and routed, is:
+
+============================================= ========= ============== ========= ============== ==========
+class                                         placed:   placed: worst  routed:   routed: worst  budget
+                                              failing   (ns)           failing   (ns)           (ns)
+============================================= ========= ============== ========= ============== ==========
+channel estimator, inside (d_count to e_i)    45        -0.515         19        -0.219         5.85
+ACS merge, inside (fold_min)                  30        -0.495         0         above +0.3     5.85
+controller to sample feed (eq_buf)            11        -0.300         1         -0.064         5.84
+soft-bit buffer 1 read (A_DOUT to a_rdata)    17        -0.299         0         +0.003         5.88
+soft-bit buffer 0 read                        20        -0.292         13        -0.121         5.88
+lane 1, inside (diff_i to energy)             20        -0.291         3         -0.283         5.86
+controller to channel estimator (eq_buf)      11        -0.290         0         +0.039         5.85
+soft-bit buffer 3 read                        1         -0.245         16        -0.157         5.89
+soft-bit buffer 2 read                        1         -0.229         2         -0.050         5.89
+register bank, inside (addr to bus_rdata)     6         -0.206         0         +0.111         5.81
+lane 0, inside (diff_q to energy)             1         -0.097         1         -0.004         5.82
+trellis to ACS merge (forward to soft_diff)   0         above +0.3     1         -0.117         5.82
+============================================= ========= ============== ========= ============== ==========
+
+The budget is the time from the launching edge that the worst path of the class may take
+(capture edge less setup and uncertainty, with ideal clocks). The worst routed path, lane 1's
+diff_i to its energy register, is the base's worst path (+0.448 ns at 7.211 ns), and the next is
+the estimator's d_count to e_i. About 0.3 ns has to come off the worst path.
+
+Measures
+--------
+
+Each measure was judged at placement or after the tree, before routing:
+
+1. **Synthesis at the grade's period.** The netlist is synthesized against the 6.410 ns clock:
+   35,788 cells against the base's 35,352, and synthesis's own layout estimate meets the clock
+   with 0.02 ns to spare.
+2. **Floorplan.** The outline, the pins, the SRAM places, the fences and the read-port and lane
+   squares are the base's; nothing there needed to change for timing. One step is added for the
+   read-port wire: the global-route stage's repair buffers that sit on a fenced path join its
+   region and are placed again inside it, as the tree stage's already do. Without it, lane 0's
+   read port measured 362.5 um of routed wire against 350 um (run g156-first).
+3. **Timing-driven placement and repair at the grade's period.** On the base's netlist alone
+   (run g156-place-basenet) the placed worst slack goes from -0.515 to -0.065 ns, with the
+   estimator and ACS merge classes met. With the grade's netlist as well (run g156-first) it is
+   -0.031 ns at 9 endpoints, all soft-bit buffer reads, +0.059 ns after the tree and repair.
+4. **Clock tree.** The tree builder's settings are the base's, with 0.2 ns of skew asked. No
+   useful skew is used.
+5. **RTL.** No class needs it: every class closes by the measures above, so the grade has the
+   base's RTL and no parameter or define of its own.
+
+After the measures
+------------------
+
+========================================== ================ =============== =====================
+class                                      placed (ns)      routed (ns)     measures that moved it
+========================================== ================ =============== =====================
+channel estimator, inside                  above +0.3       +0.157          3 (+0.049), then 1
+ACS merge, inside                          above +0.3       above +0.3      3
+controller to sample feed                  above +0.3       above +0.3      3 (-0.065), then 1
+controller to channel estimator            above +0.3       above +0.3      3 (-0.040), then 1
+soft-bit buffer reads (worst of four)      -0.031           +0.159          3, then the tree
+lane 1, inside                             above +0.3       +0.270          3 (+0.142)
+trellis to ACS merge                       above +0.3       +0.162          3
+========================================== ================ =============== =====================
+
+The figure in brackets is the class's placed worst slack with measure 3 alone (run
+g156-place-basenet). "Above +0.3" means that no endpoint of the class came within 0.3 ns, the
+threshold of the class report. Routed figures are the project's own extraction of run g156-first.
+The sign-off of that layout (run g156-first) gave +0.118 ns of setup in func mode (the trellis's
+forward flag into the ACS merge's soft_diff), +0.208 ns in scan mode (scan_en into the fabric's
+release_drain1 under the crossing bound, with the 2.6 ns input budget of the base) and +0.076 ns
+of hold at the fast corner (capture's held burst number into a register-bank word). No path
+needed an ECO after routing. The figures of the released layout are in the README.
 
 RTL freeze
 ==========
