@@ -314,6 +314,29 @@ The two registers that ECO 1 adds, INT_STATUS and INT_MASK bit 5, are not on a s
 the chip's scan patterns for the base serve revision 1 unchanged and do not test those two
 flops.
 
+Speed grades
+============
+
+The block comes in two speed grades with one footprint. The base runs clk_core at 7.211 ns
+(138.67 MHz) and the 156 MHz grade at 6.410 ns (156.0 MHz, six times the 26 MHz reference).
+clk_fab, the scan clocks, the port budgets, the outline, the pins and the supply stripes are the
+same in both, and the grade's sign-off holds its ports, pins, pin order and outline to the
+base's routed layout. The two LEF abstracts differ in their antenna figures only, so the chip
+places either grade with one floorplan. The grade is revision 0 of the block; ECO 1 has not been
+applied to it.
+
+To choose the grade, the chip takes the grade's own views, built by ``make views GRADE=g156``
+into ``build/khoper_eq_g156/views/``:
+
+* the GDS, LEF, netlist and SPEF of the grade's layout, whose cells and wires are its own;
+* the Liberty models at the three corners, whose arcs and clock insertion are the grade's;
+* the grade's SDCs, with clk_core at 6.410 ns.
+
+The chip then runs clk_core and the DFE's sample clock at 156 MHz, since the sample port is
+timed against clk_core, and makes its scan patterns from the grade's netlist, whose chain order
+is its own. The modem's real-time rate at the grade is one sample every 576 core cycles. Power
+at the workload and the insertion delays differ from the base's, as the README gives them.
+
 Metal density
 =============
 
@@ -343,3 +366,5 @@ These are open at hand-off, and the README lists them with their figures:
 * The two registers of revision 1 are on no scan chain.
 * The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the
   chip.
+* Revision 1 exists for the base only. At 156 MHz the register-access length check of the
+  testbench is written for the base's periods and does not run.

@@ -145,6 +145,18 @@ release12-confirm   f5049f8 GDS, views, whole   +0.298 / (sign-off)    0       +
                             PASS with the
                             record check), own
                             checks (pass)
+g156-base-timed     c79f2ad the released layout -0.515 placed,         -7.51   n/a    n/a       n/a   as released
+                            timed at 6.410 ns   -0.283 routed / n/a    placed
+g156-first          4fb3f2f GDS and whole       +0.118 / (sign-off)    0       +0.076 191 at    0     cells 866,078
+                            sign-off of the     (placed -0.031)                       grt, none       (routed, no fill)
+                            grade (30 passed,                                         left
+                            record missing);
+                            read port 0 fails
+g156-place-basenet  4fb3f2f placement, base's   -0.065 / +2.226        -0.171  n/a    n/a       n/a   n/a
+                            netlist at 6.410 ns
+g156-fence          e8a9e75 GDS, slack, clocks  +0.123 / (sign-off)    0       +0.075 as above  0     as g156-first
+                            and frozen checks;
+                            read port 0 passes
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -206,6 +218,10 @@ Records:
 * ``signoff-release12.rst``: the whole run of release 1.2, which signs off the base and
   revision 1, with the routed picture of the base (``route_release12.png``), and the run
   release12-confirm that checked its record.
+* ``g156-closure.rst``: the 156 MHz grade from the released layout timed at 6.410 ns to a layout
+  of its own, the read port that failed and its fix, and the rebuild of the base and ECO 1.
+* ``signoff-release13.rst``: the whole run of release 1.3, which signs off the base, revision 1
+  and the 156 MHz grade, with the grade's routed picture (``route_g156.png``).
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching
