@@ -565,12 +565,13 @@ done about each.
      - SPEED_GRADE and GRADE name the same thing, the base's cell count differs between
        sections, and lane 1's path at 6.410 ns is not 0.776 ns below its base slack.
      - minor
-     - make sets SPEED_GRADE from GRADE, which the plan now says. 35,431 is the count of release
-       1.1 in Sizing and 35,352 that of release 1.2. The -0.283 ns comes from the project's own
-       extraction, not from the sign-off's.
+     - make sets SPEED_GRADE from GRADE, which the plan now says. Sizing's 35,431 was an older
+       synthesis and now reads 35,352, the count of the released netlist. The -0.283 ns comes
+       from the project's own extraction, not from the sign-off's.
      - design plan
    * - G11
-     - The section named a brief, and "above +0.3" hides values.
+     - The section cited an outside document for the order of its measures, and "above +0.3"
+       hides values.
      - minor
      - The wording is changed, and the threshold of the class report is explained.
      - design plan

@@ -440,8 +440,8 @@ ceiling of 62,000, twice the specification's estimate. That is a bound, not a pl
 because synthesis settings alone move the count by about half. Most of the difference lies outside the lanes: the
 register bank holds about 1,600 flops of training sequences and USF tables. The kit's flops have
 no enable, so every flop that holds its value needed a mux in front. The clock gates of release
-1.1 replace most of those muxes, and synthesis now gives 35,431 cells, 33,506 of them logic
-(see Power and clock tree).
+1.1 replace most of those muxes, and synthesis now gives 35,352 cells, 33,438 of them logic
+(``make synth``, see Power and clock tree). At the 156 MHz grade's period it gives 35,788.
 
 Latency
 -------
