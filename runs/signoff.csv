@@ -27,3 +27,17 @@ khoper_eq_eco1,setup_slack_ns,0.298073
 khoper_eq_eco1,synth_cells,35309
 khoper_eq_eco1,timed_endpoints,43015
 khoper_eq_eco1,wire_length_um,2.86338e+06
+khoper_eq_g156,bench_burst_cycles,4816
+khoper_eq_g156,cell_area_um2,866078
+khoper_eq_g156,core_area_um2,2.95624e+06
+khoper_eq_g156,die_area_um2,2.98586e+06
+khoper_eq_g156,excepted_endpoints,21584
+khoper_eq_g156,exceptions,9
+khoper_eq_g156,hold_slack_ns,0.074876
+khoper_eq_g156,max_delays_ns,6.41
+khoper_eq_g156,period_ns,6.41
+khoper_eq_g156,power_mw,13.1916
+khoper_eq_g156,setup_slack_ns,0.123078
+khoper_eq_g156,synth_cells,35788
+khoper_eq_g156,timed_endpoints,43007
+khoper_eq_g156,wire_length_um,2.76286e+06

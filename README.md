@@ -6,11 +6,28 @@ symbol, classifies each as GMSK or 8PSK from its training sequence, equalizes bo
 trellis of two branch-metric lanes around a flip-flop tap file, and writes 5-bit max-log soft bits
 into four soft-bit buffers, one per receive timeslot. When a radio block of four bursts is
 complete it posts the block's USF and hands the buffer to the channel decoder, which reads it on
-its own 104 MHz clock. The core runs at 138.67 MHz.
+its own 104 MHz clock. The core runs at 138.67 MHz, or at 156 MHz in the block's second speed
+grade, which has the same footprint and pins.
 
-![Routed layout of release 1.2's base (run signoff-release12)](runs/route_release12.png)
+<img src="runs/route_release12.png" width="49%" alt="Routed layout of the 138.67 MHz base (run signoff-release12)"> <img src="runs/route_g156.png" width="49%" alt="Routed layout of the 156 MHz grade (run g156-fence)">
 
-**Release 1.2** is commit 86704f0. Its base layout is release 1.1's block with 185 clusters of
+The 138.67 MHz base (left, run signoff-release12) and the 156 MHz grade (right, run
+g156-fence, the layout that release 1.3 builds).
+
+**Release 1.3** is commit e8a9e75. It adds the 156 MHz speed grade of the block: clk_core at
+6.410 ns, laid out again from the same RTL in the base's outline with the base's pins, so that a
+chip takes either layout without a change to its floorplan (design plan, 156 MHz speed grade).
+All three levels are **signed off**: run signoff-release13, `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a fresh clone of e8a9e75 with an empty build folder, ended SIGNOFF PASS
+for the base (`signoff/khoper_eq.toml`), revision 1 (`signoff/khoper_eq_eco1.toml`) and the
+grade (`signoff/khoper_eq_g156.toml`), and the project's own checks of all three layouts passed
+in the same run. The base's and revision 1's routed DEFs are bit-identical to release 1.2's
+(sha256 89c83db8... and 6489038a...). CI (`.ci/run`) passed on e8a9e75 from a fresh clone with an
+empty home folder in 17 minutes; it runs the grade's lock, design and early checks on the grade's
+synthesized netlist, since placing it too would take CI past 20 minutes. Later commits change
+documents and run records only.
+
+**Release 1.2** is commit 86704f0, and it still rebuilds from its own commit. Its base layout is release 1.1's block with 185 clusters of
 spare cells, and on that layout ECO 1 makes revision 1 of the block (ID 0x4B455131 and the MIXED
 interrupt, interface specification, Revision 1) by a change of metal and via masks alone. Both
 are **signed off**: run signoff-release12, `make signoff` on a fresh clone of 86704f0 with an
@@ -33,33 +50,34 @@ level, so the sign-off timing is the flat timing.
 
 ## Targets
 
-Every figure comes from run signoff-release12 (commit 86704f0) unless the row names another run.
-Revision 1 is the layout of ECO 1 on the same base.
+Base and revision 1 figures come from run signoff-release12 (commit 86704f0), whose layouts
+release 1.3 rebuilds bit-identical, and the grade's from run signoff-release13 (commit e8a9e75),
+unless the row names another run. Revision 1 is the layout of ECO 1 on the same base.
 
-| target | specification | base | revision 1 | state |
-|---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | met |
-| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | met |
-| starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | met |
-| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | met |
-| read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | met |
-| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | met, density open |
-| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | met |
-| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | met |
-| bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | met |
-| scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | met |
-| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | met |
-| ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | met |
+| target | specification | base | revision 1 | 156 MHz grade | state |
+|---|---|---|---|---|---|
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz) in the grade: setup slack +0.123 ns in func mode, +0.123 ns over both modes | met |
+| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check: ports, pins, pin order and outline) | met |
+| starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | 52.57% first placed, spares counted; 55.70% routed | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | the same; LEF abstract equal to the base's but for antenna figures | met |
+| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | met |
+| read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | met |
+| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | DRC, LVS and antennas pass; density not run | met, density open |
+| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | met |
+| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | met |
+| bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | met |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift; four-state and power-up pass | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | met |
+| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | 185 clusters; farthest register 97.30 um | met |
+| ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable; ECO 1 is not applied to the grade | met |
 
 ## ECO 1
 
@@ -87,22 +105,57 @@ are on the free core clock: INT_MASK has no write gate, since its bits load unde
 multiplexer on the free clock, so the new bit takes that clock too. Neither new flop is on a
 scan chain.
 
+## 156 MHz grade
+
+The grade is the base's RTL (revision 0) laid out again with clk_core at 6.410 ns. It needed no
+RTL change and no ECO after routing. Synthesis at the grade's period and placement, tree and
+repair at it closed every class of failing path, and one added flow step keeps lane 0's read
+port inside its limit (runs in `runs/g156-closure.rst`).
+
+Worst setup path of each class at the slow corner, before (the released layout timed at
+6.410 ns, run g156-base-timed) and after (the grade's own layout, run g156-first), both routed
+and extracted by the project's own timing report:
+
+| class | before | after | measure that moved it |
+|---|---|---|---|
+| lane 1, diff_i to energy | -0.283 ns | +0.270 ns | placement and repair at 6.410 ns |
+| channel estimator, d_count to e_i | -0.219 ns | +0.157 ns | placement and repair, then synthesis at 6.410 ns |
+| soft-bit buffer reads, A_DOUT to a_rdata | -0.157 ns | +0.159 ns | placement and repair, then the tree |
+| trellis to ACS merge, forward to soft_diff | -0.117 ns | +0.162 ns | placement and repair |
+| controller to sample feed, eq_buf | -0.064 ns | above +0.3 ns | synthesis at 6.410 ns |
+| lane 0, diff_q to energy | -0.004 ns | above +0.3 ns | placement and repair |
+
+| figure (grade) | value |
+|---|---|
+| setup slack, func, slow / typical / fast | +0.123 / +2.388 / +2.795 |
+| setup slack, scan, slow / typical / fast | +0.215 / +1.554 / +2.320 |
+| hold slack, func, slow / typical / fast | +0.277 / +0.164 / +0.075 |
+| hold slack, scan, slow / typical / fast | +0.277 / +0.164 / +0.075 |
+| cells, cell area | 35,788 synthesized, 866,078 um2 routed (without fill) |
+| power at cadence 33 / at real time (576 cycles a sample) | 13.19 mW / 5.91 mW |
+| core clock tree, slow corner (`make clock-tree`) | 3,166 cells, 15 to 18 levels, register insertion 1.879 to 2.374 ns, skew 0.50 ns |
+| fabric clock tree, slow corner | 83 cells, 6 to 7 levels, register insertion 1.005 to 1.093 ns, skew 0.09 ns |
+| sign-off clock skew and latency | 0.52 ns, 2.00 ns |
+| frozen check against the base | ports, pins, pin order and outline unchanged; cells added 8,156, moved 40,474, removed 7,288, resized 22,977, nets rerouted 52,738 (a new layout, so only the four kept items bind) |
+
 ## Power
 
 The sign-off's power check at the typical corner, sorted by `make power-groups` (runs power-base,
-signoff-release11 and signoff-release12). The cadence-512 row comes from the power check alone
-with `-D cadence=512 -D watchdog_us=25000`, on each release's layout. The SRAM figures leave out
+signoff-release11, signoff-release12 and, for the grade, g156-fence, whose layout release 1.3
+builds bit-identical). The real-time row comes from the power check alone
+with `-D cadence=512 -D watchdog_us=25000` (the grade: `-D cadence=576 -D watchdog_us=30000`), on
+each release's layout. The SRAM figures leave out
 most of their access energy (see below).
 
-| kind, cadence 33 | 1.0 | 1.1 | 1.2 base |
-|---|---|---|---|
-| flip-flops | 32.46 mW | 4.86 mW | 4.99 mW |
-| clock buffers and inverters | 14.72 mW | 4.61 mW | 4.68 mW |
-| clock gates | 0.01 mW | 0.53 mW | 0.53 mW |
-| SRAMs | 0.04 mW | 0.04 mW | 0.04 mW |
-| other logic | 2.18 mW | 2.15 mW | 2.09 mW |
-| total | 49.41 mW | 12.19 mW | 12.33 mW |
-| total at cadence 512 (real time) | 28.28 mW | 5.72 mW | 5.76 mW |
+| kind, cadence 33 | 1.0 | 1.1 | 1.2 base | 1.3, 156 MHz grade |
+|---|---|---|---|---|
+| flip-flops | 32.46 mW | 4.86 mW | 4.99 mW | 5.61 mW |
+| clock buffers and inverters | 14.72 mW | 4.61 mW | 4.68 mW | 4.68 mW |
+| clock gates | 0.01 mW | 0.53 mW | 0.53 mW | 0.60 mW |
+| SRAMs | 0.04 mW | 0.04 mW | 0.04 mW | 0.04 mW |
+| other logic | 2.18 mW | 2.15 mW | 2.09 mW | 2.26 mW |
+| total | 49.41 mW | 12.19 mW | 12.33 mW | 13.19 mW |
+| total at real time (cadence 512, at the grade 576) | 28.28 mW | 5.72 mW | 5.76 mW | 5.91 mW |
 
 The 370 spare flops of release 1.2 sit on the gated clocks around them and draw 0.11 mW at the
 workload, with the tree that reaches them. On the free core clock the base drew 16.64 mW (run
@@ -113,10 +166,10 @@ signoff-release12a). Revision 1 draws 12.35 mW.
 Closed: the specification (the design plan, the interface specification with revision 1, and
 the integration notes in `doc/`), the design review record, the bit-exact model and its vectors,
 the RTL at two lanes with its clock gates, the testbench and revision 1's, constraints for the
-func and scan modes, the flow to GDS with spare cells, ECO 1 and the hand-off views of both
-layouts. Both routed layouts meet timing in both modes at every corner, the DRC, antenna, IR-drop
-and power limits, and the floorplan, read-port, scan, four-state, power-up, gate-duty and spare
-checks.
+func and scan modes, the flow to GDS with spare cells, ECO 1, the 156 MHz grade and the hand-off
+views of all three layouts. All three routed layouts meet timing in both modes at every corner,
+the DRC, antenna, IR-drop and power limits, and the floorplan, read-port, scan, four-state,
+power-up, gate-duty and spare checks.
 
 Open, each listed in `signoff/pending`:
 
@@ -132,12 +185,27 @@ Open, each listed in `signoff/pending`:
 
 Open, not a sign-off item:
 
+- Revision 1 at 156 MHz. ECO 1 was made on the base's layout only, so the grade is revision 0.
+
 - Metal density. The kit's density rules fail 14 of 37, all minimum densities: the block draws
   no metal fill, and the deck counts the notch as area (run density-base12). The sign-off
   configurations leave `decks.density` unset, and the integration notes ask the chip to fill the
   block's area.
 
 Weaknesses that fail no check:
+
+- Lane 0's read port in the grade has 347.1 um of routed wire against 350 um, a margin of
+  2.9 um, after the global-route stage's repair buffers were put back into the lane's fence
+  (run g156-fence).
+- The grade's core tree has 0.50 ns of skew at the slow corner and a sign-off port skew of
+  0.38 ns, against 0.30 and 0.20 ns in the base, and the register port's registers get their
+  clock up to 0.53 ns apart. Every check passes with it; a tree of the
+  grade's own and useful skew were not tried.
+- The testbench's check of register-access length is written for the base's periods, so it does
+  not run at 6.410 ns. The rest of the bench runs at the grade's period and passes.
+- The grade's density was not run (`make density` was run on the base only).
+- The grade's own region step after global routing is not in the base's flow, which keeps the
+  base bit-identical to its release.
 
 - ECO 1 changes nine of the eleven metal and via masks that the block uses. The 14 base nets
   that it taps with wire on Metal4 or Metal5 are extended there; holding those layers too would
@@ -154,10 +222,12 @@ Weaknesses that fail no check:
   model does. The macro itself was not checked for it.
 - Skew over the core clock's sinks is 0.30 ns, the spare flops included; the tree builder is
   asked for 0.2 ns. Every timing check passes with it.
-- Hold slack is +0.074 ns at the fast corner, thin against the 50 ps uncertainty already in it.
+- Hold slack is +0.074 ns at the fast corner (+0.075 ns in the 156 MHz grade), thin against the
+  50 ps uncertainty already in it.
 - The reset test for a trellis left running assumes that a TAPRF read runs the gated clock for
   seven cycles (testbench notes, Tolerances and limits).
-- The rtl check rests 36 of 22,595 compare points on random cycles (37 of 22,601 for revision 1).
+- The rtl check rests 36 of 22,595 compare points on random cycles (37 of 22,601 for revision 1,
+  40 of 22,595 for the 156 MHz grade).
 - The hand-off SPEF is a nominal extraction, and the kit's extraction rules are nominal only
   (the sign-off takes max and min RC as 1.12 and 0.88 times the capacitance).
 - The IR figure assumes the chip's TopMetal2 straps described in the integration notes, and
@@ -174,7 +244,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF; revision 1's bench, equivalence and early checks (`make eco1-ci`) |
+| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF; revision 1's bench, equivalence and early checks (`make eco1-ci`); the 156 MHz grade's lock, design and early checks on its synthesized netlist (`make grade-ci`) |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
@@ -182,12 +252,14 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make power-groups` | the sign-off's power by kind of cell and by unit |
 | `make route-picture` | the routed picture at the top of this page (OpenROAD, then ImageMagick's `convert`) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL (with `mutant-proof-negative`) |
-| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`) |
+| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`) and for the 156 MHz grade (`make signoff-level GRADE=g156`) |
+| `make ... GRADE=g156` | any step of the base's flow and checks for the 156 MHz grade, into `build/khoper_eq_g156/` (for example `make gds views GRADE=g156`) |
+| `make grade-ci GRADE=g156` | the grade's lock, design and early checks on its synthesized netlist, as CI runs them |
 | `make eco1-gds`, `make eco1-views` | ECO 1 on the base's routed database: the patched sources, the resynthesized netlist, the patch on the spares, its routing, GDS and views in `build/khoper_eq_eco1/` |
 | `make eco1-signoff` | the sign-off of ECO 1 with `signoff/khoper_eq_eco1.toml`, then the own checks of its layout (`make eco1-signoff-scripts`) |
 | `make eco1-paths` | setup and hold at both corners in both modes on the paths that ECO 1 touched (with `eco1-paths-negative`) |
 | `make eco1-equivalence`, `make eco1-bench-negative`, `make eco1-fanout-negative` | the resynthesized netlist against the patched RTL (with `-negative`), the revision-1 bench on the base RTL, which must fail, and the ECO's fanout guard on a limit of 2, which must stop |
-| `make signoff-scripts` | the project's own checks of the routed layout: scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views check |
+| `make signoff-scripts` | the project's own checks of the routed layout: scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views check, power-up and gate duty |
 | `make density` | the kit's density rules on `build/khoper_eq/final.gds` (or `DENSITY_GDS`), with a table by layer in `build/density/table.txt`; fails on any marker or unread report |
 | `make views`, `make views-check` | the hand-off views in `build/khoper_eq/views/`, and their read-back (with `views-check-negative`) |
 | `make scan-shift`, `make four-state` | the scan-shift and four-state simulations (each with a `-negative` run) |
@@ -209,10 +281,10 @@ simulation, OpenROAD for pictures, and Python 3.
 | `tb/` | testbench and its notes |
 | `model/` | reference model and vector generator |
 | `tests/cases/` | generated vectors |
-| `constraints/` | SDC by mode and interface |
+| `constraints/` | SDC by mode and interface, and the clock periods of each speed grade |
 | `flow/` | floorplan, pins, grid, scan, spare-cell, placement and ECO scripts and settings |
 | `eco/` | ECO 1: its patches of the RTL and the bench, the change as logic between the base's registers, its hookup and make rules |
 | `scripts/` | checks, cell counts, outline, pictures |
-| `signoff/` | sign-off limits, the configurations of the base and of ECO 1, their shared settings and the pending list |
+| `signoff/` | sign-off limits, the configurations of the base, ECO 1 and the 156 MHz grade, their shared settings and modes, and the pending list |
 | `tools/` | everything specific to the synthesis, layout and equivalence programs |
 | `runs/` | table and records of the runs |
