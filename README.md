@@ -125,6 +125,9 @@ and extracted by the project's own timing report:
 | controller to sample feed, eq_buf | -0.064 ns | above +0.3 ns | synthesis at 6.410 ns |
 | lane 0, diff_q to energy | -0.004 ns | above +0.3 ns | placement and repair |
 
+The grade's sign-off figures below come from run signoff-release13 (slacks in ns), and the
+tree figures from `make clock-tree GRADE=g156` on the same layout.
+
 | figure (grade) | value |
 |---|---|
 | setup slack, func, slow / typical / fast | +0.123 / +2.388 / +2.795 |
