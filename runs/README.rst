@@ -145,8 +145,10 @@ release12-confirm   f5049f8 GDS, views, whole   +0.298 / (sign-off)    0       +
                             PASS with the
                             record check), own
                             checks (pass)
-g156-base-timed     c79f2ad the released layout -0.515 placed,         -7.51   n/a    n/a       n/a   as released
-                            timed at 6.410 ns   -0.283 routed / n/a    placed
+g156-base-timed     c79f2ad the released layout -0.515 placed,         -27.58  n/a    n/a       n/a   as released
+                            timed at 6.410 ns   -0.283 routed / n/a    placed,
+                                                                       -4.41
+                                                                       routed
 g156-first          4fb3f2f GDS and whole       +0.118 / (sign-off)    0       +0.076 191 at    0     cells 866,078
                             sign-off of the     (placed -0.031)                       grt, none       (routed, no fill)
                             grade (30 passed,                                         left
@@ -157,6 +159,16 @@ g156-place-basenet  4fb3f2f placement, base's   -0.065 / +2.226        -0.171  n
 g156-fence          e8a9e75 GDS, slack, clocks  +0.123 / (sign-off)    0       +0.075 as above  0     as g156-first
                             and frozen checks;
                             read port 0 passes
+g156-rebuild        4fb3f2f GDS of the base and n/a                    n/a     n/a    n/a       n/a   DEFs bit-identical
+                            of ECO 1 from a                                                           to release 1.2
+                            clean clone
+signoff-release13   e8a9e75 GDS, views, whole   +0.298 / (sign-off)    0       +0.074 0         0     cells 860,165
+                            sign-off of the     (func +0.448);                                        (routed, no fill);
+                            base, ECO 1 and the grade +0.123 /                                        grade 866,078
+                            grade from a clean  (sign-off), hold
+                            clone (all PASS,    +0.075
+                            record written),
+                            own checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
