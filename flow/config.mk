@@ -62,3 +62,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ifneq ($(filter-out base,$(SPEED_GRADE)),)
 include $(FLOW_DIR)grade_$(SPEED_GRADE).mk
 endif
+
+# So does a derivative
+ifneq ($(filter-out none,$(DERIVATIVE)),)
+include $(FLOW_DIR)derivative_$(DERIVATIVE).mk
+endif

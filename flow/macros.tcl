@@ -36,6 +36,7 @@ proc grid_down {value step} {
 
 # Soft-bit buffers, a 2 x 2 block on the south edge. The lower row is
 # mirrored so that both rows have their pins on the channel between them.
+# The columns keep a halo from the core's west and east edges, or SOFTBIT_EDGE.
 set softbit RM_IHPSG13_2P_256x32_c2_bm_bist
 set sb0 [macro_of $softbit *u_sb_buf0*]
 set sb1 [macro_of $softbit *u_sb_buf1*]
@@ -43,8 +44,9 @@ set sb2 [macro_of $softbit *u_sb_buf2*]
 set sb3 [macro_of $softbit *u_sb_buf3*]
 lassign [size_of $sb0] sb_width sb_height
 
-set west_x [grid_up [expr {$core_x0 + $halo}] 0.48]
-set east_x [grid_down [expr {$core_x1 - $halo - $sb_width}] 0.48]
+set edge [expr {[info exists ::env(SOFTBIT_EDGE)] ? $::env(SOFTBIT_EDGE) : $halo}]
+set west_x [grid_up [expr {$core_x0 + $edge}] 0.48]
+set east_x [grid_down [expr {$core_x1 - $edge - $sb_width}] 0.48]
 set lower_y $core_y0
 set upper_y [expr {$core_y0 + [grid_up [expr {$sb_height + $channel}] 3.78]}]
 

@@ -23,3 +23,9 @@ SPARE_FENCE_MARGIN ?= 10
 SPARE_REACH ?= 100
 SPARE_CLOCK_GATE ?= sg13g2_slgcp_1
 export SPARE_GATES SPARE_TIE_FANOUT SPARE_PITCH SPARE_SEARCH SPARE_FENCES SPARE_EDGE_FENCES SPARE_FENCE_MARGIN SPARE_REACH SPARE_CLOCK_GATE
+
+# Compact derivative: a rectangle at 65% starting utilization, as wide as the
+# soft-bit row with its columns flush with the core's edges and the base's
+# central gap of 214.50 um between them (2 x 702.83 + 214.50 um)
+COMPACT_UTILISATION = 65
+COMPACT_WIDTH = 1620.16

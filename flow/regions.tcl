@@ -221,11 +221,12 @@ for {set port 0} {$port < $n_lanes} {incr port} {
 }
 
 # Sample port registers, each fed straight from its pin on the notch's west
-# edge. With the DFE term fenced alone, placement put them up to 500 um north
-# of their pins against the notch, and the port nets overflowed global
-# routing along its edge.
+# edge, or on a rectangle's north edge. With the DFE term fenced alone,
+# placement put them up to 500 um north of their pins against the notch, and
+# the port nets overflowed global routing along its edge.
 set sample_flops {}
 set pin_y {}
+set pin_x {}
 foreach bterm [$block getBTerms] {
   if {![string match smp_* [$bterm getName]]} {
     continue
@@ -233,6 +234,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   }
   foreach iterm [[$bterm getNet] getITerms] {
     if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
@@ -244,7 +246,16 @@ foreach bterm [$block getBTerms] {
 # The box stands 10 um back from the notch, which leaves a strip for the
 # port buffers that placement adds, because the region keeps them out
 set sample_side [expr {ceil(sqrt([area_of $sample_flops] / $density))}]
-set sample_x1 [expr {$::env(NOTCH_X) - 10.0}]
-set sample_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
-fence sample_port [list [expr {$sample_x1 - $sample_side}] [expr {$sample_y - $sample_side / 2}] \
-  $sample_x1 [expr {$sample_y + $sample_side / 2}]] $sample_flops
+if {[info exists ::env(NOTCH_X)]} {
+  set sample_x1 [expr {$::env(NOTCH_X) - 10.0}]
+  set sample_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+  fence sample_port [list [expr {$sample_x1 - $sample_side}] [expr {$sample_y - $sample_side / 2}] \
+    $sample_x1 [expr {$sample_y + $sample_side / 2}]] $sample_flops
+} else {
+  # Rectangle: the pins are on the north edge, and the box stands 10 um
+  # below the core's north edge, centred on them
+  set sample_y1 [expr {$core_y1 - 10.0}]
+  set sample_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+  fence sample_port [list [expr {$sample_x - $sample_side / 2}] [expr {$sample_y1 - $sample_side}] \
+    [expr {$sample_x + $sample_side / 2}] $sample_y1] $sample_flops
+}

@@ -1,4 +1,4 @@
-include = ["signoff/khoper_eq.limits.toml", "signoff/khoper_eq.common.toml", "signoff/khoper_eq.modes.toml"]
+include = ["signoff/khoper_eq.limits.toml", "signoff/khoper_eq.common.toml", "signoff/khoper_eq.modes.toml", "signoff/khoper_eq.power.toml"]
 design = "design.json"
 
 # Layout flow outputs

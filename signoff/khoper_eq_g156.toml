@@ -1,4 +1,4 @@
-include = ["signoff/khoper_eq_g156.limits.toml", "signoff/khoper_eq.common.toml"]
+include = ["signoff/khoper_eq_g156.limits.toml", "signoff/khoper_eq.common.toml", "signoff/khoper_eq.power.toml"]
 design = "design_g156.json"
 
 # The 156 MHz speed grade: the same RTL and outline as the base, laid out

@@ -1,0 +1,20 @@
+# Layout settings of the compact derivative that differ from the base's
+
+# Rectangle at 65% starting utilization, with no notch
+include $(FLOW_DIR)outline_compact.mk
+undefine NOTCH_X
+undefine NOTCH_Y
+unexport NOTCH_X NOTCH_Y
+export UTILISATION = $(COMPACT_UTILISATION)
+
+# The soft-bit columns stand flush with the core's west and east edges, where
+# a halo would only cost width
+export SOFTBIT_EDGE = 0
+
+# Placement: the logic fills about two thirds of the area that the macros,
+# halos and channels leave, against under half in the L
+export PLACE_DENSITY = 0.72
+
+# Repair buffers of the global-route stage on a fenced path join its region,
+# as in the 156 MHz grade
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
