@@ -13,6 +13,7 @@ undefine NOTCH_X
 undefine NOTCH_Y
 unexport NOTCH_X NOTCH_Y
 UTILISATION := $(COMPACT_UTILISATION)
+SPARE_PITCH := $(COMPACT_SPARE_PITCH)
 endif
 
 TOP := khoper_eq
@@ -51,6 +52,17 @@ LEVEL := $(TOP)_$(DERIVATIVE)
 LEVEL_BUILD := $(BUILD)/$(LEVEL)
 FILELIST := $(BUILD)/eco1/src/rtl/files.f
 endif
+
+# Revision of the RTL-level checks: the committed sources, or with ECO 1's
+# patch and its testbench for the compact derivative
+RTL_PATCH := $(if $(filter compact,$(DERIVATIVE)),eco/eco1/rtl.patch,none)
+BENCH_SOURCE := $(if $(filter compact,$(DERIVATIVE)),$(BUILD)/eco1/src/tb/khoper_eq_tb.sv,tb/khoper_eq_tb.sv)
+POWER_UP_BENCH := $(if $(filter compact,$(DERIVATIVE)),$(BUILD)/eco1/src/tests/reset/power_up_tb.sv,tests/reset/power_up_tb.sv)
+ifeq ($(DERIVATIVE),compact)
+export SOFTBIT_EDGE := 0
+endif
+# Flops that the floorplan check must find on a scan chain: revision 1's two
+CHECK_SCAN_NAMED := $(if $(filter compact,$(DERIVATIVE)),*u_regs.int_status?5?* *u_regs.int_mask?5?*)
 # The benches run at the core period of the grade's design description
 export BENCH_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in \
   json.load(open('$(DESIGN)'))['clocks'] if c['port'] == 'clk_core'))")
@@ -102,7 +114,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
 
-.PHONY: density signoff-level signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
+.PHONY: congestion-picture density signoff-level signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \
         scan-shift scan-shift-negative four-state four-state-netlist four-state-negative
 
@@ -183,6 +195,17 @@ $(LAYOUT_DIR)/place.png: $(PLACED_DEF) scripts/picture.tcl
 
 # The README's routed picture, cut to 700 pixels and 64 colours
 route-picture: $(LAYOUT_DIR)/route.png
+
+# The placed layout with the gcells that the global route left over capacity,
+# from the report after its last repair
+CONGESTION_REPORT = $(LAYOUT)/reports/ihp-sg13g2/$(TOP)/base/congestion_post_region_buffers.rpt
+
+congestion-picture: $(RESULTS)/5_1_grt.odb $(PLACED_DEF) scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_CONGESTION=$(CONGESTION_REPORT) \
+	PICTURE_PNG=$(abspath $(LAYOUT_DIR)/grt.png) $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl \
+	  > $(LAYOUT_DIR)/congestion_picture.log 2>&1
+	convert $(LAYOUT_DIR)/grt_congestion.png -resize 700x700 $(LAYOUT_DIR)/congestion.png
+	@echo "picture: $(LAYOUT_DIR)/congestion.png"
 
 $(LAYOUT_DIR)/route.png: $(RESULTS)/6_final.def scripts/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def \
@@ -296,14 +319,15 @@ $(CHECKS)/start_area.txt: $(CHECK_START_ODB) $(CHECK_SPARES_ODB) scripts/start_a
 	cat $@
 
 check-floorplan: $(CHECK_ODB) $(CHECKS)/start_area.txt
-	CHECK_ODB=$(CHECK_ODB) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
+	$(if $(CHECK_SCAN_NAMED),CHECK_SCAN_NAMED='$(CHECK_SCAN_NAMED)' )CHECK_ODB=$(CHECK_ODB) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
 	CHECK_MISSES=$(abspath flow/floorplan.misses) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|passed' $(CHECKS)/floorplan.log; exit $$status
 
 check-floorplan-negative: $(CHECK_ODB) $(CHECKS)/start_area.txt
-	BREAK_ODB=$(CHECK_ODB) BREAK_OUT=$(abspath $(CHECKS)/broken.odb) \
+	$(if $(CHECK_SCAN_NAMED),CHECK_SCAN_NAMED='$(CHECK_SCAN_NAMED)' )BREAK_ODB=$(CHECK_ODB) BREAK_OUT=$(abspath $(CHECKS)/broken.odb) \
 	  $(PNR_RUN) scripts/break_floorplan.tcl > $(CHECKS)/break_floorplan.log 2>&1
+ifdef NOTCH_X
 	CHECK_ODB=$(abspath $(CHECKS)/broken.odb) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
 	CHECK_MISSES=$(abspath flow/floorplan.misses) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
@@ -317,6 +341,22 @@ check-floorplan-negative: $(CHECK_ODB) $(CHECKS)/start_area.txt
 	     && grep -q '^FAIL spares.tied:' $(CHECKS)/floorplan_broken.log; \
 	  then echo "check-floorplan-negative: the moved macro, the open supply, the Metal5 stripes, the clock gate and the spares were caught"; \
 	  else echo "check-floorplan-negative: the broken floorplan was NOT caught"; exit 1; fi
+else
+	awk '{printf "%.1f %.1f %s\n", $$1 * 0.9, $$2, $$3}' $(CHECKS)/start_area.txt > $(CHECKS)/start_area_broken.txt
+	$(if $(CHECK_SCAN_NAMED),CHECK_SCAN_NAMED='$(CHECK_SCAN_NAMED)' )CHECK_ODB=$(abspath $(CHECKS)/broken.odb) \
+	CHECK_START_AREA=$(abspath $(CHECKS)/start_area_broken.txt) N_LANES=$(N_LANES) CHECK_MISSES=$(abspath flow/floorplan.misses) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(CHECKS)/floorplan_broken.log | grep -v 'listed miss'; missed=; \
+	  for caught in outline.die: outline.no_blockage: outline.no_obstruction: 'outline.rows_span:.* [1-9][0-9]* of [0-9]* row positions without a row' utilisation: \
+	      macros.sb3: 'macros.bb0:.*not west of the sample pins' 'pins.sample:.*smp_valid' 'pins.status:.*irq' \
+	      'scan.named:.*in no chain' scan.coverage: supplies.pins: grid.metal5: grid.metal5_clear: scan.gates: \
+	      spares.reach: spares.tied:; do \
+	    grep -q "^FAIL $$caught" $(CHECKS)/floorplan_broken.log || missed="$$missed $$caught"; \
+	  done; \
+	  if [ $$status -ne 0 ] && [ -z "$$missed" ]; \
+	  then echo "check-floorplan-negative: the die, the blockage, the obstruction, the missing row, the start area, the moved macros and pins, the open supply, the Metal5 stripes, the clock gate, the spares and the flop out of its chain were caught"; \
+	  else echo "check-floorplan-negative: the broken floorplan was NOT caught:$$missed"; exit 1; fi
+endif
 
 # Equivalence of the last netlist of the CI flow with the RTL it came from
 EQ_ODB ?= $(RESULTS)/3_place.odb
@@ -352,15 +392,17 @@ signoff-early: $(PLACED_DEF)
 
 # The whole sign-off of every level: the base, on the GDS that the tree and
 # routing make from the RTL, then the project's own checks of the same layout,
-# then the same for ECO 1 on that layout and for the 156 MHz grade. It reads
-# build/khoper_eq, so it runs with the default BUILD only. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# then the same for ECO 1 on that layout, for the 156 MHz grade and for the
+# compact derivative. It reads build/khoper_eq, so it runs with the default
+# BUILD only. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-level GRADE=base || status=1; \
 	  $(MAKE) --no-print-directory eco1-signoff GRADE=base || status=1; \
-	  $(MAKE) --no-print-directory signoff-level GRADE=g156 || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-level GRADE=g156 || status=1; \
+	  $(MAKE) --no-print-directory eco1-sources || status=1; \
+	  $(MAKE) --no-print-directory signoff-level DERIVATIVE=compact || status=1; exit $$status
 
 # The sign-off of one grade's layout, and the own checks of it
 signoff-level: gds views
@@ -437,7 +479,7 @@ POWER_UP_SEEDS ?= 1 2 3 4 5 6 7 8
 
 .PHONY: power-up power-up-negative
 power-up:
-	scripts/power_up.sh none $(LEVEL_BUILD)/power_up/rtl $(POWER_UP_SEEDS)
+	POWER_UP_BENCH=$(POWER_UP_BENCH) scripts/power_up.sh $(RTL_PATCH) $(LEVEL_BUILD)/power_up/rtl $(POWER_UP_SEEDS)
 
 power-up-negative:
 	mkdir -p $(LEVEL_BUILD)/power_up
@@ -471,8 +513,8 @@ GATE_DUTY_RUN = +test=workload +cadence=33
 GATE_DUTY_FLAGS = --coverage-toggle --coverage-max-width 65536
 COVERAGE_DAT = $(GATE_DUTY)/rtl/workload.dat
 
-$(COVERAGE_DAT): $(RTL) tb/khoper_eq_tb.sv scripts/mutant_bench.sh
-	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh none $(GATE_DUTY)/rtl \
+$(COVERAGE_DAT): $(RTL) $(BENCH_SOURCE) scripts/mutant_bench.sh
+	BENCH_FLAGS="$(GATE_DUTY_FLAGS)" BENCH_FILE=$(BENCH_SOURCE) scripts/mutant_bench.sh $(RTL_PATCH) $(GATE_DUTY)/rtl \
 	  "$(GATE_DUTY_RUN) +verilator+coverage+file+$@"
 
 # Each register's change rate at the workload (the design plan's activity figures)
@@ -515,13 +557,14 @@ ci:
 	$(MAKE) --no-print-directory reset-taprf-negative
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory eco1-ci
-	$(MAKE) --no-print-directory grade-ci GRADE=g156
+	$(MAKE) --no-print-directory level-ci GRADE=g156
+	$(MAKE) --no-print-directory level-ci DERIVATIVE=compact
 
-# The 156 MHz grade in CI: lock and design checks of its configuration, and
-# its constraints on its synthesized netlist (a placement would take CI over
-# 20 minutes)
-.PHONY: grade-ci
-grade-ci: $(NETLIST)
+# The 156 MHz grade and the compact derivative in CI: lock and design checks
+# of their configurations, and their constraints on their synthesized
+# netlists (a placement would take CI over 20 minutes)
+.PHONY: level-ci
+level-ci: $(NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/design
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(SIGNOFF_OUT)/early
 
@@ -649,9 +692,10 @@ VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(corner) $(abspath $(VIEWS)/$
 VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(abspath $(VIEWS)/$(TOP)_$(mode).sdc))
 VIEWS_READ = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-# No drawn shape of the block may enter the notch (189/4 is the outline,
-# which spans the whole box)
-VIEWS_CHECK_GDS = $(PYTHON) scripts/views/check_gds.py --top $(TOP) --notch $(NOTCH_X) $(NOTCH_Y) \
+# No drawn shape of the block may enter the notch, or leave a rectangle's
+# boundary (189/4 is the outline, which spans the whole box)
+NOTCH_ARGS = $(if $(NOTCH_X),--notch $(NOTCH_X) $(NOTCH_Y))
+VIEWS_CHECK_GDS = $(PYTHON) scripts/views/check_gds.py --top $(TOP) $(NOTCH_ARGS) \
   --clearance 0 --boundary 189/4
 
 views-check: $(VIEWS_FILES) scripts/views/check_views.tcl scripts/views/check_sdc.tcl scripts/views/check_gds.py
@@ -669,14 +713,15 @@ views-check: $(VIEWS_FILES) scripts/views/check_views.tcl scripts/views/check_sd
 
 # The same read-back on broken copies: an abstract that is narrower, lacks
 # irq, has a VDD stripe out of the straps' reach and an obstruction in the
-# notch, a GDS with a wire in the notch, a fast model written with the slow
+# notch (a rectangle's Metal3 one cut short), a GDS with a wire in the notch
+# (or beyond a rectangle's east edge), a fast model written with the slow
 # libraries loaded, and a func SDC that names a port the block lacks
 VIEWS_BROKEN = $(VIEWS_WORK)/negative
 
 views-check-negative: $(VIEWS_FILES) scripts/views/break_views.py scripts/views/check_views.tcl \
                       scripts/views/check_sdc.tcl scripts/views/check_gds.py
 	mkdir -p $(VIEWS_BROKEN)
-	$(PYTHON) scripts/views/break_views.py --notch $(NOTCH_X) $(NOTCH_Y) \
+	$(PYTHON) scripts/views/break_views.py $(NOTCH_ARGS) \
 	  --lef $(VIEWS)/$(TOP).lef $(VIEWS_BROKEN)/$(TOP).lef --gds $(VIEWS)/$(TOP).gds $(VIEWS_BROKEN)/$(TOP).gds \
 	  --sdc $(VIEWS)/$(TOP)_func.sdc $(VIEWS_BROKEN)/$(TOP)_func.sdc
 	$(VIEWS_MODEL) VIEWS_CORNER=fast VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_SPEF=$(abspath $(VIEWS)/$(TOP)_fast.spef) \
@@ -694,12 +739,12 @@ views-check-negative: $(VIEWS_FILES) scripts/views/break_views.py scripts/views/
 	grep -h '^FAIL' $(VIEWS_LOGS)/check_broken.log $(VIEWS_LOGS)/check_sdc_broken.log $(VIEWS_LOGS)/check_gds_broken.log; \
 	if [ $$views -ne 0 ] && [ $$sdc -ne 0 ] && [ $$gds -ne 0 ] \
 	   && grep -q '^FAIL lef.size:' $(VIEWS_LOGS)/check_broken.log \
-	   && grep -q '^FAIL lef.notch:' $(VIEWS_LOGS)/check_broken.log \
+	   && grep -q '^FAIL $(if $(NOTCH_X),lef.notch,lef.obstructions):' $(VIEWS_LOGS)/check_broken.log \
 	   && grep -q '^FAIL lef.pins:' $(VIEWS_LOGS)/check_broken.log \
 	   && grep -q '^FAIL join.VDD:' $(VIEWS_LOGS)/check_broken.log \
 	   && grep -q '^FAIL liberty.fast.faster:' $(VIEWS_LOGS)/check_broken.log \
 	   && grep -q '^FAIL sdc.func:' $(VIEWS_LOGS)/check_sdc_broken.log \
-	   && grep -q '^FAIL gds.notch:' $(VIEWS_LOGS)/check_gds_broken.log; \
+	   && grep -q '^FAIL gds.$(if $(NOTCH_X),notch,outline):' $(VIEWS_LOGS)/check_gds_broken.log; \
 	then echo "views-check-negative: every broken view was caught"; \
 	else echo "views-check-negative: the broken views were NOT all caught"; exit 1; fi
 

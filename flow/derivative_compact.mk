@@ -11,6 +11,13 @@ export UTILISATION = $(COMPACT_UTILISATION)
 # a halo would only cost width
 export SOFTBIT_EDGE = 0
 
+# Spare lattice, with points along the sample port's fence too. That fence
+# stands against the north edge beside the second burst buffer's halo, and
+# the capture registers in the pocket between them lay 111 um from a whole
+# cluster.
+export SPARE_PITCH = $(COMPACT_SPARE_PITCH)
+export SPARE_EDGE_FENCES = lane0 lane1 sample_port
+
 # Placement: the logic fills about two thirds of the area that the macros,
 # halos and channels leave, against under half in the L
 export PLACE_DENSITY = 0.72

@@ -2,12 +2,12 @@
 # Netlist: khoper_eq_compact at N_LANES=2
 # Standard cells 35309, of which 6997 registers
 # Cell area as first placed 735279 um2, macros 484043 um2
-# Spare clusters 112 of 259.5 um2, 29059 um2
-# Area of the rectangle 1917255 um2, utilisation 65.11 %
+# Spare clusters 140 of 259.5 um2, 36324 um2
+# Area of the rectangle 1929506 um2, utilisation 65.08 %
 
 export CORE_WIDTH = 1620.48
-export CORE_HEIGHT = 1183.14
-export DIE_AREA = 0 0 1630.08 1190.7
-export CORE_AREA = 4.8 3.78 1625.28 1186.92
-export CORE_CELL_AREA = 764338.9
+export CORE_HEIGHT = 1190.7
+export DIE_AREA = 0 0 1630.08 1198.26
+export CORE_AREA = 4.8 3.78 1625.28 1194.48
+export CORE_CELL_AREA = 771603.8
 export CORE_MACRO_AREA = 484043.5

@@ -48,7 +48,7 @@ if {[info exists ::env(NOTCH_X)]} {
     [expr {$notch_x + 4.80}] $notch_y 2.40 0.0 1
 } else {
   # Rectangle: the sample port on the north edge just east of the burst
-  # buffers, which stand in the west half of that edge, and the core clock,
+  # buffers, which stand at the west end of that edge, and the core clock,
   # its reset and the status outputs after it
   set burst [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
   set burst_width [expr {[$burst getWidth] / double($dbu)}]

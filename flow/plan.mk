@@ -29,3 +29,7 @@ export SPARE_GATES SPARE_TIE_FANOUT SPARE_PITCH SPARE_SEARCH SPARE_FENCES SPARE_
 # central gap of 214.50 um between them (2 x 702.83 + 214.50 um)
 COMPACT_UTILISATION = 65
 COMPACT_WIDTH = 1620.16
+
+# Its spare lattice is denser than the L's. At 80 um the farthest register,
+# in the top row between two lattice points, lay 107 um from a whole cluster.
+COMPACT_SPARE_PITCH = 72

@@ -2,7 +2,10 @@
 # buffer moved 60 um into the central gap, one cell off its supply, the core
 # Metal5 stripes of VSS gone, two VDD stripes out of place and one clock
 # gate's test enable off scan_en, a spare cluster gone and a spare input
-# left open
+# left open. A rectangle also gets a wider die, a hard blockage, an
+# obstruction, a row taken out, a burst buffer moved east of the sample pins
+# and two pins moved, and the first flop named in CHECK_SCAN_NAMED leaves its
+# chain.
 
 read_db $::env(BREAK_ODB)
 set block [ord::get_db_block]
@@ -15,6 +18,20 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x - 60 * $dbu}] $y
     $inst setPlacementStatus FIRM
     puts "moved [$inst getName] 60 um west"
+  }
+}
+
+# A rectangle's first burst buffer moved east of the sample pins, before the
+# stripes below are chosen by the macros they lie on
+if {![info exists ::env(NOTCH_X)]} {
+  foreach inst [$block getInsts] {
+    if {[string match *u_burst_buf0* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + 1000 * $dbu}] $y
+      $inst setPlacementStatus FIRM
+      puts "moved [$inst getName] 1000 um east"
+    }
   }
 }
 
@@ -137,5 +154,84 @@ $spare setDoNotTouch 0
 set pin [$spare findITerm A]
 puts "took spare_${number}_nand2/A off [[$pin getNet] getName]"
 $pin disconnect
+
+# Rectangle
+if {![info exists ::env(NOTCH_X)]} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * $dbu}] [$die yMax]]
+  puts "made the die 10 um wider"
+
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set box [list [expr {$centre_x - 10 * $dbu}] [expr {$centre_y - 10 * $dbu}] \
+    [expr {$centre_x + 10 * $dbu}] [expr {$centre_y + 10 * $dbu}]]
+  odb::dbBlockage_create $block {*}$box
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal3] {*}$box
+  puts "laid a hard blockage and a Metal3 obstruction at the core's centre"
+
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $centre_y && [$row_box yMax] > $centre_y} {
+      puts "took out row [$row getName]"
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+
+  # Pins moved by a new pin of the same size and layer
+  proc move_pin {name dx dy} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set old [lindex [$bterm getBPins] 0]
+    set box [lindex [$old getBoxes] 0]
+    set layer [$box getTechLayer]
+    set corners [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    odb::dbBPin_destroy $old
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}$corners
+    $pin setPlacementStatus PLACED
+  }
+  move_pin smp_valid 0 [expr {-20 * $dbu}]
+  puts "moved smp_valid 20 um south, off the north edge"
+  set sample_x0 {}
+  foreach bterm [$block getBTerms] {
+    if {[string match smp_* [$bterm getName]]} {
+      set x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+      set sample_x0 [expr {$sample_x0 eq "" ? $x : min($sample_x0, $x)}]
+    }
+  }
+  move_pin irq [expr {$sample_x0 - 20 * $dbu - [[[lindex [[$block findBTerm irq] getBPins] 0] getBBox] xMin]}] 0
+  puts "moved irq along the north edge to 20 um west of the sample port"
+}
+
+# First named flop out of its chain: the next scan input takes its scan
+# input's net
+if {[info exists ::env(CHECK_SCAN_NAMED)] && [string trim $::env(CHECK_SCAN_NAMED)] ne ""} {
+  set pattern [lindex [regexp -all -inline {\S+} $::env(CHECK_SCAN_NAMED)] 0]
+  set flop NULL
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]
+        && ([string match $pattern $name] || [string match $pattern [string map {\\ {}} $name]])} {
+      set flop $inst
+      break
+    }
+  }
+  if {$flop eq "NULL"} {
+    puts "no scan flop matches $pattern"
+  } else {
+    set scan_in [[$flop findITerm SCD] getNet]
+    set moved 0
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect $scan_in
+        incr moved
+      }
+    }
+    [$flop findITerm SCD] disconnect
+    puts "took [$flop getName] out of its scan chain, $moved scan inputs moved onto [$scan_in getName]"
+  }
+}
 
 write_db $::env(BREAK_OUT)

@@ -9,8 +9,11 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set notch_x [expr {round($::env(NOTCH_X) * $dbu)}]
-set notch_y [expr {round($::env(NOTCH_Y) * $dbu)}]
+set rectangle [expr {![info exists ::env(NOTCH_X)]}]
+if {!$rectangle} {
+  set notch_x [expr {round($::env(NOTCH_X) * $dbu)}]
+  set notch_y [expr {round($::env(NOTCH_Y) * $dbu)}]
+}
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set passed 0
 set failed 0
@@ -108,77 +111,177 @@ proc wire_paths {wire} {
   return $paths
 }
 
-set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
-set clearance [expr {round($::env(NOTCH_CLEARANCE) * $dbu)}]
-set row_keepout [list [expr {$notch_x - $clearance}] [expr {$notch_y - $clearance}] [$die xMax] [$die yMax]]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
-# Outline
-set rows_in_notch 0
-foreach row [$block getRows] {
-  if {[overlap [box_of $row] $row_keepout]} {
-    incr rows_in_notch
+# Outline. A rectangle is the planned core with its margins, free of hard
+# blockages and obstructions, with rows over the whole core but at the macros.
+if {$rectangle} {
+  lassign $core_box cx0 cy0 cx1 cy1
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set margin_x [expr {$cx0 - [$die xMin]}]
+  set margin_y [expr {$cy0 - [$die yMin]}]
+  set margins [list $margin_x [expr {[$die xMax] - $cx1}] $margin_y [expr {[$die yMax] - $cy1}]]
+  set problems {}
+  if {[catch {[$block getDieAreaPolygon] isRect} is_rect] || !$is_rect} {
+    lappend problems "the die is not a rectangle"
   }
-}
-result outline.rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach within [um $clearance] um of the notch"
+  if {![inside $core_box $die_box]} {
+    lappend problems "the core reaches out of the die"
+  }
+  if {[lindex $margins 1] != $margin_x || [lindex $margins 3] != $margin_y} {
+    lappend problems "unequal margins"
+  }
+  foreach {name box} [list DIE_AREA $die_box CORE_AREA $core_box] {
+    if {![info exists ::env($name)]} {
+      lappend problems "no planned $name"
+    } elseif {[lmap value $::env($name) {expr {round($value * $dbu)}}] ne $box} {
+      lappend problems "$name planned as {$::env($name)}"
+    }
+  }
+  result outline.die [expr {[llength $problems] == 0}] \
+    "die [um [expr {[$die xMax] - [$die xMin]}]] x [um [expr {[$die yMax] - [$die yMin]}]] um, core [um [expr {$cx1 - $cx0}]] x [um [expr {$cy1 - $cy0}]] um at ([um $cx0], [um $cy0]), margins [um $margin_x] and [um [lindex $margins 1]] um west and east, [um $margin_y] and [um [lindex $margins 3]] um south and north[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
 
-set hard_blockage 0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [inside $notch [box_of $blockage]]} {
-    set hard_blockage 1
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lassign [box_of $blockage] x0 y0 x1 y1
+      lappend hard "([um $x0], [um $y0]) to ([um $x1], [um $y1])"
+    }
   }
-}
-result outline.blockage $hard_blockage "hard placement blockage over the notch"
+  result outline.no_blockage [expr {[llength $hard] == 0}] \
+    "[llength $hard] hard placement blockages[expr {[llength $hard] ? ": [join [lrange $hard 0 3] {, }]" : ""}]"
 
-set open_layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
-    continue
-  }
-  set covered 0
+  set obstructed {}
   foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $layer && [inside $notch [box_of $obstruction]]} {
-      set covered 1
+    lappend obstructed [[[$obstruction getBBox] getTechLayer] getName]
+  }
+  result outline.no_obstruction [expr {[llength $obstructed] == 0}] \
+    "[llength $obstructed] routing obstructions[expr {[llength $obstructed] ? " on {[lsort -unique $obstructed]}" : ""}]"
+
+  # Rows: each row position of the core covered from edge to edge by rows,
+  # or by a macro with its halo where the rows are cut. A cut ends on a whole
+  # site, so it may reach one site beyond the halo.
+  set rows [$block getRows]
+  set spans [dict create]
+  set outside 0
+  foreach row $rows {
+    lassign [box_of $row] x0 y0 x1 y1
+    incr outside [expr {![inside [list $x0 $y0 $x1 $y1] $core_box]}]
+    dict lappend spans $y0 [list $x0 $x1]
+  }
+  set gaps {}
+  set empty {}
+  set positions 0
+  if {[llength $rows] > 0} {
+    set row_site [[lindex $rows 0] getSite]
+    set row_height [$row_site getHeight]
+    set cut_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set reach [expr {$halo + [$row_site getWidth]}]
+        lappend cut_boxes [list [expr {$x0 - $reach}] [expr {$y0 - $halo}] [expr {$x1 + $reach}] [expr {$y1 + $halo}]]
+      }
     }
-  }
-  if {!$covered} {
-    lappend open_layers [$layer getName]
-  }
-}
-result outline.obstructions [expr {[llength $open_layers] == 0}] "layers without an obstruction over the notch: {$open_layers}"
-
-set cells_in_notch {}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [overlap [box_of $inst] $notch]} {
-    lappend cells_in_notch [$inst getName]
-  }
-}
-result outline.cells [expr {[llength $cells_in_notch] == 0}] \
-  "[llength $cells_in_notch] instances in the notch [lrange $cells_in_notch 0 4]"
-
-set shapes_in_notch 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[overlap [box_of $sbox] $notch]} {
-        incr shapes_in_notch
+    for {set y $cy0} {$y < $cy1} {incr y $row_height} {
+      incr positions
+      set covered [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}]
+      if {[llength $covered] == 0} {
+        lappend empty "y [um $y]"
+      }
+      foreach box $cut_boxes {
+        if {[overlap $box [list $cx0 $y $cx1 [expr {$y + $row_height}]]]} {
+          lappend covered [list [lindex $box 0] [lindex $box 2]]
+        }
+      }
+      set reach $cx0
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span x0 x1
+        if {$x0 > $reach} {
+          lappend gaps "x [um $reach] to [um $x0] at y [um $y]"
+        }
+        set reach [expr {max($reach, $x1)}]
+      }
+      if {$reach < $cx1} {
+        lappend gaps "x [um $reach] to [um $cx1] at y [um $y]"
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [overlap [box_of $wire] $notch]} {
-    foreach path [wire_paths $wire] {
-      lassign $path layer x0 y0 x1 y1
-      if {[overlap [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] $notch]} {
-        incr shapes_in_notch
+  set listed_gaps [concat [lmap position $empty {string cat "no row at " $position}] $gaps]
+  result outline.rows_span [expr {[llength $rows] > 0 && [llength $gaps] == 0 && $outside == 0}] \
+    "[llength $rows] rows, [llength $empty] of $positions row positions without a row, $outside rows outside the core, [llength $gaps] gaps away from the macros[expr {[llength $gaps] ? ": [join [lrange $listed_gaps 0 3] {, }]" : ""}]"
+} else {
+  set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
+  set clearance [expr {round($::env(NOTCH_CLEARANCE) * $dbu)}]
+  set row_keepout [list [expr {$notch_x - $clearance}] [expr {$notch_y - $clearance}] [$die xMax] [$die yMax]]
+
+  set rows_in_notch 0
+  foreach row [$block getRows] {
+    if {[overlap [box_of $row] $row_keepout]} {
+      incr rows_in_notch
+    }
+  }
+  result outline.rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows reach within [um $clearance] um of the notch"
+
+  set hard_blockage 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [inside $notch [box_of $blockage]]} {
+      set hard_blockage 1
+    }
+  }
+  result outline.blockage $hard_blockage "hard placement blockage over the notch"
+
+  set open_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      if {[[$obstruction getBBox] getTechLayer] eq $layer && [inside $notch [box_of $obstruction]]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend open_layers [$layer getName]
+    }
+  }
+  result outline.obstructions [expr {[llength $open_layers] == 0}] "layers without an obstruction over the notch: {$open_layers}"
+
+  set cells_in_notch {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlap [box_of $inst] $notch]} {
+      lappend cells_in_notch [$inst getName]
+    }
+  }
+  result outline.cells [expr {[llength $cells_in_notch] == 0}] \
+    "[llength $cells_in_notch] instances in the notch [lrange $cells_in_notch 0 4]"
+
+  set shapes_in_notch 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[overlap [box_of $sbox] $notch]} {
+          incr shapes_in_notch
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [overlap [box_of $wire] $notch]} {
+      foreach path [wire_paths $wire] {
+        lassign $path layer x0 y0 x1 y1
+        if {[overlap [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] $notch]} {
+          incr shapes_in_notch
+        }
       }
     }
   }
+  result outline.wires [expr {$shapes_in_notch == 0}] "$shapes_in_notch grid or signal shapes in the notch"
 }
-result outline.wires [expr {$shapes_in_notch == 0}] "$shapes_in_notch grid or signal shapes in the notch"
 
-# Utilisation over the L, of the netlist as first placed: the floorplan's
-# figures when they are given, before placement adds its buffers
+# Utilisation over the L, or over the core of a rectangle, of the netlist as
+# first placed: the floorplan's figures when they are given, before placement
+# adds its buffers. A rectangle is sized to start at UTILISATION or above.
 set cell_area 0.0
 set macro_area 0.0
 set area_source [file tail $::env(CHECK_ODB)]
@@ -191,18 +294,27 @@ if {[info exists ::env(CHECK_START_AREA)] && $::env(CHECK_START_AREA) ne ""} {
   set cell_area [expr {$cell_area + $fill_area}]
 }
 lassign $core_box cx0 cy0 cx1 cy1
-set l_area [expr {(double($cx1 - $cx0) * ($cy1 - $cy0) - double($cx1 - $notch_x) * ($cy1 - $notch_y)) / $dbu / $dbu}]
-set utilisation [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-set start_figure [format "%.2f %% of the L in %s (%.0f um2 cells, %.0f um2 macros, %.0f um2 L), target %s %%" \
-  $utilisation $area_source $cell_area $macro_area $l_area $::env(UTILISATION)]
+if {$rectangle} {
+  set area [expr {double($cx1 - $cx0) * ($cy1 - $cy0) / $dbu / $dbu}]
+  set utilisation [expr {100.0 * ($cell_area + $macro_area) / $area}]
+  set start_figure [format "%.2f %% of the core in %s (%.0f um2 cells, %.0f um2 macros, %.0f um2 core), at least %s %%" \
+    $utilisation $area_source $cell_area $macro_area $area $::env(UTILISATION)]
+  set on_target [expr {$utilisation >= $::env(UTILISATION)}]
+} else {
+  set area [expr {(double($cx1 - $cx0) * ($cy1 - $cy0) - double($cx1 - $notch_x) * ($cy1 - $notch_y)) / $dbu / $dbu}]
+  set utilisation [expr {100.0 * ($cell_area + $macro_area) / $area}]
+  set start_figure [format "%.2f %% of the L in %s (%.0f um2 cells, %.0f um2 macros, %.0f um2 L), target %s %%" \
+    $utilisation $area_source $cell_area $macro_area $area $::env(UTILISATION)]
+  set on_target [expr {abs($utilisation - $::env(UTILISATION)) <= $::env(UTILISATION_TOLERANCE)}]
+}
 
 # A routed layout also gets its own figure, with the fill cells left out
 if {$routed} {
   lassign [layout_areas $block] routed_cells - routed_macros
   append start_figure [format "; routed, %.2f %% in %s (%.0f um2 cells without fill)" \
-    [expr {100.0 * ($routed_cells + $routed_macros) / $l_area}] [file tail $::env(CHECK_ODB)] $routed_cells]
+    [expr {100.0 * ($routed_cells + $routed_macros) / $area}] [file tail $::env(CHECK_ODB)] $routed_cells]
 }
-result utilisation [expr {abs($utilisation - $::env(UTILISATION)) <= $::env(UTILISATION_TOLERANCE)}] $start_figure
+result utilisation $on_target $start_figure
 
 # Macros
 proc macro_of {master pattern} {
@@ -237,6 +349,16 @@ foreach inst [$block getInsts] {
 result macros.count [expr {$blocks == 6}] "$blocks block instances"
 
 set site [expr {round(0.48 * $dbu)}]
+set edge [expr {[info exists ::env(SOFTBIT_EDGE)] ? round($::env(SOFTBIT_EDGE) * $dbu) : $halo}]
+# A rectangle's burst buffers stand west of the sample pins
+set sample_west [$die xMax]
+foreach bterm [$block getBTerms] {
+  if {[string match smp_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      set sample_west [expr {min($sample_west, [[$bpin getBBox] xMin])}]
+    }
+  }
+}
 foreach {key master pattern orient row column} $plan {
   set inst [macro_of $master $pattern]
   if {$inst eq "NULL"} {
@@ -256,7 +378,7 @@ foreach {key master pattern orient row column} $plan {
   if {$x0 % 5 || $y0 % 5} {
     lappend problems "off the 0.005 um grid"
   }
-  if {[overlap $box $notch]} {
+  if {!$rectangle && [overlap $box $notch]} {
     lappend problems "in the notch"
   }
   if {[$inst getOrient] ne $orient} {
@@ -280,13 +402,19 @@ foreach {key master pattern orient row column} $plan {
     }
     north {
       if {$y1 != $cy1} { lappend problems "not flush with the north edge" }
-      if {$x1 > $notch_x} { lappend problems "not in the west arm" }
+      if {$rectangle && $x1 > $sample_west} { lappend problems "not west of the sample pins" }
+      if {!$rectangle && $x1 > $notch_x} { lappend problems "not in the west arm" }
       if {!$pins_low} { lappend problems "pins face north" }
     }
   }
+  # The columns keep a halo from the core's west and east edges, or SOFTBIT_EDGE
+  set keeps "a [um $halo] um halo"
+  if {$column in {west east} && [info exists ::env(SOFTBIT_EDGE)]} {
+    set keeps "[um $edge] um from the core's edge"
+  }
   switch $column {
-    west {set edge_off [expr {abs($x0 - ($cx0 + $halo))}]}
-    east {set edge_off [expr {abs($x1 - ($cx1 - $halo))}]}
+    west {set edge_off [expr {abs($x0 - ($cx0 + $edge))}]}
+    east {set edge_off [expr {abs($x1 - ($cx1 - $edge))}]}
     flush {set edge_off [expr {abs($x0 - $cx0)}]}
     beside {
       set edge_off [expr {[dict exists $macros bb0]
@@ -294,7 +422,7 @@ foreach {key master pattern orient row column} $plan {
     }
   }
   if {$edge_off > $site} {
-    lappend problems "[um $edge_off] um off its column, which keeps a [um $halo] um halo"
+    lappend problems "[um $edge_off] um off its column, which keeps $keeps"
   }
   result macros.$key [expr {[llength $problems] == 0}] \
     "[$inst getName] at ([um $x0], [um $y0]) [$inst getOrient][expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
@@ -384,6 +512,14 @@ proc pin_box {bterm} {
   box_of [lindex $pins 0]
 }
 
+proc pin_layer {bterm} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return {}
+  }
+  [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName
+}
+
 proc check_pins {name patterns test} {
   set bad {}
   set count 0
@@ -391,7 +527,7 @@ proc check_pins {name patterns test} {
     foreach bterm [pins_of $pattern] {
       incr count
       set box [pin_box $bterm]
-      if {$box eq "" || ![uplevel #0 [list apply [list {box} $test] $box]]} {
+      if {$box eq "" || ![uplevel #0 [list apply [list {box bterm} $test] $box $bterm]]} {
         lappend bad [$bterm getName]
       }
     }
@@ -401,15 +537,40 @@ proc check_pins {name patterns test} {
 }
 
 set corner_limit [expr {150 * $dbu}]
-check_pins sample {smp_*} {
-  lassign $box x0 y0 x1 y1
-  set on_edge [expr {($x1 == $::notch_x && $y0 >= $::notch_y) || ($y1 == $::notch_y && $x0 >= $::notch_x)}]
-  set distance [expr {abs(($x0 + $x1) / 2 - $::notch_x) + abs(($y0 + $y1) / 2 - $::notch_y)}]
-  expr {$on_edge && $distance <= $::corner_limit}
-}
-check_pins status {clk_core st_* irq} {
-  lassign $box x0 y0 x1 y1
-  expr {$y1 == $::notch_y && $x0 >= $::notch_x}
+if {$rectangle} {
+  # Sample port on Metal2 on the north edge, starting within the corner limit
+  # east of the burst buffers, and the status pins east of it
+  # Against the burst buffers' planned east edge, bb0 flush west and bb1 a
+  # halo beside it, so that a moved macro fails its own rule only
+  set burst_width [[[ord::get_db] findMaster $burst] getWidth]
+  set burst_x1 [expr {$cx0 + 2 * $burst_width + $halo}]
+  check_pins sample {smp_*} {
+    lassign $box x0 y0 x1 y1
+    expr {$::burst_x1 ne "" && $y1 == [$::die yMax] && [pin_layer $bterm] eq "Metal2"
+          && $x0 >= $::burst_x1 && ($x0 + $x1) / 2 - $::burst_x1 <= $::corner_limit}
+  }
+  set sample_x1 {}
+  foreach bterm [pins_of smp_*] {
+    set box [pin_box $bterm]
+    if {$box ne ""} {
+      set sample_x1 [expr {$sample_x1 eq "" ? [lindex $box 2] : max($sample_x1, [lindex $box 2])}]
+    }
+  }
+  check_pins status {clk_core st_* irq} {
+    lassign $box x0 y0 x1 y1
+    expr {$::sample_x1 ne "" && $y1 == [$::die yMax] && $x0 >= $::sample_x1}
+  }
+} else {
+  check_pins sample {smp_*} {
+    lassign $box x0 y0 x1 y1
+    set on_edge [expr {($x1 == $::notch_x && $y0 >= $::notch_y) || ($y1 == $::notch_y && $x0 >= $::notch_x)}]
+    set distance [expr {abs(($x0 + $x1) / 2 - $::notch_x) + abs(($y0 + $y1) / 2 - $::notch_y)}]
+    expr {$on_edge && $distance <= $::corner_limit}
+  }
+  check_pins status {clk_core st_* irq} {
+    lassign $box x0 y0 x1 y1
+    expr {$y1 == $::notch_y && $x0 >= $::notch_x}
+  }
 }
 set clock_box [pin_box [$block findBTerm clk_core]]
 check_pins core_reset {rst_core_n} {
@@ -566,6 +727,7 @@ result scan.gates [expr {[llength $clock_gates] > 0 && [llength $gate_test_loads
   "[llength $gate_test_loads] of [llength $clock_gates] clock gates open by scan_en"
 
 set in_chain [dict create]
+set chain_position [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
   set expected [expr {$chain == 7 ? "clk_fab" : "clk_core"}]
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -604,9 +766,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
       lappend problems "[$flop getName] on [clock_of $flop]"
     }
     incr length
+    dict set chain_position $flop $length
     set last $flop
     set net [[$flop findITerm Q] getNet]
   }
+  set chain_length($chain) $length
   if {$net eq "NULL"} {
     lappend problems "open"
   }
@@ -622,6 +786,37 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 result scan.coverage [expr {[dict size $in_chain] == [llength $scan_flops]}] \
   "[dict size $in_chain] of [llength $scan_flops] scan flops in a chain"
+
+# Named flops: each pattern of CHECK_SCAN_NAMED must name a scan flop, and
+# every flop it names must sit in a chain. The patterns are split on spaces
+# and not read as a Tcl list, which would strip the escapes of the brackets,
+# and are matched against the names with and without those escapes.
+if {[info exists ::env(CHECK_SCAN_NAMED)] && [string trim $::env(CHECK_SCAN_NAMED)] ne ""} {
+  set placed {}
+  set problems {}
+  foreach pattern [regexp -all -inline {\S+} $::env(CHECK_SCAN_NAMED)] {
+    set matched 0
+    foreach inst $scan_flops {
+      set name [$inst getName]
+      if {![string match $pattern $name] && ![string match $pattern [string map {\\ {}} $name]]} {
+        continue
+      }
+      incr matched
+      if {[dict exists $in_chain $inst]} {
+        set chain [dict get $in_chain $inst]
+        lappend placed "$name on chain $chain at [dict get $chain_position $inst] of $chain_length($chain)"
+      } else {
+        lappend problems "$name in no chain"
+      }
+    }
+    if {$matched == 0} {
+      lappend problems "$pattern names no scan flop"
+    }
+  }
+  set named [concat $problems $placed]
+  result scan.named [expr {[llength $problems] == 0}] \
+    "[join [lrange $named 0 7] {, }][expr {[llength $named] > 8 ? ", and [expr {[llength $named] - 8}] more" : ""}]"
+}
 
 # Layers
 set max_layer [$block getMaxRoutingLayer]

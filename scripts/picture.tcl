@@ -128,16 +128,47 @@ proc chunk {type data} {
   binary format Ia*I [string length $data] $body [zlib crc32 $body]
 }
 
-set raw {}
-foreach row $pixels {
-  append raw [binary format cc* 0 $row]
+proc write_png {path} {
+  set raw {}
+  foreach row $::pixels {
+    append raw [binary format cc* 0 $row]
+  }
+  set png [binary format H* 89504e470d0a1a0a]
+  append png [chunk IHDR [binary format IIccccc $::width $::height 8 3 0 0 0]]
+  append png [chunk PLTE [binary format c* $::palette]]
+  append png [chunk IDAT [zlib compress $raw 9]]
+  append png [chunk IEND {}]
+  set out [open $path wb]
+  puts -nonewline $out $png
+  close $out
+  puts "picture: $path"
 }
-set png [binary format H* 89504e470d0a1a0a]
-append png [chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
-append png [chunk PLTE [binary format c* $palette]]
-append png [chunk IDAT [zlib compress $raw 9]]
-append png [chunk IEND {}]
-set out [open [file rootname $::env(PICTURE_PNG)]_units.png wb]
-puts -nonewline $out $png
-close $out
-puts "picture: [file rootname $::env(PICTURE_PNG)]_units.png"
+
+write_png [file rootname $::env(PICTURE_PNG)]_units.png
+
+# A third picture, *_congestion.png, from a global-route congestion report:
+# the gcells over their capacity by one track in orange and by more in red,
+# over the cells and macros
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+  lappend palette 250 160 0 220 0 0
+  set pixels [lrepeat $height [lrepeat $width 0]]
+  foreach row [$block getRows] {
+    paint [box_of [$row getBBox]] 1
+  }
+  foreach inst [$block getInsts] {
+    paint [box_of [$inst getBBox]] [expr {[[$inst getMaster] isBlock] ? 3 : 2}]
+  }
+  set report [open $::env(PICTURE_CONGESTION)]
+  set over 0
+  set gcells 0
+  while {[gets $report line] >= 0} {
+    regexp {congestion:(\d+)} $line -> over
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      paint [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] [expr {$over > 1 ? 11 : 10}]
+      incr gcells
+    }
+  }
+  close $report
+  puts "congestion: $gcells gcells over capacity"
+  write_png [file rootname $::env(PICTURE_PNG)]_congestion.png
+}

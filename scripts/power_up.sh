@@ -12,8 +12,8 @@ shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 # Copy of the RTL and the build, as the testbench's, so that +verilator+rand+reset+2 draws
-# every flop
-BENCH_TOP=power_up_tb BENCH_FILE=tests/reset/power_up_tb.sv "$root/scripts/mutant_bench.sh" "$patch_file" "$dir"
+# every flop. POWER_UP_BENCH names a patched copy of the bench for a revision.
+BENCH_TOP=power_up_tb BENCH_FILE=${POWER_UP_BENCH:-tests/reset/power_up_tb.sv} "$root/scripts/mutant_bench.sh" "$patch_file" "$dir"
 dir=$(realpath "$dir")
 
 # Runs

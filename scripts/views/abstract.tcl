@@ -1,4 +1,4 @@
-# LEF abstract of the routed block with its L outline
+# LEF abstract of the routed block with its L or rectangular outline
 
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # Notch: the hard placement blockage at the die's northeast corner, which
-# the floorplan lays exactly over it
+# the floorplan lays exactly over it. A rectangle has none.
 set notch ""
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -15,11 +15,9 @@ foreach blockage [$block getBlockages] {
     set notch $box
   }
 }
-if {$notch eq ""} {
+if {$notch eq "" && [info exists ::env(NOTCH_X)]} {
   error "no hard placement blockage at the die's northeast corner"
 }
-set notch_x [$notch xMin]
-set notch_y [$notch yMin]
 
 proc um {value} {
   format %.3f [expr {$value / double($::dbu)}]
@@ -31,10 +29,17 @@ proc rect {x0 y0 x1 y1} {
 
 # The L as two rectangles: the west arm at full height and the south part
 # below the notch
-set outline [list \
-  [rect [$die xMin] [$die yMin] $notch_x [$die yMax]] \
-  [rect $notch_x [$die yMin] [$die xMax] $notch_y]]
-puts "notch: [um $notch_x] [um $notch_y] to [um [$die xMax]] [um [$die yMax]]"
+if {$notch ne ""} {
+  set notch_x [$notch xMin]
+  set notch_y [$notch yMin]
+  set outline [list \
+    [rect [$die xMin] [$die yMin] $notch_x [$die yMax]] \
+    [rect $notch_x [$die yMin] [$die xMax] $notch_y]]
+  puts "notch: [um $notch_x] [um $notch_y] to [um [$die xMax]] [um [$die yMax]]"
+} else {
+  set outline [list [rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  puts "rectangle: [um [$die xMax]] by [um [$die yMax]]"
+}
 
 # Layers of the block: routing layers up to the highest one with a pin
 set top_level 0

@@ -58,7 +58,14 @@ set height [$master getHeight]
 result lef.size [expr {$width == $x1 - $x0 && $height == $y1 - $y0}] \
   "SIZE [expr {$width / double($dbu)}] by [expr {$height / double($dbu)}] um, die [expr {($x1 - $x0) / double($dbu)}] by [expr {($y1 - $y0) / double($dbu)}] um"
 
-set notch [list [expr {round($::env(NOTCH_X) * $dbu)}] [expr {round($::env(NOTCH_Y) * $dbu)}] $width $height]
+# A rectangle's notch is an empty box at its northeast corner
+if {[info exists ::env(NOTCH_X)]} {
+  set notch [list [expr {round($::env(NOTCH_X) * $dbu)}] [expr {round($::env(NOTCH_Y) * $dbu)}] $width $height]
+  set shape L
+} else {
+  set notch [list $width $height $width $height]
+  set shape rectangle
+}
 set l_area [expr {double($width) * $height - double($width - [lindex $notch 0]) * ($height - [lindex $notch 1])}]
 
 set in_notch {}
@@ -95,10 +102,12 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-result lef.notch [expr {[llength $in_notch] == 0}] \
-  "[llength $in_notch] obstructions or pin shapes in the notch [lrange [lsort -unique $in_notch] 0 4]"
+if {$shape eq "L"} {
+  result lef.notch [expr {[llength $in_notch] == 0}] \
+    "[llength $in_notch] obstructions or pin shapes in the notch [lrange [lsort -unique $in_notch] 0 4]"
+}
 result lef.outline [expr {[dict exists $layer_area OVERLAP] && abs([dict get $layer_area OVERLAP] - $l_area) < 1.0}] \
-  "OVERLAP covers [expr {[dict exists $layer_area OVERLAP] ? [dict get $layer_area OVERLAP] / $dbu / $dbu : 0}] um2, the L [expr {$l_area / $dbu / $dbu}] um2"
+  "OVERLAP covers [expr {[dict exists $layer_area OVERLAP] ? [dict get $layer_area OVERLAP] / $dbu / $dbu : 0}] um2, the $shape [expr {$l_area / $dbu / $dbu}] um2"
 set open_layers {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   if {![dict exists $layer_area $layer] || abs([dict get $layer_area $layer] - $l_area) >= 1.0} {
@@ -106,7 +115,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   }
 }
 result lef.obstructions [expr {[llength $open_layers] == 0 && ![dict exists $layer_area TopMetal2]}] \
-  "layers not covered over the L: {$open_layers}, obstruction on TopMetal2: [dict exists $layer_area TopMetal2]"
+  "layers not covered over the $shape: {$open_layers}, obstruction on TopMetal2: [dict exists $layer_area TopMetal2]"
 set lef_ports [lsort $lef_ports]
 result lef.pins [expr {[llength $ports] > 0 && $lef_ports eq $ports}] \
   "[llength $lef_ports] signal pins against [llength $ports] ports"
