@@ -112,7 +112,7 @@ CHECKS = $(LEVEL_BUILD)/checks
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
-FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk)
+FLOW_FILES := $(wildcard flow/*.tcl flow/*.mk) tools/tools.mk
 
 .PHONY: congestion-picture density signoff-level signoff-scripts synth sizing outline floorplan place timing picture route-picture cts grt route gds timing-cts timing-route clock-tree power-groups signoff ci ci-flow signoff-bench signoff-early check-constraints \
         check-constraints-negative check-floorplan check-floorplan-negative equivalence clean \

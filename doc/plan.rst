@@ -1126,6 +1126,145 @@ release_drain1 under the crossing bound, with the 2.6 ns input budget of the bas
 of hold at the fast corner (capture's held burst number into a register-bank word). No path
 needed an ECO after routing. The figures of the released layout are in the README.
 
+Compact derivative
+==================
+
+The block has a third product: revision 1 of the block at the base's clocks, laid out again in
+a rectangle for a chip whose floorplan has a rectangular slot and less room than the L. Every
+target of the base holds, and its die must stay within 2,000,000 um2, about a third below the
+L's 2,985,856 um2. The derivative is revision 1, since a new layout takes the newest RTL: a
+chip that takes it reads the identifier 0x4B455131 and gets the MIXED interrupt. It is built
+from the patched copy of the sources that ECO 1 makes (``make eco1-sources``) and synthesized
+afresh with the base's recipe, 35,309 cells. The layout flow swaps its flops for scan flops and
+stitches them as in the base, so the two flops that revision 1 adds (``u_regs.int_status[5]``
+and ``u_regs.int_mask[5]``) sit on the chains like every other flop. The committed RTL does
+not change. ``make DERIVATIVE=compact`` builds it into ``build/khoper_eq_compact``, and it signs
+off as the level ``khoper_eq_compact``.
+
+Outline
+-------
+
+The core is sized as for the L, with 65% in place of 52%: (cell area as first placed + spare
+cells + macro area) / 0.65. ``make outline DERIVATIVE=compact`` writes it into
+``flow/outline_compact.mk`` from the revision-1 netlist.
+
+====================================== ==========================
+figure                                 value
+====================================== ==========================
+cell area as first placed (scan flops) 735,279 um2
+spare cells, 140 clusters (estimate)   36,324 um2
+macro area, six SRAMs                  484,043 um2
+core W x H                             1,620.48 x 1,190.70 um
+core area                              1,929,506 um2
+utilization as sized                   65.08%
+die                                    1,630.08 x 1,198.26 um, 1,953,261 um2
+====================================== ==========================
+
+The width is the soft-bit row's: two buffers of 702.83 um, flush with the core's west and east
+edges, and the L's central gap of 214.5 um between them. The gap takes the 129 fabric-side pins
+at 1.44 um (186 um) and the fabric-side logic. A narrower core would have to stack the
+soft-bit buffers in one column, with a second channel and twice the wire from the packer to
+them, and a wider one would only make the logic band above them shorter. The height is then
+the number of whole rows that keeps the area within the sum, 315 rows, so that the utilization
+as sized is at least 65%. The flow places more spare clusters than the estimate (see Spares),
+which raises the figure as first placed.
+
+Macros
+------
+
+============= ==================== ============ ========================================
+macro         lower left, um       orientation  pins face
+============= ==================== ============ ========================================
+u_sb_buf0     (4.80, 3.78)         MX           north, the channel
+u_sb_buf1     (922.08, 3.78)       MX           north, the channel
+u_sb_buf2     (4.80, 260.82)       R0           south, the channel
+u_sb_buf3     (922.08, 260.82)     R0           south, the channel
+u_burst_buf0  (4.80, 1,075.70)     R0           south
+u_burst_buf1  (461.76, 1,075.70)   R0           south
+============= ==================== ============ ========================================
+
+The placement follows the data flow as in the L. Samples enter on the north edge and are
+written into the burst buffers, which stand side by side at the west end of the north edge
+with their pins facing the logic below. The estimator lies under them, then the tap file with
+the DFE term on the west edge halfway up the logic band, the lanes east of the term, and the
+merge, packer, USF correlator and controller further east and south, toward the soft-bit
+buffers' port A pins in the channel between their rows. Port B is read on the fabric clock into
+the central gap, where the soft-bit read port and the register port reach their pins on the
+south edge. Macros keep a 40 um halo except on sides flush with the core's edge, the 120 um
+channel between the soft-bit rows gets a soft placement blockage on each column, and the
+central gap stays open.
+
+Pins
+----
+
+Every port of the base keeps its name, direction and width, which the sign-off's frozen check
+holds against the base's routed layout. Within an interface the pins keep the base's order,
+the names in dictionary order.
+
+====================================== ============= ======== ===========================================
+interface                              edge          layer    reason
+====================================== ============= ======== ===========================================
+smp_* (30 pins, 2.40 um apart)         north, from   Metal2   the front end lies north of the slot, and
+                                       x = 930.24             the capture and burst buffers are there
+clk_core, rst_core_n, st_*, irq        north, after  Metal2   the clock root near the middle of the die,
+                                       the samples            beside the controller's status registers
+clk_fab, rst_fab_n, sb_*, reg_*        south, in the Metal2   the decoder and the register bus lie south,
+                                       central gap            under port B and the register bridge
+scan_en, scan_mode, scan_in, scan_out  west, halfway Metal3   as in the L
+====================================== ============= ======== ===========================================
+
+The sample registers are fenced in a square 10 um under the north edge, centred on their pins,
+as the L fences them beside the notch. A chip that takes the derivative joins the sample port
+and the core clock from the north and the fabric from the south, where the L has both on its
+inner corner.
+
+Logic
+-----
+
+The regions are the L's, found by the same script: the DFE term and its read-port square on
+the west edge halfway between the soft-bit halo and the burst buffers' halo, each lane's square
+east of it with the read-port flops at its centre, and the sample port's square. The squares are
+sized at the placement density, which the derivative raises from 0.60 to 0.72, since the logic
+now fills about two thirds of the area that it can use.
+
+================================ ================ ================
+area, um2                        L                rectangle
+================================ ================ ================
+core                             2,424,040        1,917,255
+macros                           484,043          484,043
+halos and soft-bit channels      about 347,000    about 306,000
+left for the logic               about 1,593,000  about 1,127,000
+cells and spares as first placed 783,234          769,787
+density over that area           49%              68%
+================================ ================ ================
+
+Global routing demand stays about the same, since the wire follows the same data flow over
+shorter distances, while the routing resources shrink with the core. Usage is therefore
+expected at about 26.3% x 2,424,040 / 1,917,255, or 33%, against the L's 26.3% (release 1.2
+at global route), with the hot spots where they are in the L: the tap file's read muxes
+beside the DFE term and the lanes' read ports.
+
+Grid and clock
+--------------
+
+The power grid keeps the L's layers and rules: Metal1 rails, Metal5 stripes over the logic at
+the same offsets (the soft-bit block stands at the same height, so the gap between the stripe
+pairs still falls on its channel), the SRAMs' own Metal5 stripes, and TopMetal1 stripes every
+50.4 um over the whole core as the supply pins. Without a notch every TopMetal1 stripe runs the
+full height. The power check takes the chip's straps as for the L, every 100.8 um for each net,
+which gives 384 feed points on 32 stripes for each net. The clock tree keeps the L's settings
+(clusters of 8, 60 um across, trunk buffers up to 300 um apart, 0.2 ns of skew asked for),
+with clk_core entering on the north edge.
+
+Spares
+------
+
+The clusters follow the L's rule: a staggered lattice with p = 80 um, which gives
+(1,917,255 - 484,043) / (2 x 80\ :sup:`2`) = 112 clusters as the outline's estimate. The flow
+places 133, since points off the core's edge and inside macros move onto free room and the
+lanes' fences get points along their sides. Every register must lie within 100 um of a whole
+cluster, as in the L.
+
 RTL freeze
 ==========
 

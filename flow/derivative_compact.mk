@@ -22,6 +22,12 @@ export SPARE_EDGE_FENCES = lane0 lane1 sample_port
 # halos and channels leave, against under half in the L
 export PLACE_DENSITY = 0.72
 
+# Setup repair after the tree and at global route keeps 0.45 ns in hand. The
+# flow's own estimate read the routed layout at +0.28 ns, where the sign-off,
+# with its wire corners and neighbours' coupling, found the register bank's
+# read mux 0.119 ns short (weak gates on long wires).
+export SETUP_SLACK_MARGIN = 0.45
+
 # Repair buffers of the global-route stage on a fenced path join its region,
 # as in the 156 MHz grade
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
