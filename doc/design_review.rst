@@ -575,3 +575,80 @@ done about each.
      - minor
      - The wording is changed, and the threshold of the class report is explained.
      - design plan
+
+Compact derivative
+==================
+
+Release 1.4 adds a compact derivative, revision 1 laid out again in a rectangle at 65% starting
+utilization (design plan, Compact derivative). A reader who had no part in the plan got the
+requirements, the plan with its new section as it stood after the first layout of the rectangle
+(run compact-first) and the derivative's sign-off limits, and reasoned from those documents
+alone. The reader ran nothing and recomputed the outline, the macro places, the pin rows, the
+area table, the feed points and the spare estimate, which held. Rows C1 to C7 are the findings,
+with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan says that the sign-off's frozen check holds every port to the base's, but the
+       derivative's limits have no frozen table. Were one added with the L's items, outline,
+       pins and placement would fail, since all of them change.
+     - moderate
+     - None needed. The frozen table is in the derivative's sign-off configuration, not in its
+       limits, and keeps ports alone, so the interface is held and the outline, pins and cells
+       are the derivative's own.
+     - sign-off frozen check of khoper_eq_compact (run compact-first, 1 of 1)
+   * - C2
+     - Both soft-bit channels are closed at their outer ends, so every port A and port B net
+       of the four buffers leaves the block's lower metals through the central gap, which also
+       holds the 129 fabric pins. The usage estimate of 33% scales by the whole core, where the
+       routing outside the macros gives about 36%.
+     - moderate
+     - The estimate is restated over the area outside the macros, and the measured usage and
+       hot spots are given. The router reports no overflow in the gap, and its crowded gcells
+       lie at the tap file's read muxes and lane 0, as in the L. Detailed routing ends with no
+       violation.
+     - runs compact-first and compact-margin (global route, congestion picture, router
+       violations 0)
+   * - C3
+     - The core clock enters on the north edge, about 780 um from the die's centre, which the
+       plan called the middle of the die. The status outputs cross the logic band from the
+       controller. No insertion delay or skew estimate is given.
+     - moderate
+     - The wording is corrected to the pin's real place, and the plan gives the tree's measured
+       insertion and skew. Every status output meets its 2.9 ns budget at sign-off.
+     - sign-off slack and clocks checks of khoper_eq_compact; design plan, Grid and clock
+   * - C4
+     - The east soft-bit columns end 0.37 um short of the core's east edge, since 922.45 um,
+       where they would be flush, is off the site grid.
+     - minor
+     - The plan says so. The rows there are cut with the macros' halo, which leaves the strip
+       without cells, and the floorplan check allows one site in a flush column's place.
+     - floorplan check, macros.sb1 and macros.sb3
+   * - C5
+     - No IR drop figure is given, while the logic's current per unit area rises about 1.4
+       times over the L's.
+     - minor
+     - The plan gives the measured drop, about a hundredth of the 3% limit.
+     - sign-off ir check of khoper_eq_compact
+   * - C6
+     - A placement density of 0.72 over an average of 0.68 leaves little room, and the fences
+       are sized at it. No density after the tree and repair is given.
+     - minor
+     - The plan gives the utilization as routed. The fences keep their density, and the read
+       ports pass with the margins that the plan lists.
+     - floorplan check (utilisation, tap.port0 to tap.port3)
+   * - C7
+     - The chain order and lengths of the derivative are not given, and the chip needs scan
+       patterns from its own netlist.
+     - minor
+     - The plan and the integration notes give the chain lengths and say that patterns come
+       from the derivative's netlist.
+     - scan shift of the derivative's routed netlist; floorplan check, scan.named
