@@ -337,6 +337,57 @@ timed against clk_core, and makes its scan patterns from the grade's netlist, wh
 is its own. The modem's real-time rate at the grade is one sample every 576 core cycles. Power
 at the workload and the insertion delays differ from the base's, as the README gives them.
 
+Compact derivative
+==================
+
+The compact derivative is revision 1 of the block at the base's clocks in a rectangle, for a
+chip whose slot has no room for the L (design plan, Compact derivative). Its ports are the
+base's, every name, direction and width, but its footprint, its pin edges and its cells are its
+own, so a chip takes it with a floorplan of its own. Its views come from
+``make views DERIVATIVE=compact`` into ``build/khoper_eq_compact/views/``, the same set as the
+L's: GDS, LEF, netlist, SPEF at three corners, Liberty at the slow, typical and fast corners, and
+the SDCs of the func and scan modes.
+
+The LEF's SIZE is 1,630.08 x 1,198.26 um, and its OVERLAP and routing obstructions on Metal1 to
+TopMetal1 each cover the whole rectangle. There is no notch, so no edge of the block is inside
+its bounding box.
+
+================================ ================================================ ========
+pins                             place                                            layer
+================================ ================================================ ========
+smp_* (30)                       north edge, 2.40 um apart from x = 930.24 um      Metal2
+clk_core, rst_core_n, st_*, irq  north edge, 2.40 um apart from x = 1,004.64 um    Metal2
+clk_fab, rst_fab_n, sb_*, reg_*  south edge, 1.44 um apart, in the central gap     Metal2
+                                 between x = 707.63 and 922.08 um
+scan_*                           west edge, 2.52 um apart from halfway up          Metal3
+VDD, VSS                         TopMetal1 stripes every 50.4 um for each net,     TopMetal1
+                                 over the whole height, 32 of each
+================================ ================================================ ========
+
+The chip joins the supply stripes from TopMetal2 as for the L, and the views check finds all
+32 stripes of each net joined by straps every 100.8 um (384 vias each). Within an interface the
+pins keep the base's order, so the bit order of every bus is the L's.
+
+The Liberty models carry the derivative's own arcs and clock insertion (slow / typical / fast,
+pin to sinks, from ``make views-check``):
+
+========= ========================================================
+clock     insertion delay, pin to sinks (slow / typical / fast)
+========= ========================================================
+clk_core  1.486-2.041 / 0.936-1.295 / 0.627-0.867 ns
+clk_fab   1.082-1.253 / 0.690-0.805 / 0.480-0.551 ns
+========= ========================================================
+
+The constraints and port budgets are the base's. The slowest clock-to-output at the slow corner
+is 2.790 ns on st_busy, which leaves 4.42 ns of the 7.211 ns period to the chip, more than the
+2.9 ns that the constraints give it. The
+derivative is revision 1: register ID reads 0x4B455131, and INT_STATUS and INT_MASK have bit 5,
+MIXED (see the interface specification). Software that checks the identifier must accept it.
+
+Its scan chains are its own, stitched by location: chains 0 to 5 hold 973 flops each, chain 6
+holds 967 (all on clk_core) and chain 7 holds 192 (on clk_fab). The chip makes the derivative's
+patterns from its own netlist, since neither the order nor the lengths match the L's.
+
 Metal density
 =============
 

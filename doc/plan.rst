@@ -1192,7 +1192,10 @@ buffers' port A pins in the channel between their rows. Port B is read on the fa
 the central gap, where the soft-bit read port and the register port reach their pins on the
 south edge. Macros keep a 40 um halo except on sides flush with the core's edge, the 120 um
 channel between the soft-bit rows gets a soft placement blockage on each column, and the
-central gap stays open.
+central gap stays open. The east columns end 0.37 um short of the core's east edge, since the
+place where they would be flush is off the site grid. The rows there are cut with the halo, so
+the strip holds no cells, and the floorplan check takes a column within one site of the edge
+as flush.
 
 Pins
 ----
@@ -1206,8 +1209,8 @@ interface                              edge          layer    reason
 ====================================== ============= ======== ===========================================
 smp_* (30 pins, 2.40 um apart)         north, from   Metal2   the front end lies north of the slot, and
                                        x = 930.24             the capture and burst buffers are there
-clk_core, rst_core_n, st_*, irq        north, after  Metal2   the clock root near the middle of the die,
-                                       the samples            beside the controller's status registers
+clk_core, rst_core_n, st_*, irq        north, after  Metal2   beside the sample port, which the chip's
+                                       the samples            front end drives on the same clock
 clk_fab, rst_fab_n, sb_*, reg_*        south, in the Metal2   the decoder and the register bus lie south,
                                        central gap            under port B and the register bridge
 scan_en, scan_mode, scan_in, scan_out  west, halfway Metal3   as in the L
@@ -1230,19 +1233,29 @@ now fills about two thirds of the area that it can use.
 ================================ ================ ================
 area, um2                        L                rectangle
 ================================ ================ ================
-core                             2,424,040        1,917,255
+core                             2,424,040        1,929,506
 macros                           484,043          484,043
 halos and soft-bit channels      about 347,000    about 306,000
-left for the logic               about 1,593,000  about 1,127,000
-cells and spares as first placed 783,234          769,787
+left for the logic               about 1,593,000  about 1,139,000
+cells and spares as first placed 783,234          777,336
 density over that area           49%              68%
 ================================ ================ ================
 
 Global routing demand stays about the same, since the wire follows the same data flow over
-shorter distances, while the routing resources shrink with the core. Usage is therefore
-expected at about 26.3% x 2,424,040 / 1,917,255, or 33%, against the L's 26.3% (release 1.2
-at global route), with the hot spots where they are in the L: the tap file's read muxes
-beside the DFE term and the lanes' read ports.
+shorter distances, while the routing resources shrink with the area outside the macros, from
+1,939,997 to 1,445,463 um2. Usage is therefore expected at about 26.3% x 1.34, or 35%, against
+the L's 26.3% (release 1.2 at global route), with the hot spots where they are in the L: the tap
+file's read muxes beside the DFE term and the lanes' read ports. Every net of the soft-bit
+buffers' ports leaves their channels through the central gap, since both columns stand at the
+core's edges, so the gap is the other place to watch. Run compact-margin measured 32.71%, with
+the crowded gcells at the read muxes and lane 0 and none in the gap, and detailed routing ended
+with no violation (runs record, Compact derivative).
+
+The routed layout holds 864,518 um2 of cells, 69.89% of the core with the macros, against
+55.70% in the L. The flow's timing estimate reads this denser layout about 0.4 ns more
+optimistic than the sign-off on the register bank's read mux, where drive-1 gates drive long
+wires, so the derivative's repair after the tree and at global route keeps 0.45 ns of setup
+slack in hand (the L keeps none).
 
 Grid and clock
 --------------
@@ -1252,18 +1265,35 @@ the same offsets (the soft-bit block stands at the same height, so the gap betwe
 pairs still falls on its channel), the SRAMs' own Metal5 stripes, and TopMetal1 stripes every
 50.4 um over the whole core as the supply pins. Without a notch every TopMetal1 stripe runs the
 full height. The power check takes the chip's straps as for the L, every 100.8 um for each net,
-which gives 384 feed points on 32 stripes for each net. The clock tree keeps the L's settings
-(clusters of 8, 60 um across, trunk buffers up to 300 um apart, 0.2 ns of skew asked for),
-with clk_core entering on the north edge.
+which gives 384 feed points on 32 stripes for each net. The logic draws about 1.4 times the L's
+current per unit area, and static IR drop came out at 0.04% (run compact-first), far under the
+3% limit. The clock tree keeps the L's settings (clusters of 8, 60 um across, trunk buffers up
+to 300 um apart, 0.2 ns of skew asked for). clk_core enters on the north edge at x = 1,004.64
+um, about 790 um from the die's centre, which the tree's trunk covers: in run compact-margin,
+at the slow corner, it has 3,095 cells and 12 to 15 levels, registers see 1.791 to 2.250 ns of
+insertion (0.459 ns of skew) and the SRAMs 1.668 to 1.746 ns. clk_fab has 108 cells and 1.377
+to 1.417 ns.
 
 Spares
 ------
 
-The clusters follow the L's rule: a staggered lattice with p = 80 um, which gives
-(1,917,255 - 484,043) / (2 x 80\ :sup:`2`) = 112 clusters as the outline's estimate. The flow
-places 133, since points off the core's edge and inside macros move onto free room and the
-lanes' fences get points along their sides. Every register must lie within 100 um of a whole
-cluster, as in the L.
+The clusters follow the L's rule, a staggered lattice, with two changes. At p = 80 um the
+farthest register lay 107 um from a whole cluster, in the top row between two lattice points,
+so the derivative takes p = 72 um, which gives (1,929,506 - 484,043) / (2 x 72\ :sup:`2`) =
+140 clusters as the outline's estimate. The sample port's fence, which stands against the north
+edge beside the second burst buffer's halo and takes no spares, gets lattice points along its
+sides as the lanes' fences do, since the capture registers in the pocket between the two lay
+111 um from a cluster without them. The flow places 162 clusters (42,032 um2), and the farthest
+register lies 90.72 um from a whole one, against the limit of 100 um.
+
+Scan
+----
+
+The derivative's chains are its own: eight chains stitched by location, seven on clk_core
+(973 flops each but chain 6, with 967) and chain 7 on clk_fab (192 flops), 6,997 scan flops in
+all. Revision 1's two flops are on chain 2, ``u_regs.int_status[5]`` at place 911 and
+``u_regs.int_mask[5]`` at place 901. A chip makes the derivative's scan patterns from its own
+netlist.
 
 RTL freeze
 ==========

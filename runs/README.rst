@@ -169,6 +169,24 @@ signoff-release13   e8a9e75 GDS, views, whole   +0.298 / (sign-off)    0       +
                             clone (all PASS,    +0.075
                             record written),
                             own checks (pass)
+compact-first       54dfd68 GDS and whole       +0.231 / (sign-off)    0       +0.085 136 edges 0     cells 848,232
+                            sign-off of the     (placed +0.245)                       over adj.       (routed, no fill);
+                            rectangle (30                                             capacity,       rectangle
+                            passed, record                                            none            1,940,936
+                            missing); spare                                           over raw
+                            reach 107.06 um
+compact-spares72    ad62af4 GDS; spare reach    n/a                    n/a     n/a    150 edges 0     n/a
+                    \*      111.17 um                                                 over adj.
+compact-sample-edge ad62af4 GDS, own checks     -0.119 / (sign-off)    -0.119  +0.080 not kept  0     cells 854,884
+                            (pass), slack                                                             (routed)
+                            (1 endpoint fails)
+compact-aim         ad62af4 GDS, slack (the     -0.119 / (sign-off)    -0.119  +0.080 172 edges 0     n/a
+                    \*      same endpoint)                                            over adj.
+compact-margin      8c250dd GDS, slack, own     +0.181 / (sign-off)    0       +0.079 172 edges 0     cells 864,518
+                            checks (pass)                                             over adj.       (routed, no fill);
+                                                                                      capacity,       rectangle
+                                                                                      none over       1,953,261
+                                                                                      raw
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -234,6 +252,9 @@ Records:
   of its own, the read port that failed and its fix, and the rebuild of the base and ECO 1.
 * ``signoff-release13.rst``: the whole run of release 1.3, which signs off the base, revision 1
   and the 156 MHz grade, with the grade's routed picture (``route_g156.png``).
+* ``compact-closure.rst``: the compact derivative from its first floorplan to a layout that
+  passes, with the congestion pictures of the first and last runs (``congestion_compact_first.png``,
+  ``congestion_compact.png``) and the routed picture (``route_compact.png``).
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching
