@@ -187,6 +187,13 @@ compact-margin      8c250dd GDS, slack, own     +0.181 / (sign-off)    0       +
                                                                                       capacity,       rectangle
                                                                                       none over       1,953,261
                                                                                       raw
+signoff-release14   dca217f GDS, views, whole   +0.181 / (sign-off)    0       +0.079 0         0     compact 864,518
+                            sign-off of all     (compact)                                             (routed, no fill)
+                            four levels from a
+                            clean clone (all
+                            PASS, record
+                            written), own
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -252,6 +259,7 @@ Records:
   of its own, the read port that failed and its fix, and the rebuild of the base and ECO 1.
 * ``signoff-release13.rst``: the whole run of release 1.3, which signs off the base, revision 1
   and the 156 MHz grade, with the grade's routed picture (``route_g156.png``).
+* ``signoff-release14.rst``: the whole run of release 1.4, which signs off all four levels.
 * ``compact-closure.rst``: the compact derivative from its first floorplan to a layout that
   passes, with the congestion pictures of the first and last runs (``congestion_compact_first.png``,
   ``congestion_compact.png``) and the routed picture (``route_compact.png``).

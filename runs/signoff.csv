@@ -13,6 +13,20 @@ khoper_eq,setup_slack_ns,0.298073
 khoper_eq,synth_cells,35352
 khoper_eq,timed_endpoints,43007
 khoper_eq,wire_length_um,2.84862e+06
+khoper_eq_compact,bench_burst_cycles,4816
+khoper_eq_compact,cell_area_um2,864518
+khoper_eq_compact,core_area_um2,1.92951e+06
+khoper_eq_compact,die_area_um2,1.95326e+06
+khoper_eq_compact,excepted_endpoints,21592
+khoper_eq_compact,exceptions,9
+khoper_eq_compact,hold_slack_ns,0.078825
+khoper_eq_compact,max_delays_ns,7.211
+khoper_eq_compact,period_ns,7.211
+khoper_eq_compact,power_mw,12.074
+khoper_eq_compact,setup_slack_ns,0.181468
+khoper_eq_compact,synth_cells,35309
+khoper_eq_compact,timed_endpoints,43021
+khoper_eq_compact,wire_length_um,2.71126e+06
 khoper_eq_eco1,bench_burst_cycles,4816
 khoper_eq_eco1,cell_area_um2,860165
 khoper_eq_eco1,core_area_um2,2.95624e+06

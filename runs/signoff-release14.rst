@@ -1,0 +1,56 @@
+===========================
+Whole sign-off, release 1.4
+===========================
+
+This run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit dca217f
+with an empty build folder and an empty home folder, in 116 minutes. It builds and signs off four
+levels in turn: the base from the RTL, ECO 1 on the base's routed database, the 156 MHz grade
+from the RTL with its own constraints, and the compact derivative from the patched sources of
+revision 1, each followed by the project's own checks of its layout (scan shift, four-state,
+floorplan, stage timing, views, power-up and gate duty)::
+
+    SIGNOFF PASS khoper_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS khoper_eq_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS khoper_eq_g156: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  frozen       1 of 1 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS khoper_eq_compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record was written for all four levels (``runs/signoff.csv``), which added the derivative's
+rows and left the other three levels' rows as they were, so the record check itself was not
+compared in this run.
+
+The routed DEFs of the three released levels are bit-identical to those of run
+signoff-release13, and the derivative's to that of run compact-margin::
+
+    89c83db8d5f8ec809c5e4da6d0f66cd1c04215220c1485643d244908181dcbd7  build/khoper_eq/final.def
+    6489038af45bf73427ff1aa2852b7f9381c09ea3e07e6786f54267d1f4cd57bd  build/khoper_eq_eco1/final.def
+    cfbb62a98e1c8161f9b90e20bf7fe2bf4c7f72c461e5640674948ea516550b30  build/khoper_eq_g156/final.def
+    38471766c45642853ecc21bb33b0606e865ec3ea011bf732a0aa9a39bb1dbf9a  build/khoper_eq_compact/final.def
+
+======================================= ========================
+figure                                  compact derivative
+======================================= ========================
+setup slack, func, slow / typ / fast    +0.181 / +2.919 / +3.385 ns
+setup slack, scan, slow / typ / fast    +0.728 / +2.171 / +2.951 ns
+hold slack, both modes, slow / typ /    +0.251 / +0.145 / +0.079 ns
+fast
+power at the workload, cadence 33       12.07 mW
+IR drop, worst rail                     0.035%
+utilization first placed / routed       65.37% / 69.89%
+read ports, routed wire                 266, 338, 109, 197 um
+spare clusters, farthest register       162, 90.72 um
+cells synthesized, cell area routed     35,309, 864,518 um2
+port registers' clock spread, slow      up to 509 ps
+frozen check against the base           ports pass; cells added 8,121, moved 40,478
+======================================= ========================
+
+The derivative's own checks gave 52 of 52 on the floorplan, eight chains shifted at their flow
+lengths, four-state, views, eight power-up seeds on revision 1 and 228 gate duties passing. The
+other levels' figures equal release 1.3's.
+
+Not run here: the kit's density rules on the derivative, and its power at the real-time cadence,
+which ran on its own (``signoff run signoff/khoper_eq_compact.toml --only power -D cadence=512
+-D watchdog_us=25000``) on the layout of run compact-margin, which is bit-identical, and gave
+5.33 mW.

@@ -7,14 +7,22 @@ trellis of two branch-metric lanes around a flip-flop tap file, and writes 5-bit
 into four soft-bit buffers, one per receive timeslot. When a radio block of four bursts is
 complete it posts the block's USF and hands the buffer to the channel decoder, which reads it on
 its own 104 MHz clock. The core runs at 138.67 MHz, or at 156 MHz in the block's second speed
-grade, which has the same footprint and pins.
+grade, which has the same footprint and pins. A compact derivative lays revision 1 of the block
+out again at 138.67 MHz in a rectangle, a third smaller, for chips with a rectangular slot.
 
-<img src="runs/route_release12.png" width="49%" alt="Routed layout of the 138.67 MHz base (run signoff-release12)"> <img src="runs/route_g156.png" width="49%" alt="Routed layout of the 156 MHz grade (run g156-fence)">
+<img src="runs/route_release12.png" width="32%" alt="Routed layout of the 138.67 MHz base (run signoff-release12)"> <img src="runs/route_g156.png" width="32%" alt="Routed layout of the 156 MHz grade (run g156-fence)"> <img src="runs/route_compact.png" width="32%" alt="Routed layout of the compact derivative (run compact-margin)">
 
-The 138.67 MHz base (left, run signoff-release12) and the 156 MHz grade (right, run
-g156-fence, the layout that release 1.3 builds).
+The 138.67 MHz base (left, run signoff-release12), the 156 MHz grade (middle, run g156-fence,
+the layout that release 1.3 builds) and the compact derivative (right, run compact-margin, the
+layout that release 1.4 builds), each scaled to the same picture width: the derivative's die is
+1,630.08 x 1,198.26 um against the L's 1,709.76 x 1,746.36 um.
 
-**Release 1.3** is commit e8a9e75. It adds the 156 MHz speed grade of the block: clk_core at
+**Release 1.4** is commit dca217f. It adds the compact derivative: revision 1 of the block
+(ID 0x4B455131 and the MIXED interrupt) at the base's clocks, laid out in a rectangle sized at
+65% starting utilization, with a die of 1,953,261 um2 against the L's 2,985,856 um2 (design
+plan, Compact derivative). All four levels are **signed off**: run signoff-release14, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of dca217f with an empty build folder, ended SIGNOFF PASS for the base, revision 1, the 156 MHz grade and the derivative (`signoff/khoper_eq_compact.toml`), and the project's own checks of all four layouts passed in the same run. The base's, revision 1's and the grade's routed DEFs are bit-identical to release 1.3's. CI (`.ci/run`) passed on 73a4af7, whose code is dca217f's, from a fresh clone with an empty home folder in 16 minutes. Later commits change documents and run records only.
+
+**Release 1.3** is commit e8a9e75, and it still rebuilds from its own commit. It adds the 156 MHz speed grade of the block: clk_core at
 6.410 ns, laid out again from the same RTL in the base's outline with the base's pins, so that a
 chip takes either layout without a change to its floorplan (design plan, 156 MHz speed grade).
 All three levels are **signed off**: run signoff-release13, `make signoff THREADS=8
@@ -51,33 +59,34 @@ level, so the sign-off timing is the flat timing.
 ## Targets
 
 Base and revision 1 figures come from run signoff-release12 (commit 86704f0), whose layouts
-release 1.3 rebuilds bit-identical, and the grade's from run signoff-release13 (commit e8a9e75),
-unless the row names another run. Revision 1 is the layout of ECO 1 on the same base.
+releases 1.3 and 1.4 rebuild bit-identical, the grade's from run signoff-release13 (commit
+e8a9e75) and the compact derivative's from run signoff-release14 (commit dca217f), unless the row
+names another run. Revision 1 is the layout of ECO 1 on the same base.
 
-| target | specification | base | revision 1 | 156 MHz grade | state |
-|---|---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz) in the grade: setup slack +0.123 ns in func mode, +0.123 ns over both modes | met |
-| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check: ports, pins, pin order and outline) | met |
-| starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | 52.57% first placed, spares counted; 55.70% routed | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | the same; LEF abstract equal to the base's but for antenna figures | met |
-| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | met |
-| read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | met |
-| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | DRC, LVS and antennas pass; density not run | met, density open |
-| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | met |
-| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | met |
-| bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | met |
-| scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift; four-state and power-up pass | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | met |
-| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | 185 clusters; farthest register 97.30 um | met |
-| ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable; ECO 1 is not applied to the grade | met |
+| target | specification | base | revision 1 | 156 MHz grade | compact derivative | state |
+|---|---|---|---|---|---|---|
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz) in the grade: setup slack +0.123 ns in func mode, +0.123 ns over both modes | setup slack +0.181 ns in func mode, +0.181 ns over both modes | met |
+| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | +0.079 ns (fast corner) | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | scan setup +0.728 ns, hold +0.079 ns | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.51 ns (register port, slow corner), sign-off port skew 0.34 ns | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check: ports, pins, pin order and outline) | its own limit, a rectangle with a die of at most 2,000,000 um2: die 1,630.08 x 1,198.26 um (1,953,261 um2), core 1,620.48 x 1,190.70 um; ports the base's (frozen check) | met |
+| starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | 52.57% first placed, spares counted; 55.70% routed | its own target, at least 65%: 65.37% of the core as first placed, spares counted; 69.89% routed | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | the same; LEF abstract equal to the base's but for antenna figures | the same; supply stripes over the whole height | met |
+| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.035% (worst rail) | met |
+| read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | met |
+| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | DRC, LVS and antennas pass; density not run | DRC, LVS and antennas pass; density not run | met, density open |
+| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | met |
+| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | met |
+| bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | met |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw: 27 of 30 and 17 of 20 caught, the same six survivors | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | equiv and rtl checks pass | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift; four-state and power-up pass | 8 chains (973 x 6, 967, 192) shift, revision 1's two flops on chain 2; four-state and power-up (revision 1) pass | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | met |
+| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | 185 clusters; farthest register 97.30 um | 162 clusters, 42,032 um2; farthest register 90.72 um | met |
+| ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable; ECO 1 is not applied to the grade | not applicable; revision 1 synthesized and laid out afresh | met |
 
 ## ECO 1
 
@@ -141,6 +150,50 @@ tree figures from `make clock-tree GRADE=g156` on the same layout.
 | sign-off clock skew and latency | 0.52 ns, 2.00 ns |
 | frozen check against the base | ports, pins, pin order and outline unchanged; cells added 8,156, moved 40,474, removed 7,288, resized 22,977, nets rerouted 52,738 (a new layout, so only the four kept items bind) |
 
+## Compact derivative
+
+The derivative is revision 1 at the base's clocks in a rectangle at 65% starting utilization.
+Its first floorplan routed with no overflow and met timing; a denser spare lattice with points
+along the sample port's fence brought every register within 100 um of a spare cluster, and a
+setup margin of 0.45 ns in the repairs closed the register bank's read mux, which the flow's
+estimate read 0.4 ns more optimistic than the sign-off. No RTL change and no ECO after routing
+were needed (runs in `runs/compact-closure.rst`).
+
+<img src="runs/congestion_compact.png" width="49%" alt="Global-route congestion of the compact derivative (run compact-margin)">
+
+The gcells that global routing left over their capacity (orange by one track, red by more) over
+the placed derivative, run compact-margin: all at the tap file's read muxes and lane 0, none in
+the central gap.
+
+| figure | base (L) | compact derivative |
+|---|---|---|
+| die | 1,709.76 x 1,746.36 um, 2,985,856 um2 | 1,630.08 x 1,198.26 um, 1,953,261 um2 |
+| core | L of 2,424,040 um2 in a 1,700.16 x 1,738.80 um box | 1,620.48 x 1,190.70 um, 1,929,506 um2 |
+| utilization first placed, spares counted / routed | 52.28% / 55.45% | 65.37% / 69.89% |
+| cell area, routed, without fill | 860,165 um2 | 864,518 um2 |
+| global route usage, gcell edges over adjusted capacity | 26.32%, 164 edges by 201 tracks, none over the raw capacity | 32.71%, 172 edges by 207 tracks, none over the raw capacity |
+| worst setup slack, func / both modes | +0.448 / +0.298 ns | +0.181 / +0.181 ns |
+| worst hold slack | +0.074 ns | +0.079 ns |
+| power at cadence 33 / 512 | 12.33 / 5.76 mW | 12.07 / 5.33 mW |
+
+The derivative's sign-off figures below come from run signoff-release14 (slacks in ns), the tree
+figures from `make clock-tree DERIVATIVE=compact` and the real-time power from the power check
+alone with `-D cadence=512 -D watchdog_us=25000`, both on the same layout.
+
+| figure (derivative) | value |
+|---|---|
+| setup slack, func, slow / typical / fast | +0.181 / +2.919 / +3.385 |
+| setup slack, scan, slow / typical / fast | +0.728 / +2.171 / +2.951 |
+| hold slack, func, slow / typical / fast | +0.251 / +0.145 / +0.079 |
+| hold slack, scan, slow / typical / fast | +0.251 / +0.145 / +0.079 |
+| cells, cell area | 35,309 synthesized, 864,518 um2 routed (without fill) |
+| power at cadence 33 / 512, IR drop | 12.07 mW / 5.33 mW, 0.035% |
+| core clock tree, slow corner | 3,095 cells, 12 to 15 levels, register insertion 1.791 to 2.250 ns, skew 0.46 ns |
+| fabric clock tree, slow corner | 108 cells, 13 to 14 levels, register insertion 1.377 to 1.417 ns, skew 0.04 ns |
+| sign-off clock skew and latency | 0.48 ns, 1.90 ns |
+| scan chains | 973 flops each on chains 0 to 5, 967 on chain 6 (clk_core), 192 on chain 7 (clk_fab); INT_STATUS and INT_MASK bit 5 on chain 2 |
+| frozen check against the base | ports unchanged; cells added 8,121, moved 40,478, removed 7,406, resized 22,044, nets rerouted 52,966 (a new layout, so only the ports bind) |
+
 ## Power
 
 The sign-off's power check at the typical corner, sorted by `make power-groups` (runs power-base,
@@ -169,10 +222,10 @@ signoff-release12a). Revision 1 draws 12.35 mW.
 Closed: the specification (the design plan, the interface specification with revision 1, and
 the integration notes in `doc/`), the design review record, the bit-exact model and its vectors,
 the RTL at two lanes with its clock gates, the testbench and revision 1's, constraints for the
-func and scan modes, the flow to GDS with spare cells, ECO 1, the 156 MHz grade and the hand-off
-views of all three layouts. All three routed layouts meet timing in both modes at every corner,
-the DRC, antenna, IR-drop and power limits, and the floorplan, read-port, scan, four-state,
-power-up, gate-duty and spare checks.
+func and scan modes, the flow to GDS with spare cells, ECO 1, the 156 MHz grade, the compact
+derivative and the hand-off views of all four layouts. All four routed layouts meet timing in
+both modes at every corner, the DRC, antenna, IR-drop and power limits, and the floorplan,
+read-port, scan, four-state, power-up, gate-duty and spare checks.
 
 Open, each listed in `signoff/pending`:
 
@@ -197,6 +250,18 @@ Open, not a sign-off item:
 
 Weaknesses that fail no check:
 
+- The compact derivative's lane 1 read port has 338.4 um of routed wire against 350 um, a
+  margin of 11.6 um (run compact-margin).
+- The derivative's repairs keep 0.45 ns of setup slack in hand against the flow's own estimate,
+  which read its register bank's read mux 0.4 ns more optimistic than the sign-off. The margin
+  was sized on that one path; the sign-off's +0.181 ns is the figure that binds.
+- The derivative's register port registers get their clock up to 0.51 ns apart at the slow
+  corner, and its sign-off clock skew is 0.48 ns (0.30 ns in the base).
+- The kit's density rules were not run on the derivative.
+- ECO 1's own checks run power-up and gate duty on the committed RTL, which is revision 0,
+  since its level leaves the RTL as it is. Revision 1's RTL is checked by them only in the
+  derivative's run, with the power-up bench's identifier patched (`eco/eco1/power_up.patch`).
+
 - Lane 0's read port in the grade has 347.1 um of routed wire against 350 um, a margin of
   2.9 um, after the global-route stage's repair buffers were put back into the lane's fence
   (run g156-fence).
@@ -214,7 +279,8 @@ Weaknesses that fail no check:
   that it taps with wire on Metal4 or Metal5 are extended there; holding those layers too would
   take a route of their new branches apart from the old wire, which was not tried (run
   eco1-route).
-- The two flops of revision 1 are on no scan chain, so the scan patterns do not test them.
+- In ECO 1's layout the two flops of revision 1 are on no scan chain, so its scan patterns do
+  not test them. The compact derivative has them on chain 2.
 - A register-bank change takes many spares: the patch rebuilds every address compare from the
   address flops, and ECO 1 took its gates from clusters up to 162 um from their loads.
 - Every power figure is an estimate. The SRAMs' Liberty models carry their access energy under
@@ -247,7 +313,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF; revision 1's bench, equivalence and early checks (`make eco1-ci`); the 156 MHz grade's lock, design and early checks on its synthesized netlist (`make grade-ci`) |
+| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF; revision 1's bench, equivalence and early checks (`make eco1-ci`); the lock, design and early checks of the 156 MHz grade and of the compact derivative on their synthesized netlists (`make level-ci`) |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
@@ -255,9 +321,11 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make power-groups` | the sign-off's power by kind of cell and by unit |
 | `make route-picture` | the routed picture at the top of this page (OpenROAD, then ImageMagick's `convert`) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL (with `mutant-proof-negative`) |
-| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`) and for the 156 MHz grade (`make signoff-level GRADE=g156`) |
+| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`), for the 156 MHz grade (`make signoff-level GRADE=g156`) and for the compact derivative (`make signoff-level DERIVATIVE=compact`) |
 | `make ... GRADE=g156` | any step of the base's flow and checks for the 156 MHz grade, into `build/khoper_eq_g156/` (for example `make gds views GRADE=g156`) |
-| `make grade-ci GRADE=g156` | the grade's lock, design and early checks on its synthesized netlist, as CI runs them |
+| `make ... DERIVATIVE=compact` | any step of the flow and checks for the compact derivative, into `build/khoper_eq_compact/`, after `make eco1-sources` (for example `make gds views DERIVATIVE=compact`, or `make outline DERIVATIVE=compact` for its outline) |
+| `make level-ci GRADE=g156`, `make level-ci DERIVATIVE=compact` | a level's lock, design and early checks on its synthesized netlist, as CI runs them |
+| `make congestion-picture` | the placed layout with the gcells that global routing left over capacity (`build/.../layout/congestion.png`) |
 | `make eco1-gds`, `make eco1-views` | ECO 1 on the base's routed database: the patched sources, the resynthesized netlist, the patch on the spares, its routing, GDS and views in `build/khoper_eq_eco1/` |
 | `make eco1-signoff` | the sign-off of ECO 1 with `signoff/khoper_eq_eco1.toml`, then the own checks of its layout (`make eco1-signoff-scripts`) |
 | `make eco1-paths` | setup and hold at both corners in both modes on the paths that ECO 1 touched (with `eco1-paths-negative`) |
@@ -288,6 +356,6 @@ simulation, OpenROAD for pictures, and Python 3.
 | `flow/` | floorplan, pins, grid, scan, spare-cell, placement and ECO scripts and settings |
 | `eco/` | ECO 1: its patches of the RTL and the bench, the change as logic between the base's registers, its hookup and make rules |
 | `scripts/` | checks, cell counts, outline, pictures |
-| `signoff/` | sign-off limits, the configurations of the base, ECO 1 and the 156 MHz grade, their shared settings and modes, and the pending list |
+| `signoff/` | sign-off limits, the configurations of the base, ECO 1, the 156 MHz grade and the compact derivative, their shared settings, modes and power feed points, and the pending list |
 | `tools/` | everything specific to the synthesis, layout and equivalence programs |
 | `runs/` | table and records of the runs |
