@@ -69,11 +69,11 @@ names another run. Revision 1 is the layout of ECO 1 on the same base.
 | fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes | met |
 | hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | +0.079 ns (fast corner) | met |
 | modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | scan setup +0.728 ns, hold +0.079 ns | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.51 ns (register port, slow corner), sign-off port skew 0.34 ns | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.51 ns (register port, slow corner, the project's report); sign-off port skew 0.06 ns in func mode and 0.34 ns in scan mode | met |
 | outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check: ports, pins, pin order and outline) | its own limit, a rectangle with a die of at most 2,000,000 um2: die 1,630.08 x 1,198.26 um (1,953,261 um2), core 1,620.48 x 1,190.70 um; ports the base's (frozen check) | met |
 | starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | 52.57% first placed, spares counted; 55.70% routed | its own target, at least 65%: 65.37% of the core as first placed, spares counted; 69.89% routed | met |
 | layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | the same; LEF abstract equal to the base's but for antenna figures | the same; supply stripes over the whole height | met |
-| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.035% (worst rail) | met |
+| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.034% on VDD, 0.035% on VSS | met |
 | read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | met |
 | DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | DRC, LVS and antennas pass; density not run | DRC, LVS and antennas pass; density not run | met, density open |
 | burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | met |
@@ -187,7 +187,7 @@ alone with `-D cadence=512 -D watchdog_us=25000`, both on the same layout.
 | hold slack, func, slow / typical / fast | +0.251 / +0.145 / +0.079 |
 | hold slack, scan, slow / typical / fast | +0.251 / +0.145 / +0.079 |
 | cells, cell area | 35,309 synthesized, 864,518 um2 routed (without fill) |
-| power at cadence 33 / 512, IR drop | 12.07 mW / 5.33 mW, 0.035% |
+| power at cadence 33 / 512, IR drop | 12.07 mW / 5.33 mW, 0.034% on VDD and 0.035% on VSS |
 | core clock tree, slow corner | 3,095 cells, 12 to 15 levels, register insertion 1.791 to 2.250 ns, skew 0.46 ns |
 | fabric clock tree, slow corner | 108 cells, 13 to 14 levels, register insertion 1.377 to 1.417 ns, skew 0.04 ns |
 | sign-off clock skew and latency | 0.48 ns, 1.90 ns |
@@ -255,8 +255,10 @@ Weaknesses that fail no check:
 - The derivative's repairs keep 0.45 ns of setup slack in hand against the flow's own estimate,
   which read its register bank's read mux 0.4 ns more optimistic than the sign-off. The margin
   was sized on that one path; the sign-off's +0.181 ns is the figure that binds.
-- The derivative's register port registers get their clock up to 0.51 ns apart at the slow
-  corner, and its sign-off clock skew is 0.48 ns (0.30 ns in the base).
+- In the project's stage-timing report the derivative's register-port registers, on both clocks
+  together, get their clock up to 0.51 ns apart at the slow corner; the sign-off's port skew, a
+  clock at a time, is 0.06 ns in func mode. Its sign-off clock skew is 0.48 ns (0.30 ns in the
+  base), against the 0.2 ns that the tree builder is asked for.
 - The kit's density rules were not run on the derivative.
 - ECO 1's own checks run power-up and gate duty on the committed RTL, which is revision 0,
   since its level leaves the RTL as it is. Revision 1's RTL is checked by them only in the
