@@ -82,7 +82,7 @@ names another run. Revision 1 is the layout of ECO 1 on the same base.
 | bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | met |
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | met |
 | mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw: 27 of 30 and 17 of 20 caught, the same six survivors | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | equiv and rtl checks pass | met |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | equiv and rtl checks pass (37 of 22,601 points rest on random cycles) | met |
 | scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift; four-state and power-up pass | 8 chains (973 x 6, 967, 192) shift, revision 1's two flops on chain 2; four-state and power-up (revision 1) pass | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | met |
 | spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | 185 clusters; farthest register 97.30 um | 162 clusters, 42,032 um2; farthest register 90.72 um | met |
