@@ -194,6 +194,12 @@ signoff-release14   dca217f GDS, views, whole   +0.181 / (sign-off)    0       +
                             PASS, record
                             written), own
                             checks (pass)
+release14-confirm   b8cfc0c the derivative's    +0.181 / (sign-off)    0       +0.079 as         0     as compact-margin
+                            level alone from a                                        compact-
+                            clean clone (record                                       margin
+                            passes; frozen
+                            cannot run without
+                            the base's DEF)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were

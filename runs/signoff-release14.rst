@@ -54,3 +54,21 @@ Not run here: the kit's density rules on the derivative, and its power at the re
 which ran on its own (``signoff run signoff/khoper_eq_compact.toml --only power -D cadence=512
 -D watchdog_us=25000``) on the layout of run compact-margin, which is bit-identical, and gave
 5.33 mW.
+
+Run release14-confirm
+---------------------
+
+The derivative's level alone, ``make eco1-sources`` and then ``make signoff-level
+DERIVATIVE=compact THREADS=8`` without ``--record``, on a fresh clone of b8cfc0c with an empty
+build folder and an empty home folder. It built the same routed DEF (sha256 38471766...), the
+record check compared the figures with ``runs/signoff.csv`` and passed (16 of 16), and the own
+checks passed. The frozen check could not run, since the base's routed DEF, which it compares
+against, is built only by the base's level::
+
+    ERROR frozen       0 of 1 items passed, 0 s
+            error run: frozen.start: there is no file build/khoper_eq/final.def
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL khoper_eq_compact (not signed off): 30 passed; failed: frozen
+
+So the derivative's sign-off needs the base built first, as ``make signoff`` does.
+

@@ -260,6 +260,10 @@ Weaknesses that fail no check:
   clock at a time, is 0.06 ns in func mode. Its sign-off clock skew is 0.48 ns (0.30 ns in the
   base), against the 0.2 ns that the tree builder is asked for.
 - The kit's density rules were not run on the derivative.
+- The derivative's frozen check compares with the base's routed DEF, so its level signs off only
+  after the base's is built, as `make signoff` does. Run alone from a clean clone
+  (release14-confirm), it passed every other check and the record check, and the frozen check
+  could not run.
 - ECO 1's own checks run power-up and gate duty on the committed RTL, which is revision 0,
   since its level leaves the RTL as it is. Revision 1's RTL is checked by them only in the
   derivative's run, with the power-up bench's identifier patched (`eco/eco1/power_up.patch`).
