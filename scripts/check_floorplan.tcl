@@ -539,14 +539,14 @@ proc check_pins {name patterns test} {
 set corner_limit [expr {150 * $dbu}]
 if {$rectangle} {
   # Sample port on Metal2 on the north edge, starting within the corner limit
-  # east of the burst buffers, and the status pins east of it
-  # Against the burst buffers' planned east edge, bb0 flush west and bb1 a
-  # halo beside it, so that a moved macro fails its own rule only
+  # east of the burst buffers' planned east edge (bb0 flush west, bb1 a halo
+  # beside it, so that a moved macro fails its own rule only), and the status
+  # pins east of it
   set burst_width [[[ord::get_db] findMaster $burst] getWidth]
   set burst_x1 [expr {$cx0 + 2 * $burst_width + $halo}]
   check_pins sample {smp_*} {
     lassign $box x0 y0 x1 y1
-    expr {$::burst_x1 ne "" && $y1 == [$::die yMax] && [pin_layer $bterm] eq "Metal2"
+    expr {$y1 == [$::die yMax] && [pin_layer $bterm] eq "Metal2"
           && $x0 >= $::burst_x1 && ($x0 + $x1) / 2 - $::burst_x1 <= $::corner_limit}
   }
   set sample_x1 {}
