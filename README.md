@@ -20,7 +20,7 @@ layout that release 1.4 builds), each scaled to the same picture width: the deri
 **Release 1.4** is commit dca217f. It adds the compact derivative: revision 1 of the block
 (ID 0x4B455131 and the MIXED interrupt) at the base's clocks, laid out in a rectangle sized at
 65% starting utilization, with a die of 1,953,261 um2 against the L's 2,985,856 um2 (design
-plan, Compact derivative). All four levels are **signed off**: run signoff-release14, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of dca217f with an empty build folder, ended SIGNOFF PASS for the base, revision 1, the 156 MHz grade and the derivative (`signoff/khoper_eq_compact.toml`), and the project's own checks of all four layouts passed in the same run. The base's, revision 1's and the grade's routed DEFs are bit-identical to release 1.3's. CI (`.ci/run`) passed on 73a4af7, whose code is dca217f's, from a fresh clone with an empty home folder in 16 minutes. Later commits change documents and run records only.
+plan, Compact derivative). All four levels are **signed off**: run signoff-release14, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of dca217f with an empty build folder, ended SIGNOFF PASS for the base, revision 1, the 156 MHz grade and the derivative (`signoff/khoper_eq_compact.toml`), and the project's own checks of all four layouts passed in the same run. The base's, revision 1's and the grade's routed DEFs are bit-identical to release 1.3's. CI (`.ci/run`) passed on 73a4af7, whose code is dca217f's, from a fresh clone with an empty home folder in 16 minutes. Of the commits after it, 06854a5 changes code: it drops a dead condition from the floorplan check's sample-pin rule of the rectangle, and the derivative's floorplan check and its negative run were run again on it, but CI was not. The other commits up to the next release change documents and run records only.
 
 **Release 1.3** is commit e8a9e75, and it still rebuilds from its own commit. It adds the 156 MHz speed grade of the block: clk_core at
 6.410 ns, laid out again from the same RTL in the base's outline with the base's pins, so that a
@@ -32,8 +32,7 @@ grade (`signoff/khoper_eq_g156.toml`), and the project's own checks of all three
 in the same run. The base's and revision 1's routed DEFs are bit-identical to release 1.2's
 (sha256 89c83db8... and 6489038a...). CI (`.ci/run`) passed on e8a9e75 from a fresh clone with an
 empty home folder in 17 minutes; it runs the grade's lock, design and early checks on the grade's
-synthesized netlist, since placing it too would take CI past 20 minutes. Later commits change
-documents and run records only.
+synthesized netlist, since placing it too would take CI past 20 minutes.
 
 **Release 1.2** is commit 86704f0, and it still rebuilds from its own commit. Its base layout is release 1.1's block with 185 clusters of
 spare cells, and on that layout ECO 1 makes revision 1 of the block (ID 0x4B455131 and the MIXED
