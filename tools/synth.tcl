@@ -45,7 +45,11 @@ set parameters {}
 foreach assignment [env_or SYNTH_PARAMETERS ""] {
   lappend parameters -parameter $assignment
 }
-read_rtl -top $top {*}$parameters {*}$sources
+set defines {}
+foreach definition [env_or SYNTH_DEFINES ""] {
+  lappend defines -define $definition
+}
+read_rtl -top $top {*}$parameters {*}$defines {*}$sources
 
 read_sdc -read_dir [env_or SYNTH_SDC_DIR [file dirname $::env(SYNTH_SDC)]] $::env(SYNTH_SDC)
 
