@@ -276,3 +276,34 @@ and INT_MASK return bit 5, and writes to bits 31:6 of either are still ignored.
 
 Revision 0 reads 0 in bit 5 of both registers and never sets it, so software tells the two
 revisions apart by ID.
+
+512-word soft-bit derivative
+============================
+
+The derivative keeps the four timeslots' soft bits in two 512-word SRAMs instead of four
+256-word ones (design plan, 512-word soft-bit derivative). It is revision 1 in every register
+and reads the same identifier, 0x4B455131. Its ports, the soft-bit port's protocol and its
+read latency of three cycles, the ready, release and take-back rules of each timeslot and the
+register port are those of revision 1.
+
+Only the USF takes longer. Let L be the USF length that the block's family uses, the USF_LEN
+field of that family with values above 36 counted as 36. Every event that follows the
+correlation of a block comes L cycles of ``clk_core`` later than in revision 1:
+
+======================================== =====================================================
+port or register                         change for a complete block
+======================================== =====================================================
+``st_usf_valid``                         pulses L cycles later
+USF_RESULT t                             is written L cycles later
+INT_STATUS bits 1 (USF_VALID), 5 (MIXED) are set L cycles later, and ``irq`` follows them
+``st_busy``                              stays high L cycles longer after the block's burst 3
+STATUS OWNER bit t                       is set L cycles later, at the hand-over
+``sb_ready[t]``                          rises L core cycles later, give or take one
+                                         ``clk_fab`` cycle of synchronization
+======================================== =====================================================
+
+With a USF length of 0 nothing moves. A burst that waits for the equalizer while a block's USF
+is computed is taken L cycles later, and its events move with it. For example, at the reset
+value of 12 for GMSK, a GMSK block posts its USF 41 cycles after ``st_burst_done`` of its burst
+3, where revision 1 takes 29 (testbench run ``+test=mixed``, both builds). At the reset value
+of 36 for 8PSK, an 8PSK block posts it 36 cycles later than revision 1.

@@ -359,6 +359,8 @@ acs_merge      merges the lanes' winners and soft-bit minima, holds the two bank
                survivors and F terms, forms raw soft values
 soft_pack      rounds and saturates soft bits, packs six to a word, writes the soft-bit buffer
 softbit_buf    wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist, port A core, port B fabric
+softbit_pair   512-word derivative only: wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist for two
+               timeslots, port A core with a two-cycle read, port B fabric
 usf_corr       reads back the USF soft bits of a block and correlates them with the codewords
 eq_ctrl        burst sequencer, buffer and block bookkeeping, ownership, status and interrupts
 eq_regs        register bank on the core clock
@@ -1294,6 +1296,79 @@ The derivative's chains are its own: eight chains stitched by location, seven on
 all. Revision 1's two flops are on chain 2, ``u_regs.int_status[5]`` at place 911 and
 ``u_regs.int_mask[5]`` at place 901. A chip makes the derivative's scan patterns from its own
 netlist.
+
+512-word soft-bit derivative
+============================
+
+This derivative is revision 1 with its four soft-bit buffers merged into two
+RM_IHPSG13_2P_512x32_c2_bm_bist macros (685.49 x 219.77 um each), for a chip that takes
+fewer and larger macros. The RTL selects it with the define ``KHOPER_SB512``, and without the
+define every file reads as before. It is a define and not a parameter for two reasons. The
+sign-off testbench may not override parameters, so a design option reaches the RTL only through the
+defines of the design description. And a generate block would put the base's buffers into a
+generate scope (``genblk1.u_sb_buf0`` and so on), which renames cells of the released layouts,
+whose routed DEFs must stay as they are. Without the define the base, revision 1 and the
+156 MHz grade synthesize to the same netlists as before.
+
+The derivative's sources are revision 1's (``make eco1-sources``) with ``rtl/softbit_pair.sv``
+in place of ``rtl/softbit_buf.sv``. The wrapper is not in ``rtl/files.f``, so the base's
+checks never read it.
+
+Soft-bit store
+--------------
+
+Macro m holds timeslots 2m and 2m + 1. Bit 1 of the timeslot picks the macro and bit 0 is the
+macro's address bit 8, so each timeslot keeps 256 words, of which it uses 232 as before (see
+Soft-bit layout).
+
+============ ========================== ========== =======================================
+instance     timeslots                  words      ports
+============ ========================== ========== =======================================
+u_sb_pair0   0 (words 0 to 231),        512 x 32   A core: packer writes, correlator reads
+             1 (words 256 to 487)                  B fabric: decoder reads
+u_sb_pair1   2 and 3, the same way      512 x 32   the same
+============ ========================== ========== =======================================
+
+Port A is shared by the packer and the correlator of both timeslots of a pair, as it was within
+one buffer. The controller runs the correlator only after the packer has finished, so the two
+never meet on the port. Port B serves the decoder's reads of both timeslots. The read port
+(``sb_port``) decodes one timeslot enable per fabric cycle from ``sb_rd_ts``, so the enables
+are one-hot and a macro's port B takes at most one read per edge. The read port is unchanged,
+a read still returns in cycle n + 3, and port B's clock-to-output of 6.86 ns still fits the
+9.615 ns fabric period.
+
+Ownership stays per timeslot. The ready flags, releases and take-backs work on timeslots as
+before, and the rule that the two sides never touch one timeslot's words at the same time
+still holds. The two ports of one macro can now be busy in the same cycle, for example the
+packer writing timeslot 1 while the decoder reads timeslot 0. They then reach different
+halves of the array, never the same word.
+
+Read path
+---------
+
+At the slow corner the 512x32 macro's port A clock-to-output is 6.56 to 6.86 ns, against
+5.25 ns for the 256x32. With the core period of 7.211 ns less 0.217 ns of setup uncertainty
+and the flop's setup, a capture one cycle after the read edge cannot close. The derivative
+therefore reads port A in two cycles:
+
+* The correlator issues at most one port-A read every two core cycles.
+* It holds the address for both cycles but asserts the read enable (A_MEN, A_REN) in the
+  first cycle only, so the macro takes exactly one read edge.
+* The capture flops at the macro load two cycles after the read edge, behind a clock gate as
+  in the base.
+
+The constraints cover the path from the macros' A_CLK to the capture flops with a multicycle
+path of 2 for setup and 1 for hold. Holding the enable as well would give a second read edge
+in the second cycle, which starts a new access whose output may move before the capture. The
+correlator asserts in simulation that its read enable is never high in two consecutive cycles.
+Packer writes keep one cycle each, since a write never changes A_DOUT.
+
+The correlator's pipeline gets one more stage, so that each soft bit's slot, burst match and
+codeword bits reach the score adders with its word. Its issue stage waits one cycle after each
+USF bit. For a USF length L of 1 to 36 the issue phase takes 2L - 1 cycles instead of L, and
+the pipeline one cycle more, so the correlation ends L core cycles later than in the base. A
+length of 0 issues nothing and takes as long as before. The interface specification gives the
+effect at the ports (512-word soft-bit derivative).
 
 RTL freeze
 ==========

@@ -369,6 +369,71 @@ module khoper_eq #(
     .margin      (usf_margin)
   );
 
+`ifdef KHOPER_SB512
+  // Soft-bit buffer pairs: timeslot bit 1 picks the macro and bit 0 is its address bit 8
+  logic [3:0]  sb_b_en;
+  logic [7:0]  sb_b_addr;
+  logic [31:0] sb_b_rdata [4];
+  logic [1:0]  pair_a_en;
+  logic [1:0]  pair_a_ts;
+  logic [8:0]  pair_a_addr;
+  logic [31:0] pair_a_rdata [2];
+  logic [1:0]  pair_b_en;
+  logic [8:0]  pair_b_addr [2];
+  logic [31:0] pair_b_rdata [2];
+
+  // Port A, shared by the packer and the correlator
+  assign pair_a_ts = pack_wr_en ? pack_wr_ts : usf_ts;
+  assign pair_a_addr = {pair_a_ts[0], pack_wr_en ? pack_wr_addr : usf_rd_addr};
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      pair_a_en[m] = (pack_wr_en && (pack_wr_ts[1] == 1'(m))) || (usf_rd_en && (usf_ts[1] == 1'(m)));
+    end
+  end
+
+  assign usf_rd_data = pair_a_rdata[usf_ts[1]];
+
+  // Port B. The port's timeslot enables are one-hot, so a macro takes one read at a time.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      pair_b_en[m] = sb_b_en[2*m] | sb_b_en[2*m+1];
+      pair_b_addr[m] = {sb_b_en[2*m+1], sb_b_addr};
+      sb_b_rdata[2*m] = pair_b_rdata[m];
+      sb_b_rdata[2*m+1] = pair_b_rdata[m];
+    end
+  end
+
+  softbit_pair u_sb_pair0 (
+    .clk_a   (clk_core),
+    .test_en (gate_test),
+    .a_en    (pair_a_en[0]),
+    .a_we    (pack_wr_en),
+    .a_addr  (pair_a_addr),
+    .a_wdata (pack_wr_data),
+    .a_mask  (pack_wr_mask),
+    .a_rdata (pair_a_rdata[0]),
+    .clk_b   (clk_fab),
+    .b_en    (pair_b_en[0]),
+    .b_addr  (pair_b_addr[0]),
+    .b_rdata (pair_b_rdata[0])
+  );
+
+  softbit_pair u_sb_pair1 (
+    .clk_a   (clk_core),
+    .test_en (gate_test),
+    .a_en    (pair_a_en[1]),
+    .a_we    (pack_wr_en),
+    .a_addr  (pair_a_addr),
+    .a_wdata (pack_wr_data),
+    .a_mask  (pack_wr_mask),
+    .a_rdata (pair_a_rdata[1]),
+    .clk_b   (clk_fab),
+    .b_en    (pair_b_en[1]),
+    .b_addr  (pair_b_addr[1]),
+    .b_rdata (pair_b_rdata[1])
+  );
+`else
   // Soft-bit buffers, port A shared by the packer and the correlator
   logic [3:0]  sb_a_en;
   logic [7:0]  sb_a_addr;
@@ -446,6 +511,7 @@ module khoper_eq #(
     .b_addr  (sb_b_addr),
     .b_rdata (sb_b_rdata[3])
   );
+`endif
 
   // Soft-bit read port and ownership handshakes
   logic [3:0] handover;

@@ -5,6 +5,10 @@
 // of the word and added to or subtracted from each of the eight codeword scores. Bits of a
 // burst whose modulation differs from the family add zero. When the last bit is in, the scores
 // are ranked one per cycle for the best codeword and the second-best score.
+//
+// With KHOPER_SB512 the soft bits sit in 512-word macros whose read data needs two cycles.
+// A bit is then issued every other cycle, each read is a one-cycle enable with the address
+// held for two, and the soft bit is cut out one cycle later.
 
 module usf_corr (
   input  logic        clk,
@@ -27,7 +31,11 @@ module usf_corr (
 );
 
   localparam int MaxBits = 36;
+`ifdef KHOPER_SB512
+  localparam int Pipe = 6;
+`else
   localparam int Pipe = 5;
+`endif
 
   typedef enum logic [1:0] {
     Idle,
@@ -43,6 +51,10 @@ module usf_corr (
   logic [3:0]  mods_q;
 
   // Pipeline valid bits: table entry, read issue, read in flight (2), soft bit
+`ifdef KHOPER_SB512
+  // One more cycle in flight, and a wait cycle after each issue
+  logic issue_wait;
+`endif
   logic [Pipe-1:0] valid;
 
   // Sequencer, pipeline and ranking run on a gate that is open from start until the
@@ -67,8 +79,15 @@ module usf_corr (
       family_q   <= 1'b0;
       mods_q     <= '0;
       valid      <= '0;
+`ifdef KHOPER_SB512
+      issue_wait <= 1'b0;
+`endif
     end else begin
+`ifdef KHOPER_SB512
+      valid <= {valid[Pipe-2:0], state == Issue && !issue_wait};
+`else
       valid <= {valid[Pipe-2:0], state == Issue};
+`endif
 
       case (state)
         Idle: begin
@@ -80,11 +99,24 @@ module usf_corr (
             state     <= (usf_len == 0) ? Drain : Issue;
           end
         end
+`ifdef KHOPER_SB512
+        Issue: begin
+          if (issue_wait) begin
+            tbl_index  <= tbl_index + 6'd1;
+            issue_wait <= 1'b0;
+          end else if (tbl_index == bit_count - 6'd1) begin
+            state <= Drain;
+          end else begin
+            issue_wait <= 1'b1;
+          end
+        end
+`else
         Issue: begin
           tbl_index <= tbl_index + 6'd1;
           if (tbl_index == bit_count - 6'd1)
             state <= Drain;
         end
+`endif
         Drain: begin
           rank_index <= 3'd1;
           if (valid == '0)
@@ -136,12 +168,29 @@ module usf_corr (
       rd_en <= valid[0] && (mods_q[burst] == family_q);
   end
 
+`ifdef KHOPER_SB512
+  // The address stays on the macro for both cycles of a read
+  always_ff @(posedge clk_run) begin
+    if (valid[0]) begin
+      rd_addr  <= burst_base + 8'(word_in_burst);
+      slot2    <= 3'(soft_index - 9'(word_in_burst) * 9'd6);
+      match2   <= mods_q[burst] == family_q;
+      cw_bits2 <= cw_bits1;
+    end
+  end
+
+  // The capture behind the macro is a two-cycle path, so a read enable must never follow
+  // another. The soft-bit pair relies on this.
+  read_spacing: assert property (@(posedge clk) disable iff (!rst_n) rd_en |=> !rd_en)
+    else $error("usf_corr: read enables in consecutive cycles");
+`else
   always_ff @(posedge clk_run) begin
     rd_addr  <= burst_base + 8'(word_in_burst);
     slot2    <= 3'(soft_index - 9'(word_in_burst) * 9'd6);
     match2   <= mods_q[burst] == family_q;
     cw_bits2 <= cw_bits1;
   end
+`endif
 
   // Stages 3 and 4: wait for the read data
   logic [2:0] slot3, slot4;
@@ -156,6 +205,40 @@ module usf_corr (
     match4   <= match3;
     cw_bits4 <= cw_bits3;
   end
+
+`ifdef KHOPER_SB512
+  // Stage 5: one more wait for the slower macro
+  logic [2:0] slot5;
+  logic       match5;
+  logic [7:0] cw_bits5;
+
+  always_ff @(posedge clk_run) begin
+    slot5    <= slot4;
+    match5   <= match4;
+    cw_bits5 <= cw_bits4;
+  end
+
+  // Stage 6: soft bit, zero for a burst of the other modulation
+  logic signed [4:0] soft_word_bit;
+  logic signed [4:0] soft6;
+  logic [7:0]        cw_bits6;
+
+  always_comb begin
+    case (slot5)
+      3'd0:    soft_word_bit = rd_data[4:0];
+      3'd1:    soft_word_bit = rd_data[9:5];
+      3'd2:    soft_word_bit = rd_data[14:10];
+      3'd3:    soft_word_bit = rd_data[19:15];
+      3'd4:    soft_word_bit = rd_data[24:20];
+      default: soft_word_bit = rd_data[29:25];
+    endcase
+  end
+
+  always_ff @(posedge clk_run) begin
+    soft6    <= match5 ? soft_word_bit : 5'sd0;
+    cw_bits6 <= cw_bits5;
+  end
+`else
 
   // Stage 5: soft bit, zero for a burst of the other modulation
   logic signed [4:0] soft_word_bit;
@@ -177,6 +260,7 @@ module usf_corr (
     soft5    <= match4 ? soft_word_bit : 5'sd0;
     cw_bits5 <= cw_bits4;
   end
+`endif
 
   // Scores: 36 bits of magnitude 16 at most stay within 11 bits
   logic signed [10:0] score [8];
@@ -194,7 +278,11 @@ module usf_corr (
       if (start && state == Idle)
         score[c] <= '0;
       else
+`ifdef KHOPER_SB512
+        score[c] <= cw_bits6[c] ? score[c] - 11'(soft6) : score[c] + 11'(soft6);
+`else
         score[c] <= cw_bits5[c] ? score[c] - 11'(soft5) : score[c] + 11'(soft5);
+`endif
     end
   end
 
