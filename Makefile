@@ -7,62 +7,52 @@ include tools/tools.mk
 include flow/plan.mk
 include flow/outline.mk
 include flow/clock_tree.mk
-ifeq ($(DERIVATIVE),compact)
-include flow/outline_compact.mk
-undefine NOTCH_X
-undefine NOTCH_Y
-unexport NOTCH_X NOTCH_Y
-UTILISATION := $(COMPACT_UTILISATION)
-SPARE_PITCH := $(COMPACT_SPARE_PITCH)
-endif
 
 TOP := khoper_eq
 N_LANES ?= 2
 THREADS ?= 4
 BUILD ?= build
 
-# Speed grade: base, the 138.67 MHz block, or g156, the 156 MHz grade in the
-# same outline and pins. The constraints take the grade's periods from
-# SPEED_GRADE (constraints/periods.sdc), and the layout settings its own (flow/
-# config.mk). A grade other than the base signs off as the level
-# khoper_eq_GRADE and builds into build/khoper_eq_GRADE.
+# Level: the base block, a speed grade other than the base's 138.67 MHz
+# (GRADE) or a derivative (DERIVATIVE), never both. Any level but the base
+# signs off as khoper_eq_NAME, builds into build/khoper_eq_NAME and reads its
+# own settings from flow/grade_NAME.mk or flow/derivative_NAME.mk, which the
+# layout flow reads too. The constraints take the grade's periods from
+# SPEED_GRADE (constraints/periods.sdc).
 GRADE ?= base
-export SPEED_GRADE := $(GRADE)
-ifeq ($(GRADE),base)
-LEVEL := $(TOP)
-LEVEL_BUILD := $(BUILD)
-else
-LEVEL := $(TOP)_$(GRADE)
-LEVEL_BUILD := $(BUILD)/$(LEVEL)
-endif
-DESIGN := $(if $(filter base,$(GRADE)),design.json,design_$(GRADE).json)
-
-# Derivative: none, or compact, revision 1 at the base's clocks laid out again
-# in a rectangle at 65% starting utilization (flow/derivative_compact.mk). It
-# signs off as the level khoper_eq_DERIVATIVE, builds into its folder and
-# takes the netlist of the patched sources that ECO 1 synthesizes, so that
-# `make eco1-sources` comes first.
 DERIVATIVE ?= none
+export SPEED_GRADE := $(GRADE)
 export DERIVATIVE
+
 ifneq ($(DERIVATIVE),none)
 ifneq ($(GRADE),base)
 $(error a derivative is built at the base's speed grade)
 endif
 LEVEL := $(TOP)_$(DERIVATIVE)
-LEVEL_BUILD := $(BUILD)/$(LEVEL)
-FILELIST := $(BUILD)/eco1/src/rtl/files.f
+LEVEL_SETTINGS := flow/derivative_$(DERIVATIVE).mk
+else ifneq ($(GRADE),base)
+LEVEL := $(TOP)_$(GRADE)
+LEVEL_SETTINGS := flow/grade_$(GRADE).mk
+else
+LEVEL := $(TOP)
 endif
+LEVEL_BUILD := $(if $(LEVEL_SETTINGS),$(BUILD)/$(LEVEL),$(BUILD))
 
-# Revision of the RTL-level checks: the committed sources, or with ECO 1's
-# patch and its testbench for the compact derivative
-RTL_PATCH := $(if $(filter compact,$(DERIVATIVE)),eco/eco1/rtl.patch,none)
-BENCH_SOURCE := $(if $(filter compact,$(DERIVATIVE)),$(BUILD)/eco1/src/tb/khoper_eq_tb.sv,tb/khoper_eq_tb.sv)
-POWER_UP_BENCH := $(if $(filter compact,$(DERIVATIVE)),$(BUILD)/eco1/src/tests/reset/power_up_tb.sv,tests/reset/power_up_tb.sv)
-ifeq ($(DERIVATIVE),compact)
-export SOFTBIT_EDGE := 0
-endif
-# Flops that the floorplan check must find on a scan chain: revision 1's two
-CHECK_SCAN_NAMED := $(if $(filter compact,$(DERIVATIVE)),*u_regs.int_status?5?* *u_regs.int_mask?5?*)
+# The base's settings, which a level's file may override
+DESIGN := design.json
+FILELIST ?= rtl/files.f
+SYNTH_DIR = $(LEVEL_BUILD)/synth/lanes$(N_LANES)
+OUTLINE_FILE := flow/outline.mk
+OUTLINE_ARGS :=
+RTL_PATCH := none
+BENCH_SOURCE := tb/khoper_eq_tb.sv
+POWER_UP_BENCH := tests/reset/power_up_tb.sv
+BASE_DEF = $(BUILD)/$(TOP)/final.def
+FROZEN_START :=
+
+FLOW_DIR := flow/
+include $(LEVEL_SETTINGS)
+
 # The benches run at the core period of the grade's design description
 export BENCH_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in \
   json.load(open('$(DESIGN)'))['clocks'] if c['port'] == 'clk_core'))")
@@ -99,10 +89,8 @@ CELL_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
             sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
-FILELIST ?= rtl/files.f
 RTL := $(shell grep -v '^\#' $(FILELIST) 2>/dev/null)
 
-SYNTH_DIR = $(if $(filter none,$(DERIVATIVE)),$(LEVEL_BUILD)/synth/lanes$(N_LANES),$(BUILD)/eco1/synth)
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 LAYOUT_DIR = $(LEVEL_BUILD)/layout
 LAYOUT = $(abspath $(LAYOUT_DIR))
@@ -142,8 +130,6 @@ sizing:
 	column -t $(BUILD)/synth/sizing.tsv
 
 # The outline is committed, so it changes only when asked for
-OUTLINE_ARGS = $(if $(filter compact,$(DERIVATIVE)),--shape rectangle --width $(COMPACT_WIDTH))
-OUTLINE_FILE = flow/outline$(if $(filter compact,$(DERIVATIVE)),_compact).mk
 
 outline: $(NETLIST) scripts/outline.py scripts/cells.py
 	$(PYTHON) scripts/outline.py $(CELL_LIBS) --utilisation $(UTILISATION) $(OUTLINE_ARGS) \
@@ -319,13 +305,13 @@ $(CHECKS)/start_area.txt: $(CHECK_START_ODB) $(CHECK_SPARES_ODB) scripts/start_a
 	cat $@
 
 check-floorplan: $(CHECK_ODB) $(CHECKS)/start_area.txt
-	$(if $(CHECK_SCAN_NAMED),CHECK_SCAN_NAMED='$(CHECK_SCAN_NAMED)' )CHECK_ODB=$(CHECK_ODB) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
+	CHECK_ODB=$(CHECK_ODB) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
 	CHECK_MISSES=$(abspath flow/floorplan.misses) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|passed' $(CHECKS)/floorplan.log; exit $$status
 
 check-floorplan-negative: $(CHECK_ODB) $(CHECKS)/start_area.txt
-	$(if $(CHECK_SCAN_NAMED),CHECK_SCAN_NAMED='$(CHECK_SCAN_NAMED)' )BREAK_ODB=$(CHECK_ODB) BREAK_OUT=$(abspath $(CHECKS)/broken.odb) \
+	BREAK_ODB=$(CHECK_ODB) BREAK_OUT=$(abspath $(CHECKS)/broken.odb) \
 	  $(PNR_RUN) scripts/break_floorplan.tcl > $(CHECKS)/break_floorplan.log 2>&1
 ifdef NOTCH_X
 	CHECK_ODB=$(abspath $(CHECKS)/broken.odb) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
@@ -343,7 +329,7 @@ ifdef NOTCH_X
 	  else echo "check-floorplan-negative: the broken floorplan was NOT caught"; exit 1; fi
 else
 	awk '{printf "%.1f %.1f %s\n", $$1 * 0.9, $$2, $$3}' $(CHECKS)/start_area.txt > $(CHECKS)/start_area_broken.txt
-	$(if $(CHECK_SCAN_NAMED),CHECK_SCAN_NAMED='$(CHECK_SCAN_NAMED)' )CHECK_ODB=$(abspath $(CHECKS)/broken.odb) \
+	CHECK_ODB=$(abspath $(CHECKS)/broken.odb) \
 	CHECK_START_AREA=$(abspath $(CHECKS)/start_area_broken.txt) N_LANES=$(N_LANES) CHECK_MISSES=$(abspath flow/floorplan.misses) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
 	  grep '^FAIL' $(CHECKS)/floorplan_broken.log | grep -v 'listed miss'; missed=; \
@@ -404,10 +390,22 @@ signoff:
 	  $(MAKE) --no-print-directory eco1-sources || status=1; \
 	  $(MAKE) --no-print-directory signoff-level DERIVATIVE=compact || status=1; exit $$status
 
-# The sign-off of one grade's layout, and the own checks of it
-signoff-level: gds views
+# The sign-off of one level's layout, and the own checks of it
+signoff-level: $(FROZEN_START) gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+
+# The base's routed DEF, where the frozen check of another level starts, is
+# made by the base's own make when it is missing and never made again here.
+# That make must not see this level's exports in its environment, because
+# the base takes some settings from there (SPARE_PITCH in flow/plan.mk) and
+# leaves others unset (SOFTBIT_EDGE), so every variable of these makefiles is
+# cleared for it.
+MAKEFILE_VARIABLES = $(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),$(name)))
+
+$(BASE_DEF):
+	env $(addprefix -u ,$(filter-out MAKEFLAGS MFLAGS SHELL,$(MAKEFILE_VARIABLES))) \
+	  $(MAKE) --no-print-directory gds GRADE=base DERIVATIVE=none
 
 # Supply feed points of the power check, where the chip's TopMetal2 straps
 # cross the block's TopMetal1 stripes, written into the level's power

@@ -84,10 +84,12 @@ eco1-signoff-scripts: eco1-views
 	  || { echo "eco1-signoff-scripts: eco1-paths FAILED"; status=1; }; \
 	exit $$status
 
-# Sign-off of the ECO with its own configuration, then its own checks
+# Sign-off of the ECO with its own configuration, then its own checks. Its
+# frozen check starts from the base's routed DEF.
 ECO1_SIGNOFF_CONFIG = signoff/khoper_eq_eco1.toml
+ECO1_FROZEN_START = $(BASE_DEF)
 
-eco1-signoff: eco1-views
+eco1-signoff: $(ECO1_FROZEN_START) eco1-views
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1; status=$$?; \
 	  $(MAKE) --no-print-directory eco1-signoff-scripts || status=1; exit $$status
 

@@ -1,7 +1,23 @@
-# Layout settings of the compact derivative that differ from the base's
+# Compact derivative: revision 1 laid out again in a rectangle, at the base's
+# clocks. Read by the Makefile and by the layout flow.
+
+# Sources, benches and netlist of revision 1, the patched copies that ECO 1
+# makes (make eco1-sources first)
+FILELIST = $(BUILD)/eco1/src/rtl/files.f
+SYNTH_DIR = $(BUILD)/eco1/synth
+RTL_PATCH = eco/eco1/rtl.patch
+BENCH_SOURCE = $(BUILD)/eco1/src/tb/khoper_eq_tb.sv
+POWER_UP_BENCH = $(BUILD)/eco1/src/tests/reset/power_up_tb.sv
+
+# Sign-off: the frozen check holds the ports to the base's routed DEF, and
+# the floorplan check must find revision 1's two new flops on a scan chain
+FROZEN_START = $(BASE_DEF)
+export CHECK_SCAN_NAMED = *u_regs.int_status?5?* *u_regs.int_mask?5?*
 
 # Rectangle at 65% starting utilization, with no notch
-include $(FLOW_DIR)outline_compact.mk
+OUTLINE_FILE = $(FLOW_DIR)outline_compact.mk
+OUTLINE_ARGS = --shape rectangle --width $(COMPACT_WIDTH)
+include $(OUTLINE_FILE)
 undefine NOTCH_X
 undefine NOTCH_Y
 unexport NOTCH_X NOTCH_Y

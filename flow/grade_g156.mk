@@ -1,4 +1,10 @@
-# Layout settings of the 156 MHz speed grade that differ from the base's
+# The 156 MHz speed grade, in the base's outline and pins. Read by the
+# Makefile and by the layout flow.
+
+# Design description with the grade's periods, and the base's routed DEF that
+# the frozen check holds the outline and pins to
+DESIGN = design_g156.json
+FROZEN_START = $(BASE_DEF)
 
 # Repair buffers that the global-route stage adds on a fenced path join its
 # region (flow/global_route_post.tcl). The base has no such step, so that its
