@@ -262,6 +262,47 @@ timing-cts: $(LAYOUT_DIR)/timing_cts_func.tsv $(LAYOUT_DIR)/timing_cts_scan.tsv
 
 timing-route: $(ROUTE_TIMING)/timing_route_func.tsv $(ROUTE_TIMING)/timing_route_scan.tsv
 
+# Setup slack of the flow's readings against the sign-off's at the slow
+# corner in func mode, for the 200 worst endpoints of each clock. The flow's
+# routed reading and its estimate at global route come from the layout
+# program; the sign-off's SPEF, at its own and at nominal capacitance, and the
+# flow's SPEF are timed on the routed DEF as the sign-off times it, which
+# also gives each endpoint its clock.
+CORRELATION ?= $(LEVEL_BUILD)/correlation
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/full
+CORRELATION_CSV ?= runs/$(LEVEL)_correlation.csv
+CORRELATION_LABEL ?= $(LEVEL)
+CORRELATION_SPEFS = signoff_slow:$(CORRELATION_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+                    signoff_nominal:$(CORRELATION_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+                    flow_spef:$(ROUTE_TIMING)/timing_route_func.tsv.spef
+FLOW_READING = $(STAGE_TIMING) TIMING_SDC=$(abspath constraints/func.sdc) TIMING_PATHS=1500
+
+.PHONY: timing-correlation
+timing-correlation: scripts/endpoint_paths.tcl scripts/timing_load.tcl scripts/slack_correlation.py
+	mkdir -p $(CORRELATION)/flow_route $(CORRELATION)/flow_estimate
+	cd $(CORRELATION)/flow_route && $(FLOW_READING) TIMING_ODB=$(RESULTS)/6_final.odb TIMING_PARASITICS=extract \
+	  TIMING_REPORT=$(abspath $(CORRELATION))/flow_route/route $(PNR_RUN) $(abspath scripts/endpoint_paths.tcl) > run.log 2>&1
+	cd $(CORRELATION)/flow_estimate && $(FLOW_READING) TIMING_ODB=$(RESULTS)/5_1_grt.odb TIMING_PARASITICS=global_routing \
+	  TIMING_REPORT=$(abspath $(CORRELATION))/flow_estimate/route $(PNR_RUN) $(abspath scripts/endpoint_paths.tcl) > run.log 2>&1
+	for reading in $(CORRELATION_SPEFS); do \
+	  name=$${reading%%:*}; mkdir -p $(CORRELATION)/$$name; \
+	  TIMING_LEFS="$(LEFS)" TIMING_SLOW_LIBS="$(SLOW_LIBS)" TIMING_DEF=$(abspath $(FINAL))/final.def \
+	  TIMING_SPEF=$${reading#*:} TIMING_SDC=$(abspath constraints/func.sdc) TIMING_PATHS=1500 \
+	  TIMING_REPORT=$(abspath $(CORRELATION))/$$name/route \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/endpoint_paths.tcl > $(CORRELATION)/$$name/run.log 2>&1 \
+	    || exit 1; \
+	done
+	$(PYTHON) scripts/slack_correlation.py --signoff $(CORRELATION_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv \
+	  --clocks $(CORRELATION)/signoff_slow/route.ends --signoff-paths $(CORRELATION)/signoff_slow/route.paths \
+	  --flow $(CORRELATION)/flow_route/route.ends --flow-paths $(CORRELATION)/flow_route/route.paths \
+	  --estimate $(CORRELATION)/flow_estimate/route.ends --nominal $(CORRELATION)/signoff_nominal/route.ends \
+	  --flow-spef $(CORRELATION)/flow_spef/route.ends --def $(FINAL)/final.def \
+	  --label "$(CORRELATION_LABEL)" -o $(CORRELATION_CSV) > $(CORRELATION)/summary.txt; \
+	  status=$$?; cat $(CORRELATION)/summary.txt; exit $$status
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FINAL)/final.def flow=$(ROUTE_TIMING)/timing_route_func.tsv.spef \
+	  signoff_slow=$(CORRELATION_SIGNOFF)/parasitics/slow_1p08V_125C.spef > $(CORRELATION)/layer_rc.txt; \
+	  status=$$?; cat $(CORRELATION)/layer_rc.txt; exit $$status
+
 # Files of the sign-off configuration
 FINAL = $(BUILD)/$(LEVEL)
 

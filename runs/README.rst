@@ -200,6 +200,12 @@ release14-confirm   b8cfc0c the derivative's    +0.181 / (sign-off)    0       +
                             passes; frozen
                             cannot run without
                             the base's DEF)
+compact-correlation 800560d timing only: the    +0.181 / +1.616        0       n/a    n/a       n/a   as compact-margin
+                    \*      flow's readings of  (sign-off); flow
+                            compact-margin's    +0.556 / +1.786
+                            routed layout       (routed reading)
+                            against the
+                            sign-off's
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -269,6 +275,9 @@ Records:
 * ``compact-closure.rst``: the compact derivative from its first floorplan to a layout that
   passes, with the congestion pictures of the first and last runs (``congestion_compact_first.png``,
   ``congestion_compact.png``) and the routed picture (``route_compact.png``).
+* ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
+  routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
+  it proposes for the next derivative.
 
 In route-dfe-stage the router's last pass, after the antenna diodes, counts 38 shorts of
 zero width on Metal2 and Metal3. Each is a sample or status pin on the notch's edge touching

@@ -1,6 +1,6 @@
 # A layout with its constraints at the slow and fast corners, with parasitics
-# estimated from the placement or extracted from the routes, for the timing
-# reports that look at both corners in one session
+# estimated from the placement or the global routes, or extracted from the
+# routes, for the timing reports that look at both corners in one session
 
 define_corners slow fast
 foreach lib $::env(TIMING_SLOW_LIBS) {
@@ -20,6 +20,8 @@ if {$::env(TIMING_PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file $::env(TIMING_RCX)
   write_spef $::env(TIMING_REPORT).spef
   read_spef $::env(TIMING_REPORT).spef
+} elseif {$::env(TIMING_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
