@@ -22,6 +22,8 @@ source $constraints_dir/environment.sdc
 
 source $constraints_dir/interfaces.sdc
 
+source $constraints_dir/softbit_read.sdc
+
 # Scan controls
 # scan_en and scan_mode have no case analysis here, so that the shift paths get hold
 # repair and scan_en a buffer tree at the functional periods. The sign-off modes set

@@ -24,6 +24,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraints_dir/interfaces.sdc
 
+source $constraints_dir/softbit_read.sdc
+
 source $constraints_dir/scan_ends.sdc
 
 source $constraints_dir/crossings.sdc

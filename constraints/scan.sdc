@@ -22,6 +22,8 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source $constraints_dir/interfaces.sdc
 
+source $constraints_dir/softbit_read.sdc
+
 # Scan ports
 # The tester drives and strobes the chains through the chip's pads. We leave it 30% of
 # the shift period (6 ns), which gives the chain ends 13 ns. Chain 7 is on clk_fab.
