@@ -58,21 +58,35 @@ module softbit_pair (
   // The 512-word macro's clock-to-output does not fit one core cycle, so the path from
   // A_CLK to these flops is a multicycle path of two. It holds only because no read edge
   // comes in between, which the correlator ensures and asserts.
+  logic a_read;
   logic a_read_issued;
   logic a_read_settled;
+  logic capture;
   logic clk_read;
 
+  assign a_read = a_en & ~a_we;
+
   always_ff @(posedge clk_a) begin
-    a_read_issued  <= a_en & ~a_we;
+    a_read_issued  <= a_read;
     a_read_settled <= a_read_issued;
   end
 
+  assign capture = a_read_settled;
+
   clk_gate u_gate_read (
     .clk     (clk_a),
-    .en      (a_read_settled),
+    .en      (capture),
     .test_en (test_en),
     .gclk    (clk_read)
   );
+
+  // The constraints' multicycle path of two holds only for these two rules
+  read_gap: assert property (@(posedge clk_a) a_read |=> !a_read)
+    else $error("softbit_pair: port A reads in consecutive cycles");
+  read_issue: assert property (@(posedge clk_a) a_read |=> a_read_issued)
+    else $error("softbit_pair: port A read not captured on the second edge after it");
+  read_capture: assert property (@(posedge clk_a) a_read_issued |=> capture)
+    else $error("softbit_pair: port A read not captured on the second edge after it");
 
   always_ff @(posedge clk_read) begin
     a_rdata <= a_dout;
