@@ -49,6 +49,10 @@ BENCH_SOURCE := tb/khoper_eq_tb.sv
 POWER_UP_BENCH := tests/reset/power_up_tb.sv
 BASE_DEF = $(BUILD)/$(TOP)/final.def
 FROZEN_START :=
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+RTL_DEFINES :=
+GATE_DUTY_LIMITS := tests/gates/duty_limits.txt
+BROKEN_MACRO_RULES := macros.sb3:
 
 FLOW_DIR := flow/
 include $(LEVEL_SETTINGS)
@@ -80,7 +84,6 @@ export FLOW_SDC := $(abspath $(SDC))
 # Views
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
@@ -114,7 +117,7 @@ $(NETLIST): $(FILELIST) $(RTL) $(SDC) $(SDC_FILES) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL) $(SYNTH_DIR)/rtl/
 	for source in $(RTL); do echo $(SYNTH_DIR)/rtl/$$(basename $$source); done > $(SYNTH_DIR)/rtl/files.f
-	SYNTH_TOP=$(TOP) SYNTH_FILELIST=$(SYNTH_DIR)/rtl/files.f SYNTH_PARAMETERS="N_LANES=$(N_LANES)" \
+	SYNTH_TOP=$(TOP) SYNTH_FILELIST=$(SYNTH_DIR)/rtl/files.f SYNTH_PARAMETERS="N_LANES=$(N_LANES)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_INCLUDE_DIR) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_OUT_DIR=$(SYNTH_DIR) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -375,7 +378,7 @@ else
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
 	  grep '^FAIL' $(CHECKS)/floorplan_broken.log | grep -v 'listed miss'; missed=; \
 	  for caught in outline.die: outline.no_blockage: outline.no_obstruction: 'outline.rows_span:.* [1-9][0-9]* of [0-9]* row positions without a row' utilisation: \
-	      macros.sb3: 'macros.bb0:.*not west of the sample pins' 'pins.sample:.*smp_valid' 'pins.status:.*irq' \
+	      $(BROKEN_MACRO_RULES) 'macros.bb0:.*not west of the sample pins' 'pins.sample:.*smp_valid' 'pins.status:.*irq' \
 	      'scan.named:.*in no chain' scan.coverage: supplies.pins: grid.metal5: grid.metal5_clear: scan.gates: \
 	      spares.reach: spares.tied:; do \
 	    grep -q "^FAIL $$caught" $(CHECKS)/floorplan_broken.log || missed="$$missed $$caught"; \
@@ -420,7 +423,7 @@ signoff-early: $(PLACED_DEF)
 # The whole sign-off of every level: the base, on the GDS that the tree and
 # routing make from the RTL, then the project's own checks of the same layout,
 # then the same for ECO 1 on that layout, for the 156 MHz grade and for the
-# compact derivative. It reads build/khoper_eq, so it runs with the default
+# compact and 512-word soft-bit derivatives. It reads build/khoper_eq, so it runs with the default
 # BUILD only. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -429,7 +432,9 @@ signoff:
 	  $(MAKE) --no-print-directory eco1-signoff GRADE=base || status=1; \
 	  $(MAKE) --no-print-directory signoff-level GRADE=g156 || status=1; \
 	  $(MAKE) --no-print-directory eco1-sources || status=1; \
-	  $(MAKE) --no-print-directory signoff-level DERIVATIVE=compact || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-level DERIVATIVE=compact || status=1; \
+	  $(MAKE) --no-print-directory derivative-sources DERIVATIVE=sb512 || status=1; \
+	  $(MAKE) --no-print-directory signoff-level DERIVATIVE=sb512 || status=1; exit $$status
 
 # The sign-off of one level's layout, and the own checks of it
 signoff-level: $(FROZEN_START) gds views
@@ -542,8 +547,29 @@ reset-taprf-negative:
 	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 16 was caught"; \
 	  else echo "reset-taprf-negative: mutant 16 was NOT caught (exit $$status)"; exit 1; fi
 
+# The 512-word derivative's two-cycle read: revision 1 with the define, once
+# with the correlator's read enable held for both cycles of a read and once
+# with the capture one edge after the read. The assertions of the correlator
+# and of the soft-bit pair must stop each.
+TWO_CYCLE_MUTANTS = read_spacing:'in consecutive cycles' \
+                    capture_early:'not captured on the second edge'
+
+.PHONY: two-cycle-read-negative
+two-cycle-read-negative:
+	mkdir -p $(LEVEL_BUILD)/mutants
+	status=0; \
+	for mutant in $(TWO_CYCLE_MUTANTS); do \
+	  name=$${mutant%%:*}; message=$${mutant#*:}; \
+	  cat eco/eco1/rtl.patch tests/mutants/$$name.patch > $(LEVEL_BUILD)/mutants/$$name.patch; \
+	  RTL_DEFINES=KHOPER_SB512 RTL_EXTRA=softbit_pair.sv BENCH_FILE=$(BUILD)/eco1/src/tb/khoper_eq_tb.sv \
+	    scripts/mutant_bench.sh $(LEVEL_BUILD)/mutants/$$name.patch $(LEVEL_BUILD)/mutants/$$name +test=mixed; \
+	  if [ $$? -eq 1 ] && grep -q "$$message" $(LEVEL_BUILD)/mutants/$$name/run.*.log; \
+	  then echo "two-cycle-read-negative: $$name was caught"; \
+	  else echo "two-cycle-read-negative: $$name was NOT caught"; status=1; fi; \
+	done; exit $$status
+
 # Duty of every gated clock in the workload run, from the simulator's toggle
-# coverage, against tests/gates/duty_limits.txt. The negative run takes the
+# coverage, against the level's limits (GATE_DUTY_LIMITS). The negative run takes the
 # sign-off mutants that only leave a gate open more often (tests/mutants), and
 # each must fail. gate-duty-limits rewrites the limits from the last run.
 GATE_DUTY_MUTANTS = 9 13 92 99
@@ -562,14 +588,14 @@ activity: $(COVERAGE_DAT) scripts/activity.py
 
 .PHONY: activity gate-duty gate-duty-negative gate-duty-limits
 gate-duty: $(COVERAGE_DAT)
-	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) tests/gates/duty_limits.txt
+	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) $(GATE_DUTY_LIMITS)
 
 gate-duty-negative:
 	status=0; \
 	for number in $(GATE_DUTY_MUTANTS); do \
 	  BENCH_FLAGS="$(GATE_DUTY_FLAGS)" scripts/mutant_bench.sh tests/mutants/$$number.patch $(GATE_DUTY)/mutant$$number \
 	    "$(GATE_DUTY_RUN) +verilator+coverage+file+$(GATE_DUTY)/mutant$$number/workload.dat" || status=1; \
-	  if $(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/mutant$$number/workload.dat tests/gates/duty_limits.txt \
+	  if $(PYTHON) scripts/gate_duty.py $(GATE_DUTY)/mutant$$number/workload.dat $(GATE_DUTY_LIMITS) \
 	       > $(GATE_DUTY)/mutant$$number/duty.txt; then \
 	    echo "gate-duty-negative: mutant $$number was NOT caught"; status=1; \
 	  else \
@@ -579,7 +605,7 @@ gate-duty-negative:
 	exit $$status
 
 gate-duty-limits: $(COVERAGE_DAT)
-	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) tests/gates/duty_limits.txt --write --run "$(RUN)"
+	$(PYTHON) scripts/gate_duty.py $(COVERAGE_DAT) $(GATE_DUTY_LIMITS) --write --run "$(RUN)"
 
 # The test command of the README
 ci:
@@ -598,6 +624,9 @@ ci:
 	$(MAKE) --no-print-directory eco1-ci
 	$(MAKE) --no-print-directory level-ci GRADE=g156
 	$(MAKE) --no-print-directory level-ci DERIVATIVE=compact
+	$(MAKE) --no-print-directory derivative-sources DERIVATIVE=sb512
+	$(MAKE) --no-print-directory level-ci DERIVATIVE=sb512
+	$(MAKE) --no-print-directory two-cycle-read-negative DERIVATIVE=sb512
 
 # The 156 MHz grade and the compact derivative in CI: lock and design checks
 # of their configurations, and their constraints on their synthesized
@@ -606,6 +635,22 @@ ci:
 level-ci: $(NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/design
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(SIGNOFF_OUT)/early
+
+# A derivative's own sources: revision 1's patched copies with the level's
+# swaps (RTL_SWAP, OLD=NEW by file name), as a source list and a design
+# description with the level's defines and memories. Each is written again
+# only when its content changes.
+.PHONY: derivative-sources
+derivative-sources: eco1-sources
+	mkdir -p $(LEVEL_BUILD)
+	sed $(foreach swap,$(RTL_SWAP),-e 's|/$(firstword $(subst =, ,$(swap)))$$|/$(lastword $(subst =, ,$(swap)))|') \
+	  $(ECO1_SOURCES)/rtl/files.f > $(FILELIST).new
+	$(PYTHON) scripts/eco_design.py design.json --sources $(ECO1_SOURCES) --copied $(ECO1_COPIED) \
+	  --runs eco/eco1/bench_runs.txt --defines $(RTL_DEFINES) --swap $(RTL_SWAP) --macros $(MACROS) \
+	  --output $(LEVEL_BUILD)/design.json.new
+	for file in $(FILELIST) $(LEVEL_BUILD)/design.json; do \
+	  cmp -s $$file.new $$file && rm $$file.new || mv $$file.new $$file; \
+	done
 
 # Scan shift through every chain of the placed netlist, and its negative run on
 # a copy with chain 2 cut and one flop of chain 5 bypassed

@@ -28,8 +28,14 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAMs: Metal5 stripes across their Metal4 supply pins. The core's Metal5
 # stripes stop at the macro halo.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
 define_pdn_grid -name sram -macro -voltage_domains CORE -halo $::env(MACRO_HALO) \
-  -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+  -cells [lsort -unique $sram_masters]
 add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 20.16 -offset 5.04 -spacing 8.08
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

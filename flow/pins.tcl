@@ -60,8 +60,12 @@ if {[info exists ::env(NOTCH_X)]} {
 }
 
 # Fabric side on the south edge, in the gap between the soft-bit columns
-set softbit [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set softbit_width [expr {[$softbit getWidth] / double($dbu)}]
+set softbit_width 0.0
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    set softbit_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  }
+}
 set edge [expr {[info exists ::env(SOFTBIT_EDGE)] ? $::env(SOFTBIT_EDGE) : $::env(MACRO_HALO)}]
 set gap_x0 [expr {$core_x0 + $edge + $softbit_width}]
 set gap_x1 [expr {$core_x1 - $edge - $softbit_width}]

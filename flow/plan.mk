@@ -33,3 +33,10 @@ COMPACT_WIDTH = 1620.16
 # Its spare lattice is denser than the L's. At 80 um the farthest register,
 # in the top row between two lattice points, lay 107 um from a whole cluster.
 COMPACT_SPARE_PITCH = 72
+
+# 512-word soft-bit derivative: a rectangle at 65% starting utilization, as
+# wide as its one soft-bit row, two 685.49 um macros flush with the core's
+# edges and the base's central gap of 214.50 um between them
+SB512_UTILISATION = 65
+SB512_WIDTH = 1585.48
+SB512_SPARE_PITCH = 72

@@ -1,5 +1,6 @@
 # A bad floorplan for the negative test of the floorplan check: one soft-bit
-# buffer moved 60 um into the central gap, one cell off its supply, the core
+# buffer or macro moved 60 um into the central gap (with a soft blockage
+# there and a third 512-word macro where the store has them), one cell off its supply, the core
 # Metal5 stripes of VSS gone, two VDD stripes out of place and one clock
 # gate's test enable off scan_en, a spare cluster gone and a spare input
 # left open. A rectangle also gets a wider die, a hard blockage, an
@@ -19,6 +20,37 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
     puts "moved [$inst getName] 60 um west"
   }
+}
+
+# Where the soft-bit store is one row of two 512-word macros: the east one
+# moved 60 um west into the gap, a soft blockage over the gap and a third
+# macro of that kind at the core's centre
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    lappend pairs $inst
+  }
+}
+if {[llength $pairs] > 0} {
+  set pairs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pairs]
+  set east [lindex $pairs end]
+  lassign [$east getLocation] x y
+  $east setPlacementStatus PLACED
+  $east setLocation [expr {$x - 60 * $dbu}] $y
+  $east setPlacementStatus FIRM
+  puts "moved [$east getName] 60 um west"
+
+  set west_box [[lindex $pairs 0] getBBox]
+  set east_box [$east getBBox]
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $blockage setSoft
+  puts "laid a soft blockage over the gap between the soft-bit macros"
+
+  set core [$block getCoreArea]
+  set extra [odb::dbInst_create $block [$east getMaster] extra_softbit]
+  $extra setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+  $extra setPlacementStatus FIRM
+  puts "added [$extra getName] at the core's centre"
 }
 
 # A rectangle's first burst buffer moved east of the sample pins, before the

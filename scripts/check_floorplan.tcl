@@ -330,23 +330,39 @@ proc macro_of {master pattern} {
   return NULL
 }
 
+# The soft-bit store is a 2 x 2 block of 256-word buffers, or one row of two
+# 512-word macros of two timeslots each
 set softbit RM_IHPSG13_2P_256x32_c2_bm_bist
+set pair RM_IHPSG13_2P_512x32_c2_bm_bist
 set burst RM_IHPSG13_1P_256x32_c2_bm_bist
-set plan [list \
-  sb0 $softbit *u_sb_buf0* MX lower west \
-  sb1 $softbit *u_sb_buf1* MX lower east \
-  sb2 $softbit *u_sb_buf2* R0 upper west \
-  sb3 $softbit *u_sb_buf3* R0 upper east \
-  bb0 $burst *u_burst_buf0* R0 north flush \
-  bb1 $burst *u_burst_buf1* R0 north beside]
-set macros {}
+set pairs {}
 set blocks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr blocks
   }
+  if {[[$inst getMaster] getName] eq $pair} {
+    lappend pairs [$inst getName]
+  }
 }
-result macros.count [expr {$blocks == 6}] "$blocks block instances"
+if {[llength $pairs] > 0} {
+  set plan [list \
+    sb0 $pair *u_sb_pair0* MX lower west \
+    sb1 $pair *u_sb_pair1* MX lower east]
+  set planned_blocks 4
+} else {
+  set plan [list \
+    sb0 $softbit *u_sb_buf0* MX lower west \
+    sb1 $softbit *u_sb_buf1* MX lower east \
+    sb2 $softbit *u_sb_buf2* R0 upper west \
+    sb3 $softbit *u_sb_buf3* R0 upper east]
+  set planned_blocks 6
+}
+lappend plan \
+  bb0 $burst *u_burst_buf0* R0 north flush \
+  bb1 $burst *u_burst_buf1* R0 north beside
+set macros {}
+result macros.count [expr {$blocks == $planned_blocks}] "$blocks block instances"
 
 set site [expr {round(0.48 * $dbu)}]
 set edge [expr {[info exists ::env(SOFTBIT_EDGE)] ? round($::env(SOFTBIT_EDGE) * $dbu) : $halo}]
@@ -395,7 +411,7 @@ foreach {key master pattern orient row column} $plan {
   switch $row {
     lower {
       if {$y0 != $cy0} { lappend problems "not flush with the south edge" }
-      if {$pins_low} { lappend problems "pins face south, away from the channel" }
+      if {$pins_low} { lappend problems "pins face south, away from the logic" }
     }
     upper {
       if {!$pins_low} { lappend problems "pins face north, away from the channel" }
@@ -468,6 +484,21 @@ if {[llength $keys] == 6} {
   }
   result keepout.channels [expr {$channels == 2 && $others == 0}] \
     "$channels soft blockages over the channels, $others elsewhere"
+} elseif {[llength $pairs] > 0 && [dict exists $macros sb0] && [dict exists $macros sb1]} {
+  # One row of two soft-bit macros with the fabric side's gap between them,
+  # and no soft blockage, because the row has no channel
+  lassign [box_of [dict get $macros sb0]] l0x0 l0y0 l0x1 l0y1
+  lassign [box_of [dict get $macros sb1]] l1x0 l1y0 l1x1 l1y1
+  set gap [expr {($l1x0 - $l0x1) / double($dbu)}]
+  result macros.row [expr {$l0y0 == $l1y0 && $gap >= 200.0 && $gap <= 240.0}] \
+    [format "soft-bit macros at x %s and %s, y %s and %s, %.2f um apart" \
+       [um $l0x0] [um $l1x0] [um $l0y0] [um $l1y0] $gap]
+
+  set soft 0
+  foreach blockage [$block getBlockages] {
+    incr soft [$blockage isSoft]
+  }
+  result keepout.channels [expr {$soft == 0}] "$soft soft blockages, none planned"
 }
 
 # Halos: no cell within the halo of a macro, where it lies inside the core.
@@ -578,7 +609,7 @@ check_pins core_reset {rst_core_n} {
   lassign $::clock_box c0 d0 c1 d1
   expr {abs($x0 - $c0) + abs($y0 - $d0) <= 20 * $::dbu}
 }
-if {[llength $keys] == 6} {
+if {[dict exists $macros sb0] && [dict exists $macros sb1]} {
   set gap_x0 [[[dict get $macros sb0] getBBox] xMax]
   set gap_x1 [[[dict get $macros sb1] getBBox] xMin]
   check_pins fabric {clk_fab rst_fab_n sb_* reg_*} {

@@ -11,6 +11,9 @@ def main():
     parser.add_argument("--sources", required=True, help="folder that holds the patched copies")
     parser.add_argument("--copied", nargs="+", required=True, help="folders copied into it, such as rtl/")
     parser.add_argument("--runs", help="extra bench runs, one set of plusargs a line")
+    parser.add_argument("--defines", nargs="*", default=[], help="defines of the RTL, such as KHOPER_SB512")
+    parser.add_argument("--swap", nargs="*", default=[], help="OLD=NEW, a source taken by another of the same folder")
+    parser.add_argument("--macros", nargs="*", help="the kit memories, in place of the base's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -26,6 +29,13 @@ def main():
         design = json.load(text)
 
     design["files"] = [moved(path) for path in design["files"]]
+    for pair in args.swap:
+        old, new = pair.split("=")
+        design["files"] = [path[: -len(old)] + new if path.endswith("/" + old) else path for path in design["files"]]
+    if args.defines:
+        design["defines"] = args.defines
+    if args.macros is not None:
+        design["macros"] = args.macros
     design["model"] = moved(design["model"])
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]

@@ -48,6 +48,10 @@ fi
   echo "-v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "-v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   echo "-v $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  echo "-v $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  for define in ${RTL_DEFINES:-}; do
+    echo "+define+$define"
+  done
   printf '%s\n' "${design[@]}"
   echo "$repo/tests/reset/four_state_tb.sv"
 } > "$dir/four_state.f"

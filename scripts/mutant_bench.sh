@@ -26,6 +26,16 @@ while read -r line; do
   sources+=("$dir/rtl/$(basename "$line")")
 done < "$root/rtl/files.f"
 
+# A derivative's defines and its own sources in rtl/, such as KHOPER_SB512 and
+# softbit_pair.sv
+defines=()
+for define in ${RTL_DEFINES:-}; do
+  defines+=("-D$define")
+done
+for name in ${RTL_EXTRA:-}; do
+  sources+=("$dir/rtl/$name")
+done
+
 # Build as the sign-off builds the bench, with our clock gate model. BENCH_FLAGS
 # adds options, such as toggle coverage for the activity report and the gate duty check,
 # and BENCH_TOP with BENCH_FILE builds another bench of the design in place of the testbench.
@@ -33,8 +43,10 @@ done < "$root/rtl/files.f"
 verilator ${BENCH_FLAGS:-} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= \
   --x-initial unique --x-assign unique -j "${BENCH_JOBS:-4}" --Mdir "$dir/obj" --top-module "${BENCH_TOP:-khoper_eq_tb}" -o bench \
+  "${defines[@]}" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  -v "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$root/tb/models/sg13g2_slgcp_1.v" "${sources[@]}" "$root/${BENCH_FILE:-tb/khoper_eq_tb.sv}" \
   > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; exit 2; }
 

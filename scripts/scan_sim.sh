@@ -49,6 +49,7 @@ cat > "$dir/scan_shift.f" <<EOF
 -v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 -v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 -v $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+-v $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $netlist
 $repo/tests/scan/scan_shift_tb.sv
 EOF

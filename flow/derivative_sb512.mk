@@ -1,0 +1,57 @@
+# 512-word soft-bit derivative: revision 1 with the soft-bit store in two
+# 2P 512x32 macros, laid out in its own rectangle at the base's clocks. Read
+# by the Makefile and by the layout flow.
+
+# Sources: revision 1's patched copies (make eco1-sources), with the 512-word
+# wrapper in place of the 256-word one and KHOPER_SB512 defined. make
+# derivative-sources writes the source list and the design description.
+export RTL_DEFINES = KHOPER_SB512
+export RTL_EXTRA = softbit_pair.sv
+RTL_SWAP = softbit_buf.sv=softbit_pair.sv
+FILELIST = $(BUILD)/khoper_eq_sb512/files.f
+SYNTH_DIR = $(BUILD)/khoper_eq_sb512/synth
+RTL_PATCH = eco/eco1/rtl.patch
+BENCH_SOURCE = $(BUILD)/eco1/src/tb/khoper_eq_tb.sv
+POWER_UP_BENCH = $(BUILD)/eco1/src/tests/reset/power_up_tb.sv
+GATE_DUTY_LIMITS = tests/gates/duty_limits_sb512.txt
+
+# Kit memories: the two burst buffers and the two soft-bit macros
+MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAMS = $(MACROS)
+
+# Sign-off: the frozen check holds the ports to the base's routed DEF, and
+# the floorplan check must find revision 1's two new flops on a scan chain.
+# Its negative run moves the east soft-bit macro into the gap, lays a soft
+# blockage there and adds a third macro.
+FROZEN_START = $(BASE_DEF)
+export CHECK_SCAN_NAMED = *u_regs.int_status?5?* *u_regs.int_mask?5?*
+BROKEN_MACRO_RULES = macros.count: macros.sb1: macros.row: keepout.channels:
+
+# Rectangle at 65% starting utilization, with no notch
+OUTLINE_FILE = $(FLOW_DIR)outline_sb512.mk
+OUTLINE_ARGS = --shape rectangle --width $(SB512_WIDTH)
+include $(OUTLINE_FILE)
+undefine NOTCH_X
+undefine NOTCH_Y
+unexport NOTCH_X NOTCH_Y
+export UTILISATION = $(SB512_UTILISATION)
+
+# The soft-bit macros stand flush with the core's west and east edges
+export SOFTBIT_EDGE = 0
+
+# Spare lattice as in the compact derivative, with points along the sample
+# port's fence
+export SPARE_PITCH = $(SB512_SPARE_PITCH)
+export SPARE_EDGE_FENCES = lane0 lane1 sample_port
+
+# Placement
+export PLACE_DENSITY = 0.72
+
+# Estimates at the sign-off's wire corners, and a setup margin that covers
+# 99% of the remaining difference on the compact's 200 worst core endpoints
+# (run compact-correlation)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
+export SETUP_SLACK_MARGIN = 0.35
+
+# Repair buffers of the global-route stage on a fenced path join its region
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
