@@ -46,7 +46,7 @@ verilator ${BENCH_FLAGS:-} --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
   "${defines[@]}" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  -v "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  -v "$root/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$root/tb/models/sg13g2_slgcp_1.v" "${sources[@]}" "$root/${BENCH_FILE:-tb/khoper_eq_tb.sv}" \
   > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; exit 2; }
 

@@ -10,8 +10,12 @@ synth = "build/khoper_eq_sb512/synth.v"
 def = "build/khoper_eq_sb512/final.def"
 gds = "build/khoper_eq_sb512/final.gds"
 
+# The soft-bit macros' model gives port A's read data 9.0 ns after the edge,
+# past one core period, so that a capture before the second edge fails the
+# benches as it would fail the silicon
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
 
 [frozen]
 start = "build/khoper_eq/final.def"
