@@ -223,10 +223,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # Setup and hold at both corners, in the sign-off modes, after the tree and
-# after routing
+# after routing, with the level's own wire parasitics where it sets them
 FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
-STAGE_TIMING = TIMING_SLOW_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" TIMING_RC=$(KIT)/setRC.tcl \
+STAGE_TIMING = TIMING_SLOW_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" TIMING_RC=$(abspath $(or $(LAYER_PARASITICS_FILE),$(KIT)/setRC.tcl)) \
                TIMING_RCX=$(KIT)/rcx_patterns.rules TIMING_CLOCK_TREE=1
 
 $(LAYOUT_DIR)/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl scripts/timing_load.tcl constraints/%.sdc
