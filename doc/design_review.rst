@@ -652,3 +652,56 @@ with what was done about each.
      - The plan and the integration notes give the chain lengths and say that patterns come
        from the derivative's netlist.
      - scan shift of the derivative's routed netlist; floorplan check, scan.named
+
+512-word soft-bit derivative
+============================
+
+Release 1.5 adds a derivative with the soft-bit store in two 512-word two-port macros (design
+plan, 512-word soft-bit derivative). A reader who had no part in the change got the
+specification sections of the change, its RTL and its constraint before any layout, worked the
+cases below cycle by cycle and ran the testbench's twelve runs on the derivative, a small bench
+of the correlator alone and two hand-made mutants. The reader found no functional fault: the
+packer and the correlator never meet on port A, because the controller runs them strictly one
+after the other on the same timeslot, each macro's port B takes one read an edge, and the USF
+comes exactly min(L, 36) cycles later (41 against 29 at L = 12, 89 against 53 at L = 36). Rows
+S512-1 to S512-3 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S512-1
+     - The multicycle path rests on two rules, no read edge between a read and its capture, and
+       a capture exactly two edges after the read. Only the first had an assertion, in the
+       correlator. With the capture gate's enable taken one flop earlier, the flops load one
+       edge after the read, a 6.86 ns path in a 7.211 ns cycle, and every bench run still
+       passes, because the kit's model gives its output at once. The multicycle constraint
+       still times the capture at the second edge, so timing would not show it either.
+     - moderate
+     - The soft-bit pair asserts both rules at the macro: no port A read in the cycle after a
+       read, and a read's capture enable on the second edge after it. A mutant of each rule is
+       kept as a negative run.
+     - ``make two-cycle-read-negative`` (mutants read_spacing and capture_early, each stopped
+       by its assertion); the twelve bench runs of the level's sign-off
+   * - S512-2
+     - Nothing in the make files ran the derivative's bench, so the correlator's assertion ran
+       only by hand, and its negative run was not in the project. No test checks the USF delay
+       that the interface specification states.
+     - moderate
+     - The level khoper_eq_sb512 runs the twelve bench runs in its sign-off and CI runs the
+       negative run. The delay is checked by the reader's own bench only (252 of 252 cases, and
+       246 of 252 failed on an off-by-one mutant), which is not in the project; this stays a
+       listed weakness.
+     - sign-off bench of khoper_eq_sb512; ``make two-cycle-read-negative`` in ``make ci``
+   * - S512-3
+     - The commit of the synthesis script's defines also carried the RTL and the specification,
+       against the rule that tool files change in commits of their own.
+     - minor
+     - The history, not yet released, was split: the synthesis script alone, then the RTL and
+       the specification with the new wrapper.
+     - ``git show --stat`` of the two commits

@@ -388,6 +388,49 @@ Its scan chains are its own, stitched by location: chains 0 to 5 hold 973 flops 
 holds 967 (all on clk_core) and chain 7 holds 192 (on clk_fab). The chip makes the derivative's
 patterns from its own netlist, since neither the order nor the lengths match the L's.
 
+512-word soft-bit derivative
+============================
+
+The 512-word soft-bit derivative is revision 1 of the block with its four soft-bit buffers
+merged into two 2P 512x32 SRAMs, for a chip that takes fewer and larger macros (design plan,
+512-word soft-bit derivative). It has the base's ports, every name, direction and width, in the
+compact derivative's pin places, and a rectangle of its own. Its views come from
+``make views DERIVATIVE=sb512`` into ``build/khoper_eq_sb512/views/``, the same set as the
+other levels'.
+
+A chip that takes it in place of the compact derivative changes the following:
+
+* The slot: the LEF's SIZE is 1,595.52 x 1,130.22 um, 34.56 um narrower and 68.04 um lower than
+  the compact's, with OVERLAP and obstructions on Metal1 to TopMetal1 over the whole rectangle.
+* The pins keep their edges and order, but their places follow the narrower core: the sample
+  port starts at x = 930.24 um on the north edge as before, and the fabric side lies on the
+  south edge in the gap between x = 690.29 and 904.80 um (the compact's 707.63 to 922.08 um).
+* Supply straps: 31 VDD and 32 VSS TopMetal1 stripes every 50.4 um, joined from TopMetal2 by
+  341 and 352 vias at a strap pitch of 100.8 um, all of which the views check finds joined.
+* The USF comes later. ``st_usf_valid``, the USF_RESULT registers, INT_STATUS bits 1 and 5,
+  ``irq`` and the hand-over of a complete block move by L core cycles, where L is the USF length
+  of the block's family (at most 36), see the interface specification (512-word soft-bit
+  derivative). Software that waits for the USF with a time-out of its own must allow for it.
+  The identifier reads 0x4B455131 as in revision 1, so software cannot tell the two apart.
+* Scan patterns come from the derivative's own netlist: chains 0 to 5 hold 966 flops, chain 6
+  holds 963 and chain 7 holds 192.
+* The macro count and kind in the chip's memory list and test plan: two
+  RM_IHPSG13_2P_512x32_c2_bm_bist and two RM_IHPSG13_1P_256x32_c2_bm_bist. The block ties
+  their BIST ports inactive as in the base.
+
+The Liberty models carry the derivative's own arcs and clock insertion (``make views-check``):
+
+========= ========================================================
+clock     insertion delay, pin to sinks (slow / typical / fast)
+========= ========================================================
+clk_core  1.320-1.808 / 0.836-1.152 / 0.570-0.780 ns
+clk_fab   1.001-1.195 / 0.629-0.758 / 0.426-0.513 ns
+========= ========================================================
+
+The constraints and port budgets are the base's, with one multicycle path inside the block
+(port A of the soft-bit macros), which the chip does not see. The slowest clock-to-output at
+the slow corner is 2.362 ns on st_busy, and 1.811 ns on sb_rd_data.
+
 Metal density
 =============
 

@@ -1346,10 +1346,30 @@ halves of the array, never the same word.
 Read path
 ---------
 
-At the slow corner the 512x32 macro's port A clock-to-output is 6.56 to 6.86 ns, against
-5.25 ns for the 256x32. With the core period of 7.211 ns less 0.217 ns of setup uncertainty
-and the flop's setup, a capture one cycle after the read edge cannot close. The derivative
-therefore reads port A in two cycles:
+The read path was decided from the arithmetic before any layout. At the slow corner the
+512x32 macro's port A clock-to-output is 6.56 to 6.86 ns by load and slew, against 5.25 to
+5.57 ns for the 256x32, and the sign-off's 5% OCV makes the worst 7.20 ns. One core cycle
+leaves 7.211 - 0.217 = 6.994 ns, so a capture on the next edge is short by about 0.2 ns before
+the flop's setup, any wire and any clock skew. The base's 256x32 read placed at -0.16 ns at the
+156 MHz grade's 6.410 ns (runs record, 156 MHz grade), and scaled to this period and 1.3 ns
+more clock-to-output it comes to -0.4 to -0.7 ns. We weighed two ways out:
+
+======================= ======================================================= ===================
+way                     budget at the slow corner                               cost
+======================= ======================================================= ===================
+capture at the macro,   the macro's clock 0.7 ns or more ahead of its capture   every input path of
+macro clock early       flops, a planned skew that the tree builder does not    port A loses the same
+                        hold by itself (it ignores latency on pins)             0.7 ns, and hold on
+                                                                                the outputs gains it
+two-cycle read on       2 x 7.211 - 0.217 - 7.20 = 7.0 ns for setup and wire;   the USF comes L
+port A                  hold on the launch edge against a fast-corner           cycles later
+                        clock-to-output of 2.35 ns or more                      (at most 36)
+======================= ======================================================= ===================
+
+We chose the two-cycle read, because its margin does not rest on the tree, and its cost falls
+on the USF, which has no deadline in the block's throughput: the workload's worst burst stays at
+4,816 cycles (``bench_burst_cycles``, at most 5,000) and the USF of a block ends at most 36
+cycles (0.26 us) later. The rules are:
 
 * The correlator issues at most one port-A read every two core cycles.
 * It holds the address for both cycles but asserts the read enable (A_MEN, A_REN) in the
@@ -1358,10 +1378,16 @@ therefore reads port A in two cycles:
   in the base.
 
 The constraints cover the path from the macros' A_CLK to the capture flops with a multicycle
-path of 2 for setup and 1 for hold. Holding the enable as well would give a second read edge
-in the second cycle, which starts a new access whose output may move before the capture. The
-correlator asserts in simulation that its read enable is never high in two consecutive cycles.
-Packer writes keep one cycle each, since a write never changes A_DOUT.
+path of 2 for setup and 1 for hold, which keeps the hold check on the launch edge. Holding the
+enable as well would give a second read edge in the second cycle, which starts a new access
+whose output may move before the capture. The correlator asserts in simulation that its read
+enable is never high in two consecutive cycles, and the soft-bit pair asserts both rules at the
+macro: no port A read in the cycle after a read, and a read's capture enable on the second edge
+after it. The macro's simulation model gives port A's data 9.0 ns after the edge and its
+complement until then, so that a capture on the first edge fails the benches as it would fail
+the silicon. Packer writes keep one cycle each, since a write never changes A_DOUT. Port B is
+read in one fabric cycle as in the base: 9.615 - 0.289 - 7.20 = 2.1 ns remain for the read
+port's select and setup.
 
 The correlator's pipeline gets one more stage, so that each soft bit's slot, burst match and
 codeword bits reach the score adders with its word. Its issue stage waits one cycle after each
@@ -1369,6 +1395,151 @@ USF bit. For a USF length L of 1 to 36 the issue phase takes 2L - 1 cycles inste
 the pipeline one cycle more, so the correlation ends L core cycles later than in the base. A
 length of 0 issues nothing and takes as long as before. The interface specification gives the
 effect at the ports (512-word soft-bit derivative).
+
+Outline
+-------
+
+The derivative is revision 1 at the base's clocks, and ``make DERIVATIVE=sb512`` builds it into
+``build/khoper_eq_sb512`` as the level ``khoper_eq_sb512``, after ``make eco1-sources`` and
+``make derivative-sources DERIVATIVE=sb512``. It is sized like the compact derivative, at
+(cell area as first placed + spare cells + macro area) / 0.65, by ``make outline
+DERIVATIVE=sb512`` into ``flow/outline_sb512.mk``, and its die must stay within
+1,860,000 um2.
+
+====================================== ==========================
+figure                                 value
+====================================== ==========================
+cells, of them registers               34,960, 6,951
+cell area as first placed (scan flops) 725,294 um2
+spare cells, 134 clusters (estimate)   34,768 um2
+macro area, four SRAMs                 400,277 um2
+core W x H                             1,585.92 x 1,122.66 um
+core area                              1,780,449 um2
+utilization as sized                   65.17%
+die                                    1,595.52 x 1,130.22 um, 1,803,289 um2
+====================================== ==========================
+
+The width is the soft-bit row's: two macros of 685.49 um flush with the core's west and east
+edges and the L's central gap of 214.5 um between them for the 129 fabric-side pins and logic.
+The row is one macro high (219.77 um), where the compact's 2 x 2 block with its channel took
+394 um, so the core is 68 um lower at the same width.
+
+Macros
+------
+
+============= ==================== ============ ========================================
+macro         lower left, um       orientation  pins face
+============= ==================== ============ ========================================
+u_sb_pair0    (4.80, 3.78)         MX           north, the logic
+u_sb_pair1    (904.80, 3.78)       MX           north, the logic
+u_burst_buf0  (4.80, 1,007.66)     R0           south
+u_burst_buf1  (461.76, 1,007.66)   R0           south
+============= ==================== ============ ========================================
+
+The data flow is the compact's. The burst buffers stand at the west end of the north edge,
+the estimator under them, the tap file and the DFE term on the west edge, the lanes east of
+them, and the merge, packer, correlator and controller further east and south toward the
+soft-bit macros, whose port A and port B pins now face the logic directly instead of a
+channel. Port B is read into the central gap. Both soft-bit macros are mirrored so that their
+pins, which all lie on one edge, face north. No soft blockage is needed, since there is no
+channel, and the macros keep their 40 um halo on the sides that face the logic. The east macro
+ends 0.43 um short of the core's east edge, because the flush place is off the site grid, as in
+the compact derivative. The macro placement, pin and grid scripts find the soft-bit macros by
+their master.
+
+Pins
+----
+
+The pins are the compact derivative's: the sample port on the north edge from x = 930.24 um,
+clk_core, its reset and the status outputs after it, the fabric side on the south edge at
+1.44 um in the central gap between x = 690.29 and 904.80 um, and scan on the west edge.
+Every port keeps the base's name, direction and width, which the frozen check holds against
+the base's routed DEF, and the pins keep the base's order within each interface.
+
+Logic and congestion
+--------------------
+
+The regions are the compact's, found by the same script: the DFE term and its read-port
+square on the west edge halfway between the soft-bit macros' halo and the burst buffers' halo,
+a square for each lane east of it with its read-port flops at the centre, and the sample
+port's square under its pins. The placement density is 0.72 as in the compact derivative.
+
+================================ ================ ================
+area, um2                        compact          512-word
+================================ ================ ================
+core                             1,929,506        1,780,449
+macros                           484,043          400,277
+halos and soft-bit channels      about 306,000    about 112,000
+left for the logic               about 1,139,000  about 1,268,000
+cells and spares as first placed 777,336          770,000
+density over that area           68%              61%
+================================ ================ ================
+
+The routing resources shrink with the area outside the macros, from 1,445,463 to
+1,380,172 um2, for the same data flow, so global routing was expected at about
+32.7% x 1.05, or 34%, with the compact's hot spots at the tap file's read muxes. Run
+sb512-first measured 32.36% at global route, with 86 gcell edges over the adjusted capacity by
+102 tracks (the compact: 172 edges by 207), all with free tracks, so no overflow. The crowded
+edges lie at the tap file's read muxes between x = 367 and 425 um and y = 504 and 612 um, and
+none is in the central gap. Detailed routing ended with no violation. The routed layout holds
+863,850 um2 of cells, 71.00% of the core with the macros.
+
+Timing settings
+---------------
+
+The flow's estimates take the sign-off's wire corners: ``flow/layer_rc.tcl`` gives each layer
+the nominal capacitance that the sign-off's extraction of the compact derivative implies,
+times 1.12 at the slow corner and 0.88 at the fast one, and the vias the technology's 20 ohm
+(run compact-correlation). With that, the setup repair after the tree and at global route keeps
+0.35 ns in hand, which covers 99% of the remaining difference on the compact's 200 worst core
+endpoints, in place of the compact's 0.45 ns. The correction applies to this level alone. On the
+released layouts it would change the repairs, and so the DEFs that their releases signed off:
+the compact's repair at global route would see clk_core at +0.25 ns where it saw +0.61 ns, and
+work on 7 endpoints. They keep their settings.
+
+Grid and clock
+--------------
+
+The grid keeps the compact's layers and pitches: Metal1 rails, Metal5 stripes over the logic,
+Metal5 stripes across the soft-bit and burst buffers' Metal4 supply pins in a macro grid for
+whichever SRAMs the block holds, and TopMetal1 stripes every 50.4 um over the whole core as the
+supply pins. The power check takes the chip's straps every 100.8 um for each net, which gives
+341 feed points on 31 VDD stripes and 352 on 32 VSS stripes. Static IR drop came out at 0.037%
+on VDD and 0.029% on VSS (run sb512-first).
+
+The clock tree keeps the base's settings with 0.2 ns of skew asked for. In run sb512-first, at
+the slow corner, clk_core has 2,892 cells and 12 to 14 levels, the registers see 1.627 to
+2.050 ns of insertion, which is 0.423 ns of skew, and the SRAMs 1.525 to 1.617 ns. clk_fab has
+85 cells, 9 to 10 levels and 1.318 to 1.362 ns (0.044 ns of skew). As in the compact, the
+builder does not reach the skew asked for on clk_core, whose gated branches it balances only
+coarsely. The sign-off reads 0.445 ns of clock skew and keeps the port registers within
+0.233 ns (clk_core) and 0.018 ns (clk_fab) of each other, against its limit of 0.5 ns.
+
+Spares, read ports and scan
+---------------------------
+
+The spare lattice is the compact's, 72 um with points along the sample port's fence, so the
+outline estimates 134 clusters. The flow places 172 clusters (44,627 um2), and every register
+lies within 89.69 um of a whole cluster (limit 100 um).
+
+Every tap file read port stays within 350 um of wire of its first flops on the routed layout:
+
+======================== ==================== =================
+read port                along the logic, um  routed wire, um
+======================== ==================== =================
+0, lane 0                251.46               275.83
+1, lane 1                321.72               313.32
+2, DFE term              167.46               181.50
+3, DFE term              270.48               255.84
+======================== ==================== =================
+
+The chains are the derivative's own, stitched by location: chains 0 to 5 hold 966 flops each,
+chain 6 holds 963 (all on clk_core) and chain 7 holds 192 (on clk_fab), 6,951 scan flops in all.
+Revision 1's two flops are on chain 3, ``u_regs.int_status[5]`` at place 754 and
+``u_regs.int_mask[5]`` at place 774. The floorplan check holds the utilization as first placed
+(65.73%, at least 65%), the one-row store (``macros.row``, no soft blockage) and every flop on a
+chain, and its negative run moves the east macro into the gap, lays a soft blockage there and
+adds a third macro, each of which it catches.
 
 RTL freeze
 ==========
