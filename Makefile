@@ -568,6 +568,19 @@ two-cycle-read-negative:
 	  else echo "two-cycle-read-negative: $$name was NOT caught"; status=1; fi; \
 	done; exit $$status
 
+# The derivative's USF correlator against the base one over USF lengths 0 to
+# 40 and 63: the same USF and margin, min(L, 36) core cycles later, as the
+# interface specification states. The negative run ends the issue one USF bit
+# early, which must fail it.
+.PHONY: usf-delay usf-delay-negative
+usf-delay:
+	scripts/usf_delay.sh none $(LEVEL_BUILD)/usf_delay/rtl
+
+usf-delay-negative:
+	scripts/usf_delay.sh tests/mutants/usf_issue_count.patch $(LEVEL_BUILD)/usf_delay/issue_count; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "usf-delay-negative: the short issue was caught"; \
+	  else echo "usf-delay-negative: the short issue was NOT caught (exit $$status)"; exit 1; fi
+
 # Duty of every gated clock in the workload run, from the simulator's toggle
 # coverage, against the level's limits (GATE_DUTY_LIMITS). The negative run takes the
 # sign-off mutants that only leave a gate open more often (tests/mutants), and
@@ -627,6 +640,8 @@ ci:
 	$(MAKE) --no-print-directory derivative-sources DERIVATIVE=sb512
 	$(MAKE) --no-print-directory level-ci DERIVATIVE=sb512
 	$(MAKE) --no-print-directory two-cycle-read-negative DERIVATIVE=sb512
+	$(MAKE) --no-print-directory usf-delay DERIVATIVE=sb512
+	$(MAKE) --no-print-directory usf-delay-negative DERIVATIVE=sb512
 
 # The 156 MHz grade and the compact derivative in CI: lock and design checks
 # of their configurations, and their constraints on their synthesized

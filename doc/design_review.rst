@@ -684,20 +684,26 @@ S512-1 to S512-3 are the findings.
        still times the capture at the second edge, so timing would not show it either.
      - moderate
      - The soft-bit pair asserts both rules at the macro: no port A read in the cycle after a
-       read, and a read's capture enable on the second edge after it. A mutant of each rule is
-       kept as a negative run.
+       read, and a read's capture enable on the second edge after it. The level's benches also
+       take a model of the macro that gives port A's data 9.0 ns after the edge and its
+       complement until then, so that an early capture fails the USF results even where
+       assertions are off, as in the sign-off's mutants. A mutant of each rule is kept as a
+       negative run.
      - ``make two-cycle-read-negative`` (mutants read_spacing and capture_early, each stopped
-       by its assertion); the twelve bench runs of the level's sign-off
+       by its assertion; capture_early also fails the USF results with the assertions off);
+       the level's sign-off bench, gatesim and mutants on the model
    * - S512-2
      - Nothing in the make files ran the derivative's bench, so the correlator's assertion ran
        only by hand, and its negative run was not in the project. No test checks the USF delay
        that the interface specification states.
      - moderate
-     - The level khoper_eq_sb512 runs the twelve bench runs in its sign-off and CI runs the
-       negative run. The delay is checked by the reader's own bench only (252 of 252 cases, and
-       246 of 252 failed on an off-by-one mutant), which is not in the project; this stays a
-       listed weakness.
-     - sign-off bench of khoper_eq_sb512; ``make two-cycle-read-negative`` in ``make ci``
+     - The level khoper_eq_sb512 runs the twelve bench runs in its sign-off, and CI runs the
+       negative runs. The reader's bench of the correlator against the base one is taken into
+       the project (``tests/usf``): 252 cases over USF lengths 0 to 40 and 63 with the same
+       USF and margin and done exactly min(L, 36) cycles later, and a mutant that ends the
+       issue one bit early fails 246 of them.
+     - sign-off bench of khoper_eq_sb512; ``make two-cycle-read-negative``, ``make usf-delay``
+       and ``make usf-delay-negative`` in ``make ci``
    * - S512-3
      - The commit of the synthesis script's defines also carried the RTL and the specification,
        against the rule that tool files change in commits of their own.
