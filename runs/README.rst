@@ -206,6 +206,11 @@ compact-correlation 800560d timing only: the    +0.181 / +1.616        0       n
                             routed layout       (routed reading)
                             against the
                             sign-off's
+sb512-first         06ac172 GDS, whole sign-off +0.878 / +1.191        0       +0.092 86 edges  0     cells 863,850
+                    \*      (30 passed, record  (sign-off)                            by 102
+                            to be written), own                                       tracks,
+                            checks (pass)                                             none over
+                                                                                      raw
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -275,6 +280,10 @@ Records:
 * ``compact-closure.rst``: the compact derivative from its first floorplan to a layout that
   passes, with the congestion pictures of the first and last runs (``congestion_compact_first.png``,
   ``congestion_compact.png``) and the routed picture (``route_compact.png``).
+* ``sb512-first.rst``: the 512-word soft-bit derivative's first layout, which met every limit,
+  its correlation table on its own layout (``sb512-correlation.csv``), the congestion and
+  routed pictures (``congestion_sb512.png``, ``route_sb512.png``) and the benches on the slow
+  macro model.
 * ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
   routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
   it proposes for the next derivative.

@@ -8,14 +8,17 @@ into four soft-bit buffers, one per receive timeslot. When a radio block of four
 complete it posts the block's USF and hands the buffer to the channel decoder, which reads it on
 its own 104 MHz clock. The core runs at 138.67 MHz, or at 156 MHz in the block's second speed
 grade, which has the same footprint and pins. A compact derivative lays revision 1 of the block
-out again at 138.67 MHz in a rectangle, a third smaller, for chips with a rectangular slot.
+out again at 138.67 MHz in a rectangle, a third smaller, for chips with a rectangular slot, and
+a second derivative keeps its soft bits in two 512-word SRAMs instead of four 256-word ones, for
+chips that take fewer and larger macros.
 
-<img src="runs/route_release12.png" width="32%" alt="Routed layout of the 138.67 MHz base (run signoff-release12)"> <img src="runs/route_g156.png" width="32%" alt="Routed layout of the 156 MHz grade (run g156-fence)"> <img src="runs/route_compact.png" width="32%" alt="Routed layout of the compact derivative (run compact-margin)">
+<img src="runs/route_release12.png" width="24%" alt="Routed layout of the 138.67 MHz base (run signoff-release12)"> <img src="runs/route_g156.png" width="24%" alt="Routed layout of the 156 MHz grade (run g156-fence)"> <img src="runs/route_compact.png" width="24%" alt="Routed layout of the compact derivative (run compact-margin)"> <img src="runs/route_sb512.png" width="24%" alt="Routed layout of the 512-word soft-bit derivative (run sb512-first)">
 
-The 138.67 MHz base (left, run signoff-release12), the 156 MHz grade (middle, run g156-fence,
-the layout that release 1.3 builds) and the compact derivative (right, run compact-margin, the
-layout that release 1.4 builds), each scaled to the same picture width: the derivative's die is
-1,630.08 x 1,198.26 um against the L's 1,709.76 x 1,746.36 um.
+From left to right: the 138.67 MHz base (run signoff-release12), the 156 MHz grade (run
+g156-fence, the layout that release 1.3 builds), the compact derivative (run compact-margin, the
+layout that release 1.4 builds) and the 512-word soft-bit derivative (run sb512-first), each
+scaled to the same picture width. The compact's die is 1,630.08 x 1,198.26 um and the 512-word
+derivative's 1,595.52 x 1,130.22 um, against the L's 1,709.76 x 1,746.36 um.
 
 **Release 1.4** is commit dca217f. It adds the compact derivative: revision 1 of the block
 (ID 0x4B455131 and the MIXED interrupt) at the base's clocks, laid out in a rectangle sized at
@@ -59,33 +62,33 @@ level, so the sign-off timing is the flat timing.
 
 Base and revision 1 figures come from run signoff-release12 (commit 86704f0), whose layouts
 releases 1.3 and 1.4 rebuild bit-identical, the grade's from run signoff-release13 (commit
-e8a9e75) and the compact derivative's from run signoff-release14 (commit dca217f), unless the row
-names another run. Revision 1 is the layout of ECO 1 on the same base.
+e8a9e75), the compact derivative's from run signoff-release14 (commit dca217f) and the 512-word
+derivative's from run sb512-first (commit 06ac172), unless the row names another run. Revision 1 is the layout of ECO 1 on the same base.
 
-| target | specification | base | revision 1 | 156 MHz grade | compact derivative | state |
-|---|---|---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz) in the grade: setup slack +0.123 ns in func mode, +0.123 ns over both modes | setup slack +0.181 ns in func mode, +0.181 ns over both modes | met |
-| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | +0.079 ns (fast corner) | met |
-| modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | scan setup +0.728 ns, hold +0.079 ns | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.51 ns (register port, slow corner, the project's report); sign-off port skew 0.06 ns in func mode and 0.34 ns in scan mode | met |
-| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check: ports, pins, pin order and outline) | its own limit, a rectangle with a die of at most 2,000,000 um2: die 1,630.08 x 1,198.26 um (1,953,261 um2), core 1,620.48 x 1,190.70 um; ports the base's (frozen check) | met |
-| starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | 52.57% first placed, spares counted; 55.70% routed | its own target, at least 65%: 65.37% of the core as first placed, spares counted; 69.89% routed | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | the same; LEF abstract equal to the base's but for antenna figures | the same; supply stripes over the whole height | met |
-| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.034% on VDD, 0.035% on VSS | met |
-| read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | met |
-| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | DRC, LVS and antennas pass; density not run | DRC, LVS and antennas pass; density not run | met, density open |
-| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | met |
-| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | met |
-| bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | met |
-| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw: 27 of 30 and 17 of 20 caught, the same six survivors | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | equiv and rtl checks pass (37 of 22,601 points rest on random cycles) | met |
-| scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift; four-state and power-up pass | 8 chains (973 x 6, 967, 192) shift, revision 1's two flops on chain 2; four-state and power-up (revision 1) pass | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | met |
-| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | 185 clusters; farthest register 97.30 um | 162 clusters, 42,032 um2; farthest register 90.72 um | met |
-| ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable; ECO 1 is not applied to the grade | not applicable; revision 1 synthesized and laid out afresh | met |
+| target | specification | base | revision 1 | 156 MHz grade | compact derivative | 512-word derivative | state |
+|---|---|---|---|---|---|---|---|
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz) in the grade: setup slack +0.123 ns in func mode, +0.123 ns over both modes | setup slack +0.181 ns in func mode, +0.181 ns over both modes | setup slack +0.878 ns in func mode, +0.878 ns over both modes | met |
+| fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | +0.079 ns (fast corner) | +0.092 ns (fast corner) | met |
+| modes | functional and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | scan setup +0.728 ns, hold +0.079 ns | scan setup +1.126 ns, hold +0.092 ns | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass; port registers' clock arrival spreads by 86 ps in func mode | the same | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass; port registers' clock arrival spreads by up to 0.51 ns (register port, slow corner, the project's report); sign-off port skew 0.06 ns in func mode and 0.34 ns in scan mode | sdc, clocks and slack checks pass; sign-off port skew 0.23 ns (clk_core) and 0.02 ns (clk_fab) | met |
+| outline | L, NE notch of about 0.4 W x 0.45 H; die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner; no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check: ports, pins, pin order and outline) | its own limit, a rectangle with a die of at most 2,000,000 um2: die 1,630.08 x 1,198.26 um (1,953,261 um2), core 1,620.48 x 1,190.70 um; ports the base's (frozen check) | its own limit, a rectangle with a die of at most 1,860,000 um2: die 1,595.52 x 1,130.22 um (1,803,289 um2), core 1,585.92 x 1,122.66 um; ports the base's (frozen check) | met |
+| starting utilization | 52% | 52.28% over the L as first placed, spares counted; 55.45% routed (without fill) | unchanged | 52.57% first placed, spares counted; 55.70% routed | its own target, at least 65%: 65.37% of the core as first placed, spares counted; 69.89% routed | its own target, at least 65%: 65.73% as first placed, spares counted; 71.00% routed | met |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes; no shape on TopMetal2 | the same | the same; LEF abstract equal to the base's but for antenna figures | the same; supply stripes over the whole height | the same; supply stripes over the whole height | met |
+| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.034% on VDD, 0.035% on VSS | 0.037% on VDD, 0.029% on VSS | met |
+| read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | lanes 276 and 322 um, DFE term 182 and 270 um | met |
+| DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | DRC, LVS and antennas pass; density not run | DRC, LVS and antennas pass; density not run | DRC, LVS and antennas pass; density not run | met, density open |
+| burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | 4,816 cycles; the USF L cycles later (at most 36) | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | 11.90 mW | met |
+| size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | 34,960 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
+| bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | met |
+| gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | 24 of 24 items pass | met |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw: 27 of 30 and 17 of 20 caught, the same six survivors | its own draw: 27 of 30 and 18 of 20 caught; survivors 9, 13, 98 and 105 as in the other levels, and one new, 20 here, which holds the port A timeslot mux on the correlator's timeslot, the same as the packer's in every reachable state | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | equiv and rtl checks pass (37 of 22,601 points rest on random cycles) | equiv and rtl checks pass (43 of 21,855 points rest on random cycles) | met |
+| scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift; four-state and power-up pass | 8 chains (973 x 6, 967, 192) shift, revision 1's two flops on chain 2; four-state and power-up (revision 1) pass | 8 chains (966 x 6, 963, 192) shift, revision 1's two flops on chain 3; four-state and power-up (revision 1) pass | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | built by `make views DERIVATIVE=sb512` and read back | met |
+| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2; farthest register 98.07 um | 57 spares in use | 185 clusters; farthest register 97.30 um | 162 clusters, 42,032 um2; farthest register 90.72 um | 172 clusters, 44,627 um2; farthest register 89.69 um | met |
+| ECO goals (revision 1) | no cell added or moved; metal and vias only | | cells added 0, moved 0, removed 0, resized 0; ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable; ECO 1 is not applied to the grade | not applicable; revision 1 synthesized and laid out afresh | not applicable; revision 1 synthesized and laid out afresh | met |
 
 ## ECO 1
 
@@ -193,6 +196,62 @@ alone with `-D cadence=512 -D watchdog_us=25000`, both on the same layout.
 | scan chains | 973 flops each on chains 0 to 5, 967 on chain 6 (clk_core), 192 on chain 7 (clk_fab); INT_STATUS and INT_MASK bit 5 on chain 2 |
 | frozen check against the base | ports unchanged; cells added 8,121, moved 40,478, removed 7,406, resized 22,044, nets rerouted 52,966 (a new layout, so only the ports bind) |
 
+## 512-word soft-bit derivative
+
+The derivative is revision 1 with its soft-bit store in two 2P 512x32 SRAMs of two timeslots
+each (design plan, 512-word soft-bit derivative), selected by the define `KHOPER_SB512`, in its
+own rectangle at 65% starting utilization. The macro's port A clock-to-output of up to 6.86 ns
+leaves no room in a 7.211 ns cycle, so port A is read in two cycles under a multicycle path,
+which assertions at the correlator and at the macro, a macro model with late read data and two
+hand-made mutants hold, and the USF comes L core cycles later. The flow's estimates take the
+sign-off's wire corners with a setup margin of 0.35 ns, from the correlation of the compact's
+routed layout (`runs/compact-correlation.rst`). Its first layout met every limit (run
+sb512-first, `runs/sb512-first.rst`), with no RTL change and no ECO after routing.
+
+<img src="runs/congestion_sb512.png" width="49%" alt="Global-route congestion of the 512-word soft-bit derivative (run sb512-first)">
+
+The gcells that global routing left over their capacity over the placed derivative, run
+sb512-first: all at the tap file's read muxes, none in the central gap.
+
+| figure | compact derivative | 512-word derivative |
+|---|---|---|
+| soft-bit store | four 2P 256x32 | two 2P 512x32 |
+| macro area, six and four SRAMs | 484,043 um2 | 400,277 um2 |
+| die | 1,630.08 x 1,198.26 um, 1,953,261 um2 (limit 2,000,000) | 1,595.52 x 1,130.22 um, 1,803,289 um2 (limit 1,860,000) |
+| utilization first placed, spares counted / routed | 65.37% / 69.89% | 65.73% / 71.00% |
+| cells synthesized, cell area routed | 35,309, 864,518 um2 | 34,960, 863,850 um2 |
+| global route usage, gcell edges over adjusted capacity | 32.71%, 172 edges by 207 tracks | 32.36%, 86 edges by 102 tracks |
+| worst setup slack, func, and its path | +0.181 ns, the register bank's read mux (`u_regs.addr[0]` to `bus_rdata[9]`) | +0.878 ns, the channel estimator (`u_chan_est.pipe[4][10]` to `e_q[14]`) |
+| worst hold slack | +0.079 ns | +0.092 ns |
+| power at cadence 33 / 512 | 12.07 / 5.33 mW | 11.90 / 5.23 mW |
+| SRAMs' share at cadence 33 | 0.038 mW | 0.033 mW |
+
+The SRAMs' share is what the power check counts: the energy that the kit's Liberty gives per
+toggle of each macro pin, of the order of 0.01 pJ, which leaves out most of the array's access
+energy (see the power section), so neither figure says which store draws less. The slack gain
+comes from the corner-true estimates: the repairs saw the sign-off's wire capacitance, and the
+read mux that bound the compact closed with room. On the derivative's own routed layout the
+flow's estimate at global route now reads clk_core's 200 worst endpoints at a mean of
+-0.369 ns against the sign-off (pessimistic), 95% at +0.396 ns and at most +0.561 ns
+(`runs/sb512-correlation.csv`).
+
+The figures below come from run sb512-first (slacks in ns), the tree figures from
+`make clock-tree DERIVATIVE=sb512` and the real-time power from the power check alone with
+`-D cadence=512 -D watchdog_us=25000`, on the same layout.
+
+| figure (512-word derivative) | value |
+|---|---|
+| setup slack, func, slow / typical / fast | +0.878 / +3.185 / +3.607 |
+| setup slack, scan, slow / typical / fast | +1.126 / +2.426 / +3.131 |
+| hold slack, func, slow / typical / fast | +0.309 / +0.175 / +0.092 |
+| hold slack, scan, slow / typical / fast | +0.309 / +0.175 / +0.092 |
+| power at cadence 33 / 512, IR drop | 11.90 mW / 5.23 mW, 0.037% on VDD and 0.029% on VSS |
+| core clock tree, slow corner | 2,892 cells, 12 to 14 levels, register insertion 1.627 to 2.050 ns, skew 0.42 ns; SRAMs 1.525 to 1.617 ns |
+| fabric clock tree, slow corner | 85 cells, 9 to 10 levels, register insertion 1.318 to 1.362 ns, skew 0.04 ns |
+| sign-off clock skew and latency | 0.45 ns, 1.70 ns |
+| scan chains | 966 flops each on chains 0 to 5, 963 on chain 6 (clk_core), 192 on chain 7 (clk_fab); INT_STATUS and INT_MASK bit 5 on chain 3 |
+| frozen check against the base | ports unchanged; cells added 11,042, moved 36,588, removed 11,296, resized 22,257, nets rerouted 54,113 (a new layout, so only the ports bind) |
+
 ## Power
 
 The sign-off's power check at the typical corner, sorted by `make power-groups` (runs power-base,
@@ -221,9 +280,9 @@ signoff-release12a). Revision 1 draws 12.35 mW.
 Closed: the specification (the design plan, the interface specification with revision 1, and
 the integration notes in `doc/`), the design review record, the bit-exact model and its vectors,
 the RTL at two lanes with its clock gates, the testbench and revision 1's, constraints for the
-func and scan modes, the flow to GDS with spare cells, ECO 1, the 156 MHz grade, the compact
-derivative and the hand-off views of all four layouts. All four routed layouts meet timing in
-both modes at every corner, the DRC, antenna, IR-drop and power limits, and the floorplan,
+func and scan modes, the flow to GDS with spare cells, ECO 1, the 156 MHz grade, the compact and
+512-word soft-bit derivatives and the hand-off views of all five layouts. All five routed
+layouts meet timing in both modes at every corner, the DRC, antenna, IR-drop and power limits, and the floorplan,
 read-port, scan, four-state, power-up, gate-duty and spare checks.
 
 Open, each listed in `signoff/pending`:
@@ -248,6 +307,26 @@ Open, not a sign-off item:
   block's area.
 
 Weaknesses that fail no check:
+
+- The 512-word derivative's mutant 20 survives: it holds the port A timeslot select on the
+  correlator's timeslot, which equals the packer's registered one whenever the packer writes, so
+  no test can tell them apart; it is not proved. Its other survivors are the other levels' 9, 13,
+  98 and 105 (run sb512-first).
+- The derivative's benches take the project's own model of the 2P 512x32 SRAM, which gives port
+  A's data 9.0 ns after the edge, slower than the kit's Liberty, so that a capture on the first
+  edge fails. Its functions follow the kit's model; it was not compared with the kit's model
+  cycle by cycle beyond the level's benches passing on both.
+- The derivative's ports A and B of one macro may be busy in the same cycle on different
+  halves (packer writes one timeslot while the decoder reads the other). This relies on the
+  two-port macro allowing it, which was not checked against the kit's documentation.
+- The derivative reads the identifier 0x4B455131 like revision 1, so software cannot tell it
+  from the compact derivative, whose USF comes L cycles sooner.
+- The testbench checks every USF result but not when it comes; the delay of L cycles is checked
+  on the correlator alone against the base's (`make usf-delay`), not at the block's ports.
+- The derivative's 0.35 ns setup margin rests on the compact's correlation table and its own;
+  its worst endpoint had +0.878 ns at sign-off, so the margin was not tested at its edge. Its
+  lane 1 read port has 321.7 um along the logic against 350 um.
+- The kit's density rules were not run on the 512-word derivative.
 
 - The compact derivative's lane 1 read port has 338.4 um of routed wire against 350 um, a
   margin of 11.6 um (run compact-margin).
@@ -318,7 +397,7 @@ simulation, OpenROAD for pictures, and Python 3.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF; revision 1's bench, equivalence and early checks (`make eco1-ci`); the lock, design and early checks of the 156 MHz grade and of the compact derivative on their synthesized netlists (`make level-ci`) |
+| `make ci` | sign-off lock, design, bench, mutants and coverage; synthesis through placement with its checks, the equivalence proof and the scan shift; four-state, power-up, gate duty and TAPRF reset checks, each with its negative run; sign-off early checks on the placed DEF; revision 1's bench, equivalence and early checks (`make eco1-ci`); the lock, design and early checks of the 156 MHz grade and of both derivatives on their synthesized netlists (`make level-ci`); the 512-word derivative's two-cycle-read and USF-delay checks with their negative runs |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
@@ -326,9 +405,13 @@ simulation, OpenROAD for pictures, and Python 3.
 | `make power-groups` | the sign-off's power by kind of cell and by unit |
 | `make route-picture` | the routed picture at the top of this page (OpenROAD, then ImageMagick's `convert`) |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants against the RTL (with `mutant-proof-negative`) |
-| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`), for the 156 MHz grade (`make signoff-level GRADE=g156`) and for the compact derivative (`make signoff-level DERIVATIVE=compact`) |
+| `make signoff` | the whole build from the RTL to GDS and the views, the whole sign-off run and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`), for the 156 MHz grade (`make signoff-level GRADE=g156`) and for the compact and 512-word derivatives (`make signoff-level DERIVATIVE=compact`, `DERIVATIVE=sb512`) |
 | `make ... GRADE=g156` | any step of the base's flow and checks for the 156 MHz grade, into `build/khoper_eq_g156/` (for example `make gds views GRADE=g156`) |
 | `make ... DERIVATIVE=compact` | any step of the flow and checks for the compact derivative, into `build/khoper_eq_compact/`, after `make eco1-sources` (for example `make gds views DERIVATIVE=compact`, or `make outline DERIVATIVE=compact` for its outline) |
+| `make ... DERIVATIVE=sb512` | any step for the 512-word soft-bit derivative, into `build/khoper_eq_sb512/`, after `make eco1-sources` and `make derivative-sources DERIVATIVE=sb512`, which write its sources and design description |
+| `make two-cycle-read-negative DERIVATIVE=sb512` | revision 1 with the define on two mutants of the two-cycle read (read enable held, capture one edge early), each of which the benches must stop |
+| `make usf-delay`, `make usf-delay-negative` | the derivative's USF correlator against the base one: the same results min(L, 36) cycles later, and the negative run on a short issue |
+| `make timing-correlation` | the flow's setup slack against the sign-off's for each clock's 200 worst endpoints on a signed-off layout, into `runs/` |
 | `make level-ci GRADE=g156`, `make level-ci DERIVATIVE=compact` | a level's lock, design and early checks on its synthesized netlist, as CI runs them |
 | `make congestion-picture` | the placed layout with the gcells that global routing left over capacity (`build/.../layout/congestion.png`) |
 | `make eco1-gds`, `make eco1-views` | ECO 1 on the base's routed database: the patched sources, the resynthesized netlist, the patch on the spares, its routing, GDS and views in `build/khoper_eq_eco1/` |
@@ -361,6 +444,6 @@ simulation, OpenROAD for pictures, and Python 3.
 | `flow/` | floorplan, pins, grid, scan, spare-cell, placement and ECO scripts and settings |
 | `eco/` | ECO 1: its patches of the RTL and the bench, the change as logic between the base's registers, its hookup and make rules |
 | `scripts/` | checks, cell counts, outline, pictures |
-| `signoff/` | sign-off limits, the configurations of the base, ECO 1, the 156 MHz grade and the compact derivative, their shared settings, modes and power feed points, and the pending list |
+| `signoff/` | sign-off limits, the configurations of the base, ECO 1, the 156 MHz grade and the two derivatives, their shared settings, modes and power feed points, and the pending list |
 | `tools/` | everything specific to the synthesis, layout and equivalence programs |
 | `runs/` | table and records of the runs |
