@@ -211,6 +211,17 @@ sb512-first         06ac172 GDS, whole sign-off +0.878 / +1.191        0       +
                             to be written), own                                       tracks,
                             checks (pass)                                             none over
                                                                                       raw
+signoff-release15   b9c3ad8 GDS, views, whole   +0.878 / (sign-off)    0       +0.092 0         0     sb512 863,850
+                            sign-off of five
+                            levels (all PASS),
+                            own checks (pass)
+release15-confirm   5f44841 the 512-word        +0.878 / (sign-off)    0       +0.092 0         0     as sb512-first
+                            level alone from a
+                            clean clone, the
+                            base's DEF built
+                            first (PASS, lock,
+                            frozen and record
+                            checked)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -280,6 +291,8 @@ Records:
 * ``compact-closure.rst``: the compact derivative from its first floorplan to a layout that
   passes, with the congestion pictures of the first and last runs (``congestion_compact_first.png``,
   ``congestion_compact.png``) and the routed picture (``route_compact.png``).
+* ``signoff-release15.rst``: the whole run of release 1.5, which signs off all five levels, and
+  the 512-word derivative's level alone from a clean clone (release15-confirm).
 * ``sb512-first.rst``: the 512-word soft-bit derivative's first layout, which met every limit,
   its correlation table on its own layout (``sb512-correlation.csv``), the congestion and
   routed pictures (``congestion_sb512.png``, ``route_sb512.png``) and the benches on the slow

@@ -16,9 +16,27 @@ chips that take fewer and larger macros.
 
 From left to right: the 138.67 MHz base (run signoff-release12), the 156 MHz grade (run
 g156-fence, the layout that release 1.3 builds), the compact derivative (run compact-margin, the
-layout that release 1.4 builds) and the 512-word soft-bit derivative (run sb512-first), each
+layout that release 1.4 builds) and the 512-word soft-bit derivative (run sb512-first, the layout that release 1.5 builds), each
 scaled to the same picture width. The compact's die is 1,630.08 x 1,198.26 um and the 512-word
 derivative's 1,595.52 x 1,130.22 um, against the L's 1,709.76 x 1,746.36 um.
+
+**Release 1.5** is commit b9c3ad8. It adds the 512-word soft-bit derivative: revision 1 with its
+four soft-bit buffers merged into two 2P 512x32 SRAMs of two timeslots each (define
+`KHOPER_SB512`), read on port A in two cycles, at the base's clocks in its own rectangle sized at
+65% starting utilization, with a die of 1,803,289 um2 against its limit of 1,860,000 um2 (design
+plan, 512-word soft-bit derivative). All five levels are **signed off**: run signoff-release15,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone of b9c3ad8 with an empty build
+folder and an empty home folder, ended SIGNOFF PASS for the base, revision 1, the 156 MHz grade,
+the compact derivative and the 512-word derivative (`signoff/khoper_eq_sb512.toml`) in 127
+minutes, and the project's own checks of all five layouts passed in the same run. The clone
+stood outside this workspace, so its lock check had nothing to compare with; the lock check of
+all five configurations passed separately on b9c3ad8. The base's, revision 1's, the grade's and
+the compact's routed DEFs are bit-identical to release 1.4's, and the 512-word derivative's to
+run sb512-first's (sha256 eb564a50...). CI (`.ci/run`) passed on b9c3ad8 from a fresh clone with
+an empty home folder in 17 minutes. The 512-word derivative's level also signs off alone from a
+clean clone: its frozen start, the base's routed DEF, is now a prerequisite that the level's
+make builds first, and run release15-confirm ended SIGNOFF PASS with the lock, frozen and record
+checks all compared. Later commits change documents and run records only.
 
 **Release 1.4** is commit dca217f. It adds the compact derivative: revision 1 of the block
 (ID 0x4B455131 and the MIXED interrupt) at the base's clocks, laid out in a rectangle sized at
@@ -63,7 +81,7 @@ level, so the sign-off timing is the flat timing.
 Base and revision 1 figures come from run signoff-release12 (commit 86704f0), whose layouts
 releases 1.3 and 1.4 rebuild bit-identical, the grade's from run signoff-release13 (commit
 e8a9e75), the compact derivative's from run signoff-release14 (commit dca217f) and the 512-word
-derivative's from run sb512-first (commit 06ac172), unless the row names another run. Revision 1 is the layout of ECO 1 on the same base.
+derivative's from run signoff-release15 (commit b9c3ad8), unless the row names another run. Revision 1 is the layout of ECO 1 on the same base.
 
 | target | specification | base | revision 1 | 156 MHz grade | compact derivative | 512-word derivative | state |
 |---|---|---|---|---|---|---|---|
@@ -79,7 +97,7 @@ derivative's from run sb512-first (commit 06ac172), unless the row names another
 | read port to lane | 350 um of wire | routed wire along the logic: lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | lanes 276 and 322 um, DFE term 182 and 270 um | met |
 | DRC, LVS, antennas | clean, no waiver | DRC, LVS and antennas pass; the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | DRC, LVS and antennas pass | DRC, LVS and antennas pass; density not run | DRC, LVS and antennas pass; density not run | DRC, LVS and antennas pass; density not run | met, density open |
 | burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | 4,816 cycles; the USF L cycles later (at most 36) | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | 11.90 mW | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | 11.91 mW | met |
 | size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | 34,960 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
 | bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | met |
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | 24 of 24 items pass | met |
@@ -223,7 +241,7 @@ sb512-first: all at the tap file's read muxes, none in the central gap.
 | global route usage, gcell edges over adjusted capacity | 32.71%, 172 edges by 207 tracks | 32.36%, 86 edges by 102 tracks |
 | worst setup slack, func, and its path | +0.181 ns, the register bank's read mux (`u_regs.addr[0]` to `bus_rdata[9]`) | +0.878 ns, the channel estimator (`u_chan_est.pipe[4][10]` to `e_q[14]`) |
 | worst hold slack | +0.079 ns | +0.092 ns |
-| power at cadence 33 / 512 | 12.07 / 5.33 mW | 11.90 / 5.23 mW |
+| power at cadence 33 / 512 | 12.07 / 5.33 mW | 11.91 / 5.23 mW |
 | SRAMs' share at cadence 33 | 0.038 mW | 0.033 mW |
 
 The SRAMs' share is what the power check counts: the energy that the kit's Liberty gives per
@@ -235,9 +253,10 @@ flow's estimate at global route now reads clk_core's 200 worst endpoints at a me
 -0.369 ns against the sign-off (pessimistic), 95% at +0.396 ns and at most +0.561 ns
 (`runs/sb512-correlation.csv`).
 
-The figures below come from run sb512-first (slacks in ns), the tree figures from
-`make clock-tree DERIVATIVE=sb512` and the real-time power from the power check alone with
-`-D cadence=512 -D watchdog_us=25000`, on the same layout.
+The figures below come from run signoff-release15 (slacks in ns), whose layout is run
+sb512-first's bit for bit, the tree figures from `make clock-tree DERIVATIVE=sb512` and the
+real-time power from the power check alone with `-D cadence=512 -D watchdog_us=25000`, on the
+same layout.
 
 | figure (512-word derivative) | value |
 |---|---|
@@ -245,7 +264,7 @@ The figures below come from run sb512-first (slacks in ns), the tree figures fro
 | setup slack, scan, slow / typical / fast | +1.126 / +2.426 / +3.131 |
 | hold slack, func, slow / typical / fast | +0.309 / +0.175 / +0.092 |
 | hold slack, scan, slow / typical / fast | +0.309 / +0.175 / +0.092 |
-| power at cadence 33 / 512, IR drop | 11.90 mW / 5.23 mW, 0.037% on VDD and 0.029% on VSS |
+| power at cadence 33 / 512, IR drop | 11.91 mW / 5.23 mW, 0.037% on VDD and 0.029% on VSS |
 | core clock tree, slow corner | 2,892 cells, 12 to 14 levels, register insertion 1.627 to 2.050 ns, skew 0.42 ns; SRAMs 1.525 to 1.617 ns |
 | fabric clock tree, slow corner | 85 cells, 9 to 10 levels, register insertion 1.318 to 1.362 ns, skew 0.04 ns |
 | sign-off clock skew and latency | 0.45 ns, 1.70 ns |
@@ -338,10 +357,10 @@ Weaknesses that fail no check:
   clock at a time, is 0.06 ns in func mode. Its sign-off clock skew is 0.48 ns (0.30 ns in the
   base), against the 0.2 ns that the tree builder is asked for.
 - The kit's density rules were not run on the derivative.
-- The derivative's frozen check compares with the base's routed DEF, so its level signs off only
-  after the base's is built, as `make signoff` does. Run alone from a clean clone
-  (release14-confirm), it passed every other check and the record check, and the frozen check
-  could not run.
+- The compact derivative's level was not run alone again. Its frozen start, the base's routed
+  DEF, is now a prerequisite of the level, which run release15-confirm showed for the 512-word
+  derivative; an existing base DEF is not remade from another level, so after a change to the
+  base its own level must run first, as `make signoff` does.
 - ECO 1's own checks run power-up and gate duty on the committed RTL, which is revision 0,
   since its level leaves the RTL as it is. Revision 1's RTL is checked by them only in the
   derivative's run, with the power-up bench's identifier patched (`eco/eco1/power_up.patch`).
