@@ -91,8 +91,8 @@ review, S512-1), the level's sign-off benches take a model that gives port A's d
 after the edge. The bench, gatesim, coverage and mutant checks were run again on it
 (``--only bench,gatesim,coverage,mutants,macros``): all pass, and the mutants are 27 of 30 and
 18 of 20 caught. Mutant 18, which inverts ``u_sb_pair1.a_read_issued`` and survived on the
-kit's model, is now caught. The survivors are 9, 13, 98 and 105, as in the other levels, and
-20, which holds the port A timeslot select on the correlator's timeslot. The packer's write
+kit's model, is now caught. The survivors are 9, 13, 98 and 105 of this draw, which are the
+other levels' 9, 13, 99 and 106, and 20, which holds the port A timeslot select on the correlator's timeslot. The packer's write
 timeslot is its registered copy of the same timeslot, which changes only between bursts, long
 after the packer's last write, so no input sequence tells the two apart.
 

@@ -101,7 +101,7 @@ derivative's from run signoff-release15 (commit b9c3ad8), unless the row names a
 | size | about 31,000 cells, 2 to 8 lanes; ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | 34,960 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
 | bit-exact results | against the model | every bench run passes; coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too; the same coverage | every bench run passes at 6.410 ns; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too; coverage 98.8% of lines, 97.6% of branches | met |
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | 24 of 24 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw: 27 of 30 and 17 of 20 caught, the same six survivors | its own draw: 27 of 30 and 18 of 20 caught; survivors 9, 13, 98 and 105 as in the other levels, and one new, 20 here, which holds the port A timeslot mux on the correlator's timeslot, the same as the packer's in every reachable state | met, survivors listed |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone); 6 survivors, each answered below | the same draw and result on the patched RTL | the same draw at 6.410 ns: 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw: 27 of 30 and 17 of 20 caught, the same six survivors | its own draw: 27 of 30 and 18 of 20 caught; survivors 9, 13, 98 and 105 of its draw, the other levels' 9, 13, 99 and 106, and one new, 20 of its draw, which holds the port A timeslot mux on the correlator's timeslot, the same as the packer's in every reachable state | met, survivors listed |
 | equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points rest on random cycles) | equiv and rtl checks pass (37 of 22,601 points rest on random cycles) | equiv and rtl checks pass (43 of 21,855 points rest on random cycles) | met |
 | scan and reset | chains shift; no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift; four-state passes on the routed netlist | the same chains shift; the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift; four-state and power-up pass | 8 chains (973 x 6, 967, 192) shift, revision 1's two flops on chain 2; four-state and power-up (revision 1) pass | 8 chains (966 x 6, 963, 192) shift, revision 1's two flops on chain 3; four-state and power-up (revision 1) pass | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | built by `make views DERIVATIVE=sb512` and read back | met |
@@ -314,7 +314,11 @@ Open, each listed in `signoff/pending`:
   that nothing reads before the bank swap. The proofs end undecided or compare the SRAMs only as
   boxes (`make mutant-proofs`). The proofs' negative run on mutant 94 ends not equivalent, as it
   must (`make mutant-proof-negative`). `tests/mutants/README.rst` gives each argument. Revision 1
-  has the same draw and the same survivors.
+  has the same draw and the same survivors. The 512-word derivative's own draw leaves five: the
+  other levels' 9, 13, 99 and 106 (numbered 9, 13, 98 and 105 there) and a new one, its 20,
+  which holds the port A timeslot select on the correlator's timeslot. That equals the packer's
+  registered timeslot whenever the packer writes, so no test can tell them apart, but it is not
+  proved and `make mutant-proofs` does not cover it (run signoff-release15).
 
 Open, not a sign-off item:
 
@@ -327,10 +331,6 @@ Open, not a sign-off item:
 
 Weaknesses that fail no check:
 
-- The 512-word derivative's mutant 20 survives: it holds the port A timeslot select on the
-  correlator's timeslot, which equals the packer's registered one whenever the packer writes, so
-  no test can tell them apart; it is not proved. Its other survivors are the other levels' 9, 13,
-  98 and 105 (run sb512-first).
 - The derivative's benches take the project's own model of the 2P 512x32 SRAM, which gives port
   A's data 9.0 ns after the edge, slower than the kit's Liberty, so that a capture on the first
   edge fails. Its functions follow the kit's model; it was not compared with the kit's model
