@@ -547,10 +547,11 @@ reset-taprf-negative:
 	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 16 was caught"; \
 	  else echo "reset-taprf-negative: mutant 16 was NOT caught (exit $$status)"; exit 1; fi
 
-# The 512-word derivative's two-cycle read: revision 1 with the define, once
-# with the correlator's read enable held for both cycles of a read and once
-# with the capture one edge after the read. The assertions of the correlator
-# and of the soft-bit pair must stop each.
+# The 512-word derivative's two-cycle read, run with DERIVATIVE=sb512 for its
+# patch, bench, defines and sources: once with the correlator's read enable
+# held for both cycles of a read and once with the capture one edge after the
+# read. The assertions of the correlator and of the soft-bit pair must stop
+# each.
 TWO_CYCLE_MUTANTS = read_spacing:'in consecutive cycles' \
                     capture_early:'not captured on the second edge'
 
@@ -560,9 +561,8 @@ two-cycle-read-negative:
 	status=0; \
 	for mutant in $(TWO_CYCLE_MUTANTS); do \
 	  name=$${mutant%%:*}; message=$${mutant#*:}; \
-	  cat eco/eco1/rtl.patch tests/mutants/$$name.patch > $(LEVEL_BUILD)/mutants/$$name.patch; \
-	  RTL_DEFINES=KHOPER_SB512 RTL_EXTRA=softbit_pair.sv BENCH_FILE=$(BUILD)/eco1/src/tb/khoper_eq_tb.sv \
-	    scripts/mutant_bench.sh $(LEVEL_BUILD)/mutants/$$name.patch $(LEVEL_BUILD)/mutants/$$name +test=mixed; \
+	  cat $(RTL_PATCH) tests/mutants/$$name.patch > $(LEVEL_BUILD)/mutants/$$name.patch; \
+	  BENCH_FILE=$(BENCH_SOURCE) scripts/mutant_bench.sh $(LEVEL_BUILD)/mutants/$$name.patch $(LEVEL_BUILD)/mutants/$$name +test=mixed; \
 	  if [ $$? -eq 1 ] && grep -q "$$message" $(LEVEL_BUILD)/mutants/$$name/run.*.log; \
 	  then echo "two-cycle-read-negative: $$name was caught"; \
 	  else echo "two-cycle-read-negative: $$name was NOT caught"; status=1; fi; \

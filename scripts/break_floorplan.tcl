@@ -12,8 +12,18 @@ read_db $::env(BREAK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The upper east soft-bit buffer, or the east macro of a one-row store
+set west NULL
+set east NULL
 foreach inst [$block getInsts] {
-  if {[string match *u_sb_buf3* [$inst getName]] && [[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match *u_sb_pair0* [$inst getName]]} {
+    set west $inst
+  }
+  if {[string match *u_sb_buf3* [$inst getName]] || [string match *u_sb_pair1* [$inst getName]]} {
+    set east $inst
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x - 60 * $dbu}] $y
@@ -22,25 +32,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Where the soft-bit store is one row of two 512-word macros: the east one
-# moved 60 um west into the gap, a soft blockage over the gap and a third
-# macro of that kind at the core's centre
-set pairs {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
-    lappend pairs $inst
-  }
-}
-if {[llength $pairs] > 0} {
-  set pairs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pairs]
-  set east [lindex $pairs end]
-  lassign [$east getLocation] x y
-  $east setPlacementStatus PLACED
-  $east setLocation [expr {$x - 60 * $dbu}] $y
-  $east setPlacementStatus FIRM
-  puts "moved [$east getName] 60 um west"
-
-  set west_box [[lindex $pairs 0] getBBox]
+# A one-row store also gets a soft blockage over the gap and a third macro of
+# its kind at the core's centre
+if {$west ne "NULL"} {
+  set west_box [$west getBBox]
   set east_box [$east getBBox]
   set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
   $blockage setSoft

@@ -335,17 +335,17 @@ proc macro_of {master pattern} {
 set softbit RM_IHPSG13_2P_256x32_c2_bm_bist
 set pair RM_IHPSG13_2P_512x32_c2_bm_bist
 set burst RM_IHPSG13_1P_256x32_c2_bm_bist
-set pairs {}
+set pairs 0
 set blocks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr blocks
   }
   if {[[$inst getMaster] getName] eq $pair} {
-    lappend pairs [$inst getName]
+    incr pairs
   }
 }
-if {[llength $pairs] > 0} {
+if {$pairs > 0} {
   set plan [list \
     sb0 $pair *u_sb_pair0* MX lower west \
     sb1 $pair *u_sb_pair1* MX lower east]
@@ -484,7 +484,7 @@ if {[llength $keys] == 6} {
   }
   result keepout.channels [expr {$channels == 2 && $others == 0}] \
     "$channels soft blockages over the channels, $others elsewhere"
-} elseif {[llength $pairs] > 0 && [dict exists $macros sb0] && [dict exists $macros sb1]} {
+} elseif {$pairs > 0 && [dict exists $macros sb0] && [dict exists $macros sb1]} {
   # One row of two soft-bit macros with the fabric side's gap between them,
   # and no soft blockage, because the row has no channel
   lassign [box_of [dict get $macros sb0]] l0x0 l0y0 l0x1 l0y1
