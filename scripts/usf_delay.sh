@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The 512-word derivative's USF correlator against the base one: usf_delay.sh PATCH DIR
-# PATCH applies to a copy of rtl/ first, or is "none". Exits 1 on a mismatch, 2 when the build fails.
+# PATCH applies to a copy of rtl/ first, or is "none". Exits 1 on a mismatch, 2 when the build fails or
+# the run ends without a verdict.
 set -euo pipefail
 
 patch_file=$1
@@ -28,5 +29,5 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; exit 2; }
 
 "$dir/obj/bench" +verilator+seed+1 > "$dir/run.log" 2>&1 || true
-grep -m1 '^USF DELAY' "$dir/run.log" || { echo "USF DELAY FAIL: no verdict in $dir/run.log"; exit 1; }
+grep -m1 '^USF DELAY' "$dir/run.log" || { echo "USF DELAY FAIL: no verdict in $dir/run.log"; exit 2; }
 grep -q '^USF DELAY PASS' "$dir/run.log"
