@@ -211,6 +211,13 @@ sb512-first         06ac172 GDS, whole sign-off +0.878 / +1.191        0       +
                             to be written), own                                       tracks,
                             checks (pass)                                             none over
                                                                                       raw
+sb512-model         0a224f7 bench, gatesim,     n/a                    n/a     n/a    n/a       n/a   n/a
+                            coverage, mutants
+                            on the slow macro
+                            model (pass;
+                            mutants 27/30,
+                            18/20, mutant 18
+                            now caught)
 signoff-release15   b9c3ad8 GDS, views, whole   +0.878 / (sign-off)    0       +0.092 0         0     sb512 863,850
                             sign-off of five
                             levels (all PASS),
