@@ -36,7 +36,13 @@ run sb512-first's (sha256 eb564a50...). CI (`.ci/run`) passed on b9c3ad8 from a 
 an empty home folder in 17 minutes. The 512-word derivative's level also signs off alone from a
 clean clone: its frozen start, the base's routed DEF, is now a prerequisite that the level's
 make builds first, and run release15-confirm ended SIGNOFF PASS with the lock, frozen and record
-checks all compared. Later commits change documents and run records only.
+checks all compared. Two later commits change code: bebee40 tidies the floorplan check, its
+breaker and the two-cycle negative run's settings, and 996dfcc makes the USF delay check fail
+a run that ends without a verdict. The release run's own checks ran the code before them; the
+changed floorplan check was run again on the L's, the compact's and the 512-word layouts
+(52, 52 and 49 passed) with its negative runs, and CI passed on 996dfcc from a fresh clone with
+an empty home folder in 14 minutes. The other later commits change documents and run records
+only.
 
 **Release 1.4** is commit dca217f. It adds the compact derivative: revision 1 of the block
 (ID 0x4B455131 and the MIXED interrupt) at the base's clocks, laid out in a rectangle sized at
