@@ -335,7 +335,8 @@ into ``build/khoper_eq_g156/views/``:
 The chip then runs clk_core and the DFE's sample clock at 156 MHz, since the sample port is
 timed against clk_core, and makes its scan patterns from the grade's netlist, whose chain order
 is its own. The modem's real-time rate at the grade is one sample every 576 core cycles. Power
-at the workload and the insertion delays differ from the base's, as the README gives them.
+at the workload and the insertion delays differ from the base's, as the record of run
+signoff-release13 gives them.
 
 Compact derivative
 ==================
@@ -455,7 +456,8 @@ These are open at hand-off, and the README lists them with their figures:
   that they change no port. Four of them only leave a clock gate open more often, which the
   duty check of the gated clocks catches.
 * The block draws no metal fill and fails the kit's minimum densities (see Metal density).
-* Hold slack at the fast corner is +0.074 ns inside the block.
+* Hold slack at the fast corner is +0.074 ns inside the block (+0.075 ns in the 156 MHz
+  grade), thin against the 50 ps of hold uncertainty already counted in it.
 * The power figures leave out most of the SRAMs' access energy (see Power).
 * The two registers of revision 1 are on no scan chain.
 * The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the

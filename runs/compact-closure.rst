@@ -13,8 +13,9 @@ Run compact-first (commit 54dfd68)
 The rectangle as planned: 1,630.08 x 1,190.70 um, the soft-bit columns flush with the core's
 edges, the burst buffers and the sample pins on the north edge, spare lattice at 80 um and a
 placement density of 0.72. Placed, the flow's own timing met by +0.245 ns. Global routing used
-32.67% of the resources (26.32% in the L) and left 136 gcell edges over their adjusted capacity
-by 179 tracks, all with free tracks, so no real overflow::
+32.67% of the resources and left 136 gcell edges over their adjusted capacity by 179 tracks, all
+with free tracks, so no real overflow. The L of release 1.2 used 26.32% at global route, with 164
+edges over the adjusted capacity by 201 tracks and none over the raw capacity::
 
     Total          1113838        363876           32.67%             3 /  7 / 226
     [INFO GRT-9011] Tightest area (360.0, 619.2) (388.8, 648.0) um: 106% of what detailed
@@ -78,6 +79,9 @@ Cell area grew from 854,884 to 864,518 um2 routed (69.39% to 69.89% of the core 
 macros). Every own check passed on it: floorplan (52 of 52), scan shift (8 chains), four-state,
 stage timing, views with their negative run, power-up on revision 1 and gate duty (228 of 228).
 No ECO after routing was needed.
+
+The 0.45 ns margin was sized on that one path, and the sign-off's +0.181 ns is the figure that
+binds. Lane 1's read port has 338.4 um of routed wire against its 350 um, a margin of 11.6 um.
 
 ============================ ============ ============ ========== ========== ============ ==========
 run                          setup (ns)   hold (ns)    GR usage   GR edges   spare reach  clusters

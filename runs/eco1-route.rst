@@ -40,4 +40,5 @@ touched, and the ECO's frozen check holds them.
 
 Holding Metal4 and Metal5 as well would need the new branches of those nine nets drawn apart from
 their old wire, for instance by routing them as nets of their own in a copy of the DEF and
-splicing the wires back. That was not tried.
+splicing the wires back. That was not tried. The released ECO 1 extends 14 base nets this way
+(run signoff-release12).

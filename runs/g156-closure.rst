@@ -68,7 +68,25 @@ lane 0, and the read port passes::
          along the logic, 347.11 um of routed wire along it), limit 350 um of wire along the logic
 
 Setup, clocks and the frozen check still pass on it, with +0.123 ns of setup over both modes and
-+0.075 ns of hold. The margin on the read port is 2.9 um.
++0.075 ns of hold. The margin on the read port is 2.9 um. The step is set for the grade alone and
+is not in the base's flow, so that the base's layout stays bit-identical to its release.
+
+Release 1.3 builds this layout bit-identical (run signoff-release13). ``make power-groups``
+sorted its power at the workload (cadence 33, typical corner) by kind of cell, against the
+release 1.2 base. The real-time figure comes from the power check alone with ``-D cadence=576
+-D watchdog_us=30000``, one sample every 576 core cycles at 156 MHz:
+
+=============================== ================= =================
+kind                            release 1.2 base  156 MHz grade
+=============================== ================= =================
+flip-flops                      4.99 mW           5.61 mW
+clock buffers and inverters     4.68 mW           4.68 mW
+clock gates                     0.53 mW           0.60 mW
+SRAMs                           0.04 mW           0.04 mW
+other logic                     2.09 mW           2.26 mW
+total at cadence 33             12.33 mW          13.19 mW
+total at real time              5.76 mW (512)     5.91 mW (576)
+=============================== ================= =================
 
 Run g156-rebuild (commit 4fb3f2f)
 ---------------------------------

@@ -60,6 +60,12 @@ arithmetic left before wire and select. The own checks all passed on the routed 
 shift of the eight chains, four-state, the floorplan check (49 of 49, read ports 276, 322, 182
 and 270 um, spare reach 89.69 um), stage timing, views, power-up and gate duty.
 
+The power check gives the SRAMs 0.038 mW at cadence 33 in the compact's layout (run
+compact-margin) and 0.033 mW in this one (run signoff-release15, the same layout). That is the
+energy that the kit's Liberty gives per toggle of each macro pin, of the order of 0.01 pJ, and
+it leaves out most of the array's access energy (run power-base), so neither figure tells which
+store draws less.
+
 Correlation on its own layout
 -----------------------------
 
@@ -92,9 +98,13 @@ after the edge. The bench, gatesim, coverage and mutant checks were run again on
 (``--only bench,gatesim,coverage,mutants,macros``): all pass, and the mutants are 27 of 30 and
 18 of 20 caught. Mutant 18, which inverts ``u_sb_pair1.a_read_issued`` and survived on the
 kit's model, is now caught. The survivors are 9, 13, 98 and 105 of this draw, which are the
-other levels' 9, 13, 99 and 106, and 20, which holds the port A timeslot select on the correlator's timeslot. The packer's write
-timeslot is its registered copy of the same timeslot, which changes only between bursts, long
-after the packer's last write, so no input sequence tells the two apart.
+other levels' 9, 13, 99 and 106, and 20, which holds the port A timeslot select on the
+correlator's timeslot. The packer's write timeslot is its registered copy of the same timeslot,
+which changes only between bursts, long after the packer's last write, so no input sequence
+tells the two apart. Survivor 20 is not proved, and ``make mutant-proofs`` does not cover it.
+
+The slow model follows the kit's model in function. Beyond the level's benches passing on both,
+the two models were not compared cycle by cycle.
 
 Not checked
 -----------

@@ -49,6 +49,20 @@ the read multiplexer of the configuration bank, which the repair after the tree 
 differently from run to run (run cts-designed). The cadence-512 figure comes from ``signoff run
 signoff/khoper_eq.toml --only power -D cadence=512 -D watchdog_us=25000`` on the same layout.
 
+``make power-groups`` sorted this run's power at the workload (cadence 33, typical corner) by
+kind of cell, against release 1.0's from run power-base:
+
+=============================== ============ ============
+kind                            release 1.0  release 1.1
+=============================== ============ ============
+flip-flops                      32.46 mW     4.86 mW
+clock buffers and inverters     14.72 mW     4.61 mW
+clock gates                     0.01 mW      0.53 mW
+SRAMs                           0.04 mW      0.04 mW
+other logic                     2.18 mW      2.15 mW
+total                           49.41 mW     12.19 mW
+=============================== ============ ============
+
 A first start of this run, on commit fd19467, was stopped in its sign-off step: it had been
 started before ``runs/signoff.csv`` held release 1.1's figures, so its record check would have
 compared against release 1.0. The record was committed (ed4e721) and the run started again from

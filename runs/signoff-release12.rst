@@ -53,6 +53,53 @@ mapping used 37 spare gates, 18 spare buffers as taps and 2 spare flops from the
 (``eco_map.tsv`` of the ECO's results) and routed 123 changed nets, 14 of them extended from
 wire on Metal4 or Metal5; the router moved six other nets.
 
+=============================================== ==============================================
+ECO 1                                           value
+=============================================== ==============================================
+spare gates used                                37 (9 nand2, 8 nor2, 6 inv, 6 oai21, 4 aoi21,
+                                                3 or2, 1 and2)
+spare buffers used as taps of register outputs  18
+spare flops used                                2 (INT_STATUS and INT_MASK bit 5)
+farthest gate from the middle of its loads      162 um (mean 66 um)
+nets rerouted (frozen check)                    129
+layers changed                                  Metal1 to Metal5 and Via1 to Via4
+layers held                                     TopMetal1 and TopVia1 (frozen check), and
+                                                every layer below Metal1
+setup slack, base and revision 1                +0.448 ns in func mode, +0.298 ns over both
+                                                modes, equal in both
+hold slack, base and revision 1                 +0.074 ns in both
+power at the workload, base / revision 1        12.33 / 12.35 mW
+DRC, LVS and antennas                           pass, 0 markers, 0 opens and 0 shorts
+=============================================== ==============================================
+
+ECO 1 thus changes nine of the eleven metal and via masks that the block uses. The two new flops
+take the clock and reset nets of the other INT_STATUS and INT_MASK bits, which are on the free
+core clock (design plan, Spare cells and ECOs). Neither is on a scan chain.
+
+The core clock's skew over its sinks is 0.30 ns, the spare flops included, where the tree
+builder is asked for 0.2 ns. Every timing check passes with it. Hold is +0.074 ns at
+the fast corner, which is thin against the 50 ps of hold uncertainty already counted in it.
+
+``make power-groups`` sorted the base's power at the workload (cadence 33, typical corner) by
+kind of cell. The real-time figure comes from the power check alone with ``-D cadence=512 -D
+watchdog_us=25000`` on the base layout of this run, rebuilt in the working tree:
+
+=============================== ============ ============
+kind                            release 1.1  release 1.2
+=============================== ============ ============
+flip-flops                      4.86 mW      4.99 mW
+clock buffers and inverters     4.61 mW      4.68 mW
+clock gates                     0.53 mW      0.53 mW
+SRAMs                           0.04 mW      0.04 mW
+other logic                     2.15 mW      2.09 mW
+total at cadence 33             12.19 mW     12.33 mW
+total at cadence 512            5.72 mW      5.76 mW
+=============================== ============ ============
+
+The 370 spare flops sit on the gated clocks around them and draw 0.11 mW at the workload,
+together with the tree that reaches them. On the free core clock the base drew 16.64 mW (run
+signoff-release12a). Revision 1 draws 12.35 mW.
+
 The release's density run (run density-base12) is outside this run, and the sign-off's DRC
 leaves density out in both configurations.
 

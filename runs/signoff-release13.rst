@@ -50,6 +50,34 @@ figures equal those of its whole run on the layout of run g156-fence in every fi
 simulation's run time. The grade's own checks gave 52 of 52 on the floorplan, eight chains
 shifted, four-state, views, eight power-up seeds and 228 gate duties passing.
 
+The grade's sign-off figures by corner, from this run (slacks in ns), with the clock trees from
+``make clock-tree GRADE=g156`` on the same layout:
+
+=========================================== ==================================================
+figure (156 MHz grade)                      value
+=========================================== ==================================================
+setup slack, func, slow / typical / fast    +0.123 / +2.388 / +2.795
+setup slack, scan, slow / typical / fast    +0.215 / +1.554 / +2.320
+hold slack, func, slow / typical / fast     +0.277 / +0.164 / +0.075
+hold slack, scan, slow / typical / fast     +0.277 / +0.164 / +0.075
+cells synthesized, cell area routed         35,788, 866,078 um2 without fill
+core clock tree, slow corner                3,166 cells, 15 to 18 levels, register insertion
+                                            1.879 to 2.374 ns, skew 0.50 ns
+fabric clock tree, slow corner              83 cells, 6 to 7 levels, register insertion 1.005
+                                            to 1.093 ns, skew 0.09 ns
+sign-off clock skew and latency             0.52 ns and 2.00 ns
+sign-off port skew                          0.38 ns
+rtl points on random cycles                 40 of 22,595
+frozen check against the base               ports, pins, pin order and outline unchanged
+=========================================== ==================================================
+
+Because the grade is a new layout, only those four items of the frozen check bind. The check
+also counts 8,156 cells added, 40,474 moved, 7,288 removed and 22,977 resized, and 52,738 nets
+rerouted. The grade's core tree has 0.50 ns of skew at the slow corner against the base's
+0.30 ns, its sign-off port skew is 0.38 ns against the base's 0.20 ns, and the register port's
+registers get their clock up to 0.53 ns apart. Every check passes with it. Hold at the fast
+corner is +0.075 ns, as thin as the base's against the 50 ps of hold uncertainty.
+
 Not run here: the kit's density rules on the grade, and the power at the grade's real-time
 cadence, which ran on its own (``signoff run signoff/khoper_eq_g156.toml --only power -D
 cadence=576 -D watchdog_us=30000``) on the layout of run g156-fence, which is bit-identical, and

@@ -46,6 +46,28 @@ port registers' clock spread, slow      up to 509 ps
 frozen check against the base           ports pass; cells added 8,121, moved 40,478
 ======================================= ========================
 
+The derivative's clock trees, from ``make clock-tree DERIVATIVE=compact`` on the same layout,
+and the sign-off's clock figures:
+
+=========================================== ==================================================
+figure (compact derivative)                 value
+=========================================== ==================================================
+core clock tree, slow corner                3,095 cells, 12 to 15 levels, register insertion
+                                            1.791 to 2.250 ns, skew 0.46 ns
+fabric clock tree, slow corner              108 cells, 13 to 14 levels, register insertion
+                                            1.377 to 1.417 ns, skew 0.04 ns
+sign-off clock skew and latency             0.48 ns and 1.90 ns (the base has 0.30 ns of skew)
+sign-off port skew                          0.06 ns in func mode, 0.34 ns in scan mode
+frozen check against the base               ports unchanged
+=========================================== ==================================================
+
+The derivative is a new layout, so only its ports bind in the frozen check, which also counts
+8,121 cells added, 40,478 moved, 7,406 removed and 22,044 resized, and 52,966 nets rerouted.
+In the project's stage-timing report the register port's registers, on both clocks together,
+get their clock up to 0.51 ns apart at the slow corner. The sign-off takes one clock at a time
+and reads the port skew above. The clock skew of 0.48 ns is over the 0.2 ns that the tree
+builder is asked for, and every check passes with it.
+
 The derivative's own checks gave 52 of 52 on the floorplan, eight chains shifted at their flow
 lengths, four-state, views, eight power-up seeds on revision 1 and 228 gate duties passing. The
 other levels' figures equal release 1.3's.

@@ -54,6 +54,13 @@ checked further. Its own checks gave 49 of 49 on the floorplan, eight chains
 shifted at their flow lengths, four-state, views, eight power-up seeds on revision 1 with the
 define and 228 gate duties passing. The other levels' figures equal release 1.4's.
 
+The sign-off reads 0.45 ns of clock skew and 1.70 ns of latency on the 512-word derivative, and
+port skews of 0.23 ns on clk_core and 0.02 ns on clk_fab. As a new layout it binds only its
+ports in the frozen check, which also counts 11,042 cells added, 36,588 moved, 11,296 removed
+and 22,257 resized, and 54,113 nets rerouted. Its scan chains hold 966 flops each on chains 0
+to 5, 963 on chain 6 (clk_core) and 192 on chain 7 (clk_fab), with INT_STATUS and INT_MASK bit
+5 on chain 3.
+
 Not run here: the kit's density rules on the derivatives, and the 512-word derivative's power
 at the real-time cadence, which ran on its own (``signoff run signoff/khoper_eq_sb512.toml
 --only power -D cadence=512 -D watchdog_us=25000``) on the same layout and gave 5.23 mW.
@@ -75,3 +82,8 @@ checked::
     SIGNOFF PASS khoper_eq_sb512: 31 passed; not applicable: rebuilt, levels, faults
 
 Its DEF is the release's (eb564a50...), and its own checks passed as in the release run.
+
+The compact derivative's level was not run alone again. Its frozen start, the base's routed DEF,
+is now a prerequisite of its level too, as this run showed for the 512-word derivative. Note that
+an existing base DEF is not remade from another level, so after a change to the base the base's
+own level must run first, as ``make signoff`` does.
