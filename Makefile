@@ -223,11 +223,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # Setup and hold at both corners, in the sign-off modes, after the tree and
-# after routing, with the level's own wire parasitics where it sets them
+# after routing, with the level's own wire parasitics where it sets them.
+# A level with WIRE_CORNER_SCALES reads its extraction at each corner with
+# the capacitance scaled, as the sign-off does.
 FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 STAGE_TIMING = TIMING_SLOW_LIBS="$(SLOW_LIBS)" TIMING_FAST_LIBS="$(FAST_LIBS)" TIMING_RC=$(abspath $(or $(LAYER_PARASITICS_FILE),$(KIT)/setRC.tcl)) \
-               TIMING_RCX=$(KIT)/rcx_patterns.rules TIMING_CLOCK_TREE=1
+               TIMING_RCX=$(KIT)/rcx_patterns.rules TIMING_CLOCK_TREE=1 TIMING_WIRE_SCALES="$(WIRE_CORNER_SCALES)"
 
 $(LAYOUT_DIR)/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl scripts/timing_load.tcl constraints/%.sdc
 	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
@@ -235,7 +237,8 @@ $(LAYOUT_DIR)/timing_cts_%.tsv: $(RESULTS)/4_cts.odb scripts/report_stage.tcl sc
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
 	column -t $@
 
-$(ROUTE_TIMING)/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.tcl scripts/timing_load.tcl constraints/%.sdc
+$(ROUTE_TIMING)/timing_route_%.tsv: $(RESULTS)/6_final.gds scripts/report_stage.tcl scripts/timing_load.tcl \
+                                    scripts/scaled_spef.tcl constraints/%.sdc
 	$(STAGE_TIMING) TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SDC=$(abspath constraints/$*.sdc) \
 	TIMING_PARASITICS=extract TIMING_REPORT=$(abspath $@) \
 	  $(PNR_RUN) scripts/report_stage.tcl > $(@:.tsv=.log) 2>&1
@@ -247,19 +250,43 @@ TREE_ODB ?= $(RESULTS)/4_cts.odb
 TREE_LABEL ?= $(basename $(notdir $(TREE_ODB)))
 TREE_PARASITICS ?= $(if $(filter 5_% 6_%,$(notdir $(TREE_ODB))),extract,estimate)
 TREE_SDC ?= constraints/func.sdc
+TREE_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
 TREE_DIR = $(LAYOUT_DIR)/clock_tree
 TREE_RUN = TREE_ODB=$(abspath $(TREE_ODB)) TREE_SDC=$(abspath $(TREE_SDC)) TREE_RC=$(KIT)/setRC.tcl \
-           TREE_RCX=$(KIT)/rcx_patterns.rules TREE_PARASITICS=$(TREE_PARASITICS)
+           TREE_RCX=$(KIT)/rcx_patterns.rules TREE_PARASITICS=$(TREE_PARASITICS) TREE_WIRE_SCALES="$(WIRE_CORNER_SCALES)"
 
-clock-tree: $(TREE_ODB) scripts/clock_tree.tcl
+clock-tree: $(TREE_ODB) scripts/clock_tree.tcl scripts/scaled_spef.tcl
 	mkdir -p $(TREE_DIR)
 	$(TREE_RUN) TREE_CORNER=slow TREE_LIBS="$(SLOW_LIBS)" TREE_REPORT=$(abspath $(TREE_DIR)/$(TREE_LABEL)_slow.txt) \
+	TREE_SPEF=$(abspath $(TREE_SPEF_DIR))/slow_1p08V_125C.spef \
 	  $(PNR_RUN) scripts/clock_tree.tcl > $(TREE_DIR)/$(TREE_LABEL)_slow.log 2>&1 \
 	  || (tail -20 $(TREE_DIR)/$(TREE_LABEL)_slow.log; exit 1)
 	$(TREE_RUN) TREE_CORNER=fast TREE_LIBS="$(FAST_LIBS)" TREE_REPORT=$(abspath $(TREE_DIR)/$(TREE_LABEL)_fast.txt) \
+	TREE_SPEF=$(abspath $(TREE_SPEF_DIR))/fast_1p32V_m40C.spef \
 	  $(PNR_RUN) scripts/clock_tree.tcl > $(TREE_DIR)/$(TREE_LABEL)_fast.log 2>&1 \
 	  || (tail -20 $(TREE_DIR)/$(TREE_LABEL)_fast.log; exit 1)
 	cat $(TREE_DIR)/$(TREE_LABEL)_slow.txt $(TREE_DIR)/$(TREE_LABEL)_fast.txt
+
+# Skew of the routed trees at both corners on the sign-off's parasitics
+# (TREE_PARASITICS=spef), held at the slow corner to the level's
+# CLOCK_SKEW_LIMIT where it sets one. The negative run makes the latest
+# register 0.25 ns later in a copy of the slow table, which must fail.
+SKEW_CLOCKS = clk_core clk_fab
+SKEW_TABLE = $(TREE_DIR)/routed_signoff_slow.txt.sinks.tsv
+
+.PHONY: clock-skew clock-skew-negative
+clock-skew: scripts/clock_skew.py
+	$(MAKE) --no-print-directory clock-tree TREE_ODB=$(FINAL_ODB) TREE_PARASITICS=spef TREE_LABEL=routed_signoff
+	$(PYTHON) scripts/clock_skew.py $(SKEW_TABLE) $(addprefix --clock ,$(SKEW_CLOCKS)) \
+	  $(if $(CLOCK_SKEW_LIMIT),--limit $(CLOCK_SKEW_LIMIT))
+	$(PYTHON) scripts/clock_skew.py $(TREE_DIR)/routed_signoff_fast.txt.sinks.tsv $(addprefix --clock ,$(SKEW_CLOCKS))
+
+clock-skew-negative: scripts/clock_skew.py
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "clk_core" && $$2 == "register" && $$8 > latest) { latest = $$8; pin = $$9 } next } \
+	  $$9 == pin { $$8 = sprintf("%.4f", $$8 + 0.25) } { print }' $(SKEW_TABLE) $(SKEW_TABLE) > $(TREE_DIR)/late_register.tsv
+	$(PYTHON) scripts/clock_skew.py $(TREE_DIR)/late_register.tsv --clock clk_core --limit $(or $(CLOCK_SKEW_LIMIT),0.2); \
+	  if [ $$? -eq 1 ]; then echo "clock-skew-negative: the late register was caught"; \
+	  else echo "clock-skew-negative: the late register was NOT caught"; exit 1; fi
 
 timing-cts: $(LAYOUT_DIR)/timing_cts_func.tsv $(LAYOUT_DIR)/timing_cts_scan.tsv
 
@@ -269,19 +296,24 @@ timing-route: $(ROUTE_TIMING)/timing_route_func.tsv $(ROUTE_TIMING)/timing_route
 # corner in func mode, for the 200 worst endpoints of each clock. The flow's
 # routed reading and its estimate at global route come from the layout
 # program; the sign-off's SPEF, at its own and at nominal capacitance, and the
-# flow's SPEF are timed on the routed DEF as the sign-off times it, which
-# also gives each endpoint its clock.
+# flow's SPEF of the routed reading, at nominal and at the slow corner's
+# capacitance, are timed on the routed DEF as the sign-off times it, which
+# also gives each endpoint its clock. A level without wire corner scales
+# reads its SPEF at nominal only, so its two flow SPEF columns are the same.
 CORRELATION ?= $(LEVEL_BUILD)/correlation
 CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/full
 CORRELATION_CSV ?= runs/$(LEVEL)_correlation.csv
 CORRELATION_LABEL ?= $(LEVEL)
+FLOW_SPEF = $(abspath $(CORRELATION))/flow_route/route.spef
+FLOW_CORNER_READING = $(if $(WIRE_CORNER_SCALES),flow_spef_corner,flow_spef)
 CORRELATION_SPEFS = signoff_slow:$(CORRELATION_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                     signoff_nominal:$(CORRELATION_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
-                    flow_spef:$(ROUTE_TIMING)/timing_route_func.tsv.spef
+                    flow_spef:$(FLOW_SPEF) \
+                    $(if $(WIRE_CORNER_SCALES),flow_spef_corner:$(FLOW_SPEF:.spef=.slow.spef))
 FLOW_READING = $(STAGE_TIMING) TIMING_SDC=$(abspath constraints/func.sdc) TIMING_PATHS=1500
 
 .PHONY: timing-correlation
-timing-correlation: scripts/endpoint_paths.tcl scripts/timing_load.tcl scripts/slack_correlation.py
+timing-correlation: scripts/endpoint_paths.tcl scripts/timing_load.tcl scripts/scaled_spef.tcl scripts/slack_correlation.py
 	mkdir -p $(CORRELATION)/flow_route $(CORRELATION)/flow_estimate
 	cd $(CORRELATION)/flow_route && $(FLOW_READING) TIMING_ODB=$(RESULTS)/6_final.odb TIMING_PARASITICS=extract \
 	  TIMING_REPORT=$(abspath $(CORRELATION))/flow_route/route $(PNR_RUN) $(abspath scripts/endpoint_paths.tcl) > run.log 2>&1
@@ -299,10 +331,10 @@ timing-correlation: scripts/endpoint_paths.tcl scripts/timing_load.tcl scripts/s
 	  --clocks $(CORRELATION)/signoff_slow/route.ends --signoff-paths $(CORRELATION)/signoff_slow/route.paths \
 	  --flow $(CORRELATION)/flow_route/route.ends --flow-paths $(CORRELATION)/flow_route/route.paths \
 	  --estimate $(CORRELATION)/flow_estimate/route.ends --nominal $(CORRELATION)/signoff_nominal/route.ends \
-	  --flow-spef $(CORRELATION)/flow_spef/route.ends --def $(FINAL)/final.def \
-	  --label "$(CORRELATION_LABEL)" -o $(CORRELATION_CSV) > $(CORRELATION)/summary.txt; \
+	  --flow-spef $(CORRELATION)/flow_spef/route.ends --flow-spef-corner $(CORRELATION)/$(FLOW_CORNER_READING)/route.ends \
+	  --def $(FINAL)/final.def --label "$(CORRELATION_LABEL)" -o $(CORRELATION_CSV) > $(CORRELATION)/summary.txt; \
 	  status=$$?; cat $(CORRELATION)/summary.txt; exit $$status
-	$(PYTHON) scripts/layer_rc_fit.py --def $(FINAL)/final.def flow=$(ROUTE_TIMING)/timing_route_func.tsv.spef \
+	$(PYTHON) scripts/layer_rc_fit.py --def $(FINAL)/final.def flow=$(FLOW_SPEF) \
 	  signoff_slow=$(CORRELATION_SIGNOFF)/parasitics/slow_1p08V_125C.spef > $(CORRELATION)/layer_rc.txt; \
 	  status=$$?; cat $(CORRELATION)/layer_rc.txt; exit $$status
 
@@ -479,7 +511,8 @@ power-groups: scripts/power_groups.py
 # Every check runs, and any failure fails the target.
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_CHECKS = $(CHECKS)/final
-SIGNOFF_SCRIPTS := scan-shift four-state-netlist check-floorplan timing-route views-check power-up gate-duty
+SIGNOFF_SCRIPTS := scan-shift four-state-netlist check-floorplan timing-route views-check power-up gate-duty \
+                   clock-skew $(LEVEL_SIGNOFF_SCRIPTS)
 
 signoff-scripts: gds views
 	status=0; \

@@ -598,8 +598,10 @@ workload's cycles gets a clock gate. We follow these rules:
 * Three kinds of register were added for the gates. The SRAM wrappers register their read data
   on a gate that opens in the cycle after a read, and the kit's SRAM changes its output only
   then, so each wrapper keeps the read of the last cycle in one flop (six flops in all). The
-  two derotator instances have an inner valid flag that is not a port, so the sample feed
-  carries a copy of it, ``read_wait[2]``, for its derotator's gate.
+  wrappers' read-data gates rely on the SRAM holding its output between reads, as the kit's
+  model does. The macro itself was not checked for it. The two derotator instances have an
+  inner valid flag that is not a port, so the sample feed carries a copy of it,
+  ``read_wait[2]``, for its derotator's gate.
 
 Gated groups
 ~~~~~~~~~~~~
@@ -1018,13 +1020,23 @@ Registers that an ECO adds stay out of the scan chains. Stitching one in would b
 change too, but it lengthens a chain that the tester's patterns and the scan shift check take
 from the base, so ECO 1 leaves its two flops unscanned.
 
+ECO 1's two flops take the clock and reset nets of the other INT_STATUS and INT_MASK bits,
+which are on the free core clock. INT_MASK has no write gate, because its bits load under a
+hold multiplexer on the free clock, so the new mask bit takes that clock too.
+
+ECO 1's level leaves the committed RTL as it is, so its own power-up and gate-duty checks run
+on revision 0. Revision 1's RTL goes through those two checks only in the derivatives' runs
+(runs signoff-release14 and signoff-release15), where the power-up bench reads the new
+identifier through ``eco/eco1/power_up.patch``.
+
 The patch's inputs come from register outputs, so every address compare is built again from
 the address flops, and synthesis names the bank's own decode nets too freely to tap them by
 name. ECO 1 shows the size of a small register-bank change on this mix: 37 gates, 18 tap
 buffers and 2 flops, the gates taken from clusters up to about 200 um from their loads.
 
 The front-end layers never change. ECO 1 changes Metal1 to Metal5 and Via1 to Via4 and holds
-TopMetal1 and TopVia1 (see the interface's Revision 1 and the README's ECO table).
+TopMetal1 and TopVia1 (see the interface's Revision 1 and the ECO table of run
+signoff-release12).
 
 156 MHz speed grade
 ===================
@@ -1126,7 +1138,8 @@ The sign-off of that layout (run g156-first) gave +0.118 ns of setup in func mod
 forward flag into the ACS merge's soft_diff), +0.208 ns in scan mode (scan_en into the fabric's
 release_drain1 under the crossing bound, with the 2.6 ns input budget of the base) and +0.076 ns
 of hold at the fast corner (capture's held burst number into a register-bank word). No path
-needed an ECO after routing. The figures of the released layout are in the README.
+needed an ECO after routing. The figures of the released layout are in the record of run
+signoff-release13.
 
 Compact derivative
 ==================
@@ -1341,7 +1354,8 @@ Ownership stays per timeslot. The ready flags, releases and take-backs work on t
 before, and the rule that the two sides never touch one timeslot's words at the same time
 still holds. The two ports of one macro can now be busy in the same cycle, for example the
 packer writing timeslot 1 while the decoder reads timeslot 0. They then reach different
-halves of the array, never the same word.
+halves of the array, never the same word. This relies on the two-port macro allowing both
+ports in one cycle on different words, which was not checked against the kit's documentation.
 
 Read path
 ---------
@@ -1395,6 +1409,12 @@ USF bit. For a USF length L of 1 to 36 the issue phase takes 2L - 1 cycles inste
 the pipeline one cycle more, so the correlation ends L core cycles later than in the base. A
 length of 0 issues nothing and takes as long as before. The interface specification gives the
 effect at the ports (512-word soft-bit derivative).
+
+The testbench checks every USF result but not the cycle in which it comes. The delay is checked
+on the correlator alone by ``make usf-delay``, which runs the derivative's correlator against
+the base's over USF lengths 0 to 40 and 63 and expects the same USF and margin exactly
+min(L, 36) core cycles later. Its negative run takes a correlator that ends its reads one USF
+bit early. Nothing checks the delay at the block's ports.
 
 Outline
 -------
@@ -1507,13 +1527,140 @@ supply pins. The power check takes the chip's straps every 100.8 um for each net
 341 feed points on 31 VDD stripes and 352 on 32 VSS stripes. Static IR drop came out at 0.037%
 on VDD and 0.029% on VSS (run sb512-first).
 
-The clock tree keeps the base's settings with 0.2 ns of skew asked for. In run sb512-first, at
-the slow corner, clk_core has 2,892 cells and 12 to 14 levels, the registers see 1.627 to
-2.050 ns of insertion, which is 0.423 ns of skew, and the SRAMs 1.525 to 1.617 ns. clk_fab has
-85 cells, 9 to 10 levels and 1.318 to 1.362 ns (0.044 ns of skew). As in the compact, the
-builder does not reach the skew asked for on clk_core, whose gated branches it balances only
-coarsely. The sign-off reads 0.445 ns of clock skew and keeps the port registers within
-0.233 ns (clk_core) and 0.018 ns (clk_fab) of each other, against its limit of 0.5 ns.
+The clock tree of release 1.5 kept the base's settings with 0.2 ns of skew asked for. In run
+sb512-first (``make clock-tree DERIVATIVE=sb512``), at the slow corner, clk_core had 2,892 cells
+and 12 to 14 levels, the registers saw
+1.627 to 2.050 ns of insertion, which is 0.423 ns of skew, and the SRAMs 1.525 to 1.617 ns.
+clk_fab had 85 cells, 9 to 10 levels and 1.318 to 1.362 ns (0.044 ns of skew). The sign-off read
+0.445 ns of clock skew and kept the port registers within 0.233 ns (clk_core) and 0.018 ns
+(clk_fab) of each other, against its limit of 0.5 ns. Release 1.6 replaces that tree with the
+one below.
+
+Clock tree of the 512-word derivative
+-------------------------------------
+
+The core tree of this level is designed to bring the skew over every register clock pin to
+0.2 ns at the slow corner, timed with the sign-off's slow parasitics (extracted capacitance
+times 1.12). The figures below come from the release 1.5 layout (run sb512-first), timed that
+way, and from trials of the balancing step on its tree.
+
+**Sinks.** clk_core clocks 7,089 registers, 224 clock gates (``sg13g2_slgcp_1``, 9 to 373
+registers each, median 20) and the four SRAMs' port A pins. Only 151 registers are ungated.
+The port enters at the north edge, at (1004.6, 1129.9) um. The registers by region of the die,
+with the gated ones in brackets (west to east, north row first):
+
+=========== ============== ============== ============== ==============
+y, um       x 0 to 399     x 399 to 798   x 798 to 1197  x 1197 to 1596
+=========== ============== ============== ============== ==============
+753 to 1130 452 (451)      337 (336)      894 (839)      945 (945)
+377 to 753  795 (795)      662 (661)      1,068 (1,021)  959 (928)
+0 to 377    170 (168)      203 (203)      379 (368)      225 (223)
+=========== ============== ============== ============== ==============
+
+The burst buffers' clock pins stand at (207, 1008) and (664, 1008) um, the soft-bit pair's at
+(362, 223) and (1262, 223) um. The DFE read ports and the two lane read ports sit in fences of
+60 and 42 um (``dfe_ports``, ``lane0_port``, ``lane1_port``), 80 flops behind one gate
+(``u_tap_rf.u_gate_read``) that also spans all three. The spare flops hang on nearby leaf nets, 330
+of them on clk_core, and count among the registers.
+
+**Where the skew comes from.** On the 1.5 layout the registers spread from 1.646 to 2.114 ns.
+Three causes account for it:
+
+* The 80 fenced read-port flops arrive at 2.01 to 2.11 ns, 0.2 ns after the rest. Their fences
+  are full, so the leaf cells were legalised outside them, up to 174 um from their flops
+  (150 um on average), behind a gate that stands 230 um from its first buffer.
+* The builder sets the gates at different depths, so the gated branches' means range from 1.70
+  to 1.90 ns, while inside a branch the spread is 0.01 ns at the median and 0.05 ns at the 90th
+  percentile.
+* The 151 ungated registers arrive at 1.716 ns on average, 0.08 ns before the gated ones.
+
+**Topology.** The trunk stays the builder's: a ``sg13g2_buf_16`` root at the port and buffers
+and inverters of drive 4 to 16 at most 300 um apart, each gate below it at the centroid of its
+registers, and leaf clusters of at most 8 sinks within 60 um. A balancing step
+(``flow/cts_balance.tcl``, run after the tree and before any timing repair) then brings every
+branch to one insertion delay. A branch is a gate with the registers below it, the ungated
+registers of one leaf net, or an SRAM clock pin.
+
+1. Leaf cells whose loads all lie in one fence join that fence, and are legalised inside it.
+2. The target T is the 95th percentile of the branches' latest register arrivals, weighted by
+   register, and the window is T - 0.10 ns to T.
+3. A gate whose branch ends outside the window has its clock pin moved to another ungated,
+   non-inverted trunk net within 200 um. The chosen net's driver arrives nearest to the wanted
+   time, counting 0.3 ps per um for the new wire, and it drives fewer than 8 loads. Three passes
+   are made, each timed again.
+4. A branch that still ends before the window gets one ``sg13g2_buf_1`` ahead of its root pin
+   per round (the gate's clock pin, the leaf cell's input, or the SRAM pin). The buffer is
+   added only while its latest register stays within T + 0.02 ns. Rounds stop when no buffer
+   is added.
+5. The same rounds then run on the leaf nets below the gates, which evens out the wide branches.
+   Those buffers switch only while their gate is open.
+
+Gated and free branches thus meet at one insertion delay by moving along the trunk, which costs
+no cell, and by delay at the branch's root where no trunk net fits. No branch is made faster
+than its trunk allows. A branch whose latest register lies above T + 0.02 ns and that finds no
+net stays as it is, and it sets the skew.
+
+**Cells by stage.** The stage figures are at the slow corner on the clock wire times 1.12
+(2.49 ohm and 0.162 fF per um, ``scripts/tree_figures.py``):
+
+============================== ======================= ================================
+stage                          cells                   load and slew, slow corner
+============================== ======================= ================================
+root and trunk                 buf_16, buf_8, inv_8    buf_8 into its own kind reaches
+                                                       80 ps at 280 um
+gate                           slgcp_1 (the RTL's)     its own subtree root next to it
+leaf, 8 sinks within 60 um     inv_4, inv_8, buf_4     45.6 fF, 88 ps (inv_4), 56 ps (inv_8)
+balancing, one pin             buf_1                   4 to 8 fF, 121 to 139 ps delay,
+                                                       43 to 67 ps slew
+balancing, a leaf's registers  buf_4                   45 fF, 201 ps delay, 95 ps slew
+============================== ======================= ================================
+
+A drive-2 cell gives 154 to 157 ps of slew at a full cluster, which the sign-off's clock slew
+check would not pass, so drive 2 stays out of the leaves. ``sg13g2_buf_1`` serves as the delay
+cell. Its 0.12 ns step is a little larger than the window, so one step lands an early branch
+inside it.
+
+**Insertion and skew budget.** The trials put T at 1.96 ns on the placement estimate at the
+wire corner, which reads about 0.1 ns later than the routed layout on the sign-off's
+parasitics. The routed target is therefore about 1.85 ns, against a mean of 1.79 ns in release
+1.5. The budget at the slow corner:
+
+==================================================== =========
+part                                                 ns
+==================================================== =========
+window of the branches' latest arrivals              0.10
+step overshoot allowed above T                       0.02
+spread inside a branch beyond the window, leaf nets  0.03
+routing against the estimate                         0.05
+total, against 0.20                                  0.20
+==================================================== =========
+
+The last line comes from the 1.5 layout, where the estimate after the tree read 0.44 ns of skew
+and the routed layout 0.47 ns on the sign-off's parasitics. The trials on the 1.5 tree ended at
+1.861 to 2.020 ns on the estimate (0.159 ns), with 39 gates moved, 61 buffers at branch roots
+and 278 on leaf nets.
+
+**SRAM clock pins.** The SRAMs take a planned offset. Their branches aim 0.15 ns before the
+registers' window, so that their clocks stay early as in release 1.5. Hold into the SRAM inputs
+is the thin check of this block: it reads 0.09 ns worse extracted than estimated, and the layout
+flow times it with 0.1 ns of uncertainty for that reason (see Core clock tree). An early SRAM
+clock adds to that hold margin and to the read data's setup (the burst buffers' reads, and the
+soft-bit pair's two-cycle read on port A). It costs setup at the SRAM inputs, whose address and
+data have over 5 ns in hand. The sign-off times the offset in both modes, at every corner.
+
+**Clock power.** At cadence 33 the 1.5 layout's clock buffers and inverters draw 4.24 mW and
+the gates 0.53 mW, of 11.90 mW (``make power-groups``), with 2.15 mW in the ungated trunk. A
+``sg13g2_buf_1`` switching at the full clock into one pin draws about 2 to 3 uW, so the 60 or
+so buffers at branch roots add about 0.15 mW. The buffers on the leaf nets switch only while
+their gate is open. Moving the fenced leaves back to their flops removes about 150 um of leaf
+wire from each of ten leaves. The tree is expected to draw within 0.1 to 0.2 mW of release
+1.5, so meeting "below release 1.5's" is not certain. If it misses, the next attempt trades
+branch-root buffers for leaf-net buffers behind the gates.
+
+**Measurement.** ``make clock-tree`` on the routed database, with the sign-off's slow and fast
+parasitics (``TREE_PARASITICS=spef``), gives the insertion of every register clock pin and the
+skew. A check in the level's own sign-off scripts fails the level above 0.2 ns at the slow
+corner, and its negative run feeds it a table with one register made 0.25 ns late.
 
 Spares, read ports and scan
 ---------------------------

@@ -49,9 +49,32 @@ export PLACE_DENSITY = 0.72
 
 # Estimates at the sign-off's wire corners, and a setup margin that covers
 # 99% of the remaining difference on the compact's 200 worst core endpoints
-# (run compact-correlation)
+# (run compact-correlation). The routed readings scale the extracted
+# capacitance by the same factors as layer_rc.tcl.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
+export WIRE_CORNER_SCALES = slow:1.12 fast:0.88
 export SETUP_SLACK_MARGIN = 0.35
+
+# Core clock tree (the design plan's clock tree of the 512-word derivative).
+# After the tree is built, fenced leaf cells join their fence, late gates move
+# along the trunk, and early branches, then early leaf nets, get buffers
+# until every register ends within the window below the target, a quantile
+# of the branches' latest arrivals. The SRAM clock pins aim 0.15 ns
+# before the registers' window.
+export CTS_BALANCE_CLOCK = clk_core
+export CTS_BALANCE_QUANTILE = 0.95
+export CTS_BALANCE_WINDOW = 0.10
+export CTS_BALANCE_TOLERANCE = 0.02
+export CTS_BALANCE_CELL = sg13g2_buf_1
+export CTS_BALANCE_LEAF_CELL = sg13g2_buf_4
+export CTS_BALANCE_REACH = 200
+export CTS_BALANCE_WIRE_DELAY = 0.0003
+export CTS_BALANCE_ROUNDS = 10
+
+# The sign-off scripts hold the routed clock skew to the plan's 0.2 ns, and
+# see that check fail on a table with one late register
+CLOCK_SKEW_LIMIT = 0.2
+LEVEL_SIGNOFF_SCRIPTS = clock-skew-negative
 
 # Repair buffers of the global-route stage on a fenced path join its region
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl

@@ -10,6 +10,15 @@ read_sdc $::env(FLOW_SDC)
 # place of 0.05. The committed constraints keep 0.05.
 set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells -filter is_memory] -filter is_register_clock]
 
+# Branches of the core clock to one insertion delay, where the level asks for it
+if {[info exists ::env(CTS_BALANCE_CLOCK)]} {
+  source [file join [file dirname [info script]] cts_balance.tcl]
+
+  # The port budgets follow the registers' new mean arrival
+  read_sdc $::env(FLOW_SDC)
+  set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells -filter is_memory] -filter is_register_clock]
+}
+
 source [file join [file dirname [info script]] port_buffers.tcl]
 
 repair_timing_helper

@@ -9,17 +9,38 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC)
 source $::env(TREE_RC)
 
+set corner $::env(TREE_CORNER)
+set wire_factor ""
 if {$::env(TREE_PARASITICS) eq "extract"} {
   extract_parasitics -ext_model_file $::env(TREE_RCX)
   write_spef $::env(TREE_REPORT).spef
-  read_spef $::env(TREE_REPORT).spef
+  set scales [expr {[info exists ::env(TREE_WIRE_SCALES)] ? $::env(TREE_WIRE_SCALES) : ""}]
+  if {[llength $scales] == 0} {
+    read_spef $::env(TREE_REPORT).spef
+  } else {
+    # Extraction is nominal, so the session's corner reads a copy with its
+    # capacitance scaled as the sign-off scales its own
+    source [file join [file dirname [info script]] scaled_spef.tcl]
+    set factors [wire_corner_factors $scales]
+    if {![dict exists $factors $corner]} {
+      error "TREE_WIRE_SCALES '$scales' gives no factor for the $corner corner"
+    }
+    set wire_factor [dict get $factors $corner]
+    write_scaled_spef $::env(TREE_REPORT).spef $::env(TREE_REPORT).$corner.spef $wire_factor
+    read_spef $::env(TREE_REPORT).$corner.spef
+  }
+} elseif {$::env(TREE_PARASITICS) eq "spef"} {
+  # The sign-off's parasitics of the same routed layout, at this corner
+  if {![file readable $::env(TREE_SPEF)]} {
+    error "no parasitics file $::env(TREE_SPEF)"
+  }
+  read_spef $::env(TREE_SPEF)
 } else {
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set corner $::env(TREE_CORNER)
 
 # Kind of each master: buffer, inverter, gate, register, macro or logic
 proc kind_of {master} {
@@ -164,8 +185,12 @@ proc stats {values} {
   list $low $mean $high
 }
 
+set wires "[dict get {estimate estimated extract extracted spef {the sign-off's}} $::env(TREE_PARASITICS)] wires"
+if {$wire_factor ne ""} {
+  append wires " with capacitance times $wire_factor"
+}
 set out [open $::env(TREE_REPORT) w]
-puts $out "clock tree of [file tail $::env(TREE_ODB)] at the $corner corner, [dict get {estimate estimated extract extracted} $::env(TREE_PARASITICS)] wires,\
+puts $out "clock tree of [file tail $::env(TREE_ODB)] at the $corner corner, $wires,\
   [file tail $::env(TREE_SDC)], late arrivals with the constraints' derates"
 
 foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
@@ -298,6 +323,31 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
 
   puts $out "setup WNS [worst $clock max] ns, hold WNS [worst $clock min] ns"
 }
+
+# Every register and macro clock pin: clock, kind, level, gate above it,
+# the tree cell that drives it, its place and its late arrival
+set table [open $::env(TREE_REPORT).sinks.tsv w]
+puts $table "clock\tkind\tlevel\tgate\tdriver\tx_um\ty_um\tarrival_ns\tpin"
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+dict for {key items} $arrivals {
+  foreach item $items {
+    lassign $item arrival name
+    lassign [dict get $sinks $name] owner level kind iterm gate
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [string map {\\ {}} [[$other getInst] getName]]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    puts $table [format "%s\t%s\t%d\t%s\t%s\t%.1f\t%.1f\t%.4f\t%s" $owner $kind $level \
+      [expr {$gate eq "" ? "-" : $gate}] $driver [expr {$x / $dbu}] [expr {$y / $dbu}] $arrival $name]
+  }
+}
+close $table
 
 puts $out ""
 puts $out "recovery WNS [worst asynchronous max] ns, removal WNS [worst asynchronous min] ns"

@@ -239,6 +239,8 @@ def main():
     parser.add_argument("--estimate", required=True, help="endpoints of the flow's global-route estimate")
     parser.add_argument("--nominal", required=True, help="endpoints timed with the sign-off's SPEF at nominal C")
     parser.add_argument("--flow-spef", required=True, help="endpoints timed with the flow's SPEF, sign-off style")
+    parser.add_argument("--flow-spef-corner", required=True,
+                        help="the same with the flow's SPEF at the capacitance of its slow corner")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--stages", type=int, default=3, help="worst endpoints per clock shown stage by stage")
@@ -252,6 +254,7 @@ def main():
     estimate = read_ends(args.estimate)
     nominal = read_ends(args.nominal)
     flow_spef = read_ends(args.flow_spef)
+    flow_spef_corner = read_ends(args.flow_spef_corner)
     signoff_paths = read_paths(args.signoff_paths)
     flow_paths = read_paths(args.flow_paths)
 
@@ -274,7 +277,7 @@ def main():
     for clock, endpoints in selected.items():
         for endpoint in endpoints:
             for name, table in (("flow", flow), ("estimate", estimate), ("nominal", nominal),
-                                ("flow SPEF", flow_spef)):
+                                ("flow SPEF", flow_spef), ("flow SPEF at its corner", flow_spef_corner)):
                 if endpoint not in table:
                     fail(f"{name} reading has no setup slack at {endpoint}")
             for name, table in (("sign-off SPEF", signoff_paths), ("flow", flow_paths)):
@@ -313,6 +316,7 @@ def main():
                 "estimate_minus_signoff_ns": estimate[endpoint][1] - signoff_slack,
                 "nominal_c_slack_ns": nominal[endpoint][1],
                 "flow_spef_slack_ns": flow_spef[endpoint][1],
+                "flow_spef_corner_slack_ns": flow_spef_corner[endpoint][1],
                 "same_startpoint": int(flow_start == signoff_start and mine["start"] == own["start"]),
                 "stages": len(own["stages"]),
                 "data_path_delta_ns": mine["data"] - own["data"],
@@ -349,9 +353,12 @@ def main():
                   f"p95 {percentile(values, 0.95):+.3f} p99 {percentile(values, 0.99):+.3f} "
                   f"min {min(values):+.3f} max {max(values):+.3f}")
         parts = {
-            "timer (flow SPEF, flow vs sign-off style)": [row["flow_slack_ns"] - row["flow_spef_slack_ns"] for row in group],
+            "timer (flow SPEF, flow vs sign-off style)": [row["flow_slack_ns"] - row["flow_spef_corner_slack_ns"]
+                                                          for row in group],
+            "flow's wire corner (its SPEF scaled vs x1.0)": [row["flow_spef_corner_slack_ns"] - row["flow_spef_slack_ns"]
+                                                              for row in group],
             "extraction (flow SPEF vs sign-off nominal)": [row["flow_spef_slack_ns"] - row["nominal_c_slack_ns"] for row in group],
-            "wire corner (sign-off C x1.0 vs x1.12)": [row["nominal_c_slack_ns"] - row["signoff_slack_ns"] for row in group],
+            "sign-off's wire corner (C x1.0 vs x1.12)": [row["nominal_c_slack_ns"] - row["signoff_slack_ns"] for row in group],
             "data path delay (sign-off - flow)": [-row["data_path_delta_ns"] for row in group],
             "clock and check (flow - sign-off)": [row["clock_delta_ns"] for row in group],
         }
