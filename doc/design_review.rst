@@ -711,3 +711,116 @@ S512-1 to S512-3 are the findings.
      - The history, not yet released, was split: the synthesis script alone, then the RTL and
        the specification with the new wrapper.
      - ``git show --stat`` of the two commits
+
+Clock tree of the 512-word derivative
+=====================================
+
+Release 1.6 designs the derivative's core clock tree (design plan, Clock tree of the 512-word
+derivative). Before the first layout, a reader who had no part in the plan read it with the
+balancing script and the level's settings, and ran the script on the release 1.5 tree to check
+its figures. It reproduced the trial's figures and found no nested gates (0 of 230). Rows CT-1
+to CT-12 are the findings, with the state of the plan they were made on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT-1
+     - Balancing cut the worst clk_core hold on the estimate from +0.100 to +0.061 ns, and at
+       the SRAM inputs (fast corner, with the flow's 0.1 ns SRAM uncertainty) from +0.10 to
+       +0.05 ns. Buffers ahead of the SRAM pins made their clocks up to 0.19 ns later, against
+       the plan's own reason for keeping them early.
+     - major
+     - The SRAM pins are no longer balanced and keep the builder's early arrival. Hold is left
+       to the flow's hold repair after the tree, as before.
+     - the sign-off's hold slack at the fast corner in both modes, and the SRAM arrivals in
+       ``make clock-skew``, on the routed layout of each attempt
+   * - CT-2
+     - The budget adds to exactly 0.20 ns, and the trial's 0.159 ns on the estimate plus
+       0.05 ns for routing is over the limit. Registers above T in ungated leaves have no
+       remedy.
+     - major
+     - Not mended in the plan. The budget's lack of margin is stated, and the routed check
+       decides.
+     - ``make clock-skew`` on the sign-off's parasitics, with its 0.2 ns limit
+   * - CT-3
+     - Release 1.5's total at cadence 33 is 11.90 mW against 11.91 mW, and the plan's
+       0.15 mW for free-running buffers at the gates' clock pins breaks both power targets.
+       The moved gates' ungated wire and cadence 512 were not counted.
+     - major
+     - Gated branches are delayed at their leaf nets, which switch only while the gate is open,
+       and early gates no longer move. Only late gates move. The plan gives the new estimate
+       and says what both targets rest on.
+     - the sign-off's power check and ``make power-groups`` at cadence 33 and 512 on each
+       attempt's routed layout
+   * - CT-4
+     - The T + 0.02 ns ceiling was never enforced, because the condition that should hold a
+       buffer back could not bind for a one-pin root. A leaf round raised the latest register
+       from 2.012 to 2.045 ns.
+     - moderate
+     - After each round every branch is timed again, and a buffer that takes its leaf past
+       T + 0.02 ns comes out again. The leaf is then left as it is.
+     - the flow log's "taken out again" count and the routed skew
+   * - CT-5
+     - The level's settings gave a buffer step of 0.06 ns where the plan said 0.12 ns, and the
+       setting had no effect.
+     - minor
+     - The step setting is gone. The rounds measure each buffer instead.
+     - the level's settings file
+   * - CT-6
+     - The stage table gave ``sg13g2_buf_4`` for the balancing of a leaf, but the run put
+       in ``sg13g2_buf_1`` ahead of leaf cells only, and the table gave no load for it.
+     - moderate
+     - The table gives both balancing cells with their loads, slews and delays.
+     - the plan's stage table, and the sign-off's clock slew check on the routed layout
+   * - CT-7
+     - The fence join moved 148 cells, not only the read ports' ten leaves, and took the
+       fences' fill to 0.75 to 0.91 (``sample_port`` 0.906), above the placement density of
+       0.72. Legalisation moved cells up to 137 um. The plan's "fences are full" did not hold
+       for ``dfe_ports`` (0.720).
+     - moderate
+     - Not changed: every joined cell drives only registers of its fence. The plan's wording
+       on the fences is corrected.
+     - legal placement in the flow, the floorplan check of the routed layout (read ports,
+       spare reach) and the sign-off's DRC and routing checks
+   * - CT-8
+     - The port budgets, which count from the registers' mean arrival, were read before the
+       balancing moved that mean from 1.882 to 1.913 ns, and never again.
+     - moderate
+     - The layout flow reads the constraints again after balancing.
+     - the sign-off's sdc, clocks and slack checks, and the frozen check of the ports
+   * - CT-9
+     - The wire delay of 0.3 ps per um for a moved gate has no derivation, and the load that a
+       moved gate adds to its new net's other sinks is not counted. One leaf net took six
+       gates.
+     - moderate
+     - Moves are kept to late gates (4 in the trial), each pass is timed again, and the figure
+       is given in the plan as an assumption.
+     - the routed skew and the sign-off's clock slew check
+   * - CT-10
+     - The only check is clk_core at the slow corner. The SRAM offset, fast-corner skew, scan
+       mode, clk_fab and the other levels' DEFs have none.
+     - moderate
+     - ``make clock-skew`` judges clk_core and clk_fab at the slow corner and reports both
+       clocks and the SRAM pins at the fast corner. Scan-mode hold and slack are the
+       sign-off's. The release run compares the other levels' DEF hashes.
+     - ``make clock-skew``, the sign-off's slack check in both modes, and the release run
+   * - CT-11
+     - The plan quoted three skews of the 1.5 layout (0.423, 0.445 and 0.468 ns) without
+       saying how each was timed, and the routing allowance rests on one difference.
+     - minor
+     - The plan says which parasitics each figure uses. The per-pin correlation of the
+       estimate with the routed figure was not run.
+     - the plan
+   * - CT-12
+     - Registers and gates are found by the clock pin's name, a comment described nesting the
+       code did not do, and reaching the round limit was not reported.
+     - minor
+     - The comment is corrected and the round limit is reported. Finding the clock pins by
+       name is kept: every register and gate of the kit names it CLK.
+     - the flow log

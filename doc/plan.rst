@@ -1584,21 +1584,22 @@ registers of one leaf net, or an SRAM clock pin.
 1. Leaf cells whose loads all lie in one fence join that fence, and are legalised inside it.
 2. The target T is the 95th percentile of the branches' latest register arrivals, weighted by
    register, and the window is T - 0.10 ns to T.
-3. A gate whose branch ends outside the window has its clock pin moved to another ungated,
+3. A gate whose branch ends after T + 0.02 ns has its clock pin moved to another ungated,
    non-inverted trunk net within 200 um. The chosen net's driver arrives nearest to the wanted
-   time, counting 0.3 ps per um for the new wire, and it drives fewer than 8 loads. Three passes
-   are made, each timed again.
-4. A branch that still ends before the window gets one ``sg13g2_buf_1`` ahead of its root pin
-   per round (the gate's clock pin, the leaf cell's input, or the SRAM pin). The buffer is
-   added only while its latest register stays within T + 0.02 ns. Rounds stop when no buffer
-   is added.
-5. The same rounds then run on the leaf nets below the gates, which evens out the wide branches.
-   Those buffers switch only while their gate is open.
+   time, counting an assumed 0.3 ps per um for the new wire, and it drives fewer than 8 loads.
+   Three passes are made, each timed again.
+4. Every leaf net whose latest register ends before the window gets one ``sg13g2_buf_1`` ahead
+   of its leaf cell's input per round (ahead of the registers themselves, with a
+   ``sg13g2_buf_4``, where the leaf net also clocks a gate). After each round every branch is
+   timed again, and a buffer that takes its leaf past T + 0.02 ns comes out again. Rounds stop
+   when no buffer is added.
 
-Gated and free branches thus meet at one insertion delay by moving along the trunk, which costs
-no cell, and by delay at the branch's root where no trunk net fits. No branch is made faster
-than its trunk allows. A branch whose latest register lies above T + 0.02 ns and that finds no
-net stays as it is, and it sets the skew.
+Gated and free branches thus meet at one insertion delay. Late gates move up the trunk, which
+costs no cell, and early registers are delayed at their leaf nets. Behind a gate these buffers
+switch only while the gate is open, 3% of the time on average at the workload, where a buffer
+at the gate's clock pin would switch at every edge. The SRAM clock pins are left where the
+builder puts them. No branch is made faster than its trunk allows, so a late branch that finds
+no net, or whose own leaves spread wider than the window, sets the skew.
 
 **Cells by stage.** The stage figures are at the slow corner on the clock wire times 1.12
 (2.49 ohm and 0.162 fF per um, ``scripts/tree_figures.py``):
@@ -1608,17 +1609,19 @@ stage                          cells                   load and slew, slow corne
 ============================== ======================= ================================
 root and trunk                 buf_16, buf_8, inv_8    buf_8 into its own kind reaches
                                                        80 ps at 280 um
-gate                           slgcp_1 (the RTL's)     its own subtree root next to it
+gate                           slgcp_1 (the RTL's)     its own subtree below it
 leaf, 8 sinks within 60 um     inv_4, inv_8, buf_4     45.6 fF, 88 ps (inv_4), 56 ps (inv_8)
-balancing, one pin             buf_1                   4 to 8 fF, 121 to 139 ps delay,
-                                                       43 to 67 ps slew
-balancing, a leaf's registers  buf_4                   45 fF, 201 ps delay, 95 ps slew
+balancing, ahead of a leaf     buf_1                   4 to 8 fF (a drive-4 or drive-8
+cell                                                   input and wire), 121 to 139 ps
+                                                       delay, 43 to 67 ps slew
+balancing, ahead of a leaf's   buf_4                   45 fF, 201 ps delay, 95 ps slew
+registers
 ============================== ======================= ================================
 
 A drive-2 cell gives 154 to 157 ps of slew at a full cluster, which the sign-off's clock slew
 check would not pass, so drive 2 stays out of the leaves. ``sg13g2_buf_1`` serves as the delay
-cell. Its 0.12 ns step is a little larger than the window, so one step lands an early branch
-inside it.
+cell. Its step of 0.12 to 0.14 ns is a little larger than the window, so a leaf that ends just
+below the window cannot take one without passing T + 0.02 ns, and stays early.
 
 **Insertion and skew budget.** The trials put T at 1.96 ns on the placement estimate at the
 wire corner, which reads about 0.1 ns later than the routed layout on the sign-off's
@@ -1635,27 +1638,30 @@ routing against the estimate                         0.05
 total, against 0.20                                  0.20
 ==================================================== =========
 
-The last line comes from the 1.5 layout, where the estimate after the tree read 0.44 ns of skew
-and the routed layout 0.47 ns on the sign-off's parasitics. The trials on the 1.5 tree ended at
-1.861 to 2.020 ns on the estimate (0.159 ns), with 39 gates moved, 61 buffers at branch roots
-and 278 on leaf nets.
+The last line comes from the 1.5 layout, where the estimate after the tree (with the wire
+corner's capacitance) read 0.44 ns of skew and the routed layout 0.468 ns on the sign-off's
+slow parasitics. Release 1.5 also quotes 0.423 ns, the flow's estimate on the kit's nominal
+wire, and 0.445 ns, the sign-off's own clock skew figure, which leaves out some pins. The
+budget has no margin, and the trial on the 1.5 tree ended at 1.820 to 2.009 ns on the estimate
+(0.189 ns), with 4 gates moved and 549 buffers kept, so the routed check decides.
 
-**SRAM clock pins.** The SRAMs take a planned offset. Their branches aim 0.15 ns before the
-registers' window, so that their clocks stay early as in release 1.5. Hold into the SRAM inputs
-is the thin check of this block: it reads 0.09 ns worse extracted than estimated, and the layout
-flow times it with 0.1 ns of uncertainty for that reason (see Core clock tree). An early SRAM
-clock adds to that hold margin and to the read data's setup (the burst buffers' reads, and the
-soft-bit pair's two-cycle read on port A). It costs setup at the SRAM inputs, whose address and
-data have over 5 ns in hand. The sign-off times the offset in both modes, at every corner.
+**SRAM clock pins.** The SRAMs take a planned offset: their pins keep the builder's arrival,
+about 0.15 to 0.25 ns before the registers' window. Hold into the SRAM inputs is the thin check
+of this block. It reads 0.09 ns worse extracted than estimated, and the layout flow times it
+with 0.1 ns of uncertainty for that reason (see Core clock tree). An early SRAM clock adds to
+that hold margin and to the read data's setup (the burst buffers' reads, and the soft-bit
+pair's two-cycle read on port A). It costs setup at the SRAM inputs, whose address and data
+have over 5 ns in hand. The sign-off times the offset in both modes, at every corner.
 
 **Clock power.** At cadence 33 the 1.5 layout's clock buffers and inverters draw 4.24 mW and
 the gates 0.53 mW, of 11.90 mW (``make power-groups``), with 2.15 mW in the ungated trunk. A
-``sg13g2_buf_1`` switching at the full clock into one pin draws about 2 to 3 uW, so the 60 or
-so buffers at branch roots add about 0.15 mW. The buffers on the leaf nets switch only while
-their gate is open. Moving the fenced leaves back to their flops removes about 150 um of leaf
-wire from each of ten leaves. The tree is expected to draw within 0.1 to 0.2 mW of release
-1.5, so meeting "below release 1.5's" is not certain. If it misses, the next attempt trades
-branch-root buffers for leaf-net buffers behind the gates.
+``sg13g2_buf_1`` switching at the full clock into one pin draws about 2 to 3 uW. In the trial
+on the 1.5 tree, 549 buffers were kept, nearly all behind gates, where they switch 3% of the
+time, so they add about 0.05 mW. The four gates that moved add some 0.1 to 0.2 mm of ungated
+wire, and the fenced leaves lose about 150 um each. The tree is expected to draw within
+0.05 mW of release 1.5. The total at cadence 33 had 0.01 mW in hand against 11.91 mW, so both
+power targets rest on the hold and timing repairs after the tree needing no more cells than
+in release 1.5.
 
 **Measurement.** ``make clock-tree`` on the routed database, with the sign-off's slow and fast
 parasitics (``TREE_PARASITICS=spef``), gives the insertion of every register clock pin and the

@@ -1,10 +1,12 @@
 # Clock branches to one insertion delay
 #
 # After the tree is built, the leaf cells of fenced registers join their fence,
-# and each branch of clk_core (a clock gate with the registers below it, the
-# ungated registers of one leaf net, or a macro clock pin) is brought to a
-# common insertion delay by buffers ahead of its root pin. The design plan's
-# clock tree section derives the target and the steps.
+# late gates of clk_core move up the trunk, and early leaf nets get buffers,
+# until the registers end within a window below the target. The design plan's
+# clock tree of the 512-word derivative derives the target and the steps.
+
+# The flow sources hooks inside a procedure, and the procedures below share these
+global block dbu balance_fanout balance_reach balance_window balance_wire_delay
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -116,9 +118,8 @@ proc arrival {iterm} {
   return $value
 }
 
-# Latest arrival of a branch. Registers below a nested gate count for the
-# outer one too, through the gate's own branch, so delay added ahead of the
-# outer gate never takes them past the target.
+# Earliest and latest arrival of a branch; subtree_span adds a nested gate's
+# registers to the gates above it
 proc branch_latest {key sinks} {
   return [tcl::mathfunc::max {*}[lmap iterm $sinks {arrival $iterm}]]
 }
