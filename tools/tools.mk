@@ -17,7 +17,7 @@ CTS_SKEW ?= 0.2
 CTS_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf $(CTS_ROOT_BUF) -buf_list {$(strip $(CTS_BUF_LIST))} \
-  -max_skew $(CTS_SKEW)
+  -max_skew $(CTS_SKEW) $(if $(CTS_NDR),-apply_ndr $(CTS_NDR))
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(CTS_TREE_ARGS)"
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -39,23 +39,33 @@ eqcheck: equivalence
 SIM_RUN = $(TOOLS_DIR)simulate.sh
 
 # Equivalence proofs of the mutants that no test can catch, each a patch of the
-# RTL in tests/mutants: mutant_proof.sh PATCH DIR. The negative run proves a
-# mutant that the bench catches (94, a TAPRF read served as a plain read) and
-# must end NOT EQUIVALENT.
+# RTL in tests/mutants: mutant_proof.sh PATCH DIR. A level's proofs take its
+# patch, swaps and defines, so the 512-word derivative's survivors are proved
+# against its own RTL by a second make with DERIVATIVE=sb512. The negative run
+# proves a mutant that the bench catches (94, a TAPRF read served as a plain
+# read) and must end NOT EQUIVALENT.
 MUTANT_PROOF_RUN = $(TOOLS_DIR)mutant_proof.sh
 MUTANT_PROOFS ?= 9 13 20 92 99 106
+MUTANT_PROOFS_SB512 ?= sb512_20
 MUTANT_PROOF_BUDGET ?= 1500
 MUTANT_PROOF_UNSET ?= fixed
 MUTANT_PROOF_ENV = EQ_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(THREADS) N_LANES=$(N_LANES) EQ_BUDGET=$(MUTANT_PROOF_BUDGET) \
   EQ_UNSET_REGISTERS=$(MUTANT_PROOF_UNSET) \
   SYNTH_SDC=$(abspath $(SDC)) SYNTH_SDC_DIR=$(SDC_INCLUDE_DIR) SYNTH_LIBS="$(SLOW_LIBS)" \
-  SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)"
+  SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+  RTL_PATCH=$(RTL_PATCH) RTL_SWAP="$(RTL_SWAP)" RTL_DEFINES="$(RTL_DEFINES)"
 
-.PHONY: mutant-proofs mutant-proof-negative
+.PHONY: mutant-proofs mutant-proofs-level mutant-proof-negative
 mutant-proofs:
 	status=0; \
+	$(MAKE) --no-print-directory mutant-proofs-level || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs-level GRADE=base DERIVATIVE=sb512 MUTANT_PROOFS="$(MUTANT_PROOFS_SB512)" || status=1; \
+	exit $$status
+
+mutant-proofs-level:
+	status=0; \
 	for number in $(MUTANT_PROOFS); do \
-	  echo "mutant $$number"; \
+	  echo "mutant $$number of $(LEVEL)"; \
 	  $(MUTANT_PROOF_ENV) $(MUTANT_PROOF_RUN) tests/mutants/$$number.patch $(BUILD)/mutant_proofs/$$number \
 	    || status=1; \
 	done; \
