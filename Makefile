@@ -527,7 +527,8 @@ signoff-scripts: gds views
 # its status is not used: the table fails on a marker, on a rule that did not
 # run and on a log or database that is missing or can't be read.
 DENSITY_GDS ?= $(FINAL)/final.gds
-DENSITY = $(BUILD)/density
+DENSITY ?= $(BUILD)/density
+DENSITY_NOTCH ?= $(NOTCH_X) $(NOTCH_Y)
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
 density: scripts/density_table.py
@@ -536,7 +537,7 @@ density: scripts/density_table.py
 	$(PYTHON) $(KIT_DRC)/run_drc.py --path=$(DENSITY_GDS) --topcell=$(TOP) --run_dir=$(DENSITY)/run \
 	  --density_only --mp=1 --density_thr=$(THREADS) > $(DENSITY)/run.log 2>&1 || true
 	$(PYTHON) scripts/density_table.py --run $(DENSITY)/run --gds $(DENSITY_GDS) --top $(TOP) \
-	  --notch $(NOTCH_X) $(NOTCH_Y) --boundary 189/4 > $(DENSITY)/table.txt; status=$$?; cat $(DENSITY)/table.txt; exit $$status
+	  --notch $(DENSITY_NOTCH) --boundary 189/4 > $(DENSITY)/table.txt; status=$$?; cat $(DENSITY)/table.txt; exit $$status
 
 # The resets run on copies of the RTL whose core reset leaves the trellis
 # running, from the patches in tests/mutants. Each copy must fail the run and
@@ -599,6 +600,34 @@ two-cycle-read-negative:
 	  if [ $$? -eq 1 ] && grep -q "$$message" $(LEVEL_BUILD)/mutants/$$name/run.*.log; \
 	  then echo "two-cycle-read-negative: $$name was caught"; \
 	  else echo "two-cycle-read-negative: $$name was NOT caught"; status=1; fi; \
+	done; exit $$status
+
+# The 512-word derivative's soft-bit ownership at the macro pins, run with
+# DERIVATIVE=sb512 like the two-cycle read: the ownership run on the RTL must
+# pass, and each copy must fail it on the assertions named after it. The first
+# copy skips the take-back, so the packer writes into a timeslot the decoder
+# holds, the second enables port B in every fabric cycle, and the third hands
+# a block over without counting it as the decoder's. The copies run on past
+# the first failure, so that both hand-over checks can report.
+OWNERSHIP_MUTANTS = takeback_skipped:port_a_owner port_b_always:port_b_owner \
+                    owner_unset:handover_core,handover_fabric
+
+.PHONY: port-ownership-negative
+port-ownership-negative:
+	mkdir -p $(LEVEL_BUILD)/mutants
+	BENCH_FILE=$(BENCH_SOURCE) scripts/mutant_bench.sh $(RTL_PATCH) $(LEVEL_BUILD)/mutants/ownership_rtl +test=ownership \
+	  || { echo "port-ownership-negative: the RTL failed the ownership run"; exit 1; }
+	status=0; \
+	for mutant in $(OWNERSHIP_MUTANTS); do \
+	  name=$${mutant%%:*}; labels=$${mutant#*:}; \
+	  cat $(RTL_PATCH) tests/mutants/$$name.patch > $(LEVEL_BUILD)/mutants/$$name.patch; \
+	  BENCH_FILE=$(BENCH_SOURCE) scripts/mutant_bench.sh $(LEVEL_BUILD)/mutants/$$name.patch $(LEVEL_BUILD)/mutants/$$name \
+	    "+test=ownership +verilator+error+limit+20"; caught=$$?; \
+	  for label in $$(echo $$labels | tr , ' '); do \
+	    grep -q "\.$$label: khoper_eq: " $(LEVEL_BUILD)/mutants/$$name/run.*.log || caught=0; \
+	  done; \
+	  if [ $$caught -eq 1 ]; then echo "port-ownership-negative: $$name was caught by $$labels"; \
+	  else echo "port-ownership-negative: $$name was NOT caught by $$labels"; status=1; fi; \
 	done; exit $$status
 
 # The derivative's USF correlator against the base one over USF lengths 0 to
@@ -675,6 +704,7 @@ ci:
 	$(MAKE) --no-print-directory two-cycle-read-negative DERIVATIVE=sb512
 	$(MAKE) --no-print-directory usf-delay DERIVATIVE=sb512
 	$(MAKE) --no-print-directory usf-delay-negative DERIVATIVE=sb512
+	$(MAKE) --no-print-directory port-ownership-negative DERIVATIVE=sb512
 
 # The 156 MHz grade and the compact derivative in CI: lock and design checks
 # of their configurations, and their constraints on their synthesized

@@ -307,3 +307,75 @@ is computed is taken L cycles later, and its events move with it. For example, a
 value of 12 for GMSK, a GMSK block posts its USF 41 cycles after ``st_burst_done`` of its burst
 3, where revision 1 takes 29 (testbench run ``+test=mixed``, both builds). At the reset value
 of 36 for 8PSK, an 8PSK block posts it 36 cycles later than revision 1.
+
+Soft-bit ownership
+------------------
+
+Each of the two macros has two ports on asynchronous clocks. Port A runs on ``clk_core`` and
+carries the packer's writes and the correlator's reads, and port B runs on ``clk_fab`` and
+carries the decoder's reads through the soft-bit port. The two ports work independently of each
+other and the macro has no conflict handling between them (the kit's datasheet of
+RM_IHPSG13_2P_512x32_c2_bm_bist, section Introduction). Port A and port B must therefore never
+access the same word at the same time.
+
+The block keeps this rule by ownership of whole timeslots. A timeslot is one half of a macro
+(address bit 8), and at any time it belongs either to the core or to the decoder:
+
+* Port A writes or reads a timeslot only while the core owns it.
+* Port B reads a timeslot only while the decoder owns it.
+
+The two ports of one macro can still be busy in the same cycle, but then only on different
+halves, for example when the packer writes timeslot 1 while the decoder reads timeslot 0. Since
+the ports work independently, the macro allows that.
+
+Ownership moves by the hand-over, release and take-back of each timeslot, the handshakes of
+the soft-bit port described above. Each handshake level crosses into the other clock domain
+through a two-flop synchronizer, and each side keeps its own view of the owner. The core counts
+timeslot t as the decoder's while STATUS OWNER bit t is set. The fabric side holds it from the
+rise of ``sb_ready[t]`` until its release or take-back has drained.
+
+================ ===================================== ============================================
+event            core side                             fabric side
+================ ===================================== ============================================
+hand-over        OWNER bit t is set with the hand-over sets ``sb_ready[t]`` once the synchronized
+                 request, after the correlator has     hand-over arrives and the last release of
+                 read the block                        timeslot t has finished
+release          clears OWNER bit t when the           clears ``sb_ready[t]`` and answers two
+                 synchronized answer arrives           ``clk_fab`` edges later, when a read issued
+                                                       in the release cycle has left the SRAM
+take-back        raises the take-back, and clears      clears ``sb_ready[t]`` on arrival and
+                 OWNER bit t and starts writing only   acknowledges two edges later, after its
+                 on the synchronized acknowledge       last read and after a release that crossed
+                                                       the take-back has reached the core
+fabric reset     clears every OWNER bit through its    clears the ready flags, the drains and the
+                 synchronizer of the fabric reset      port B enables at once
+core reset       clears every OWNER bit at once, and   clears the ready flags, the drains and the
+                 port A stays idle through the reset   take-backs at once, and a read enabled
+                                                       before the reset reaches the SRAM at the
+                                                       next ``clk_fab`` edge, inside the reset
+================ ===================================== ============================================
+
+The core sets OWNER bit t before its hand-over can reach the fabric side, and clears it only
+after the fabric side's answer has crossed back, so the time in which the fabric side holds a
+timeslot lies inside the time in which the core counts it as the decoder's. For example, after a
+release OWNER bit t clears at the third ``clk_core`` edge after the fabric side raised its
+answer, at the earliest, and the fabric side raises it only when its last port B read of t has
+left the SRAM. The minimum reset length of two cycles of each clock (see Resets) is what puts
+the last port B read after a core reset inside the reset.
+
+In simulation, the top level asserts three rules at the macro pins with ``KHOPER_SB512``. A port
+reaches timeslot t when its enable on ``u_sb_pair0`` (t = 0 or 1) or ``u_sb_pair1`` (t = 2 or 3)
+is high and its address bit 8 equals bit 0 of t.
+
+======================================= ========================= ================================
+assertion                               sampled at                rule
+======================================= ========================= ================================
+``port_a_owner``                        ``clk_core``              port A reaches timeslot t only
+                                                                  while OWNER bit t is clear
+``port_b_owner``                        ``clk_fab``               port B reaches timeslot t only
+                                                                  while the fabric side holds it
+``handover_core``, ``handover_fabric``  ``clk_core``, ``clk_fab`` the fabric side holds timeslot t
+                                                                  only while OWNER bit t is set
+======================================= ========================= ================================
+
+Each is disabled while a reset that clears its side's view is asserted.
