@@ -19,6 +19,10 @@ CTS_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf $(CTS_ROOT_BUF) -buf_list {$(strip $(CTS_BUF_LIST))} \
   -max_skew $(CTS_SKEW) $(if $(CTS_NDR),-apply_ndr $(CTS_NDR))
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(CTS_TREE_ARGS)"
+
+# A level that balances its clock tree on estimates which foretell the
+# extraction (CTS_ESTIMATE_RULES = 1) has the balancing step source this hook
+export CTS_ESTIMATE_HOOK = $(if $(filter 1,$(CTS_ESTIMATE_RULES)),$(TOOLS_DIR)estimate_rules.tcl)
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence of a layout netlist with the RTL: equivalence.sh NETLIST DIR
