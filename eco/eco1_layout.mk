@@ -67,6 +67,7 @@ eco1-gds: $(ECO1_RESULTS)/6_final.gds eco1-synth
 # base's first placement for the utilisation and its scan log for the chains
 ECO1_LEVEL = RESULTS=$(ECO1_RESULTS) FINAL=$(ECO1_FINAL) ROUTE_TIMING=$(ECO1_RESULTS) \
   CHECK_START_ODB=$(RESULTS)/2_floorplan.odb CHECK_SPARES_ODB=$(RESULTS)/3_3_place_gp.odb \
+  TREE_DIR=$(ECO1)/clock_tree TREE_SPEF_DIR=$(SIGNOFF_OUT)/eco1/parasitics \
   SCAN_FLOW_LOG=$(SCAN_FLOW_LOG) -o $(ECO1_RESULTS)/6_final.gds
 
 .PHONY: eco1-views eco1-signoff-scripts eco1-signoff

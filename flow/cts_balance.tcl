@@ -6,7 +6,7 @@
 # clock tree of the 512-word derivative derives the target and the steps.
 
 # The flow sources hooks inside a procedure, and the procedures below share these
-global block dbu balance_fanout balance_reach balance_window balance_wire_delay
+global block dbu balance_fanout balance_reach balance_window balance_wire_delay duties
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -19,159 +19,16 @@ set balance_rounds $::env(CTS_BALANCE_ROUNDS)
 set balance_fanout $::env(CTS_CLUSTER_SIZE)
 set balance_reach $::env(CTS_BALANCE_REACH)
 set balance_window $::env(CTS_BALANCE_WINDOW)
+set balance_fine_band $::env(CTS_BALANCE_FINE_BAND)
+set balance_fine_passes $::env(CTS_BALANCE_FINE_PASSES)
 
-proc cell_kind {master} {
-  global cell_kinds
-  set name [$master getName]
-  if {[info exists cell_kinds($name)]} {
-    return $cell_kinds($name)
-  }
-  set cell [lindex [get_lib_cells -quiet */$name] 0]
-  set kind other
-  if {[$master isBlock]} {
-    set kind macro
-  } elseif {$cell ne ""} {
-    foreach property {is_clock_gate is_buffer is_inverter is_sequential} kind_name {gate buffer inverter register} {
-      if {[get_property $cell $property]} {
-        set kind $kind_name
-        break
-      }
-    }
-  }
-  set cell_kinds($name) $kind
-  return $kind
-}
+source [file join [file dirname [info script]] clock_branches.tcl]
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
+# Estimates that foretell the extraction, where the level asks for them
+if {[info exists ::env(CTS_ESTIMATE_HOOK)] && $::env(CTS_ESTIMATE_HOOK) ne ""} {
+  source $::env(CTS_ESTIMATE_HOOK)
 }
-
-proc pin_name {iterm} {
-  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-}
-
-# Tree walk from the clock's port. Each sink gets its branch: the nearest
-# gate above it, or its leaf net for an ungated register, or the macro pin.
-# The trunk nets, driven by a buffer or inverter ahead of every gate, are kept
-# with their polarity for the late branches.
-proc clock_branches {clock_name {by_leaf 0}} {
-  global block
-  set port [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
-  set branches [dict create]
-  set tree_cells {}
-  set trunk {}
-  set parents [dict create]
-  set front [list [list [[$block findBTerm $port] getNet] "" 0]]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach item $front {
-      lassign $item net gate inverted
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set kind [cell_kind [$inst getMaster]]
-        set pin [[$iterm getMTerm] getName]
-        if {$kind in {buffer inverter} || ($kind eq "gate" && $pin eq "CLK")} {
-          lappend tree_cells $inst
-          set out [output_net $inst]
-          if {$out eq "NULL"} {
-            continue
-          }
-          set out_inverted [expr {$kind eq "inverter" ? !$inverted : $inverted}]
-          if {$kind eq "gate"} {
-            dict set parents $iterm $gate
-            lappend next [list $out $iterm 0]
-          } else {
-            lappend next [list $out $gate $out_inverted]
-            if {$gate eq "" && !$out_inverted} {
-              lappend trunk $out
-            }
-          }
-        } elseif {$kind eq "register" && $pin eq "CLK"} {
-          if {$gate ne "" && !$by_leaf} {
-            dict lappend branches [list gate $gate] $iterm
-          } else {
-            dict lappend branches [list leaf $net] $iterm
-          }
-        } elseif {$kind eq "macro"} {
-          dict lappend branches [list macro $iterm] $iterm
-        }
-      }
-    }
-    set front $next
-  }
-  return [list $branches $tree_cells $trunk $parents]
-}
-
-proc arrival {iterm} {
-  set value [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-  if {![string is double -strict $value]} {
-    error "no clock arrival at [pin_name $iterm]"
-  }
-  return $value
-}
-
-# Earliest and latest arrival of a branch; subtree_span adds a nested gate's
-# registers to the gates above it
-proc branch_latest {key sinks} {
-  return [tcl::mathfunc::max {*}[lmap iterm $sinks {arrival $iterm}]]
-}
-
-proc branch_earliest {key sinks} {
-  return [tcl::mathfunc::min {*}[lmap iterm $sinks {arrival $iterm}]]
-}
-
-# Pins that a branch's buffers drive: the gate's clock pin, the leaf cell's
-# input where its net clocks only the branch's registers, else the registers,
-# or the macro pin
-proc root_pins {key sinks} {
-  switch [lindex $key 0] {
-    gate {return [list [lindex $key 1]]}
-    macro {return $sinks}
-  }
-  set net [lindex $key 1]
-  set loads 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    } elseif {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "" && $loads == [llength $sinks] && [cell_kind [$driver getMaster]] in {buffer inverter}} {
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        return [list $iterm]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc report_spread {label clock_name} {
-  lassign [clock_branches $clock_name] branches
-  set values {}
-  dict for {key sinks} $branches {
-    if {[lindex $key 0] eq "macro"} {
-      continue
-    }
-    foreach iterm $sinks {
-      lappend values [arrival $iterm]
-    }
-  }
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  puts [format "clock balance %s: %s registers %d, insertion %.3f to %.3f ns, skew %.3f ns" \
-    $label $clock_name [llength $values] $low $high [expr {$high - $low}]]
-}
+estimate_parasitics -placement
 
 # Leaf cells of fenced registers join the fence
 lassign [clock_branches $balance_clock] branches tree_cells
@@ -202,35 +59,9 @@ detailed_placement
 estimate_parasitics -placement
 report_spread start $balance_clock
 
-# Latest arrival below each branch, nested gates included
-proc subtree_span {branches parents} {
-  set span [dict create]
-  dict for {key sinks} $branches {
-    dict set span $key [list [branch_earliest $key $sinks] [branch_latest $key $sinks]]
-  }
-  dict for {gate parent} $parents {
-    if {![dict exists $span [list gate $gate]]} {
-      continue
-    }
-    lassign [dict get $span [list gate $gate]] low high
-    while {$parent ne ""} {
-      set key [list gate $parent]
-      if {[dict exists $span $key]} {
-        lassign [dict get $span $key] parent_low parent_high
-        dict set span $key [list [expr {min($low, $parent_low)}] [expr {max($high, $parent_high)}]]
-      } else {
-        dict set span $key [list $low $high]
-      }
-      set parent [dict get $parents $parent]
-    }
-  }
-  return $span
-}
-
 # Target: a high quantile of the registers' branch latest arrivals, fixed
 # for all rounds
-lassign [clock_branches $balance_clock] branches tree_cells trunk parents
-set span [subtree_span $branches $parents]
+lassign [clock_branches $balance_clock] branches
 set weights {}
 dict for {key sinks} $branches {
   if {[lindex $key 0] ne "macro"} {
@@ -319,42 +150,49 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "clock balance: $moved gates moved along the trunk; left outside: [join $unmoved {, }]"
 
-# A buffer comes out again: its loads go back to its input net
-proc undo_buffer {buffer} {
-  set input NULL
-  set output NULL
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      set output [$iterm getNet]
+# Duty of each gated clock at the workload, from the level's gate duty
+# limits, found by the gate's name (u_gate_X or u_X_gate drives clk_X in the
+# same scope). A gate that is not listed counts as always open.
+set duties {}
+set duty_file [open $::env(CTS_BALANCE_DUTIES)]
+foreach line [split [read $duty_file] "\n"] {
+  if {[regexp {^\s*([^#\s]\S*)\s+([0-9.]+)\s*$} $line -> pattern duty]} {
+    lappend duties [list $pattern $duty]
+  }
+}
+close $duty_file
+
+proc gate_duty {clock_pin} {
+  global duties
+  set name [string map {\\ {}} [[$clock_pin getInst] getName]]
+  if {![regexp {^(.*\.)?u_gate_(\w+)\.u_cell$} $name -> scope group]
+      && ![regexp {^(.*\.)?u_(\w+)_gate\.u_cell$} $name -> scope group]} {
+    return 1.0
+  }
+  foreach entry $duties {
+    if {[string match [lindex $entry 0] "${scope}clk_$group"]} {
+      return [lindex $entry 1]
     }
   }
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  return 1.0
 }
 
 # Rounds: a branch that ends before the window gets one buffer ahead of its
 # root pin in each round, and every branch is timed again after each round.
 # A buffer that takes its branch past T + tolerance comes out again, and the
-# branch is left as it is. Gated branches are taken by their leaf nets, whose
-# buffers switch only while the gate is open, and the SRAM pins keep the
+# branch is left as it is. A gated branch that ends before the window as a
+# whole takes its buffer at the gate's clock pin where that switches less
+# than buffers on each of its early leaf nets would (their count times the
+# gate's duty over one). Once no such gate is left, the leaf nets are taken,
+# whose buffers switch only while their gate is open. The SRAM pins keep the
 # builder's early arrival.
 set added 0
 set removed 0
 set finished {}
+set by_leaf 0
+set at_gates 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  lassign [clock_branches $balance_clock 1] branches tree_cells trunk parents
+  lassign [clock_branches $balance_clock $by_leaf] branches tree_cells trunk parents
   set inserted {}
   dict for {key sinks} $branches {
     if {[lindex $key 0] eq "macro" || $key in $finished} {
@@ -363,6 +201,15 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set high [branch_latest $key $sinks]
     if {$high >= $target - $balance_window} {
       continue
+    }
+    if {!$by_leaf} {
+      if {[lindex $key 0] ne "gate"} {
+        continue
+      }
+      set leaves [llength [lsort -unique [lmap iterm $sinks {$iterm getNet}]]]
+      if {$leaves * [gate_duty [lindex $key 1]] <= 1.0} {
+        continue
+      }
     }
     set pins [root_pins $key $sinks]
     set cell [expr {[llength $pins] > 1 ? $balance_leaf_cell : $balance_cell}]
@@ -373,7 +220,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     lappend inserted [list $key $sinks [$block findInst [get_full_name $buffer]]]
   }
   if {[llength $inserted] == 0} {
-    break
+    if {$by_leaf} {
+      break
+    }
+    set by_leaf 1
+    continue
   }
   estimate_parasitics -placement
   set kept 0
@@ -389,6 +240,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     }
   }
   incr added $kept
+  if {!$by_leaf} {
+    incr at_gates $kept
+  }
   detailed_placement
   estimate_parasitics -placement
   puts [format "clock balance round %d: %d buffers kept, %d taken out again" $round $kept \
@@ -398,4 +252,61 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     puts "clock balance: stopped at the round limit"
   }
 }
-puts "clock balance: $moved gates moved along the trunk, $added buffers kept, $removed taken out again"
+puts "clock balance: $moved gates moved along the trunk, $added buffers kept ($at_gates at gates), $removed taken out again"
+
+# Fine steps: the leaf cells nearest each end of the spread take the next
+# drive, up at the late end and down at the early end, one at a time, and a
+# change stays only where its leaf moves inward and the spread does not widen.
+# Cells in a fence keep their size, and drive 2 serves four registers at most.
+set ::clock_min_drive 2
+lassign [register_span $balance_clock] low high
+set tried {}
+set resized 0
+for {set pass 1} {$pass <= $balance_fine_passes} {incr pass} {
+  lassign [clock_branches $balance_clock 1] branches
+  set candidates {}
+  dict for {key sinks} $branches {
+    set driver [expr {[lindex $key 0] eq "leaf" ? [[lindex $key 1] getFirstOutput] : "NULL"}]
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $tried || [[$driver getInst] getRegion] ne "NULL"} {
+      continue
+    }
+    set latest [branch_latest $key $sinks]
+    set earliest [branch_earliest $key $sinks]
+    if {$latest > $high - $balance_fine_band} {
+      lappend candidates [list [expr {$high - $latest}] late [$driver getInst] $key $sinks]
+    } elseif {$earliest < $low + $balance_fine_band} {
+      lappend candidates [list [expr {$earliest - $low}] early [$driver getInst] $key $sinks]
+    }
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate gap end inst key sinks
+    lappend tried [$inst getName]
+    set master [drive_step [$inst getMaster] [expr {$end eq "late" ? 2 : 0.5}]]
+    if {$master eq "NULL" || ([string match *_2 [$master getName]] && [llength $sinks] > 4)} {
+      continue
+    }
+    set before [expr {$end eq "late" ? [branch_latest $key $sinks] : [branch_earliest $key $sinks]}]
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set after [expr {$end eq "late" ? [branch_latest $key $sinks] : [branch_earliest $key $sinks]}]
+    lassign [register_span $balance_clock] new_low new_high
+    set inward [expr {$end eq "late" ? $before - $after : $after - $before}]
+    if {$inward > 0.002 && $new_high - $new_low <= $high - $low + 0.0002} {
+      set low $new_low
+      set high $new_high
+      incr kept
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  incr resized $kept
+  if {[llength $candidates] == 0} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_spread "fine steps" $balance_clock
+puts "clock balance: $resized leaf cells resized in $balance_fine_passes passes at most"

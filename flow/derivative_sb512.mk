@@ -39,6 +39,11 @@ export UTILISATION = $(SB512_UTILISATION)
 # The soft-bit macros stand flush with the core's west and east edges
 export SOFTBIT_EDGE = 0
 
+# The density table takes the rectangle as an L whose notch is the die's
+# upper right corner, which has no area
+DENSITY = $(BUILD)/khoper_eq_sb512/density
+DENSITY_NOTCH = $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA))
+
 # Spare lattice as in the compact derivative, with points along the sample
 # port's fence
 export SPARE_PITCH = $(SB512_SPARE_PITCH)
@@ -61,15 +66,30 @@ export SETUP_SLACK_MARGIN = 0.35
 # until every register ends within the window below the target, a quantile
 # of the branches' latest arrivals. The SRAM clock pins aim 0.15 ns
 # before the registers' window.
+export CTS_ESTIMATE_RULES = 1
+export CTS_TREE_SLEW = 0.1
 export CTS_BALANCE_CLOCK = clk_core
 export CTS_BALANCE_QUANTILE = 0.95
 export CTS_BALANCE_WINDOW = 0.10
-export CTS_BALANCE_TOLERANCE = 0.02
+export CTS_BALANCE_TOLERANCE = 0.04
 export CTS_BALANCE_CELL = sg13g2_buf_1
 export CTS_BALANCE_LEAF_CELL = sg13g2_buf_4
-export CTS_BALANCE_REACH = 200
+export CTS_BALANCE_REACH = 300
 export CTS_BALANCE_WIRE_DELAY = 0.0003
 export CTS_BALANCE_ROUNDS = 10
+export CTS_BALANCE_FINE_BAND = 0.01
+export CTS_BALANCE_FINE_PASSES = 12
+export CTS_BALANCE_DUTIES = $(FLOW_DIR)../tests/gates/duty_limits_sb512.txt
+
+# Skew trim on the routed layout (flow/route_trim.tcl): the leaf cells, or
+# the balancing buffers ahead of them, within 0.02 ns of the latest register
+# get the next drive up, and those within 0.02 ns of the earliest the next
+# drive down, where hold has 0.13 ns
+export POST_DETAIL_ROUTE_TCL = $(if $(filter 1,$(ROUTE_TRIM)),$(FLOW_DIR)route_trim.tcl)
+export ROUTE_TRIM_BAND = 0.01
+export ROUTE_TRIM_ROUNDS = 20
+export ROUTE_TRIM_LEAVES = 6
+export ROUTE_TRIM_HOLD_MARGIN = 0.13
 
 # The sign-off scripts hold the routed clock skew to the plan's 0.2 ns, and
 # see that check fail on a table with one late register
