@@ -690,13 +690,14 @@ module khoper_eq #(
   // Soft-bit ownership at the macro pins
   // The two ports of a pair have no conflict handling, so each may only touch a timeslot that
   // its own side owns. The fabric side holds timeslot t from sb_ready[t] until its release or
-  // take-back has drained, and the core counts it as the decoder's while owner[t] is set.
+  // take-back has drained, and the core counts it as the decoder's while owner[t] is set. The
+  // checks wait for the reset ports too, because the synchronized resets start unknown.
   for (genvar t = 0; t < 4; t++) begin : g_ownership
-    port_a_owner: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    port_a_owner: assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_rst_n)
         pair_a_en[t / 2] && pair_a_addr[8] == 1'(t % 2) |-> !owner[t])
       else $error("khoper_eq: port A accesses timeslot %0d, which the core counts as the decoder's", t);
 
-    port_b_owner: assert property (@(posedge clk_fab) disable iff (!fab_rst_n || !core_rst_in_fab_n)
+    port_b_owner: assert property (@(posedge clk_fab) disable iff (!rst_fab_n || !fab_rst_n || !core_rst_in_fab_n)
         pair_b_en[t / 2] && pair_b_addr[t / 2][8] == 1'(t % 2)
         |-> sb_ready[t] || u_sb_port.release_drain1[t] || u_sb_port.release_drain2[t]
             || u_sb_port.takeback_active[t])
@@ -704,12 +705,14 @@ module khoper_eq #(
 
     // The hand-over is checked at the edges of both clocks, since a gap that opens at a core
     // edge and closes at a fabric edge may hold no core edge
-    handover_core: assert property (@(posedge clk_core) disable iff (!core_rst_n || !core_rst_in_fab_n)
+    handover_core: assert property (@(posedge clk_core)
+        disable iff (!rst_core_n || !rst_fab_n || !core_rst_n || !core_rst_in_fab_n)
         sb_ready[t] || u_sb_port.release_drain1[t] || u_sb_port.release_drain2[t]
         || u_sb_port.takeback_active[t] |-> owner[t])
       else $error("khoper_eq: the fabric side holds timeslot %0d, which the core counts as its own", t);
 
-    handover_fabric: assert property (@(posedge clk_fab) disable iff (!core_rst_n || !core_rst_in_fab_n)
+    handover_fabric: assert property (@(posedge clk_fab)
+        disable iff (!rst_core_n || !rst_fab_n || !core_rst_n || !core_rst_in_fab_n)
         sb_ready[t] || u_sb_port.release_drain1[t] || u_sb_port.release_drain2[t]
         || u_sb_port.takeback_active[t] |-> owner[t])
       else $error("khoper_eq: the fabric side holds timeslot %0d, which the core counts as its own", t);
