@@ -310,3 +310,10 @@ detailed_placement
 estimate_parasitics -placement
 report_spread "fine steps" $balance_clock
 puts "clock balance: $resized leaf cells resized in $balance_fine_passes passes at most"
+
+# The repairs that follow keep the flow's own estimates: setting the wire
+# values again drops the extraction rules
+if {[info exists ::env(CTS_ESTIMATE_HOOK)] && $::env(CTS_ESTIMATE_HOOK) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
