@@ -281,6 +281,15 @@ clock-skew: scripts/clock_skew.py
 	  $(if $(CLOCK_SKEW_LIMIT),--limit $(CLOCK_SKEW_LIMIT))
 	$(PYTHON) scripts/clock_skew.py $(TREE_DIR)/routed_signoff_fast.txt.sinks.tsv $(addprefix --clock ,$(SKEW_CLOCKS))
 
+# The core clock's leaves coloured by their late arrival at the slow corner
+# on the sign-off's parasitics, blue at 1.6 ns and red at 2.15 ns, after
+# make clock-skew
+TREE_PICTURE_RANGE ?= --low 1.6 --high 2.15
+.PHONY: tree-picture
+tree-picture: scripts/tree_picture.py
+	$(PYTHON) scripts/tree_picture.py $(SKEW_TABLE) --def $(FINAL)/final.def \
+	  $(foreach m,$(MACROS),--lef $(SRAM)/lef/$(m).lef) $(TREE_PICTURE_RANGE) -o $(LAYOUT_DIR)/tree.png
+
 clock-skew-negative: scripts/clock_skew.py
 	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "clk_core" && $$2 == "register" && $$8 > latest) { latest = $$8; pin = $$9 } next } \
 	  $$9 == pin { $$8 = sprintf("%.4f", $$8 + 0.25) } { print }' $(SKEW_TABLE) $(SKEW_TABLE) > $(TREE_DIR)/late_register.tsv

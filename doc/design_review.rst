@@ -824,3 +824,16 @@ to CT-12 are the findings, with the state of the plan they were made on.
      - The comment is corrected and the round limit is reported. Finding the clock pins by
        name is kept: every register and gate of the kit names it CLK.
      - the flow log
+
+The runs of the tree (run record sb512-tree) settled the findings as follows. CT-1: hold at the
+fast corner reads +0.099 ns on the released tree, and the SRAM pins keep 1.551 to 1.628 ns. CT-2:
+the routed check reads 0.157 ns, after the estimate was given the extraction rules and the
+ceiling raised to T + 0.04 ns, since the plan's budget did not hold on the first layout
+(0.242 ns). CT-3: not met. The block draws 12.18 mW at cadence 33 against 11.91 mW, and its
+clock 5.04 mW against 4.77 mW. Three ways of placing the delay were tried, and the item stands in
+the pending list. CT-4: with the ceiling enforced, two buffers came out again on the released
+tree. CT-7: the fences' fill was not changed, and the released layout passes the floorplan
+check and the sign-off's DRC and routing checks. CT-8: the constraints are read again after
+balancing, and the sign-off's sdc, clocks and frozen checks pass. CT-9: one gate moved on the
+released tree. CT-10: ``make clock-skew`` runs in every level's own sign-off scripts and holds
+this level to 0.2 ns.

@@ -1541,8 +1541,9 @@ Clock tree of the 512-word derivative
 
 The core tree of this level is designed to bring the skew over every register clock pin to
 0.2 ns at the slow corner, timed with the sign-off's slow parasitics (extracted capacitance
-times 1.12). The figures below come from the release 1.5 layout (run sb512-first), timed that
-way, and from trials of the balancing step on its tree.
+times 1.12). The plan below was written and reviewed before the first layout, from the release
+1.5 layout (run sb512-first), timed that way, and from trials of the balancing step on its
+tree. The tree as built, which changes it in five places, follows at the end.
 
 **Sinks.** clk_core clocks 7,089 registers, 224 clock gates (``sg13g2_slgcp_1``, 9 to 373
 registers each, median 20) and the four SRAMs' port A pins. Only 151 registers are ungated.
@@ -1667,6 +1668,34 @@ in release 1.5.
 parasitics (``TREE_PARASITICS=spef``), gives the insertion of every register clock pin and the
 skew. A check in the level's own sign-off scripts fails the level above 0.2 ns at the slow
 corner, and its negative run feeds it a table with one register made 0.25 ns late.
+
+**As built.** The first layout read 0.242 ns (run sb512-tree, tree1). The balancing was right on
+its estimate, but the routed trunk missed that estimate by a different amount for each gate's
+branch, up to 0.09 ns apart, because the flow's estimator prices clock wires by the platform's
+resistance and capacitance and not by what extraction finds. The released tree changes the plan
+in five places:
+
+* The balancing reads estimates that foretell the extraction: the layout program is given the
+  platform's extraction rules first (``CTS_ESTIMATE_RULES``). Their miss against the routed
+  layout fell from 0.018 to 0.010 ns (standard deviation over the registers).
+* The ceiling is T + 0.04 ns, so that one ``sg13g2_buf_1`` of 0.12 to 0.14 ns lands a leaf from
+  below the window inside it. With T + 0.02 ns such leaves were refused and stayed early.
+* Late gates may move up to 300 um.
+* A gated branch that ends early as a whole takes its buffer at the gate where its early leaves'
+  count times the gate's duty at the workload (the level's gate duty limits) exceeds one, since
+  a buffer there switches at every edge and those on the leaves only while the gate is open.
+* After the buffer rounds, the leaf cells nearest each end of the spread take the next drive,
+  up at the late end and down at the early end (drive 2 for four registers at most), one at a
+  time, kept only where the leaf moves inward and the spread does not widen.
+
+The estimate then read 1.717 to 1.858 ns (0.141 ns) after the tree, with 1 gate moved, 418
+buffers (31 at gates) and 7 leaf cells resized. Routed, on the sign-off's slow parasitics, the
+registers see 1.747 to 1.903 ns, 0.157 ns of skew, and 0.084 ns at the fast corner; the SRAM pins
+1.551 to 1.628 ns. The budget's last line came out at 0.016 ns. Hold is +0.099 ns and setup
++0.926 ns (func, slow). The power figures missed: the balancing buffers draw 0.43 mW, so the
+clock's buffers, inverters and gates draw 5.04 mW against 4.77 mW in release 1.5, and the block
+12.18 mW against 11.91 mW. The run record gives the nine runs, the trim of the routed layout
+and the non-default rule that were tried and left out, and what was tried for power.
 
 Spares, read ports and scan
 ---------------------------

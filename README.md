@@ -79,7 +79,7 @@ scan, four-state, power-up, gate-duty and spare checks.
 Open sign-off items, each listed in `signoff/pending`:
 
 - The backward 8PSK half has an error floor on channels that decay from h[0], and the model's self-check stays failing ([design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves)).
-- Six mutant survivors (9, 13, 20, 92, 99 and 106) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, which `make mutant-proofs` does not cover ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
+- Six mutant survivors (9, 13, 20, 92, 99 and 106) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, whose proof against the derivative's RTL in `make mutant-proofs` ends undecided on the checker's budget ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
 
 Open, not sign-off items:
 
@@ -89,7 +89,7 @@ Open, not sign-off items:
 Weaknesses that fail no check:
 
 - The 512-word derivative's benches take a slow model of its SRAM, which was not compared with the kit's model cycle by cycle ([run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
-- The 512-word derivative's ports A and B of one macro may be busy in one cycle on different halves, which was not checked against the kit's documentation ([design plan, Soft-bit store](doc/plan.rst#soft-bit-store)).
+- The 512-word derivative's ports A and B of one macro may be busy in one cycle on different halves. The kit's datasheet gives the two ports no conflict handling, and the ownership rule that keeps them off the same word is asserted in simulation only, not proved ([interface specification, Soft-bit ownership](doc/interface.rst#soft-bit-ownership)).
 - The 512-word derivative reads the identifier 0x4B455131 like the compact derivative, whose USF comes L cycles sooner ([integration notes, 512-word soft-bit derivative](doc/integration.rst#word-soft-bit-derivative)).
 - The USF's delay of L cycles is checked on the correlator alone, not at the block's ports ([design plan, Read path](doc/plan.rst#read-path)).
 - The 512-word derivative's 0.35 ns setup margin was not tested at its edge, and its lane 1 read port has 321.7 um along the logic against 350 um ([run sb512-first](runs/sb512-first.rst#not-checked), [design plan, Spares, read ports and scan](doc/plan.rst#spares-read-ports-and-scan)).
@@ -123,28 +123,31 @@ names the program that runs each step, with its version.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` with `THREADS=4` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage, synthesis through placement with its checks, the equivalence proof and the scan shift, the four-state, power-up, gate-duty and TAPRF reset checks with their negative runs, the sign-off's early checks on the placed DEF, revision 1's bench, equivalence and early checks (`make eco1-ci`), the lock, design and early checks of the grade and both derivatives on their synthesized netlists (`make level-ci`), and the 512-word derivative's two-cycle-read and USF-delay checks with their negative runs |
+| `make ci` | sign-off lock, design, bench, mutants and coverage, synthesis through placement with its checks, the equivalence proof and the scan shift, the four-state, power-up, gate-duty and TAPRF reset checks with their negative runs, the sign-off's early checks on the placed DEF, revision 1's bench, equivalence and early checks (`make eco1-ci`), the lock, design and early checks of the grade and both derivatives on their synthesized netlists (`make level-ci`), the 512-word derivative's two-cycle-read and USF-delay checks with their negative runs, and its soft-bit ownership negative run |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
-| `make clock-tree` | cells, levels, insertion and skew of each clock tree, and slack, at both corners (`TREE_ODB` names the layout) |
+| `make clock-tree` | cells, levels, insertion and skew of each clock tree, and slack, at both corners (`TREE_ODB` names the layout, `TREE_PARASITICS=spef` reads the sign-off's parasitics) |
+| `make clock-skew`, `make clock-skew-negative` | the routed trees' skew over every register clock pin on the sign-off's parasitics at both corners, held to the level's `CLOCK_SKEW_LIMIT` at the slow corner (0.2 ns for the 512-word derivative), and the check on a table with one register made 0.25 ns late, which must fail |
+| `make tree-picture` | the core clock's leaves coloured by their arrival, after `make clock-skew` |
 | `make power-groups` | the sign-off's power by kind of cell and by unit |
 | `make route-picture` | the routed picture at the top of this page (OpenROAD, then ImageMagick's `convert`) |
 | `make congestion-picture` | the placed layout with the gcells that global routing left over capacity (`build/.../layout/congestion.png`) |
-| `make mutant-proofs`, `make mutant-proof-negative` | equivalence proofs of the surviving mutants against the RTL, and the negative run on mutant 94 |
+| `make mutant-proofs`, `make mutant-proof-negative` | equivalence proofs of the surviving mutants against the RTL, and of the 512-word derivative's survivor 20 against its own RTL, and the negative run on mutant 94 |
 | `make signoff` | the whole build from the RTL to GDS and views, the whole sign-off and `make signoff-scripts`, then the same for ECO 1 (`make eco1-signoff`), the grade (`make signoff-level GRADE=g156`) and both derivatives (`make signoff-level DERIVATIVE=compact`, `DERIVATIVE=sb512`) |
 | `make ... GRADE=g156` | any step of the base's flow and checks for the grade, into `build/khoper_eq_g156/` (for example `make gds views GRADE=g156`) |
 | `make ... DERIVATIVE=compact` | any step for the compact derivative, into `build/khoper_eq_compact/`, after `make eco1-sources` (for example `make gds views DERIVATIVE=compact`, or `make outline DERIVATIVE=compact` for its outline) |
 | `make ... DERIVATIVE=sb512` | any step for the 512-word derivative, into `build/khoper_eq_sb512/`, after `make eco1-sources` and `make derivative-sources DERIVATIVE=sb512`, which write its sources and design description |
 | `make level-ci GRADE=g156`, `make level-ci DERIVATIVE=compact` | a level's lock, design and early checks on its synthesized netlist, as CI runs them |
 | `make two-cycle-read-negative DERIVATIVE=sb512` | revision 1 with the define on two mutants of the two-cycle read (read enable held, capture one edge early), each of which the benches must stop |
+| `make port-ownership-negative DERIVATIVE=sb512` | the ownership run on revision 1 with the define, which must pass, and on three copies that break the soft-bit ownership (take-back skipped, port B always enabled, hand-over without OWNER), each of which its assertion at the macro pins must stop |
 | `make usf-delay`, `make usf-delay-negative` | the 512-word derivative's USF correlator against the base's, the same results min(L, 36) cycles later, and the negative run on a correlator that stops one USF bit early |
 | `make timing-correlation` | the flow's setup slack against the sign-off's for each clock's 200 worst endpoints on a signed-off layout, into `runs/` |
 | `make eco1-gds`, `make eco1-views`, `make eco1-signoff` | ECO 1 on the base's routed database (patched sources, resynthesized netlist, the patch on the spares, its routing, GDS and views) in `build/khoper_eq_eco1/`, and its sign-off with `signoff/khoper_eq_eco1.toml` followed by the own checks of its layout (`make eco1-signoff-scripts`) |
 | `make eco1-paths` | setup and hold at both corners in both modes on the paths that ECO 1 touched (with `eco1-paths-negative`) |
 | `make eco1-equivalence`, `make eco1-bench-negative`, `make eco1-fanout-negative` | the resynthesized netlist against the patched RTL (with `-negative`), the revision-1 bench on the base RTL, which must fail, and the ECO's fanout guard on a limit of 2, which must stop |
-| `make signoff-scripts` | the project's own checks of the routed layout (scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views, power-up and gate duty) |
-| `make density` | the kit's density rules on `build/khoper_eq/final.gds` (or `DENSITY_GDS`), with a table by layer in `build/density/table.txt`, failing on any marker or unread report |
+| `make signoff-scripts` | the project's own checks of the routed layout (scan shift, four-state, floorplan and read ports, stage timing with port-register clock arrival, views, power-up, gate duty and clock skew) |
+| `make density` | the kit's density rules on `build/khoper_eq/final.gds` (or `DENSITY_GDS`), with a table by layer in `build/density/table.txt` (for the 512-word derivative, `make density DERIVATIVE=sb512` into its own folder), failing on any marker or unread report |
 | `make views`, `make views-check` | the hand-off views in `build/khoper_eq/views/` and their read-back (with `views-check-negative`) |
 | `make scan-shift`, `make four-state`, `make power-up` | the scan-shift and four-state simulations, and power-up with both resets low from time 0 and eight random two-state starts, every register with a reset value read back, each with a `-negative` run |
 | `make gate-duty`, `make activity` | the duty of every gated clock in the workload run against `tests/gates/duty_limits.txt` (with a `-negative` run), and each register's change rate in that run, from toggle coverage of the RTL |
