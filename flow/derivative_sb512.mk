@@ -96,5 +96,10 @@ export ROUTE_TRIM_HOLD_MARGIN = 0.13
 CLOCK_SKEW_LIMIT = 0.2
 LEVEL_SIGNOFF_SCRIPTS = clock-skew-negative
 
+# Hold repair to 0.13 ns: with the balanced tree the sign-off read +0.069 ns
+# at the fast corner in scan mode, from scan_in[4] to its chain's first flop,
+# where the flow's margin of 0.1 ns had seen it met
+export HOLD_SLACK_MARGIN = 0.13
+
 # Repair buffers of the global-route stage on a fenced path join its region
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
