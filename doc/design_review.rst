@@ -826,11 +826,12 @@ to CT-12 are the findings, with the state of the plan they were made on.
      - the flow log
 
 The runs of the tree (run record sb512-tree) settled the findings as follows. CT-1: hold at the
-fast corner reads +0.099 ns on the released tree, and the SRAM pins keep 1.551 to 1.628 ns. CT-2:
-the routed check reads 0.157 ns, after the estimate was given the extraction rules and the
+fast corner reads +0.118 ns on the released tree, with the level's hold repair raised to
+0.13 ns after it read +0.069 ns in scan mode, and the SRAM pins keep 1.550 to 1.626 ns. CT-2:
+the routed check reads 0.163 ns, after the estimate was given the extraction rules and the
 ceiling raised to T + 0.04 ns, since the plan's budget did not hold on the first layout
-(0.242 ns). CT-3: not met. The block draws 12.18 mW at cadence 33 against 11.91 mW, and its
-clock 5.04 mW against 4.77 mW. Three ways of placing the delay were tried, and the item stands in
+(0.242 ns). CT-3: not met. The block draws 12.19 mW at cadence 33 against 11.91 mW, and its
+clock 5.03 mW against 4.77 mW. Three ways of placing the delay were tried, and the item stands in
 the pending list. CT-4: with the ceiling enforced, two buffers came out again on the released
 tree. CT-7: the fences' fill was not changed, and the released layout passes the floorplan
 check and the sign-off's DRC and routing checks. CT-8: the constraints are read again after

@@ -1673,7 +1673,7 @@ corner, and its negative run feeds it a table with one register made 0.25 ns lat
 its estimate, but the routed trunk missed that estimate by a different amount for each gate's
 branch, up to 0.09 ns apart, because the flow's estimator prices clock wires by the platform's
 resistance and capacitance and not by what extraction finds. The released tree changes the plan
-in five places:
+in five places, and keeps the flow's estimates and a larger hold margin for what follows it:
 
 * The balancing reads estimates that foretell the extraction: the layout program is given the
   platform's extraction rules first (``CTS_ESTIMATE_RULES``). Their miss against the routed
@@ -1688,14 +1688,23 @@ in five places:
   up at the late end and down at the early end (drive 2 for four registers at most), one at a
   time, kept only where the leaf moves inward and the spread does not widen.
 
+The extraction rules hold only for the balancing: setting the level's wire values again
+afterwards drops them, so that the repairs after the tree keep the flow's own estimates. With the
+rules in force they had restructured lane 1's read-port logic to 401 um along the logic. The
+level's hold repair takes 0.13 ns instead of 0.1 ns, because the balanced tree left +0.069 ns at
+the fast corner in scan mode, from ``scan_in[4]`` to its chain's first flop, where the flow had
+seen 0.1 ns met.
+
 The estimate then read 1.717 to 1.858 ns (0.141 ns) after the tree, with 1 gate moved, 418
 buffers (31 at gates) and 7 leaf cells resized. Routed, on the sign-off's slow parasitics, the
-registers see 1.747 to 1.903 ns, 0.157 ns of skew, and 0.084 ns at the fast corner; the SRAM pins
-1.551 to 1.628 ns. The budget's last line came out at 0.016 ns. Hold is +0.099 ns and setup
-+0.926 ns (func, slow). The power figures missed: the balancing buffers draw 0.43 mW, so the
-clock's buffers, inverters and gates draw 5.04 mW against 4.77 mW in release 1.5, and the block
-12.18 mW against 11.91 mW. The run record gives the nine runs, the trim of the routed layout
-and the non-default rule that were tried and left out, and what was tried for power.
+registers see 1.739 to 1.902 ns, 0.163 ns of skew, and 0.084 ns at the fast corner; the SRAM pins
+1.550 to 1.626 ns, 0.11 to 0.35 ns before the registers. The budget's last line came out at
+0.022 ns. Hold is +0.118 ns and setup +0.815 ns (run sb512-tree, tree11). The power figures
+missed: the balancing buffers draw 0.43 mW, so the clock's buffers, inverters and gates draw
+5.03 mW against 4.77 mW in release 1.5, and the block 12.19 mW against 11.91 mW (5.42 against
+5.23 mW at cadence 512). The run record
+gives the eleven runs, the trim of the routed layout and the non-default rule that were tried and
+left out, and what was tried for power.
 
 Spares, read ports and scan
 ---------------------------
