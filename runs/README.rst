@@ -229,6 +229,16 @@ release15-confirm   5f44841 the 512-word        +0.878 / (sign-off)    0       +
                             first (PASS, lock,
                             frozen and record
                             checked)
+sb512-tree          8ef76bc GDS; parasitics,    +0.815 / +1.174        0       +0.118 0         0     cells 864,845
+                    \*      slack, clocks,      (sign-off)                                            (routed, no fill)
+                            electrical, power;
+                            clk_core skew
+                            0.163 ns (eleven
+                            trees, the first
+                            0.242 ns)
+density-sb512       8ef76bc the kit's density   n/a                    n/a     n/a    n/a       n/a   n/a
+                            rules on the GDS
+                            (11 of 37 fail)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -304,6 +314,11 @@ Records:
   its correlation table on its own layout (``sb512-correlation.csv``), the congestion and
   routed pictures (``congestion_sb512.png``, ``route_sb512.png``) and the benches on the slow
   macro model.
+* ``sb512-tree.rst``: the 512-word derivative's designed clock tree, its eleven runs with their
+  skew, hold, setup and power, the pictures of release 1.5's tree and the new one
+  (``tree_sb512_release15.png``, ``tree_sb512.png``) and the flow against the sign-off on the new
+  layout (``sb512-tree-correlation.csv``).
+* ``density-sb512.rst``: the kit's density rules on the 512-word derivative's new layout.
 * ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
   routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
   it proposes for the next derivative.
