@@ -424,13 +424,21 @@ The Liberty models carry the derivative's own arcs and clock insertion (``make v
 ========= ========================================================
 clock     insertion delay, pin to sinks (slow / typical / fast)
 ========= ========================================================
-clk_core  1.320-1.808 / 0.836-1.152 / 0.570-0.780 ns
-clk_fab   1.001-1.195 / 0.629-0.758 / 0.426-0.513 ns
+clk_core  1.327-1.679 / 0.840-1.066 / 0.572-0.717 ns
+clk_fab   1.002-1.197 / 0.630-0.758 / 0.427-0.511 ns
 ========= ========================================================
 
 The constraints and port budgets are the base's, with one multicycle path inside the block
 (port A of the soft-bit macros), which the chip does not see. The slowest clock-to-output at
-the slow corner is 2.362 ns on st_busy, and 1.811 ns on sb_rd_data.
+the slow corner is 2.425 ns on st_busy, and 1.817 ns on sb_rd_data.
+
+Release 1.6 lays the derivative out again with a balanced core clock tree (design plan, Clock
+tree of the 512-word derivative). Its ports, pin places, size, supply straps, macros and scan
+chains are those of release 1.5, and the interface is unchanged. A chip that took release 1.5's
+views takes the new Liberty models and SPEF: the core clock's insertion spread narrows from
+1.320-1.808 to 1.327-1.679 ns at the slow corner, and the slowest clock-to-output grows from
+2.362 to 2.425 ns (st_busy). The block draws 12.19 mW at cadence 33, 0.28 mW more than release
+1.5, for its 418 balancing buffers and 387 more hold buffers.
 
 Metal density
 =============

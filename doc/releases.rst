@@ -10,6 +10,39 @@ derivative (``khoper_eq_sb512``).
 Each release below names its commit, the run that signed it off and the sha256 of each level's
 routed DEF (``final.def`` in the level's build folder), newest first.
 
+Release 1.6
+===========
+
+Release 1.6 is commit 8ef76bc. It gives the 512-word soft-bit derivative a designed core clock
+tree (design plan, Clock tree of the 512-word derivative) and lays that level out again. Its
+clk_core skew over every register clock pin reads 0.163 ns at the slow corner on the sign-off's
+parasitics, against 0.468 ns in release 1.5, and the sign-off's own clock skew figure 0.155 ns
+against 0.445 ns. The RTL gains the soft-bit ownership assertions, which synthesis does not see,
+and no logic. This release replaces the derivative's layout of release 1.5, which stays
+buildable from commit b9c3ad8.
+
+Run signoff-release16 signed off all five levels. It was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a fresh clone of 8ef76bc under the workspace, with an empty build
+folder and an empty home folder, and in 129 minutes it ended SIGNOFF PASS for the base (29
+checks), revision 1, the 156 MHz grade, the compact derivative and the 512-word derivative (30
+each), the lock check included. The project's own checks of all five layouts passed in the same
+run, among them the new clock skew check, which holds the 512-word derivative to 0.2 ns and saw
+its negative run fail.
+
+======================= ================================================================
+level                   sha256 of the routed DEF
+======================= ================================================================
+``khoper_eq``           89c83db8d5f8ec809c5e4da6d0f66cd1c04215220c1485643d244908181dcbd7
+``khoper_eq_eco1``      6489038af45bf73427ff1aa2852b7f9381c09ea3e07e6786f54267d1f4cd57bd
+``khoper_eq_g156``      cfbb62a98e1c8161f9b90e20bf7fe2bf4c7f72c461e5640674948ea516550b30
+``khoper_eq_compact``   38471766c45642853ecc21bb33b0606e865ec3ea011bf732a0aa9a39bb1dbf9a
+``khoper_eq_sb512``     f1939c7da07c9fa98ef24bab069f7e656c42b19cfa6b82d980b000184becc1bf
+======================= ================================================================
+
+The first four are bit-identical to release 1.5's, and the 512-word derivative's is run
+sb512-tree's tree11. CI (``.ci/run``) passed on 8ef76bc from a fresh clone with an empty home
+folder in 19 minutes 33 seconds, while the release run used eight threads beside it.
+
 Release 1.5
 ===========
 

@@ -229,7 +229,7 @@ release15-confirm   5f44841 the 512-word        +0.878 / (sign-off)    0       +
                             first (PASS, lock,
                             frozen and record
                             checked)
-sb512-tree          8ef76bc GDS; parasitics,    +0.815 / +1.174        0       +0.118 0         0     cells 864,845
+sb512-tree          8ef76bc GDS; parasitics,    +0.815 / (sign-off)    0       +0.118 0         0     cells 864,845
                     \*      slack, clocks,      (sign-off)                                            (routed, no fill)
                             electrical, power;
                             clk_core skew
@@ -239,6 +239,11 @@ sb512-tree          8ef76bc GDS; parasitics,    +0.815 / +1.174        0       +
 density-sb512       8ef76bc the kit's density   n/a                    n/a     n/a    n/a       n/a   n/a
                             rules on the GDS
                             (11 of 37 fail)
+signoff-release16   8ef76bc GDS, views, whole   +0.815 / (sign-off)    0       +0.118 0         0     sb512 864,845
+                            sign-off of five
+                            levels (all PASS,
+                            lock included), own
+                            checks (pass)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -314,6 +319,8 @@ Records:
   its correlation table on its own layout (``sb512-correlation.csv``), the congestion and
   routed pictures (``congestion_sb512.png``, ``route_sb512.png``) and the benches on the slow
   macro model.
+* ``signoff-release16.rst``: the whole run of release 1.6, which signs off all five levels with
+  the 512-word derivative's new layout.
 * ``sb512-tree.rst``: the 512-word derivative's designed clock tree, its eleven runs with their
   skew, hold, setup and power, the pictures of release 1.5's tree and the new one
   (``tree_sb512_release15.png``, ``tree_sb512.png``) and the flow against the sign-off on the new

@@ -56,17 +56,17 @@ khoper_eq_g156,synth_cells,35788
 khoper_eq_g156,timed_endpoints,43007
 khoper_eq_g156,wire_length_um,2.76286e+06
 khoper_eq_sb512,bench_burst_cycles,4816
-khoper_eq_sb512,cell_area_um2,863850
+khoper_eq_sb512,cell_area_um2,864845
 khoper_eq_sb512,core_area_um2,1.78045e+06
 khoper_eq_sb512,die_area_um2,1.80329e+06
 khoper_eq_sb512,excepted_endpoints,21740
 khoper_eq_sb512,exceptions,11
-khoper_eq_sb512,hold_slack_ns,0.091983
+khoper_eq_sb512,hold_slack_ns,0.118466
 khoper_eq_sb512,max_delays_ns,7.211
 khoper_eq_sb512,multicycles,3
 khoper_eq_sb512,period_ns,7.211
-khoper_eq_sb512,power_mw,11.9057
-khoper_eq_sb512,setup_slack_ns,0.878008
+khoper_eq_sb512,power_mw,12.1862
+khoper_eq_sb512,setup_slack_ns,0.814634
 khoper_eq_sb512,synth_cells,34960
 khoper_eq_sb512,timed_endpoints,42457
-khoper_eq_sb512,wire_length_um,2.51789e+06
+khoper_eq_sb512,wire_length_um,2.49404e+06

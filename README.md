@@ -26,26 +26,27 @@ signoff-release12). The [runs table](runs/README.rst) lists the pictures of the 
 A level is signed off only when the machine's `signoff` command ends SIGNOFF PASS on it, and all
 five are. The base's and revision 1's figures come from run signoff-release12 (commit 86704f0),
 the grade's from run signoff-release13 (commit e8a9e75), the compact derivative's from run
-signoff-release14 (commit dca217f) and the 512-word derivative's from run signoff-release15
-(commit b9c3ad8), unless the row names another run. Each later release rebuilds the earlier
+signoff-release14 (commit dca217f) and the 512-word derivative's from run signoff-release16
+(commit 8ef76bc), unless the row names another run. Each later release rebuilds the earlier
 levels' routed DEFs bit-identical. The design plan in `doc/` derives each level, and the run
 records under `runs/` give every figure with the reports it came from.
 
 | target | specification | `khoper_eq` | `khoper_eq_eco1` | `khoper_eq_g156` | `khoper_eq_compact` | `khoper_eq_sb512` | state |
 |---|---|---|---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz), setup slack +0.123 ns in func mode and over both modes | setup slack +0.181 ns in func mode and over both modes | setup slack +0.878 ns in func mode and over both modes | met |
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz), setup slack +0.123 ns in func mode and over both modes | setup slack +0.181 ns in func mode and over both modes | setup slack +0.815 ns in func mode and over both modes | met |
 | fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | +0.079 ns (fast corner) | +0.092 ns (fast corner) | met |
-| modes | functional, and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | scan setup +0.728 ns, hold +0.079 ns | scan setup +1.126 ns, hold +0.092 ns | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass, port registers' clock arrival spread 86 ps in func mode | the same | sdc, clocks and slack checks pass, port registers' clock arrival spread up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass, port registers' clock arrival spread up to 0.51 ns (register port, slow corner, the project's report), sign-off port skew 0.06 ns in func mode and 0.34 ns in scan mode | sdc, clocks and slack checks pass, sign-off port skew 0.23 ns (clk_core) and 0.02 ns (clk_fab) | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | +0.079 ns (fast corner) | +0.118 ns (fast corner) | met |
+| core clock skew (design plan) | 0.2 ns over every register clock pin, slow corner, the sign-off's parasitics (`make clock-skew`) | 0.317 ns (0.112 ns fast), not held to it | 0.317 ns, not held to it | 0.550 ns, not held to it | 0.501 ns, not held to it | 0.163 ns (0.084 ns fast), held to it (run sb512-tree) | met for the 512-word derivative |
+| modes | functional, and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | scan setup +0.728 ns, hold +0.079 ns | scan setup +1.105 ns, hold +0.118 ns | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass, port registers' clock arrival spread 86 ps in func mode | the same | sdc, clocks and slack checks pass, port registers' clock arrival spread up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass, port registers' clock arrival spread up to 0.51 ns (register port, slow corner, the project's report), sign-off port skew 0.06 ns in func mode and 0.34 ns in scan mode | sdc, clocks and slack checks pass, sign-off port skew 0.08 ns (clk_core) and 0.02 ns (clk_fab) | met |
 | outline | L with a NE notch of about 0.4 W x 0.45 H, die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner, no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check of ports, pins, pin order and outline) | own limit of a rectangle with a die of at most 2,000,000 um2, die 1,630.08 x 1,198.26 um (1,953,261 um2), core 1,620.48 x 1,190.70 um, the base's ports (frozen check) | own limit of a rectangle with a die of at most 1,860,000 um2, die 1,595.52 x 1,130.22 um (1,803,289 um2), core 1,585.92 x 1,122.66 um, the base's ports (frozen check) | met |
-| starting utilization | 52% | 52.28% over the L as first placed with spares, 55.45% routed without fill | unchanged | 52.57% first placed with spares, 55.70% routed | own target of at least 65%, 65.37% of the core as first placed with spares, 69.89% routed | own target of at least 65%, 65.73% as first placed with spares, 71.00% routed | met |
+| starting utilization | 52% | 52.28% over the L as first placed with spares, 55.45% routed without fill | unchanged | 52.57% first placed with spares, 55.70% routed | own target of at least 65%, 65.37% of the core as first placed with spares, 69.89% routed | own target of at least 65%, 65.73% as first placed with spares, 71.06% routed | met |
 | layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes, no shape on TopMetal2 | the same | the same, LEF abstract equal to the base's but for antenna figures | the same, supply stripes over the whole height | the same, supply stripes over the whole height | met |
-| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.034% on VDD, 0.035% on VSS | 0.037% on VDD, 0.029% on VSS | met |
-| read port to lane | 350 um of wire | routed wire along the logic, lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | lanes 276 and 322 um, DFE term 182 and 270 um | met |
-| DRC, LVS, antennas | clean, no waiver | pass, and the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | pass | pass, density not run | pass, density not run | pass, density not run | met, density open |
+| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.034% on VDD, 0.035% on VSS | 0.039% on VDD, 0.032% on VSS | met |
+| read port to lane | 350 um of wire | routed wire along the logic, lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | routed wire along the logic, lanes 268 and 319 um, DFE term 190 and 261 um | met |
+| DRC, LVS, antennas | clean, no waiver | pass, and the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | pass | pass, density not run | pass, density not run | pass, and the density rules fail 11 of 37 (run density-sb512) | met, density open |
 | burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | 4,816 cycles, and the USF L cycles later (at most 36) | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | 11.91 mW | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | 12.19 mW | met |
 | size | about 31,000 cells, 2 to 8 lanes, ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | 34,960 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
 | bit-exact results | against the model | every bench run passes, coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too, with the same coverage | every bench run passes at 6.410 ns, coverage 98.8% of lines and 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too, coverage 98.8% of lines and 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too, coverage 98.8% of lines and 97.6% of branches | met |
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | 24 of 24 items pass | met |
@@ -58,14 +59,17 @@ records under `runs/` give every figure with the reports it came from.
 
 ## Current release
 
-Release 1.5 is commit b9c3ad8. Run signoff-release15, `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a fresh clone, ended SIGNOFF PASS for all five levels, and the project's
-own checks of the five layouts passed in the same run. The release adds the 512-word soft-bit
-derivative and rebuilds the four earlier routed DEFs bit-identical to release 1.4's. CI passed on
-b9c3ad8. Two later commits change code, bebee40 (the floorplan check and its breaker) and 996dfcc
-(the USF delay check fails a run that ends without a verdict). Their checks were run again, and
-CI passed on 996dfcc. [Khoper-EQ releases](doc/releases.rst) gives every release with its run
-and the hashes of its DEFs.
+Release 1.6 is commit 8ef76bc. It gives the 512-word derivative a designed core clock tree and
+lays that level out again: its clock skew over every register clock pin reads 0.163 ns at the
+slow corner on the sign-off's parasitics, against 0.468 ns in release 1.5, with hold at
++0.118 ns and setup at +0.815 ns ([run sb512-tree](runs/sb512-tree.rst), [design plan, Clock
+tree of the 512-word derivative](doc/plan.rst#clock-tree-of-the-512-word-derivative)). Run
+signoff-release16, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone, ended
+SIGNOFF PASS for all five levels, lock included, and the project's own checks of the five layouts
+passed in the same run ([run signoff-release16](runs/signoff-release16.rst)). It rebuilds the
+four other routed DEFs bit-identical to release 1.5's. CI passed on 8ef76bc in 19 minutes 33
+seconds. The later commits change records and documents only. [Khoper-EQ
+releases](doc/releases.rst) gives every release with its run and the hashes of its DEFs.
 
 ## What is closed and what is open
 
@@ -83,8 +87,9 @@ Open sign-off items, each listed in `signoff/pending`:
 
 Open, not sign-off items:
 
+- The 512-word derivative's balanced tree costs power: 12.19 mW at cadence 33 against release 1.5's 11.91 mW (5.42 against 5.23 mW at cadence 512), and 5.03 mW in the clock's buffers, inverters and gates against 4.77 mW, listed in `signoff/pending` ([run sb512-tree](runs/sb512-tree.rst#what-missed-and-what-was-not-run)).
 - Revision 1 exists at 138.67 MHz only, since ECO 1 was made on the base's layout and the grade is revision 0 ([design plan, 156 MHz speed grade](doc/plan.rst)).
-- Metal density. The base fails 14 of the kit's 37 density rules because it draws no fill, and the chip must fill its area ([run density-base12](runs/density-base12.rst)). The rules were not run on the grade or on either derivative.
+- Metal density. The base fails 14 of the kit's 37 density rules and the 512-word derivative 11, because they draw no fill, and the chip must fill its area ([run density-base12](runs/density-base12.rst), [run density-sb512](runs/density-sb512.rst)). The rules were not run on the grade or on the compact derivative.
 
 Weaknesses that fail no check:
 
@@ -92,7 +97,8 @@ Weaknesses that fail no check:
 - The 512-word derivative's ports A and B of one macro may be busy in one cycle on different halves. The kit's datasheet gives the two ports no conflict handling, and the ownership rule that keeps them off the same word is asserted in simulation only, not proved ([interface specification, Soft-bit ownership](doc/interface.rst#soft-bit-ownership)).
 - The 512-word derivative reads the identifier 0x4B455131 like the compact derivative, whose USF comes L cycles sooner ([integration notes, 512-word soft-bit derivative](doc/integration.rst#word-soft-bit-derivative)).
 - The USF's delay of L cycles is checked on the correlator alone, not at the block's ports ([design plan, Read path](doc/plan.rst#read-path)).
-- The 512-word derivative's 0.35 ns setup margin was not tested at its edge, and its lane 1 read port has 321.7 um along the logic against 350 um ([run sb512-first](runs/sb512-first.rst#not-checked), [design plan, Spares, read ports and scan](doc/plan.rst#spares-read-ports-and-scan)).
+- The 512-word derivative's 0.35 ns setup margin was not tested at its edge, and its lane 1 read port has 342.9 um along the logic against 350 um, 21 um more than in release 1.5, with its routed utilization 0.06 points higher ([run sb512-first](runs/sb512-first.rst#not-checked), [run signoff-release16](runs/signoff-release16.rst)).
+- The 512-word derivative's tree was balanced on estimates and trimmed by settings found over eleven layouts, and its skew moved between 0.157 and 0.242 ns with small changes; a post-route trim and a non-default rule were tried and left out ([run sb512-tree](runs/sb512-tree.rst)).
 - The compact's lane 1 read port has 338.4 um of routed wire against 350 um, a margin of 11.6 um, and its 0.45 ns repair margin was sized on one path ([run compact-margin](runs/compact-closure.rst#run-compact-margin-commit-8c250dd)).
 - The compact's clock skew is 0.48 ns against the 0.2 ns asked of the tree builder, and its port registers get their clock up to 0.51 ns apart ([run signoff-release14](runs/signoff-release14.rst)).
 - The compact's level was not run alone again after its frozen start became a prerequisite ([run release15-confirm](runs/signoff-release15.rst#run-release15-confirm)).
