@@ -6,7 +6,8 @@
 # and the leaf cells nearest the two ends of the spread are tried one by one:
 # a late leaf cell, or the balancing buffer ahead of it, gets the next drive
 # up or loses the buffer, and an early leaf cell gets the next drive down. A
-# change stays only where the spread narrows and hold does not get worse.
+# change stays only where it moves its leaf inward, the spread does not widen
+# and hold does not get worse.
 # The kept changes are then placed and their nets routed again. A leaf cell of
 # drive 2 is taken only for at most four registers, for its slew, and cells
 # in a fence keep their size, as the fences have no room for a larger one.
@@ -90,6 +91,66 @@ proc revert {undo} {
                     -buffer_name clkbal -net_name clkbal]
 }
 
+# Signal nets of an instance
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Nets whose wire no longer fits a kept change: a swapped cell's, or the net
+# that a removed buffer's loads now hang on
+proc changed_nets {undo} {
+  if {[lindex $undo 0] eq "swap"} {
+    return [signal_nets [lindex $undo 1]]
+  }
+  return [list [lindex $undo 5]]
+}
+
+# Place of every instance and pin count of every net, taken after
+# global_route -start_incremental and before an edit
+proc layout_snapshot {} {
+  global block
+  set places [dict create]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    dict set places $inst [$inst getLocation]
+  }
+  foreach net [$block getNets] {
+    dict set counts $net [llength [$net getITerms]]
+  }
+  return [list $places $counts]
+}
+
+# After the edit: legalise, drop the wires of the given nets, of every net
+# whose pins changed and of every cell that moved, and route them again
+proc route_edits {snapshot nets} {
+  lassign $snapshot places counts
+  detailed_placement
+  dict for {net count} $counts {
+    if {[llength [$net getITerms]] != $count} {
+      lappend nets $net
+    }
+  }
+  dict for {inst place} $places {
+    if {[$inst getLocation] ne $place} {
+      lappend nets {*}[signal_nets $inst]
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
 # The change that a leaf at one end of the spread may take: a late leaf cell
 # the next drive up, or, behind a balancing buffer, that buffer the next
 # drive up to 4 and then none (at once in a fence, which has no room); an
@@ -131,6 +192,7 @@ set start [expr {$high - $low}]
 set hold_start [worst_slack -min]
 set tried {}
 set kept {}
+set kept_nets {}
 for {set pass 1} {$pass <= $trim_rounds} {incr pass} {
   lassign [clock_branches $trim_clock 1] branches
   set late {}
@@ -175,6 +237,7 @@ for {set pass 1} {$pass <= $trim_rounds} {incr pass} {
       set low $new_low
       set high $new_high
       lappend kept $edit
+      lappend kept_nets {*}[changed_nets $undo]
       incr narrowed
     } else {
       revert $undo
@@ -186,44 +249,7 @@ for {set pass 1} {$pass <= $trim_rounds} {incr pass} {
 
 # The kept changes are placed and their nets routed again
 global_route -start_incremental
-set places [dict create]
-set counts [dict create]
-foreach inst [$block getInsts] {
-  dict set places $inst [$inst getLocation]
-}
-foreach net [$block getNets] {
-  dict set counts $net [llength [$net getITerms]]
-}
-detailed_placement
-set changed {}
-foreach edit $kept {
-  lassign $edit kind inst
-  if {$kind eq "swap"} {
-    dict set places $inst {}
-  }
-}
-dict for {net count} $counts {
-  if {[llength [$net getITerms]] != $count || [$net getWire] eq "NULL"} {
-    lappend changed $net
-  }
-}
-dict for {inst place} $places {
-  if {[$inst getLocation] ne $place} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend changed $net
-      }
-    }
-  }
-}
-foreach net [lsort -unique $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route {*}$::all_args
+route_edits [layout_snapshot] $kept_nets
 read_routed_parasitics trim_1
 report_spread trimmed $trim_clock
 puts [format "route trim: %d changes kept, spread %.3f ns routed before and %.3f ns estimated after" \
@@ -234,39 +260,9 @@ puts [format "route trim: %d changes kept, spread %.3f ns routed before and %.3f
 set hold [worst_slack -min]
 if {$hold < $hold_start - 0.001} {
   global_route -start_incremental
-  set places [dict create]
-  set pins [dict create]
-  foreach inst [$block getInsts] {
-    dict set places $inst [$inst getLocation]
-  }
-  foreach net [$block getNets] {
-    dict set pins $net [llength [$net getITerms]]
-  }
+  set snapshot [layout_snapshot]
   repair_timing -hold -hold_margin $hold_start
-  detailed_placement
-  set changed {}
-  dict for {net count} $pins {
-    if {[llength [$net getITerms]] != $count} {
-      lappend changed $net
-    }
-  }
-  dict for {inst place} $places {
-    if {[$inst getLocation] ne $place} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend changed $net
-        }
-      }
-    }
-  }
-  foreach net [lsort -unique $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route {*}$::all_args
+  route_edits $snapshot {}
   read_routed_parasitics trim_hold
   puts [format "route trim: hold %.3f ns after the trim, %.3f ns after its repair, %.3f ns before the trim" \
     $hold [worst_slack -min] $hold_start]
