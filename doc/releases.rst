@@ -43,6 +43,13 @@ The first four are bit-identical to release 1.5's, and the 512-word derivative's
 sb512-tree's tree11. CI (``.ci/run``) passed on 8ef76bc from a fresh clone with an empty home
 folder in 19 minutes 33 seconds, while the release run used eight threads beside it.
 
+Commit 89eddba, after the release, gives the derivative's power row in the pending list the key
+``sb512_tree_power``. Its earlier key named the level and ``tree_power``, which is none of the
+configuration's checks, so the sign-off stopped CI's first run of that level with a
+configuration error. CI passed on 89eddba from a fresh clone with an empty home folder in
+15 minutes 40 seconds, run alone. The post-route trim's rework in f44f7f6 leaves the trim off,
+so no layout of the release changes.
+
 Release 1.5
 ===========
 
