@@ -104,12 +104,13 @@ proc signal_nets {inst} {
 }
 
 # Nets whose wire no longer fits a kept change: a swapped cell's, or the net
-# that a removed buffer's loads now hang on
+# that a removed buffer's loads now hang on. They are kept by name, because a
+# later kept removal can delete one of them.
 proc changed_nets {undo} {
   if {[lindex $undo 0] eq "swap"} {
-    return [signal_nets [lindex $undo 1]]
+    return [lmap net [signal_nets [lindex $undo 1]] {$net getName}]
   }
-  return [list [lindex $undo 5]]
+  return [list [[lindex $undo 5] getName]]
 }
 
 # Place of every instance and pin count of every net, taken after
@@ -127,10 +128,19 @@ proc layout_snapshot {} {
   return [list $places $counts]
 }
 
-# After the edit: legalise, drop the wires of the given nets, of every net
-# whose pins changed and of every cell that moved, and route them again
-proc route_edits {snapshot nets} {
+# After the edit: legalise, drop the wires of the named nets that still
+# exist, of every net whose pins changed and of every cell that moved, and
+# route them again
+proc route_edits {snapshot names} {
+  global block
   lassign $snapshot places counts
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
   detailed_placement
   dict for {net count} $counts {
     if {[llength [$net getITerms]] != $count} {
