@@ -24,8 +24,12 @@ set balance_fine_passes $::env(CTS_BALANCE_FINE_PASSES)
 
 source [file join [file dirname [info script]] clock_branches.tcl]
 
-# Estimates that foretell the extraction, where the level asks for them
-if {[info exists ::env(CTS_ESTIMATE_HOOK)] && $::env(CTS_ESTIMATE_HOOK) ne ""} {
+# Estimates that foretell the extraction, where the level asks for them.
+# This estimate stays ahead of the fence join although the join reads no
+# timing: without it the estimate after the join gives other arrivals (1 to
+# 3 ps at the ends of the spread) and the balancing another layout.
+set estimate_rules [expr {[info exists ::env(CTS_ESTIMATE_HOOK)] && $::env(CTS_ESTIMATE_HOOK) ne ""}]
+if {$estimate_rules} {
   source $::env(CTS_ESTIMATE_HOOK)
 }
 estimate_parasitics -placement
@@ -313,7 +317,7 @@ puts "clock balance: $resized leaf cells resized in $balance_fine_passes passes 
 
 # The repairs that follow keep the flow's own estimates: setting the wire
 # values again drops the extraction rules
-if {[info exists ::env(CTS_ESTIMATE_HOOK)] && $::env(CTS_ESTIMATE_HOOK) ne ""} {
+if {$estimate_rules} {
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
