@@ -47,8 +47,9 @@ Commit 89eddba, after the release, gives the derivative's power row in the pendi
 ``sb512_tree_power``. Its earlier key named the level and ``tree_power``, which is none of the
 configuration's checks, so the sign-off stopped CI's first run of that level with a
 configuration error. CI passed on 89eddba from a fresh clone with an empty home folder in
-15 minutes 40 seconds, run alone. The post-route trim's rework in f44f7f6 leaves the trim off,
-so no layout of the release changes.
+15 minutes 40 seconds, run alone. The post-route trim's rework in f44f7f6 and 195cdfb leaves
+the trim off, so no layout of the release changes. Commit b5acc21 reads the balancing script's
+estimate setting once, and the derivative's routed DEF rebuilds bit-identical to the release's.
 
 Release 1.5
 ===========

@@ -69,8 +69,9 @@ SIGNOFF PASS for all five levels, lock included, and the project's own checks of
 passed in the same run ([run signoff-release16](runs/signoff-release16.rst)). It rebuilds the
 four other routed DEFs bit-identical to release 1.5's. CI passed on 8ef76bc in 19 minutes 33
 seconds, and on 89eddba, run alone, in 15 minutes 40 seconds. The later commits change records,
-documents, the pending list's key for the derivative's power and the post-route trim, which stays
-off, so no released layout changes. [Khoper-EQ
+documents, the pending list's key for the derivative's power, the post-route trim, which stays
+off, and the form of the balancing script, whose layout rebuilds bit-identical, so no released
+layout changes. [Khoper-EQ
 releases](doc/releases.rst) gives every release with its run and the hashes of its DEFs.
 
 ## What is closed and what is open
