@@ -60,7 +60,8 @@ and each sample is one cycle with ``smp_valid`` high. Samples may come in consec
 with gaps. Samples with ``smp_valid`` low are ignored, and so are samples that belong to no burst
 (after the 156th, or before any start).
 
-* A start with CTRL.ENABLE low is ignored.
+* A start with CTRL.ENABLE low is ignored with its sample, and an unfinished burst goes on with
+  the samples that follow.
 * A start that finds no free burst buffer drops the burst: its samples are ignored and
   INT_STATUS.DROP is set. A buffer is free when it is neither holding a burst that waits for the
   equalizer nor being equalized.
@@ -85,8 +86,9 @@ soft-bit word is written, and while a block's USF is being computed. ``st_mod_8p
 when a burst is classified and then holds.
 
 INT_STATUS collects five events. Each sets its bit, and a write of 1 clears it. When an event and
-a clear meet in one cycle the bit stays set. ``irq`` is high while any bit of
-INT_STATUS AND INT_MASK is set.
+a clear meet in one cycle the bit stays set. ``irq`` is high while any bit of INT_STATUS AND
+INT_MASK is set. An event's bit rises in the cycle after its pulse on ``st_burst_done``,
+``st_usf_valid`` or ``st_overrun``, and ``irq`` rises in the same cycle if the bit is unmasked.
 
 ==== =========== ==================================================================
 bit  name        event
@@ -95,7 +97,8 @@ bit  name        event
 1    USF_VALID   a USF result was posted (with ``st_usf_valid``)
 2    OVERRUN     a take-back found the block not released (with ``st_overrun``)
 3    DROP        a burst was dropped at the sample port
-4    DISCARD     a block was discarded, or a burst did not fit its block
+4    DISCARD     a block being collected was discarded, by a burst 0 or by a burst that did not
+                 fit it
 ==== =========== ==================================================================
 
 Register port
@@ -111,11 +114,13 @@ The register port is a four-phase handshake on ``clk_fab``.
    ``reg_req`` low.
 4. The master may raise ``reg_req`` again once it has seen ``reg_ack`` low.
 
-An access takes 8 to 10 fabric cycles at the functional clocks. A TAPRF read takes longer,
+An access takes 8 to 10 fabric cycles at the functional clocks, from the edge after which
+``reg_req`` rises to the first edge that samples ``reg_ack`` high. A TAPRF read takes longer,
 because it first turns the trellis clock on and then waits for a free read port (see Registers):
-about 14 fabric cycles with the trellis idle, and up to one more trellis step while it runs.
-Accesses are performed in the order of the port, and each exactly once, unless a reset intervenes (see Resets). No register read has a
-side effect.
+about 14 fabric cycles with the trellis idle, counted the same way, and up to one more trellis
+step while it runs.
+Accesses are performed in the order of the port, and each exactly once, unless a reset intervenes
+(see Resets). No register read has a side effect.
 
 Registers
 =========
@@ -128,8 +133,8 @@ address  name          access fields                                            
 ======== ============= ====== =========================================================== ==========
 0x00     ID            RO     31:0 identifier                                             0x4B455130
 0x01     CTRL          RW     0 ENABLE; 7:4 BM_SHIFT; 11:8 SOFT_SHIFT                     0x00000540
-0x02     STATUS        RO     0 BUSY; 2:1 buffer 0 state; 4:3 buffer 1 state;              0
-                              11:8 OWNER; 15:12 COLLECT; 23:16 EXPECT
+0x02     STATUS        RO     0 BUSY (st_busy); 2:1 buffer 0 state; 4:3 buffer 1          0
+                              state; 11:8 OWNER; 15:12 COLLECT; 23:16 EXPECT
 0x03     INT_STATUS    RW1C   4:0 events, see above                                       0
 0x04     INT_MASK      RW     4:0                                                          0
 0x05     LAST_BURST    RO     1:0 TS; 3:2 BNUM; 4 MOD_8PSK; 7:5 OFFSET; 8 VALID           0
@@ -141,16 +146,19 @@ address  name          access fields                                            
 0x20-3F  TAPRF0-31     RO     19:0 tap file entry                                         0
 0x40-5F  USF_CW        RW     codeword c of family f: 0x40 + 16f + 2c holds bits 31:0,    0
                               the next address bits 35:32 in 3:0
-0x80-A3  USF_POS0      RW     USF bit i of family 0 at 0x80 + i: 8:0 soft-bit index;      0
-                              10:9 burst number
+0x80-A3  USF_POS0      RW     USF bit i of family 0 at 0x80 + i: 8:0 soft-bit index,      0
+                              0 to 347 (a larger index is not allowed); 10:9 burst
+                              number
 0xC0-E3  USF_POS1      RW     the same for family 1 at 0xC0 + i                           0
 ======== ============= ====== =========================================================== ==========
 
 Notes on the fields:
 
-* STATUS buffer states are 0 empty, 1 filling, 2 full and waiting, 3 being equalized. OWNER bit t
-  is 1 while the core counts buffer t as the decoder's. COLLECT bit t is 1 while a block of
-  timeslot t is being collected, and EXPECT bits 2t + 1 to 2t give its next burst number.
+* STATUS buffer states are 0 empty, 1 filling, 2 full and waiting, 3 being equalized. A start
+  that abandons a burst takes that burst's buffer. Any other start takes buffer 0 if it is empty,
+  and buffer 1 if not. OWNER bit t is 1 while the core counts buffer t as the decoder's. COLLECT
+  bit t is 1 while a block of timeslot t is being collected, and EXPECT bits 2t + 1 to 2t give its
+  next burst number.
 * LAST_BURST, RESID_GMSK and RESID_8PSK are updated when a burst is classified, and VALID is then
   set. OFFSET is the backward offset D.
 * USF_RESULT t is written when the block of timeslot t is complete. MODS bit b is 1 if burst b was
@@ -160,9 +168,12 @@ Notes on the fields:
 * A read of TAPRF waits for a cycle in which the trellis leaves the tap file's last read port
   free, which happens at least once in every step, and returns the entry in that cycle. While the
   estimator rewrites the file between the halves, the old or the new value may be read.
-* A write to CTRL, TSC, USF_LEN, USF_CW or USF_POS takes effect for the next burst or block that
-  starts after the write's acknowledge. Changing them while a burst of that timeslot is in
-  progress gives results that may mix the old and new values.
+* A write to CTRL or TSC takes effect for the next burst that starts after the write's
+  acknowledge. Changing them while a burst of that timeslot is in progress gives results that may
+  mix the old and new values.
+* USF_LEN, USF_CW and USF_POS are read when a block's USF is computed after its burst 3, so a
+  write applies to every block whose computation starts after the acknowledge. A write
+  acknowledged during a computation may mix the old and new tables.
 
 Soft-bit port
 =============
@@ -211,6 +222,9 @@ Resets
 its own domain. Each is also brought into the other domain, where it asserts at once and releases
 two cycles of that domain's clock after the pin. At power-up both are asserted together.
 
+The two cycles after a reset end at the second edge of the domain's clock after the pin rises.
+Inputs sampled from the third edge on are taken.
+
 Each reset must be held low for at least two cycles of ``clk_core`` and two cycles of
 ``clk_fab``, that is 19.3 ns with the functional clocks and 40 ns in scan mode. That gives each
 synchronizer an edge inside the pulse as well as the asynchronous assertion, and clears every
@@ -223,7 +237,8 @@ While ``rst_core_n`` is low and for the two cycles after it:
 
 * The sample port ignores samples, and a burst in progress is lost. Both burst buffers are empty
   afterwards.
-* Every register returns to its reset value, and every block being collected is forgotten.
+* Every register returns to its reset value, ``st_mod_8psk`` returns to 0, and every block being
+  collected is forgotten.
 * In the fabric domain every ``sb_ready`` bit is cleared, so reads return zero, and the register
   port accepts no transfer. A transfer that is in progress, or that starts during the reset, is
   carried out once the core is out of reset (with the reset values in place) and is then
@@ -243,7 +258,8 @@ While ``rst_fab_n`` is low and for the two cycles after it:
   progress are cancelled. Equalization, block collection and the registers are not affected.
 * A register transfer that was in progress is either performed once or not at all, and is not
   acknowledged. The first transfer after the reset is accepted only once the core has dropped
-  its acknowledge of the old one, so it never sees a stale ``reg_ack``.
+  its acknowledge of the old one, so it never sees a stale ``reg_ack``. A ``reg_req`` that is
+  still high when the port accepts transfers again starts a new transfer.
 
 Both resets together return the whole block to its power-up state.
 
