@@ -132,6 +132,18 @@ def random_phase(rng):
     return cmath.exp(2j * math.pi * rng.random())
 
 
+# single paths and a weak echo, at a fixed amplitude and one random phase
+PATH_AMPLITUDE = 900.0
+PATH_PROFILES = {
+    "path0": (1.0, 0.0, 0.0, 0.0, 0.0),
+    "echo": (1.0, 0.3, 0.0, 0.0, 0.0),
+    "path1": (0.0, 1.0, 0.0, 0.0, 0.0),
+    "path2": (0.0, 0.0, 1.0, 0.0, 0.0),
+    "path3": (0.0, 0.0, 0.0, 1.0, 0.0),
+    "path4": (0.0, 0.0, 0.0, 0.0, 1.0),
+}
+
+
 def make_channel(rng, kind):
     if kind == "tu":
         powers = [1.0, 0.5, 0.25, 0.12, 0.06]
@@ -144,6 +156,9 @@ def make_channel(rng, kind):
         taps = [1.0, 0.0, 0.0, 0.0, 0.0]
     elif kind == "late":
         taps = [a * random_phase(rng) for a in (0.2, 0.3, 0.5, 0.8, 1.0)]
+    elif kind in PATH_PROFILES:
+        phase = random_phase(rng)
+        return [PATH_AMPLITUDE * a * phase if a else 0j for a in PATH_PROFILES[kind]]
     else:
         raise ValueError(kind)
     scale = RMS / math.sqrt(sum(abs(h) ** 2 for h in taps))
@@ -152,20 +167,39 @@ def make_channel(rng, kind):
 
 # transmitter
 
+# 8PSK bits in transmission order to the symbol parameter l of exp(j 2 pi l / 8),
+# as GSM/EDGE Modulation (8PSK modulation, symbol mapping) gives them
+PSK8_SYMBOL = {
+    (1, 1, 1): 0, (0, 1, 1): 1, (0, 1, 0): 2, (0, 0, 0): 3,
+    (0, 0, 1): 4, (1, 0, 1): 5, (1, 0, 0): 6, (1, 1, 0): 7,
+}
+GMSK_TAIL = [0, 0, 0]
+PSK8_TAIL = [1, 1, 1] * 3
+
+
+def psk8_symbols(bits):
+    return [PSK8_SYMBOL[tuple(bits[i:i + 3])] for i in range(0, len(bits), 3)]
+
+
 def tx_symbols(mod, data_bits, tsc):
     """Complex symbols x[0..155] of a burst, rotation included."""
     t_bits = km.training_bits(tsc)
     x = [0j] * km.BURST_LEN
     if mod == km.GMSK:
-        bits = [0] * 3 + data_bits[:58] + t_bits + data_bits[58:] + [0] * 3
+        bits = GMSK_TAIL + data_bits[:58] + t_bits + data_bits[58:] + GMSK_TAIL
+
+        # Differential encoding, then a quarter turn a bit. The bit ahead of the burst is
+        # taken as 0 and the start phase as -pi/2, so that x[n] = (1 - 2 d[n]) j^n.
+        previous = 0
+        quarter = 3
         for n, bit in enumerate(bits):
-            x[n] = (1 - 2 * bit) * (1j ** n)
+            quarter = (quarter + 1 - 2 * (bit ^ previous)) % 4
+            previous = bit
+            x[n] = 1j ** quarter
     else:
-        symbols = [km.TAIL_8PSK] * 3
-        symbols += [km.symbol_from_bits(data_bits[3 * i:3 * i + 3]) for i in range(58)]
+        symbols = psk8_symbols(PSK8_TAIL + data_bits[:174])
         symbols += [4 * b for b in t_bits]
-        symbols += [km.symbol_from_bits(data_bits[3 * i:3 * i + 3]) for i in range(58, 116)]
-        symbols += [km.TAIL_8PSK] * 3
+        symbols += psk8_symbols(data_bits[174:] + PSK8_TAIL)
         for n, m in enumerate(symbols):
             x[n] = cmath.exp(2j * math.pi * m / 8) * cmath.exp(3j * math.pi * n / 8)
     return x
@@ -312,16 +346,42 @@ def case_workload():
     return interleave(first) + interleave(second)
 
 
+def case_mapping():
+    blocks = [
+        block(0, km.PSK8, 3, ["path0", "echo", "path0", "echo"], None),
+        block(2, km.GMSK, 6, ["path0", "echo", "path0", "echo"], None),
+    ]
+    return interleave(blocks)
+
+
+def case_late_paths():
+    blocks = [
+        block(1, km.PSK8, 4, ["path2"] * 4, None),
+        block(3, km.PSK8, 1, ["path3"] * 4, None),
+        block(0, km.PSK8, 7, ["path0", "path1", "path4", "path0"], None),
+    ]
+    return interleave(blocks)
+
+
+# name, builder, BM_SHIFT, SOFT_SHIFT, whether SOFT_SHIFT is chosen from the soft values, description
 CASES = [
-    ("gmsk", case_gmsk, 4, 11, "One GMSK block on each timeslot, bursts interleaved by timeslot."),
-    ("8psk", case_8psk, 1, 10, "One 8PSK block on each timeslot, bursts interleaved by timeslot."),
-    ("channels", case_channels, 2, 11,
+    ("gmsk", case_gmsk, 4, 11, True, "One GMSK block on each timeslot, bursts interleaved by timeslot."),
+    ("8psk", case_8psk, 0, 10, True, "One 8PSK block on each timeslot, bursts interleaved by timeslot."),
+    ("channels", case_channels, 2, 11, True,
      "Channels with large taps 1 to 4, a flat channel in 8PSK (offset D of 4), energy in h[1] and h[2], "
      "and blocks with one burst of the other modulation."),
-    ("block_rules", case_block_rules, 3, 12,
+    ("block_rules", case_block_rules, 3, 12, True,
      "Block bookkeeping on timeslot 2: a block starting at burst 1, lost bursts, "
      "a repeated burst number, a repeated burst 0 and a complete block."),
-    ("workload", case_workload, 2, 11, "Two blocks on every timeslot, modulation alternating by block."),
+    ("workload", case_workload, 2, 11, True, "Two blocks on every timeslot, modulation alternating by block."),
+    ("mapping", case_mapping, 4, 5, False,
+     "Noiseless 8PSK block on timeslot 0 and GMSK block on timeslot 2, amplitude 900, channel (1, 0, 0, 0, 0) "
+     "for bursts 0 and 2 and (1, 0.3, 0, 0, 0) for bursts 1 and 3, random phase. Every soft bit must have "
+     "the sign of its sent bit."),
+    ("late_paths", case_late_paths, 4, 5, False,
+     "Noiseless 8PSK blocks, amplitude 900, random phase, a single path at h[2] on timeslot 1 (offset F "
+     "of 2) and at h[3] on timeslot 3 (F of 3), and h[0], h[1], h[4] and h[0] on timeslot 0. Every soft "
+     "bit must have the sign of its sent bit."),
 ]
 
 
@@ -361,7 +421,7 @@ def hard_errors(res, data_bits):
     return errors, erasures
 
 
-def generate_case(index, name, builder, bm_shift, default_soft_shift, description):
+def generate_case(index, name, builder, bm_shift, default_soft_shift, choose_shift, description):
     specs = builder()
     tscs = [TSC[(2 * index + ts) % 8] for ts in range(4)]
     tsc_names = ["TSC%d" % ((2 * index + ts) % 8) for ts in range(4)]
@@ -372,9 +432,11 @@ def generate_case(index, name, builder, bm_shift, default_soft_shift, descriptio
         if bursts[-1][1][3]:
             raise RuntimeError("%s: burst %d clips" % (name, number))
 
-    probe = run_model(register_writes(bm_shift, default_soft_shift, tscs), bursts)
-    raw_values = [v for res in probe.results for v in res.raw.values()]
-    soft_shift = choose_soft_shift(raw_values)
+    soft_shift = default_soft_shift
+    if choose_shift:
+        probe = run_model(register_writes(bm_shift, default_soft_shift, tscs), bursts)
+        raw_values = [v for res in probe.results for v in res.raw.values()]
+        soft_shift = choose_soft_shift(raw_values)
     writes = register_writes(bm_shift, soft_shift, tscs)
     eq = run_model(writes, bursts)
     return specs, tscs, tsc_names, bursts, writes, eq, bm_shift, soft_shift, description
@@ -406,10 +468,22 @@ def write_case(out_dir, name, generated):
         handle.write(hex_lines([w for rec in eq.burst_records for w in rec] + [0], 8))
     with open(os.path.join(folder, "usf.hex"), "w") as handle:
         handle.write(hex_lines([w for rec in eq.usf_records for w in rec] + [0], 8))
+    with open(os.path.join(folder, "sent.hex"), "w") as handle:
+        handle.write(hex_lines(sent_words(bursts, eq), 8))
 
     with open(os.path.join(folder, "info.txt"), "w") as handle:
         handle.write(info_text(name, generated))
     return folder
+
+
+def sent_words(bursts, eq):
+    """Per equalized burst its expect.hex header and its sent bits packed as its soft bits."""
+    words = []
+    for res, record in zip(eq.results, eq.burst_records):
+        spec, (data_bits, _, _, _) = bursts[res.seq]
+        words.append(record[0])
+        words += km.pack_words(data_bits, spec.mod)
+    return words + [0]
 
 
 def info_text(name, generated):
@@ -427,8 +501,8 @@ def info_text(name, generated):
         % (min_distance(CODEBOOK[km.GMSK]), min_distance(CODEBOOK[km.PSK8])))
     out("")
     out("Bursts in file order (SNR is Es/N0 over the channel's energy, taps in sample units):")
-    out("%4s %2s %4s %4s %-7s %5s %-5s %-4s %1s %10s %10s %6s %s"
-        % ("seq", "ts", "bnum", "sent", "channel", "snr", "state", "got", "D", "resid_gmsk", "resid_8psk",
+    out("%4s %2s %4s %4s %-7s %5s %-5s %-4s %1s %1s %10s %10s %6s %s"
+        % ("seq", "ts", "bnum", "sent", "channel", "snr", "state", "got", "D", "F", "resid_gmsk", "resid_8psk",
            "errors", "taps"))
     results = {res.seq: res for res in eq.results}
     events = {}
@@ -442,18 +516,18 @@ def info_text(name, generated):
         snr = "inf" if spec.snr_db is None else "%.0f" % spec.snr_db
         res = results.get(seq)
         if res is None:
-            out("%4d %2d %4d %4s %-7s %5s %-5s %-4s %1s %10s %10s %6s %s"
+            out("%4d %2d %4d %4s %-7s %5s %-5s %-4s %1s %1s %10s %10s %6s %s"
                 % (seq, spec.ts, spec.bnum, km.MOD_NAME[spec.mod], spec.channel, snr, events[seq][:5],
-                   "-", "-", "-", "-", "-", tap_text))
+                   "-", "-", "-", "-", "-", "-", tap_text))
             continue
         if res.mod == spec.mod:
             errors, erasures = hard_errors(res, data_bits)
             error_text = "%d/%d" % (errors, erasures)
         else:
             error_text = "n/a"
-        out("%4d %2d %4d %4s %-7s %5s %-5s %-4s %1d %10d %10d %6s %s"
+        out("%4d %2d %4d %4s %-7s %5s %-5s %-4s %1d %1d %10d %10d %6s %s"
             % (seq, spec.ts, spec.bnum, km.MOD_NAME[spec.mod], spec.channel, snr, "eq", km.MOD_NAME[res.mod],
-               res.offset, res.resid[km.GMSK], res.resid[km.PSK8], error_text, tap_text))
+               res.offset, res.forward_offset, res.resid[km.GMSK], res.resid[km.PSK8], error_text, tap_text))
     out("")
     out("The errors column gives hard-decision bit errors and zero soft bits (erasures) against the sent bits.")
     out("Samples clipped to 12 bits: %d" % total_clipped)
@@ -503,9 +577,9 @@ them::
 and ``python3 model/gen_cases.py --check`` runs the model's self-checks, which
 include a comparison of these files with a fresh run.
 
-Each case folder holds four ``$readmemh`` files with one hex word a line, and
+Each case folder holds five ``$readmemh`` files with one hex word a line, and
 an ``info.txt`` that lists the bursts, channels, noise levels, classifications,
-bit errors, posted USFs and a histogram of the soft bits.
+offsets, bit errors, posted USFs and a histogram of the soft bits.
 
 =========== =================================================================
 file        content
@@ -520,9 +594,17 @@ expect.hex  per equalized burst, in the order of its st_burst_done, 62
             and the burst's 58 soft-bit words, ended by 00000000
 usf.hex     per completed block, in posting order, {1, 29'b0, ts[1:0]} and
             the USF_RESULT value, ended by 00000000
+sent.hex    per equalized burst, in the order of expect.hex, 59 words: the
+            same header as expect.hex and the burst's sent data bits in 58
+            words packed as its soft bits, so that word w, slot s holds
+            5'b00000 for a sent 0 and 5'b00001 for a sent 1, ended by
+            00000000
 =========== =================================================================
 
-Bursts that the block rules reject have no record in expect.hex.
+Bursts that the block rules reject have no record in expect.hex or sent.hex.
+In a GMSK burst only the first 116 slots (words 0 to 19) hold sent bits, as
+for its soft bits, and the other slots are zero. Bit 4 of the header (the
+modulation in LAST_BURST) tells the two apart.
 
 =========== =================================================================
 case        content
@@ -532,7 +614,7 @@ case        content
 
 def write_readme(out_dir):
     text = README
-    for name, _, _, _, description in CASES:
+    for name, _, _, _, _, description in CASES:
         words = description.split()
         line = ""
         first = True
@@ -678,8 +760,10 @@ def check_clean_decode(mod, channels):
             if res.mod != mod:
                 failures.append("%s TSC%d seed %d: classified %s" % (kind, tsc_index, seed, km.MOD_NAME[res.mod]))
             elif wrong or clipped:
-                failures.append("%s TSC%d seed %d (D %d): %d wrong soft bits %s, clipped %d"
-                                % (kind, tsc_index, seed, res.offset, len(wrong), wrong[:8], clipped))
+                backward = sum(1 for k in wrong if k < len(res.soft) // 2)
+                failures.append("%s TSC%d seed %d (D %d, F %d): %d wrong soft bits (%d backward, %d forward) %s, "
+                                "clipped %d" % (kind, tsc_index, seed, res.offset, res.forward_offset, len(wrong),
+                                                backward, len(wrong) - backward, wrong[:6], clipped))
     return failures
 
 
@@ -701,6 +785,18 @@ def check_flat_8psk():
         res, wrong, _ = decode_clean(km.PSK8, "flat", 900 + tsc_index, TSC[tsc_index])
         if res.offset != 4 or wrong:
             failures.append("TSC%d: D %d, %d wrong soft bits" % (tsc_index, res.offset, len(wrong)))
+    return failures
+
+
+def check_late_paths():
+    """Noiseless 8PSK bursts on one path at h[k]: offsets D of 4 - k and F of k, and an error-free decode."""
+    failures = []
+    for k in range(5):
+        for tsc_index in range(8):
+            res, wrong, _ = decode_clean(km.PSK8, "path%d" % k, 950 + 10 * k + tsc_index, TSC[tsc_index])
+            if res.offset != 4 - k or res.forward_offset != k or wrong:
+                failures.append("h[%d] TSC%d: D %d, F %d, %d wrong soft bits"
+                                % (k, tsc_index, res.offset, res.forward_offset, len(wrong)))
     return failures
 
 
@@ -747,7 +843,7 @@ def check_training(tscs):
 def check_vectors(out_dir, corrupt=False):
     """Rerun the model on the written cases and compare with their expect.hex and usf.hex."""
     failures = []
-    for name, _, _, _, _ in CASES:
+    for name, _, _, _, _, _ in CASES:
         folder = os.path.join(out_dir, name)
         if not os.path.isdir(folder):
             failures.append("%s: not generated" % name)
@@ -765,7 +861,7 @@ def check_vectors(out_dir, corrupt=False):
 def check_case_usf(out_dir, offset=0):
     """In the written cases every completed block posts the USF that was sent."""
     failures = []
-    for index, (name, builder, _, _, _) in enumerate(CASES):
+    for index, (name, builder, _, _, _, _) in enumerate(CASES):
         specs = builder()
         folder = os.path.join(out_dir, name)
         if not os.path.isdir(folder):
@@ -782,10 +878,59 @@ def check_case_usf(out_dir, offset=0):
     return failures
 
 
+SIGN_CASES = ["mapping", "late_paths"]
+
+
+def check_case_signs(out_dir, names, records_of=None):
+    """Noiseless cases: every soft bit is positive for a sent 0 and negative for a sent 1."""
+    failures = []
+    for name in names:
+        folder = os.path.join(out_dir, name)
+        if not os.path.isdir(folder):
+            failures.append("%s: not generated" % name)
+            continue
+        if records_of is None:
+            records = km.read_records(os.path.join(folder, "expect.hex"), 62)
+        else:
+            records = records_of(folder)
+        sent = km.read_records(os.path.join(folder, "sent.hex"), 59)
+        if len(sent) != len(records):
+            failures.append("%s: %d sent records, %d burst records" % (name, len(sent), len(records)))
+            continue
+        wrong = 0
+        total = 0
+        for record, bits in zip(records, sent):
+            if record[0] != bits[0]:
+                failures.append("%s: header %08X in sent.hex, %08X expected" % (name, bits[0], record[0]))
+            count = 3 * km.DATA_SYMBOLS if (record[0] >> 4) & 1 else km.DATA_SYMBOLS
+            for k in range(count):
+                soft = km.unpack_soft(record[4 + k // 6], k % 6)
+                bit = km.unpack_soft(bits[1 + k // 6], k % 6)
+                if bit not in (0, 1):
+                    failures.append("%s: sent bit %d is %d" % (name, k, bit))
+                total += 1
+                if soft == 0 or (soft < 0) != bool(bit):
+                    wrong += 1
+        if wrong:
+            failures.append("%s: %d of %d soft bits wrong or zero" % (name, wrong, total))
+    return failures
+
+
+def old_label_records(folder):
+    """Burst records of the model with the former Gray labels and tail symbol 5."""
+    saved = km.symbol_label, km.TAIL_8PSK
+    km.symbol_label = km.gray
+    km.TAIL_8PSK = 5
+    try:
+        return km.run_case(folder).burst_records
+    finally:
+        km.symbol_label, km.TAIL_8PSK = saved
+
+
 def check_case_outer(out_dir):
     """Expected words of every GMSK burst in the written cases: soft bits 0 and 115 are not zero."""
     failures = []
-    for name, _, _, _, _ in CASES:
+    for name, _, _, _, _, _ in CASES:
         folder = os.path.join(out_dir, name)
         if not os.path.isdir(folder):
             failures.append("%s: not generated" % name)
@@ -802,8 +947,8 @@ def check_case_outer(out_dir):
 
 
 def check_coverage(out_dir, names):
-    """The cases together reach every offset D, both families, mixed blocks and the number-format limits."""
-    seen = {"offsets": set(), "families": set(), "mixed": 0, "wraps": 0, "bm_saturated": 0,
+    """The cases together reach every offset D and F, both families, mixed blocks and the number-format limits."""
+    seen = {"offsets": set(), "forward_offsets": set(), "families": set(), "mixed": 0, "wraps": 0, "bm_saturated": 0,
             "soft_saturated": 0, "rejected": 0, "discards": 0}
     for name in names:
         folder = os.path.join(out_dir, name)
@@ -813,6 +958,7 @@ def check_coverage(out_dir, names):
         for res in eq.results:
             if res.mod == km.PSK8:
                 seen["offsets"].add(res.offset)
+                seen["forward_offsets"].add(res.forward_offset)
             seen["wraps"] += res.stats["wraps"]
             seen["bm_saturated"] += res.stats["bm_saturated"]
             seen["soft_saturated"] += sum(1 for v in res.soft if v in (-16, 15))
@@ -825,6 +971,8 @@ def check_coverage(out_dir, names):
     failures = []
     if seen["offsets"] != {0, 1, 2, 3, 4}:
         failures.append("offsets D reached: %s" % sorted(seen["offsets"]))
+    if seen["forward_offsets"] != {0, 1, 2, 3, 4}:
+        failures.append("offsets F reached: %s" % sorted(seen["forward_offsets"]))
     if seen["families"] != {0, 1}:
         failures.append("USF families reached: %s" % sorted(seen["families"]))
     for key in ("mixed", "wraps", "bm_saturated", "soft_saturated", "rejected", "discards"):
@@ -870,10 +1018,12 @@ def run_checks(out_dir):
     record("clean GMSK outermost soft bits", check_outer_gmsk(CHECK_CHANNELS[km.GMSK] + [("flat", 32)]))
     record("clean 8PSK decode", check_clean_decode(km.PSK8, CHECK_CHANNELS[km.PSK8]))
     record("clean 8PSK decode, flat channel", check_flat_8psk())
+    record("clean 8PSK decode, single late path", check_late_paths())
     record("clean USF detection", check_clean_usf())
     record("vector files match the model", check_vectors(out_dir))
     record("USF of the cases", check_case_usf(out_dir))
     record("GMSK outermost soft bits of the cases", check_case_outer(out_dir))
+    record("soft-bit signs of the noiseless cases", check_case_signs(out_dir, SIGN_CASES))
     record("coverage of the cases", check_coverage(out_dir, [case[0] for case in CASES]))
     record("bank hazards of the channels case",
            check_bank_hazard(out_dir, {km.GMSK: single_bank_gmsk, km.PSK8: single_bank_8psk}))
@@ -891,6 +1041,14 @@ def run_checks(out_dir):
     km.backward_offset = lambda taps: 0
     record("clean 8PSK decode, flat channel", check_flat_8psk(), expect_fail=True)
     km.backward_offset = saved
+    saved = km.forward_offset
+    km.forward_offset = lambda taps: 0
+    record("clean 8PSK decode, single late path", check_late_paths(), expect_fail=True)
+    record("soft-bit signs of the noiseless cases", check_case_signs(out_dir, ["late_paths"], lambda folder: km.run_case(
+        folder).burst_records), expect_fail=True)
+    km.forward_offset = saved
+    record("soft-bit signs of the noiseless cases", check_case_signs(out_dir, ["mapping"], old_label_records),
+           expect_fail=True)
     saved = km.family_choice
     km.family_choice = lambda resid_gmsk, resid_8psk: km.GMSK
     record("clean USF detection", check_clean_usf(), expect_fail=True)
@@ -908,10 +1066,10 @@ def run_checks(out_dir):
 
 def write_all(out_dir, only, quiet=False):
     os.makedirs(out_dir, exist_ok=True)
-    for index, (name, builder, bm_shift, soft_shift, description) in enumerate(CASES):
+    for index, (name, builder, bm_shift, soft_shift, choose_shift, description) in enumerate(CASES):
         if only and name not in only:
             continue
-        generated = generate_case(index, name, builder, bm_shift, soft_shift, description)
+        generated = generate_case(index, name, builder, bm_shift, soft_shift, choose_shift, description)
         folder = write_case(out_dir, name, generated)
         eq = generated[5]
         if not quiet:

@@ -7,7 +7,7 @@ Usage:
 Reads CASE_DIR/regs.hex and CASE_DIR/bursts.hex, runs the model and compares
 its records with CASE_DIR/expect.hex and CASE_DIR/usf.hex. With --dump, every
 burst's intermediate values (derotated training samples, taps, residuals,
-offset D, tap file entries, trellis samples and raw soft values, buffer words)
+offsets D and F, tap file entries, trellis samples and raw soft values, buffer words)
 are written to PATH as text, one item per line.
 """
 
@@ -30,7 +30,7 @@ BUFFER_WORDS = 4 * WORDS_PER_BURST
 GMSK = 0
 PSK8 = 1
 MOD_NAME = {GMSK: "gmsk", PSK8: "8psk"}
-TAIL_8PSK = 5
+TAIL_8PSK = 0
 
 
 # number formats
@@ -106,14 +106,18 @@ def gray(m):
     return m ^ (m >> 1)
 
 
+def symbol_label(m):
+    return gray((m + 3) % 8) ^ 0b101
+
+
 def symbol_bits(m):
-    g = gray(m)
-    return [(g >> 2) & 1, (g >> 1) & 1, g & 1]
+    label = symbol_label(m)
+    return [(label >> 2) & 1, (label >> 1) & 1, label & 1]
 
 
 def symbol_from_bits(bits):
-    g = (bits[0] << 2) | (bits[1] << 1) | bits[2]
-    return g ^ (g >> 1) ^ (g >> 2)
+    g = ((bits[0] << 2) | (bits[1] << 1) | bits[2]) ^ 0b101
+    return ((g ^ (g >> 1) ^ (g >> 2)) - 3) % 8
 
 
 def training_bits(tsc):
@@ -159,11 +163,11 @@ def classify(resid_gmsk, resid_8psk):
     return PSK8 if resid_8psk < resid_gmsk else GMSK
 
 
-def backward_offset(taps):
+def weak_leading_taps(taps, order):
     energies = [hi * hi + hq * hq for hi, hq in taps]
     peak = max(energies)
     offset = 0
-    for k in (4, 3, 2, 1):
+    for k in order:
         if 16 * energies[k] < peak:
             offset += 1
         else:
@@ -171,11 +175,19 @@ def backward_offset(taps):
     return offset
 
 
+def backward_offset(taps):
+    return weak_leading_taps(taps, (4, 3, 2, 1))
+
+
+def forward_offset(taps):
+    return weak_leading_taps(taps, (0, 1, 2, 3))
+
+
 def half_taps(taps, mod, forward, offset):
-    if forward:
-        return list(taps)
     if mod == GMSK:
-        return [taps[4 - k] for k in range(5)]
+        return list(taps) if forward else [taps[4 - k] for k in range(5)]
+    if forward:
+        return [taps[k + offset] if k <= 4 - offset else (0, 0) for k in range(5)]
     return [taps[4 - k - offset] if k <= 4 - offset else (0, 0) for k in range(5)]
 
 
@@ -228,7 +240,7 @@ def trellis_sample(y):
 
 def step_sample_index(forward, j, offset):
     if forward:
-        return 87 + j
+        return 87 + j + offset
     return 64 - j - offset
 
 
@@ -436,14 +448,15 @@ def equalize_burst(samples, tsc, bm_shift, soft_shift):
     res.mod = classify(res.resid[GMSK], res.resid[PSK8])
     taps = res.taps[res.mod]
     res.offset = backward_offset(taps) if res.mod == PSK8 else 0
+    res.forward_offset = forward_offset(taps) if res.mod == PSK8 else 0
 
     t_bits = training_bits(tsc)
     y = res.derotated[res.mod]
     res.halves = {}
     res.raw = {}
     for forward in (False, True):
-        c = half_taps(taps, res.mod, forward, res.offset)
-        offset = 0 if forward else res.offset
+        offset = res.forward_offset if forward else res.offset
+        c = half_taps(taps, res.mod, forward, offset)
         if res.mod == GMSK:
             tap_file = tap_file_gmsk(c)
             history = [t_bits[25 - a] for a in range(4)] if forward else t_bits[0:4]
@@ -655,7 +668,7 @@ class Equalizer:
                 out("taps %s %d %d %d" % (MOD_NAME[mod], k, h[0], h[1]))
         for mod in (GMSK, PSK8):
             out("resid %s %d" % (MOD_NAME[mod], res.resid[mod]))
-        out("class %s offset %d" % (MOD_NAME[res.mod], res.offset))
+        out("class %s offset %d forward_offset %d" % (MOD_NAME[res.mod], res.offset, res.forward_offset))
         for forward in (False, True):
             half = res.halves[forward]
             name = "fwd" if forward else "bwd"
