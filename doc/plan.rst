@@ -97,17 +97,24 @@ saturation, so -2048 becomes 2047.
 Symbols and bits
 ----------------
 
-A GMSK symbol is +1 for bit 0 and -1 for bit 1. An 8PSK symbol is exp(j 2 pi m / 8) for m = 0 to 7.
-Its three bits, in transmission order, are bits 2, 1 and 0 of the Gray code g = m xor (m >> 1).
+A GMSK symbol is +1 for bit 0 and -1 for bit 1. An 8PSK symbol is exp(j 2 pi m / 8) for m = 0 to 7,
+and its three bits follow the EDGE symbol mapping (GSM/EDGE Modulation, 8PSK modulation, symbol
+mapping). In transmission order they are bits 2, 1 and 0 of::
+
+    label(m) = g((m + 3) mod 8) xor 101b,   g(x) = x xor (x >> 1)
 
 ============== ====== ====== ====== ====== ====== ====== ====== ======
 m              0      1      2      3      4      5      6      7
 ============== ====== ====== ====== ====== ====== ====== ====== ======
-bits (first)   000    001    011    010    110    111    101    100
+bits (first)   111    011    010    000    001    101    100    110
 ============== ====== ====== ====== ====== ====== ====== ====== ======
 
+Neighbouring symbols differ in one bit. For example, the data bits 000 are sent as m = 3,
+exp(j 3 pi / 4), before the rotation of 3 pi/8 a symbol.
+
 Training symbols are +1 for a training bit of 0 and -1 for a bit of 1, in both modulations (8PSK
-symbols 0 and 4). Tail symbols are +1 in GMSK (bits 0) and symbol 5 in 8PSK (bits 111).
+symbols 0 and 4). Tail symbols are +1 in both modulations: bits 0 in GMSK, and symbol 0 (bits 111)
+in 8PSK.
 
 The training sequence of each timeslot is a 26-bit register. Bit i is the training bit of symbol
 61 + i. The eight GSM training sequences are the usual values, but any 26-bit value is accepted.
@@ -146,33 +153,46 @@ Tap sets for the two halves
 ---------------------------
 
 The trellis always treats the symbol that it decides next as the newest, with taps c[0] to c[4]
-from newest to oldest. The forward half uses the estimate as it is, c[k] = h[k].
+from newest to oldest. The forward half runs with time, so its taps are the estimate in order. The
+backward half runs against time, so the newest symbol of each step is the earliest in the burst
+and its taps are reversed. GMSK uses all five taps in both halves, c[k] = h[k] forward and
+c[k] = h[4 - k] backward, because its 16-state trellis covers them.
 
-The backward half runs against time, so the newest symbol of each step is the earliest in the
-burst and its taps are reversed, c[k] = h[4 - k]. In 8PSK only c[0] and c[1] are inside the
-trellis and c[2] to c[4] are decision feedback. A channel whose energy lies in h[0] and h[1] would
-then put it all into the feedback, and every branch would tie. So the backward 8PSK half skips the
-leading reversed taps that carry little energy. With E_k = hI[k]^2 + hQ[k]^2 and E_max the largest
-of the five, the offset D is the number of leading taps in the order h[4], h[3], h[2], h[1] with
-16 E_k < E_max (so D is 0 to 4). The backward 8PSK taps are then::
+In 8PSK only c[0] and c[1] are inside the trellis and c[2] to c[4] are decision feedback. A
+channel whose energy lies in the fed-back taps would make every branch tie, so each 8PSK half
+skips the leading taps that carry little energy and reads its samples that many symbols further
+on in its own direction. With E_k = hI[k]^2 + hQ[k]^2 and E_max the largest of the five, a tap is
+weak when 16 E_k < E_max. The two offsets count the weak leading taps up to the first tap that is
+not weak, so each is 0 to 4.
 
-    c[k] = h[4 - k - D]   for k = 0 .. 4 - D,   and 0 for larger k
+========= ============================= ==================================== ========================
+half      offset, weak taps counted in  8PSK taps                            step deciding u_j reads
+========= ============================= ==================================== ========================
+forward   F: h[0], h[1], h[2], h[3]     c[k] = h[k + F], k = 0 .. 4 - F      r[87 + j + F]
+backward  D: h[4], h[3], h[2], h[1]     c[k] = h[4 - k - D], k = 0 .. 4 - D  r[64 - j - D]
+========= ============================= ==================================== ========================
 
-and the step that decides symbol u_j reads sample r[64 - j - D] instead of r[64 - j]. The skipped
-taps belong to symbols that the backward half has not decided yet, so leaving them out only adds
-their small energy to the noise. GMSK keeps D = 0, because its 16-state trellis covers all five
-taps in both directions.
+Taps past 4 - F (forward) or 4 - D (backward) are 0, and their tap file entries are written as
+zero. The skipped taps belong to symbols that the half has not decided yet, so leaving them out
+adds their energy to the noise. At F = 4 the tail step 58 of the forward half reads r[149], a
+guard sample, which the burst buffer holds like every other sample. GMSK keeps D = F = 0. The
+register field OFFSET reports D only. Note that the offset F has nothing to do with the feedback
+term F(p) of the 8PSK trellis.
 
-The offset does not cure every channel. When the energy decays from h[0] onward (a response
-whose first path is the strongest), the reversed response puts the large taps into the feedback
-or among the skipped ones, and the backward 8PSK half keeps an error floor that the forward half
-does not have. The model's self-check of noiseless 8PSK bursts shows it (4 of 14 such bursts
-decode with errors in the backward half), and it stays listed as a known weakness. A
-minimum-phase prefilter ahead of the backward half would remove it and is not part of this
-design.
+Two examples. On a flat channel, h = (1, 0, 0, 0, 0), F = 0 and the forward taps are h itself.
+Going backward, h[4] to h[1] are all weak, so D = 4 and c = (1, 0, 0, 0, 0). Both halves then
+read r[n] for symbol x[n]. On a single path two symbols late, h = (0, 0, 1, 0, 0), F = 2 and
+D = 2, both halves get c = (1, 0, 0, 0, 0), and both read r[n + 2] for symbol x[n].
 
-Example: a flat channel, h = (1, 0, 0, 0, 0). Going backward, h[4] to h[1] are all below the
-threshold, so D = 4, c = (1, 0, 0, 0, 0) and the step for symbol x[n] reads r[n] itself.
+The offsets do not cure every channel. A half keeps an error floor when its large taps land in
+the feedback, or when a skipped tap is weak against E_max but not against the two taps left in
+the trellis. The backward half has it on channels whose energy decays from h[0] (the first path
+strongest), and the forward half on channels that rise towards h[4] from a small h[0]. The
+model's self-check of 14 noiseless 8PSK bursts (``python3 model/gen_cases.py --check``, clean
+8PSK decode) shows both. Seven bursts decode with errors, five in the backward half (channels tu
+and mid) and two in the forward half (channel late, tap amplitudes 0.2, 0.3, 0.5, 0.8 and 1.0,
+so F = 1). Both floors stay listed as known weaknesses. A minimum-phase prefilter ahead of each
+half would remove them and is not part of this design.
 
 Tap file contents
 -----------------
@@ -205,11 +225,11 @@ received sample rho_j, derotated by the burst's modulation and rounded to the ta
 half             u_j                 rho_j                  u\_-1 to u\_-4 (known)
 ================ =================== ====================== ===========================
 backward         x[60 - j]           r[64 - j - D]          x[61] .. x[64] = t[0] .. t[3]
-forward          x[87 + j]           r[87 + j]              x[86] .. x[83] = t[25] .. t[22]
+forward          x[87 + j]           r[87 + j + F]          x[86] .. x[83] = t[25] .. t[22]
 ================ =================== ====================== ===========================
 
 In both halves u_0 to u_57 are the 58 data symbols and u_58 to u_60 are the three tail symbols.
-The table gives rho_j for 8PSK. GMSK always has D = 0.
+The table gives rho_j for 8PSK. GMSK always has D = F = 0.
 
 Branch metric
 -------------
@@ -286,8 +306,8 @@ GMSK             u\_(j-4): bit 4 of b         steps 58 to 61:        j = 4 to 61
                                               for u_58, u_59, u_60
                                               (those that lie in
                                               the branch) are 0
-8PSK             the three bits of the        step 58: branches      j = 1 to 58 give u_0 to u_57
-                 source symbol p              with m = 5
+8PSK             the three bits of label(p),  step 58: branches      j = 1 to 58 give u_0 to u_57
+                 p the source symbol          with m = 0
 ================ ============================ ====================== ============================
 
 The soft-bit packer turns a raw value v into a 5-bit soft bit::
@@ -350,7 +370,7 @@ unit           function
 smp_capture    registers the sample port, counts samples, writes the filling burst buffer, keeps the
                burst's timeslot and burst number
 burst_buf      wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist with a registered read port
-chan_est       derotation, correlation, taps, residuals, classification, offset D, tap file loads
+chan_est       derotation, correlation, taps, residuals, classification, offsets D and F, tap file loads
 tap_rf         32 x 20-bit flip-flop file, N_LANES + 2 read ports, 2 write ports
 sample_feed    reads the burst in trellis order, derotates, rounds to 10 bits, broadcasts to lanes
 bm_lane        expected sample, difference, squares, branch metric, running add-compare-select
