@@ -29,7 +29,7 @@ symbols     count        content
 61 to 86    26           training sequence
 87 to 144   58           data, second half
 145 to 147  3            tail
-148 to 155  8            guard (ignored)
+148 to 155  8            guard, read by the last forward steps
 =========== ============ =========================================
 
 The sample capture writes the burst into the idle burst buffer. When its 156th sample is in, the
@@ -191,8 +191,14 @@ strongest), and the forward half on channels that rise towards h[4] from a small
 model's self-check of 14 noiseless 8PSK bursts (``python3 model/gen_cases.py --check``, clean
 8PSK decode) shows both. Seven bursts decode with errors, five in the backward half (channels tu
 and mid) and two in the forward half (channel late, tap amplitudes 0.2, 0.3, 0.5, 0.8 and 1.0,
-so F = 1). Both floors stay listed as known weaknesses. A minimum-phase prefilter ahead of each
-half would remove them and is not part of this design.
+so F = 1).
+
+Skipped taps also add up. Each of two skipped taps may be just under a quarter of the largest
+tap's amplitude, and together they pass sin(pi/8), half the distance between 8PSK symbols. On
+h = (0.24, 0.24, 1, 0, 0), F = 2 and the forward half gets a few wrong bits in every noiseless
+burst, and the mirror channel does the same to the backward half. These floors stay listed as
+known weaknesses. A minimum-phase prefilter ahead of each half would remove them and is not part
+of this design.
 
 Tap file contents
 -----------------
