@@ -142,7 +142,7 @@ module bm_lane #(
   // Add-compare-select controls
   logic [3:0] fetch_gmsk;
   logic [2:0] fetch_psk;
-  logic [2:0] gray;
+  logic [2:0] label;
   logic       counted;
   logic       acs_valid;
   logic       first_of_dest;
@@ -153,8 +153,21 @@ module bm_lane #(
 
   assign fetch_gmsk = gmsk_dest(fetch_slot);
   assign fetch_psk = psk_dest(fetch_slot);
-  assign gray = fetch_slot[2:0] ^ {1'b0, fetch_slot[2:1]};
-  assign counted = mod_8psk ? (!tail_8psk || fetch_psk == 3'd5) : (fetch_gmsk & tail_mask) == 4'd0;
+  assign counted = mod_8psk ? (!tail_8psk || fetch_psk == 3'd0) : (fetch_gmsk & tail_mask) == 4'd0;
+
+  // 8PSK bits of the source symbol, first bit in bit 2
+  always_comb begin
+    case (fetch_slot[2:0])
+      3'd0: label = 3'b111;
+      3'd1: label = 3'b011;
+      3'd2: label = 3'b010;
+      3'd3: label = 3'b000;
+      3'd4: label = 3'b001;
+      3'd5: label = 3'b101;
+      3'd6: label = 3'b100;
+      default: label = 3'b110;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,7 +181,7 @@ module bm_lane #(
     first_of_dest <= mod_8psk ? fetch_slot[2:0] == 3'd0 : !fetch_slot[0];
     first_of_step <= fetch_slot == 5'd0;
     acs_source <= fetch_slot[2:0];
-    bit_value <= mod_8psk ? gray : {3{fetch_slot[0]}};
+    bit_value <= mod_8psk ? label : {3{fetch_slot[0]}};
     use_pair <= mod_8psk ? {3{counted}} : {2'b00, counted};
   end
 
@@ -184,7 +197,7 @@ module bm_lane #(
     end
   end
 
-  // Soft-bit minima, pair x for bit x of the Gray code (GMSK pair 0 only)
+  // Soft-bit minima, pair x for bit x of the label (GMSK pair 0 only)
   logic [2:0] take;
 
   for (genvar x = 0; x < 3; x++) begin : g_soft
