@@ -3,8 +3,8 @@
 // On est_start we stream the training samples through one derotator, in a taps pass and a residual
 // pass for GMSK and then for 8PSK. A taps pass adds each sample into five correlation registers,
 // and a residual pass subtracts the expected sample, taken from a signed tap sum, and squares the
-// error. The squarers then give the 8PSK tap energies for the offset D, and when GMSK wins its
-// taps pass runs again, because we keep one tap set only. The tap sum also loads two tap file
+// error. The squarers then give the 8PSK tap energies for the offsets D and F, and when GMSK wins
+// its taps pass runs again, because we keep one tap set only. The tap sum also loads two tap file
 // entries a cycle, for either half.
 
 module chan_est (
@@ -27,6 +27,7 @@ module chan_est (
   output logic        done,
   output logic        mod_8psk,
   output logic [2:0]  offset,
+  output logic [2:0]  fwd_offset,
   output logic [27:0] resid_gmsk,
   output logic [27:0] resid_8psk
 );
@@ -111,6 +112,7 @@ module chan_est (
   logic            psk_wins;
   logic [2:0]      d_count;
   logic            d_counting;
+  logic [3:0]      fwd_below;
   logic [27:0]     e_gmsk;
   logic [27:0]     e_resid;
   logic            pipe_empty;
@@ -340,10 +342,12 @@ module chan_est (
   logic [4:0] item_index;
   logic [2:0] load_tap;
   logic [3:0] load_reach;
+  logic [3:0] fwd_reach;
 
   assign item_index = pipe[4].index;
   assign load_tap = item_index[3:1];
   assign load_reach = {1'b0, load_tap} + {1'b0, d_count};
+  assign fwd_reach = {1'b0, load_tap} + {1'b0, fwd_offset};
 
   always_comb begin
     weight_en = '0;
@@ -362,7 +366,7 @@ module chan_est (
         end
       end
       ITEM_EMAX: begin
-        weight_en = 5'b00001 << item_index[2:0];
+        weight_en = 5'b10000 >> item_index[2:0];
       end
       ITEM_ECOUNT: begin
         weight_en = 5'b10000 >> item_index[2:0];
@@ -376,9 +380,9 @@ module chan_est (
             weight_neg = {item_index[0], item_index[1], item_index[2], item_index[3], 1'b0};
           end
         end else if (load_fwd) begin
-          // Items 10 to 15 name taps 5 to 7, which shift out of the one-hot, so entries 20 to 31
-          // come out zero.
-          weight_en = 5'b00001 << load_tap;
+          // Taps past h[4] shift out of the one-hot and load as zero. This covers entries 20
+          // to 31 as well as the last F taps.
+          weight_en = 5'b00001 << fwd_reach;
         end else begin
           weight_en = 5'b10000 >> load_reach;
         end
@@ -536,6 +540,11 @@ module chan_est (
           if (pipe[7].index == 5'd0 || energy > e_max) begin
             e_max <= energy;
           end
+          // h[0] comes last and is held to the largest of h[4] to h[1]. A larger h[0] fails
+          // that test as it fails the one against all five, so the answer is the same.
+          if (pipe[7].index == 5'd4) begin
+            fwd_below[0] <= energy_below;
+          end
         end
         ITEM_ECOUNT: begin
           if (pipe[7].index == 5'd0) begin
@@ -545,6 +554,9 @@ module chan_est (
             d_count <= d_count + 3'd1;
           end else begin
             d_counting <= 1'b0;
+          end
+          if (pipe[7].index != 5'd0) begin
+            fwd_below[2'(5'd4 - pipe[7].index)] <= energy_below;
           end
         end
         default: ;
@@ -656,15 +668,34 @@ module chan_est (
     .gclk    (clk_result)
   );
 
+  // Forward offset F, the leading taps from h[0] below the threshold
+  logic [2:0] fwd_count;
+
+  always_comb begin
+    if (!fwd_below[0]) begin
+      fwd_count = 3'd0;
+    end else if (!fwd_below[1]) begin
+      fwd_count = 3'd1;
+    end else if (!fwd_below[2]) begin
+      fwd_count = 3'd2;
+    end else if (!fwd_below[3]) begin
+      fwd_count = 3'd3;
+    end else begin
+      fwd_count = 3'd4;
+    end
+  end
+
   always_ff @(posedge clk_result or negedge rst_n) begin
     if (!rst_n) begin
       mod_8psk <= 1'b0;
       offset <= '0;
+      fwd_offset <= '0;
       resid_gmsk <= '0;
       resid_8psk <= '0;
     end else begin
       mod_8psk <= mod_work;
       offset <= mod_work ? d_count : 3'd0;
+      fwd_offset <= mod_work ? fwd_count : 3'd0;
       resid_gmsk <= e_gmsk;
       resid_8psk <= e_resid;
     end

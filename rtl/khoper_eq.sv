@@ -221,6 +221,7 @@ module khoper_eq #(
   logic        est_done;
   logic        est_mod_8psk;
   logic [2:0]  est_offset;
+  logic [2:0]  est_fwd_offset;
   logic [27:0] est_resid_gmsk;
   logic [27:0] est_resid_8psk;
 
@@ -244,6 +245,7 @@ module khoper_eq #(
     .done       (est_done),
     .mod_8psk   (est_mod_8psk),
     .offset     (est_offset),
+    .fwd_offset (est_fwd_offset),
     .resid_gmsk (est_resid_gmsk),
     .resid_8psk (est_resid_8psk)
   );
@@ -273,6 +275,7 @@ module khoper_eq #(
     .dir_fwd    (tr_dir_fwd),
     .mod_8psk   (est_mod_8psk),
     .offset     (est_offset),
+    .fwd_offset (est_fwd_offset),
     .tsc        (burst_tsc),
     .bm_shift   (burst_bm_shift),
     .rd_en      (tr_rd_en),

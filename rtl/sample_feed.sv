@@ -8,6 +8,7 @@ module sample_feed (
   input  logic              mod_8psk,
   input  logic              dir_fwd,
   input  logic [2:0]        offset,
+  input  logic [2:0]        fwd_offset,
   input  logic              fetch,
   input  logic [5:0]        fetch_step,
   input  logic              advance,
@@ -23,7 +24,7 @@ module sample_feed (
 
   always_comb begin
     if (dir_fwd) begin
-      index = 8'd87 + 8'(fetch_step);
+      index = 8'd87 + 8'(fetch_step) + 8'(fwd_offset);
     end else if (mod_8psk) begin
       index = 8'd64 - 8'(fetch_step) - 8'(offset);
     end else begin
