@@ -117,7 +117,8 @@ Second round
        file is rewritten between the halves.
      - channels run (flat 8PSK channel, D = 4); the model's self-check of noiseless flat-channel
        bursts. Channels that decay from h[0] still leave an error floor in the backward 8PSK half,
-       which stays open (design plan, Tap sets for the two halves)
+       and channels that rise from a small h[0] one in the forward half, which stay open (design
+       plan, Tap sets for the two halves)
    * - S2
      - A core reset alone left the fabric's ready flag set while the core restarted owning the
        buffer, so the decoder read a mix of two blocks. A fabric reset alone left the core

@@ -458,8 +458,9 @@ Open items
 
 These are open at hand-off, and the README lists them with their figures:
 
-* The backward 8PSK half has an error floor on channels whose energy decays from the first tap
-  (design plan, Tap sets for the two halves).
+* Each 8PSK half has an error floor on some channels: the backward half where the energy decays
+  from the first tap, and the forward half where it rises from a small first tap (design plan,
+  Tap sets for the two halves).
 * Six mutants of the RTL survive the testbench and the TAPRF reset bench, and no proof shows
   that they change no port. Four of them only leave a clock gate open more often, which the
   duty check of the gated clocks catches.

@@ -85,7 +85,7 @@ scan, four-state, power-up, gate-duty and spare checks.
 
 Open sign-off items, each listed in `signoff/pending`:
 
-- The backward 8PSK half has an error floor on channels that decay from h[0], and the model's self-check stays failing ([design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves)).
+- Each 8PSK half has an error floor on some channels, the backward half on channels that decay from h[0] and the forward half on channels that rise from a small h[0], and the model's self-check stays failing on 7 of 14 noiseless bursts ([design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves)).
 - Six mutant survivors (9, 13, 20, 92, 99 and 106) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, whose proof against the derivative's RTL in `make mutant-proofs` ends undecided on the checker's budget ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
 
 Open, not sign-off items:
