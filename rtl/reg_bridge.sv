@@ -3,9 +3,10 @@
 // The fabric side holds an access in registers and raises a request level, which the core side
 // takes through a synchronizer. The core copies the held fields, runs one bus access, keeps the
 // read data and raises an acknowledge level until the request level falls. A core reset clears
-// the fabric's copy of the acknowledge at once, so the access is repeated after the reset, and
-// a fabric reset abandons the core's handshake without an acknowledge. Held fields and read data
-// have no reset, because the far side may still be sampling them when their own side resets.
+// the whole fabric side at once, and the master's held request then starts the access again
+// after the reset. A fabric reset reaches the core side only through a synchronizer and abandons
+// the core's handshake without an acknowledge. The core's copy of the fields and its read data
+// have no reset, because the fabric may still be sampling them when the core resets.
 
 module reg_bridge (
   input  logic        clk_fab,
@@ -29,6 +30,7 @@ module reg_bridge (
   input  logic [31:0] bus_rdata
 );
 
+  logic        fab_side_rst_n;
   logic        req_level;
   logic        ack_sync;
   logic        held_we;
@@ -39,7 +41,6 @@ module reg_bridge (
 
   logic        req_sync;
   logic        fab_ok;
-  logic        ack_rst_n;
   logic        serving;
   logic        ack_level;
   logic        access_pending;
@@ -47,33 +48,45 @@ module reg_bridge (
   logic [31:0] core_rdata;
 
   // Fabric side
+  // Every fabric flop reads the acknowledge synchronizer, so all of them are cleared by both
+  // resets, and no flop outside the group sees the core reset's asynchronous assertion
+  assign fab_side_rst_n = fab_rst_n & core_rst_in_fab_n;
+
   // A new access waits until the core's acknowledge of the last one reads low
   assign fab_start = reg_req && !req_level && !reg_ack && !ack_sync;
   assign fab_take = req_level && ack_sync;
 
-  // The fields load in every cycle before the request level rises, not only with fab_start,
-  // because fab_start can change at any time when a core reset clears ack_sync. They hold
-  // through a fabric reset, because the core can still start on the old request level for two
-  // core edges after the reset clears it.
-  // The gate's enable comes from the reg_req pin through one AND. With the pin's 4.3 ns and
+  // The fields load in every cycle before the request level rises. They hold through a fabric
+  // reset, because the core can still start on the old request level for two core edges after
+  // the reset clears it. Only the core reset clears them, since the request level that gates
+  // their clock falls with it.
+  // The gate's enable comes from the reg_req pin through one AND-OR. With the pin's 4.3 ns and
   // the gate's clock 0.5 ns ahead of its flops, it still has about 4.2 ns at the slow corner.
   logic clk_held;
 
   clk_gate u_gate_held (
     .clk     (clk_fab),
-    .en      (reg_req && !req_level && fab_rst_n),
+    .en      ((reg_req && !req_level && fab_rst_n) || !core_rst_in_fab_n),
     .test_en (test_en),
     .gclk    (clk_held)
   );
 
-  always_ff @(posedge clk_held) begin
-    held_we    <= reg_we;
-    held_addr  <= reg_addr;
-    held_wdata <= reg_wdata;
+  always_ff @(posedge clk_held or negedge core_rst_in_fab_n) begin
+    if (!core_rst_in_fab_n) begin
+      held_we    <= 1'b0;
+      held_addr  <= '0;
+      held_wdata <= '0;
+    end else begin
+      held_we    <= reg_we;
+      held_addr  <= reg_addr;
+      held_wdata <= reg_wdata;
+    end
   end
 
-  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  // A core reset drops the request level, and the master, which holds reg_req until it sees
+  // reg_ack, raises it again after the reset
+  always_ff @(posedge clk_fab or negedge fab_side_rst_n) begin
+    if (!fab_side_rst_n) begin
       req_level <= 1'b0;
       reg_ack   <= 1'b0;
     end else begin
@@ -94,13 +107,13 @@ module reg_bridge (
 
   clk_gate u_gate_reply (
     .clk     (clk_fab),
-    .en      (fab_take || !fab_rst_n),
+    .en      (fab_take || !fab_side_rst_n),
     .test_en (test_en),
     .gclk    (clk_reply)
   );
 
-  always_ff @(posedge clk_reply or negedge fab_rst_n) begin
-    if (!fab_rst_n)
+  always_ff @(posedge clk_reply or negedge fab_side_rst_n) begin
+    if (!fab_side_rst_n)
       reg_rdata <= '0;
     else
       reg_rdata <= core_rdata;
@@ -110,7 +123,7 @@ module reg_bridge (
   // before its reset is never taken. The access is then repeated after the core reset.
   sync_2ff u_ack_sync (
     .clk   (clk_fab),
-    .rst_n (core_rst_in_fab_n),
+    .rst_n (fab_side_rst_n),
     .d     (ack_level),
     .q     (ack_sync)
   );
@@ -123,17 +136,15 @@ module reg_bridge (
     .q     (req_sync)
   );
 
-  // The fabric reset stops the handshake through a synchronized copy, so that no access starts
-  // or copies its fields on a level that changed between clock edges. Only the acknowledge
-  // level is cleared at once, to keep it from reaching a fabric that is already out of reset.
+  // The fabric reset stops the handshake through a synchronized copy, so that no core flop sees
+  // it change between clock edges. The acknowledge level drops at most three core cycles after
+  // the pin, long before the fabric samples it again after its own reset.
   sync_2ff u_fab_ok_sync (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .d     (fab_rst_in_core_n),
     .q     (fab_ok)
   );
-
-  assign ack_rst_n = core_rst_n & fab_rst_in_core_n;
 
   assign core_start = req_sync && fab_ok && !serving && !access_pending && !bus_req;
 
@@ -188,10 +199,12 @@ module reg_bridge (
     end
   end
 
-  always_ff @(posedge clk_core or negedge ack_rst_n) begin
-    if (!ack_rst_n)
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n)
       ack_level <= 1'b0;
-    else if (serving && fab_ok && !ack_level && bus_done)
+    else if (!fab_ok)
+      ack_level <= 1'b0;
+    else if (serving && !ack_level && bus_done)
       ack_level <= 1'b1;
     else if (!req_sync)
       ack_level <= 1'b0;
