@@ -9,6 +9,7 @@ module eq_ctrl (
   input  logic         rst_n,
   input  logic         test_en,
   input  logic         fab_rst_n,
+  output logic         fab_active,
 
   // Capture queue
   input  logic         burst_valid,
@@ -94,9 +95,8 @@ module eq_ctrl (
   output logic         ev_discard
 );
 
-  // The fabric reset asserts asynchronously, so the state machine reads it through a synchronizer
-  logic fab_active;
-
+  // The fabric reset asserts asynchronously, so the state machine reads it through a
+  // synchronizer. The soft-bit port's core side clears on the same copy.
   sync_2ff u_fab_rst_sync (
     .clk   (clk),
     .rst_n (rst_n),

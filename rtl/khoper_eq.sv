@@ -520,6 +520,7 @@ module khoper_eq #(
   logic [3:0] takeback_done;
   logic [3:0] takeback_overrun;
   logic [3:0] release_seen;
+  logic       fab_active;
 
   sb_port u_sb_port (
     .clk_fab           (clk_fab),
@@ -538,7 +539,7 @@ module khoper_eq #(
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n),
     .test_en           (gate_test),
-    .fab_rst_in_core_n (fab_rst_in_core_n),
+    .fab_active        (fab_active),
     .handover          (handover),
     .takeback          (takeback),
     .busy              (sb_busy),
@@ -571,6 +572,7 @@ module khoper_eq #(
     .rst_n            (core_rst_n),
     .test_en          (gate_test),
     .fab_rst_n        (fab_rst_in_core_n),
+    .fab_active       (fab_active),
     .burst_valid      (burst_valid),
     .burst_buf        (burst_buf),
     .burst_ts         (burst_ts),

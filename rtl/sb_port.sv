@@ -5,7 +5,8 @@
 // timeslot: a hand-over from the core sets the ready flag, a release from the decoder clears it
 // and tells the core, and a take-back from the core clears it, lets the last read leave the SRAM
 // and answers with the flag as it stood on arrival. Every handshake level crosses through a
-// sync_2ff, and each reset clears both sides of every handshake.
+// sync_2ff. A core reset clears the fabric side's handshakes, flags, port B enables and read
+// data at once. A fabric reset clears the core side through the sequencer's synchronizer.
 
 module sb_port (
   input  logic        clk_fab,
@@ -24,7 +25,7 @@ module sb_port (
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        test_en,
-  input  logic        fab_rst_in_core_n,
+  input  logic        fab_active,
   input  logic [3:0]  handover,
   input  logic [3:0]  takeback,
   output logic [3:0]  busy,
@@ -55,52 +56,52 @@ module sb_port (
   logic [3:0] takeback_active;
   logic [3:0] takeback_drained;
 
+  // Fabric flops that read anything this reset clears are cleared by it too, so that no flop
+  // outside the group sees the core reset's asynchronous assertion
   logic       fab_hs_rst_n;
-  logic       core_hs_rst_n;
 
   assign fab_hs_rst_n = fab_rst_n & core_rst_in_fab_n;
-  assign core_hs_rst_n = core_rst_n & fab_rst_in_core_n;
 
-  // Synchronizers, each cleared by the reset of the side that drives its level
+  // Synchronizers, each cleared with the flops that read it
   for (genvar t = 0; t < 4; t++) begin : g_sync
     sync_2ff u_handover_sync (
       .clk   (clk_fab),
-      .rst_n (core_rst_in_fab_n),
+      .rst_n (fab_hs_rst_n),
       .d     (handover_level[t]),
       .q     (handover_sync[t])
     );
 
     sync_2ff u_takeback_sync (
       .clk   (clk_fab),
-      .rst_n (core_rst_in_fab_n),
+      .rst_n (fab_hs_rst_n),
       .d     (takeback_level[t]),
       .q     (takeback_sync[t])
     );
 
     sync_2ff u_release_ack_sync (
       .clk   (clk_fab),
-      .rst_n (core_rst_in_fab_n),
+      .rst_n (fab_hs_rst_n),
       .d     (release_ack[t]),
       .q     (release_ack_sync[t])
     );
 
     sync_2ff u_handover_ack_sync (
       .clk   (clk_core),
-      .rst_n (fab_rst_in_core_n),
+      .rst_n (core_rst_n),
       .d     (handover_ack[t]),
       .q     (handover_ack_sync[t])
     );
 
     sync_2ff u_takeback_ack_sync (
       .clk   (clk_core),
-      .rst_n (fab_rst_in_core_n),
+      .rst_n (core_rst_n),
       .d     (takeback_ack[t]),
       .q     (takeback_ack_sync[t])
     );
 
     sync_2ff u_release_sync (
       .clk   (clk_core),
-      .rst_n (fab_rst_in_core_n),
+      .rst_n (core_rst_n),
       .d     (release_level[t]),
       .q     (release_sync[t])
     );
@@ -187,11 +188,16 @@ module sb_port (
     end
   end
 
-  // A release in the arrival cycle counts as before the take-back
-  always_ff @(posedge clk_ready) begin
-    for (int t = 0; t < 4; t++) begin
-      if (takeback_arrive[t])
-        takeback_flag[t] <= sb_ready[t] & ~sb_release[t];
+  // A release in the arrival cycle counts as before the take-back. Only the core reset clears
+  // the flag, because the core may still read it for three edges after a fabric reset.
+  always_ff @(posedge clk_ready or negedge core_rst_in_fab_n) begin
+    if (!core_rst_in_fab_n) begin
+      takeback_flag <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (takeback_arrive[t])
+          takeback_flag[t] <= sb_ready[t] & ~sb_release[t];
+      end
     end
   end
 
@@ -215,18 +221,18 @@ module sb_port (
 
   // Port B enables and timeslot select
   // Neither can leave zero while no flag is set, so the gate opens only while a flag is set
-  // or either of them is not zero
+  // or either of them is not zero. Both reset with the flags, and so does the read data.
   logic clk_select;
 
   clk_gate u_gate_select (
     .clk     (clk_fab),
-    .en      (|sb_ready || |b_en || |read_select || !fab_rst_n),
+    .en      (|sb_ready || |b_en || |read_select || !fab_hs_rst_n),
     .test_en (test_en),
     .gclk    (clk_select)
   );
 
-  always_ff @(posedge clk_select or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  always_ff @(posedge clk_select or negedge fab_hs_rst_n) begin
+    if (!fab_hs_rst_n) begin
       b_en        <= '0;
       read_select <= '0;
     end else begin
@@ -267,13 +273,13 @@ module sb_port (
 
   clk_gate u_gate_read_data (
     .clk     (clk_fab),
-    .en      (|read_select || |sb_rd_data || !fab_rst_n),
+    .en      (|read_select || |sb_rd_data || !fab_hs_rst_n),
     .test_en (test_en),
     .gclk    (clk_read_data)
   );
 
-  always_ff @(posedge clk_read_data or negedge fab_rst_n) begin
-    if (!fab_rst_n)
+  always_ff @(posedge clk_read_data or negedge fab_hs_rst_n) begin
+    if (!fab_hs_rst_n)
       sb_rd_data <= '0;
     else
       sb_rd_data <= read_word;
@@ -292,21 +298,24 @@ module sb_port (
                 takeback_ack_sync;
 
   // The core-side levels change only on a request from the core, on an acknowledge or
-  // release from the fabric, or in the cycle after a take-back completes. The gate is
-  // also open in reset, because a simulation that starts in reset applies it only at a
-  // clock edge.
+  // release from the fabric, in the cycle after a take-back completes, or while the fabric
+  // is in reset. The gate is also open in reset, because a simulation that starts in reset
+  // applies it only at a clock edge.
   logic clk_handshake;
 
   clk_gate u_gate_handshake (
     .clk     (clk_core),
     .en      (|(handover | takeback | handover_ack_sync | takeback_ack_sync
-                | (release_sync ^ release_ack) | takeback_done) || !core_hs_rst_n),
+                | (release_sync ^ release_ack) | takeback_done) || !fab_active || !core_rst_n),
     .test_en (test_en),
     .gclk    (clk_handshake)
   );
 
-  always_ff @(posedge clk_handshake or negedge core_hs_rst_n) begin
-    if (!core_hs_rst_n) begin
+  // The fabric reset clears the requests and answers through the sequencer's synchronized
+  // copy, in the cycle in which it clears the owner bits. They reach the sequencer's state
+  // register through logic, so they must not see the reset's asynchronous assertion.
+  always_ff @(posedge clk_handshake or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       handover_level   <= '0;
       takeback_level   <= '0;
       release_ack      <= '0;
@@ -314,18 +323,22 @@ module sb_port (
       takeback_overrun <= '0;
     end else begin
       for (int t = 0; t < 4; t++) begin
-        if (handover[t])
+        if (!fab_active)
+          handover_level[t] <= 1'b0;
+        else if (handover[t])
           handover_level[t] <= 1'b1;
         else if (handover_ack_sync[t])
           handover_level[t] <= 1'b0;
 
-        if (takeback[t])
+        if (!fab_active)
+          takeback_level[t] <= 1'b0;
+        else if (takeback[t])
           takeback_level[t] <= 1'b1;
         else if (takeback_ack_sync[t])
           takeback_level[t] <= 1'b0;
 
-        takeback_done[t] <= takeback_level[t] & takeback_ack_sync[t];
-        takeback_overrun[t] <= takeback_level[t] & takeback_ack_sync[t] & takeback_flag[t];
+        takeback_done[t] <= fab_active & takeback_level[t] & takeback_ack_sync[t];
+        takeback_overrun[t] <= fab_active & takeback_level[t] & takeback_ack_sync[t] & takeback_flag[t];
 
         release_ack[t] <= release_sync[t];
       end
