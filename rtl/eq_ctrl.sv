@@ -154,10 +154,12 @@ module eq_ctrl (
           end
         end
       end
+      // A release seen in this cycle clears the owner bit at the same edge, so we wait a
+      // cycle and then start without a take-back
       TakebackIssue: begin
         if (!fab_active || !owner[cur_ts]) begin
           state_next = GateOn;
-        end else if (!sb_busy[cur_ts]) begin
+        end else if (!sb_busy[cur_ts] && !release_seen[cur_ts]) begin
           state_next = TakebackWait;
         end
       end
@@ -611,7 +613,8 @@ module eq_ctrl (
 
       owner <= owner & ~release_seen & ~takeback_done;
 
-      if (state == TakebackIssue && fab_active && owner[cur_ts] && !sb_busy[cur_ts]) begin
+      if (state == TakebackIssue && fab_active && owner[cur_ts] && !sb_busy[cur_ts]
+          && !release_seen[cur_ts]) begin
         takeback[cur_ts] <= 1'b1;
       end
       if (state == TakebackWait && fab_active && takeback_done[cur_ts]) begin
