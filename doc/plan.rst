@@ -499,6 +499,20 @@ the ownership rule keeps to one side at a time. Each reset is synchronized into 
 the interface specification gives what a reset of one side alone does and each reset's minimum
 length.
 
+A reset brought into the other domain still asserts asynchronously there, so it may only clear
+a group of flops whose readers all belong to the group. A flop outside the group could otherwise
+see a level fall just before its clock edge, and two flops that read the same level could then
+decide differently at that edge. In ``clk_fab`` the core reset clears the register bridge's
+fabric side, including the request level and ``reg_ack``, and the soft-bit port's fabric side up
+to the port B enables and the read data. The master holds ``reg_req`` until it sees ``reg_ack``,
+so an access that the core reset drops is requested again when the reset is released. In
+``clk_core`` the fabric reset clears no flop. The sequencer reads it through a ``sync_2ff``
+(``fab_active``), which clears the owner bits and the soft-bit port's requests and answers in
+the same cycle, and the bridge reads it through one of its own, which clears the acknowledge
+level. Both copies act at most three core periods after the pin (21.6 ns). With a fabric reset
+of the minimum length the fabric's synchronizers sample the core's levels again 38.5 ns after the
+pin at the earliest, so they never see a request or an acknowledge from before the reset.
+
 Every register group that changes in few cycles has a clock gate of its own, on the free core
 clock (see Power and clock tree). Gates are ``clk_gate`` cells with ``scan_en`` as test enable.
 
@@ -797,8 +811,8 @@ enable logic is observed too.
 
 The flops that drive the enables have asynchronous resets, so every gate is closed after a
 reset. Every gate over flops with an asynchronous reset also opens while its unit's reset is
-asserted (``|| !rst_n``, the fabric or hand-over reset in ``sb_port`` and ``reg_bridge``, and the
-core reset on ``u_eq_gate``). In the estimator and the trellis the term is ORed outside the AND
+asserted (``|| !rst_n``, in ``sb_port`` and ``reg_bridge`` the reset of the flops behind the gate,
+and the core reset on ``u_eq_gate``). In the estimator and the trellis the term is ORed outside the AND
 with ``gate_en``. In silicon the reset needs no clock, but a two-state simulation that starts in
 reset sees no falling reset edge and applies the reset only at a clock edge. Without the term the
 register bank read back zero instead of its reset values, and the tap file entries kept their
@@ -809,7 +823,7 @@ have no term and stay closed in reset: the merge's gates, the lanes' minima, the
 and state registers, the packer's data stages and write port, the tap file's read data, the
 estimator's accumulators, energies and tap loads, the sample feed's next sample and rho, the
 correlator's scores, the controller's block sums, the register bank's request fields, the
-bridge's request fields, the soft-bit read address and the wrappers' read data.
+soft-bit read address and the wrappers' read data.
 
 The controller's ownership gate stays open for the two cycles after a reset in which the fabric
 side is not yet active. The gate's latch is transparent while the clock is low, so it holds a

@@ -116,7 +116,7 @@ reason = "The layout flow swaps the flip-flops for scan flip-flops and stitches 
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
-reason = "Both reset pins are asynchronous. Each is released through its own rst_sync in each clock domain (u_rst_core, u_rst_core_in_fab, u_rst_fab, u_rst_fab_in_core)."
+reason = "Both reset pins are asynchronous. Each is released through its own rst_sync in each clock domain (u_rst_core, u_rst_core_in_fab, u_rst_fab, u_rst_fab_in_core). Each domain's copy of the other domain's reset asserts at once too, and clears only a group of flops that every flop reading them belongs to. In clk_fab the core reset clears the register bridge's fabric side (u_reg_bridge.fab_side_rst_n) and the soft-bit port's fabric side with its port B enables and read data (u_sb_port.fab_hs_rst_n). In clk_core the fabric reset clears no flop: it reaches the core only as the data input of two sync_2ff (u_ctrl.u_fab_rst_sync and u_reg_bridge.u_fab_ok_sync), whose outputs clear the soft-bit port's core side, the owner bits and the bridge's acknowledge level synchronously."
 
 [[crossing]]
 scheme = "other"
