@@ -9,6 +9,7 @@ module eq_ctrl (
   input  logic         rst_n,
   input  logic         test_en,
   input  logic         fab_rst_n,
+  output logic         fab_active,
 
   // Capture queue
   input  logic         burst_valid,
@@ -94,9 +95,8 @@ module eq_ctrl (
   output logic         ev_discard
 );
 
-  // The fabric reset asserts asynchronously, so the state machine reads it through a synchronizer
-  logic fab_active;
-
+  // The fabric reset asserts asynchronously, so the state machine reads it through a
+  // synchronizer. The soft-bit port's core side clears on the same copy.
   sync_2ff u_fab_rst_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -154,10 +154,12 @@ module eq_ctrl (
           end
         end
       end
+      // A release seen in this cycle clears the owner bit at the same edge, so we wait a
+      // cycle and then start without a take-back
       TakebackIssue: begin
         if (!fab_active || !owner[cur_ts]) begin
           state_next = GateOn;
-        end else if (!sb_busy[cur_ts]) begin
+        end else if (!sb_busy[cur_ts] && !release_seen[cur_ts]) begin
           state_next = TakebackWait;
         end
       end
@@ -611,7 +613,8 @@ module eq_ctrl (
 
       owner <= owner & ~release_seen & ~takeback_done;
 
-      if (state == TakebackIssue && fab_active && owner[cur_ts] && !sb_busy[cur_ts]) begin
+      if (state == TakebackIssue && fab_active && owner[cur_ts] && !sb_busy[cur_ts]
+          && !release_seen[cur_ts]) begin
         takeback[cur_ts] <= 1'b1;
       end
       if (state == TakebackWait && fab_active && takeback_done[cur_ts]) begin
