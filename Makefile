@@ -590,6 +590,30 @@ reset-taprf-negative:
 	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 16 was caught"; \
 	  else echo "reset-taprf-negative: mutant 16 was NOT caught (exit $$status)"; exit 1; fi
 
+# The split reset bench on the RTL, which must pass, and on two copies whose
+# resets clear the other domain's handshake flops between its clock edges
+# again: the bridge's acknowledge synchronizer, cleared by the core reset, and
+# the soft-bit port's core-side levels, cleared by the fabric reset. Each copy
+# must fail in its own part of the bench, at an edge where the bench split the
+# flops.
+RESET_SPLIT_BENCH = BENCH_TOP=reset_split_tb BENCH_FILE=tests/reset/reset_split_tb.sv
+RESET_SPLIT_MUTANTS = bridge_reset:'register port' sb_port_reset:'burst buffers'
+
+.PHONY: reset-split reset-split-negative
+reset-split:
+	$(RESET_SPLIT_BENCH) scripts/mutant_bench.sh none $(LEVEL_BUILD)/mutants/reset_split_none +test=reset_split
+
+reset-split-negative:
+	status=0; \
+	for mutant in $(RESET_SPLIT_MUTANTS); do \
+	  name=$${mutant%%:*}; part=$${mutant#*:}; log=$(LEVEL_BUILD)/mutants/reset_split_$$name/run.test.reset_split.log; \
+	  $(RESET_SPLIT_BENCH) scripts/mutant_bench.sh tests/mutants/$$name.patch $(LEVEL_BUILD)/mutants/reset_split_$$name \
+	    +test=reset_split; caught=$$?; \
+	  if [ $$caught -eq 1 ] && grep -q "^ERROR .*: $$part" $$log && grep -q '^split at' $$log; \
+	  then echo "reset-split-negative: $$name was caught ($$part)"; \
+	  else echo "reset-split-negative: $$name was NOT caught ($$part, exit $$caught)"; status=1; fi; \
+	done; exit $$status
+
 # The 512-word derivative's two-cycle read, run with DERIVATIVE=sb512 for its
 # patch, bench, defines and sources: once with the correlator's read enable
 # held for both cycles of a read and once with the capture one edge after the
@@ -704,6 +728,8 @@ ci:
 	$(MAKE) --no-print-directory gate-duty
 	$(MAKE) --no-print-directory gate-duty-negative
 	$(MAKE) --no-print-directory reset-taprf-negative
+	$(MAKE) --no-print-directory reset-split
+	$(MAKE) --no-print-directory reset-split-negative
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory eco1-ci
 	$(MAKE) --no-print-directory level-ci GRADE=g156

@@ -164,7 +164,7 @@ module reset_split_tb;
   end
 
   always @(posedge clk_fab) begin
-    if (bridge_changed > $realtime - WINDOW && bridge_changed < $realtime && dut.fab_rst_n) begin
+    if (bridge_changed > $realtime - WINDOW && bridge_changed < $realtime && dut.u_reg_bridge.fab_side_rst_n) begin
       bridge_windows++;
       if (bridge_next_changed == bridge_changed && bridge_before !== bridge_current) begin
         logic old_value;
@@ -379,7 +379,7 @@ module reset_split_tb;
 
     $readmemh("tests/cases/8psk/regs.hex", regs);
     $readmemh("tests/cases/8psk/bursts.hex", bursts);
-    if (bursts[0][31] !== 1'b1 || bursts[3 * 157][31] !== 1'b1) begin
+    if (bursts[0] !== 32'h80000000 || bursts[3 * 157] !== 32'h80000003) begin
       $display("BENCH FAIL no burst headers in tests/cases/8psk/bursts.hex");
       $finish;
     end
@@ -462,7 +462,7 @@ module reset_split_tb;
       end
     end
 
-    $display("split edges applied: %0d of %0d clk_fab edges with a fab_take change in the window, %0d of %0d clk_core edges with a busy change in the window",
+    $display("split edges applied: %0d of %0d clk_fab edges with a fab_take change in the window, %0d of %0d clk_core edges with a handshake input change in the window",
              bridge_splits, bridge_windows, sequencer_splits, sequencer_windows);
     $display("bursts: %0d sent, %0d equalized, %0d dropped", sent, done, dropped);
     if (errors == 0) begin
