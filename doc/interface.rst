@@ -111,7 +111,7 @@ The register port is a four-phase handshake on ``clk_fab``.
 2. The block performs the access on the core clock and raises ``reg_ack``. For a read,
    ``reg_rdata`` holds the value while ``reg_ack`` is high. For a write it reads zero.
 3. The master lowers ``reg_req``, and the block lowers ``reg_ack`` at the first edge that samples
-   ``reg_req`` low.
+   ``reg_req`` low, or at once when the core is reset (see Resets).
 4. The master may raise ``reg_req`` again once it has seen ``reg_ack`` low.
 
 An access takes 8 to 10 fabric cycles at the functional clocks, from the edge after which
@@ -188,7 +188,8 @@ Reads
 A read is one cycle with ``sb_rd_req`` high, ``sb_rd_ts`` and ``sb_rd_addr``. Reads may be issued in
 consecutive cycles. Each read gives one cycle of ``sb_rd_valid`` exactly three cycles later, so a
 read in cycle n returns its word in cycle n + 3. The word is the buffer's content if
-``sb_ready[sb_rd_ts]`` was high in cycle n and the address is below 232, and zero otherwise.
+``sb_ready[sb_rd_ts]`` was high in cycle n and the address is below 232, and zero otherwise, or
+when the core is reset before the word is out (see Resets).
 
 Release
 -------
@@ -239,10 +240,13 @@ While ``rst_core_n`` is low and for the two cycles after it:
   afterwards.
 * Every register returns to its reset value, ``st_mod_8psk`` returns to 0, and every block being
   collected is forgotten.
-* In the fabric domain every ``sb_ready`` bit is cleared, so reads return zero, and the register
-  port accepts no transfer. A transfer that is in progress, or that starts during the reset, is
-  carried out once the core is out of reset (with the reset values in place) and is then
-  acknowledged. An effect it had before the reset is undone by the reset.
+* In the fabric domain every ``sb_ready`` bit, ``reg_ack``, ``reg_rdata`` and ``sb_rd_data`` are
+  cleared at once, so reads return zero, also a read issued before the reset whose data is due
+  after it, and the register port accepts no transfer. A transfer that is in progress, or that
+  starts during the reset, is carried out once the core is out of reset (with the reset values in
+  place) and is then acknowledged. This includes a transfer whose ``reg_ack`` the reset clears
+  before the master has seen it high, since the master then still holds ``reg_req``. An effect it
+  had before the reset is undone by the reset.
 * Afterwards the core owns every soft-bit buffer, and no timeslot is collecting. The decoder
   must not count on a block that it had not released.
 
@@ -253,9 +257,12 @@ While ``rst_fab_n`` is low and for the two cycles after it:
 
 * ``sb_ready``, ``sb_rd_valid`` and ``reg_ack`` are low, and no read or register transfer is
   accepted.
-* In the core domain every soft-bit buffer returns to the core, with no take-back and no overrun.
-  A block that was complete but not released is dropped. Hand-overs, releases and take-backs in
-  progress are cancelled. Equalization, block collection and the registers are not affected.
+* In the core domain every soft-bit buffer returns to the core within three ``clk_core`` periods
+  of ``rst_fab_n`` falling, through the core's synchronizer of the fabric reset. A block that was
+  complete but not released is dropped. Hand-overs, releases and take-backs in progress are then
+  cancelled with no take-back and no overrun, but a take-back whose acknowledge has already
+  reached the core in those cycles completes, and reports an overrun if its block was not
+  released. Equalization, block collection and the registers are not affected.
 * A register transfer that was in progress is either performed once or not at all, and is not
   acknowledged. The first transfer after the reset is accepted only once the core has dropped
   its acknowledge of the old one, so it never sees a stale ``reg_ack``. A ``reg_req`` that is
@@ -361,14 +368,17 @@ release          clears OWNER bit t when the           clears ``sb_ready[t]`` an
                                                        in the release cycle has left the SRAM
 take-back        raises the take-back, and clears      clears ``sb_ready[t]`` on arrival and
                  OWNER bit t and starts writing only   acknowledges two edges later, after its
-                 on the synchronized acknowledge       last read and after a release that crossed
-                                                       the take-back has reached the core
+                 on the synchronized acknowledge. It   last read and after a release that crossed
+                 raises none in a cycle in which a     the take-back has reached the core
+                 release's answer of t arrives, and
+                 then starts once OWNER bit t is
+                 clear
 fabric reset     clears every OWNER bit through its    clears the ready flags, the drains and the
                  synchronizer of the fabric reset      port B enables at once
-core reset       clears every OWNER bit at once, and   clears the ready flags, the drains and the
-                 port A stays idle through the reset   take-backs at once, and a read enabled
-                                                       before the reset reaches the SRAM at the
-                                                       next ``clk_fab`` edge, inside the reset
+core reset       clears every OWNER bit at once, and   clears the ready flags, the drains, the
+                 port A stays idle through the reset   take-backs, the port B enables and the
+                                                       read data at once, so no port B read
+                                                       starts after it
 ================ ===================================== ============================================
 
 The core sets OWNER bit t before its hand-over can reach the fabric side, and clears it only
@@ -376,8 +386,8 @@ after the fabric side's answer has crossed back, so the time in which the fabric
 timeslot lies inside the time in which the core counts it as the decoder's. For example, after a
 release OWNER bit t clears at the third ``clk_core`` edge after the fabric side raised its
 answer, at the earliest, and the fabric side raises it only when its last port B read of t has
-left the SRAM. The minimum reset length of two cycles of each clock (see Resets) is what puts
-the last port B read after a core reset inside the reset.
+left the SRAM. A core reset clears the port B enables at once, so no port B read follows its
+assertion.
 
 In simulation, the top level asserts three rules at the macro pins with ``KHOPER_SB512``. A port
 reaches timeslot t when its enable on ``u_sb_pair0`` (t = 0 or 1) or ``u_sb_pair1`` (t = 2 or 3)
