@@ -839,3 +839,44 @@ check and the sign-off's DRC and routing checks. CT-8: the constraints are read 
 balancing, and the sign-off's sdc, clocks and frozen checks pass. CT-9: one gate moved on the
 released tree. CT-10: ``make clock-skew`` runs in every level's own sign-off scripts and holds
 this level to 0.2 ns.
+
+EDGE bit mapping and forward offset
+===================================
+
+Release 1.7 gives 8PSK the bit mapping and tail symbol of 3GPP TS 45.004 (8PSK modulation,
+symbol mapping) and TS 45.002 (normal burst), and gives the forward 8PSK half an offset F that
+mirrors the backward offset D (design plan, Symbols and bits, Tap sets for the two halves). A
+reader who had no part in the change got the requirements and the changed plan, and worked
+cases through the plan and the model: the label of every symbol and bit position, the tail and
+training symbols, a single path at each tap for all eight training sequences, 60 two-path
+channels, F and D at 0 and 4, the reads of r[148] and r[149], the zero tap file entries, and
+noisy bursts at 20 dB with F against F = 0. The mapping and the rule of F held in every case.
+The reader did not check the RTL, the estimator's cycle schedule, or timing. Rows E1 and E2 are
+the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A noiseless burst on h = (0.24, 0.24, 1, 0, 0) gives F = 2, no large tap in the feedback
+       and both skipped taps weak against c[0], yet the forward half gets 4 to 12 wrong soft
+       bits a burst, and the mirror channel does the same to the backward half. Two skipped
+       taps of just under a quarter of the largest tap add up past sin(pi/8). The plan's account
+       of the error floor left this case out.
+     - minor
+     - The plan states that skipped taps add up, with this channel as its example. No offset
+       removes the floor, and it stays a known weakness.
+     - the plan; the model's self-check lists the floor (pending row model_8psk_floor)
+   * - E2
+     - The data flow table called samples 148 to 155 ignored, while GMSK step 61 reads r[148]
+       and a forward 8PSK half with F = 4 reads r[148] and r[149] through its strong tap.
+     - minor
+     - The table says the guard samples are read by the last forward steps.
+     - the late_paths case (single path at h[4], F = 4), compared with the model and with the
+       sent bits in the channels run
