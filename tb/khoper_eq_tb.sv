@@ -32,6 +32,9 @@ module khoper_eq_tb;
   localparam int BURST_WORDS = 58;
   localparam int BLOCK_WORDS = 232;
   localparam int RECORD_WORDS = 62;
+  localparam int SENT_WORDS = 59;
+  localparam int GMSK_SOFT_BITS = 116;
+  localparam int PSK_SOFT_BITS = 348;
   localparam int MAX_BURSTS = 64;
   localparam int MAX_RECORDS = 64;
   localparam int MAX_USF = 16;
@@ -205,6 +208,7 @@ module khoper_eq_tb;
   logic [39:0] regs_mem [MAX_REG_WRITES];
   logic [31:0] expect_mem [EXPECT_MEM_WORDS];
   logic [31:0] usf_mem [USF_MEM_WORDS];
+  logic [31:0] sent_mem [EXPECT_MEM_WORDS];
 
   string case_name = "";
   int num_bursts = 0;
@@ -223,6 +227,11 @@ module khoper_eq_tb;
   logic [25:0] tsc_value [4];
   logic [31:0] ctrl_value = 32'd0;
   logic [31:0] usf_len_value = 32'd0;
+
+  // Soft-bit signs against the sent bits, per burst record and word, in the noiseless cases
+  bit sign_check = 1'b0;
+  bit sign_seen [MAX_RECORDS][BURST_WORDS];
+  int sign_wrong [MAX_RECORDS][BURST_WORDS][2];
 
   // Block bookkeeping of the interface specification, per timeslot
   bit model_collect [4];
@@ -471,8 +480,10 @@ module khoper_eq_tb;
       bit equalize;
       bit discard;
       bit complete;
+      int errors_before;
       logic [31:0] word;
 
+      errors_before = error_count;
       case_name = name;
       dir = {"tests/cases/", name, "/"};
       for (int i = 0; i < BURST_MEM_WORDS; i++)
@@ -565,6 +576,29 @@ module khoper_eq_tb;
         num_usf++;
       end
 
+      // Sent bits of the noiseless cases, one record per expect.hex record
+      sign_check = (name == "mapping" || name == "late_paths");
+      if (sign_check) begin
+        for (int i = 0; i < EXPECT_MEM_WORDS; i++)
+          sent_mem[i] = 32'hFFFF_FFFF;
+        $readmemh({dir, "sent.hex"}, sent_mem);
+        for (rec = 0; rec < num_records; rec++) begin
+          if (sent_mem[rec * SENT_WORDS] !== expect_mem[rec * RECORD_WORDS])
+            fail($sformatf("%ssent.hex: record %0d starts with %08h, expect.hex with %08h", dir, rec,
+                           sent_mem[rec * SENT_WORDS], expect_mem[rec * RECORD_WORDS]));
+          for (int w = 1; w < SENT_WORDS; w++)
+            if ((sent_mem[rec * SENT_WORDS + w] & ~32'h0210_8421) !== 32'd0)
+              fail($sformatf("%ssent.hex: record %0d word %0d is %08h", dir, rec, w - 1, sent_mem[rec * SENT_WORDS + w]));
+          for (int w = 0; w < BURST_WORDS; w++) begin
+            sign_seen[rec][w] = 1'b0;
+            sign_wrong[rec][w][0] = 0;
+            sign_wrong[rec][w][1] = 0;
+          end
+        end
+        if (sent_mem[num_records * SENT_WORDS] !== 32'd0)
+          fail($sformatf("%ssent.hex does not end after %0d records", dir, num_records));
+      end
+
       // The block rules applied to the file order must give exactly the model's records
       model_clear();
       next_record = 0;
@@ -598,7 +632,7 @@ module khoper_eq_tb;
       if (next_record != num_records || next_usf != num_usf)
         fail($sformatf("%s: block rules give %0d bursts and %0d blocks, vectors hold %0d and %0d", name,
                        next_record, next_usf, num_records, num_usf));
-      if (error_count != 0) begin
+      if (error_count != errors_before) begin
         fail("vectors do not agree with the block rules");
         finish_run();
       end
@@ -677,6 +711,23 @@ module khoper_eq_tb;
       y_q = sat_signed(round_shift(r_q * cos_pi8(p) - r_i * sin_pi8(p), 10), 12);
     endfunction
 
+    // Leading taps of an 8PSK estimate with under a sixteenth of the strongest tap's energy
+    function automatic int forward_offset(longint h_i [5], longint h_q [5]);
+      longint energy [5];
+      longint peak;
+      int offset;
+      peak = 0;
+      for (int k = 0; k < 5; k++) begin
+        energy[k] = h_i[k] * h_i[k] + h_q[k] * h_q[k];
+        if (energy[k] > peak)
+          peak = energy[k];
+      end
+      offset = 0;
+      while (offset < 4 && 16 * energy[offset] < peak)
+        offset++;
+      return offset;
+    endfunction
+
     // Forward-half tap file of a burst, as left in TAPRF after its last soft bits
     function automatic logic [19:0] forward_tap_entry(int idx, bit psk, int entry);
       longint h_i [5];
@@ -721,8 +772,8 @@ module khoper_eq_tb;
         end
         value_i = sat_signed(round_shift(sum_i, 2), 10);
         value_q = sat_signed(round_shift(sum_q, 2), 10);
-      end else if (entry < 20) begin
-        k = entry / 4;
+      end else if (entry < 20 && entry / 4 + forward_offset(h_i, h_q) <= 4) begin
+        k = entry / 4 + forward_offset(h_i, h_q);
         m = entry % 4;
         value_i = sat_signed(round_shift(h_i[k] * cos_pi8(2 * m) - h_q[k] * sin_pi8(2 * m), 12), 10);
         value_q = sat_signed(round_shift(h_i[k] * sin_pi8(2 * m) + h_q[k] * cos_pi8(2 * m), 12), 10);
@@ -1348,10 +1399,71 @@ module khoper_eq_tb;
           fail($sformatf("no sb_rd_valid three cycles after a read of ts %0d word %0d", history_ts[old],
                          history_addr[old]));
         end
+        if (sign_check && sb_rd_valid === 1'b1 && history_req[old] && history_ready[old]
+            && history_addr[old] < BLOCK_WORDS)
+          sign_word(int'(history_ts[old]), int'(history_addr[old]), sb_rd_data);
       end
 
       ready_last = ready_now;
       release_last = release_now;
+    endfunction
+
+    // A soft bit must be positive for a sent 0 and negative for a sent 1
+    function automatic void sign_word(int ts, int addr, logic [31:0] data);
+      int idx;
+      int rec;
+      int word;
+      int bits;
+      int k;
+      logic [31:0] sent;
+      logic signed [4:0] value;
+      idx = held_block[ts][addr / BURST_WORDS];
+      if (idx < 0 || burst_record[idx] < 0)
+        return;
+      rec = burst_record[idx];
+      word = addr % BURST_WORDS;
+      bits = record_word(rec, 0)[4] ? PSK_SOFT_BITS : GMSK_SOFT_BITS;
+      sent = sent_mem[rec * SENT_WORDS + 1 + word];
+      sign_wrong[rec][word][0] = 0;
+      sign_wrong[rec][word][1] = 0;
+      for (int j = 0; j < 6; j++) begin
+        k = 6 * word + j;
+        value = data[5 * j +: 5];
+        if (k < bits && (sent[5 * j] ? value >= 0 : value <= 0))
+          sign_wrong[rec][word][k >= bits / 2]++;
+      end
+      sign_seen[rec][word] = 1'b1;
+    endfunction
+
+    function automatic void check_signs(string name);
+      int words;
+      int bits;
+      int wrong [2];
+      int total;
+      logic [31:0] head;
+      total = 0;
+      for (int rec = 0; rec < num_records; rec++) begin
+        head = record_word(rec, 0);
+        bits = head[4] ? PSK_SOFT_BITS : GMSK_SOFT_BITS;
+        words = 0;
+        wrong[0] = 0;
+        wrong[1] = 0;
+        for (int w = 0; w < BURST_WORDS; w++) begin
+          words += sign_seen[rec][w];
+          wrong[0] += sign_wrong[rec][w][0];
+          wrong[1] += sign_wrong[rec][w][1];
+        end
+        total += wrong[0] + wrong[1];
+        if (words != BURST_WORDS)
+          fail($sformatf("%s: only %0d of the %0d words of burst record %0d were read for the sign check", name, words,
+                         BURST_WORDS, rec));
+        if (wrong[0] + wrong[1] != 0)
+          fail($sformatf("%s: burst record %0d (ts %0d bnum %0d, %s): %0d of %0d soft bits wrong or zero against the sent bits, %0d of %0d in the backward half and %0d of %0d in the forward half",
+                         name, rec, head[1:0], head[3:2], head[4] ? "8PSK" : "GMSK", wrong[0] + wrong[1], bits,
+                         wrong[0], bits / 2, wrong[1], bits / 2));
+      end
+      note($sformatf("%s: soft-bit signs of %0d bursts checked against the sent bits, %0d wrong or zero", name,
+                     num_records, total));
     endfunction
 
     function automatic void decoder_step();
@@ -1785,6 +1897,10 @@ module khoper_eq_tb;
     // Case runs: every burst of a case in file order
     task automatic test_case_run(string name);
       int last_idx;
+      longint done_before;
+      longint usf_before;
+      done_before = done_count;
+      usf_before = usf_count;
       load_case(name);
       readback_on = 1'b1;
       hold_last = 1'b1;
@@ -1833,9 +1949,11 @@ module khoper_eq_tb;
       check_status({name, " at the end"});
       check_interrupts(5'd0, 5'h1F, {name, " at the end"});
       check_taprf(last_idx, name);
-      if (done_count != num_records || usf_count != num_usf)
-        fail($sformatf("%s: %0d of %0d bursts and %0d of %0d USF results seen", name, done_count, num_records,
-                       usf_count, num_usf));
+      if (done_count - done_before != num_records || usf_count - usf_before != num_usf)
+        fail($sformatf("%s: %0d of %0d bursts and %0d of %0d USF results seen", name, done_count - done_before,
+                       num_records, usf_count - usf_before, num_usf));
+      if (sign_check)
+        check_signs(name);
       if (name == "8psk")
         note($sformatf("irq pulses of three cycles or less under INT_STATUS clears: %0d", irq_short_pulses));
     endtask
@@ -2815,8 +2933,13 @@ module khoper_eq_tb;
       min_reset_ns = 19.3;
     bench.note($sformatf("test %s, clk_core %0.3f ns, clk_fab %0.3f ns", test_name, core_period, fab_period));
     case (test_name)
-      "gmsk", "8psk", "channels":
+      "gmsk", "8psk":
         bench.test_case_run(test_name);
+      "channels": begin
+        bench.test_case_run("channels");
+        bench.test_case_run("mapping");
+        bench.test_case_run("late_paths");
+      end
       "regs":
         bench.test_registers();
       "block_rules":
