@@ -268,6 +268,7 @@ module khoper_eq_tb;
 
   bit checks_on = 1'b0;
   bit readback_on = 1'b1;
+  bit usf_readback = 1'b1;
   int int_mode = 0;
   logic [4:0] int_never = 5'd0;
   logic [4:0] int_mask_shadow = 5'd0;
@@ -281,6 +282,8 @@ module khoper_eq_tb;
   int overrun_total = 0;
   int overrun_expected_total = 0;
   int current_block [4][4];
+  longint burst_start_cycle [MAX_BURSTS];
+  longint burst_done_cycle [MAX_BURSTS];
 
   // Fabric-side view of the buffers
   bit handover_pending [4];
@@ -339,6 +342,7 @@ module khoper_eq_tb;
   // Decoder model and soft-bit port monitor
   bit auto_release [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   int release_delay = 4;
+  int quick_release [4] = '{-1, -1, -1, -1};
   int read_order = 0;
   int probe_rate = 6;
   int hammer_ts = -1;
@@ -904,6 +908,8 @@ module khoper_eq_tb;
       done_count++;
       last_done_cycle = cycle;
       latency = cycle - item.last_cycle;
+      burst_start_cycle[item.idx] = busy_rise_cycle;
+      burst_done_cycle[item.idx] = cycle;
       if (latency > max_latency)
         max_latency = latency;
       if (min_latency == 0 || latency < min_latency)
@@ -957,6 +963,8 @@ module khoper_eq_tb;
       for (int b = 0; b < 4; b++)
         handover_block[item.ts][b] = usf_block[item.usf][b];
       usf_count++;
+      if (!usf_readback)
+        return;
       job.kind = JOB_USF;
       job.ts = item.ts;
       job.bnum = 3;
@@ -1331,6 +1339,8 @@ module khoper_eq_tb;
             handovers_seen++;
             block_read_done[ts] = 1'b0;
             read_queue.push_back(ts);
+            if (quick_release[ts] >= 0)
+              release_wait[ts] = quick_release[ts];
           end
         end
 
@@ -2259,6 +2269,73 @@ module khoper_eq_tb;
       wait_quiet("ownership end");
       check_status("ownership at the end");
       check_interrupts(5'b00101, 5'h1F, "ownership at the end");
+      ownership_race();
+    endtask
+
+    // A release of ts 2 that races the take-back of the block it releases. Bursts 2, 6, 10
+    // and 14 are a GMSK block of ts 2, and burst 2 sent again right behind it waits in the
+    // capture buffer, so the engine takes it as soon as the block is handed over.
+    task automatic ownership_race();
+      int points;
+      int idle;
+      int delay;
+      int checked;
+      longint work;
+      longint engine_start;
+      longint ack_cycle [4];
+      logic [31:0] status [4];
+      string what;
+      if (!$value$plusargs("race_points=%d", points))
+        points = 10;
+      readback_on = 1'b0;
+      usf_readback = 1'b0;
+      hold_last = 1'b0;
+      checked = 0;
+      for (int p = 0; p < points; p++) begin
+        idle = p % 10;
+        delay = 1 + p % 2;
+        what = $sformatf("release race, %0d idle cycles, release %0d cycles after sb_ready[2]", idle, delay);
+        quick_release[2] = delay - 1;
+        wait_quiet(what);
+        repeat (idle)
+          @(posedge clk_core);
+        send_burst(6, SEND_NORMAL, BURST_SAMPLES, 1'b0);
+        send_burst(10);
+        send_burst(14);
+        send_burst(2);
+
+        // The first read is aimed at the cycles just after the release reaches the core
+        while (sb_ready[2] !== 1'b1)
+          @(posedge clk_fab);
+        @(posedge clk_fab);
+        for (int r = 0; r < 4; r++) begin
+          reg_read(REG_STATUS, status[r]);
+          ack_cycle[r] = last_req_core_cycle + longint'($ceil((access_ack_time - last_req_time) / core_period));
+        end
+        wait_quiet(what);
+
+        // Burst 6 was taken by an idle engine, so it gives the cycles from a start to st_burst_done.
+        // Burst 2 starts once the take-back is answered, or at once if none was issued.
+        work = burst_done_cycle[6] - burst_start_cycle[6];
+        engine_start = burst_done_cycle[2] - work;
+        for (int r = 0; r < 4; r++) begin
+          if (ack_cycle[r] >= engine_start)
+            continue;
+          checked++;
+          if (status[r][10] !== 1'b1)
+            fail($sformatf("%s: STATUS reads %08h, acknowledged %0d cycles before burst 0 started (OWNER of ts 2 clear while the take-back runs)",
+                           what, status[r], engine_start - ack_cycle[r]));
+        end
+        if (verbose)
+          note($sformatf("%s: reads acknowledged in cycles %0d and %0d with OWNER %b and %b, burst 0 started in %0d", what,
+                         ack_cycle[0], ack_cycle[1], status[0][10], status[1][10], engine_start));
+        check_status(what);
+      end
+      quick_release[2] = -1;
+      note($sformatf("release race: %0d STATUS reads before burst 0 started", checked));
+      if (checked == 0)
+        fail("release race: no STATUS read came before burst 0 started");
+      check_interrupts(5'b00011, 5'h1F, "after the release race");
     endtask
 
     // Each reset alone, with the other side busy

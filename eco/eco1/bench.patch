@@ -1,7 +1,7 @@
 --- a/tb/khoper_eq_tb.sv
 +++ b/tb/khoper_eq_tb.sv
-@@ -34,7 +34,7 @@
-   localparam int RECORD_WORDS = 62;
+@@ -37,7 +37,7 @@
+   localparam int PSK_SOFT_BITS = 348;
    localparam int MAX_BURSTS = 64;
    localparam int MAX_RECORDS = 64;
 -  localparam int MAX_USF = 16;
@@ -9,7 +9,7 @@
    localparam int MAX_REG_WRITES = 512;
    localparam int BURST_MEM_WORDS = 12288;
    localparam int EXPECT_MEM_WORDS = 4096;
-@@ -57,7 +57,7 @@
+@@ -60,7 +60,7 @@
    localparam logic [7:0] REG_USF_LEN = 8'h0C;
    localparam logic [7:0] REG_USF_RESULT0 = 8'h10;
    localparam logic [7:0] REG_TAPRF0 = 8'h20;
@@ -18,7 +18,7 @@
    localparam logic [31:0] CTRL_RESET = 32'h0000_0540;
    localparam logic [31:0] USF_LEN_RESET = 32'h0000_240C;
  
-@@ -73,6 +73,7 @@
+@@ -76,6 +76,7 @@
    localparam int INT_OVERRUN = 2;
    localparam int INT_DROP = 3;
    localparam int INT_DISCARD = 4;
@@ -26,9 +26,9 @@
  
    // Sample port modes
    localparam int SEND_NORMAL = 0;
-@@ -260,8 +261,8 @@
-   bit checks_on = 1'b0;
+@@ -270,8 +271,8 @@
    bit readback_on = 1'b1;
+   bit usf_readback = 1'b1;
    int int_mode = 0;
 -  logic [4:0] int_never = 5'd0;
 -  logic [4:0] int_mask_shadow = 5'd0;
@@ -37,9 +37,9 @@
  
    longint pushed_bursts = 0;
    longint done_count = 0;
-@@ -273,6 +274,26 @@
-   int overrun_expected_total = 0;
-   int current_block [4][4];
+@@ -285,6 +286,26 @@
+   longint burst_start_cycle [MAX_BURSTS];
+   longint burst_done_cycle [MAX_BURSTS];
  
 +  // MIXED events and irq edges
 +  bit usf_event_mixed = 1'b0;
@@ -64,7 +64,7 @@
    // Fabric-side view of the buffers
    bit handover_pending [4];
    int handover_block [4][4];
-@@ -803,7 +824,8 @@
+@@ -858,7 +879,8 @@
          takeback_window[ts] = 1'b0;
        epoch++;
        regs_lost = 1'b1;
@@ -74,7 +74,7 @@
        overrun_pulses = 0;
        irq_deadline = -1;
        decoder_drop_blocks();
-@@ -900,6 +922,8 @@
+@@ -957,6 +979,8 @@
          return;
        end
        item = usf_queue.pop_front();
@@ -83,7 +83,7 @@
        if (done_count < item.done_number)
          fail($sformatf("st_usf_valid for ts %0d before the last burst of its block was written", item.ts));
        handover_pending[item.ts] = 1'b1;
-@@ -965,7 +989,8 @@
+@@ -1024,7 +1048,8 @@
  
        // Interrupt follows every masked event
        event_now = (done === 1'b1 && int_mask_shadow[INT_BURST_DONE]) || (usf === 1'b1 && int_mask_shadow[INT_USF_VALID])
@@ -93,7 +93,7 @@
        if (done === 1'b1 || usf === 1'b1 || over === 1'b1)
          last_event_cycle = core_cycle;
        if (event_now && irq_now !== 1'b1 && irq_deadline < 0)
-@@ -988,6 +1013,10 @@
+@@ -1047,6 +1072,10 @@
          if (core_cycle - irq_rise_cycle <= 3)
            irq_short_pulses++;
        end
@@ -104,7 +104,7 @@
        irq_high_run = (irq_now === 1'b1) ? irq_high_run + 1 : 0;
        if (hammer_on && irq_high_run == 200)
          fail("irq stayed high for 200 cycles while INT_STATUS was being cleared");
-@@ -1067,7 +1096,7 @@
+@@ -1126,7 +1155,7 @@
          ok = (fab_reset_count == resets);
          last_access_cycles = int'(fab_cycle - start);
          if (ok && write && addr == REG_INT_MASK) begin
@@ -113,7 +113,7 @@
            irq_free_after = core_cycle + 8;
          end
        end
-@@ -1172,25 +1201,43 @@
+@@ -1231,25 +1260,43 @@
          what = $sformatf("USF record %0d (ts %0d)", job.usf, job.ts);
          read_check(REG_USF_RESULT0 + 8'(job.ts), usf_value[job.usf], 32'hFFFF_FFFF, {what, " USF_RESULT"}, job.epoch);
          if (int_mode == 1)
@@ -163,7 +163,7 @@
      function automatic bit readback_idle();
        return job_queue.size() == 0 && !job_active;
      endfunction
-@@ -1537,6 +1584,8 @@
+@@ -1659,6 +1706,8 @@
          usf_item.ts = burst_ts[idx];
          usf_item.done_number = done_count + done_queue.size();
          usf_queue.push_back(usf_item);
@@ -172,7 +172,7 @@
        end
      endfunction
  
-@@ -1621,7 +1670,7 @@
+@@ -1743,7 +1792,7 @@
        if (addr == REG_CTRL)
          return 32'h0000_0FF1;
        if (addr == REG_INT_STATUS || addr == REG_INT_MASK)
@@ -181,7 +181,7 @@
        if (addr >= 8'h08 && addr <= 8'h0B)
          return 32'h03FF_FFFF;
        if (addr == REG_USF_LEN)
-@@ -1691,23 +1740,23 @@
+@@ -1813,23 +1862,23 @@
      endtask
  
      // INT_STATUS against the expected set bits, irq against the mask, then clear
@@ -213,7 +213,7 @@
            fail($sformatf("%s: irq still high after INT_STATUS was cleared", what));
        end
      endtask
-@@ -1791,7 +1840,7 @@
+@@ -1917,7 +1966,7 @@
        case (name)
          "gmsk": begin
            int_mode = 1;
@@ -222,7 +222,7 @@
            read_order = 0;
          end
          "8psk": begin
-@@ -1800,7 +1849,7 @@
+@@ -1926,7 +1975,7 @@
          end
          default: begin
            int_mode = 1;
@@ -231,7 +231,7 @@
            read_order = 2;
            random_gaps = 1'b1;
          end
-@@ -1814,7 +1863,7 @@
+@@ -1940,7 +1989,7 @@
          read_check(REG_USF_LEN, {18'd0, 6'd63, 2'd0, usf_len_value[5:0]}, 32'hFFFF_FFFF, "USF_LEN read back");
        end
        if (int_mode == 1)
@@ -240,16 +240,16 @@
        else
          reg_write(REG_INT_MASK, 32'h0000_0007);
        irq_rise_checked = 1'b1;
-@@ -1831,7 +1880,7 @@
+@@ -1957,7 +2006,7 @@
        repeat (40)
          @(posedge clk_fab);
        check_status({name, " at the end"});
 -      check_interrupts(5'd0, 5'h1F, {name, " at the end"});
 +      check_interrupts(6'd0, 6'h3F, {name, " at the end"});
        check_taprf(last_idx, name);
-       if (done_count != num_records || usf_count != num_usf)
-         fail($sformatf("%s: %0d of %0d bursts and %0d of %0d USF results seen", name, done_count, num_records,
-@@ -1918,7 +1967,7 @@
+       if (done_count - done_before != num_records || usf_count - usf_before != num_usf)
+         fail($sformatf("%s: %0d of %0d bursts and %0d of %0d USF results seen", name, done_count - done_before,
+@@ -2046,7 +2095,7 @@
        before_count = 0;
        for (int offset = -2; offset <= 3; offset++) begin
          wait_engine_idle();
@@ -258,7 +258,7 @@
          fork
            send_burst(0);
          join_none
-@@ -1941,7 +1990,7 @@
+@@ -2069,7 +2118,7 @@
          fail("the clear sweep did not cross the cycle of st_burst_done");
  
        // Write-one-to-clear per bit, and the mask
@@ -267,7 +267,7 @@
        send_burst(4, SEND_NORMAL, 40);
        send_burst(4, SEND_NORMAL, BURST_SAMPLES, 1'b0);
        wait_quiet("regs");
-@@ -1953,7 +2002,7 @@
+@@ -2081,7 +2130,7 @@
        check_irq(1'b1, "BURST_DONE set and unmasked");
        reg_write(REG_INT_MASK, 32'h0000_0000);
        check_irq(1'b0, "INT_MASK zero");
@@ -276,7 +276,7 @@
        check_irq(1'b0, "BURST_DONE masked");
        reg_write(REG_INT_MASK, 32'h0000_0001);
        check_irq(1'b1, "BURST_DONE unmasked again");
-@@ -1977,7 +2026,7 @@
+@@ -2105,7 +2154,7 @@
        int discards;
        longint dones;
        longint usfs;
@@ -285,7 +285,7 @@
        load_case("block_rules");
        power_up(40.0);
        load_registers();
-@@ -1992,12 +2041,13 @@
+@@ -2120,12 +2169,13 @@
          usfs = usf_queue.size() + usf_count;
          send_burst(i);
          wait_quiet($sformatf("block_rules burst %0d", i));
@@ -301,7 +301,7 @@
        end
        if (done_count != num_records || usf_count != num_usf)
          fail($sformatf("block_rules: %0d of %0d bursts and %0d of %0d USF results seen", done_count, num_records,
-@@ -2029,11 +2079,11 @@
+@@ -2157,11 +2207,11 @@
            reg_read(REG_STATUS, status);
            if (!((status[2:1] == 2'd3 && status[4:3] == 2'd2) || (status[2:1] == 2'd2 && status[4:3] == 2'd3)))
              fail($sformatf("drop: buffer states in STATUS %08h are not one equalized and one waiting", status));
@@ -315,7 +315,7 @@
          end else if (i == 12) begin
            wait_engine_idle();
            reg_write(REG_CTRL, ctrl_value & ~32'd1);
-@@ -2043,7 +2093,7 @@
+@@ -2171,7 +2221,7 @@
            reg_read(REG_STATUS, status);
            if (status[4:0] !== 5'd0)
              fail($sformatf("start with CTRL.ENABLE low was not ignored (STATUS %08h)", status));
@@ -324,7 +324,7 @@
            reg_write(REG_CTRL, ctrl_value);
            send_burst(12);
          end else begin
-@@ -2054,7 +2104,7 @@
+@@ -2182,7 +2232,7 @@
        end
        wait_quiet("drop");
        check_status("drop at the end");
@@ -333,7 +333,7 @@
      endtask
  
      // Take-back: late decoder, back-to-back releases, and a release swept across the take-back
-@@ -2097,14 +2147,14 @@
+@@ -2225,14 +2275,14 @@
        check_status("after releasing ts 1 and 3");
  
        // Late decoder: ts 0 is taken back while it is being read
@@ -350,7 +350,7 @@
  
        // Release swept across the take-back
        if (!$value$plusargs("points=%d", points))
-@@ -2132,7 +2182,7 @@
+@@ -2260,7 +2310,7 @@
        note($sformatf("release sweep across the take-back: %0d releases came first, %0d came late", accepted, ignored));
        if (accepted == 0 || ignored == 0)
          fail("the release sweep did not cross the take-back");
@@ -359,16 +359,25 @@
  
        // Released timeslots start new blocks with no overrun, a held one with an overrun
        send_burst(17);
-@@ -2140,7 +2190,7 @@
+@@ -2268,7 +2318,7 @@
        send_burst(2);
        wait_quiet("ownership end");
        check_status("ownership at the end");
 -      check_interrupts(5'b00101, 5'h1F, "ownership at the end");
 +      check_interrupts(6'b000101, 6'h3F, "ownership at the end");
+       ownership_race();
+     endtask
+ 
+@@ -2335,7 +2385,7 @@
+       note($sformatf("release race: %0d STATUS reads before burst 0 started", checked));
+       if (checked == 0)
+         fail("release race: no STATUS read came before burst 0 started");
+-      check_interrupts(5'b00011, 5'h1F, "after the release race");
++      check_interrupts(6'b000011, 6'h3F, "after the release race");
      endtask
  
      // Each reset alone, with the other side busy
-@@ -2213,7 +2263,7 @@
+@@ -2408,7 +2458,7 @@
        send_burst(9);
        send_burst(13);
        wait_quiet("rest of the forgotten block");
@@ -377,7 +386,7 @@
        serial_pacing = 1'b0;
  
        // Full blocks afterwards, ts 0 with no overrun
-@@ -2225,7 +2275,7 @@
+@@ -2420,7 +2470,7 @@
          send_burst(i);
        wait_quiet("core reset part end");
        check_status("core reset part at the end");
@@ -386,7 +395,7 @@
      endtask
  
      // Fabric reset alone while blocks are held and a burst is being equalized
-@@ -2280,7 +2330,7 @@
+@@ -2475,7 +2525,7 @@
        send_burst(18);
        wait_quiet("fabric reset part end");
        check_status("fabric reset part at the end");
@@ -395,7 +404,7 @@
      endtask
  
      // Core resets in mid-half. A trellis that a core reset failed to stop would step on in every
-@@ -2401,6 +2451,7 @@
+@@ -2596,6 +2646,7 @@
          send_burst(i);
        wait_quiet("block after the core resets in mid-half");
        check_status("after the core resets in mid-half");
@@ -403,7 +412,7 @@
      endtask
  
      // GMSK backward taps are the forward taps reversed, so entry b holds forward entry b with its
-@@ -2470,6 +2521,7 @@
+@@ -2665,6 +2716,7 @@
          send_burst(i);
        wait_quiet("reset_min block");
        check_status("reset_min at the end");
@@ -411,7 +420,7 @@
      endtask
  
      // Shortest resets swept over every cycle of a register transfer and of a release
-@@ -2511,6 +2563,7 @@
+@@ -2706,6 +2758,7 @@
        send_burst(0);
        wait_quiet("reset_xfer end");
        check_status("reset_xfer at the end");
@@ -419,7 +428,7 @@
      endtask
  
      task automatic reset_then_access(bit core, bit fab, bit power_up = 1'b0);
-@@ -2675,13 +2728,476 @@
+@@ -2870,13 +2923,476 @@
          fail($sformatf("worst burst takes %0d cycles from its last sample to st_burst_done, the limit is %0d",
                         max_latency, BURST_CYCLE_LIMIT));
        check_status("workload at the end");
@@ -897,7 +906,7 @@
    endclass
  
    testbench bench = new(pins);
-@@ -2749,7 +3265,7 @@
+@@ -2944,7 +3460,7 @@
      job_t job;
      forever begin
        @(posedge clk_fab);
@@ -906,7 +915,7 @@
          job = job_queue.pop_front();
          job_active = 1'b1;
          bench.run_job(job);
-@@ -2758,7 +3274,8 @@
+@@ -2953,7 +3469,8 @@
      end
    end
  
@@ -916,7 +925,7 @@
    initial begin : int_hammer
      logic [31:0] rdata;
      bit ok;
-@@ -2833,6 +3350,8 @@
+@@ -3033,6 +3550,8 @@
          bench.test_reset_xfer();
        "workload":
          bench.test_workload();
