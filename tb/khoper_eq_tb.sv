@@ -32,6 +32,9 @@ module khoper_eq_tb;
   localparam int BURST_WORDS = 58;
   localparam int BLOCK_WORDS = 232;
   localparam int RECORD_WORDS = 62;
+  localparam int SENT_WORDS = 59;
+  localparam int GMSK_SOFT_BITS = 116;
+  localparam int PSK_SOFT_BITS = 348;
   localparam int MAX_BURSTS = 64;
   localparam int MAX_RECORDS = 64;
   localparam int MAX_USF = 16;
@@ -205,6 +208,7 @@ module khoper_eq_tb;
   logic [39:0] regs_mem [MAX_REG_WRITES];
   logic [31:0] expect_mem [EXPECT_MEM_WORDS];
   logic [31:0] usf_mem [USF_MEM_WORDS];
+  logic [31:0] sent_mem [EXPECT_MEM_WORDS];
 
   string case_name = "";
   int num_bursts = 0;
@@ -223,6 +227,11 @@ module khoper_eq_tb;
   logic [25:0] tsc_value [4];
   logic [31:0] ctrl_value = 32'd0;
   logic [31:0] usf_len_value = 32'd0;
+
+  // Soft-bit signs against the sent bits, per burst record and word, in the noiseless cases
+  bit sign_check = 1'b0;
+  bit sign_seen [MAX_RECORDS][BURST_WORDS];
+  int sign_wrong [MAX_RECORDS][BURST_WORDS][2];
 
   // Block bookkeeping of the interface specification, per timeslot
   bit model_collect [4];
@@ -259,6 +268,7 @@ module khoper_eq_tb;
 
   bit checks_on = 1'b0;
   bit readback_on = 1'b1;
+  bit usf_readback = 1'b1;
   int int_mode = 0;
   logic [4:0] int_never = 5'd0;
   logic [4:0] int_mask_shadow = 5'd0;
@@ -272,6 +282,8 @@ module khoper_eq_tb;
   int overrun_total = 0;
   int overrun_expected_total = 0;
   int current_block [4][4];
+  longint burst_start_cycle [MAX_BURSTS];
+  longint burst_done_cycle [MAX_BURSTS];
 
   // Fabric-side view of the buffers
   bit handover_pending [4];
@@ -330,6 +342,7 @@ module khoper_eq_tb;
   // Decoder model and soft-bit port monitor
   bit auto_release [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   int release_delay = 4;
+  int quick_release [4] = '{-1, -1, -1, -1};
   int read_order = 0;
   int probe_rate = 6;
   int hammer_ts = -1;
@@ -471,8 +484,10 @@ module khoper_eq_tb;
       bit equalize;
       bit discard;
       bit complete;
+      int errors_before;
       logic [31:0] word;
 
+      errors_before = error_count;
       case_name = name;
       dir = {"tests/cases/", name, "/"};
       for (int i = 0; i < BURST_MEM_WORDS; i++)
@@ -565,6 +580,29 @@ module khoper_eq_tb;
         num_usf++;
       end
 
+      // Sent bits of the noiseless cases, one record per expect.hex record
+      sign_check = (name == "mapping" || name == "late_paths");
+      if (sign_check) begin
+        for (int i = 0; i < EXPECT_MEM_WORDS; i++)
+          sent_mem[i] = 32'hFFFF_FFFF;
+        $readmemh({dir, "sent.hex"}, sent_mem);
+        for (rec = 0; rec < num_records; rec++) begin
+          if (sent_mem[rec * SENT_WORDS] !== expect_mem[rec * RECORD_WORDS])
+            fail($sformatf("%ssent.hex: record %0d starts with %08h, expect.hex with %08h", dir, rec,
+                           sent_mem[rec * SENT_WORDS], expect_mem[rec * RECORD_WORDS]));
+          for (int w = 1; w < SENT_WORDS; w++)
+            if ((sent_mem[rec * SENT_WORDS + w] & ~32'h0210_8421) !== 32'd0)
+              fail($sformatf("%ssent.hex: record %0d word %0d is %08h", dir, rec, w - 1, sent_mem[rec * SENT_WORDS + w]));
+          for (int w = 0; w < BURST_WORDS; w++) begin
+            sign_seen[rec][w] = 1'b0;
+            sign_wrong[rec][w][0] = 0;
+            sign_wrong[rec][w][1] = 0;
+          end
+        end
+        if (sent_mem[num_records * SENT_WORDS] !== 32'd0)
+          fail($sformatf("%ssent.hex does not end after %0d records", dir, num_records));
+      end
+
       // The block rules applied to the file order must give exactly the model's records
       model_clear();
       next_record = 0;
@@ -598,7 +636,7 @@ module khoper_eq_tb;
       if (next_record != num_records || next_usf != num_usf)
         fail($sformatf("%s: block rules give %0d bursts and %0d blocks, vectors hold %0d and %0d", name,
                        next_record, next_usf, num_records, num_usf));
-      if (error_count != 0) begin
+      if (error_count != errors_before) begin
         fail("vectors do not agree with the block rules");
         finish_run();
       end
@@ -677,6 +715,23 @@ module khoper_eq_tb;
       y_q = sat_signed(round_shift(r_q * cos_pi8(p) - r_i * sin_pi8(p), 10), 12);
     endfunction
 
+    // Leading taps of an 8PSK estimate with under a sixteenth of the strongest tap's energy
+    function automatic int forward_offset(longint h_i [5], longint h_q [5]);
+      longint energy [5];
+      longint peak;
+      int offset;
+      peak = 0;
+      for (int k = 0; k < 5; k++) begin
+        energy[k] = h_i[k] * h_i[k] + h_q[k] * h_q[k];
+        if (energy[k] > peak)
+          peak = energy[k];
+      end
+      offset = 0;
+      while (offset < 4 && 16 * energy[offset] < peak)
+        offset++;
+      return offset;
+    endfunction
+
     // Forward-half tap file of a burst, as left in TAPRF after its last soft bits
     function automatic logic [19:0] forward_tap_entry(int idx, bit psk, int entry);
       longint h_i [5];
@@ -721,8 +776,8 @@ module khoper_eq_tb;
         end
         value_i = sat_signed(round_shift(sum_i, 2), 10);
         value_q = sat_signed(round_shift(sum_q, 2), 10);
-      end else if (entry < 20) begin
-        k = entry / 4;
+      end else if (entry < 20 && entry / 4 + forward_offset(h_i, h_q) <= 4) begin
+        k = entry / 4 + forward_offset(h_i, h_q);
         m = entry % 4;
         value_i = sat_signed(round_shift(h_i[k] * cos_pi8(2 * m) - h_q[k] * sin_pi8(2 * m), 12), 10);
         value_q = sat_signed(round_shift(h_i[k] * sin_pi8(2 * m) + h_q[k] * cos_pi8(2 * m), 12), 10);
@@ -853,6 +908,8 @@ module khoper_eq_tb;
       done_count++;
       last_done_cycle = cycle;
       latency = cycle - item.last_cycle;
+      burst_start_cycle[item.idx] = busy_rise_cycle;
+      burst_done_cycle[item.idx] = cycle;
       if (latency > max_latency)
         max_latency = latency;
       if (min_latency == 0 || latency < min_latency)
@@ -906,6 +963,8 @@ module khoper_eq_tb;
       for (int b = 0; b < 4; b++)
         handover_block[item.ts][b] = usf_block[item.usf][b];
       usf_count++;
+      if (!usf_readback)
+        return;
       job.kind = JOB_USF;
       job.ts = item.ts;
       job.bnum = 3;
@@ -1280,6 +1339,8 @@ module khoper_eq_tb;
             handovers_seen++;
             block_read_done[ts] = 1'b0;
             read_queue.push_back(ts);
+            if (quick_release[ts] >= 0)
+              release_wait[ts] = quick_release[ts];
           end
         end
 
@@ -1348,10 +1409,71 @@ module khoper_eq_tb;
           fail($sformatf("no sb_rd_valid three cycles after a read of ts %0d word %0d", history_ts[old],
                          history_addr[old]));
         end
+        if (sign_check && sb_rd_valid === 1'b1 && history_req[old] && history_ready[old]
+            && history_addr[old] < BLOCK_WORDS)
+          sign_word(int'(history_ts[old]), int'(history_addr[old]), sb_rd_data);
       end
 
       ready_last = ready_now;
       release_last = release_now;
+    endfunction
+
+    // A soft bit must be positive for a sent 0 and negative for a sent 1
+    function automatic void sign_word(int ts, int addr, logic [31:0] data);
+      int idx;
+      int rec;
+      int word;
+      int bits;
+      int k;
+      logic [31:0] sent;
+      logic signed [4:0] value;
+      idx = held_block[ts][addr / BURST_WORDS];
+      if (idx < 0 || burst_record[idx] < 0)
+        return;
+      rec = burst_record[idx];
+      word = addr % BURST_WORDS;
+      bits = record_word(rec, 0)[4] ? PSK_SOFT_BITS : GMSK_SOFT_BITS;
+      sent = sent_mem[rec * SENT_WORDS + 1 + word];
+      sign_wrong[rec][word][0] = 0;
+      sign_wrong[rec][word][1] = 0;
+      for (int j = 0; j < 6; j++) begin
+        k = 6 * word + j;
+        value = data[5 * j +: 5];
+        if (k < bits && (sent[5 * j] ? value >= 0 : value <= 0))
+          sign_wrong[rec][word][k >= bits / 2]++;
+      end
+      sign_seen[rec][word] = 1'b1;
+    endfunction
+
+    function automatic void check_signs(string name);
+      int words;
+      int bits;
+      int wrong [2];
+      int total;
+      logic [31:0] head;
+      total = 0;
+      for (int rec = 0; rec < num_records; rec++) begin
+        head = record_word(rec, 0);
+        bits = head[4] ? PSK_SOFT_BITS : GMSK_SOFT_BITS;
+        words = 0;
+        wrong[0] = 0;
+        wrong[1] = 0;
+        for (int w = 0; w < BURST_WORDS; w++) begin
+          words += sign_seen[rec][w];
+          wrong[0] += sign_wrong[rec][w][0];
+          wrong[1] += sign_wrong[rec][w][1];
+        end
+        total += wrong[0] + wrong[1];
+        if (words != BURST_WORDS)
+          fail($sformatf("%s: only %0d of the %0d words of burst record %0d were read for the sign check", name, words,
+                         BURST_WORDS, rec));
+        if (wrong[0] + wrong[1] != 0)
+          fail($sformatf("%s: burst record %0d (ts %0d bnum %0d, %s): %0d of %0d soft bits wrong or zero against the sent bits, %0d of %0d in the backward half and %0d of %0d in the forward half",
+                         name, rec, head[1:0], head[3:2], head[4] ? "8PSK" : "GMSK", wrong[0] + wrong[1], bits,
+                         wrong[0], bits / 2, wrong[1], bits / 2));
+      end
+      note($sformatf("%s: soft-bit signs of %0d bursts checked against the sent bits, %0d wrong or zero", name,
+                     num_records, total));
     endfunction
 
     function automatic void decoder_step();
@@ -1785,6 +1907,10 @@ module khoper_eq_tb;
     // Case runs: every burst of a case in file order
     task automatic test_case_run(string name);
       int last_idx;
+      longint done_before;
+      longint usf_before;
+      done_before = done_count;
+      usf_before = usf_count;
       load_case(name);
       readback_on = 1'b1;
       hold_last = 1'b1;
@@ -1833,9 +1959,11 @@ module khoper_eq_tb;
       check_status({name, " at the end"});
       check_interrupts(5'd0, 5'h1F, {name, " at the end"});
       check_taprf(last_idx, name);
-      if (done_count != num_records || usf_count != num_usf)
-        fail($sformatf("%s: %0d of %0d bursts and %0d of %0d USF results seen", name, done_count, num_records,
-                       usf_count, num_usf));
+      if (done_count - done_before != num_records || usf_count - usf_before != num_usf)
+        fail($sformatf("%s: %0d of %0d bursts and %0d of %0d USF results seen", name, done_count - done_before,
+                       num_records, usf_count - usf_before, num_usf));
+      if (sign_check)
+        check_signs(name);
       if (name == "8psk")
         note($sformatf("irq pulses of three cycles or less under INT_STATUS clears: %0d", irq_short_pulses));
     endtask
@@ -2141,6 +2269,73 @@ module khoper_eq_tb;
       wait_quiet("ownership end");
       check_status("ownership at the end");
       check_interrupts(5'b00101, 5'h1F, "ownership at the end");
+      ownership_race();
+    endtask
+
+    // A release of ts 2 that races the take-back of the block it releases. Bursts 2, 6, 10
+    // and 14 are a GMSK block of ts 2, and burst 2 sent again right behind it waits in the
+    // capture buffer, so the engine takes it as soon as the block is handed over.
+    task automatic ownership_race();
+      int points;
+      int idle;
+      int delay;
+      int checked;
+      longint work;
+      longint engine_start;
+      longint ack_cycle [4];
+      logic [31:0] status [4];
+      string what;
+      if (!$value$plusargs("race_points=%d", points))
+        points = 10;
+      readback_on = 1'b0;
+      usf_readback = 1'b0;
+      hold_last = 1'b0;
+      checked = 0;
+      for (int p = 0; p < points; p++) begin
+        idle = p % 10;
+        delay = 1 + p % 2;
+        what = $sformatf("release race, %0d idle cycles, release %0d cycles after sb_ready[2]", idle, delay);
+        quick_release[2] = delay - 1;
+        wait_quiet(what);
+        repeat (idle)
+          @(posedge clk_core);
+        send_burst(6, SEND_NORMAL, BURST_SAMPLES, 1'b0);
+        send_burst(10);
+        send_burst(14);
+        send_burst(2);
+
+        // The first read is aimed at the cycles just after the release reaches the core
+        while (sb_ready[2] !== 1'b1)
+          @(posedge clk_fab);
+        @(posedge clk_fab);
+        for (int r = 0; r < 4; r++) begin
+          reg_read(REG_STATUS, status[r]);
+          ack_cycle[r] = last_req_core_cycle + longint'($ceil((access_ack_time - last_req_time) / core_period));
+        end
+        wait_quiet(what);
+
+        // Burst 6 was taken by an idle engine, so it gives the cycles from a start to st_burst_done.
+        // Burst 2 starts once the take-back is answered, or at once if none was issued.
+        work = burst_done_cycle[6] - burst_start_cycle[6];
+        engine_start = burst_done_cycle[2] - work;
+        for (int r = 0; r < 4; r++) begin
+          if (ack_cycle[r] >= engine_start)
+            continue;
+          checked++;
+          if (status[r][10] !== 1'b1)
+            fail($sformatf("%s: STATUS reads %08h, acknowledged %0d cycles before burst 0 started (OWNER of ts 2 clear while the take-back runs)",
+                           what, status[r], engine_start - ack_cycle[r]));
+        end
+        if (verbose)
+          note($sformatf("%s: reads acknowledged in cycles %0d and %0d with OWNER %b and %b, burst 0 started in %0d", what,
+                         ack_cycle[0], ack_cycle[1], status[0][10], status[1][10], engine_start));
+        check_status(what);
+      end
+      quick_release[2] = -1;
+      note($sformatf("release race: %0d STATUS reads before burst 0 started", checked));
+      if (checked == 0)
+        fail("release race: no STATUS read came before burst 0 started");
+      check_interrupts(5'b00011, 5'h1F, "after the release race");
     endtask
 
     // Each reset alone, with the other side busy
@@ -2815,8 +3010,13 @@ module khoper_eq_tb;
       min_reset_ns = 19.3;
     bench.note($sformatf("test %s, clk_core %0.3f ns, clk_fab %0.3f ns", test_name, core_period, fab_period));
     case (test_name)
-      "gmsk", "8psk", "channels":
+      "gmsk", "8psk":
         bench.test_case_run(test_name);
+      "channels": begin
+        bench.test_case_run("channels");
+        bench.test_case_run("mapping");
+        bench.test_case_run("late_paths");
+      end
       "regs":
         bench.test_registers();
       "block_rules":
