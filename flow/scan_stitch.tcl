@@ -178,6 +178,51 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [list clk_fab [snake [dict get $domains clk_fab] $band]]
 
+# A band of data flops without reset can fill a whole core chain, which then
+# has no flop that may end it. Such a chain takes the nearest flop that may
+# end a chain from its neighbour.
+proc may_end {inst clock} {
+  expr {[has_reset $inst] && ![first_stage $inst $clock]}
+}
+
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set flops [lindex $chains $chain 1]
+  set endable 0
+  foreach inst $flops {
+    if {[may_end $inst clk_core]} {
+      set endable 1
+      break
+    }
+  }
+  if {$endable} {
+    continue
+  }
+
+  set neighbour [expr {$chain > 0 ? $chain - 1 : 1}]
+  set donor [lindex $chains $neighbour 1]
+  lassign [[lindex $flops end] getLocation] tail_x tail_y
+  set best -1
+  set best_distance 0
+  for {set position 0} {$position < [llength $donor]} {incr position} {
+    set inst [lindex $donor $position]
+    if {![may_end $inst clk_core]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "chain $chain and chain $neighbour have no flop that may end a chain"
+  }
+  lset chains $chain 1 [concat $flops [list [lindex $donor $best]]]
+  lset chains $neighbour 1 [lreplace $donor $best $best]
+  puts "Scan chain $chain ends on a flop of chain $neighbour, [format %.1f [expr {double($best_distance) / $dbu}]] um from its last flop"
+}
+
 set index 0
 foreach entry $chains {
   lassign $entry clock flops
@@ -185,7 +230,7 @@ foreach entry $chains {
   # Move the last flop that has a reset and is no first stage to the end
   for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
     set flop [lindex $flops $last]
-    if {[has_reset $flop] && ![first_stage $flop $clock]} {
+    if {[may_end $flop $clock]} {
       break
     }
   }
