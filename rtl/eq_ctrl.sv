@@ -617,7 +617,7 @@ module eq_ctrl (
           && !release_seen[cur_ts]) begin
         takeback[cur_ts] <= 1'b1;
       end
-      if (state == TakebackWait && fab_active && takeback_done[cur_ts]) begin
+      if (state == TakebackWait && takeback_done[cur_ts]) begin
         st_overrun <= takeback_overrun[cur_ts];
       end
 
