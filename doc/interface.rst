@@ -262,7 +262,8 @@ While ``rst_fab_n`` is low and for the two cycles after it:
   complete but not released is dropped. Hand-overs, releases and take-backs in progress are then
   cancelled with no take-back and no overrun, but a take-back whose acknowledge has already
   reached the core in those cycles completes, and reports an overrun if its block was not
-  released. Equalization, block collection and the registers are not affected.
+  released. The core counts the fabric as in reset until the fourth ``clk_core`` edge after
+  ``rst_fab_n`` rises, so a block whose hand-over falls due by then is dropped too. Equalization, block collection and the registers are not affected.
 * A register transfer that was in progress is either performed once or not at all, and is not
   acknowledged. The first transfer after the reset is accepted only once the core has dropped
   its acknowledge of the old one, so it never sees a stale ``reg_ack``. A ``reg_req`` that is
