@@ -880,3 +880,47 @@ the findings.
      - The table says the guard samples are read by the last forward steps.
      - the late_paths case (single path at h[4], F = 4), compared with the model and with the
        sent bits in the channels run
+
+Reset crossings and the take-back order
+=======================================
+
+Release 1.7 also changes what each reset clears in the other clock domain, and holds a
+take-back while a release of the same timeslot is seen (design plan, Clocks, resets and modes).
+A reader who had no part in the change got the requirements, the interface specification, the
+plan and the RTL, and ran small benches of the real sequencer, soft-bit port and register bridge
+with the datapath tied off: 451 runs of a release racing a take-back, 21,729 runs of either reset
+or both across a register read and write at 0.3 ns steps and five clock phases, and 6,597 runs of
+resets across every soft-bit handshake, including the cycle in which OWNER changes. Each access
+was performed once, OWNER never cleared while the fabric held a timeslot, and every run recovered
+to a full hand-over. The reader did not check gate level, scan mode or reset recovery timing.
+Rows X1 and X2 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Timeslot 0 is handed over and never released, and burst 0 of its next block starts a
+       take-back. ``rst_fab_n`` falls 4 ns after the fabric's acknowledge. The soft-bit port
+       registers the acknowledge and its overrun while ``fab_active`` is still high, but the
+       sequencer read ``fab_active`` again one cycle later, found it low and raised no overrun,
+       though the take-back completed. 116 of 484 reset times between 0 and 30 ns hit it.
+     - minor
+     - The sequencer reports the overrun from the registered acknowledge alone.
+     - the split reset bench's sweep of a fabric reset after the take-back's acknowledge
+       (``make reset-split``), and its negative run on the unmended condition
+   * - X2
+     - A block's hand-over falls due at the third or fourth ``clk_core`` edge after
+       ``rst_fab_n`` rises. The core's synchronizer still shows the fabric in reset, so the
+       block is dropped with no ``sb_ready`` and no overrun, while the specification gave the
+       fabric reset's effect as ending two ``clk_fab`` cycles after the pin. This was so before
+       the change too.
+     - minor
+     - The specification says that the core counts the fabric as in reset until the fourth
+       ``clk_core`` edge after the pin rises, and that a hand-over due by then is dropped.
+     - the interface specification; no test places a hand-over at those edges
