@@ -34,8 +34,9 @@ foreach row [$block getRows] {
 set row_bottoms [lsort -integer [dict keys $rows]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Keep-outs: macros with their halos and every placement blockage (the
-# notch, and the soft ones over the soft-bit channels)
+# Keep-outs: macros with their halos and the hard placement blockages. The
+# soft ones over the soft-bit channels take spares between the halos,
+# because legalization can still put a register there.
 set keep_outs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -45,6 +46,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
