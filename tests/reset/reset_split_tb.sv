@@ -8,6 +8,7 @@ module reset_split_tb;
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] CTRL = 8'h01;
   localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] INT_STATUS = 8'h03;
   localparam logic [7:0] TSC0 = 8'h08;
   localparam logic [7:0] USF_LEN = 8'h0C;
   localparam logic [3:0] TAKEBACK_ISSUE = 4'd1;
@@ -374,6 +375,135 @@ module reset_split_tb;
     rst_fab_n = 1'b1;
   endtask
 
+  // Take-back sweep
+  // Each point starts from a core reset with timeslot 0 handed over and never released, sends
+  // burst 0 of a new block, and lets the fabric reset fall a set time after the fabric side
+  // raises its take-back acknowledge. The hand-over is deposited (OWNER bit and ready flag),
+  // because a real block costs four equalizations, about 0.4 s of simulation a point.
+  localparam int       SWEEP_STEPS = 120;
+  localparam realtime  SWEEP_STEP = 0.25;
+  localparam realtime  SWEEP_RESET = 20.0;
+  localparam int       OVERRUN = 2;
+
+  bit      sweep_watching = 1'b0;
+  int      sweep_done = 0;
+  int      sweep_pulses = 0;
+  int      sweep_hazards = 0;
+  int      fab_edges = 0;
+
+  always @(posedge clk_fab) fab_edges++;
+
+  // The sequencer reads takeback_done one cycle after the port registered it under
+  // fab_active, so we also count the edges at which fab_active has fallen in between
+  always @(posedge clk_core) begin
+    if (sweep_watching && dut.u_sb_port.takeback_done[0]) sweep_done++;
+    if (sweep_watching && st_overrun) sweep_pulses++;
+    if (sweep_watching && dut.u_sb_port.takeback_done[0] && !dut.u_ctrl.fab_active) sweep_hazards++;
+  end
+
+  // Time from a fabric edge to the next clk_core rising edge
+  function automatic realtime core_lead(input realtime when);
+    realtime since;
+    since = when - core_half - core_period * $floor((when - core_half) / core_period);
+    return (since == 0.0) ? 0.0 : core_period - since;
+  endfunction
+
+  task automatic takeback_point(input realtime delay, input int phase, output bit completed,
+                                output realtime lead);
+    logic [31:0] status;
+    int          waited;
+
+    // Core from reset, timeslot 0 held by the decoder
+    rst_core_n = 1'b0;
+    repeat (3) @(negedge clk_fab);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    for (int i = 0; i < 512 && regs[i] !== 40'hFFFFFFFFFF; i++) begin
+      if (regs[i][39:32] == CTRL) begin
+        check_write(CTRL, regs[i][31:0], "take-back sweep, CTRL");
+      end
+    end
+    dut.u_ctrl.owner[0] = 1'b1;
+    dut.u_sb_port.sb_ready[0] = 1'b1;
+    #0.001;
+    if (!sb_ready[0] || !dut.u_ctrl.owner[0]) begin
+      fail($sformatf("take-back sweep, phase %0d: the deposited hand-over reads sb_ready %b, OWNER %b", phase,
+                     sb_ready, dut.u_ctrl.owner));
+    end
+
+    // Burst 0 at a fixed place in the 4-cycle frame of the two clocks
+    do @(posedge clk_fab); while (fab_edges % 3 != 0);
+    repeat (phase) @(negedge clk_core);
+    sweep_done = 0;
+    sweep_pulses = 0;
+    sweep_watching = 1'b1;
+    send_burst(2'd0, 2'd0);
+
+    waited = 0;
+    while (!dut.u_sb_port.takeback_ack[0] && waited < 200) begin
+      @(posedge clk_fab);
+      #0.001;
+      waited++;
+    end
+    if (!dut.u_sb_port.takeback_ack[0]) begin
+      fail($sformatf("take-back sweep, phase %0d: no take-back acknowledge", phase));
+      completed = 1'b0;
+      lead = 0.0;
+      sweep_watching = 1'b0;
+      return;
+    end
+
+    // Fabric reset
+    // A delay of 0 puts the reset 1 ps after the acknowledge's edge
+    lead = core_lead($realtime - 0.001);
+    #(delay > 0.001 ? delay - 0.001 : 0.0);
+    rst_fab_n = 1'b0;
+    #(SWEEP_RESET);
+    rst_fab_n = 1'b1;
+
+    access(1'b0, INT_STATUS, '0, status);
+    sweep_watching = 1'b0;
+    completed = (sweep_done > 0);
+
+    if (sweep_done > 1 || sweep_pulses != int'(completed) || status[OVERRUN] !== completed) begin
+      fail($sformatf("take-back sweep, fabric reset %0.2f ns after the acknowledge, phase %0d: take-back %s, %0d st_overrun pulses, INT_STATUS %08h",
+                     delay, phase, completed ? "completed" : "cancelled", sweep_pulses, status));
+    end
+  endtask
+
+  task automatic takeback_sweep();
+    int      points = 0;
+    int      completions = 0;
+    int      errors_before;
+    int      failed = 0;
+    bit      completed;
+    realtime lead;
+    realtime delay;
+
+    counting = 1'b0;
+    sweep_hazards = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      int      phase_completions = 0;
+      realtime lead_low = 1.0e9;
+      realtime lead_high = -1.0;
+      for (int step = 0; step <= SWEEP_STEPS; step++) begin
+        delay = step * SWEEP_STEP;
+        errors_before = errors;
+        takeback_point(delay, phase, completed, lead);
+        points++;
+        completions += completed;
+        phase_completions += completed;
+        failed += (errors != errors_before);
+        lead_low = (lead < lead_low) ? lead : lead_low;
+        lead_high = (lead > lead_high) ? lead : lead_high;
+      end
+      $display("take-back sweep, phase %0d: acknowledge %0.3f to %0.3f ns before a clk_core edge, %0d of %0d take-backs completed",
+               phase, lead_low, lead_high, phase_completions, SWEEP_STEPS + 1);
+    end
+    $display("take-back sweep: %0d points, %0d take-backs completed, %0d with fab_active low as the sequencer read takeback_done, %0d points failed",
+             points, completions, sweep_hazards, failed);
+  endtask
+
   initial begin
     logic [31:0] value;
 
@@ -462,9 +592,15 @@ module reset_split_tb;
       end
     end
 
+    $display("bursts: %0d sent, %0d equalized, %0d dropped", sent, done, dropped);
+
+    // Fabric reset across the window after a take-back's acknowledge, with the block not
+    // released
+    $display("take-back across a fabric reset");
+    takeback_sweep();
+
     $display("split edges applied: %0d of %0d clk_fab edges with a fab_take change in the window, %0d of %0d clk_core edges with a handshake input change in the window",
              bridge_splits, bridge_windows, sequencer_splits, sequencer_windows);
-    $display("bursts: %0d sent, %0d equalized, %0d dropped", sent, done, dropped);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
