@@ -590,14 +590,16 @@ reset-taprf-negative:
 	  if [ $$status -eq 1 ]; then echo "reset-taprf-negative: mutant 16 was caught"; \
 	  else echo "reset-taprf-negative: mutant 16 was NOT caught (exit $$status)"; exit 1; fi
 
-# The split reset bench on the RTL, which must pass, and on two copies whose
-# resets clear the other domain's handshake flops between its clock edges
-# again: the bridge's acknowledge synchronizer, cleared by the core reset, and
-# the soft-bit port's core-side levels, cleared by the fabric reset. Each copy
-# must fail in its own part of the bench, at an edge where the bench split the
-# flops.
+# The split reset bench on the RTL, which must pass, and on three copies. In
+# the first two the resets clear the other domain's handshake flops between
+# its clock edges again: the bridge's acknowledge synchronizer, cleared by the
+# core reset, and the soft-bit port's core-side levels, cleared by the fabric
+# reset. Each of them must fail in its own part of the bench, at an edge where
+# the bench split the flops. The third reads fab_active again before it raises
+# st_overrun and must fail the take-back sweep, which splits no edge.
 RESET_SPLIT_BENCH = BENCH_TOP=reset_split_tb BENCH_FILE=tests/reset/reset_split_tb.sv
-RESET_SPLIT_MUTANTS = bridge_reset:'register port' sb_port_reset:'burst buffers'
+RESET_SPLIT_MUTANTS = bridge_reset:split:'register port' sb_port_reset:split:'burst buffers' \
+                      overrun_fab_active:sweep:'take-back sweep'
 
 .PHONY: reset-split reset-split-negative
 reset-split:
@@ -606,10 +608,12 @@ reset-split:
 reset-split-negative:
 	status=0; \
 	for mutant in $(RESET_SPLIT_MUTANTS); do \
-	  name=$${mutant%%:*}; part=$${mutant#*:}; log=$(LEVEL_BUILD)/mutants/reset_split_$$name/run.test.reset_split.log; \
+	  name=$${mutant%%:*}; kind=$${mutant#*:}; kind=$${kind%%:*}; part=$${mutant#*:*:}; \
+	  log=$(LEVEL_BUILD)/mutants/reset_split_$$name/run.test.reset_split.log; \
 	  $(RESET_SPLIT_BENCH) scripts/mutant_bench.sh tests/mutants/$$name.patch $(LEVEL_BUILD)/mutants/reset_split_$$name \
 	    +test=reset_split; caught=$$?; \
-	  if [ $$caught -eq 1 ] && grep -q "^ERROR .*: $$part" $$log && grep -q '^split at' $$log; \
+	  if [ $$caught -eq 1 ] && grep -q "^ERROR .*: $$part" $$log \
+	     && { [ $$kind != split ] || grep -q '^split at' $$log; }; \
 	  then echo "reset-split-negative: $$name was caught ($$part)"; \
 	  else echo "reset-split-negative: $$name was NOT caught ($$part, exit $$caught)"; status=1; fi; \
 	done; exit $$status
