@@ -389,9 +389,12 @@ $(CHECKS)/start_area.txt: $(CHECK_START_ODB) $(CHECK_SPARES_ODB) scripts/start_a
 	  | awk '{printf "%.1f %.1f %s+spares_of_%s\n", $$1 + $$4, $$2, $$3, $$6}' > $@
 	cat $@
 
+# Floorplan checks that the level is known to miss, with their reasons
+FLOORPLAN_MISSES ?= flow/floorplan.misses
+
 check-floorplan: $(CHECK_ODB) $(CHECKS)/start_area.txt
 	CHECK_ODB=$(CHECK_ODB) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
-	CHECK_MISSES=$(abspath flow/floorplan.misses) \
+	CHECK_MISSES=$(abspath $(FLOORPLAN_MISSES)) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|passed' $(CHECKS)/floorplan.log; exit $$status
 
@@ -400,7 +403,7 @@ check-floorplan-negative: $(CHECK_ODB) $(CHECKS)/start_area.txt
 	  $(PNR_RUN) scripts/break_floorplan.tcl > $(CHECKS)/break_floorplan.log 2>&1
 ifdef NOTCH_X
 	CHECK_ODB=$(abspath $(CHECKS)/broken.odb) CHECK_START_AREA=$(abspath $(CHECKS)/start_area.txt) N_LANES=$(N_LANES) \
-	CHECK_MISSES=$(abspath flow/floorplan.misses) \
+	CHECK_MISSES=$(abspath $(FLOORPLAN_MISSES)) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
 	  grep '^FAIL' $(CHECKS)/floorplan_broken.log | grep -v 'listed miss'; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL macros.sb3:' $(CHECKS)/floorplan_broken.log \
@@ -415,7 +418,7 @@ ifdef NOTCH_X
 else
 	awk '{printf "%.1f %.1f %s\n", $$1 * 0.9, $$2, $$3}' $(CHECKS)/start_area.txt > $(CHECKS)/start_area_broken.txt
 	CHECK_ODB=$(abspath $(CHECKS)/broken.odb) \
-	CHECK_START_AREA=$(abspath $(CHECKS)/start_area_broken.txt) N_LANES=$(N_LANES) CHECK_MISSES=$(abspath flow/floorplan.misses) \
+	CHECK_START_AREA=$(abspath $(CHECKS)/start_area_broken.txt) N_LANES=$(N_LANES) CHECK_MISSES=$(abspath $(FLOORPLAN_MISSES)) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_broken.log 2>&1; status=$$?; \
 	  grep '^FAIL' $(CHECKS)/floorplan_broken.log | grep -v 'listed miss'; missed=; \
 	  for caught in outline.die: outline.no_blockage: outline.no_obstruction: 'outline.rows_span:.* [1-9][0-9]* of [0-9]* row positions without a row' utilisation: \

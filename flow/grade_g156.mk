@@ -10,3 +10,6 @@ FROZEN_START = $(BASE_DEF)
 # region (flow/global_route_post.tcl). The base has no such step, so that its
 # layout stays as released.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
+
+# Floorplan checks that the grade misses
+FLOORPLAN_MISSES = flow/floorplan_g156.misses
