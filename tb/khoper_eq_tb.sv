@@ -350,6 +350,9 @@ module khoper_eq_tb;
   bit force_read = 1'b0;
   logic [1:0] force_read_ts = 2'd0;
   logic [7:0] force_read_addr = 8'd0;
+  bit release_reads = 1'b0;
+  int release_reads_seen [4] = '{0, 0, 0, 0};
+  bit request_last = 1'b0;
   int reading_ts = -1;
   int reading_count = 0;
   int reading_length = 0;
@@ -1480,12 +1483,15 @@ module khoper_eq_tb;
       logic request;
       logic [1:0] ts;
       logic [7:0] addr;
+      logic [3:0] releasing;
+      bit release_next;
       request = 1'b0;
       ts = 2'($urandom);
       addr = 8'($urandom);
       if (!pins.rst_fab_n) begin
         pins.sb_rd_req = 1'b0;
         pins.sb_release = 4'd0;
+        request_last = 1'b0;
         -> pins_written;
         return;
       end
@@ -1501,7 +1507,11 @@ module khoper_eq_tb;
       end
       pins.sb_release = release_pending;
       -> pins_written;
+      releasing = release_pending;
       release_pending = 4'd0;
+      release_next = 1'b0;
+      for (int t = 0; t < 4; t++)
+        release_next |= (release_wait[t] == 0);
 
       // Reads
       if (force_read) begin
@@ -1529,11 +1539,19 @@ module khoper_eq_tb;
             release_wait[reading_ts] = release_delay;
           reading_ts = -1;
         end
+      end else if (release_reads && $onehot(releasing) && sb_ready === releasing && !request_last) begin
+        // A read in the cycle of the release, with no other flag set at the port, must still
+        // return its word
+        request = 1'b1;
+        ts = 2'($clog2(releasing));
+        addr = 8'(int'(addr) % BLOCK_WORDS);
+        release_reads_seen[ts]++;
       end else if (read_queue.size() != 0) begin
         start_block_read(read_queue.pop_front());
-      end else if (probe_rate > 0 && $urandom_range(0, probe_rate - 1) == 0) begin
+      end else if (probe_rate > 0 && !(release_reads && release_next) && $urandom_range(0, probe_rate - 1) == 0) begin
         request = 1'b1;
       end
+      request_last = request;
       pins.sb_rd_req = request;
       pins.sb_rd_ts = ts;
       pins.sb_rd_addr = addr;
@@ -1914,6 +1932,7 @@ module khoper_eq_tb;
       load_case(name);
       readback_on = 1'b1;
       hold_last = 1'b1;
+      release_reads = (name == "gmsk");
       case (name)
         "gmsk": begin
           int_mode = 1;
@@ -1962,6 +1981,13 @@ module khoper_eq_tb;
       if (done_count - done_before != num_records || usf_count - usf_before != num_usf)
         fail($sformatf("%s: %0d of %0d bursts and %0d of %0d USF results seen", name, done_count - done_before,
                        num_records, usf_count - usf_before, num_usf));
+      if (release_reads) begin
+        for (int ts = 0; ts < 4; ts++)
+          if (release_reads_seen[ts] == 0)
+            fail($sformatf("%s: no read of ts %0d in its release cycle with no other flag set", name, ts));
+        note($sformatf("%s: reads in the release cycle of ts 0 to 3: %0d %0d %0d %0d", name, release_reads_seen[0],
+                       release_reads_seen[1], release_reads_seen[2], release_reads_seen[3]));
+      end
       if (sign_check)
         check_signs(name);
       if (name == "8psk")
