@@ -680,7 +680,7 @@ usf-delay-negative:
 # coverage, against the level's limits (GATE_DUTY_LIMITS). The negative run takes the
 # sign-off mutants that only leave a gate open more often (tests/mutants), and
 # each must fail. gate-duty-limits rewrites the limits from the last run.
-GATE_DUTY_MUTANTS = 9 13 92 99
+GATE_DUTY_MUTANTS = 8 12 93 100
 GATE_DUTY = $(abspath $(LEVEL_BUILD))/gate_duty
 GATE_DUTY_RUN = +test=workload +cadence=33
 GATE_DUTY_FLAGS = --coverage-toggle --coverage-max-width 65536

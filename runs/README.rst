@@ -244,6 +244,11 @@ signoff-release16   8ef76bc GDS, views, whole   +0.815 / (sign-off)    0       +
                             levels (all PASS,
                             lock included), own
                             checks (pass)
+mutants-mend        aecaf60 mutant checks of    n/a                    n/a     n/a    n/a       n/a   n/a
+                            the base and the
+                            512-word derivative
+                            (27/30, 17/20 and
+                            27/30, 18/20)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -326,6 +331,8 @@ Records:
   (``tree_sb512_release15.png``, ``tree_sb512.png``) and the flow against the sign-off on the new
   layout (``sb512-tree-correlation.csv``).
 * ``density-sb512.rst``: the kit's density rules on the 512-word derivative's new layout.
+* ``mutants-mend.rst``: the mutant draws of the base and the 512-word derivative on the mended
+  RTL, with the gmsk run's read in the release cycle that catches the new survivor 31.
 * ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
   routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
   it proposes for the next derivative.

@@ -50,7 +50,7 @@ records under `runs/` give every figure with the reports it came from.
 | size | about 31,000 cells, 2 to 8 lanes, ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | 34,960 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
 | bit-exact results | against the model | every bench run passes, coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too, with the same coverage | every bench run passes at 6.410 ns, coverage 98.8% of lines and 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too, coverage 98.8% of lines and 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too, coverage 98.8% of lines and 97.6% of branches | met |
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | 24 of 24 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), 6 survivors, each listed below | the same draw and result on the patched RTL | the same draw at 6.410 ns, 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw, 27 of 30 and 17 of 20 caught, the same six survivors | its own draw, 27 of 30 and 18 of 20 caught, survivors 9, 13, 98 and 105 (the other levels' 9, 13, 99 and 106) and its own 20, which holds the port A timeslot mux on the correlator's timeslot, equal to the packer's in every reachable state | met, survivors listed |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone) on the mended RTL (run mutants-mend), 6 survivors, each listed below | the same draw and result on the patched RTL | the same draw at 6.410 ns, 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw, 27 of 30 and 17 of 20 caught, the same six survivors | its own draw on the mended RTL, 27 of 30 and 18 of 20 caught (run mutants-mend), survivors 8, 12, 99 and 106 (the base's 8, 12, 100 and 107) and its own 20, which holds the port A timeslot mux on the correlator's timeslot, equal to the packer's in every reachable state | met, survivors listed |
 | equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points on random cycles) | equiv and rtl checks pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (43 of 21,855 points on random cycles) | met |
 | scan and reset | chains shift, no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift, four-state passes on the routed netlist | the same chains shift, the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift, four-state and power-up pass | 8 chains (973 x 6, 967, 192) shift with revision 1's two flops on chain 2, four-state and power-up (revision 1) pass | 8 chains (966 x 6, 963, 192) shift with revision 1's two flops on chain 3, four-state and power-up (revision 1) pass | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | built by `make views DERIVATIVE=sb512` and read back | met |
@@ -86,7 +86,7 @@ scan, four-state, power-up, gate-duty and spare checks.
 Open sign-off items, each listed in `signoff/pending`:
 
 - Each 8PSK half has an error floor on some channels, the backward half on channels that decay from h[0] and the forward half on channels that rise from a small h[0], and the model's self-check stays failing on 7 of 14 noiseless bursts ([design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves)).
-- Six mutant survivors (9, 13, 20, 92, 99 and 106) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, whose proof against the derivative's RTL in `make mutant-proofs` ends undecided on the checker's budget ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
+- Six mutant survivors (8, 12, 20, 93, 100 and 107) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, whose proof against the derivative's RTL in `make mutant-proofs` ends undecided on the checker's budget ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
 
 Open, not sign-off items:
 
