@@ -49,7 +49,7 @@ SIM_RUN = $(TOOLS_DIR)simulate.sh
 # proves a mutant that the bench catches (94, a TAPRF read served as a plain
 # read) and must end NOT EQUIVALENT.
 MUTANT_PROOF_RUN = $(TOOLS_DIR)mutant_proof.sh
-MUTANT_PROOFS ?= 9 13 20 92 99 106
+MUTANT_PROOFS ?= 8 12 20 93 100 107
 MUTANT_PROOFS_SB512 ?= sb512_20
 MUTANT_PROOF_BUDGET ?= 1500
 MUTANT_PROOF_UNSET ?= fixed
