@@ -20,8 +20,12 @@ while the bench before the change passes on the mutant (``pass  +test=gmsk``)::
   FAIL  +test=gmsk  (ERROR at 374274.904 ns: soft-bit read of ts 1 word 71: got 00000000, expected 346d68f8 (sb_ready was 1))
   [427974.7 ns] gmsk: reads in the release cycle of ts 0 to 3: 1 1 1 1
 
+The sign-off's bench check with the new bench passes on the base (15 of 15 items in 21 s) and
+on revision 1 and the 512-word derivative (16 of 16 items in 22 s each). Revision 1's bench
+patch applies to it without fuzz.
+
 The sign-off's mutant check then ran on the base and on the 512-word derivative, at three jobs,
-each with the bench of commit aecaf60::
+each with the bench of commit aecaf60. The base's report reads::
 
   PASS  mutants      2 of 2 items passed, 466 s
         note: all: 86.7% by the design's own bench alone, which is what binds at a release
