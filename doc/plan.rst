@@ -589,8 +589,8 @@ release 1.1 replaced most hold muxes and took the cell area as first placed from
 735,226 um2, so the outline was derived again at 52% with the same script, to 1,709.76 x
 1,689.66 um (2,888,913 um2). Release 1.2 adds the spare cells and derives it once more: the
 width stays, set by the soft-bit row, and the die is 1,709.76 x 1,746.36 um (2,985,856 um2).
-The floorplan check measures 52.28% over the L as first placed, with the 185 clusters that the
-flow places.
+The floorplan check measures 52.54% over the L as first placed, with the 207 clusters that the
+flow places (release 1.7).
 
 Power and clock tree
 ====================
@@ -978,16 +978,17 @@ register. A cluster may move up to 15 um from its point to find room (see Placem
 itself 18 by 15 um, so p + 15 um + half the cluster is no bound at p = 80 um. The 100 um is
 the measured figure, which the floorplan check holds. For the L outside the macros that gives (2,424,040 - 484,043) / (2 x 80\ :sup:`2`) = 152
 clusters, 39,438 um2, which ``make outline`` counts with the cells when it sizes the outline.
-The flow places 185. Points just off the core's edge move onto it, so that the shifted rows
-leave no strip out of reach, points inside a macro move to the nearest room outside its halo,
-and the lanes' fences get points along their sides (see Placement).
+The flow places 207 in the L. Points just off the core's edge move onto it, so that the shifted
+rows leave no strip out of reach, points inside a macro move to the nearest room outside its
+halo, the soft-bit channels take points between the halos, and the fences of the lanes and the
+sample port get points along their sides (see Placement).
 
 ============================================ ==========================
 figure                                       value
 ============================================ ==========================
-clusters placed                              185 (3,145 cells)
-spare cell area                              48,000 um2, 6.1% of the cells
-farthest register from a whole cluster       98.07 um
+clusters placed                              207 (3,519 cells)
+spare cell area                              53,708 um2, 6.8% of the cells
+farthest register from a whole cluster       93.51 um
 ============================================ ==========================
 
 The floorplan check holds every register to 100 um from a whole cluster (``spares.reach``), each
@@ -1000,19 +1001,23 @@ Placement
 
 ``flow/spares.tcl`` places the clusters after global placement and after the scan chains are
 stitched. It finds the logic area by query: the rows, less the macros with their 40 um halos,
-the placement blockages (the notch and the two soft-bit channels) and the fences. Around each
+the hard placement blockage over the notch and the fences. Around each
 lattice point it takes the footprint, within 15 um, that global placement left least crowded, or
 else the nearest free one within a pitch that keeps half a pitch from the clusters already
 placed. Detailed placement then legalizes them with the rest.
 
-Spares stay out of the notch, the SRAMs and their halos, and the soft-bit channels. They also
-stay out of the small fences of the DFE and lane read ports and of the sample port, which hold
-their flops at the placement density, and keep 10 um clear of them. The DFE term's fence (274 um
+Spares stay out of the notch and the SRAMs and their halos. The soft-bit channels carry soft
+blockages, which keep global placement out, but legalization can still move a register there (a
+read-data flop of a soft-bit buffer lay 245 um from the nearest cluster, run g156-spares), so the
+channels take clusters between the halos. Spares also stay out of the small fences of the DFE
+and lane read ports and of the sample port, which hold their flops at the placement density, and
+keep 10 um clear of them. The DFE term's fence (274 um
 square) takes clusters that lie wholly inside it, as members: a cluster takes 260 um2 of its
 75,076 um2, and without them registers of the term lay up to 224 um from a cluster. The two
 lane fences (112 um squares) take none. With clusters inside them, lane 1's read port measured
 353.5 um of routed wire against its 350 um limit. Instead, points every 40 um along the lanes'
-sides, just outside them, bring every lane register within reach.
+sides, just outside them, bring every lane register within reach, and points along the sample
+port's fence do the same for the capture registers at the notch corner.
 
 The spares and their tie nets are set dont_touch, so repair, buffer removal and resizing leave
 them alone, and fill goes around them. Each spare flop's clock pin joins the gated clock of the
@@ -1089,7 +1094,7 @@ grade is a second layout of the same RTL, in the same outline with the same pins
 takes either layout without a change to its floorplan. Its sign-off configuration holds its
 ports, pins, pin order and outline to the base's routed layout, and its LEF abstract differs from
 the base's in antenna figures only (supply pins on TopMetal1 and obstructions are the same). The
-grade is revision 0 of the block: it carries the committed RTL and its own 185 spare clusters,
+grade is revision 0 of the block: it carries the committed RTL and its own 207 spare clusters,
 and ECO 1 has not been applied to it. A chip that takes the grade also takes its Liberty models
 and constraints, runs clk_core and the DFE's sample clock at 156 MHz, and uses scan patterns made
 from the grade's netlist, whose chain order is its own.
@@ -1338,8 +1343,9 @@ so the derivative takes p = 72 um, which gives (1,929,506 - 484,043) / (2 x 72\ 
 140 clusters as the outline's estimate. The sample port's fence, which stands against the north
 edge beside the second burst buffer's halo and takes no spares, gets lattice points along its
 sides as the lanes' fences do, since the capture registers in the pocket between the two lay
-111 um from a cluster without them. The flow places 162 clusters (42,032 um2), and the farthest
-register lies 90.72 um from a whole one, against the limit of 100 um.
+111 um from a cluster without them. With the clusters in the soft-bit channels, the flow places
+183 clusters (47,481 um2), and the farthest register lies 90.89 um from a whole one, against the
+limit of 100 um (release 1.7).
 
 Scan
 ----
