@@ -249,6 +249,18 @@ mutants-mend        aecaf60 mutant checks of    n/a                    n/a     n
                             512-word derivative
                             (27/30, 17/20 and
                             27/30, 18/20)
+rtl-mends17         d89d37e RTL and split reset n/a                    n/a     n/a    n/a       n/a   n/a
+                            benches; each of
+                            the five faults'
+                            tests fails before
+                            its mend, passes
+                            after
+g156-spares         780e57c placement and       +0.26 / (flow, base)   0       n/a    n/a       n/a   base 207 clusters,
+                            floorplan check of                                                        53,708 um2
+                            the base and grade;
+                            reach 93.51 um, the
+                            grade at 53.02%
+                            (listed miss)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -333,6 +345,11 @@ Records:
 * ``density-sb512.rst``: the kit's density rules on the 512-word derivative's new layout.
 * ``mutants-mend.rst``: the mutant draws of the base and the 512-word derivative on the mended
   RTL, with the gmsk run's read in the release cycle that catches the new survivor 31.
+* ``rtl-mends17.rst``: the five RTL faults mended in release 1.7 (the EDGE 8PSK bit mapping, the
+  forward offset, a release meeting a take-back, and the two reset crossings), each with the test
+  that fails before its mend, and the reviewed overrun fix.
+* ``g156-spares.rst``: the spare reach of the layouts of the mended RTL, the clusters along the
+  sample port's fence and in the soft-bit channels, and the grade's starting utilisation.
 * ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
   routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
   it proposes for the next derivative.
