@@ -15,7 +15,7 @@ gds = "build/khoper_eq_eco1/final.gds"
 start = "build/khoper_eq/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["spare_73_flop_reset", "spare_96_flop_reset"]
+except = ["spare_131_flop_reset", "spare_21_flop_reset"]
 reason = "In the base every spare flop is a sink of the gated clock of its nearest registers. The two that become INT_STATUS and INT_MASK bit 5 move to leaf nets of the free core clock that the other INT_STATUS and INT_MASK bits are on. No tree cell is added or moved."
 
 # No cell added or moved: a change of metal and via masks only
