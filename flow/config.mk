@@ -54,6 +54,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
+# Setup repair aims 0.45 ns above the flow's estimate, as the compact
+# derivative does (run compact-correlation). With none, the sign-off read
+# -0.087 ns on the register bank's read data (u_regs.addr to bus_rdata)
+# where the flow read more than +0.26 ns, and ECO 1's taps made it -0.142 ns.
+export SETUP_SLACK_MARGIN = 0.45
+
 # Routing. The kit's decap cells break Metal1 rule M1.b, so the rows are
 # filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
