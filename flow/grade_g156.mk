@@ -13,3 +13,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
 
 # Floorplan checks that the grade misses
 FLOORPLAN_MISSES = flow/floorplan_g156.misses
+
+# The sign-off's extraction reads one tie net of the grade's spares in two
+# pieces (signoff/pending), so the own checks add the parasitics check on
+# the layout program's extraction, with its negative run
+LEVEL_SIGNOFF_SCRIPTS = parasitics-check parasitics-check-negative
