@@ -10,6 +10,24 @@ derivative (``khoper_eq_sb512``).
 Each release below names its commit, the run that signed it off and the sha256 of each level's
 routed DEF (``final.def`` in the level's build folder), newest first.
 
+Release 1.7
+===========
+
+Release 1.7 is commit 01ca368. It mends five faults in the RTL of every level: 8PSK soft bits
+now follow the bit mapping and tail symbol of 3GPP TS 45.004 (8PSK modulation, symbol mapping),
+the forward 8PSK half gets an offset F that mirrors the backward offset D, a take-back is no
+longer issued in a cycle in which a release of the same timeslot arrives, and neither reset's
+asynchronous assertion reaches, through logic, a flop of the other clock domain that it does not
+clear (design plan, Symbols and bits, Tap sets for the two halves; interface specification,
+Resets). Every level is laid out again from the mended RTL, and ECO 1 is made again on the new
+base layout. The spare lattice of the L gains clusters along the sample port's fence and in the
+soft-bit channels, and setup repair aims 0.45 ns above the flow's estimate at the base and the
+grade (run g156-spares, run rtl-mends17). The 156 MHz grade's starting utilisation, 53.02% of
+the L, misses its 52% +-1 and stands in the pending list. This release replaces every layout of
+release 1.6, which stays buildable from commit 8ef76bc.
+
+RELEASE_RUN_TEXT
+
 Release 1.6
 ===========
 

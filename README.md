@@ -132,7 +132,7 @@ names the program that runs each step, with its version.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI run, which calls `make ci` with `THREADS=4` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage, synthesis through placement with its checks, the equivalence proof and the scan shift, the four-state, power-up, gate-duty and TAPRF reset checks with their negative runs, the sign-off's early checks on the placed DEF, revision 1's bench, equivalence and early checks (`make eco1-ci`), the lock, design and early checks of the grade and both derivatives on their synthesized netlists (`make level-ci`), the 512-word derivative's two-cycle-read and USF-delay checks with their negative runs, and its soft-bit ownership negative run |
+| `make ci` | sign-off lock, design, bench, mutants and coverage, synthesis through placement with its checks, the equivalence proof and the scan shift, the four-state, power-up, gate-duty, TAPRF reset and split reset checks with their negative runs, the sign-off's early checks on the placed DEF, revision 1's bench, equivalence and early checks (`make eco1-ci`), the lock, design and early checks of the grade and both derivatives on their synthesized netlists (`make level-ci`), the 512-word derivative's two-cycle-read and USF-delay checks with their negative runs, and its soft-bit ownership negative run |
 | `make sizing` | synthesis at 2, 4 and 8 lanes with cell counts |
 | `make place` | the layout through placement, its timing and its picture |
 | `make gds` | clock trees, routing, fill and the merged GDS, copied to `build/khoper_eq/` |
@@ -161,6 +161,7 @@ names the program that runs each step, with its version.
 | `make scan-shift`, `make four-state`, `make power-up` | the scan-shift and four-state simulations, and power-up with both resets low from time 0 and eight random two-state starts, every register with a reset value read back, each with a `-negative` run |
 | `make gate-duty`, `make activity` | the duty of every gated clock in the workload run against `tests/gates/duty_limits.txt` (with a `-negative` run), and each register's change rate in that run, from toggle coverage of the RTL |
 | `make reset-taprf-negative` | the TAPRF reset bench on the RTL, which must pass, and on sign-off mutant 16, which must fail |
+| `make reset-split`, `make reset-split-negative` | the split reset bench, which gives the flops that read a signal another domain's reset changed between edges the old and the new value at one edge, and sweeps a fabric reset across a take-back's acknowledge, on the RTL and on three copies with the unmended reset wiring or overrun condition, each of which must fail |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/`, and with `--check` runs the model's self-checks |
 
 `build/` holds every result and is never committed.
