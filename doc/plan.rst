@@ -475,7 +475,7 @@ Latency
 -------
 
 At two lanes a GMSK step takes 23 cycles and an 8PSK step 39. A half, with its eight cycles of
-start-up, takes 1,436 cycles in GMSK and 2,309 in 8PSK. An 8PSK burst takes about 150 cycles of
+start-up, takes 1,434 cycles in GMSK and 2,309 in 8PSK. An 8PSK burst takes about 150 cycles of
 estimation and backward tap loading, two halves, 25 cycles of forward loading and the packer's
 last words, 4,816 cycles from its last sample as the workload measures it (34.7 us at 138.67 MHz,
 against 40 us of frame timing). A GMSK burst takes about 3,100.
