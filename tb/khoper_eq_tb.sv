@@ -352,6 +352,9 @@ module khoper_eq_tb;
   logic [7:0] force_read_addr = 8'd0;
   bit release_reads = 1'b0;
   int release_reads_seen [4] = '{0, 0, 0, 0};
+  int release_reads_clean [4] = '{0, 0, 0, 0};
+  int release_check_ts = -1;
+  int release_check_edges = 0;
   bit request_last = 1'b0;
   int reading_ts = -1;
   int reading_count = 0;
@@ -1417,6 +1420,20 @@ module khoper_eq_tb;
           sign_word(int'(history_ts[old]), int'(history_addr[old]), sb_rd_data);
       end
 
+      // Other flags after a release-cycle read
+      // The read counts only if every other flag stays low in the two cycles after the release,
+      // because any flag holds the select gate open there.
+      if (release_check_ts >= 0) begin
+        if (release_check_edges < 2 && (ready_now & ~(4'd1 << release_check_ts)) !== 4'd0) begin
+          release_check_ts = -1;
+        end else if (release_check_edges == 0) begin
+          release_reads_clean[release_check_ts]++;
+          release_check_ts = -1;
+        end else begin
+          release_check_edges--;
+        end
+      end
+
       ready_last = ready_now;
       release_last = release_now;
     endfunction
@@ -1485,6 +1502,7 @@ module khoper_eq_tb;
       logic [7:0] addr;
       logic [3:0] releasing;
       bit release_next;
+      int words [$];
       request = 1'b0;
       ts = 2'($urandom);
       addr = 8'($urandom);
@@ -1541,10 +1559,20 @@ module khoper_eq_tb;
         end
       end else if (release_reads && $onehot(releasing) && sb_ready === releasing && !request_last) begin
         // A read in the cycle of the release, with no other flag set at the port, must still
-        // return its word
+        // return its word. Words 20 to 57 of a GMSK burst hold no soft bits, so the read picks a
+        // word that is not zero, or a lost word would pass.
         request = 1'b1;
         ts = 2'($clog2(releasing));
-        addr = 8'(int'(addr) % BLOCK_WORDS);
+        for (int a = 0; a < BLOCK_WORDS; a++)
+          if (expected_word(int'(ts), a) != 32'd0)
+            words.push_back(a);
+        if (words.size() != 0) begin
+          addr = 8'(words[$urandom_range(0, words.size() - 1)]);
+          release_check_ts = int'(ts);
+          release_check_edges = 2;
+        end else begin
+          addr = 8'(int'(addr) % BLOCK_WORDS);
+        end
         release_reads_seen[ts]++;
       end else if (read_queue.size() != 0) begin
         start_block_read(read_queue.pop_front());
@@ -1983,10 +2011,13 @@ module khoper_eq_tb;
                        num_records, usf_count - usf_before, num_usf));
       if (release_reads) begin
         for (int ts = 0; ts < 4; ts++)
-          if (release_reads_seen[ts] == 0)
-            fail($sformatf("%s: no read of ts %0d in its release cycle with no other flag set", name, ts));
-        note($sformatf("%s: reads in the release cycle of ts 0 to 3: %0d %0d %0d %0d", name, release_reads_seen[0],
-                       release_reads_seen[1], release_reads_seen[2], release_reads_seen[3]));
+          if (release_reads_clean[ts] == 0)
+            fail($sformatf("%s: no read of a nonzero word of ts %0d in its release cycle with no other flag set then or in the next two cycles (%0d reads in its release cycle)",
+                           name, ts, release_reads_seen[ts]));
+        note($sformatf("%s: reads in the release cycle of ts 0 to 3: %0d %0d %0d %0d, with no other flag set in the next two cycles: %0d %0d %0d %0d",
+                       name, release_reads_seen[0], release_reads_seen[1], release_reads_seen[2],
+                       release_reads_seen[3], release_reads_clean[0], release_reads_clean[1],
+                       release_reads_clean[2], release_reads_clean[3]));
       end
       if (sign_check)
         check_signs(name);
