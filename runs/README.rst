@@ -261,6 +261,10 @@ g156-spares         780e57c placement and       +0.26 / (flow, base)   0       n
                             reach 93.51 um, the
                             grade at 53.02%
                             (listed miss)
+mutant31-read       3b87e0d RTL simulation;     n/a                    n/a     n/a    n/a       n/a   n/a
+                            mutant 31 fails the
+                            gmsk run at 7.211
+                            and 6.410 ns
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -350,6 +354,9 @@ Records:
   that fails before its mend, and the reviewed overrun fix.
 * ``g156-spares.rst``: the spare reach of the layouts of the mended RTL, the clusters along the
   sample port's fence and in the soft-bit channels, and the grade's starting utilisation.
+* ``mutant31-read.rst``: why the gmsk run's release-cycle read missed mutant 31 at the grade's
+  clock (its random word held no soft bits), and the read of a nonzero word that catches it at
+  both clocks.
 * ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
   routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
   it proposes for the next derivative.
