@@ -264,7 +264,10 @@ g156-spares         780e57c placement and       +0.26 / (flow, base)   0       n
 mutant31-read       3b87e0d RTL simulation;     n/a                    n/a     n/a    n/a       n/a   n/a
                             mutant 31 fails the
                             gmsk run at 7.211
-                            and 6.410 ns
+                            and 6.410 ns; the
+                            grade's mutant
+                            check (26/30,
+                            17/20)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were

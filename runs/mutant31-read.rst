@@ -49,9 +49,16 @@ the released timeslot's own included, counted against the read. The gmsk run on 
 ended with ``no read of a nonzero word of ts 0 in its release cycle with no other flag set then
 or in the next two cycles (1 reads in its release cycle)`` for each timeslot.
 
+The sign-off's mutant check of the grade (``--only mutants`` on the grade's configuration, 3
+threads, 389 s) then counts 31 as caught by the gmsk run, and the grade's bench alone catches 26
+of 30 of the full draw (86.7%, against 25 of 30 before) and 17 of 20 of the control draw::
+
+    31,all,caught,test=gmsk,"rtl/sb_port.sv:229: u_sb_port.b_en[1] inverted in '|b_en', in the logic of u_sb_port.u_gate_select.en (Yosys's $reduce_or, pin A, bit 1 of 4)"
+
+Its survivors are 8, 12, 20, 93, 100 and 107, the same six as the base's. The base's mutant check
+was not run again with this bench.
+
 The gmsk run has one block per timeslot, and its releases lie 21 to 24 us apart, so no other
 flag came near a release at either period. The bench does not hold back a release or a block to
 make sure of that. A change of the case or of the pacing that brings a hand-over into a release
-would fail the run rather than let the read pass unchecked. The sign-off's mutant check of the
-grade was not run again with this bench, so the grade's count with 31 caught is not measured
-here.
+would fail the run rather than let the read pass unchecked.
