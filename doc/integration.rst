@@ -8,8 +8,8 @@ block to be placed, powered, clocked and timed, and which views describe it. The
 protocols are in the interface specification, and the floorplan is derived in the design plan.
 
 All figures below come from ``make views`` and ``make views-check`` on the routed base layout of
-run signoff-release12 (release 1.2), unless another run is named. Revision 1 (see below) has the
-same outline, pins and supplies.
+run signoff-release17 (release 1.7), and from that run's sign-off, unless another run is named.
+Revision 1 (see below) has the same outline, pins and supplies.
 
 Outline and placement
 =====================
@@ -81,8 +81,8 @@ the notch's west edge they stop at y = 958.48 um.
 ============ ======== ======================================================================
 net          stripes  joined by the assumed straps (``make views-check``)
 ============ ======== ======================================================================
-VDD          33       457 vias, every stripe joined
-VSS          34       446 vias, every stripe joined
+VDD          33       490 vias, every stripe joined
+VSS          34       466 vias, every stripe joined
 ============ ======== ======================================================================
 
 The chip joins the stripes from TopMetal2, which the block does not use. We assume straps that
@@ -95,12 +95,11 @@ obstruction on TopMetal1 covers the stripes too, as the layout program's own abs
 the grid generator still placed a via at every crossing.
 
 The sign-off configuration takes one feed point where each stripe crosses a strap of its own
-net, 490 for VDD and 466 for VSS; the scratch chip of ``make views-check`` builds its straps with
-the grid generator's own offsets and joins every stripe with fewer vias. With the sign-off's
-feed points, run signoff-release12 measured 12.33 mW at the workload and a static drop of 0.044%
-on VDD and 0.100% on VSS (0.53 and 1.20 mV at 1.2 V). The specification's 3% per rail is
-shared between the block and the chip, because their drops add. The block uses under 0.1% of it,
-so the chip's grid down to the TopMetal1 pins may take up to 2.9% on each rail. If the chip's
+net, at the crossings where the scratch chip has its vias. With these feed points, run
+signoff-release17 measured 12.19 mW at the workload and a static drop of 0.035% on VDD and
+0.056% on VSS (0.42 and 0.67 mV at 1.2 V). The specification's 3% per rail is shared
+between the block and the chip, because their drops add. The block uses under 0.1% of it, so the
+chip's grid down to the TopMetal1 pins may take up to 2.9% on each rail. If the chip's
 straps land elsewhere, the block's drop must be checked again with the real feed points.
 
 Inside the block, Metal1 rails follow the rows and horizontal Metal5 stripes (2.0 um, VSS every
@@ -115,27 +114,28 @@ The block gates the clock of every register group that changes rarely (design pl
 clock tree), so its power follows its work. The sign-off's power check gives, at the typical
 corner (1.2 V, 25 C) with the testbench's workload run on the routed netlist:
 
-=========================================== ============ ============ ============
-workload                                    release 1.0  release 1.1  release 1.2
-=========================================== ============ ============ ============
-back-to-back bursts, a sample every 33       49.41 mW     12.19 mW     12.33 mW
+=========================================== ============ ============ ============ ============
+workload                                    release 1.0  release 1.1  release 1.2  release 1.7
+=========================================== ============ ============ ============ ============
+back-to-back bursts, a sample every 33       49.41 mW     12.19 mW     12.33 mW     12.19 mW
 core cycles (the fastest the buffers take)
-real time, a sample every 512 core cycles   28.28 mW     5.72 mW      5.76 mW
-=========================================== ============ ============ ============
+real time, a sample every 512 core cycles   28.28 mW     5.72 mW      5.76 mW      5.56 mW
+=========================================== ============ ============ ============ ============
 
 The first row is the sign-off's figure and goal (at most 32.0 mW). The second comes from the same
-check with ``-D cadence=512 -D watchdog_us=25000``, and has no goal; release 1.2's was run on
-the base layout of the release run, rebuilt in the working tree. At real time the clock trunk
-(2.0 mW in release 1.1) and the gates' own clock pins (0.5 mW) are nearly half of what is left.
-Release 1.2 draws 0.14 mW more than release 1.1 at the workload and 0.04 mW more at real time,
-0.11 mW of it in its spare flops, which sit on the gated clocks around them. Revision 1 draws 12.35 mW at the workload.
+check with ``-D cadence=512 -D watchdog_us=25000``, and has no goal. Release 1.2's was run on the
+base layout of the release run, rebuilt in the working tree, and release 1.7's on the layout
+files of run signoff-release17 in a clone of its commit. Releases 1.3 to 1.6 rebuilt the base of
+release 1.2 bit-identical. At real time the clock trunk (2.0 mW in release 1.1) and the gates' own
+clock pins (0.5 mW) are nearly half of what is left. Release 1.7 draws 0.14 mW less than release
+1.2 at the workload and 0.20 mW less at real time. Revision 1 draws 12.21 mW at the workload.
 
 Every power figure is an estimate in one respect. The SRAMs' Liberty models carry access energy
 (33.4 pJ for a write and 26.0 pJ for a read at the typical corner) as internal power of the clock
 pin under conditions on the enable pins, and the power check weighs each condition with the
 product of the pins' static probabilities, as if the enables were independent. For these rare
-and correlated enables it reports 0.04 mW, where the access counts of the workload at cadence 33
-give about 0.54 mW (run power-base). Leakage is 0.01 mW.
+and correlated enables it reports 0.04 mW (run signoff-release17), where the access counts of the
+workload at cadence 33 give about 0.54 mW (run power-base). Leakage is 0.01 mW.
 
 Clocks
 ======
@@ -147,17 +147,15 @@ must count it when it balances the block against its own sinks.
 ========= ============ =========== ===========================================================
 clock     period       scan mode   insertion delay, pin to sinks (slow / typical / fast)
 ========= ============ =========== ===========================================================
-clk_core  7.211 ns     20 ns       1.379-1.746 / 0.869-1.103 / 0.591-0.740 ns
-clk_fab   9.615 ns     20 ns       1.181-1.319 / 0.744-0.842 / 0.508-0.572 ns
+clk_core  7.211 ns     20 ns       1.354-1.725 / 0.859-1.101 / 0.583-0.746 ns
+clk_fab   9.615 ns     20 ns       0.711-0.880 / 0.454-0.572 / 0.308-0.389 ns
 ========= ============ =========== ===========================================================
 
 The insertion delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at
 a sharp edge on the pin, as ``make views-check`` reads them. The models give them against the
 clock's slew at the pin. The early end of clk_core is at the SRAMs and the spare flops, which the
-tree reaches first. Since release 1.2 the fabric tree also reaches 12 spare flops near the
-central gap, and its insertion at the slow corner is 1.18 to 1.32 ns, against 0.93 to 1.10 ns in
-release 1.1. In the views of run signoff-second the pin loads were 14.0 fF on ``clk_core`` and 37.8 fF on
-``clk_fab`` at the slow corner.
+tree reaches first. The fabric tree also reaches 8 spare flops in the central gap. The slow
+model gives the clock pins a load of 45.3 fF on ``clk_core`` and 25.4 fF on ``clk_fab``.
 
 Port budgets
 ============
@@ -186,10 +184,10 @@ pin, so that they already hold the insertion delay:
 ================= ======== ======== ========
 output            slow     typical  fast
 ================= ======== ======== ========
-``sb_rd_data[0]`` 1.866 ns 1.181 ns 0.794 ns
-``reg_rdata[0]``  2.118 ns 1.343 ns 0.900 ns
-``st_busy``       2.568 ns 1.615 ns 1.078 ns
-``irq``           2.155 ns 1.358 ns 0.914 ns
+``sb_rd_data[0]`` 1.401 ns 0.896 ns 0.600 ns
+``reg_rdata[0]``  1.553 ns 0.997 ns 0.669 ns
+``st_busy``       2.365 ns 1.490 ns 0.997 ns
+``irq``           2.104 ns 1.328 ns 0.891 ns
 ================= ======== ======== ========
 
 These are the late arcs, the larger of rise and fall, at a sharp clock edge and the smallest
@@ -214,8 +212,10 @@ The block has eight scan chains, seven on clk_core and chain 7 on clk_fab, with 
 holds ``scan_mode`` and ``scan_en`` low. In scan mode ``scan_mode`` is held high, which takes
 both reset pins straight to the reset trees, and the tester shifts through the chip's pads with
 both clocks at 20 ns. ``scan_en`` opens every clock gate while it shifts. In capture the gates
-follow their functional enables, so the patterns must set the registers that drive them. Every chain ends on a flop with a reset, so
-every ``scan_out`` pin is known after reset in functional mode.
+follow their functional enables, so the patterns must set the registers that drive them. Every
+chain ends on a flop with a reset, so every ``scan_out`` pin is known after reset in functional
+mode. In the base of release 1.7, chains 0 to 5 hold 973 flops each, chain 6 holds 972 and
+chain 7 holds 192.
 
 Views
 =====
@@ -290,7 +290,7 @@ What the views leave out
 * Scan mode, which has no model. Scan timing at the chip takes ``khoper_eq_scan.sdc`` with the
   netlist and a SPEF.
 * Power. The models hold no leakage or internal power, and their ``area`` is the sum of the
-  cells and SRAMs (2,154,864 um2 in the views of run signoff-second), not the footprint.
+  cells and SRAMs (2,134,676 um2), not the footprint.
 * Fill cells, which the netlists leave out. Antenna diodes stay in.
 * Routing through the block. Every layer up to TopMetal1 is obstructed over the whole L.
 
@@ -302,13 +302,16 @@ Revision 1
 ==========
 
 Revision 1 is the block after ECO 1 (interface specification, Revision 1). It has the same
-outline, pins, supply stripes, cells and placement as the base of release 1.2, so the chip
-places either with one abstract. Only metal and vias differ: ECO 1 wires 37 spare gates and two
-spare flops with new wires on Metal1 to Metal5 and Via1 to Via4, and TopMetal1, TopVia1 and
-every layer below Metal1 stay as the base has them (design plan, Spare cells and ECOs). Its views
-are made the same way from its own routed database by ``make eco1-views`` into
-``build/khoper_eq_eco1/views/``. The timing models differ from the base's only where the new
-logic is, at ``irq`` and inside the register bank.
+outline, pins, supply stripes, cells and placement as the base of release 1.7, so the chip
+places either with one abstract. Only metal and vias differ. In run signoff-release17, ECO 1
+wires 37 spare gates, two spare flops and 18 spare buffers (taps on the base registers that it
+reads), and moves the D pins of three base registers. The sign-off's frozen check finds
+TopMetal1, TopVia1 and every layer below Metal1 as the base has them (design plan, Spare cells
+and ECOs). Its views are made the same way from its own routed database by ``make eco1-views``
+into ``build/khoper_eq_eco1/views/``. Its LEF is the base's, byte for byte. Its timing models
+keep the base's clock insertion, and their clock-to-output arcs differ from the base's at the
+status outputs and ``irq``, by at most 29 ps at the slow corner (``st_usf_valid``), and by 15 ps
+at ``irq`` (2.119 against 2.104 ns).
 
 The two registers that ECO 1 adds, INT_STATUS and INT_MASK bit 5, are not on a scan chain, so
 the chip's scan patterns for the base serve revision 1 unchanged and do not test those two
@@ -334,9 +337,27 @@ into ``build/khoper_eq_g156/views/``:
 
 The chip then runs clk_core and the DFE's sample clock at 156 MHz, since the sample port is
 timed against clk_core, and makes its scan patterns from the grade's netlist, whose chain order
-is its own. The modem's real-time rate at the grade is one sample every 576 core cycles. Power
-at the workload and the insertion delays differ from the base's, as the record of run
-signoff-release13 gives them.
+is its own. The modem's real-time rate at the grade is one sample every 576 core cycles.
+
+In run signoff-release17 the grade draws 14.17 mW at the workload, and its models give these
+insertion delays (pin to sinks, from ``make views-check``):
+
+========= ========================================================
+clock     insertion delay, pin to sinks (slow / typical / fast)
+========= ========================================================
+clk_core  1.492-1.844 / 0.945-1.170 / 0.641-0.790 ns
+clk_fab   1.153-1.311 / 0.728-0.836 / 0.496-0.568 ns
+========= ========================================================
+
+The slowest clock-to-output of a functional output at the slow corner is 2.767 ns on
+``st_overrun`` (``st_busy`` 2.372 ns), which leaves 3.64 ns of the 6.410 ns period to the chip,
+more than the 2.9 ns that the constraints give it. Its scan chains have the base's lengths.
+
+The grade did not sign off in run signoff-release17. The sign-off's parasitics check found no or
+partial parasitics on one of 49,151 loaded nets at all three corners, ``spare_105_low3``, which
+ties the inputs of spare cluster 105's flops low and is routed in the DEF. Every other sign-off
+check passed, and the views were built and read back, but they come from a layout that has not
+signed off.
 
 Compact derivative
 ==================
@@ -375,19 +396,24 @@ pin to sinks, from ``make views-check``):
 ========= ========================================================
 clock     insertion delay, pin to sinks (slow / typical / fast)
 ========= ========================================================
-clk_core  1.486-2.041 / 0.936-1.295 / 0.627-0.867 ns
-clk_fab   1.082-1.253 / 0.690-0.805 / 0.480-0.551 ns
+clk_core  1.347-1.731 / 0.857-1.105 / 0.587-0.746 ns
+clk_fab   0.942-1.080 / 0.595-0.691 / 0.407-0.469 ns
 ========= ========================================================
 
-The constraints and port budgets are the base's. The slowest clock-to-output at the slow corner
-is 2.790 ns on st_busy, which leaves 4.42 ns of the 7.211 ns period to the chip, more than the
-2.9 ns that the constraints give it. The
-derivative is revision 1: register ID reads 0x4B455131, and INT_STATUS and INT_MASK have bit 5,
-MIXED (see the interface specification). Software that checks the identifier must accept it.
+The constraints and port budgets are the base's. The slowest clock-to-output of a functional
+output at the slow corner is 2.700 ns on ``st_busy``, which leaves 4.51 ns of the 7.211 ns period
+to the chip, more than the 2.9 ns that the constraints give it. The derivative is revision 1:
+register ID reads 0x4B455131, and INT_STATUS and INT_MASK have bit 5, MIXED (see the interface
+specification). Software that checks the identifier must accept it.
 
-Its scan chains are its own, stitched by location: chains 0 to 5 hold 973 flops each, chain 6
-holds 967 (all on clk_core) and chain 7 holds 192 (on clk_fab). The chip makes the derivative's
+Its scan chains are its own, stitched by location: chains 0 to 5 hold 974 flops each, chain 6
+holds 968 (all on clk_core) and chain 7 holds 192 (on clk_fab). The chip makes the derivative's
 patterns from its own netlist, since neither the order nor the lengths match the L's.
+
+The derivative signed off in run signoff-release17, but the project's floorplan check of its
+layout failed on the read ports of both lanes, with 371.97 and 373.19 um of routed wire along
+the logic against the limit of 350 um. These paths lie inside the block and the chip does not
+see them, but the derivative's layout of release 1.7 misses that target.
 
 512-word soft-bit derivative
 ============================
@@ -413,8 +439,8 @@ A chip that takes it in place of the compact derivative changes the following:
   of the block's family (at most 36), see the interface specification (512-word soft-bit
   derivative). Software that waits for the USF with a time-out of its own must allow for it.
   The identifier reads 0x4B455131 as in revision 1, so software cannot tell the two apart.
-* Scan patterns come from the derivative's own netlist: chains 0 to 5 hold 966 flops, chain 6
-  holds 963 and chain 7 holds 192.
+* Scan patterns come from the derivative's own netlist: chains 0 to 5 hold 967 flops, chain 6
+  holds 964 and chain 7 holds 192.
 * The macro count and kind in the chip's memory list and test plan: two
   RM_IHPSG13_2P_512x32_c2_bm_bist and two RM_IHPSG13_1P_256x32_c2_bm_bist. The block ties
   their BIST ports inactive as in the base.
@@ -424,21 +450,16 @@ The Liberty models carry the derivative's own arcs and clock insertion (``make v
 ========= ========================================================
 clock     insertion delay, pin to sinks (slow / typical / fast)
 ========= ========================================================
-clk_core  1.327-1.679 / 0.840-1.066 / 0.572-0.717 ns
-clk_fab   1.002-1.197 / 0.630-0.758 / 0.427-0.511 ns
+clk_core  1.406-1.795 / 0.891-1.149 / 0.607-0.784 ns
+clk_fab   0.731-0.952 / 0.465-0.609 / 0.320-0.413 ns
 ========= ========================================================
 
 The constraints and port budgets are the base's, with one multicycle path inside the block
-(port A of the soft-bit macros), which the chip does not see. The slowest clock-to-output at
-the slow corner is 2.425 ns on st_busy, and 1.817 ns on sb_rd_data.
-
-Release 1.6 lays the derivative out again with a balanced core clock tree (design plan, Clock
-tree of the 512-word derivative). Its ports, pin places, size, supply straps, macros and scan
-chains are those of release 1.5, and the interface is unchanged. A chip that took release 1.5's
-views takes the new Liberty models and SPEF: the core clock's insertion spread narrows from
-1.320-1.808 to 1.327-1.679 ns at the slow corner, and the slowest clock-to-output grows from
-2.362 to 2.425 ns (st_busy). The block draws 12.19 mW at cadence 33, 0.28 mW more than release
-1.5, for its 418 balancing buffers and 387 more hold buffers.
+(port A of the soft-bit macros), which the chip does not see. The slowest clock-to-output of a
+functional output at the slow corner is 2.713 ns on ``st_overrun`` (``st_busy`` 2.616 ns), and
+2.029 ns on ``sb_rd_data`` (bit 4). The derivative's core clock tree is balanced (design plan,
+Clock tree of the 512-word derivative). In run signoff-release17 it draws 12.09 mW at the
+workload.
 
 Metal density
 =============
@@ -451,7 +472,70 @@ their 37 rules fail, all minimum densities. Over the die box the block has 21.3%
 pass. Over the L alone the figures are about a fifth higher, and the Activ windows pass. The
 chip must therefore fill the block's area with metal on Metal1 to TopMetal1, which changes no
 cell or wire of the block, and check density over the whole die, where the DFE fills the notch.
-TopMetal2 is the chip's.
+TopMetal2 is the chip's. The density rules were not run on the layouts of release 1.7.
+
+Release 1.7
+===========
+
+Release 1.7 changes the RTL of every level and lays every level out again. A chip that took
+release 1.6's views changes the following.
+
+* The decoder's 8PSK labels. The three soft bits of an 8PSK symbol now follow the bit mapping
+  of 3GPP TS 45.004 (8PSK modulation, symbol mapping), and the equalizer takes the tail symbols
+  as +1, m = 0 with the bits 111 (design plan, Symbols and bits). Release 1.6 labelled symbol m with
+  m xor (m >> 1), which differs from the standard by a rotation of three places and two inverted
+  bits. The decoder must therefore map the 8PSK soft bits with the TS 45.004 labels. Their places
+  in the buffer words, their width and their sign (a positive value favours bit 0) are as before,
+  and the GMSK soft bits are unchanged.
+* The forward 8PSK half skips its weak leading taps by an offset F, as the backward half does by
+  D, so 8PSK bursts whose energy arrives late now decode in both halves. Register 0x05 still
+  reports D, and no port or register is added.
+* Resets. A core reset now clears ``reg_ack``, ``reg_rdata`` and ``sb_rd_data`` at once, as it
+  already cleared ``sb_ready``, so the master and the decoder see these pins fall asynchronously.
+  A read whose data is due after the reset returns zero, and a register transfer whose
+  ``reg_ack`` the reset clears before the master has seen it is carried out again after the
+  reset, because the master still holds ``reg_req``. After ``rst_fab_n`` rises, the core counts
+  the fabric as in reset until the fourth ``clk_core`` edge, so a block whose hand-over falls due
+  by then is dropped (interface specification, Resets).
+* The core raises no take-back of a timeslot in a cycle in which the answer to a release of that
+  timeslot arrives, and the new block's first burst then starts without one (interface
+  specification, Soft-bit ownership).
+* Views. Every level's GDS, LEF, netlists, SPEF and Liberty models are new, and so are its SDCs,
+  which are written from the new netlist. The size, the pin edges and extents and the supply
+  stripes in each level's LEF are those of release 1.6, so a floorplan made for release 1.6
+  still fits.
+* Scan patterns. The chains of every level were stitched again on the new placement, and their
+  lengths changed, so the patterns must be made again from each level's new netlist. Revision 1
+  keeps the base's chains.
+
+===================== ================================== ==================================
+level                 release 1.6, chains 0-5 / 6 / 7    release 1.7, chains 0-5 / 6 / 7
+===================== ================================== ==================================
+base and revision 1   972 each / 971 / 192               973 each / 972 / 192
+156 MHz grade         972 each / 971 / 192               973 each / 972 / 192
+compact derivative    973 each / 967 / 192               974 each / 968 / 192
+512-word derivative   966 each / 963 / 192               967 each / 964 / 192
+===================== ================================== ==================================
+
+The clock insertion and the clock-to-output arcs change at every level, so the chip's timing must
+be run again with the new models. At the slow corner (the tables above give every corner):
+
+=================================== ================ ================ =============
+level, release                      clk_core         clk_fab          ``st_busy``
+=================================== ================ ================ =============
+base, release 1.6                   1.379-1.746 ns   1.181-1.319 ns   2.568 ns
+base, release 1.7                   1.354-1.725 ns   0.711-0.880 ns   2.365 ns
+revision 1, release 1.7             1.354-1.725 ns   0.711-0.880 ns   2.367 ns
+156 MHz grade, release 1.7          1.492-1.844 ns   1.153-1.311 ns   2.372 ns
+compact derivative, release 1.6     1.486-2.041 ns   1.082-1.253 ns   2.790 ns
+compact derivative, release 1.7     1.347-1.731 ns   0.942-1.080 ns   2.700 ns
+512-word derivative, release 1.6    1.327-1.679 ns   1.002-1.197 ns   2.425 ns
+512-word derivative, release 1.7    1.406-1.795 ns   0.731-0.952 ns   2.616 ns
+=================================== ================ ================ =============
+
+The insertion columns are the models' range from pin to sinks, and the last column the
+clock-to-output arc of ``st_busy``. These notes gave no model figures of revision 1 or the grade
+for release 1.6.
 
 Open items
 ==========
@@ -465,11 +549,18 @@ These are open at hand-off, and the README lists them with their figures:
   that they change no port. Four of them only leave a clock gate open more often, which the
   duty check of the gated clocks catches.
 * The block draws no metal fill and fails the kit's minimum densities (see Metal density).
-* Hold slack at the fast corner is +0.074 ns inside the block (+0.075 ns in the 156 MHz
-  grade), thin against the 50 ps of hold uncertainty already counted in it.
+* Hold slack at the fast corner is +0.072 ns in the base and revision 1, +0.061 ns in the
+  156 MHz grade, +0.081 ns in the compact derivative and +0.090 ns in the 512-word derivative (run
+  signoff-release17), thin against the 50 ps of hold uncertainty already counted in it.
+* The 156 MHz grade of release 1.7 has not signed off, because the sign-off finds no or partial
+  parasitics on one tie net of a spare cluster (see Speed grades).
+* The compact derivative of release 1.7 misses the read-port limit of 350 um on both lanes (see
+  Compact derivative).
 * The power figures leave out most of the SRAMs' access energy (see Power).
 * The two registers of revision 1 are on no scan chain.
 * The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the
   chip.
 * Revision 1 exists for the base only. At 156 MHz the register-access length check of the
   testbench is written for the base's periods and does not run.
+* A hand-over that falls due at the third or fourth ``clk_core`` edge after ``rst_fab_n`` rises
+  is dropped (see Release 1.7), and no test places one there.
