@@ -81,8 +81,10 @@ Runs
 
 All runs pass on the patched copies (``make eco1-sources``), both in the sign-off's bench check
 (design and bench only, on ``build/eco1/design.json``) and in the simulator. The times below are
-wall-clock seconds of that sign-off pass, four runs at a time on a loaded build machine. They
-are longer than the runs alone in the testbench notes.
+wall-clock seconds of that sign-off pass, four runs at a time on a loaded build machine, measured
+on the testbench before release 1.7. They are longer than the runs alone in the testbench notes,
+which give the present times; the channels and ownership runs have grown since by their new
+cases.
 
 ================================================================= ========= ==========
 plusargs                                                          Verilator simulator

@@ -8,7 +8,7 @@ both halves and writes 5-bit max-log soft bits into four soft-bit buffers, one p
 timeslot. When a radio block of four bursts is complete, the block posts its USF and hands the
 buffer to the channel decoder, which reads it on its own 104 MHz clock.
 
-Five levels are signed off. The base (`khoper_eq`) runs its core at 138.67 MHz in an L. Revision 1
+Five levels are built and checked. The base (`khoper_eq`) runs its core at 138.67 MHz in an L. Revision 1
 (`khoper_eq_eco1`) is ECO 1 on the base's layout, in metal and vias only. The 156 MHz grade
 (`khoper_eq_g156`) is the base's RTL laid out again with the same footprint and pins. The compact
 derivative (`khoper_eq_compact`) is revision 1 at 138.67 MHz in a rectangle about a third smaller,
@@ -16,63 +16,74 @@ for chips with a rectangular slot. The 512-word soft-bit derivative (`khoper_eq_
 revision 1 with its soft bits in two 512-word SRAMs instead of four 256-word ones, for chips that
 take fewer and larger macros.
 
-<img src="runs/route_release12.png" width="35%" alt="Routed layout of the 138.67 MHz base (run signoff-release12)">
+<img src="runs/route_release17.png" width="35%" alt="Routed layout of the 138.67 MHz base (run signoff-release17)">
 
 The routed base, 1,709.76 x 1,746.36 um with the notch for the front end at the northeast (run
-signoff-release12). The [runs table](runs/README.rst) lists the pictures of the other levels.
+signoff-release17). The [runs table](runs/README.rst) lists the pictures of the other levels.
 
 ## Targets
 
-A level is signed off only when the machine's `signoff` command ends SIGNOFF PASS on it, and all
-five are. The base's and revision 1's figures come from run signoff-release12 (commit 86704f0),
-the grade's from run signoff-release13 (commit e8a9e75), the compact derivative's from run
-signoff-release14 (commit dca217f) and the 512-word derivative's from run signoff-release16
-(commit 8ef76bc), unless the row names another run. Each later release rebuilds the earlier
-levels' routed DEFs bit-identical. The design plan in `doc/` derives each level, and the run
-records under `runs/` give every figure with the reports it came from.
+A level is signed off only when the machine's `signoff` command ends SIGNOFF PASS on it and the
+project's own checks pass. The figures come from run signoff-release17 (commit 01ca368), the
+release run of release 1.7, in which the base, revision 1 and both derivatives ended SIGNOFF
+PASS and the 156 MHz grade ended SIGNOFF FAIL on its parasitics check alone, which the pending
+list now holds as a fault of the sign-off's extraction (see below). The base, revision 1 and the
+512-word derivative are signed off. The grade and the compact derivative are not: each has open
+items below. The design plan in `doc/` derives each level, and the run records under
+`runs/` give every figure with the reports it came from.
 
 | target | specification | `khoper_eq` | `khoper_eq_eco1` | `khoper_eq_g156` | `khoper_eq_compact` | `khoper_eq_sb512` | state |
 |---|---|---|---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.448 ns in func mode, +0.298 ns over both modes (scan enable path) | +0.448 ns in func mode, +0.298 ns over both modes | 6.410 ns (156.0 MHz), setup slack +0.123 ns in func mode and over both modes | setup slack +0.181 ns in func mode and over both modes | setup slack +0.815 ns in func mode and over both modes | met |
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.709 ns in func mode and over both modes | +0.376 ns in func mode and over both modes (register bank read data) | 6.410 ns (156.0 MHz), setup slack +0.170 ns in func mode and over both modes | setup slack +0.284 ns in func mode and over both modes | setup slack +0.810 ns in func mode and over both modes | met |
 | fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.074 ns (fast corner) | +0.074 ns | +0.075 ns (fast corner) | +0.079 ns (fast corner) | +0.118 ns (fast corner) | met |
-| core clock skew (design plan) | 0.2 ns over every register clock pin, slow corner, the sign-off's parasitics (`make clock-skew`) | 0.317 ns (0.112 ns fast), not held to it | 0.317 ns, not held to it | 0.550 ns, not held to it | 0.501 ns, not held to it | 0.163 ns (0.084 ns fast), held to it (run sb512-tree) | met for the 512-word derivative |
-| modes | functional, and scan shift at 50 MHz | scan setup +0.298 ns, hold +0.074 ns | the same | scan setup +0.215 ns (scan_en under the crossing bound of 6.410 ns) | scan setup +0.728 ns, hold +0.079 ns | scan setup +1.105 ns, hold +0.118 ns | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass, port registers' clock arrival spread 86 ps in func mode | the same | sdc, clocks and slack checks pass, port registers' clock arrival spread up to 0.53 ns (register port, slow corner), sign-off port skew 0.38 ns | sdc, clocks and slack checks pass, port registers' clock arrival spread up to 0.51 ns (register port, slow corner, the project's report), sign-off port skew 0.06 ns in func mode and 0.34 ns in scan mode | sdc, clocks and slack checks pass, sign-off port skew 0.08 ns (clk_core) and 0.02 ns (clk_fab) | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.072 ns (fast corner) | +0.072 ns | +0.061 ns (fast corner) | +0.081 ns (fast corner) | +0.090 ns (fast corner) | met |
+| core clock skew (design plan) | 0.2 ns over every register clock pin, slow corner, the sign-off's parasitics (`make clock-skew`) | 0.299 ns (0.123 ns fast), not held to it | 0.299 ns, not held to it | 0.297 ns, not held to it | 0.357 ns, not held to it | 0.192 ns (0.099 ns fast), held to it | met for the 512-word derivative |
+| modes | functional, and scan shift at 50 MHz | scan setup +1.141 ns, hold +0.072 ns | scan setup +1.140 ns, hold +0.072 ns | scan setup +0.370 ns, hold +0.061 ns | scan setup +0.605 ns, hold +0.081 ns | scan setup +1.037 ns, hold +0.090 ns | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass, sign-off port skew 0.06 ns in func mode and 0.17 ns in scan mode (clk_core) | the same | sdc, clocks and slack checks pass, sign-off port skew 0.14 ns | sdc, clocks and slack checks pass, sign-off port skew 0.24 ns | sdc, clocks and slack checks pass, sign-off port skew 0.10 ns | met |
 | outline | L with a NE notch of about 0.4 W x 0.45 H, die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner, no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check of ports, pins, pin order and outline) | own limit of a rectangle with a die of at most 2,000,000 um2, die 1,630.08 x 1,198.26 um (1,953,261 um2), core 1,620.48 x 1,190.70 um, the base's ports (frozen check) | own limit of a rectangle with a die of at most 1,860,000 um2, die 1,595.52 x 1,130.22 um (1,803,289 um2), core 1,585.92 x 1,122.66 um, the base's ports (frozen check) | met |
-| starting utilization | 52% | 52.28% over the L as first placed with spares, 55.45% routed without fill | unchanged | 52.57% first placed with spares, 55.70% routed | own target of at least 65%, 65.37% of the core as first placed with spares, 69.89% routed | own target of at least 65%, 65.73% as first placed with spares, 71.06% routed | met |
-| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes, no shape on TopMetal2 | the same | the same, LEF abstract equal to the base's but for antenna figures | the same, supply stripes over the whole height | the same, supply stripes over the whole height | met |
-| static IR drop | 3% per rail | 0.044% on VDD, 0.100% on VSS | 0.044% on VDD, 0.100% on VSS | 0.065% on VDD, 0.055% on VSS | 0.034% on VDD, 0.035% on VSS | 0.039% on VDD, 0.032% on VSS | met |
-| read port to lane | 350 um of wire | routed wire along the logic, lanes 320 and 331 um, DFE term 87 and 136 um | unchanged | lanes 347 and 302 um, DFE term 130 and 254 um | lanes 266 and 338 um, DFE term 109 and 197 um | routed wire along the logic, lanes 268 and 319 um, DFE term 190 and 261 um | met |
-| DRC, LVS, antennas | clean, no waiver | pass, and the kit's density rules, which the DRC leaves out, fail 14 of 37 (run density-base12) | pass | pass, density not run | pass, density not run | pass, and the density rules fail 11 of 37 (run density-sb512) | met, density open |
+| starting utilization | 52% | 52.54% over the L as first placed with spares, 55.83% routed without fill | unchanged | 53.02% first placed with spares, 56.86% routed, over the 52% +-1 that the floorplan check holds the L to (listed miss, run g156-spares) | own target of at least 65%, 65.74% of the core as first placed with spares, 69.79% routed | own target of at least 65%, 65.87% as first placed with spares, 71.41% routed | met but for the grade |
+| layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes, no shape on TopMetal2 | the same | the same | the same, supply stripes over the whole height | the same, supply stripes over the whole height | met |
+| static IR drop | 3% per rail | 0.035% on VDD, 0.056% on VSS | 0.035% on VDD, 0.056% on VSS | 0.045% on VDD, 0.069% on VSS | 0.037% on VDD, 0.033% on VSS | 0.037% on VDD, 0.032% on VSS | met |
+| read port to lane | 350 um of wire | routed wire along the logic, lanes 243 and 278 um, DFE term 119 and 206 um | unchanged | lanes 234 and 228 um, DFE term 134 and 257 um | lanes 372 and 373 um of routed wire along the logic, over the limit (listed misses of its floorplan check), DFE term 104 and 191 um | routed wire along the logic, lanes 244 and 280 um, DFE term 107 and 222 um | met but for the compact's lanes (pending list) |
+| DRC, LVS, antennas | clean, no waiver | pass; the kit's density rules, which the DRC leaves out, were not run on this layout (release 1.2's base failed 14 of 37, run density-base12) | pass | pass, density not run | pass, density not run | pass, density not run (release 1.6's layout failed 11 of 37, run density-sb512) | met, density open |
 | burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | 4,816 cycles, and the USF L cycles later (at most 36) | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.33 mW | 12.35 mW | 13.19 mW | 12.07 mW | 12.19 mW | met |
-| size | about 31,000 cells, 2 to 8 lanes, ceiling 62,000 | 35,352 cells synthesized at two lanes, and 185 spare clusters (3,145 cells) | 35,309 cells resynthesized from the patched RTL | 35,788 cells synthesized at 6.410 ns, and 185 spare clusters | 35,309 cells, revision 1 synthesized afresh, and 162 spare clusters | 34,960 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
-| bit-exact results | against the model | every bench run passes, coverage 98.8% of lines and 97.6% of branches with the TAPRF reset bench, 98.6% and 97.3% by the testbench alone | every run of the revision-1 bench passes, the new `+test=mixed` too, with the same coverage | every bench run passes at 6.410 ns, coverage 98.8% of lines and 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too, coverage 98.8% of lines and 97.6% of branches | every run of the revision-1 bench passes, `+test=mixed` too, coverage 98.8% of lines and 97.6% of branches | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.19 mW | 12.21 mW | 14.17 mW | 12.69 mW | 12.09 mW | met |
+| size | about 31,000 cells, 2 to 8 lanes, ceiling 62,000 | 35,435 cells synthesized at two lanes, and 207 spare clusters (3,519 cells) | 35,405 cells resynthesized from the patched RTL | 36,374 cells synthesized at 6.410 ns, and 207 spare clusters | 35,405 cells, revision 1 synthesized afresh, and 183 spare clusters | 35,105 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
+| bit-exact results | against the model | every bench run passes, the EDGE mapping and late-path cases against the sent bits too; coverage 98.8% of lines and 97.8% of branches with the TAPRF reset bench, 98.8% and 97.6% by the testbench alone | every run of the revision-1 bench passes, `+test=mixed` too, with the same coverage | every bench run passes at 6.410 ns, with the same coverage | every run of the revision-1 bench passes, `+test=mixed` too, with the same coverage | every run of the revision-1 bench passes, `+test=mixed` too, with the same coverage | met |
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | 24 of 24 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone) on the mended RTL (run mutants-mend), 6 survivors, each listed below | the same draw and result on the patched RTL | the same draw at 6.410 ns, 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the same six survivors | the revision-1 draw, 27 of 30 and 17 of 20 caught, the same six survivors | its own draw on the mended RTL, 27 of 30 and 18 of 20 caught (run mutants-mend), survivors 8, 12, 99 and 106 (the base's 8, 12, 100 and 107) and its own 20, which holds the port A timeslot mux on the correlator's timeslot, equal to the packer's in every reachable state | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (36 of 22,595 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (40 of 22,595 points on random cycles) | equiv and rtl checks pass (37 of 22,601 points on random cycles) | equiv and rtl checks pass (43 of 21,855 points on random cycles) | met |
-| scan and reset | chains shift, no control output unknown after reset | 8 chains (six of 972 flops, one of 971 and one of 192) shift, four-state passes on the routed netlist | the same chains shift, the two new flops are on no chain | 8 chains (972 x 6, 971, 192) shift, four-state and power-up pass | 8 chains (973 x 6, 967, 192) shift with revision 1's two flops on chain 2, four-state and power-up (revision 1) pass | 8 chains (966 x 6, 963, 192) shift with revision 1's two flops on chain 3, four-state and power-up (revision 1) pass | met |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), survivors 8, 12, 20, 93, 100 and 107, each listed below | the same draw and result on the patched RTL | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the base's six survivors (run release17-rerun) | the revision-1 draw, 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the base's six survivors | its own draw, 27 of 30 and 18 of 20 caught (26 of 30 by the testbench alone), survivors 8, 12, 99 and 106 (the base's 8, 12, 100 and 107) and its own 20, which holds the port A timeslot mux on the correlator's timeslot, equal to the packer's in every reachable state | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (43 of 22,616 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (44 of 22,622 points on random cycles) | equiv and rtl checks pass (40 of 22,616 points on random cycles) | equiv and rtl checks pass (42 of 22,622 points on random cycles) | equiv and rtl checks pass (42 of 21,876 points on random cycles) | met |
+| scan and reset | chains shift, no control output unknown after reset | 8 chains (six of 973 flops, one of 972 and one of 192) shift, four-state passes on the routed netlist | the same chains shift, the two new flops are on no chain | 8 chains (973 x 6, 972, 192) shift, four-state and power-up pass | 8 chains (974 x 6, 968, 192) shift with revision 1's two flops on chain 3, four-state and power-up (revision 1) pass | 8 chains (967 x 6, 964, 192) shift with revision 1's two flops on chains 4 and 5, four-state and power-up (revision 1) pass | met |
+| reset crossings | each access once, no flop of a domain reached through logic by the other domain's reset assertion (interface specification, Resets) | the split reset bench passes, and fails on the three unmended copies (`make reset-split-negative`); the sign-off's crossings check passes | the same RTL | the same RTL, crossings check passes | the same RTL, crossings check passes | the same RTL, crossings check passes | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | built by `make views DERIVATIVE=sb512` and read back | met |
-| spare cells (project target) | a whole cluster within 100 um of every register | 185 clusters, 48,000 um2, farthest register 98.07 um | 57 spares in use | 185 clusters, farthest register 97.30 um | 162 clusters, 42,032 um2, farthest register 90.72 um | 172 clusters, 44,627 um2, farthest register 89.69 um | met |
-| ECO goals (revision 1) | no cell added or moved, metal and vias only | | cells added 0, moved 0, removed 0, resized 0, and ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable, ECO 1 is not applied to the grade | not applicable, revision 1 synthesized and laid out afresh | not applicable, revision 1 synthesized and laid out afresh | met |
+| spare cells (project target) | a whole cluster within 100 um of every register | 207 clusters, 53,708 um2, farthest register 93.46 um | 60 spares in use | 207 clusters, farthest register 95.34 um | 183 clusters, 47,481 um2, farthest register 90.92 um | 172 clusters, 44,627 um2, farthest register 92.18 um | met |
+| ECO goals (revision 1) | no cell added or moved, metal and vias only | | cells added 0, moved 0, removed 0, resized 0, 132 nets rerouted, and ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable, ECO 1 is not applied to the grade | not applicable, revision 1 synthesized and laid out afresh | not applicable, revision 1 synthesized and laid out afresh | met |
 
 ## Current release
 
-Release 1.6 is commit 8ef76bc. It gives the 512-word derivative a designed core clock tree and
-lays that level out again: its clock skew over every register clock pin reads 0.163 ns at the
-slow corner on the sign-off's parasitics, against 0.468 ns in release 1.5, with hold at
-+0.118 ns and setup at +0.815 ns ([run sb512-tree](runs/sb512-tree.rst), [design plan, Clock
-tree of the 512-word derivative](doc/plan.rst#clock-tree-of-the-512-word-derivative)). Run
-signoff-release16, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone, ended
-SIGNOFF PASS for all five levels, lock included, and the project's own checks of the five layouts
-passed in the same run ([run signoff-release16](runs/signoff-release16.rst)). It rebuilds the
-four other routed DEFs bit-identical to release 1.5's. CI passed on 8ef76bc in 19 minutes 33
-seconds, and on 89eddba, run alone, in 15 minutes 40 seconds. The later commits change records,
-documents, the pending list's key for the derivative's power, the post-route trim, which stays
-off, and the form of the balancing script, whose layout rebuilds bit-identical, so no released
-layout changes. [Khoper-EQ
-releases](doc/releases.rst) gives every release with its run and the hashes of its DEFs.
+Release 1.7 is commit 01ca368. It mends five faults in the RTL of every level and lays every
+level out again: 8PSK soft bits follow the bit mapping and tail symbol of 3GPP TS 45.004, the
+forward 8PSK half gets an offset F like the backward offset D, a take-back waits for a release
+of the same timeslot that arrives in its cycle, and neither reset's asynchronous assertion
+reaches a flop of the other clock domain through logic ([run rtl-mends17](runs/rtl-mends17.rst),
+[design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves),
+[interface specification, Resets](doc/interface.rst#resets)). Each fault has a test that fails
+before its mend and passes after it. ECO 1 runs again on the new base layout. The L's spare
+lattice gains clusters along the sample port's fence and in the soft-bit channels, and setup
+repair aims 0.45 ns above the flow's estimate at the base and the grade
+([run g156-spares](runs/g156-spares.rst)).
+
+Run signoff-release17, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone with an empty
+build folder and home folder, built every level from the RTL in 116 minutes and ended SIGNOFF PASS
+for the base, revision 1 and both derivatives, and SIGNOFF FAIL for the 156 MHz grade on its
+parasitics check alone. The project's own checks passed on every layout but for the compact
+derivative's two lane read ports ([run signoff-release17](runs/signoff-release17.rst)). CI passed on
+01ca368 from a fresh clone with an empty home folder in 15 minutes 20 seconds. The later commits
+change records, documents, the pending list, the grade's own checks (the parasitics check that
+stands in for the sign-off's) and the testbench's read in a release cycle, which now catches mutant
+31 at 6.410 ns too; the checks that these touch were run again on the release's layouts (run
+release17-rerun). [Khoper-EQ releases](doc/releases.rst) gives every release with its run and the
+hashes of its DEFs.
 
 ## What is closed and what is open
 
@@ -80,44 +91,47 @@ Closed: the design plan, the interface specification with revision 1, the integr
 design review record, the bit-exact model and its vectors, the RTL at two lanes with its clock
 gates, the testbenches, the constraints of the func and scan modes, the flow to GDS with spare
 cells, and all five levels with their hand-off views. Every routed layout meets timing in both
-modes at every corner, the DRC, antenna, IR-drop and power limits, and the floorplan, read-port,
-scan, four-state, power-up, gate-duty and spare checks.
+modes at every corner, the DRC, antenna, IR-drop and power limits, and the read-port, scan,
+four-state, power-up, gate-duty, split-reset and spare checks, but for the items below.
 
 Open sign-off items, each listed in `signoff/pending`:
 
+- The 156 MHz grade's sign-off fails its parasitics check on one net, a spare cluster's tie net whose extraction the sign-off splits in two while the router, LVS and the layout program's extraction find it whole. The row starts with `tool:`, and `make parasitics-check GRADE=g156` stands in for the check ([run signoff-release17](runs/signoff-release17.rst)).
+- The compact derivative's lane read ports have 372 and 373 um of routed wire along the logic against 350 um, listed as misses of its floorplan check: inside each lane fence a fanout buffer of a read-port net stands at the far edge from the logic it feeds ([run signoff-release17](runs/signoff-release17.rst)).
+- The 156 MHz grade starts at 53.02% of the L against 52% +-1, a listed miss of its floorplan check: its netlist of the mended RTL is larger at 6.410 ns, and the spare clusters along the sample port's fence and in the channels are needed for the spare reach ([run g156-spares](runs/g156-spares.rst)).
 - Each 8PSK half has an error floor on some channels, the backward half on channels that decay from h[0] and the forward half on channels that rise from a small h[0], and the model's self-check stays failing on 7 of 14 noiseless bursts ([design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves)).
-- Six mutant survivors (8, 12, 20, 93, 100 and 107) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, whose proof against the derivative's RTL in `make mutant-proofs` ends undecided on the checker's budget ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
+- Six mutant survivors (8, 12, 20, 93, 100 and 107) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, whose proof against the derivative's RTL in `make mutant-proofs` ends undecided on the checker's budget. The proofs ran on release 1.1's RTL and were not run again on the mended RTL ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
 
 Open, not sign-off items:
 
-- The 512-word derivative's balanced tree costs power: 12.19 mW at cadence 33 against release 1.5's 11.91 mW (5.42 against 5.23 mW at cadence 512), and 5.03 mW in the clock's buffers, inverters and gates against 4.77 mW, listed in `signoff/pending` ([run sb512-tree](runs/sb512-tree.rst#what-missed-and-what-was-not-run)).
+- The 512-word derivative's balanced tree costs power: 12.09 mW at cadence 33 and 5.03 mW in the clock's buffers, inverters and gates, against release 1.5's 11.91 and 4.77 mW on the earlier RTL, listed in `signoff/pending` ([run sb512-tree](runs/sb512-tree.rst#what-missed-and-what-was-not-run)).
 - Revision 1 exists at 138.67 MHz only, since ECO 1 was made on the base's layout and the grade is revision 0 ([design plan, 156 MHz speed grade](doc/plan.rst)).
-- Metal density. The base fails 14 of the kit's 37 density rules and the 512-word derivative 11, because they draw no fill, and the chip must fill its area ([run density-base12](runs/density-base12.rst), [run density-sb512](runs/density-sb512.rst)). The rules were not run on the grade or on the compact derivative.
+- Metal density. The levels draw no fill, and the chip must fill their area. The kit's density rules were not run on the layouts of release 1.7; release 1.2's base failed 14 of the 37 rules and release 1.6's 512-word derivative 11 ([run density-base12](runs/density-base12.rst), [run density-sb512](runs/density-sb512.rst)).
 
 Weaknesses that fail no check:
 
+- A core reset clears `reg_ack`, `reg_rdata` and `sb_rd_data` at once, as it clears `sb_ready`, so the master and the decoder see an asynchronous edge at those ports ([interface specification, Resets](doc/interface.rst#resets)).
+- The split reset bench gives one reading flop the old value and the others the new one, for two groups of signals only, models no metastable output, and its take-back sweep starts from a hand-over deposited into the ownership flops; its second fabric reset needs `clk_fab` held low. No test places a hand-over at the third or fourth core edge after a fabric reset ([run rtl-mends17](runs/rtl-mends17.rst#not-checked)).
+- The testbench's model of the forward tap file applies F, but every case's last burst has F = 0, so that part of the model was never seen to fail ([run rtl-mends17](runs/rtl-mends17.rst#not-checked)).
 - The 512-word derivative's benches take a slow model of its SRAM, which was not compared with the kit's model cycle by cycle ([run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
 - The 512-word derivative's ports A and B of one macro may be busy in one cycle on different halves. The kit's datasheet gives the two ports no conflict handling, and the ownership rule that keeps them off the same word is asserted in simulation only, not proved ([interface specification, Soft-bit ownership](doc/interface.rst#soft-bit-ownership)).
 - The 512-word derivative reads the identifier 0x4B455131 like the compact derivative, whose USF comes L cycles sooner ([integration notes, 512-word soft-bit derivative](doc/integration.rst#word-soft-bit-derivative)).
 - The USF's delay of L cycles is checked on the correlator alone, not at the block's ports ([design plan, Read path](doc/plan.rst#read-path)).
-- The 512-word derivative's 0.35 ns setup margin was not tested at its edge, and its lane 1 read port has 342.9 um along the logic against 350 um, 21 um more than in release 1.5, with its routed utilization 0.06 points higher ([run sb512-first](runs/sb512-first.rst#not-checked), [run signoff-release16](runs/signoff-release16.rst)).
-- The 512-word derivative's tree was balanced on estimates and trimmed by settings found over eleven layouts, and its skew moved between 0.157 and 0.242 ns with small changes; a post-route trim and a non-default rule were tried and left out ([run sb512-tree](runs/sb512-tree.rst)).
-- The compact's lane 1 read port has 338.4 um of routed wire against 350 um, a margin of 11.6 um, and its 0.45 ns repair margin was sized on one path ([run compact-margin](runs/compact-closure.rst#run-compact-margin-commit-8c250dd)).
-- The compact's clock skew is 0.48 ns against the 0.2 ns asked of the tree builder, and its port registers get their clock up to 0.51 ns apart ([run signoff-release14](runs/signoff-release14.rst)).
+- The 512-word derivative's clock skew is 0.192 ns against its 0.2 ns, on a tree balanced on estimates and trimmed by settings found over the eleven layouts of release 1.6, which were not tuned again on the mended RTL ([run sb512-tree](runs/sb512-tree.rst)).
+- The 512-word derivative's 0.35 ns setup margin and the compact's and the other levels' 0.45 ns were sized on correlations of earlier layouts ([run compact-correlation](runs/compact-correlation.rst)).
+- The compact's clock skew is 0.357 ns and the grade's 0.297 ns against the 0.2 ns asked of the tree builder, and no tree of their own or useful skew was tried ([run signoff-release17](runs/signoff-release17.rst)).
 - The compact's level was not run alone again after its frozen start became a prerequisite ([run release15-confirm](runs/signoff-release15.rst#run-release15-confirm)).
 - ECO 1's own power-up and gate-duty checks run on revision 0, and revision 1's RTL meets them only in the derivatives' runs ([design plan, Spare cells and ECOs](doc/plan.rst#spare-cells-and-ecos)).
-- The grade's lane 0 read port has 2.9 um of margin, and its region step after global routing is kept out of the base's flow ([run g156-fence](runs/g156-closure.rst#run-g156-fence-commit-e8a9e75)).
-- The grade's core tree has 0.50 ns of skew and a sign-off port skew of 0.38 ns, and no tree of its own or useful skew was tried ([run signoff-release13](runs/signoff-release13.rst), [grade runs, Not run](runs/g156-closure.rst#not-run)).
+- The grade's region step after global routing is kept out of the base's flow ([run g156-fence](runs/g156-closure.rst#run-g156-fence-commit-e8a9e75)).
 - The testbench's register-access length check does not run at 6.410 ns ([testbench notes, Structure](tb/README.rst#structure)).
-- ECO 1 changes nine of the eleven metal and via masks and extends 14 base nets on Metal4 and Metal5 ([run eco1-route](runs/eco1-route.rst), [run signoff-release12](runs/signoff-release12.rst)).
 - ECO 1's two flops are on no scan chain, so its scan patterns do not test them ([design plan, Making an ECO](doc/plan.rst#making-an-eco)).
-- A register-bank change takes many spares, and ECO 1 took gates up to 162 um from the middle of their loads ([run signoff-release12](runs/signoff-release12.rst)).
+- A register-bank change takes many spares: ECO 1 uses 60 spares on the layout of release 1.7 and took gates up to 217 um from the middle of their loads, and the masks and nets that its wires change were not counted on this layout ([run signoff-release17](runs/signoff-release17.rst)).
 - Every power figure is an estimate that leaves out about 0.5 mW of SRAM access power ([run power-base](runs/power-base.rst), [integration notes, Power](doc/integration.rst#power)).
 - The SRAM wrappers' read-data gates rely on the SRAM holding its output between reads, which was not checked on the macro ([design plan, Power and clock tree](doc/plan.rst#power-and-clock-tree)).
-- The base's core clock has 0.30 ns of skew against the 0.2 ns asked of the tree builder ([run signoff-release12](runs/signoff-release12.rst)).
-- Hold is +0.074 ns at the fast corner (+0.075 ns in the grade), thin against its 50 ps of uncertainty ([integration notes, Open items](doc/integration.rst#open-items)).
+- The base's core clock has 0.299 ns of skew against the 0.2 ns asked of the tree builder ([run signoff-release17](runs/signoff-release17.rst)).
+- Hold is +0.072 ns at the fast corner in the base and revision 1 and +0.061 ns in the grade, thin against its 50 ps of uncertainty ([integration notes, Open items](doc/integration.rst#open-items)).
 - The reset test of a trellis left running assumes that a TAPRF read runs the gated clock for seven cycles ([testbench notes, Tolerances and limits](tb/README.rst#tolerances-and-limits)).
-- The rtl check rests 36 to 43 compare points of each level on random cycles, as the equivalence row gives them ([run signoff-release12](runs/signoff-release12.rst), [run signoff-release13](runs/signoff-release13.rst)).
+- The rtl check rests 40 to 44 compare points of each level on random cycles, as the equivalence row gives them ([run signoff-release17](runs/signoff-release17.rst)).
 - The hand-off SPEF is a nominal extraction, while the sign-off takes 1.12 and 0.88 times the capacitance ([integration notes, Corners](doc/integration.rst#corners)).
 - The IR figure assumes the chip's TopMetal2 straps, and nothing has been timed flat against a chip ([integration notes, Supplies](doc/integration.rst#supplies)).
 - The router lists 38 zero-width shorts where the notch's edge pins touch the obstruction over the notch, and the sign-off finds nothing there ([runs table](runs/README.rst)).
