@@ -26,7 +26,33 @@ grade (run g156-spares, run rtl-mends17). The 156 MHz grade's starting utilisati
 the L, misses its 52% +-1 and stands in the pending list. This release replaces every layout of
 release 1.6, which stays buildable from commit 8ef76bc.
 
-RELEASE_RUN_TEXT
+Run signoff-release17 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of
+01ca368 under the workspace, with an empty build folder and an empty home folder. In 116 minutes
+it ended SIGNOFF PASS for the base (29 checks), revision 1, the compact derivative and the
+512-word derivative (30 each), the lock check included, and SIGNOFF FAIL for the 156 MHz grade
+on its parasitics check alone. The sign-off's extraction splits one tie net of the grade's spares
+that the router, LVS and the layout program's extraction find whole, and the pending list holds
+the check as a tool fault, with ``make parasitics-check GRADE=g156`` standing in. The project's
+own checks passed on the base, revision 1 and the 512-word derivative, and on the grade with its
+utilisation as a listed miss. The compact derivative's floorplan check failed on its two lane
+read ports (372 and 373 um of routed wire against 350 um), which stand in the pending list. So
+the base, revision 1 and the 512-word derivative are signed off, and the grade and the compact
+derivative are not.
+
+======================= ================================================================
+level                   sha256 of the routed DEF
+======================= ================================================================
+``khoper_eq``           62eb436480033c5fb2743bfd07d34ca56e71383ad021d96a7c2f5640d2b0f3fa
+``khoper_eq_eco1``      b9c25f2c527818d35fe763897767b6638410d0014c843277c82a6b4cd1100a2f
+``khoper_eq_g156``      e22564903b428ea68cfba9015a312b343430a25c850bcd26ce1f1f0b91f94570
+``khoper_eq_compact``   36d7aba22050b0f100c09f06d9d91c867097864f0b105eef7baabcae126d226b
+``khoper_eq_sb512``     15c186e38ffa3ab6517e00a85af3b71ac63f764282b9e04cfddb0f3994e8365b
+======================= ================================================================
+
+CI (``.ci/run``) passed on 01ca368 from a fresh clone with an empty home folder in 15 minutes
+20 seconds, while the release run used eight threads beside it.
+
+RERUN_TEXT
 
 Release 1.6
 ===========

@@ -268,6 +268,21 @@ mutant31-read       3b87e0d RTL simulation;     n/a                    n/a     n
                             grade's mutant
                             check (26/30,
                             17/20)
+signoff-release17   01ca368 GDS, views, whole   +0.709 / (sign-off)    0       +0.072 0         0     base 869,277
+                            sign-off of five
+                            levels (four PASS,
+                            the grade FAIL on
+                            parasitics, a tool
+                            fault); own checks
+                            (the compact's read
+                            ports fail)
+release17-rerun     @RERUN@ bench, gatesim,     n/a                    n/a     n/a    n/a       n/a   n/a
+                            mutants, coverage
+                            of every level with
+                            the new release
+                            read; the grade's
+                            whole sign-off
+                            (@GVERDICT@)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -360,6 +375,9 @@ Records:
 * ``mutant31-read.rst``: why the gmsk run's release-cycle read missed mutant 31 at the grade's
   clock (its random word held no soft bits), and the read of a nonzero word that catches it at
   both clocks.
+* ``signoff-release17.rst``: the whole run of release 1.7, the grade's parasitics check that the
+  sign-off's extraction fails, the compact derivative's read ports, the figures of all five
+  levels, and the checks run again on the same layouts (release17-rerun).
 * ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
   routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
   it proposes for the next derivative.
