@@ -52,7 +52,13 @@ level                   sha256 of the routed DEF
 CI (``.ci/run``) passed on 01ca368 from a fresh clone with an empty home folder in 15 minutes
 20 seconds, while the release run used eight threads beside it.
 
-RERUN_TEXT
+After the release, the testbench's read of each timeslot in its release cycle takes a word that
+holds soft bits, so that the grade's draw no longer leaves mutant 31 (run mutant31-read), and the
+grade's own checks gain the parasitics check. Run release17-rerun ran the checks that these touch
+on the release's layouts at commit af1b266: every level's bench, gatesim, mutants and coverage
+passed, the grade's whole sign-off ended SIGNOFF OPEN with only its parasitics check open, and the
+grade's and the compact derivative's own checks passed with their listed misses. The layouts are
+unchanged. CI passed on ba4783e from a fresh clone with an empty home folder in 16 minutes.
 
 Release 1.6
 ===========

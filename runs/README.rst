@@ -276,13 +276,13 @@ signoff-release17   01ca368 GDS, views, whole   +0.709 / (sign-off)    0       +
                             fault); own checks
                             (the compact's read
                             ports fail)
-release17-rerun     @RERUN@ bench, gatesim,     n/a                    n/a     n/a    n/a       n/a   n/a
+release17-rerun     af1b266 bench, gatesim,     n/a                    n/a     n/a    n/a       n/a   n/a
                             mutants, coverage
                             of every level with
                             the new release
                             read; the grade's
                             whole sign-off
-                            (@GVERDICT@)
+                            (OPEN, parasitics)
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were

@@ -88,7 +88,30 @@ figure the design plan holds the 512-word derivative to.
 Later runs on the same layouts
 ==============================
 
-@LATER@
+After the release run, the testbench's read of each timeslot in its release cycle was made to
+take a word that holds soft bits (run mutant31-read), because at 6.410 ns its random word had
+held none and let the grade's mutant 31 survive. Run release17-rerun took the checks that the
+new testbench and the new pending rows touch again on the release's own layouts, at commit
+af1b266: bench, gatesim, mutants and coverage of every level, the grade's whole sign-off, its
+parasitics check with the negative run and its floorplan check, and the compact derivative's
+floorplan check with the read ports listed. Every bench run and every gate-level item passed
+(22 of 22 on the base and the grade, 24 of 24 on the other three), and each level's mutant draw
+passed with 26 of 30 caught by the testbench alone (the base's six survivors; the 512-word
+derivative's 8, 12, 99, 106 and its own 20). The grade's whole run ended::
+
+    SIGNOFF OPEN khoper_eq_g156 (not signed off): 30 passed; open: parasitics; not applicable:
+    rebuilt, levels, faults
+
+with its record check passing against the release run's record. Its own checks gave::
+
+    PASS parasitics: 2508 drivers without parasitics, 2508 of them without a load; 0 with
+    parasitics in part
+    FAIL parasitics: 2508 drivers without parasitics, 2508 of them without a load; 1 with
+    parasitics in part
+    parasitics-check-negative: the cut load was caught
+    floorplan check: 51 passed, 1 failed, 1 of them listed misses
+
+and the compact derivative's floorplan check gave 50 passed and 2 failed, both listed misses.
 
 Not run
 =======
