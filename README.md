@@ -61,17 +61,17 @@ items below. The design plan in `doc/` derives each level, and the run records u
 
 ## Current release
 
-Release 1.7 is commit 01ca368. It mends five faults in the RTL of every level and lays every
-level out again: 8PSK soft bits follow the bit mapping and tail symbol of 3GPP TS 45.004, the
-forward 8PSK half gets an offset F like the backward offset D, a take-back waits for a release
-of the same timeslot that arrives in its cycle, and neither reset's asynchronous assertion
-reaches a flop of the other clock domain through logic ([run rtl-mends17](runs/rtl-mends17.rst),
-[design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves),
-[interface specification, Resets](doc/interface.rst#resets)). Each fault has a test that fails
-before its mend and passes after it. ECO 1 runs again on the new base layout. The L's spare
-lattice gains clusters along the sample port's fence and in the soft-bit channels, and setup
-repair aims 0.45 ns above the flow's estimate at the base and the grade
-([run g156-spares](runs/g156-spares.rst)).
+Release 1.7 is commit 01ca368. It mends five faults in the RTL of every level and lays every level
+out again: 8PSK soft bits follow the bit mapping and tail symbol of 3GPP TS 45.004, the forward 8PSK
+half gets an offset F like the backward offset D, a take-back waits for a release of the same
+timeslot that arrives in its cycle, and neither reset's asynchronous assertion reaches a flop of the
+other clock domain through logic ([run rtl-mends17](runs/rtl-mends17.rst), [design plan, Tap sets
+for the two halves](doc/plan.rst#tap-sets-for-the-two-halves), [interface specification,
+Resets](doc/interface.rst#resets)). Each fault has a test that fails before its mend and passes
+after it. ECO 1 runs again on the new base layout, so its scripts and patches stay in the build, and
+no ECO or metal change of an earlier layout is left unused. The L's spare lattice gains clusters
+along the sample port's fence and in the soft-bit channels, and setup repair aims 0.45 ns above the
+flow's estimate at the base and the grade ([run g156-spares](runs/g156-spares.rst)).
 
 Run signoff-release17, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone with an empty
 build folder and home folder, built every level from the RTL in 116 minutes and ended SIGNOFF PASS
