@@ -78,12 +78,12 @@ build folder and home folder, built every level from the RTL in 116 minutes and 
 for the base, revision 1 and both derivatives, and SIGNOFF FAIL for the 156 MHz grade on its
 parasitics check alone. The project's own checks passed on every layout but for the compact
 derivative's two lane read ports ([run signoff-release17](runs/signoff-release17.rst)). CI passed on
-01ca368 from a fresh clone with an empty home folder in 15 minutes 20 seconds, and on ba4783e in 16
-minutes. The later commits change records, documents, the pending list, the grade's own checks (the
-parasitics check that stands in for the sign-off's) and the testbench's read in a release cycle,
-which now catches mutant 31 at 6.410 ns too; the checks that these touch were run again on the
-release's layouts (run release17-rerun). [Khoper-EQ releases](doc/releases.rst) gives every release
-with its run and the hashes of its DEFs.
+01ca368 from a fresh clone with an empty home folder in 15 minutes 20 seconds, on ba4783e in 16
+minutes, and on eb2a1ce, run alone, in 14 minutes 39 seconds. The later commits change records,
+documents, the pending list, the grade's own checks (the parasitics check that stands in for the
+sign-off's) and the testbench's read in a release cycle, which now catches mutant 31 at 6.410 ns
+too; the checks that these touch were run again on the release's layouts (run release17-rerun).
+[Khoper-EQ releases](doc/releases.rst) gives every release with its run and the hashes of its DEFs.
 
 ## What is closed and what is open
 
