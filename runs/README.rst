@@ -268,6 +268,13 @@ mutant31-read       3b87e0d RTL simulation;     n/a                    n/a     n
                             grade's mutant
                             check (26/30,
                             17/20)
+setup-margin17      57c6251 sign-off slack of   -0.087 / (sign-off)    -0.087  +0.072 0         0     n/a
+                            the base, rev. 1,
+                            grade (-0.087,
+                            -0.142, +0.014 ns);
+                            with 0.45 ns margin
+                            +0.709, +0.376,
+                            +0.170 ns
 signoff-release17   01ca368 GDS, views, whole   +0.709 / (sign-off)    0       +0.072 0         0     base 869,277
                             sign-off of five
                             levels (four PASS,
@@ -375,6 +382,8 @@ Records:
 * ``mutant31-read.rst``: why the gmsk run's release-cycle read missed mutant 31 at the grade's
   clock (its random word held no soft bits), and the read of a nonzero word that catches it at
   both clocks.
+* ``setup-margin17.rst``: the register bank's read path that failed the sign-off on the L's first
+  layouts of the mended RTL, and the setup repair margin of 0.45 ns that closed it.
 * ``signoff-release17.rst``: the whole run of release 1.7, the grade's parasitics check that the
   sign-off's extraction fails, the compact derivative's read ports, the figures of all five
   levels, and the checks run again on the same layouts (release17-rerun).
