@@ -71,7 +71,8 @@ Resets](doc/interface.rst#resets)). Each fault has a test that fails before its 
 after it. ECO 1 runs again on the new base layout, so its scripts and patches stay in the build, and
 no ECO or metal change of an earlier layout is left unused. The L's spare lattice gains clusters
 along the sample port's fence and in the soft-bit channels, and setup repair aims 0.45 ns above the
-flow's estimate at the base and the grade ([run g156-spares](runs/g156-spares.rst)).
+flow's estimate at the base and the grade ([run g156-spares](runs/g156-spares.rst), [run
+setup-margin17](runs/setup-margin17.rst)).
 
 Run signoff-release17, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone with an empty
 build folder and home folder, built every level from the RTL in 116 minutes and ended SIGNOFF PASS
