@@ -58,8 +58,9 @@ grade's own checks gain the parasitics check. Run release17-rerun ran the checks
 on the release's layouts at commit af1b266: every level's bench, gatesim, mutants and coverage
 passed, the grade's whole sign-off ended SIGNOFF OPEN with only its parasitics check open, and the
 grade's and the compact derivative's own checks passed with their listed misses. The layouts are
-unchanged. CI passed on ba4783e from a fresh clone with an empty home folder in 16 minutes, and on eb2a1ce,
-run alone, in 14 minutes 39 seconds.
+unchanged. CI passed on ba4783e from a fresh clone with an empty home folder in 16 minutes, on eb2a1ce,
+run alone, in 14 minutes 39 seconds, and on 92d61f8, after the parasitics check came to read the
+views' extraction, in 14 minutes 58 seconds.
 
 Release 1.6
 ===========
