@@ -47,6 +47,3 @@ export SETUP_SLACK_MARGIN = 0.45
 # Repair buffers of the global-route stage on a fenced path join its region,
 # as in the 156 MHz grade
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
-
-# Floorplan checks that the derivative misses
-FLOORPLAN_MISSES = flow/floorplan_compact.misses

@@ -5,6 +5,49 @@
 # read-back had its buffer pulled 100 um out of the term's region and back.
 
 set block [ord::get_db_block]
+
+# A buffer that stands outside its new fence would be legalized onto the
+# fence's nearest edge, which can be the far side from the logic it feeds
+# (the compact derivative's lane 0 read port ran 92 um east and 108 um back
+# west that way). It moves to the median of its driver and loads instead,
+# inside the fence.
+proc place_in_fence {inst region} {
+  set box [lindex [$region getBoundaries] 0]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  if {$x >= [$box xMin] && $y >= [$box yMin] && $x + $width <= [$box xMax] && $y + $height <= [$box yMax]} {
+    return 0
+  }
+
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set other_box [[$other getInst] getBBox]
+        lappend xs [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+        lappend ys [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [expr {[lindex [lsort -integer $xs] $middle] - $width / 2}]
+  set y [expr {[lindex [lsort -integer $ys] $middle] - $height / 2}]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+  set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+  $inst setLocation $x $y
+  return 1
+}
+
 set home [dict create]
 foreach region [$block getRegions] {
   dict set home $region $region
@@ -22,6 +65,7 @@ foreach region [$block getRegions] {
 }
 
 set joined [dict create]
+set moved [dict create]
 set changed 1
 while {$changed} {
   set changed 0
@@ -53,6 +97,7 @@ while {$changed} {
       if {[lsearch -exact $fed $region] >= 0 && [dict exists $home $region] && [dict get $home $region] eq $region} {
         $region addInst $inst
         dict incr joined [$region getName]
+        dict incr moved [$region getName] [place_in_fence $inst $region]
         set changed 1
         break
       }
@@ -62,6 +107,7 @@ while {$changed} {
 foreach region [$block getRegions] {
   if {[dict get $home $region] eq $region && [regexp {^(dfe_term|lane\d+)$} [$region getName]]} {
     set count [expr {[dict exists $joined [$region getName]] ? [dict get $joined [$region getName]] : 0}]
-    puts "Region [$region getName]: $count repair buffers joined"
+    set count_moved [expr {[dict exists $moved [$region getName]] ? [dict get $moved [$region getName]] : 0}]
+    puts "Region [$region getName]: $count repair buffers joined, $count_moved of them placed at their pins"
   }
 }
