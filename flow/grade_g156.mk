@@ -11,8 +11,10 @@ FROZEN_START = $(BASE_DEF)
 # layout stays as released.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
 
-# Floorplan checks that the grade misses
-FLOORPLAN_MISSES = flow/floorplan_g156.misses
+# Spare clusters that the others make redundant are left out, so that the
+# grade's larger netlist starts within 52% +-1 of the L. The reach is judged
+# on the rows after global placement, 10 um inside the spare target.
+export SPARE_PRUNE_REACH = 90
 
 # The sign-off's extraction reads one tie net of the grade's spares in two
 # pieces (signoff/pending), so the own checks add the parasitics check on

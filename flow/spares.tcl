@@ -312,18 +312,103 @@ for {set py [expr {[$core yMin] + $pitch / 2}]} {$py < [$core yMax]} {incr py $p
 }
 
 set placed_boxes {}
-set clusters 0
-set spare_area 0.0
 foreach point $points {
   lassign $point px py
   set spot [spot_for $px $py]
-  if {$spot eq ""} {
-    continue
+  if {$spot ne ""} {
+    lassign $spot x y
+    lappend placed_boxes [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
   }
-  lassign $spot x y
+}
+set spots $placed_boxes
+
+# Redundant clusters, where SPARE_PRUNE_REACH is set. The lattice, the fence
+# points and the channel points overlap, so a cluster can go when every
+# point of the rows within that reach of it lies within it of another
+# cluster too. Rows rather than registers are judged, because registers
+# still move after global placement (a soft-bit read flop by 100 um), and
+# the reach stays under SPARE_REACH by the same token. The clusters that
+# reach the fewest points go first.
+if {[info exists ::env(SPARE_PRUNE_REACH)] && $::env(SPARE_PRUNE_REACH) ne ""} {
+  set prune_reach [expr {round($::env(SPARE_PRUNE_REACH) * $dbu)}]
+  set step [expr {2 * $row_height}]
+  set sample_rows {}
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set xs {}
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      if {![overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $keep_outs]} {
+        lappend xs $x
+      }
+    }
+    lappend sample_rows [list $y $count $xs]
+    incr count [llength $xs]
+  }
+
+  array unset covered
+  set reached {}
+  foreach box $spots {
+    lassign $box x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2}]
+    set cy [expr {($y0 + $y1) / 2}]
+    set near {}
+    foreach sample_row $sample_rows {
+      lassign $sample_row y index xs
+      set left [expr {$prune_reach - abs($y - $cy)}]
+      if {$left < 0} {
+        continue
+      }
+      foreach x $xs {
+        if {abs($x - $cx) <= $left} {
+          lappend near $index
+          incr covered($index)
+        }
+        incr index
+      }
+    }
+    lappend reached $near
+  }
+
+  set order {}
+  for {set cluster 0} {$cluster < [llength $spots]} {incr cluster} {
+    lappend order [list $cluster [llength [lindex $reached $cluster]]]
+  }
+  set order [lsort -integer -index 1 [lsort -integer -decreasing -index 0 $order]]
+  set dropped {}
+  foreach entry $order {
+    set cluster [lindex $entry 0]
+    set needed 0
+    foreach index [lindex $reached $cluster] {
+      if {$covered($index) < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {!$needed} {
+      lappend dropped $cluster
+      foreach index [lindex $reached $cluster] {
+        incr covered($index) -1
+      }
+    }
+  }
+  set kept {}
+  for {set cluster 0} {$cluster < [llength $spots]} {incr cluster} {
+    if {$cluster ni $dropped} {
+      lappend kept [lindex $spots $cluster]
+    }
+  }
+  puts [format "Spare cells: %d of %d clusters left out, each row point within %.1f um of another" \
+    [llength $dropped] [llength $spots] [expr {double($prune_reach) / $dbu}]]
+  set spots $kept
+}
+
+set clusters 0
+set spare_area 0.0
+foreach box $spots {
+  lassign $box x y
   set clock_net [gated_clock $x $y]
-  set box [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
-  lappend placed_boxes $box
   set region [fence_of $box]
   set name "spare_$clusters"
   incr clusters
