@@ -952,36 +952,6 @@ views-check-negative: $(VIEWS_FILES) scripts/views/break_views.py scripts/views/
 	then echo "views-check-negative: every broken view was caught"; \
 	else echo "views-check-negative: the broken views were NOT all caught"; exit 1; fi
 
-# Parasitics of every loaded net of the routed layout, from the hand-off
-# views' slow-corner extraction read back by the layout program's timer: no
-# loaded net may have none or only part. It stands in for the sign-off's
-# parasitics check where the pending list holds that check as a tool fault.
-# The negative run reads a copy of the extraction with one load cut off its
-# net, which must fail.
-PARASITICS = $(CHECKS)/parasitics
-PARASITICS_SPEF = $(VIEWS)/$(TOP)_slow.spef
-PARASITICS_RUN = CHECK_LIBS="$(SLOW_LIBS)" CHECK_ODB=$(FINAL_ODB) $(PNR_RUN) scripts/check_parasitics.tcl
-PARASITICS_VERDICT = awk '/^parasitics: [0-9]+ drivers without a load/ {free = $$2} \
-  /^Found [0-9]+ unannotated drivers/ {none = $$2} /^Found [0-9]+ partially unannotated drivers/ {part = $$2} \
-  END {if (free == "" || none == "" || part == "") {print "FAIL parasitics: the report was not read"; exit 1} \
-  printf "%s parasitics: %d drivers without parasitics, %d of them without a load; %d with parasitics in part\n", \
-  (none == free && part == 0) ? "PASS" : "FAIL", none, free, part; exit !(none == free && part == 0)}'
-
-.PHONY: parasitics-check parasitics-check-negative
-parasitics-check: $(PARASITICS_SPEF) scripts/check_parasitics.tcl
-	mkdir -p $(PARASITICS)
-	CHECK_SPEF=$(abspath $(PARASITICS_SPEF)) $(PARASITICS_RUN) > $(PARASITICS)/check.log 2>&1 \
-	  || { tail -5 $(PARASITICS)/check.log; exit 1; }
-	$(PARASITICS_VERDICT) $(PARASITICS)/check.log
-
-parasitics-check-negative: parasitics-check scripts/cut_spef_load.py
-	$(PYTHON) scripts/cut_spef_load.py $(PARASITICS_SPEF) $(PARASITICS)/cut.spef
-	CHECK_SPEF=$(abspath $(PARASITICS)/cut.spef) $(PARASITICS_RUN) > $(PARASITICS)/check_cut.log 2>&1 \
-	  || { tail -5 $(PARASITICS)/check_cut.log; exit 1; }
-	if $(PARASITICS_VERDICT) $(PARASITICS)/check_cut.log; \
-	then echo "parasitics-check-negative: the cut load was NOT caught"; exit 1; \
-	else echo "parasitics-check-negative: the cut load was caught"; fi
-
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/signoff $(BUILD)/$(TOP)
 

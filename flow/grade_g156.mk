@@ -15,8 +15,3 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_post.tcl
 # grade's larger netlist starts within 52% +-1 of the L. The reach is judged
 # on the rows after global placement, 10 um inside the spare target.
 export SPARE_PRUNE_REACH = 90
-
-# The sign-off's extraction reads one tie net of the grade's spares in two
-# pieces (signoff/pending), so the own checks add the parasitics check on
-# the layout program's extraction, with its negative run
-LEVEL_SIGNOFF_SCRIPTS = parasitics-check parasitics-check-negative

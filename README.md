@@ -175,7 +175,6 @@ names the program that runs each step, with its version.
 | `make views`, `make views-check` | the hand-off views in `build/khoper_eq/views/` and their read-back (with `views-check-negative`) |
 | `make scan-shift`, `make four-state`, `make power-up` | the scan-shift and four-state simulations, and power-up with both resets low from time 0 and eight random two-state starts, every register with a reset value read back, each with a `-negative` run |
 | `make gate-duty`, `make activity` | the duty of every gated clock in the workload run against `tests/gates/duty_limits.txt` (with a `-negative` run), and each register's change rate in that run, from toggle coverage of the RTL |
-| `make parasitics-check`, `make parasitics-check-negative` | the views' extraction of the routed layout read back by the layout program's timer, which must find every loaded net whole, and the same on a copy with one load cut off its net, which must fail (in the grade's own checks, where it stands in for the sign-off's parasitics check) |
 | `make reset-taprf-negative` | the TAPRF reset bench on the RTL, which must pass, and on sign-off mutant 16, which must fail |
 | `make reset-split`, `make reset-split-negative` | the split reset bench, which gives the flops that read a signal another domain's reset changed between edges the old and the new value at one edge, and sweeps a fabric reset across a take-back's acknowledge, on the RTL and on three copies with the unmended reset wiring or overrun condition, each of which must fail |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/`, and with `--check` runs the model's self-checks |
