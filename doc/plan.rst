@@ -1019,6 +1019,16 @@ lane fences (112 um squares) take none. With clusters inside them, lane 1's read
 sides, just outside them, bring every lane register within reach, and points along the sample
 port's fence do the same for the capture registers at the notch corner.
 
+The points along the fences and in the channels overlap the lattice, so some clusters reach
+nothing that others do not. A level whose starting utilisation is tight leaves those out: with
+``SPARE_PRUNE_REACH`` set, the flow counts, for a point every two row heights along each row
+outside the macros, their halos and the hard blockages, the clusters within that reach, and drops
+each cluster whose points all have another, those that reach the fewest points first. It judges
+the rows and not the registers, because registers still move after global placement (a soft-bit
+read flop of the grade by 101 um), and for the same reason the reach is set 10 um inside the
+target, at 90 um. Only the 156 MHz grade sets it, and it keeps 187 of its 207 clusters (run
+g156-prune18).
+
 The spares and their tie nets are set dont_touch, so repair, buffer removal and resizing leave
 them alone, and fill goes around them. Each spare flop's clock pin joins the gated clock of the
 nearest register behind a clock gate before the tree is built, so the tree builder takes the
@@ -1094,7 +1104,7 @@ grade is a second layout of the same RTL, in the same outline with the same pins
 takes either layout without a change to its floorplan. Its sign-off configuration holds its
 ports, pins, pin order and outline to the base's routed layout, and its LEF abstract differs from
 the base's in antenna figures only (supply pins on TopMetal1 and obstructions are the same). The
-grade is revision 0 of the block: it carries the committed RTL and its own 207 spare clusters,
+grade is revision 0 of the block: it carries the committed RTL and its own 187 spare clusters,
 and ECO 1 has not been applied to it. A chip that takes the grade also takes its Liberty models
 and constraints, runs clk_core and the DFE's sample clock at 156 MHz, and uses scan patterns made
 from the grade's netlist, whose chain order is its own.
@@ -1150,7 +1160,8 @@ Each measure was judged at placement or after the tree, before routing:
 2. **Floorplan.** The outline, the pins, the SRAM places, the fences and the read-port and lane
    squares are the base's; nothing there needed to change for timing. One step is added for the
    read-port wire: the global-route stage's repair buffers that sit on a fenced path join its
-   region and are placed again inside it, as the tree stage's already do. Without it, lane 0's
+   region and are placed again inside it, as the tree stage's already do, at the median of their
+   driver and loads when they join from outside the fence. Without it, lane 0's
    read port measured 362.5 um of routed wire against 350 um (run g156-first).
 3. **Timing-driven placement and repair at the grade's period.** On the base's netlist alone
    (run g156-place-basenet) the placed worst slack goes from -0.515 to -0.065 ns, with the
