@@ -290,6 +290,22 @@ release17-rerun     af1b266 bench, gatesim,     n/a                    n/a     n
                             read; the grade's
                             whole sign-off
                             (OPEN, parasitics)
+compact-ports18     1a70b1d GDS, floorplan      +0.394 / +1.659        0       +0.093 290 (1.7: 0     cells 864,660
+                    \*      check, sign-off     (sign-off +0.039)                     409)            (routed, no fill)
+                            slack; lane ports
+                            238.6 and 276.1 um
+g156-prune18        1a70b1d GDS, floorplan      +0.136 / +2.070        0       +0.067 294 (1.7: 38    cells 895,298
+                    \*      check, sign-off     (sign-off +0.138)                     319)            (routed, no fill)
+                            slack and
+                            parasitics; 187
+                            clusters, 52.81%
+signoff-release18   37c3262 GDS, views, whole   +0.709 / (sign-off)    0       +0.072 0         0     grade 895,298,
+                            sign-off of five    (base); grade                                         compact 864,660
+                            levels (all PASS),  +0.138, compact                                       (routed, no fill)
+                            own checks (pass);  +0.039; hold grade
+                            base, rev. 1 and    +0.067, compact
+                            512-word DEFs as    +0.093
+                            in release 1.7
 =================== ======= =================== ====================== ======= ====== ========= ===== ================
 
 Rows marked \* ran the flow files of the record on top of that commit, before they were
@@ -301,6 +317,10 @@ In cts-trunk8 the row marked \* ran on that commit with the buffer list given on
 line, as its record says.
 The row marked + ran a change of ``flow/regions.tcl`` that was not committed, as
 ``place-dfe-stage.rst`` describes.
+In compact-ports18 and g156-prune18 the overflow is the total of global routing's final
+congestion report, beside release 1.7's of the same level, the hold is the sign-off's slack
+check at the fast corner, and g156-prune18's 38 are the zero-width shorts at the notch's edge
+pins described below.
 
 Records:
 
@@ -387,6 +407,16 @@ Records:
 * ``signoff-release17.rst``: the whole run of release 1.7, the grade's parasitics check that the
   sign-off's extraction fails, the compact derivative's read ports, the figures of all five
   levels, and the checks run again on the same layouts (release17-rerun).
+* ``compact-ports18.rst``: the compact derivative's lane read-port buffers that legalization
+  took to the far edge of their fences, and the placement at the median of driver and loads that
+  mends it.
+* ``g156-prune18.rst``: the 156 MHz grade's spare clusters that the others make redundant, left
+  out so that the grade starts within 52% +-1 of the L, and the sign-off's parasitics check on
+  the new layout.
+* ``signoff-release18.rst``: the whole run of release 1.8, in which every level signs off, the
+  unchanged DEFs of the base, revision 1 and the 512-word derivative, the figures of the grade
+  and the compact derivative against release 1.7's, and their routed pictures
+  (``route_g156_release18.png``, ``route_compact_release18.png``).
 * ``compact-correlation.rst``: the flow's setup slack against the sign-off's on the derivative's
   routed layout, endpoint by endpoint (``compact-correlation.csv``), its cause and the settings
   it proposes for the next derivative.
