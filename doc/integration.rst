@@ -9,6 +9,8 @@ protocols are in the interface specification, and the floorplan is derived in th
 
 All figures below come from ``make views`` and ``make views-check`` on the routed base layout of
 run signoff-release17 (release 1.7), and from that run's sign-off, unless another run is named.
+Those of the 156 MHz grade and the compact derivative come from run signoff-release18
+(release 1.8), which left the other three layouts as they were.
 Revision 1 (see below) has the same outline, pins and supplies.
 
 Outline and placement
@@ -339,25 +341,21 @@ The chip then runs clk_core and the DFE's sample clock at 156 MHz, since the sam
 timed against clk_core, and makes its scan patterns from the grade's netlist, whose chain order
 is its own. The modem's real-time rate at the grade is one sample every 576 core cycles.
 
-In run signoff-release17 the grade draws 14.17 mW at the workload, and its models give these
+In run signoff-release18 the grade draws 13.79 mW at the workload, and its models give these
 insertion delays (pin to sinks, from ``make views-check``):
 
 ========= ========================================================
 clock     insertion delay, pin to sinks (slow / typical / fast)
 ========= ========================================================
-clk_core  1.492-1.844 / 0.945-1.170 / 0.641-0.790 ns
-clk_fab   1.153-1.311 / 0.728-0.836 / 0.496-0.568 ns
+clk_core  1.498-1.744 / 0.945-1.110 / 0.639-0.744 ns
+clk_fab   1.070-1.210 / 0.682-0.770 / 0.469-0.528 ns
 ========= ========================================================
 
-The slowest clock-to-output of a functional output at the slow corner is 2.767 ns on
-``st_overrun`` (``st_busy`` 2.372 ns), which leaves 3.64 ns of the 6.410 ns period to the chip,
-more than the 2.9 ns that the constraints give it. Its scan chains have the base's lengths.
-
-The grade did not sign off in run signoff-release17. The sign-off's parasitics check found no or
-partial parasitics on one of 49,151 loaded nets at all three corners, ``spare_105_low3``, which
-ties the inputs of spare cluster 105's flops low and is routed in the DEF. Every other sign-off
-check passed, and the views were built and read back, but they come from a layout that has not
-signed off.
+The slowest clock-to-output of a functional output at the slow corner is 2.659 ns on
+``st_overrun`` (``st_busy`` 2.249 ns), which leaves 3.75 ns of the 6.410 ns period to the chip,
+more than the 2.9 ns that the constraints give it. Its scan chains have the base's lengths. The
+grade carries 187 spare clusters against the base's 207, so an ECO on it has fewer spares near
+each register, though every register still has a whole cluster within 100 um.
 
 Compact derivative
 ==================
@@ -396,12 +394,12 @@ pin to sinks, from ``make views-check``):
 ========= ========================================================
 clock     insertion delay, pin to sinks (slow / typical / fast)
 ========= ========================================================
-clk_core  1.347-1.731 / 0.857-1.105 / 0.587-0.746 ns
-clk_fab   0.942-1.080 / 0.595-0.691 / 0.407-0.469 ns
+clk_core  1.352-1.751 / 0.860-1.117 / 0.589-0.754 ns
+clk_fab   0.934-1.071 / 0.590-0.685 / 0.404-0.466 ns
 ========= ========================================================
 
 The constraints and port budgets are the base's. The slowest clock-to-output of a functional
-output at the slow corner is 2.700 ns on ``st_busy``, which leaves 4.51 ns of the 7.211 ns period
+output at the slow corner is 2.653 ns on ``st_busy``, which leaves 4.56 ns of the 7.211 ns period
 to the chip, more than the 2.9 ns that the constraints give it. The derivative is revision 1:
 register ID reads 0x4B455131, and INT_STATUS and INT_MASK have bit 5, MIXED (see the interface
 specification). Software that checks the identifier must accept it.
@@ -409,11 +407,6 @@ specification). Software that checks the identifier must accept it.
 Its scan chains are its own, stitched by location: chains 0 to 5 hold 974 flops each, chain 6
 holds 968 (all on clk_core) and chain 7 holds 192 (on clk_fab). The chip makes the derivative's
 patterns from its own netlist, since neither the order nor the lengths match the L's.
-
-The derivative signed off in run signoff-release17, but the project's floorplan check of its
-layout failed on the read ports of both lanes, with 371.97 and 373.19 um of routed wire along
-the logic against the limit of 350 um. These paths lie inside the block and the chip does not
-see them, but the derivative's layout of release 1.7 misses that target.
 
 512-word soft-bit derivative
 ============================
@@ -474,6 +467,22 @@ chip must therefore fill the block's area with metal on Metal1 to TopMetal1, whi
 cell or wire of the block, and check density over the whole die, where the DFE fills the notch.
 TopMetal2 is the chip's. The density rules were not run on the layouts of release 1.7.
 
+Release 1.8
+===========
+
+Release 1.8 lays out the 156 MHz grade and the compact derivative again, with the RTL of release
+1.7. The base, revision 1 and the 512-word derivative have release 1.7's layouts, and their LEF,
+Liberty and netlist views are release 1.7's byte for byte. A chip that took release 1.7's views of
+the grade or the compact derivative changes the following.
+
+* Views. The GDS, netlists, SPEF, Liberty models and SDCs are new. The LEF differs from release
+  1.7's in its antenna figures only, so the floorplan stays.
+* Timing. The clock insertion and the clock-to-output arcs are new (the tables above and below),
+  so the chip's timing must be run again with the new models.
+* Scan patterns. The chains were stitched again on the new placement with the same lengths
+  (the grade 973 each / 972 / 192, the compact derivative 974 each / 968 / 192, revision 1's two
+  flops on chain 3), and the patterns must be made again from each level's new netlist.
+
 Release 1.7
 ===========
 
@@ -527,8 +536,10 @@ base, release 1.6                   1.379-1.746 ns   1.181-1.319 ns   2.568 ns
 base, release 1.7                   1.354-1.725 ns   0.711-0.880 ns   2.365 ns
 revision 1, release 1.7             1.354-1.725 ns   0.711-0.880 ns   2.367 ns
 156 MHz grade, release 1.7          1.492-1.844 ns   1.153-1.311 ns   2.372 ns
+156 MHz grade, release 1.8          1.498-1.744 ns   1.070-1.210 ns   2.249 ns
 compact derivative, release 1.6     1.486-2.041 ns   1.082-1.253 ns   2.790 ns
 compact derivative, release 1.7     1.347-1.731 ns   0.942-1.080 ns   2.700 ns
+compact derivative, release 1.8     1.352-1.751 ns   0.934-1.071 ns   2.653 ns
 512-word derivative, release 1.6    1.327-1.679 ns   1.002-1.197 ns   2.425 ns
 512-word derivative, release 1.7    1.406-1.795 ns   0.731-0.952 ns   2.616 ns
 =================================== ================ ================ =============
@@ -549,13 +560,12 @@ These are open at hand-off, and the README lists them with their figures:
   that they change no port. Four of them only leave a clock gate open more often, which the
   duty check of the gated clocks catches.
 * The block draws no metal fill and fails the kit's minimum densities (see Metal density).
-* Hold slack at the fast corner is +0.072 ns in the base and revision 1, +0.061 ns in the
-  156 MHz grade, +0.081 ns in the compact derivative and +0.090 ns in the 512-word derivative (run
-  signoff-release17), thin against the 50 ps of hold uncertainty already counted in it.
-* The 156 MHz grade of release 1.7 has not signed off, because the sign-off finds no or partial
-  parasitics on one tie net of a spare cluster (see Speed grades).
-* The compact derivative of release 1.7 misses the read-port limit of 350 um on both lanes (see
-  Compact derivative).
+* Hold slack at the fast corner is +0.072 ns in the base and revision 1, +0.067 ns in the
+  156 MHz grade, +0.093 ns in the compact derivative and +0.090 ns in the 512-word derivative (run
+  signoff-release18), thin against the 50 ps of hold uncertainty already counted in it.
+* The compact derivative meets the core clock with +0.039 ns of setup slack on the register
+  bank's read (run signoff-release18), which leaves little for a chip that times it with other
+  parasitics than the sign-off's.
 * The power figures leave out most of the SRAMs' access energy (see Power).
 * The two registers of revision 1 are on no scan chain.
 * The SPEF is nominal, the IR feed points are assumed, and nothing has been timed flat with the

@@ -10,6 +10,37 @@ derivative (``khoper_eq_sb512``).
 Each release below names its commit, the run that signed it off and the sha256 of each level's
 routed DEF (``final.def`` in the level's build folder), newest first.
 
+Release 1.8
+===========
+
+Release 1.8 is commit 37c3262. It changes two steps of the layout flow and lays the 156 MHz grade
+and the compact derivative out again: a repair buffer that joins a fence from outside it is
+placed at the median of its driver and loads before legalization, and the grade leaves out the
+spare clusters that the others make redundant (design plan, Spare cells and ECOs; runs
+compact-ports18 and g156-prune18). The compact derivative's lane read ports now measure 239 and
+276 um of routed wire, and the grade starts at 52.81% of the L with 187 clusters, so both meet
+every target. The RTL, the testbench and the vectors are those of release 1.7, and the base,
+revision 1 and the 512-word derivative are laid out exactly as in release 1.7.
+
+Run signoff-release18 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of
+37c3262 under the workspace, with an empty build folder and an empty home folder. In 132 minutes
+it ended SIGNOFF PASS for all five levels, the base with 29 checks and the others with 30 each,
+the lock check included, and every own check of the project passed. The grade's parasitics check
+passes on its new layout. Every level is signed off.
+
+======================= ================================================================
+level                   sha256 of the routed DEF
+======================= ================================================================
+``khoper_eq``           62eb436480033c5fb2743bfd07d34ca56e71383ad021d96a7c2f5640d2b0f3fa
+``khoper_eq_eco1``      b9c25f2c527818d35fe763897767b6638410d0014c843277c82a6b4cd1100a2f
+``khoper_eq_g156``      7bcd0b4dc7918ee75d2db283d7b3f04f2b89c3e7b45362fd496e103262b6bb71
+``khoper_eq_compact``   129958efbc70d12e609171a689d4fcb66862cfeb53772f24c63381fd1dc409d7
+``khoper_eq_sb512``     15c186e38ffa3ab6517e00a85af3b71ac63f764282b9e04cfddb0f3994e8365b
+======================= ================================================================
+
+CI (``.ci/run``) passed on 37c3262 from a fresh clone with an empty home folder in 21 minutes
+44 seconds, while the release run used eight threads beside it.
+
 Release 1.7
 ===========
 
@@ -32,9 +63,9 @@ it ended SIGNOFF PASS for the base (29 checks), revision 1, the compact derivati
 512-word derivative (30 each), the lock check included, and SIGNOFF FAIL for the 156 MHz grade
 on its parasitics check alone. The sign-off's extraction splits one tie net of the grade's spares
 that the router, LVS and the layout program's extraction find whole, and the pending list holds
-the check as a tool fault, with ``make parasitics-check GRADE=g156`` standing in. The project's
-own checks passed on the base, revision 1 and the 512-word derivative, and on the grade with its
-utilisation as a listed miss. The compact derivative's floorplan check failed on its two lane
+the check as a tool fault, with that release's ``make parasitics-check GRADE=g156`` standing
+in. The project's own checks passed on the base, revision 1 and the 512-word derivative, and on
+the grade with its utilisation as a listed miss. The compact derivative's floorplan check failed on its two lane
 read ports (372 and 373 um of routed wire against 350 um), which stand in the pending list. So
 the base, revision 1 and the 512-word derivative are signed off, and the grade and the compact
 derivative are not.

@@ -74,7 +74,7 @@ IR drop, VDD (%)                0.035     0.035     0.045     0.037     0.037
 IR drop, VSS (%)                0.056     0.056     0.069     0.033     0.032
 cells synthesized               35,435    35,405    36,374    35,405    35,105
 cell area routed (um2)          869,277   869,277   894,343   862,618   871,072
-spare clusters                  207       60 used   207       183       172
+spare clusters                  207       57 used   207       183       172
 spare reach (um)                93.46     93.46     95.34     90.92     92.18
 lane 0 read port (um of wire)   243       243       234       372       244
 lane 1 read port (um of wire)   278       278       228       373       280

@@ -24,66 +24,59 @@ signoff-release17). The [runs table](runs/README.rst) lists the pictures of the 
 ## Targets
 
 A level is signed off only when the machine's `signoff` command ends SIGNOFF PASS on it and the
-project's own checks pass. The figures come from run signoff-release17 (commit 01ca368), the
-release run of release 1.7, in which the base, revision 1 and both derivatives ended SIGNOFF
-PASS and the 156 MHz grade ended SIGNOFF FAIL on its parasitics check alone, which the pending
-list now holds as a fault of the sign-off's extraction (see below). The base, revision 1 and the
-512-word derivative are signed off. The grade and the compact derivative are not: each has open
-items below. The design plan in `doc/` derives each level, and the run records under
-`runs/` give every figure with the reports it came from.
+project's own checks pass. The figures come from run signoff-release18 (commit 37c3262), the
+release run of release 1.8, in which every level ended SIGNOFF PASS and every own check passed.
+All five levels are signed off. The base, revision 1 and the 512-word derivative have release
+1.7's layouts, byte for byte, and the same figures as in run signoff-release17. The design plan in
+`doc/` derives each level, and the run records under `runs/` give every figure with the reports
+it came from.
 
 | target | specification | `khoper_eq` | `khoper_eq_eco1` | `khoper_eq_g156` | `khoper_eq_compact` | `khoper_eq_sb512` | state |
 |---|---|---|---|---|---|---|---|
-| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.709 ns in func mode and over both modes | +0.376 ns in func mode and over both modes (register bank read data) | 6.410 ns (156.0 MHz), setup slack +0.170 ns in func mode and over both modes | setup slack +0.284 ns in func mode and over both modes | setup slack +0.810 ns in func mode and over both modes | met |
+| core clock | 7.211 ns (138.67 MHz), slow corner, 5% OCV | setup slack +0.709 ns in func mode and over both modes | +0.376 ns in func mode and over both modes (register bank read data) | 6.410 ns (156.0 MHz), setup slack +0.138 ns in func mode and over both modes | setup slack +0.039 ns in func mode and over both modes (register bank read data) | setup slack +0.810 ns in func mode and over both modes | met |
 | fabric clock | 9.615 ns (104 MHz) | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes | met |
-| hold | at slow and fast, 50 ps uncertainty | +0.072 ns (fast corner) | +0.072 ns | +0.061 ns (fast corner) | +0.081 ns (fast corner) | +0.090 ns (fast corner) | met |
-| core clock skew (design plan) | 0.2 ns over every register clock pin, slow corner, the sign-off's parasitics (`make clock-skew`) | 0.299 ns (0.123 ns fast), not held to it | 0.299 ns, not held to it | 0.297 ns, not held to it | 0.357 ns, not held to it | 0.192 ns (0.099 ns fast), held to it | met for the 512-word derivative |
-| modes | functional, and scan shift at 50 MHz | scan setup +1.141 ns, hold +0.072 ns | scan setup +1.140 ns, hold +0.072 ns | scan setup +0.370 ns, hold +0.061 ns | scan setup +0.605 ns, hold +0.081 ns | scan setup +1.037 ns, hold +0.090 ns | met |
-| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass, sign-off port skew 0.06 ns in func mode and 0.17 ns in scan mode (clk_core) | the same | sdc, clocks and slack checks pass, sign-off port skew 0.14 ns | sdc, clocks and slack checks pass, sign-off port skew 0.24 ns | sdc, clocks and slack checks pass, sign-off port skew 0.10 ns | met |
+| hold | at slow and fast, 50 ps uncertainty | +0.072 ns (fast corner) | +0.072 ns | +0.067 ns (fast corner) | +0.093 ns (fast corner) | +0.090 ns (fast corner) | met |
+| core clock skew (design plan) | 0.2 ns over every register clock pin, slow corner, the sign-off's parasitics (`make clock-skew`) | 0.299 ns (0.123 ns fast), not held to it | 0.299 ns, not held to it | 0.226 ns (0.102 ns fast), not held to it | 0.382 ns, not held to it | 0.192 ns (0.099 ns fast), held to it | met for the 512-word derivative |
+| modes | functional, and scan shift at 50 MHz | scan setup +1.141 ns, hold +0.072 ns | scan setup +1.140 ns, hold +0.072 ns | scan setup +0.328 ns, hold +0.067 ns | scan setup +0.658 ns, hold +0.093 ns | scan setup +1.037 ns, hold +0.090 ns | met |
+| port budgets | 2.6, 2.9 and 4.3 ns against the mean clock arrival | sdc, clocks and slack checks pass, sign-off port skew 0.06 ns in func mode and 0.17 ns in scan mode (clk_core) | the same | sdc, clocks and slack checks pass, sign-off port skew 0.11 ns | sdc, clocks and slack checks pass, sign-off port skew 0.26 ns | sdc, clocks and slack checks pass, sign-off port skew 0.10 ns | met |
 | outline | L with a NE notch of about 0.4 W x 0.45 H, die at most 3,006,000 um2 | die 1,709.76 x 1,746.36 um (2,985,856 um2), core 1,700.16 x 1,738.80 um, notch 680.16 x 782.46 um from the core's corner, no drawn shape in the notch | unchanged (frozen check) | the base's (frozen check of ports, pins, pin order and outline) | own limit of a rectangle with a die of at most 2,000,000 um2, die 1,630.08 x 1,198.26 um (1,953,261 um2), core 1,620.48 x 1,190.70 um, the base's ports (frozen check) | own limit of a rectangle with a die of at most 1,860,000 um2, die 1,595.52 x 1,130.22 um (1,803,289 um2), core 1,585.92 x 1,122.66 um, the base's ports (frozen check) | met |
-| starting utilization | 52% | 52.54% over the L as first placed with spares, 55.83% routed without fill | unchanged | 53.02% first placed with spares, 56.86% routed, over the 52% +-1 that the floorplan check holds the L to (listed miss, run g156-spares) | own target of at least 65%, 65.74% of the core as first placed with spares, 69.79% routed | own target of at least 65%, 65.87% as first placed with spares, 71.41% routed | met but for the grade |
+| starting utilization | 52% | 52.54% over the L as first placed with spares, 55.83% routed without fill | unchanged | 52.81% first placed with spares, 56.90% routed | own target of at least 65%, 65.74% of the core as first placed with spares, 69.90% routed | own target of at least 65%, 65.87% as first placed with spares, 71.41% routed | met |
 | layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1 | Metal1 rails, Metal5 stripes over the logic and the SRAMs, TopMetal1 stripes, no shape on TopMetal2 | the same | the same | the same, supply stripes over the whole height | the same, supply stripes over the whole height | met |
-| static IR drop | 3% per rail | 0.035% on VDD, 0.056% on VSS | 0.035% on VDD, 0.056% on VSS | 0.045% on VDD, 0.069% on VSS | 0.037% on VDD, 0.033% on VSS | 0.037% on VDD, 0.032% on VSS | met |
-| read port to lane | 350 um of wire | routed wire along the logic, lanes 243 and 278 um, DFE term 119 and 206 um | unchanged | lanes 234 and 228 um, DFE term 134 and 257 um | lanes 372 and 373 um of routed wire along the logic, over the limit (listed misses of its floorplan check), DFE term 104 and 191 um | routed wire along the logic, lanes 244 and 280 um, DFE term 107 and 222 um | met but for the compact's lanes (pending list) |
+| static IR drop | 3% per rail | 0.035% on VDD, 0.056% on VSS | 0.035% on VDD, 0.056% on VSS | 0.0425% on VDD, 0.057% on VSS | 0.037% on VDD, 0.033% on VSS | 0.037% on VDD, 0.032% on VSS | met |
+| read port to lane | 350 um of wire | routed wire along the logic, lanes 243 and 278 um, DFE term 119 and 206 um | unchanged | lanes 211 and 228 um, DFE term 128 and 220 um | routed wire along the logic, lanes 239 and 276 um, DFE term 105 and 212 um | routed wire along the logic, lanes 244 and 280 um, DFE term 107 and 222 um | met |
 | DRC, LVS, antennas | clean, no waiver | pass; the kit's density rules, which the DRC leaves out, were not run on this layout (release 1.2's base failed 14 of 37, run density-base12) | pass | pass, density not run | pass, density not run | pass, density not run (release 1.6's layout failed 11 of 37, run density-sb512) | met, density open |
 | burst latency | 64 / N_LANES + 7 cycles a step, at most 5,000 cycles at two lanes | 4,816 cycles | 4,816 cycles | 4,816 cycles (30.9 us at 156 MHz) | 4,816 cycles | 4,816 cycles, and the USF L cycles later (at most 36) | met |
-| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.19 mW | 12.21 mW | 14.17 mW | 12.69 mW | 12.09 mW | met |
-| size | about 31,000 cells, 2 to 8 lanes, ceiling 62,000 | 35,435 cells synthesized at two lanes, and 207 spare clusters (3,519 cells) | 35,405 cells resynthesized from the patched RTL | 36,374 cells synthesized at 6.410 ns, and 207 spare clusters | 35,405 cells, revision 1 synthesized afresh, and 183 spare clusters | 35,105 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
+| power (project goal) | at most 32.0 mW at the workload (cadence 33), typical corner | 12.19 mW | 12.21 mW | 13.79 mW | 12.71 mW | 12.09 mW | met |
+| size | about 31,000 cells, 2 to 8 lanes, ceiling 62,000 | 35,435 cells synthesized at two lanes, and 207 spare clusters (3,519 cells) | 35,405 cells resynthesized from the patched RTL | 36,374 cells synthesized at 6.410 ns, and 187 spare clusters | 35,405 cells, revision 1 synthesized afresh, and 183 spare clusters | 35,105 cells, revision 1 with the 512-word store, and 172 spare clusters | met |
 | bit-exact results | against the model | every bench run passes, the EDGE mapping and late-path cases against the sent bits too; coverage 98.8% of lines and 97.8% of branches with the TAPRF reset bench, 98.8% and 97.6% by the testbench alone | every run of the revision-1 bench passes, `+test=mixed` too, with the same coverage | every bench run passes at 6.410 ns, with the same coverage | every run of the revision-1 bench passes, `+test=mixed` too, with the same coverage | every run of the revision-1 bench passes, `+test=mixed` too, with the same coverage | met |
 | gate level | bench on the synthesized and routed netlists | 22 of 22 items pass | 24 of 24 items pass | 22 of 22 items pass | 24 of 24 items pass | 24 of 24 items pass | met |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), survivors 8, 12, 20, 93, 100 and 107, each listed below | the same draw and result on the patched RTL | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the base's six survivors (run release17-rerun) | the revision-1 draw, 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the base's six survivors | its own draw, 27 of 30 and 18 of 20 caught (26 of 30 by the testbench alone), survivors 8, 12, 99 and 106 (the base's 8, 12, 100 and 107) and its own 20, which holds the port A timeslot mux on the correlator's timeslot, equal to the packer's in every reachable state | met, survivors listed |
-| equivalence | netlist equal to the RTL | equiv and rtl checks pass (43 of 22,616 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (44 of 22,622 points on random cycles) | equiv and rtl checks pass (40 of 22,616 points on random cycles) | equiv and rtl checks pass (42 of 22,622 points on random cycles) | equiv and rtl checks pass (42 of 21,876 points on random cycles) | met |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), survivors 8, 12, 20, 93, 100 and 107, each listed below | the same draw and result on the patched RTL | 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the base's six survivors | the revision-1 draw, 27 of 30 and 17 of 20 caught (26 of 30 by the testbench alone), the base's six survivors | its own draw, 27 of 30 and 18 of 20 caught (26 of 30 by the testbench alone), survivors 8, 12, 99 and 106 (the base's 8, 12, 100 and 107) and its own 20, which holds the port A timeslot mux on the correlator's timeslot, equal to the packer's in every reachable state | met, survivors listed |
+| equivalence | netlist equal to the RTL | equiv and rtl checks pass (43 of 22,616 points rest on random cycles) | equiv against the resynthesized netlist and rtl against the patched RTL pass (44 of 22,622 points on random cycles) | equiv and rtl checks pass (44 of 22,616 points on random cycles) | equiv and rtl checks pass (42 of 22,622 points on random cycles) | equiv and rtl checks pass (42 of 21,876 points on random cycles) | met |
 | scan and reset | chains shift, no control output unknown after reset | 8 chains (six of 973 flops, one of 972 and one of 192) shift, four-state passes on the routed netlist | the same chains shift, the two new flops are on no chain | 8 chains (973 x 6, 972, 192) shift, four-state and power-up pass | 8 chains (974 x 6, 968, 192) shift with revision 1's two flops on chain 3, four-state and power-up (revision 1) pass | 8 chains (967 x 6, 964, 192) shift with revision 1's two flops on chains 4 and 5, four-state and power-up (revision 1) pass | met |
 | reset crossings | each access once, no flop of a domain reached through logic by the other domain's reset assertion (interface specification, Resets) | the split reset bench passes, and fails on the three unmended copies (`make reset-split-negative`); the sign-off's crossings check passes | the same RTL | the same RTL, crossings check passes | the same RTL, crossings check passes | the same RTL, crossings check passes | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views` and read back by `make views-check` | built from ECO 1's database by `make eco1-views` and read back | built by `make views GRADE=g156` and read back | built by `make views DERIVATIVE=compact` and read back | built by `make views DERIVATIVE=sb512` and read back | met |
-| spare cells (project target) | a whole cluster within 100 um of every register | 207 clusters, 53,708 um2, farthest register 93.46 um | 60 spares in use | 207 clusters, farthest register 95.34 um | 183 clusters, 47,481 um2, farthest register 90.92 um | 172 clusters, 44,627 um2, farthest register 92.18 um | met |
+| spare cells (project target) | a whole cluster within 100 um of every register | 207 clusters, 53,708 um2, farthest register 93.46 um | 57 spares in use | 187 clusters, 48,519 um2, farthest register 94.73 um | 183 clusters, 47,481 um2, farthest register 90.92 um | 172 clusters, 44,627 um2, farthest register 92.18 um | met |
 | ECO goals (revision 1) | no cell added or moved, metal and vias only | | cells added 0, moved 0, removed 0, resized 0, 132 nets rerouted, and ports, pins, outline, placement, base layers, clock tree (but the two new sinks), TopMetal1 and TopVia1 unchanged | not applicable, ECO 1 is not applied to the grade | not applicable, revision 1 synthesized and laid out afresh | not applicable, revision 1 synthesized and laid out afresh | met |
 
 ## Current release
 
-Release 1.7 is commit 01ca368. It mends five faults in the RTL of every level and lays every level
-out again: 8PSK soft bits follow the bit mapping and tail symbol of 3GPP TS 45.004, the forward 8PSK
-half gets an offset F like the backward offset D, a take-back waits for a release of the same
-timeslot that arrives in its cycle, and neither reset's asynchronous assertion reaches a flop of the
-other clock domain through logic ([run rtl-mends17](runs/rtl-mends17.rst), [design plan, Tap sets
-for the two halves](doc/plan.rst#tap-sets-for-the-two-halves), [interface specification,
-Resets](doc/interface.rst#resets)). Each fault has a test that fails before its mend and passes
-after it. ECO 1 runs again on the new base layout, so its scripts and patches stay in the build, and
-no ECO or metal change of an earlier layout is left unused. The L's spare lattice gains clusters
-along the sample port's fence and in the soft-bit channels, and setup repair aims 0.45 ns above the
-flow's estimate at the base and the grade ([run g156-spares](runs/g156-spares.rst), [run
-setup-margin17](runs/setup-margin17.rst)).
+Release 1.8 is commit 37c3262. It changes two steps of the layout flow and lays out the 156 MHz
+grade and the compact derivative again, with the RTL of release 1.7. A repair buffer that joins a
+fence from outside it is now placed at the median of its driver and loads before legalization,
+which took the compact derivative's lane read ports from 372 and 373 um of routed wire to 239 and
+276 um ([run compact-ports18](runs/compact-ports18.rst)). The grade leaves out the spare clusters
+whose every point of the rows within 90 um is also within 90 um of another cluster, which takes it
+from 207 to 187 clusters and from 53.02% to 52.81% of the L ([run
+g156-prune18](runs/g156-prune18.rst)). The base, revision 1 and the 512-word derivative come out
+byte for byte as in release 1.7. No ECO or metal change of an earlier layout is left unused, and
+ECO 1 runs on the base's layout as before.
 
-Run signoff-release17, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone with an empty
-build folder and home folder, built every level from the RTL in 116 minutes and ended SIGNOFF PASS
-for the base, revision 1 and both derivatives, and SIGNOFF FAIL for the 156 MHz grade on its
-parasitics check alone. The project's own checks passed on every layout but for the compact
-derivative's two lane read ports ([run signoff-release17](runs/signoff-release17.rst)). CI passed on
-01ca368 from a fresh clone with an empty home folder in 15 minutes 20 seconds, on ba4783e in 16
-minutes, and on eb2a1ce, run alone, in 14 minutes 39 seconds. The later commits change records,
-documents, the pending list, the grade's own checks (the parasitics check that stands in for the
-sign-off's) and the testbench's read in a release cycle, which now catches mutant 31 at 6.410 ns
-too; the checks that these touch were run again on the release's layouts (run release17-rerun).
+Run signoff-release18, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a fresh clone with an empty
+build folder and home folder, built every level from the RTL in 132 minutes and ended SIGNOFF PASS
+for all five levels, and every own check passed ([run signoff-release18](runs/signoff-release18.rst)).
+The grade's parasitics check, which the sign-off failed on one tie net of release 1.7's grade, passes
+on the new layout. CI passed on 37c3262 from a fresh clone with an empty home folder in 21 minutes
+44 seconds, beside the release run. The later commits change documents and records only.
 [Khoper-EQ releases](doc/releases.rst) gives every release with its run and the hashes of its DEFs.
 
 ## What is closed and what is open
@@ -95,11 +88,8 @@ cells, and all five levels with their hand-off views. Every routed layout meets 
 modes at every corner, the DRC, antenna, IR-drop and power limits, and the read-port, scan,
 four-state, power-up, gate-duty, split-reset and spare checks, but for the items below.
 
-Open sign-off items, each listed in `signoff/pending`:
+Open items listed in `signoff/pending`, the project's own rows, under which no sign-off check fails:
 
-- The 156 MHz grade's sign-off fails its parasitics check on one net, a spare cluster's tie net whose extraction the sign-off splits in two while the router, LVS and the layout program's extraction find it whole. The row starts with `tool:`, and `make parasitics-check GRADE=g156` stands in for the check ([run signoff-release17](runs/signoff-release17.rst)).
-- The compact derivative's lane read ports have 372 and 373 um of routed wire along the logic against 350 um, listed as misses of its floorplan check: inside each lane fence a fanout buffer of a read-port net stands at the far edge from the logic it feeds ([run signoff-release17](runs/signoff-release17.rst)).
-- The 156 MHz grade starts at 53.02% of the L against 52% +-1, a listed miss of its floorplan check: its netlist of the mended RTL is larger at 6.410 ns, and the spare clusters along the sample port's fence and in the channels are needed for the spare reach ([run g156-spares](runs/g156-spares.rst)).
 - Each 8PSK half has an error floor on some channels, the backward half on channels that decay from h[0] and the forward half on channels that rise from a small h[0], and the model's self-check stays failing on 7 of 14 noiseless bursts ([design plan, Tap sets for the two halves](doc/plan.rst#tap-sets-for-the-two-halves)).
 - Six mutant survivors (8, 12, 20, 93, 100 and 107) are not proved to change no port, and the 512-word derivative leaves five, among them its own 20, whose proof against the derivative's RTL in `make mutant-proofs` ends undecided on the checker's budget. The proofs ran on release 1.1's RTL and were not run again on the mended RTL ([hand-made mutants, Survivors](tests/mutants/README.rst#survivors), [run sb512-first](runs/sb512-first.rst#benches-on-the-slow-macro-model)).
 
@@ -107,7 +97,7 @@ Open, not sign-off items:
 
 - The 512-word derivative's balanced tree costs power: 12.09 mW at cadence 33 and 5.03 mW in the clock's buffers, inverters and gates, against release 1.5's 11.91 and 4.77 mW on the earlier RTL, listed in `signoff/pending` ([run sb512-tree](runs/sb512-tree.rst#what-missed-and-what-was-not-run)).
 - Revision 1 exists at 138.67 MHz only, since ECO 1 was made on the base's layout and the grade is revision 0 ([design plan, 156 MHz speed grade](doc/plan.rst)).
-- Metal density. The levels draw no fill, and the chip must fill their area. The kit's density rules were not run on the layouts of release 1.7; release 1.2's base failed 14 of the 37 rules and release 1.6's 512-word derivative 11 ([run density-base12](runs/density-base12.rst), [run density-sb512](runs/density-sb512.rst)).
+- Metal density. The levels draw no fill, and the chip must fill their area. The kit's density rules were not run on the layouts of releases 1.7 and 1.8; release 1.2's base failed 14 of the 37 rules and release 1.6's 512-word derivative 11 ([run density-base12](runs/density-base12.rst), [run density-sb512](runs/density-sb512.rst)).
 
 Weaknesses that fail no check:
 
@@ -120,19 +110,22 @@ Weaknesses that fail no check:
 - The USF's delay of L cycles is checked on the correlator alone, not at the block's ports ([design plan, Read path](doc/plan.rst#read-path)).
 - The 512-word derivative's clock skew is 0.192 ns against its 0.2 ns, on a tree balanced on estimates and trimmed by settings found over the eleven layouts of release 1.6, which were not tuned again on the mended RTL ([run sb512-tree](runs/sb512-tree.rst)).
 - The 512-word derivative's 0.35 ns setup margin and the compact's and the other levels' 0.45 ns were sized on correlations of earlier layouts ([run compact-correlation](runs/compact-correlation.rst)).
-- The compact's clock skew is 0.357 ns and the grade's 0.297 ns against the 0.2 ns asked of the tree builder, and no tree of their own or useful skew was tried ([run signoff-release17](runs/signoff-release17.rst)).
+- The compact derivative meets the core clock with +0.039 ns on the register bank's read, whose slack fell by 0.245 ns in the new layout through weak gates on longer wires, a path that the read-port mend does not touch ([run compact-ports18](runs/compact-ports18.rst)).
+- The placement of a buffer that joins a fence from outside was seen on lane 1's buffer at the tree step and at global route only. In the new layouts no lane 0 buffer joins from outside at global route, as the one in release 1.7 did ([run compact-ports18](runs/compact-ports18.rst#not-checked)).
+- The grade carries 187 spare clusters against the base's 207, so an ECO on it finds fewer spares near each register ([run g156-prune18](runs/g156-prune18.rst)).
+- The compact's clock skew is 0.382 ns and the grade's 0.226 ns against the 0.2 ns asked of the tree builder, and no tree of their own or useful skew was tried ([run signoff-release18](runs/signoff-release18.rst)).
 - The compact's level was not run alone again after its frozen start became a prerequisite ([run release15-confirm](runs/signoff-release15.rst#run-release15-confirm)).
 - ECO 1's own power-up and gate-duty checks run on revision 0, and revision 1's RTL meets them only in the derivatives' runs ([design plan, Spare cells and ECOs](doc/plan.rst#spare-cells-and-ecos)).
 - The grade's region step after global routing is kept out of the base's flow ([run g156-fence](runs/g156-closure.rst#run-g156-fence-commit-e8a9e75)).
 - The testbench's register-access length check does not run at 6.410 ns ([testbench notes, Structure](tb/README.rst#structure)).
 - ECO 1's two flops are on no scan chain, so its scan patterns do not test them ([design plan, Making an ECO](doc/plan.rst#making-an-eco)).
-- A register-bank change takes many spares: ECO 1 uses 60 spares on the layout of release 1.7 and took gates up to 217 um from the middle of their loads, and the masks and nets that its wires change were not counted on this layout ([run signoff-release17](runs/signoff-release17.rst)).
+- A register-bank change takes many spares: ECO 1 uses 57 spares on the layout of release 1.7 and took gates up to 217 um from the middle of their loads, and the masks and nets that its wires change were not counted on this layout ([run signoff-release17](runs/signoff-release17.rst)).
 - Every power figure is an estimate that leaves out about 0.5 mW of SRAM access power ([run power-base](runs/power-base.rst), [integration notes, Power](doc/integration.rst#power)).
 - The SRAM wrappers' read-data gates rely on the SRAM holding its output between reads, which was not checked on the macro ([design plan, Power and clock tree](doc/plan.rst#power-and-clock-tree)).
 - The base's core clock has 0.299 ns of skew against the 0.2 ns asked of the tree builder ([run signoff-release17](runs/signoff-release17.rst)).
-- Hold is +0.072 ns at the fast corner in the base and revision 1 and +0.061 ns in the grade, thin against its 50 ps of uncertainty ([integration notes, Open items](doc/integration.rst#open-items)).
+- Hold is +0.072 ns at the fast corner in the base and revision 1 and +0.067 ns in the grade, thin against its 50 ps of uncertainty ([integration notes, Open items](doc/integration.rst#open-items)).
 - The reset test of a trellis left running assumes that a TAPRF read runs the gated clock for seven cycles ([testbench notes, Tolerances and limits](tb/README.rst#tolerances-and-limits)).
-- The rtl check rests 40 to 44 compare points of each level on random cycles, as the equivalence row gives them ([run signoff-release17](runs/signoff-release17.rst)).
+- The rtl check rests 42 to 44 compare points of each level on random cycles, as the equivalence row gives them ([run signoff-release18](runs/signoff-release18.rst)).
 - The hand-off SPEF is a nominal extraction, while the sign-off takes 1.12 and 0.88 times the capacitance ([integration notes, Corners](doc/integration.rst#corners)).
 - The IR figure assumes the chip's TopMetal2 straps, and nothing has been timed flat against a chip ([integration notes, Supplies](doc/integration.rst#supplies)).
 - The router lists 38 zero-width shorts where the notch's edge pins touch the obstruction over the notch, and the sign-off finds nothing there ([runs table](runs/README.rst)).
