@@ -26,6 +26,17 @@ miss::
 
 The grade's parasitics check, which failed on release 1.7's layout, passed 3 of 3 items.
 
+With the misses files gone, the same floorplan check fails on release 1.7's layouts of the two
+levels (run from commit 2d1a69c on the layouts of run signoff-release17), the grade with 51
+passed and 1 failed, the compact derivative with 50 passed and 2 failed::
+
+    FAIL utilisation: 53.02 % of the L in 2_floorplan.odb+spares_of_3_3_place_gp.odb (801186 um2
+    cells, 484044 um2 macros, 2424040 um2 L), target 52 %
+    FAIL tap.port0: 93.36 um straight to the first flops of lane 0 (174 reached, 359.82 um along
+    the logic, 371.97 um of routed wire along it), limit 350 um of wire along the logic
+    FAIL tap.port1: 109.08 um straight to the first flops of lane 1 (162 reached, 372.00 um along
+    the logic, 373.19 um of routed wire along it), limit 350 um of wire along the logic
+
 Layouts
 =======
 
