@@ -39,7 +39,8 @@ level                   sha256 of the routed DEF
 ======================= ================================================================
 
 CI (``.ci/run``) passed on 37c3262 from a fresh clone with an empty home folder in 21 minutes
-44 seconds, while the release run used eight threads beside it.
+44 seconds, while the release run used eight threads beside it, and on 2d1a69c, whose later
+commits change documents and records only, in 18 minutes 12 seconds run alone.
 
 Release 1.7
 ===========

@@ -76,7 +76,8 @@ build folder and home folder, built every level from the RTL in 132 minutes and 
 for all five levels, and every own check passed ([run signoff-release18](runs/signoff-release18.rst)).
 The grade's parasitics check, which the sign-off failed on one tie net of release 1.7's grade, passes
 on the new layout. CI passed on 37c3262 from a fresh clone with an empty home folder in 21 minutes
-44 seconds, beside the release run. The later commits change documents and records only.
+44 seconds, beside the release run, and on 2d1a69c, run alone, in 18 minutes 12 seconds. The later
+commits change documents and records only.
 [Khoper-EQ releases](doc/releases.rst) gives every release with its run and the hashes of its DEFs.
 
 ## What is closed and what is open
